@@ -1,0 +1,33 @@
+// -----------------------------------------------------------------------------
+// reset_sync.sv    Reset release synchronizer with test bypass
+// -----------------------------------------------------------------------------
+
+module reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic rst_n_sync
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  // Kit mux so that the bypass stays one known cell for case analysis
+  sg13g2_mux2_1 u_bypass (
+    .X  (rst_n_sync),
+    .A0 (stage2),
+    .A1 (rst_n),
+    .S  (test_mode)
+  );
+
+endmodule
