@@ -1,0 +1,68 @@
+// -----------------------------------------------------------------------------
+// bist_collar.sv    Per-macro BIST command register and compare
+// -----------------------------------------------------------------------------
+
+module bist_collar #(
+  parameter int WORDS = 512,
+  parameter int BITS  = 32
+) (
+  input  logic                     clk,
+  input  logic [13:0]              bist_command,
+  input  logic [BITS-1:0]          read_data,
+  output logic                     bist_select,
+  output logic                     bist_enable,
+  output logic                     bist_write,
+  output logic                     bist_read,
+  output logic [$clog2(WORDS)-1:0] bist_address,
+  output logic [BITS-1:0]          bist_write_data,
+  output logic                     bist_fail
+);
+
+  localparam int ADDRESS_BITS = $clog2(WORDS);
+
+  // Command fields
+  localparam int SELECT = 13;
+  localparam int ENABLE = 12;
+  localparam int WRITE  = 11;
+  localparam int READ   = 10;
+  localparam int DATA   = 9;
+
+  logic [13:0] command;
+  logic        in_range;
+  logic        check_issued;
+  logic        expect_issued;
+  logic        check_due;
+  logic        expect_due;
+  logic        mismatch;
+
+  // Command register beside the macro
+  // The broadcast command crosses the die, so it gets one full cycle to arrive
+  // and then drives the macro pins straight from this register.
+  always_ff @(posedge clk) begin
+    command <= bist_command;
+  end
+
+  assign in_range        = 10'(command[8:0]) < 10'(WORDS);
+  assign bist_select     = command[SELECT];
+  assign bist_enable     = command[ENABLE] & in_range;
+  assign bist_write      = command[WRITE];
+  assign bist_read       = command[READ];
+  assign bist_address    = command[ADDRESS_BITS-1:0];
+  assign bist_write_data = {BITS{command[DATA]}};
+
+  // Compare pipeline
+  always_ff @(posedge clk) begin
+    check_issued  <= command[SELECT] & command[ENABLE] & command[READ] & in_range;
+    expect_issued <= command[DATA];
+    check_due     <= check_issued;
+    expect_due    <= expect_issued;
+  end
+
+  assign mismatch = check_due & (read_data != {BITS{expect_due}});
+
+  // Sticky fail, cleared while the collar is deselected
+  always_ff @(posedge clk) begin
+    bist_fail <= command[SELECT] & (bist_fail | mismatch);
+  end
+
+endmodule
