@@ -1,0 +1,22 @@
+# ------------------------------------------------------------------------------
+# board.sdc    Board loads, pad drive and on-chip variation
+# ------------------------------------------------------------------------------
+
+# ------------------------------------------------------------------------------
+# Pad drive and board loads
+# ------------------------------------------------------------------------------
+
+set_input_transition 1.0 [all_inputs]
+
+set_load 10.0 [get_ports {link_out_data[*] link_out_fs link_out_clk}]
+set_load 10.0 [get_ports {spi_sclk spi_cs_n spi_io[*]}]
+set_load  5.0 [get_ports irq]
+
+# ------------------------------------------------------------------------------
+# On-chip variation
+# ------------------------------------------------------------------------------
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
