@@ -251,7 +251,8 @@ Bits     Field          Kinds and content
 
 The sequence number counts the takes accepted into the queue since the core
 left reset, modulo 256, and the first take accepted has number 0. A dropped
-TAKE write gets no number.
+TAKE write gets no number. The sweep after BIST deletes the queued takes but
+keeps the count, so a number is not reused until it wraps.
 
 The reports of one take are written in the order given in the following
 table, and the reports of different takes in take order. A REFUSED report
@@ -352,8 +353,9 @@ A write takes effect after edge 10, and further edges are ignored. A write
 that ends before edge 10 has no effect. In a read, the chip drives ``spi_io``
 from just after edge 10 until ``spi_cs_n`` rises. A read with answered = 0
 returns data 0 and had no side effect. SPI registers always answer, and a core
-register answers while the core is ready (section 6). Transactions take effect
-in the order they are sent, so a read sees every earlier write.
+register answers while the core is ready (section 6). ``spi_cs_n`` stays high
+for at least one ``spi_sclk`` period between transactions. Transactions then
+take effect in the order they are sent, so a read sees every earlier write.
 
 4.2 Register map
 ----------------
@@ -494,37 +496,39 @@ With ``scan_en`` = 1 as well, the chip shifts 16 scan chains. Chain i enters at
 The outcome where requests meet on one address or resource is given in the
 following table.
 
-===========================================  ================================================================
-Case                                         Outcome
-===========================================  ================================================================
-two takes to one destination                 Both are placed as two routes. A release removes the one at its
-                                             placement only. The host must not route two sources to one
-                                             destination.
-release of a route that a queued take moves  The release is served after the move, finds another destination
-                                             or none at its placement, and is STALE. The host sends it again
-                                             with the placement of the MOVED report.
-replace of a moved or released route         STALE only, no add.
-mirror write during a take                   Applied after the take ends, so the take sees the row as it was.
-mirror write and takes not yet started       The order is free. A host that needs an order waits for
-                                             CORE_STATUS[19] = 0.
-mirror write that clears a written slot      The bit stays 1 and a REFUSED report is written, until the hold
-                                             frames after the next swap have ended.
-mirror write while one is pending            The MIRROR_DATA_LO write is dropped, and the pending write is
-                                             unchanged.
-MIRROR_ROW or MIRROR_DATA_HI write           Not allowed while a mirror write is pending.
-TAKE write to a full queue                   Dropped, CORE_STATUS[18] set, no sequence number used.
-TAKE write while the engine is stopped       Queued and served after the stop.
-marker event during a take                   The take ends normally and the swap follows at the next frame
-                                             start.
-SPI transaction while ``rst_n`` is low       No effect, ``spi_io`` not driven.
-core access during a core reset              Read: answered = 0, data 0, no side effect. Write: dropped,
-                                             SPI_STATUS[2] set. SPI registers answer normally. The same holds
-                                             during every clearing sweep.
-core access just after a core reset          Not ready until the sweep has ended, then normal from the first
-                                             access.
-REPORT_LO read of an empty FIFO              Reads 0 and removes nothing.
-BIST while routes are live                   Allowed. Outputs send 0 from the start, and every route, grant,
-                                             take and report is deleted.
-core reset during BIST                       BIST stops, BIST_STATUS returns to 0 and the sweep follows the
-                                             reset.
-===========================================  ================================================================
+================================================  ================================================================
+Case                                              Outcome
+================================================  ================================================================
+two takes to one destination                      Both are placed as two routes. A release removes the one at its
+                                                  placement only. The host must not route two sources to one
+                                                  destination.
+release of a route that a queued take moves       The release is served after the move, finds another destination
+                                                  or none at its placement, and is STALE. The host sends it again
+                                                  with the placement of the MOVED report.
+replace of a moved or released route              STALE only, no add.
+mirror write during a take                        Applied after the take ends, so the take sees the row as it was.
+mirror write and takes not yet started            The order is free. A host that needs an order waits for
+                                                  CORE_STATUS[19] = 0.
+mirror write that clears a written slot           The bit stays 1 and a REFUSED report is written, until the hold
+                                                  frames after the next swap have ended.
+mirror write while one is pending                 The MIRROR_DATA_LO write is dropped, and the pending write is
+                                                  unchanged.
+MIRROR_ROW or MIRROR_DATA_HI write while pending  The pending write keeps the row and data it was queued with. A
+                                                  read-back started then may see the row before or after that
+                                                  write.
+TAKE write to a full queue                        Dropped, CORE_STATUS[18] set, no sequence number used.
+TAKE write while the engine is stopped            Queued and served after the stop.
+marker event during a take                        The take ends normally and the swap follows at the next frame
+                                                  start.
+SPI transaction while ``rst_n`` is low            No effect, ``spi_io`` not driven.
+core access during a core reset                   Read: answered = 0, data 0, no side effect. Write: dropped,
+                                                  SPI_STATUS[2] set. SPI registers answer normally. The same holds
+                                                  during every clearing sweep.
+core access just after a core reset               Not ready until the sweep has ended, then normal from the first
+                                                  access.
+REPORT_LO read of an empty FIFO                   Reads 0 and removes nothing.
+BIST while routes are live                        Allowed. Outputs send 0 from the start, and every route, grant,
+                                                  take and report is deleted.
+core reset during BIST                            BIST stops, BIST_STATUS returns to 0 and the sweep follows the
+                                                  reset.
+================================================  ================================================================

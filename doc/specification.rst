@@ -298,6 +298,8 @@ core  link  staged words and their load flag, group enables, output link
             enables
 SPI   core  register command, address and write data, soft reset requests
 core  SPI   read data, answered, core ready
+SPI   link  link reset request
+link  SPI   link ready
 ====  ====  =============================================================
 
 
@@ -378,16 +380,18 @@ macros at most 40% of the full-load figure.
 ---------------------
 
 A side of the pad ring holds 22 pads of 80 um between two corner cells of
-180 um, which is 2,120 um. The kit places the 70 um bond pads outside the pad
-cells and needs 70 um for the seal ring, so the die side is at least 2,400 um.
-The die is 2,430 um square, which leaves 30 um of I/O filler in each pad row.
-From the die edge inward, each side holds the seal ring (70 um), the bond pads
-(70 um), the pad cells (180 um) and a 40 um gap, 360 um in all, which leaves a
-core of 1,710 um square.
+180 um. The kit places the 70 um bond pads outside the pad cells and needs
+70 um for the seal ring, so each side of the die holds 2 x (70 + 70 + 180) um
+of ring, 1,760 um of pads and at least 1 um of I/O filler beside every pad.
+That is 2,423 um, rounded up to 2,430 um so that pads and fillers stay on whole
+microns. From the die edge inward, each side holds the seal ring, the bond pads,
+the pad cells and a 40 um gap, 360 um in all, which leaves a core of 1,710 um
+square.
 
-The core is sized for a starting utilization of 53%, counted as the cell area
-after scan insertion plus the macro area, over the core area less the 300 x 300
-um keep-out. The macro areas are given in the following table.
+The core must also hold the cells at a starting utilization of 53%, counted as
+the cell area after scan insertion plus the macro area, over the core area
+less the 300 x 300 um keep-out. The macro areas are given in the following
+table.
 
 ======  ===============  =====  ==========
 Macro   Size (um)        Count  Area (um2)
@@ -398,11 +402,12 @@ Macro   Size (um)        Count  Area (um2)
 total                    11     752,738
 ======  ===============  =====  ==========
 
-A core of 1,710 um gives 2,924,100 um2, less 90,000 um2 of keep-out, and 53% of
+A core of 1,710 um has 2,924,100 um2, less 90,000 um2 of keep-out, and 53% of
 that is 1,502,000 um2. This leaves about 749,000 um2 for cells after scan
-insertion, which is the planned 32,000 cells at an average of 23 um2 with scan
-flops of 63.5 um2. The side is set again from the first synthesis so that the
-ratio is 53%, and the die follows it with the same 720 um of ring.
+insertion, which the planned 32,000 cells fit at an average of 23 um2 with
+scan flops of 63.5 um2. The floorplan computes both sizes from the synthesized
+netlist and takes the larger, so the pad ring sets the die unless the cells
+need more, and the core follows with the same 360 um of ring on each side.
 
 9.2 Placement
 -------------
