@@ -6,10 +6,8 @@ module spi_registers (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_enable,
-  input  logic        command_valid,
-  input  logic        command_read,
-  input  logic [6:0]  command_address,
   input  logic [6:0]  address,
+  input  logic        read_request,
   input  logic        write_valid,
   input  logic [31:0] write_data,
   output logic [35:0] read_response,
@@ -85,7 +83,7 @@ module spi_registers (
   // Reads go to the core whatever its state, so that the first command after
   // rst_n is not refused on a stale ready view. Writes check the view, which
   // the edges before edge 10 have refreshed.
-  assign core_read    = command_valid && command_read && command_address[6:4] != 3'd0;
+  assign core_read    = read_request && address[6:4] != 3'd0;
   assign core_write   = write_valid && address[6:4] != 3'd0;
   assign request_load = core_read || (core_write && core_ready_sync);
   assign acknowledged = acknowledge_sync == request_toggle;
@@ -113,7 +111,7 @@ module spi_registers (
       request_data    <= '0;
     end else if (core_read) begin
       request_write   <= 1'b0;
-      request_address <= command_address;
+      request_address <= address;
     end else begin
       request_write   <= 1'b1;
       request_address <= address;

@@ -11,10 +11,8 @@ module spi_slave (
   input  logic [3:0]  io_in,
   output logic [3:0]  io_out,
   output logic        io_enable,
-  output logic        command_valid,
-  output logic        command_read,
-  output logic [6:0]  command_address,
   output logic [6:0]  address,
+  output logic        read_request,
   output logic        write_valid,
   output logic [31:0] write_data,
   input  logic [35:0] read_response
@@ -63,14 +61,13 @@ module spi_slave (
     end
   end
 
-  // Strobes name the coming edge: edge 2 ends the command, edge 10 the data
-  assign command_valid   = edge_count == 5'd1;
-  assign command_read    = command_high[3];
-  assign command_address = {command_high[2:0], io_in};
-
-  assign address     = command[6:0];
-  assign write_valid = edge_count == 5'd9 && !command[7];
-  assign write_data  = {data_shift, io_in};
+  // Strobes name the coming edge. A read asks the core at edge 3 rather than
+  // edge 2, so that the answer to a write in the transaction before has passed
+  // the acknowledge synchronizer by then, with the clock stopped in between.
+  assign address      = command[6:0];
+  assign read_request = edge_count == 5'd2 && command[7];
+  assign write_valid  = edge_count == 5'd9 && !command[7];
+  assign write_data   = {data_shift, io_in};
 
   assign read_load = edge_count == 5'd9 && command[7];
 

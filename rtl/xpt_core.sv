@@ -41,10 +41,8 @@ module xpt_core #(
   logic        link_rst_n;
 
   // SPI transaction
-  logic        command_valid;
-  logic        command_read;
-  logic [6:0]  command_address;
   logic [6:0]  address;
+  logic        read_request;
   logic        write_valid;
   logic [31:0] write_data;
   logic [35:0] read_response;
@@ -190,10 +188,8 @@ module xpt_core #(
     .io_in           (spi_io_in),
     .io_out          (spi_io_out),
     .io_enable       (spi_io_enable),
-    .command_valid   (command_valid),
-    .command_read    (command_read),
-    .command_address (command_address),
     .address         (address),
+    .read_request    (read_request),
     .write_valid     (write_valid),
     .write_data      (write_data),
     .read_response   (read_response)
@@ -203,10 +199,8 @@ module xpt_core #(
     .clk                (spi_clock),
     .rst_n              (rst_n),
     .test_enable        (scan_en),
-    .command_valid      (command_valid),
-    .command_read       (command_read),
-    .command_address    (command_address),
     .address            (address),
+    .read_request       (read_request),
     .write_valid        (write_valid),
     .write_data         (write_data),
     .read_response      (read_response),
