@@ -28,6 +28,8 @@ module bist_collar #(
   localparam int DATA   = 9;
 
   logic [13:0] command;
+  logic        select_change;
+  logic        changing;
   logic        in_range;
   logic        check_issued;
   logic        expect_issued;
@@ -38,8 +40,20 @@ module bist_collar #(
   // Command register beside the macro
   // The broadcast command crosses the die, so it gets one full cycle to arrive
   // and then drives the macro pins straight from this register.
+  // A change of select takes two cycles here: one with the old select and no
+  // access, then the new select with no access. The macro is then disabled
+  // next to every A_BIST_EN change, also when a core reset cuts BIST short.
+  assign select_change = bist_command[SELECT] != command[SELECT];
+
   always_ff @(posedge clk) begin
-    command <= bist_command;
+    changing <= select_change && !changing;
+    if (select_change && !changing) begin
+      command <= {command[SELECT], 1'b0, bist_command[11:0]};
+    end else if (changing) begin
+      command <= {bist_command[SELECT], 1'b0, bist_command[11:0]};
+    end else begin
+      command <= bist_command;
+    end
   end
 
   assign in_range        = 10'(command[8:0]) < 10'(WORDS);

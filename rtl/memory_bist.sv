@@ -29,8 +29,13 @@ module memory_bist (
   } state_t;
 
   // A read lands in the collar's fail flag 4 cycles after it leaves here, and
-  // the flags are registered once more on their way back.
+  // the flags are registered once more on their way back. The collars take
+  // two cycles to apply a select change, with no access in either, so select
+  // is held that long with no access on entry, and the functional side waits
+  // as long again on exit.
   localparam logic [3:0] DRAIN_CYCLES = 4'd8;
+  localparam logic [3:0] ENTER_CYCLES = 4'd2;
+  localparam logic [3:0] LEAVE_CYCLES = 4'd4;
 
   state_t      state;
   logic [8:0]  address;
@@ -88,25 +93,33 @@ module memory_bist (
       case (state)
         IDLE: begin
           if (start) begin
-            state <= ENTER;
+            state      <= ENTER;
+            wait_count <= '0;
           end
         end
 
         ENTER: begin
-          state       <= ELEMENT_0;
-          address     <= '0;
-          write_phase <= 1'b0;
+          wait_count <= wait_count + 4'd1;
+          if (wait_count == ENTER_CYCLES - 4'd1) begin
+            state       <= ELEMENT_0;
+            address     <= '0;
+            write_phase <= 1'b0;
+          end
         end
 
         DRAIN: begin
           wait_count <= wait_count + 4'd1;
           if (wait_count == DRAIN_CYCLES) begin
-            state <= LEAVE;
+            state      <= LEAVE;
+            wait_count <= '0;
           end
         end
 
         LEAVE: begin
-          state <= IDLE;
+          wait_count <= wait_count + 4'd1;
+          if (wait_count == LEAVE_CYCLES - 4'd1) begin
+            state <= IDLE;
+          end
         end
 
         default: begin
@@ -153,9 +166,7 @@ module memory_bist (
   // Command
   // ---------------------------------------------------------------------------
 
-  // Select stays up with no access for one cycle after it rises (ENTER) and
-  // through the drain before it falls, so no macro is enabled next to an
-  // A_BIST_EN change.
+  // Select is up with no access on entry and through the drain
   assign select        = state != IDLE && state != LEAVE;
   assign enable        = in_march;
   assign command_write = in_march && has_write && (write_phase || !has_read);
@@ -189,7 +200,7 @@ module memory_bist (
       pass     <= '0;
       finished <= 1'b0;
     end else begin
-      finished <= state == LEAVE;
+      finished <= state == LEAVE && wait_count == LEAVE_CYCLES - 4'd1;
       if (start && state == IDLE) begin
         running <= 1'b1;
         done    <= 1'b0;
