@@ -58,9 +58,9 @@ south  reserved, IOVDD, IOVSS, ``test_mode``, IOVDD, IOVSS,
        and IOVSS alternating (10 pads)
 =====  ================================================================
 
-The two reserved pads sit next to the 300 x 300 um keep-out at the southwest
-corner of the core, which is left for the process monitor. They have no
-connection to the core.
+The two reserved pads are analog pad cells (sg13g2_IOPadAnalog) next to the
+300 x 300 um keep-out at the southwest corner of the core, which is left for
+the process monitor. They have no connection to the core.
 
 
 3 Clocks
