@@ -1,0 +1,1055 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# gen_cases.py    Writes the testbench command streams in tests/cases
+# -----------------------------------------------------------------------------
+
+import random
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
+
+from xpt_model import (ADD, BLOCKED, EGRESSES, MAX_MOVES, MIDDLES, PLACEMENTS, QUEUE_DEPTH, RELEASE, REPLACE,
+                       REPORT_ROOM, RESERVED, SLOTS, Engine, describe, egress_of, middle_of, placement,
+                       row_of, slot_of)
+
+CASES = Path(__file__).resolve().parent / "cases"
+
+CORE_PS = 8695
+LINK_PS = 10172
+GROUP_WAIT_LINK = 2112
+
+# Registers
+ID = 0x00
+RESET_CONTROL = 0x01
+SPI_STATUS = 0x02
+SPI_STATUS_CLEAR = 0x03
+CORE_STATUS = 0x10
+CORE_CONTROL = 0x11
+TAKE = 0x12
+TAKE_PLACEMENT = 0x13
+REPORT_HI = 0x14
+REPORT_LO = 0x15
+TAKE_CYCLES = 0x16
+MIRROR_ROW = 0x18
+MIRROR_DATA_HI = 0x19
+MIRROR_DATA_LO = 0x1A
+BIST_CONTROL = 0x1C
+BIST_STATUS = 0x1D
+CHIP_ID = 0x4B585054
+
+# Commands of the bench
+END = 0x00
+WRITE = 0x01
+READ = 0x02
+POLL = 0x03
+WAIT_CORE = 0x04
+WAIT_LINK = 0x05
+WAIT_FRAMES = 0x06
+WAIT_IRQ = 0x07
+ALIGN = 0x08
+MARKER = 0x09
+SHADOW = 0x0A
+CLEAR_EXPECT = 0x0B
+CHECK = 0x0C
+REPORT = 0x0D
+TAKE_CHECK = 0x0E
+MARK = 0x0F
+RESET_PIN = 0x10
+ABORT = 0x11
+LINKS = 0x12
+TAKE_MAXIMUM = 0x14
+TIMEOUT = 0x17
+NOTE = 0x18
+
+# Checker modes: [0] data, [1] data must be 0, [2] frame sync, [3] frame sync must be 0
+CHECK_OFF = 0b0000
+CHECK_ALL_ZERO = 0b1111
+CHECK_ZERO_DATA = 0b0111
+CHECK_BIST = 0b0011
+CHECK_NORMAL = 0b0101
+
+# Take classes for TAKE_CHECK and TAKE_MAXIMUM
+PLACE_CLASS = 0
+REPACK_CLASS = 1
+OTHER_CLASS = 2
+
+# Marks
+SALVO_START = 1
+SALVO_END = 2
+POWER_FROM = 3
+POWER_TO = 4
+
+STATUS_OK = 0b0011
+STATUS_FULL_MASK = 0b1111
+QUEUE_LEVEL = 0xFF
+REPORT_LEVEL = 0xFF << 8
+ENGINE_BUSY = 1 << 16
+SWAP_PENDING = 1 << 17
+TAKE_OVERFLOW = 1 << 18
+MIRROR_PENDING = 1 << 19
+READ_BACK_READY = 1 << 20
+HOLD_BUSY = 1 << 21
+PAGE = 1 << 22
+
+# Marker placed in the middle of a frame, far from the ambiguous slots 62 and 63
+MARKER_MIDFRAME_PS = 1000 * LINK_PS
+# Edge 10 of a TAKE write ahead of the output frame start, so that it leaves the queue before the blackout
+TAKE_LEAD_CORE = 217
+
+
+def full(value, width=32):
+    return value & ((1 << width) - 1)
+
+
+# -----------------------------------------------------------------------------
+# Command stream builder
+# -----------------------------------------------------------------------------
+
+class Case:
+    def __init__(self, name, title, timeout_us):
+        self.name = name
+        self.title = title
+        self.lines = []
+        self.engine = Engine()
+        self.fifo = []
+        self.queue = []
+        self.page = 0
+        self.irq_enabled = False
+        self.mirror_image = [0] * 256
+        self.emit(TIMEOUT, d=timeout_us)
+
+    # -------------------------------------------------------------------------
+    # Raw commands
+    # -------------------------------------------------------------------------
+
+    def emit(self, code, a=0, b=0, c=0, d=0, comment=None):
+        word = code << 120 | full(a, 24) << 96 | full(b) << 64 | full(c) << 32 | full(d)
+        text = f"{word:032x}"
+        if comment:
+            text += f"  // {comment}"
+        self.lines.append(text)
+
+    def note(self, number, comment):
+        self.emit(NOTE, d=number, comment=comment)
+
+    def write(self, address, data, comment=None):
+        self.emit(WRITE, a=address, d=data, comment=comment)
+
+    def read(self, address, data=0, mask=0xFFFFFFFF, status=STATUS_OK, status_mask=STATUS_FULL_MASK, comment=None):
+        self.emit(READ, a=address | status << 8 | status_mask << 12, c=mask, d=data, comment=comment)
+
+    def poll(self, address, data, mask, status=STATUS_OK, status_mask=STATUS_FULL_MASK, timeout=200000,
+             comment=None):
+        self.emit(POLL, a=address | status << 8 | status_mask << 12, b=timeout, c=mask, d=data, comment=comment)
+
+    def wait_core(self, cycles):
+        self.emit(WAIT_CORE, d=cycles)
+
+    def wait_link(self, cycles):
+        self.emit(WAIT_LINK, d=cycles)
+
+    def wait_frames(self, frames):
+        self.emit(WAIT_FRAMES, d=frames)
+
+    def check(self, mode, frame_sync_skip=0, data_skip=0):
+        self.emit(CHECK, b=frame_sync_skip | data_skip << 8, d=mode)
+
+    def mark(self, number):
+        self.emit(MARK, a=number)
+
+    def links(self, mask):
+        self.emit(LINKS, d=mask)
+
+    # -------------------------------------------------------------------------
+    # Chip level
+    # -------------------------------------------------------------------------
+
+    def power_up(self, low_core_cycles=40):
+        self.emit(RESET_PIN, d=low_core_cycles)
+        self.reset_model()
+        self.read(ID, CHIP_ID, status=0b0001, status_mask=0b1101, comment="first command after rst_n")
+        self.read(RESET_CONTROL, 0, status=0b0001, status_mask=0b1101)
+        self.wait_until_ready()
+        self.check(CHECK_NORMAL, 2, 2)
+        self.emit(CLEAR_EXPECT)
+
+    def reset_model(self, keep_sequence=False):
+        self.engine.reset(keep_sequence)
+        self.fifo = []
+        self.queue = []
+        self.page = 0
+        self.irq_enabled = False
+        self.mirror_image = [0] * 256
+
+    def wait_until_ready(self):
+        self.poll(SPI_STATUS, 0b011, 0b011, status=0b0011, status_mask=0b1111, comment="core and link ready")
+
+    def enable_irq(self):
+        self.write(CORE_CONTROL, 1)
+        self.irq_enabled = True
+
+    def status_check(self, comment=None):
+        self.read(CORE_STATUS, self.page << 22 | len(self.fifo) << 8,
+                  QUEUE_LEVEL | REPORT_LEVEL | ENGINE_BUSY | SWAP_PENDING | TAKE_OVERFLOW | MIRROR_PENDING | PAGE,
+                  comment=comment)
+
+    def quiesce(self, timeout=400000):
+        assert not self.queue, (self.name, "takes still wait for report room")
+        self.poll(CORE_STATUS, 0, QUEUE_LEVEL | ENGINE_BUSY | MIRROR_PENDING, timeout=timeout, comment="engine idle")
+
+    # -------------------------------------------------------------------------
+    # Mirror
+    # -------------------------------------------------------------------------
+
+    def mirror_write(self, row, value):
+        assert not self.queue and len(self.fifo) < QUEUE_DEPTH
+        self.write(MIRROR_ROW, row)
+        self.write(MIRROR_DATA_HI, value >> 32)
+        self.write(MIRROR_DATA_LO, value & 0xFFFFFFFF)
+        self.fifo += self.engine.mirror_write(row, value)
+        self.mirror_image[row] = self.engine.mirror[row]
+        self.poll(CORE_STATUS, 0, MIRROR_PENDING, comment=f"mirror row {row:#04x} written")
+
+    def grant(self, grants):
+        """Sets the bits of {row: bits} in the mirror, one write a changed row."""
+        rows = {}
+        for row, bits in grants.items():
+            rows[row] = self.mirror_image[row] | bits
+        for row in sorted(rows):
+            if rows[row] != self.mirror_image[row]:
+                self.mirror_write(row, rows[row])
+
+    def read_back(self, row, value):
+        self.write(MIRROR_ROW, row)
+        self.poll(CORE_STATUS, READ_BACK_READY, READ_BACK_READY)
+        self.read(MIRROR_DATA_HI, value >> 32)
+        self.read(MIRROR_DATA_LO, value & 0xFFFFFFFF)
+
+    # -------------------------------------------------------------------------
+    # Takes and reports
+    # -------------------------------------------------------------------------
+
+    def take(self, kind, place=0, source=0, dest=0, unique=True, defer=False, comment=None):
+        if kind != ADD:
+            self.write(TAKE_PLACEMENT, place)
+        self.write(TAKE, kind << 24 | source << 14 | dest, comment=comment)
+        self.queue.append((kind, place, source, dest, unique))
+        if defer:
+            return None
+        return self.serve()
+
+    def serve(self):
+        """Runs queued takes as the engine would: in order, while the FIFO has room for five reports."""
+        outcome = None
+        while self.queue and QUEUE_DEPTH - len(self.fifo) >= REPORT_ROOM:
+            kind, place, source, dest, unique = self.queue.pop(0)
+            outcome = self.engine.take(kind, place, source, dest, unique)
+            for where, entry in outcome.writes:
+                self.emit(SHADOW, a=where, d=entry.valid << 14 | entry.hold << 11 | entry.source)
+            self.fifo += outcome.reports
+        return outcome
+
+    def read_reports(self, count=None, low_only=False):
+        assert self.irq_enabled
+        count = len(self.fifo) if count is None else count
+        for _ in range(count):
+            word = self.fifo.pop(0)
+            self.emit(REPORT, a=int(low_only), c=word >> 32, d=word & 0xFFFFFFFF, comment=describe(word))
+            self.serve()
+
+    def drain(self):
+        while self.queue or self.fifo:
+            self.read_reports()
+        self.quiesce()
+
+    def measured_take(self, kind, place=0, source=0, dest=0, limit=None, expect_moves=None, comment=None):
+        assert self.irq_enabled and not self.fifo and not self.queue
+        outcome = self.take(kind, place, source, dest, comment=comment)
+        group_wait = outcome.group_wait
+        blocked = outcome.reports[-1] >> 61 == BLOCKED
+        if blocked or kind != ADD:
+            klass, bound = OTHER_CLASS, 128
+        elif outcome.repack:
+            klass, bound = REPACK_CLASS, 128
+        else:
+            klass, bound = PLACE_CLASS, 24
+        if expect_moves is not None:
+            assert outcome.moves == expect_moves, (self.name, comment, outcome.moves, expect_moves)
+        timeout = 6000 + (4000 if group_wait else 0)
+        self.emit(WAIT_IRQ, a=1, d=timeout)
+        self.emit(TAKE_CHECK, a=klass | group_wait << 2, b=limit or bound)
+        self.read_reports()
+        return outcome
+
+    def take_maximum(self, klass, bound, last=False):
+        self.emit(TAKE_MAXIMUM, a=klass | int(last) << 4, b=bound)
+
+    def place_routes(self, routes, measured=False):
+        """Places [(placement, source, dest)] where the mirror lets first-fit put them, and checks that."""
+        grants = {}
+        for where, source, dest in routes:
+            row = row_of(middle_of(where), egress_of(dest))
+            grants[row] = grants.get(row, 0) | 1 << slot_of(where)
+        self.grant(grants)
+        for where, source, dest in sorted(routes, key=lambda route: route[0]):
+            if measured:
+                outcome = self.measured_take(ADD, 0, source, dest)
+            else:
+                outcome = self.take(ADD, 0, source, dest)
+            assert outcome is not None and outcome.writes and outcome.writes[-1][0] == where, \
+                (self.name, where, source, dest, outcome and [describe(word) for word in outcome.reports])
+            if not measured:
+                self.emit(WAIT_IRQ, a=1, d=6000 if not outcome.group_wait else 10000)
+                self.read_reports()
+
+    def bulk_adds(self, routes, batch=8):
+        """Many adds, checked through REPORT_LO and the link monitors."""
+        for start in range(0, len(routes), batch):
+            for where, source, dest in routes[start:start + batch]:
+                outcome = self.take(ADD, 0, source, dest)
+                assert outcome.writes[-1][0] == where, (self.name, where, [describe(w) for w in outcome.reports])
+            self.quiesce()
+            self.read_reports(low_only=True)
+
+    def marker(self, offset_ps=MARKER_MIDFRAME_PS, aligned=False, soonest=False, comment=None):
+        ambiguous = offset_ps <= 64 * LINK_PS
+        if ambiguous and self.engine.shadow_written:
+            assert self.engine.frame_zero_differs(), (self.name, "swap at an ambiguous marker is not visible")
+        swapped = self.engine.swap()
+        self.emit(MARKER, a=int(swapped) | int(aligned) << 1 | int(soonest) << 2, d=offset_ps, comment=comment)
+        if swapped:
+            self.page ^= 1
+            self.poll(CORE_STATUS, self.page << 22, SWAP_PENDING | HOLD_BUSY | PAGE, timeout=400000,
+                      comment="hold frames and copy-forward done")
+        return swapped
+
+    def core_reset(self, first_access=None):
+        self.write(RESET_CONTROL, 1, comment="core reset")
+        self.wait_link(64)
+        self.check(CHECK_ZERO_DATA)
+        self.read(CORE_STATUS, 0, status=0b0000, comment="not ready during core reset")
+        self.write(RESET_CONTROL, 0)
+        self.reset_model()
+        self.emit(CLEAR_EXPECT)
+        self.wait_until_ready()
+        if first_access:
+            first_access()
+        self.check(CHECK_NORMAL)
+
+    def finish(self):
+        self.read(SPI_STATUS, 0b011, 0b111, status=0b0011, comment="no write dropped")
+        self.emit(END)
+
+    def save(self):
+        CASES.mkdir(exist_ok=True)
+        path = CASES / f"{self.name}.hex"
+        header = [f"// {self.name}.hex    Generated by tests/gen_cases.py: {self.title}",
+                  "// " + "-" * 77]
+        path.write_text("\n".join(header + self.lines) + "\n")
+        return path
+
+
+# -----------------------------------------------------------------------------
+# Occupancies
+# -----------------------------------------------------------------------------
+
+class Gadget:
+    """Routes and grants for one take toward `egresses[0]` that needs exactly len(slots) - 1 moves.
+
+    slots[j] holds the route of egress egresses[j + 1] for j < k, and slots[k] is the free end.
+    """
+
+    def __init__(self, egresses, slots, sources, channel):
+        self.egresses = egresses
+        self.slots = slots
+        self.moves = len(slots) - 1
+        self.routes = []
+        for index in range(self.moves):
+            egress = egresses[index + 1]
+            self.routes.append((slots[index], sources[index], egress << 10 | channel + index))
+        self.take_source = sources[self.moves]
+        self.take_dest = egresses[0] << 10 | channel + 8
+
+    def chain_grants(self):
+        grants = {}
+        first = self.slots[0]
+        grants[row_of(middle_of(first), self.egresses[0])] = 1 << slot_of(first)
+        for index in range(1, self.moves + 1):
+            where = self.slots[index]
+            row = row_of(middle_of(where), self.egresses[index])
+            grants[row] = grants.get(row, 0) | 1 << slot_of(where)
+        return grants
+
+
+def merge(*grant_maps):
+    merged = {}
+    for grants in grant_maps:
+        for row, bits in grants.items():
+            merged[row] = merged.get(row, 0) | bits
+    return merged
+
+
+def chain_slots(middles, slot):
+    return [placement(middle, slot) for middle in middles]
+
+
+def source_cycle(group, start=0):
+    """Sources of one group, one per channel, starting at `start`."""
+    index = start
+    while True:
+        yield group << 8 | index % 256
+        index += 1
+
+
+# -----------------------------------------------------------------------------
+# Runs
+# -----------------------------------------------------------------------------
+
+def common_start(case):
+    case.power_up()
+    case.enable_irq()
+    case.links(0xFFFF)
+
+
+def gadget_field(case, gadgets):
+    """Places the gadget routes, swaps them on air and then grants the chains."""
+    routes = [route for gadget in gadgets for route in gadget.routes]
+    case.place_routes(routes)
+    case.marker(comment="gadget routes on air")
+    case.grant(merge(*(gadget.chain_grants() for gadget in gadgets)))
+
+
+def run_idle():
+    case = Case("idle", "links clocked, no routes", 2000)
+    common_start(case)
+    case.wait_frames(2)
+    case.mark(POWER_FROM)
+    case.wait_frames(8)
+    case.mark(POWER_TO)
+    case.status_check("idle status")
+    case.finish()
+    return case
+
+
+def full_load_routes(rng, gadget_slots):
+    """Bulk routes for every slot but the gadget's: slot (m, t) granted toward one egress."""
+    sources = list(range(1024))
+    rng.shuffle(sources)
+    routes = []
+    for where in range(PLACEMENTS):
+        if where in gadget_slots:
+            continue
+        middle, slot = middle_of(where), slot_of(where)
+        egress = (middle * 5 + slot) % 11
+        routes.append((where, sources.pop(), egress << 10 | where))
+    return routes, sources
+
+
+def run_full_load():
+    rng = random.Random(11)
+    case = Case("full_load", "1,024 routes, a 32-take salvo, core reset at full load", 9000)
+    common_start(case)
+
+    # Four-move gadget on egresses 11 to 15, placed in the first field
+    gadget_slots = chain_slots([2, 7, 12, 4, 9], 63)
+    bulk, spare = full_load_routes(rng, set(gadget_slots))
+    gadget = Gadget([11, 12, 13, 14, 15], gadget_slots, spare, 0x380)
+
+    case.note(1, "gadget routes")
+    case.place_routes(gadget.routes, measured=True)
+    case.marker(comment="gadget routes on air")
+
+    # Bulk of the load in the second field, so that its routes are never move candidates
+    case.note(2, "bulk mirror")
+    grants = {}
+    for where, source, dest in bulk:
+        row = row_of(middle_of(where), egress_of(dest))
+        grants[row] = grants.get(row, 0) | 1 << slot_of(where)
+    case.grant(grants)
+    case.note(3, "bulk adds")
+    case.bulk_adds(sorted(bulk, key=lambda route: route[0]))
+    case.take_maximum(PLACE_CLASS, 24)
+
+    case.note(4, "four-move repack to full load")
+    case.grant(gadget.chain_grants())
+    case.measured_take(ADD, 0, gadget.take_source, gadget.take_dest, expect_moves=4)
+    case.marker(comment="full load on air")
+    case.wait_frames(1)
+
+    # Salvo of replaces: new sources to the same destinations
+    case.note(5, "salvo")
+    case.mark(POWER_FROM)
+    everything = [(where, entry.source) for where, entry in enumerate(case.engine.shadow) if entry.valid]
+    chosen = rng.sample(everything, 32)
+    case.mark(SALVO_START)
+    for where, source in chosen:
+        dest = case.engine.table[where][1]
+        new_source = (source + 0x155) % 1024
+        case.take(REPLACE, where, new_source, dest)
+    case.drain()
+    case.mark(SALVO_END)
+    case.take_maximum(OTHER_CLASS, 128)
+    case.marker(comment="salvo on air")
+    case.wait_frames(3)
+    case.mark(POWER_TO)
+
+    # Core reset alone at full load
+    case.note(6, "core reset at full load")
+
+    def first_access():
+        case.write(TAKE, ADD << 24 | 0x012 << 14 | 0x0400, comment="first access after the core reset")
+        case.queue.append((ADD, 0, 0x012, 0x0400, True))
+        case.read(CORE_STATUS, 1, QUEUE_LEVEL | REPORT_LEVEL | PAGE | TAKE_OVERFLOW, comment="add waits for its group")
+        case.serve()
+        case.enable_irq()
+        case.emit(WAIT_IRQ, a=1, d=12000)
+        case.read_reports()
+
+    case.core_reset(first_access)
+    case.wait_frames(3)
+    case.finish()
+    return case
+
+
+def run_quarter_load():
+    rng = random.Random(12)
+    case = Case("quarter_load", "4 input links, 256 routes", 5000)
+    case.power_up()
+    case.enable_irq()
+    case.links(0x000F)
+    sources = list(range(256))
+    rng.shuffle(sources)
+    routes = []
+    for where in range(256):
+        egress = where % 16
+        routes.append((where, sources[where], egress << 10 | where))
+    grants = {}
+    for where, source, dest in routes:
+        row = row_of(middle_of(where), egress_of(dest))
+        grants[row] = grants.get(row, 0) | 1 << slot_of(where)
+    case.grant(grants)
+    case.bulk_adds(routes)
+    case.take_maximum(PLACE_CLASS, 24)
+    case.marker(comment="quarter load on air")
+    case.wait_frames(1)
+    case.mark(POWER_FROM)
+    case.mark(SALVO_START)
+    for where in rng.sample(range(256), 8):
+        dest = case.engine.table[where][1]
+        case.take(REPLACE, where, (case.engine.table[where][0] + 37) % 256, dest)
+    case.drain()
+    case.mark(SALVO_END)
+    case.marker(comment="replaces on air")
+    case.wait_frames(4)
+    case.mark(POWER_TO)
+    case.finish()
+    return case
+
+
+def run_chains():
+    case = Case("chains", "chains of 1 to 4 moves, stale release, refused mirror writes", 6000)
+    common_start(case)
+
+    # Chains of 1 to 4 moves, each on its own egresses
+    case.note(1, "chains of 1 to 4 moves")
+    gadgets = [
+        Gadget([0, 1], chain_slots([3, 8], 10), [0x010, 0x011], 0x100),
+        Gadget([2, 3, 4], chain_slots([5, 1, 14], 20), [0x020, 0x021, 0x022], 0x200),
+        Gadget([5, 6, 7, 8], chain_slots([9, 2, 11, 6], 30), [0x030, 0x031, 0x032, 0x033], 0x300),
+        Gadget([9, 10, 11, 12, 13], chain_slots([0, 13, 4, 10, 15], 40), [0x040, 0x041, 0x042, 0x043, 0x044],
+               0x380),
+    ]
+    gadget_field(case, gadgets)
+    for gadget in gadgets:
+        case.measured_take(ADD, 0, gadget.take_source, gadget.take_dest, expect_moves=gadget.moves)
+    case.marker(comment="chains switch, one move a frame")
+    case.wait_frames(2)
+
+    # Two takes in one field: a moved route is not moved again before the swap
+    case.note(2, "two takes in one field")
+    case.core_reset()
+    case.enable_irq()
+    moved_from, moved_to, later_free = placement(2, 5), placement(6, 5), placement(2, 7)
+    route_x = (moved_from, 0x050, 2 << 10 | 0x050)
+    case.place_routes([route_x])
+    case.marker()
+    case.grant({row_of(2, 0): 1 << 5, row_of(6, 2): 1 << 5, row_of(6, 1): 1 << 5, row_of(2, 2): 1 << 7})
+    case.measured_take(ADD, 0, 0x051, 0 << 10 | 0x051, expect_moves=1)
+    outcome = case.measured_take(ADD, 0, 0x052, 1 << 10 | 0x052)
+    assert outcome.reports[-1] >> 61 == BLOCKED
+    case.marker(comment="first take on air")
+    case.wait_frames(1)
+    case.measured_take(ADD, 0, 0x052, 1 << 10 | 0x052, expect_moves=1)
+    case.marker(comment="second take moves the route again")
+    case.wait_frames(2)
+
+    # Stale release behind a take that moves the released route
+    case.note(3, "stale release")
+    route_r = (placement(3, 10), 0x060, 4 << 10 | 0x060)
+    case.place_routes([route_r])
+    case.marker()
+    case.grant({row_of(3, 3): 1 << 10, row_of(7, 4): 1 << 22})
+    case.take(ADD, 0, 0x061, 3 << 10 | 0x061, comment="add that moves (3,10) to (7,22)")
+    outcome = case.take(RELEASE, placement(3, 10), 0, route_r[2], comment="release by the old placement")
+    case.quiesce()
+    case.read_reports()
+    assert outcome.reports[0] >> 61 == 3
+    case.marker(comment="both routes stay")
+    case.wait_frames(2)
+
+    # Refused mirror write: the slot of a placed route, cleared before its report is read
+    case.note(4, "refused mirror write")
+    case.grant({row_of(4, 5): 1 << 9})
+    case.take(ADD, 0, 0x070, 5 << 10 | 0x070, comment="placed at (4,9)")
+    case.emit(WAIT_IRQ, a=1, d=6000)
+    case.mirror_write(row_of(4, 5), 0)
+    case.read_reports()
+    case.read_back(row_of(4, 5), 1 << 9)
+    case.marker(comment="route at (4,9) on air")
+
+    # Refused clear of a released slot until the swap and its hold frames end
+    case.note(5, "refused clear of a written slot")
+    route_y = (placement(5, 3), 0x080, 6 << 10 | 0x080)
+    case.place_routes([route_y])
+    case.marker()
+    case.wait_frames(1)
+    case.measured_take(RELEASE, route_y[0], 0, route_y[2])
+    case.mirror_write(row_of(5, 6), 0)
+    case.read_reports()
+    case.read_back(row_of(5, 6), 1 << 3)
+    case.marker(comment="release on air")
+    case.mirror_write(row_of(5, 6), 0)
+    assert not case.fifo
+    case.read_back(row_of(5, 6), 0)
+    case.wait_frames(1)
+    case.finish()
+    return case
+
+
+def marker_gadgets(round_number):
+    """Three four-move gadgets on disjoint egresses, slots that differ from round to round."""
+    gadgets = []
+    for index in range(3):
+        egresses = [5 * index + step for step in range(5)]
+        base = (3 * round_number + 5 * index) % 16
+        middles = [(base + 3 * step) % 16 for step in range(5)]
+        slot = 10 + 7 * index + round_number
+        sources = [0x100 * index + 0x10 * round_number + step for step in range(5)]
+        gadgets.append(Gadget(egresses, chain_slots(middles, slot), sources, 0x40 * index + round_number))
+    return gadgets
+
+
+def run_marker():
+    case = Case("marker", "marker offsets during a four-move repack, idle group before a marker", 9000)
+    common_start(case)
+    offsets = [150, 135, 120, 105, 90, 75, 60, 45, 30, 15, 0]
+    trials = [("case3", None)] + [("offset", offset) for offset in offsets]
+    round_number = 0
+    for start in range(0, len(trials), 3):
+        if start:
+            case.core_reset()
+            case.enable_irq()
+        gadgets = marker_gadgets(round_number)
+        round_number += 1
+        gadget_field(case, gadgets)
+        for gadget, (kind, offset) in zip(gadgets, trials[start:start + 3]):
+            case.emit(ALIGN, a=0, d=TAKE_LEAD_CORE * CORE_PS)
+            case.take(ADD, 0, gadget.take_source, gadget.take_dest, comment=f"{kind} {offset}")
+            if kind == "case3":
+                case.marker((TAKE_LEAD_CORE - 30) * CORE_PS, aligned=True, comment="marker 30 cycles after the take")
+            else:
+                case.marker(offset * CORE_PS, aligned=True, comment=f"marker {offset} core cycles before the frame")
+            case.read_reports()
+            case.take_maximum(REPACK_CLASS, 128, last=True)
+
+    # New route from an idle group, swapped at once
+    case.note(1, "idle group before a marker")
+    case.core_reset()
+    case.enable_irq()
+    case.grant({row_of(0, 0): 0xF, row_of(1, 1): 0xF})
+    case.take(ADD, 0, 0x2C5, 1 << 10 | 0x2C5, defer=True, comment="group 2 is off")
+    case.marker(soonest=True, comment="marker while the add waits for its group")
+    case.serve()
+    case.emit(WAIT_IRQ, a=1, d=10000)
+    case.read_reports()
+    case.marker(comment="group 2 route on air")
+    case.measured_take(ADD, 0, 0x3A1, 0 << 10 | 0x3A1)
+    case.marker(comment="group 3 route on air from its first frame")
+    case.wait_frames(2)
+    case.finish()
+    return case
+
+
+# -----------------------------------------------------------------------------
+# Repacking salvo
+# -----------------------------------------------------------------------------
+
+def salvo_fields(rng, count):
+    """Four repacking takes a field (4, 4, 2 and 2 moves) on disjoint egresses.
+
+    The routes of egress g end on middle g, and every slot that a route of egress g moves into is on
+    middle g, so a route left from an earlier field can never move: that keeps each chain unique.
+    """
+    next_slot = [0] * MIDDLES
+    fields = []
+    source = 0
+
+    def new_slot(middle):
+        where = placement(middle, next_slot[middle])
+        next_slot[middle] += 1
+        return where
+
+    for number in range(count):
+        egresses = list(range(EGRESSES))
+        rng.shuffle(egresses)
+        gadgets = []
+        for moves in (4, 4, 2, 2):
+            chosen = [egresses.pop() for _ in range(moves + 1)]
+            slots = [new_slot(egress) for egress in chosen]
+            sources = [(source + step) * 37 % 1024 for step in range(moves + 1)]
+            source += moves + 1
+            gadgets.append(Gadget(chosen, slots, sources, 32 * number + 8 * len(gadgets)))
+        fields.append(gadgets)
+    return fields
+
+
+def settle(case):
+    """Waits until the engine stops; reads what the FIFO holds if takes still wait for report room."""
+    waiting = len(case.queue)
+    case.poll(CORE_STATUS, waiting | len(case.fifo) << 8, QUEUE_LEVEL | REPORT_LEVEL | ENGINE_BUSY,
+              comment=f"{waiting} takes wait for report room" if waiting else "engine idle")
+    if waiting:
+        case.read_reports(len(case.fifo))
+        case.quiesce()
+
+
+def make_room(case):
+    if len(case.fifo) >= QUEUE_DEPTH:
+        case.read_reports()
+
+
+def run_salvo():
+    rng = random.Random(7)
+    fields = salvo_fields(rng, 8)
+    case = Case("salvo", "32 repacking takes in 8 fields with reports left unread", 9000)
+    common_start(case)
+    case.place_routes([route for gadget in fields[0] for route in gadget.routes])
+    case.marker(comment="first field's routes on air")
+    case.mark(SALVO_START)
+    for number, gadgets in enumerate(fields):
+        case.note(number, f"field {number}")
+        make_room(case)
+        case.grant(merge(*(gadget.chain_grants() for gadget in gadgets)))
+        for gadget in gadgets:
+            case.take(ADD, 0, gadget.take_source, gadget.take_dest, comment=f"{gadget.moves} moves")
+        settle(case)
+        for gadget in gadgets:
+            assert case.engine.table[gadget.slots[0]] == (gadget.take_source, gadget.take_dest), (number, gadget.slots)
+
+        # Routes of the next field, placed now so that they cannot move in this one
+        if number + 1 < len(fields):
+            routes = [route for gadget in fields[number + 1] for route in gadget.routes]
+            grants = {}
+            for where, source, dest in routes:
+                row = row_of(middle_of(where), egress_of(dest))
+                grants[row] = grants.get(row, 0) | 1 << slot_of(where)
+            make_room(case)
+            case.grant(grants)
+            for where, source, dest in sorted(routes):
+                case.take(ADD, 0, source, dest)
+            settle(case)
+            for where, source, dest in routes:
+                assert case.engine.table[where] == (source, dest), (number, where)
+        case.marker(comment=f"field {number} switches")
+
+        # Leave each used slot granted only toward its own route
+        make_room(case)
+        for gadget in gadgets:
+            for index in range(gadget.moves):
+                where = gadget.slots[index]
+                row = row_of(middle_of(where), gadget.egresses[index + 1])
+                case.mirror_write(row, case.mirror_image[row] & ~(1 << slot_of(where)))
+    case.drain()
+    case.mark(SALVO_END)
+    case.take_maximum(REPACK_CLASS, 128)
+    case.wait_frames(1)
+    case.finish()
+    return case
+
+
+# -----------------------------------------------------------------------------
+# Candidates
+# -----------------------------------------------------------------------------
+
+def run_candidates():
+    case = Case("candidates", "16 and 160 move candidates, only one movable", 7000)
+    common_start(case)
+    for phase, per_middle in ((1, 1), (2, 10)):
+        case.note(phase, f"{16 * per_middle} candidates")
+        if phase == 2:
+            case.core_reset()
+            case.enable_irq()
+        slots = [4 + 5 * index for index in range(per_middle)]
+        candidates = [placement(middle, slot) for middle in range(MIDDLES) for slot in slots]
+        specials = [candidates[-1], candidates[0], candidates[len(candidates) // 2 + 3],
+                    candidates[len(candidates) // 3]]
+        routes = []
+        for index, where in enumerate(candidates):
+            egress = 2 + specials.index(where) if where in specials else 1
+            routes.append((where, 0x100 + index, egress << 10 | index))
+        case.place_routes(routes)
+        case.grant({row_of(middle, 0): sum(1 << slot for slot in slots) for middle in range(MIDDLES)})
+        case.marker(comment="candidates on air")
+
+        # One field: each take sees the earlier moves as changed, and the next target is granted only then
+        for number, where in enumerate(specials):
+            egress = 2 + number
+            target_middle = (middle_of(where) + 8) % 16
+            case.grant({row_of(target_middle, egress): 1 << 63})
+            case.measured_take(ADD, 0, 0x200 + number + 8 * phase, 0 << 10 | 0x200 + number, expect_moves=1,
+                               comment=f"only the route at ({middle_of(where)},{slot_of(where)}) can move")
+        case.marker(comment="moves on air")
+    case.wait_frames(1)
+    case.finish()
+    return case
+
+
+# -----------------------------------------------------------------------------
+# Resets
+# -----------------------------------------------------------------------------
+
+def live_routes(case, count=48):
+    routes = []
+    for index in range(count):
+        where = placement(index % 16, 2 * (index // 16) + 1)
+        source = (index % 3) << 8 | index * 5 % 256
+        routes.append((where, source, (index % 16) << 10 | index))
+    grants = {}
+    for where, source, dest in routes:
+        row = row_of(middle_of(where), egress_of(dest))
+        grants[row] = grants.get(row, 0) | 1 << slot_of(where)
+    case.grant(grants)
+    case.bulk_adds(routes)
+    case.marker(comment="routes on air")
+    case.wait_frames(1)
+    return routes
+
+
+def run_resets():
+    case = Case("resets", "each reset alone in mid-traffic, first access after each", 6000)
+    common_start(case)
+    live_routes(case)
+
+    # Link reset alone: outputs 0, core keeps its routes, frame 0 from the first sampled fs
+    case.note(1, "link reset")
+    case.write(RESET_CONTROL, 2, comment="link reset")
+    case.wait_link(64)
+    case.check(CHECK_ALL_ZERO)
+    case.wait_frames(1)
+    case.read(SPI_STATUS, 0b001, 0b011, status=0b0011)
+    case.status_check("core runs during the link reset")
+    case.emit(ALIGN, a=1, d=int(2.5 * LINK_PS))
+    case.write(RESET_CONTROL, 0, comment="link reset ends 2.5 link cycles before an fs")
+    case.check(CHECK_NORMAL, 1, 2)
+    case.wait_frames(4)
+    case.read(SPI_STATUS, 0b011, 0b011, status=0b0011)
+
+    # spi_cs_n: a write and a read cut short
+    case.note(2, "transactions cut short")
+    case.write(TAKE_PLACEMENT, 0x155)
+    case.emit(ABORT, a=TAKE_PLACEMENT, b=9, d=0x0AA, comment="write cut after edge 9")
+    case.read(TAKE_PLACEMENT, 0x155, 0x3FF, comment="first access after cs_n")
+    case.emit(ABORT, a=TAKE | 1 << 8, b=13, comment="read cut after edge 13")
+    case.emit(ABORT, a=TAKE, b=6, d=ADD << 24 | 0x012 << 14 | 5, comment="take cut after edge 6")
+    case.read(CORE_STATUS, 0, QUEUE_LEVEL | REPORT_LEVEL, comment="no take queued")
+
+    # Core reset alone in mid-traffic
+    case.note(3, "core reset")
+    case.write(RESET_CONTROL, 1, comment="core reset")
+    case.write(TAKE, ADD << 24 | 0x012 << 14 | 0x0400, comment="dropped")
+    case.read(CORE_STATUS, 0, status=0b0000)
+    case.read(SPI_STATUS, 0b110, 0b111, status=0b0001, status_mask=0b0011)
+    case.wait_link(64)
+    case.check(CHECK_ZERO_DATA)
+    case.wait_frames(1)
+    case.write(RESET_CONTROL, 0)
+    case.reset_model()
+    case.emit(CLEAR_EXPECT)
+    case.read(CORE_STATUS, 0, status=0b0000, comment="sweep running")
+    case.wait_until_ready()
+    case.read(TAKE_CYCLES, 0, comment="first access after the sweep")
+    case.write(TAKE, ADD << 24 | 0x012 << 14 | 0x0400)
+    case.queue.append((ADD, 0, 0x012, 0x0400, True))
+    case.serve()
+    case.read(CORE_STATUS, 1, QUEUE_LEVEL | PAGE | TAKE_OVERFLOW, comment="add waits for its group")
+    case.check(CHECK_NORMAL)
+    case.enable_irq()
+    case.emit(WAIT_IRQ, a=1, d=12000)
+    case.read_reports()
+    case.read(SPI_STATUS, 0b111, 0b111)
+    case.write(SPI_STATUS_CLEAR, 0b100)
+    case.read(SPI_STATUS, 0b011, 0b111)
+    case.wait_frames(2)
+    live_routes(case, 32)
+
+    # rst_n in mid-traffic, with a take queued
+    case.note(4, "rst_n")
+    case.write(TAKE, ADD << 24 | 0x013 << 14 | 0x0401)
+    case.check(CHECK_ALL_ZERO)
+    case.emit(RESET_PIN, d=200)
+    case.reset_model()
+    case.emit(CLEAR_EXPECT)
+    case.read(ID, CHIP_ID, status=0b0001, status_mask=0b1101, comment="first command after rst_n")
+    case.read(RESET_CONTROL, 0, status=0b0001, status_mask=0b1101)
+    case.read(SPI_STATUS, 0, 0b100, status=0b0001, status_mask=0b1101)
+    case.wait_until_ready()
+    case.check(CHECK_NORMAL, 2, 2)
+    case.status_check("all cleared after rst_n")
+    case.read(CORE_CONTROL, 0)
+    case.enable_irq()
+    live_routes(case, 16)
+    case.wait_frames(1)
+    case.finish()
+    return case
+
+
+# -----------------------------------------------------------------------------
+# Memory BIST
+# -----------------------------------------------------------------------------
+
+def bist(case):
+    case.write(BIST_CONTROL, 1, comment="memory BIST")
+    case.wait_link(64)
+    case.check(CHECK_BIST)
+    case.poll(BIST_STATUS, 0b10 | 0x7FF << 2, 0b11 | 0x7FF << 2, timeout=30000, comment="BIST done, 11 passes")
+    case.reset_model(keep_sequence=True)
+    case.emit(CLEAR_EXPECT)
+    case.wait_until_ready()
+    case.check(CHECK_NORMAL, 1, 1)
+
+
+def run_bist():
+    rng = random.Random(13)
+    case = Case("bist", "memory BIST idle and with 1,024 routes live", 9000)
+    common_start(case)
+    case.note(1, "BIST idle")
+    bist(case)
+    case.enable_irq()
+
+    case.note(2, "full load")
+    bulk, _ = full_load_routes(rng, set())
+    grants = {}
+    for where, source, dest in bulk:
+        row = row_of(middle_of(where), egress_of(dest))
+        grants[row] = grants.get(row, 0) | 1 << slot_of(where)
+    case.grant(grants)
+    case.bulk_adds(bulk)
+    case.marker(comment="full load on air")
+    case.wait_frames(1)
+
+    case.note(3, "BIST with 1,024 routes")
+    bist(case)
+    case.read(BIST_STATUS, 0b10 | 0x7FF << 2, 0x1FFF)
+    case.status_check("everything deleted")
+    case.enable_irq()
+    case.read_back(row_of(3, 1), 0)
+    case.grant({row_of(0, 4): 1 << 0})
+    case.measured_take(ADD, 0, 0x045, 4 << 10 | 0x045, comment="placed at (0,0) after the sweep")
+    case.measured_take(RELEASE, placement(5, 5), 0, bulk[5 * 64 + 5 - 0][2], comment="stale, the table was cleared")
+    case.marker(comment="new route on air")
+    case.wait_frames(2)
+    case.finish()
+    return case
+
+
+# -----------------------------------------------------------------------------
+# Registers, queue and reports
+# -----------------------------------------------------------------------------
+
+def run_control():
+    case = Case("control", "registers, queue overflow, take kinds, irq", 4000)
+    common_start(case)
+
+    case.note(1, "registers")
+    case.read(ID, CHIP_ID)
+    case.read(0x05, 0, comment="unlisted address")
+    case.read(0x1F, 0, comment="unlisted address")
+    case.write(TAKE_PLACEMENT, 0x2A5)
+    case.read(TAKE_PLACEMENT, 0x2A5, 0x3FF)
+    case.read(CORE_CONTROL, 1, 1)
+    case.write(MIRROR_ROW, 0x37)
+    case.poll(CORE_STATUS, READ_BACK_READY, READ_BACK_READY)
+    case.read(MIRROR_ROW, 0x37, 0xFF)
+    case.read(MIRROR_DATA_LO, 0)
+    case.read(BIST_STATUS, 0, 0b11)
+    case.read(TAKE_CYCLES, 0)
+    case.read(REPORT_HI, 0)
+    case.read(REPORT_LO, 0, comment="empty FIFO")
+    case.status_check("after reset")
+
+    # Take kinds
+    case.note(2, "take kinds")
+    case.grant({row_of(0, 3): 0b1111, row_of(1, 3): 0b1})
+    case.measured_take(ADD, 0, 0x001, 3 << 10 | 0x001)
+    case.measured_take(ADD, 0, 0x002, 3 << 10 | 0x002)
+    case.measured_take(RESERVED, placement(0, 0), 0x003, 3 << 10 | 0x001)
+    case.measured_take(RELEASE, placement(0, 0), 0, 3 << 10 | 0x099, comment="wrong destination")
+    case.measured_take(REPLACE, placement(0, 1), 0x004, 3 << 10 | 0x099, comment="stale replace")
+    case.measured_take(REPLACE, placement(0, 1), 0x005, 3 << 10 | 0x002, comment="replace into its own slot")
+    case.marker(comment="replace switches at one swap")
+    case.wait_frames(1)
+    case.measured_take(RELEASE, placement(0, 0), 0, 3 << 10 | 0x001)
+    case.marker(comment="release on air")
+    case.measured_take(REPLACE, placement(0, 1), 0x006, 3 << 10 | 0x002, comment="replace to the free (0,0)")
+    case.marker(comment="replace on air")
+    case.wait_frames(1)
+
+    # irq enable
+    case.note(3, "irq enable")
+    case.write(CORE_CONTROL, 0)
+    case.irq_enabled = False
+    case.take(RELEASE, placement(9, 9), 0, 0x123)
+    case.quiesce()
+    case.emit(WAIT_IRQ, a=0 | 1 << 1, d=300, comment="irq stays low while disabled")
+    case.status_check("one report waits")
+    case.enable_irq()
+    case.emit(WAIT_IRQ, a=1, d=100)
+    case.read_reports()
+    case.emit(WAIT_IRQ, a=0, d=100)
+
+    # Queue overflow while the FIFO has no room
+    case.note(4, "queue overflow")
+    for index in range(28):
+        case.take(RELEASE, placement(8, index), 0, 0x100 + index)
+    case.quiesce()
+    case.status_check("28 reports, engine stopped on report room")
+    for index in range(QUEUE_DEPTH):
+        case.take(RELEASE, placement(9, index), 0, 0x200 + index)
+    case.write(TAKE, RELEASE << 24 | 0x300, comment="dropped, queue full")
+    case.read(CORE_STATUS, QUEUE_DEPTH | 28 << 8 | TAKE_OVERFLOW, QUEUE_LEVEL | REPORT_LEVEL | TAKE_OVERFLOW)
+    case.write(CORE_CONTROL, 1 | TAKE_OVERFLOW)
+    case.read(CORE_STATUS, 0, TAKE_OVERFLOW)
+    case.drain()
+    case.status_check("queue and FIFO empty")
+    case.wait_frames(1)
+    case.finish()
+    return case
+
+
+RUNS = [run_full_load, run_quarter_load, run_idle, run_chains, run_marker, run_salvo, run_candidates,
+        run_resets, run_bist, run_control]
+
+
+def main():
+    only = sys.argv[1:]
+    for run in RUNS:
+        case = run()
+        if only and case.name not in only:
+            continue
+        path = case.save()
+        print(f"{path.name}: {len(case.lines)} commands")
+
+
+if __name__ == "__main__":
+    main()
