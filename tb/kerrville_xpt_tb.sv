@@ -1,0 +1,830 @@
+// -----------------------------------------------------------------------------
+// kerrville_xpt_tb.sv    Chip testbench: case player, link drivers and monitors
+// -----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module kerrville_xpt_tb;
+
+  // ---------------------------------------------------------------------------
+  // Constants
+  // ---------------------------------------------------------------------------
+
+  localparam real LINK_NS       = 10.172;
+  localparam real SPI_HALF_NS   = 20.0;
+  localparam real SPI_GAP_NS    = 60.0;
+  localparam real WRITE_EDGE_NS = 380.0;     // cs_n fall to edge 10
+  localparam int  FRAME         = 2048;
+  localparam int  FIRST_FS_EDGE = 100;
+  localparam int  OUTPUT_OFFSET = 64;
+  localparam int  PROGRAM_WORDS = 16384;
+  localparam int  ERROR_LIMIT   = 20;
+
+  // Registers
+  localparam logic [6:0] TAKE_ADDRESS        = 7'h12;
+  localparam logic [6:0] REPORT_HI_ADDRESS   = 7'h14;
+  localparam logic [6:0] REPORT_LO_ADDRESS   = 7'h15;
+  localparam logic [6:0] TAKE_CYCLES_ADDRESS = 7'h16;
+
+  // Commands
+  localparam logic [7:0] OP_END          = 8'h00;
+  localparam logic [7:0] OP_WRITE        = 8'h01;
+  localparam logic [7:0] OP_READ         = 8'h02;
+  localparam logic [7:0] OP_POLL         = 8'h03;
+  localparam logic [7:0] OP_WAIT_CORE    = 8'h04;
+  localparam logic [7:0] OP_WAIT_LINK    = 8'h05;
+  localparam logic [7:0] OP_WAIT_FRAMES  = 8'h06;
+  localparam logic [7:0] OP_WAIT_IRQ     = 8'h07;
+  localparam logic [7:0] OP_ALIGN        = 8'h08;
+  localparam logic [7:0] OP_MARKER       = 8'h09;
+  localparam logic [7:0] OP_SHADOW       = 8'h0A;
+  localparam logic [7:0] OP_CLEAR_EXPECT = 8'h0B;
+  localparam logic [7:0] OP_CHECK        = 8'h0C;
+  localparam logic [7:0] OP_REPORT       = 8'h0D;
+  localparam logic [7:0] OP_TAKE_CHECK   = 8'h0E;
+  localparam logic [7:0] OP_MARK         = 8'h0F;
+  localparam logic [7:0] OP_RESET_PIN    = 8'h10;
+  localparam logic [7:0] OP_ABORT        = 8'h11;
+  localparam logic [7:0] OP_LINKS        = 8'h12;
+  localparam logic [7:0] OP_TAKE_MAXIMUM = 8'h14;
+  localparam logic [7:0] OP_TIMEOUT      = 8'h17;
+  localparam logic [7:0] OP_NOTE         = 8'h18;
+
+  // Swap expectation
+  localparam int SWAP_NONE      = 0;
+  localparam int SWAP_AT        = 1;
+  localparam int SWAP_EITHER    = 2;
+  localparam int SWAP_DECIDING  = 3;
+
+  // ---------------------------------------------------------------------------
+  // Pins
+  // ---------------------------------------------------------------------------
+
+  logic        core_clk     = 1'b0;
+  logic        link_in_clk  = 1'b0;
+  logic        scan_clk     = 1'b0;
+  logic [15:0] link_in_data = '0;
+  logic        link_in_fs   = 1'b0;
+  logic        field_marker = 1'b0;
+  logic        spi_sclk     = 1'b0;
+  logic        spi_cs_n     = 1'b1;
+  logic        rst_n        = 1'b1;
+  logic        test_mode    = 1'b0;
+  logic        scan_en      = 1'b0;
+  logic        host_drive   = 1'b0;
+  logic [3:0]  host_nibble  = '0;
+  wire  [3:0]  spi_io;
+  wire  [15:0] link_out_data;
+  wire         link_out_fs;
+  wire         link_out_clk;
+  wire         irq;
+
+  assign spi_io = host_drive ? host_nibble : 4'bzzzz;
+  pullup (spi_io[0]);
+  pullup (spi_io[1]);
+  pullup (spi_io[2]);
+  pullup (spi_io[3]);
+
+  kerrville_xpt dut (
+    .link_in_data  (link_in_data),
+    .link_in_fs    (link_in_fs),
+    .link_in_clk   (link_in_clk),
+    .field_marker  (field_marker),
+    .link_out_data (link_out_data),
+    .link_out_fs   (link_out_fs),
+    .link_out_clk  (link_out_clk),
+    .spi_sclk      (spi_sclk),
+    .spi_cs_n      (spi_cs_n),
+    .spi_io        (spi_io),
+    .irq           (irq),
+    .core_clk      (core_clk),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_clk      (scan_clk)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------------------
+
+  real    core_high_ns = 4.347;
+  real    core_low_ns  = 4.348;
+  longint core_cycle   = 0;
+  longint link_edge    = -1;
+
+  initial begin
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      core_high_ns = $floor(period_ns * 500.0) / 1000.0;
+      core_low_ns  = period_ns - core_high_ns;
+    end
+    forever begin
+      #(core_low_ns) core_clk = 1'b1;
+      #(core_high_ns) core_clk = 1'b0;
+    end
+  end
+
+  initial forever #(LINK_NS / 2.0) link_in_clk = ~link_in_clk;
+
+  initial forever #20.0 scan_clk = ~scan_clk;
+
+  always @(posedge core_clk) core_cycle <= core_cycle + 1;
+
+  always @(posedge link_in_clk) link_edge <= link_edge + 1;
+
+  function automatic real edge_time(longint edge_number);
+    return LINK_NS / 2.0 + LINK_NS * real'(edge_number);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Errors and figures
+  // ---------------------------------------------------------------------------
+
+  int     errors           = 0;
+  int     place_cycles     = -1;
+  int     repack_cycles    = -1;
+  longint salvo_start      = 0;
+  longint salvo_cycles     = -1;
+  int     latency_minimum  = 1 << 20;
+  int     latency_maximum  = -1;
+  longint words_checked    = 0;
+  longint routed_words     = 0;
+  real    power_from_ns    = -1.0;
+  real    power_to_ns      = -1.0;
+  int     command_index    = 0;
+
+  logic finished = 1'b0;
+
+  task automatic fail(input string message);
+    if (finished)
+      return;
+    errors++;
+    if (errors <= ERROR_LIMIT)
+      $display("ERROR at %0.1f ns, command %0d: %s", $realtime, command_index, message);
+    if (errors == ERROR_LIMIT)
+      $display("ERROR further errors are not printed");
+  endtask
+
+  task automatic finish_run();
+    if (place_cycles >= 0)
+      $display("FIGURE place_cycles %0d", place_cycles);
+    if (repack_cycles >= 0)
+      $display("FIGURE repack_cycles %0d", repack_cycles);
+    if (salvo_cycles >= 0)
+      $display("FIGURE salvo_cycles %0d", salvo_cycles);
+    if (latency_maximum >= 0)
+      $display("FIGURE latency_frames %0d", latency_minimum != 1 ? latency_minimum : latency_maximum);
+    if (power_from_ns >= 0.0 && power_to_ns > power_from_ns) begin
+      $display("FIGURE power_from_ns %0d", longint'(power_from_ns));
+      $display("FIGURE power_to_ns %0d", longint'(power_to_ns));
+    end
+    $display("summary: %0d commands, %0d output words checked, %0d of them routed, %0d errors",
+             command_index, words_checked, routed_words, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    finished = 1'b1;
+    $finish(0);
+    forever #1000.0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Link words
+  // ---------------------------------------------------------------------------
+
+  function automatic logic [31:0] link_word(longint frame, int link, int slot);
+    int unsigned mix;
+    int unsigned tag;
+    mix = (int'(frame) * 32'h9E5 ^ link * 32'h2B3 ^ slot * 32'h61 ^ int'(frame >> 3)) & 32'h7FF;
+    tag = (int'(frame) & 1023) << 10 | link << 6 | slot;
+    return {1'b1, mix[10:0], tag[19:0]};
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Input link drivers and marker
+  // ---------------------------------------------------------------------------
+
+  logic [15:0] link_enable = 16'hFFFF;
+  logic [15:0] frame_enable [4];
+  logic [31:0] slot_words [16];
+  longint      marker_edge = -100;
+  longint      input_frame = -1;
+
+  initial for (int index = 0; index < 4; index++) frame_enable[index] = '0;
+
+  always @(negedge link_in_clk) begin
+    longint edge_next;
+    longint position;
+    int     phase;
+    edge_next = link_edge + 1;
+    if (edge_next >= FIRST_FS_EDGE) begin
+      position = edge_next - FIRST_FS_EDGE;
+      phase = int'(position % FRAME);
+      if (phase == 0) begin
+        input_frame = position / FRAME;
+        frame_enable[input_frame & 3] = link_enable;
+      end
+      if (phase % 32 == 0)
+        for (int link = 0; link < 16; link++)
+          slot_words[link] = frame_enable[input_frame & 3][link] ? link_word(input_frame, link, phase / 32) : '0;
+      link_in_fs = phase == 0;
+      for (int link = 0; link < 16; link++)
+        link_in_data[link] = slot_words[link][31 - phase % 32];
+    end
+    if (edge_next == marker_edge)
+      field_marker = 1'b1;
+    if (edge_next == marker_edge + 6)
+      field_marker = 1'b0;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Expected routes
+  // ---------------------------------------------------------------------------
+
+  // Entries are {valid, source}; holds belong to the page that was made active
+  logic [10:0] active_entry [1024];
+  logic [10:0] old_entry    [1024];
+  logic [10:0] shadow_entry [1024];
+  logic [2:0]  active_hold  [1024];
+  logic [2:0]  shadow_hold  [1024];
+  int          frames_since_swap = 99;
+  int          swap_state        = SWAP_NONE;
+  longint      swap_frame        = 0;
+  logic        swap_applied      = 1'b0;
+  logic        match_swapped     = 1'b0;
+  logic        match_unswapped   = 1'b0;
+
+  task automatic clear_expect();
+    for (int place = 0; place < 1024; place++) begin
+      active_entry[place] = '0;
+      old_entry[place]    = '0;
+      shadow_entry[place] = '0;
+      active_hold[place]  = '0;
+      shadow_hold[place]  = '0;
+    end
+    frames_since_swap = 99;
+    swap_state = SWAP_NONE;
+  endtask
+
+  initial clear_expect();
+
+  // Copy-forward follows the hold frames; no take is written before it, so it is done at once
+  task automatic apply_swap(int frames_done);
+    for (int place = 0; place < 1024; place++) begin
+      old_entry[place]    = active_entry[place];
+      active_entry[place] = shadow_entry[place];
+      active_hold[place]  = shadow_hold[place];
+      shadow_hold[place]  = '0;
+    end
+    frames_since_swap = frames_done;
+    swap_state = SWAP_NONE;
+    swap_applied = 1'b1;
+  endtask
+
+  function automatic logic [10:0] current_entry(int place);
+    return frames_since_swap < int'(active_hold[place]) ? old_entry[place] : active_entry[place];
+  endfunction
+
+  function automatic logic [10:0] swapped_entry(int place);
+    return shadow_hold[place] != 0 ? active_entry[place] : shadow_entry[place];
+  endfunction
+
+  function automatic logic [31:0] entry_word(logic [10:0] entry, longint frame);
+    int link;
+    if (!entry[10] || frame < 1)
+      return '0;
+    link = int'(entry[9:6]);
+    if (!frame_enable[(frame - 1) & 3][link])
+      return '0;
+    return link_word(frame - 1, link, int'(entry[5:0]));
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Output link monitors
+  // ---------------------------------------------------------------------------
+
+  logic [3:0]  check_mode         = 4'b0000;     // [0] data, [1] data 0, [2] frame sync, [3] frame sync 0
+  longint      output_frame       = -1;
+  longint      frame_sync_resume  = 0;
+  longint      data_resume        = 0;
+  logic [31:0] shift_words [16];
+
+  always @(negedge link_in_clk) begin
+    longint position;
+    int     phase;
+    int     slot;
+    if (link_edge >= FIRST_FS_EDGE + OUTPUT_OFFSET) begin
+      position = link_edge - FIRST_FS_EDGE - OUTPUT_OFFSET;
+      phase = int'(position % FRAME);
+      if (phase == 0)
+        output_frame_start(position / FRAME);
+
+      // Frame sync
+      if (check_mode[2] && output_frame >= frame_sync_resume) begin
+        if (link_out_fs !== (check_mode[3] ? 1'b0 : phase == 0))
+          fail($sformatf("link_out_fs is %b at output frame %0d bit %0d", link_out_fs, output_frame, phase));
+      end
+
+      // Words
+      for (int link = 0; link < 16; link++)
+        shift_words[link] = {shift_words[link][30:0], link_out_data[link]};
+      if (phase % 32 == 31) begin
+        slot = phase / 32;
+        if (check_mode[0] && output_frame >= data_resume)
+          check_slot(slot);
+      end
+    end
+  end
+
+  always @(posedge link_in_clk) begin
+    #1.0;
+    if (link_out_clk !== 1'b1)
+      fail("link_out_clk is not high after the rising link clock edge");
+  end
+
+  always @(negedge link_in_clk) begin
+    #1.0;
+    if (link_out_clk !== 1'b0)
+      fail("link_out_clk is not low after the falling link clock edge");
+  end
+
+  task automatic output_frame_start(longint frame);
+    output_frame = frame;
+    if (swap_state == SWAP_DECIDING && frame == swap_frame + 1) begin
+      if (match_swapped)
+        apply_swap(1);
+      else if (match_unswapped)
+        apply_swap(0);
+      else begin
+        fail($sformatf("output frame %0d matches neither the old nor the new page", swap_frame));
+        apply_swap(1);
+      end
+    end else if (frames_since_swap < 99)
+      frames_since_swap++;
+    if (swap_state == SWAP_AT && frame == swap_frame)
+      apply_swap(0);
+    if (swap_state == SWAP_EITHER && frame == swap_frame) begin
+      swap_state = SWAP_DECIDING;
+      match_swapped = 1'b1;
+      match_unswapped = 1'b1;
+    end
+  endtask
+
+  task automatic check_slot(int slot);
+    logic [31:0] expected;
+    logic [31:0] seen;
+    logic [31:0] other;
+    int          place;
+    int          latency;
+    for (int link = 0; link < 16; link++) begin
+      place = link * 64 + slot;
+      seen = shift_words[link];
+      words_checked++;
+      if (check_mode[1])
+        expected = '0;
+      else if (swap_state == SWAP_DECIDING) begin
+        expected = entry_word(swapped_entry(place), output_frame);
+        other = entry_word(current_entry(place), output_frame);
+        if (seen != expected)
+          match_swapped = 1'b0;
+        if (seen != other)
+          match_unswapped = 1'b0;
+        if (seen != expected && seen != other)
+          fail($sformatf("output link %0d slot %0d frame %0d: expected %08h (swapped) or %08h (not yet), seen %08h",
+                         link, slot, output_frame, expected, other, seen));
+        expected = seen;
+      end else
+        expected = entry_word(current_entry(place), output_frame);
+      if (seen != expected)
+        fail($sformatf("output link %0d slot %0d frame %0d: expected %08h, seen %08h (%0d frames after the swap)",
+                       link, slot, output_frame, expected, seen, frames_since_swap));
+      if (seen != 0 && !check_mode[1] && seen[31]) begin
+        routed_words++;
+        latency = int'((output_frame - longint'(seen[19:10])) & 1023);
+        if (latency < latency_minimum)
+          latency_minimum = latency;
+        if (latency > latency_maximum)
+          latency_maximum = latency;
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // SPI host
+  // ---------------------------------------------------------------------------
+
+  longint take_edge_cycle = 0;
+  longint irq_cycle       = 0;
+
+  task automatic spi(input logic read, input logic [6:0] address, input logic [31:0] data, input int stop_after,
+                     output logic [3:0] status, output logic [31:0] value);
+    int         edges;
+    logic [7:0] command;
+    logic [3:0] sample;
+    edges = read ? 19 : 10;
+    if (stop_after > 0)
+      edges = stop_after;
+    command = {read, address};
+    status = '0;
+    value = '0;
+    spi_cs_n = 1'b0;
+    for (int number = 1; number <= edges; number++) begin
+      if (number <= 2) begin
+        host_drive = 1'b1;
+        host_nibble = number == 1 ? command[7:4] : command[3:0];
+      end else if (!read && number <= 10) begin
+        host_drive = 1'b1;
+        host_nibble = data[31 - 4 * (number - 3) -: 4];
+      end else
+        host_drive = 1'b0;
+      #(SPI_HALF_NS);
+      if (read && number >= 11) begin
+        sample = spi_io;
+        if (number == 11)
+          status = sample;
+        else
+          value = {value[27:0], sample};
+      end
+      spi_sclk = 1'b1;
+      if (number == 10 && !read && address == TAKE_ADDRESS)
+        take_edge_cycle = core_cycle;
+      #(SPI_HALF_NS);
+      spi_sclk = 1'b0;
+    end
+    host_drive = 1'b0;
+    #(SPI_HALF_NS);
+    spi_cs_n = 1'b1;
+    #(SPI_GAP_NS);
+  endtask
+
+  task automatic spi_write(input logic [6:0] address, input logic [31:0] data);
+    logic [3:0]  status;
+    logic [31:0] value;
+    spi(1'b0, address, data, 0, status, value);
+  endtask
+
+  task automatic spi_read(input logic [6:0] address, output logic [3:0] status, output logic [31:0] value);
+    spi(1'b1, address, '0, 0, status, value);
+  endtask
+
+  task automatic wait_core(longint cycles);
+    longint deadline;
+    deadline = core_cycle + cycles;
+    while (core_cycle < deadline)
+      @(negedge core_clk);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Reports and take cycles
+  // ---------------------------------------------------------------------------
+
+  string kind_names [8] = '{"PLACED", "MOVED", "RELEASED", "STALE", "BLOCKED", "REFUSED", "kind6", "kind7"};
+
+  function automatic string report_text(logic [63:0] report);
+    if (report[63:61] == 3'd5)
+      return $sformatf("REFUSED row %02h slot %0d", report[47:40], report[39:34]);
+    return $sformatf("%s sf %0d src %03h dest %04h old %03h new %03h seq %0d", kind_names[report[63:61]],
+                     report[60:58], report[57:48], report[47:34], report[33:24], report[23:14], report[7:0]);
+  endfunction
+
+  task automatic wait_irq_high(longint timeout, input string what);
+    longint deadline;
+    deadline = core_cycle + timeout;
+    while (irq !== 1'b1 && core_cycle < deadline)
+      @(negedge core_clk);
+    if (irq !== 1'b1)
+      fail($sformatf("time-out after %0d core cycles waiting for irq (%s)", timeout, what));
+    irq_cycle = core_cycle;
+  endtask
+
+  task automatic read_report(logic [63:0] expected, logic low_only);
+    logic [3:0]  status;
+    logic [31:0] high;
+    logic [31:0] low;
+    wait_core(24);
+    wait_irq_high(40000, $sformatf("report %s", report_text(expected)));
+    high = expected[63:32];
+    if (!low_only) begin
+      spi_read(REPORT_HI_ADDRESS, status, high);
+      if (status != 4'b0011)
+        fail($sformatf("REPORT_HI status %b", status));
+    end
+    spi_read(REPORT_LO_ADDRESS, status, low);
+    if (status != 4'b0011)
+      fail($sformatf("REPORT_LO status %b", status));
+    if (low_only ? low != expected[31:0] : {high, low} != expected)
+      fail($sformatf("report: expected %s (%016h), seen %s (%016h)", report_text(expected), expected,
+                     report_text({high, low}), {high, low}));
+  endtask
+
+  task automatic take_check(logic [23:0] flags, int limit);
+    logic [3:0]  status;
+    logic [31:0] value;
+    int          last;
+    int          largest;
+    longint      delay;
+    longint      wait_floor;
+    spi_read(TAKE_CYCLES_ADDRESS, status, value);
+    last = int'(value[7:0]);
+    largest = int'(value[15:8]);
+    delay = irq_cycle - take_edge_cycle;
+    $display("take: class %0d, TAKE_CYCLES %0d (largest %0d), TAKE write to irq %0d core cycles%s", flags[1:0],
+             last, largest, delay, flags[2] ? ", source group was off" : "");
+    if (status != 4'b0011)
+      fail($sformatf("TAKE_CYCLES status %b", status));
+    if (last < 1 || last > limit)
+      fail($sformatf("TAKE_CYCLES %0d, limit %0d", last, limit));
+    if (largest < last)
+      fail($sformatf("TAKE_CYCLES largest %0d below the last %0d", largest, last));
+    if (flags[2]) begin
+      wait_floor = longint'($ceil(2112.0 * LINK_NS / (core_high_ns + core_low_ns)));
+      if (delay < wait_floor - 2)
+        fail($sformatf("add from a group that was off answered after %0d core cycles, before the group's %0d", delay,
+                       wait_floor));
+      if (delay > wait_floor + 400 + last)
+        fail($sformatf("add from a group that was off answered after %0d core cycles", delay));
+    end else if (delay > last + 24 || delay < 1)
+      fail($sformatf("TAKE write to irq %0d core cycles against TAKE_CYCLES %0d", delay, last));
+    if (flags[1:0] == 2'd0 && last > place_cycles)
+      place_cycles = last;
+    if (flags[1:0] == 2'd1 && last > repack_cycles)
+      repack_cycles = last;
+  endtask
+
+  task automatic take_maximum(logic [23:0] flags, int limit);
+    logic [3:0]  status;
+    logic [31:0] value;
+    int          cycles;
+    spi_read(TAKE_CYCLES_ADDRESS, status, value);
+    cycles = flags[4] ? int'(value[7:0]) : int'(value[15:8]);
+    $display("takes: class %0d, TAKE_CYCLES %0d (%s)", flags[1:0], cycles, flags[4] ? "last" : "largest");
+    if (status != 4'b0011)
+      fail($sformatf("TAKE_CYCLES status %b", status));
+    if (cycles > limit || cycles < 1)
+      fail($sformatf("TAKE_CYCLES %0d, limit %0d", cycles, limit));
+    if (flags[1:0] == 2'd0 && cycles > place_cycles)
+      place_cycles = cycles;
+    if (flags[1:0] == 2'd1 && cycles > repack_cycles)
+      repack_cycles = cycles;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Frame alignment and marker
+  // ---------------------------------------------------------------------------
+
+  longint aligned_edge = 0;
+
+  function automatic longint next_start(longint after, longint offset);
+    longint position;
+    position = after - FIRST_FS_EDGE - offset;
+    if (position < 0)
+      return FIRST_FS_EDGE + offset;
+    return FIRST_FS_EDGE + offset + (position / FRAME + 1) * FRAME;
+  endfunction
+
+  task automatic align(logic [23:0] flags, longint lead_ps);
+    longint reference;
+    real    start;
+    longint offset;
+    offset = flags[0] ? 0 : OUTPUT_OFFSET;
+    reference = next_start(link_edge, offset);
+    start = edge_time(reference) - real'(lead_ps) / 1000.0 - WRITE_EDGE_NS;
+    while (start < $realtime + 1.0) begin
+      reference += FRAME;
+      start += LINK_NS * FRAME;
+    end
+    aligned_edge = reference;
+    #(start - $realtime);
+  endtask
+
+  task automatic pulse_marker(logic [23:0] flags, longint offset_ps);
+    longint reference;
+    longint sample;
+    longint lead;
+    longint frame;
+    logic   either;
+    string  outcome;
+    lead = (offset_ps + 10171) / 10172;
+    if (lead < 1)
+      lead = 1;
+    if (flags[1])
+      reference = aligned_edge;
+    else if (flags[2]) begin
+      sample = link_edge + 6;
+      reference = next_start(sample, OUTPUT_OFFSET);
+      if (reference - sample <= 64) begin
+        sample = reference + 2;
+        reference += FRAME;
+      end
+      lead = reference - sample;
+    end else begin
+      reference = next_start(link_edge + 6 + lead, OUTPUT_OFFSET);
+    end
+    sample = reference - lead;
+    if (sample <= link_edge + 2)
+      fail("marker asked for a frame that has already begun");
+    either = lead <= 64;
+    frame = (reference - FIRST_FS_EDGE - OUTPUT_OFFSET) / FRAME;
+    marker_edge = sample;
+    outcome = "no swap";
+    if (flags[0])
+      outcome = either ? "swap there or one frame later" : "swap there";
+    $display("marker: sampled at link edge %0d, %0d link cycles before output frame %0d, %s", sample, lead, frame,
+             outcome);
+    if (flags[0]) begin
+      swap_applied = 1'b0;
+      swap_frame = frame;
+      swap_state = either ? SWAP_EITHER : SWAP_AT;
+      while (!swap_applied && output_frame <= frame + 2)
+        @(negedge link_in_clk);
+      if (!swap_applied)
+        fail("the expected swap was not applied");
+    end else begin
+      while (output_frame <= frame + 1)
+        @(negedge link_in_clk);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Command player
+  // ---------------------------------------------------------------------------
+
+  logic [127:0] program_words [PROGRAM_WORDS];
+  longint       watchdog_us = 0;
+
+  initial begin
+    string  test;
+    string  path;
+    logic [127:0] word;
+    logic [7:0]   code;
+    logic [23:0]  a;
+    logic [31:0]  b;
+    logic [31:0]  c;
+    logic [31:0]  d;
+    logic [3:0]   status;
+    logic [31:0]  value;
+    longint       deadline;
+    logic         matched;
+
+    for (int index = 0; index < PROGRAM_WORDS; index++)
+      program_words[index] = '0;
+    for (int link = 0; link < 16; link++) begin
+      slot_words[link] = '0;
+      shift_words[link] = '0;
+    end
+    if (!$value$plusargs("test=%s", test)) begin
+      $display("ERROR no +test= given");
+      $display("BENCH FAIL");
+      $finish(0);
+    end
+    path = {"tests/cases/", test, ".hex"};
+    $readmemh(path, program_words);
+    $display("test %s from %s", test, path);
+    if (program_words[0][127:120] != OP_TIMEOUT) begin
+      $display("ERROR %s is missing or does not start with a time-out", path);
+      $display("BENCH FAIL");
+      $finish(0);
+    end
+
+    forever begin
+      word = program_words[command_index];
+      code = word[127:120];
+      a = word[119:96];
+      b = word[95:64];
+      c = word[63:32];
+      d = word[31:0];
+      case (code)
+        OP_END:
+          finish_run();
+        OP_TIMEOUT:
+          watchdog_us = d;
+        OP_NOTE:
+          $display("note at %0.1f ns: step %0d", $realtime, d);
+        OP_WRITE:
+          spi_write(a[6:0], d);
+        OP_READ: begin
+          spi_read(a[6:0], status, value);
+          if ((status & a[15:12]) != (a[11:8] & a[15:12]) || (value & c) != (d & c))
+            fail($sformatf("read %02h: expected status %b data %08h (mask %08h), seen status %b data %08h",
+                           a[6:0], a[11:8], d, c, status, value));
+        end
+        OP_POLL: begin
+          deadline = core_cycle + b;
+          matched = 1'b0;
+          while (!matched && core_cycle < deadline) begin
+            spi_read(a[6:0], status, value);
+            matched = (status & a[15:12]) == (a[11:8] & a[15:12]) && (value & c) == (d & c);
+          end
+          if (!matched)
+            fail($sformatf("poll %02h: time-out waiting for data %08h (mask %08h) status %b, last seen status %b data %08h",
+                           a[6:0], d, c, a[11:8], status, value));
+        end
+        OP_WAIT_CORE:
+          wait_core(d);
+        OP_WAIT_LINK:
+          repeat (d) @(negedge link_in_clk);
+        OP_WAIT_FRAMES: begin
+          deadline = output_frame + d;
+          while (output_frame < deadline)
+            @(negedge link_in_clk);
+        end
+        OP_WAIT_IRQ: begin
+          if (a[1]) begin
+            deadline = core_cycle + d;
+            while (core_cycle < deadline) begin
+              @(negedge core_clk);
+              if (irq !== a[0])
+                fail($sformatf("irq is %b, expected to stay %b", irq, a[0]));
+            end
+          end else if (a[0])
+            wait_irq_high(d, "command");
+          else begin
+            deadline = core_cycle + d;
+            while (irq !== 1'b0 && core_cycle < deadline)
+              @(negedge core_clk);
+            if (irq !== 1'b0)
+              fail("irq stays high");
+          end
+        end
+        OP_ALIGN:
+          align(a, d);
+        OP_MARKER:
+          pulse_marker(a, d);
+        OP_SHADOW: begin
+          shadow_entry[a[9:0]] = {d[14], d[9:0]};
+          shadow_hold[a[9:0]] = d[13:11];
+        end
+        OP_CLEAR_EXPECT:
+          clear_expect();
+        OP_CHECK: begin
+          check_mode = d[3:0];
+          frame_sync_resume = output_frame + b[7:0];
+          data_resume = output_frame + b[15:8];
+        end
+        OP_REPORT:
+          read_report({c, d}, a[0]);
+        OP_TAKE_CHECK:
+          take_check(a, b);
+        OP_TAKE_MAXIMUM:
+          take_maximum(a, b);
+        OP_MARK: begin
+          if (a == 1)
+            salvo_start = core_cycle;
+          if (a == 2 && core_cycle - salvo_start > salvo_cycles)
+            salvo_cycles = core_cycle - salvo_start;
+          if (a == 3)
+            power_from_ns = $realtime;
+          if (a == 4)
+            power_to_ns = $realtime;
+        end
+        OP_RESET_PIN: begin
+          #(LINK_NS * 0.3);
+          rst_n = 1'b0;
+          deadline = core_cycle + d;
+          while (core_cycle < deadline) begin
+            @(negedge core_clk);
+            if (core_cycle > deadline - d + 8) begin
+              check_mode = 4'b1111;
+              frame_sync_resume = 0;
+              data_resume = 0;
+              if (irq !== 1'b0)
+                fail("irq is not 0 while rst_n is low");
+              if (spi_io !== 4'b1111)
+                fail($sformatf("spi_io is driven (%b) while rst_n is low", spi_io));
+            end
+          end
+          rst_n = 1'b1;
+          check_mode = 4'b0000;
+          #10.0;
+        end
+        OP_ABORT:
+          spi(a[8], a[6:0], d, b, status, value);
+        OP_LINKS:
+          link_enable = d[15:0];
+        default: begin
+          fail($sformatf("unknown command %02h", code));
+          finish_run();
+        end
+      endcase
+      command_index++;
+      if (command_index >= PROGRAM_WORDS) begin
+        fail("the command stream has no end");
+        finish_run();
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Watchdog
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    wait (watchdog_us > 0);
+    #(real'(watchdog_us) * 1000.0);
+    fail($sformatf("watchdog: the run did not end within %0d us (at command %0d)", watchdog_us, command_index));
+    finish_run();
+  end
+
+endmodule
