@@ -1,0 +1,49 @@
+// -----------------------------------------------------------------------------
+// link_rx.sv    Input link deserializer with a slot-long word hold
+// -----------------------------------------------------------------------------
+
+module link_rx (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_enable,
+  input  logic        enable,
+  input  logic        receive_load,
+  input  logic        serial_in,
+  output logic [31:0] word
+);
+
+  logic [31:0] shift;
+  logic        shift_clk;
+  logic        word_clk;
+
+  // Shift register
+  clock_gate shift_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clk   (shift_clk)
+  );
+
+  always_ff @(posedge shift_clk or negedge rst_n) begin
+    if (!rst_n)
+      shift <= '0;
+    else
+      shift <= {shift[30:0], serial_in};
+  end
+
+  // Held word
+  clock_gate word_gate (
+    .clk         (clk),
+    .enable      (enable & receive_load),
+    .test_enable (test_enable),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n)
+      word <= '0;
+    else
+      word <= shift;
+  end
+
+endmodule
