@@ -86,3 +86,20 @@ reason = "set by the tester before a mode starts and held through it; case analy
 hold   = { scan_en = 0 }
 stage  = "layout"
 reason = "scan flops and chains are added after the floorplan and stitched after global placement; functional mode has scan_en low"
+
+# ------------------------------------------------------------------------------
+# Board loads on the pads
+# ------------------------------------------------------------------------------
+
+[[timing.macro_pin]]
+name   = ["pad_e_*/pad", "pad_n_15/pad", "pad_n_16/pad", "pad_n_17/pad", "pad_n_18/pad", "pad_n_20/pad"]
+reason = "the 10 pF link and SPI loads and the 5 pF irq load exceed the output pads' own 2.1 pF limit; their delay tables reach 15 pF"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+[power]
+workload = "test=full_load"
+from_ns  = "power_from_ns"
+to_ns    = "power_to_ns"
