@@ -327,12 +327,15 @@ module kerrville_xpt_tb;
           fail($sformatf("link_out_fs is %b at output frame %0d bit %0d", link_out_fs, output_frame, phase));
       end
 
-      // Words
+      // Words; a link held at 0 is checked bit by bit, so that a word cut short by a reset is not judged
       for (int link = 0; link < 16; link++)
         shift_words[link] = {shift_words[link][30:0], link_out_data[link]};
+      if (check_mode[0] && check_mode[1] && output_frame >= data_resume && link_out_data !== 16'h0000)
+        fail($sformatf("link_out_data is %04h while the outputs must be 0 (output frame %0d bit %0d)", link_out_data,
+                       output_frame, phase));
       if (phase % 32 == 31) begin
         slot = phase / 32;
-        if (check_mode[0] && output_frame >= data_resume)
+        if (check_mode[0] && !check_mode[1] && output_frame >= data_resume)
           check_slot(slot);
       end
     end
@@ -382,9 +385,7 @@ module kerrville_xpt_tb;
       place = link * 64 + slot;
       seen = shift_words[link];
       words_checked++;
-      if (check_mode[1])
-        expected = '0;
-      else if (swap_state == SWAP_DECIDING) begin
+      if (swap_state == SWAP_DECIDING) begin
         expected = entry_word(swapped_entry(place), output_frame);
         other = entry_word(current_entry(place), output_frame);
         if (seen != expected)
@@ -400,7 +401,7 @@ module kerrville_xpt_tb;
       if (seen != expected)
         fail($sformatf("output link %0d slot %0d frame %0d: expected %08h, seen %08h (%0d frames after the swap)",
                        link, slot, output_frame, expected, seen, frames_since_swap));
-      if (seen != 0 && !check_mode[1] && seen[31]) begin
+      if (seen != 0 && seen[31]) begin
         routed_words++;
         latency = int'((output_frame - longint'(seen[19:10])) & 1023);
         if (latency < latency_minimum)
@@ -526,12 +527,14 @@ module kerrville_xpt_tb;
     int          largest;
     longint      delay;
     longint      wait_floor;
+    string       group_note;
     spi_read(TAKE_CYCLES_ADDRESS, status, value);
     last = int'(value[7:0]);
     largest = int'(value[15:8]);
     delay = irq_cycle - take_edge_cycle;
+    group_note = flags[2] ? ", source group was off" : "";
     $display("take: class %0d, TAKE_CYCLES %0d (largest %0d), TAKE write to irq %0d core cycles%s", flags[1:0],
-             last, largest, delay, flags[2] ? ", source group was off" : "");
+             last, largest, delay, group_note);
     if (status != 4'b0011)
       fail($sformatf("TAKE_CYCLES status %b", status));
     if (last < 1 || last > limit)
@@ -557,9 +560,11 @@ module kerrville_xpt_tb;
     logic [3:0]  status;
     logic [31:0] value;
     int          cycles;
+    string       which;
     spi_read(TAKE_CYCLES_ADDRESS, status, value);
     cycles = flags[4] ? int'(value[7:0]) : int'(value[15:8]);
-    $display("takes: class %0d, TAKE_CYCLES %0d (%s)", flags[1:0], cycles, flags[4] ? "last" : "largest");
+    which = flags[4] ? "last" : "largest";
+    $display("takes: class %0d, TAKE_CYCLES %0d (%s)", flags[1:0], cycles, which);
     if (status != 4'b0011)
       fail($sformatf("TAKE_CYCLES status %b", status));
     if (cycles > limit || cycles < 1)

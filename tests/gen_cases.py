@@ -325,6 +325,7 @@ class Case:
         return swapped
 
     def core_reset(self, first_access=None):
+        self.check(CHECK_OFF)
         self.write(RESET_CONTROL, 1, comment="core reset")
         self.wait_link(64)
         self.check(CHECK_ZERO_DATA)
@@ -843,6 +844,7 @@ def run_resets():
 
     # Link reset alone: outputs 0, core keeps its routes, frame 0 from the first sampled fs
     case.note(1, "link reset")
+    case.check(CHECK_OFF)
     case.write(RESET_CONTROL, 2, comment="link reset")
     case.wait_link(64)
     case.check(CHECK_ALL_ZERO)
@@ -866,6 +868,7 @@ def run_resets():
 
     # Core reset alone in mid-traffic
     case.note(3, "core reset")
+    case.check(CHECK_OFF)
     case.write(RESET_CONTROL, 1, comment="core reset")
     case.write(TAKE, ADD << 24 | 0x012 << 14 | 0x0400, comment="dropped")
     case.read(CORE_STATUS, 0, status=0b0000)
@@ -896,7 +899,7 @@ def run_resets():
     # rst_n in mid-traffic, with a take queued
     case.note(4, "rst_n")
     case.write(TAKE, ADD << 24 | 0x013 << 14 | 0x0401)
-    case.check(CHECK_ALL_ZERO)
+    case.check(CHECK_OFF)
     case.emit(RESET_PIN, d=200)
     case.reset_model()
     case.emit(CLEAR_EXPECT)
@@ -919,6 +922,7 @@ def run_resets():
 # -----------------------------------------------------------------------------
 
 def bist(case):
+    case.check(CHECK_OFF)
     case.write(BIST_CONTROL, 1, comment="memory BIST")
     case.wait_link(64)
     case.check(CHECK_BIST)
