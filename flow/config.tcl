@@ -1,0 +1,140 @@
+# ------------------------------------------------------------------------------
+# config.tcl    Layout settings for every stage
+# ------------------------------------------------------------------------------
+
+set design_top   kerrville_xpt
+set build_dir    $::env(BUILD_DIR)
+set thread_count $::env(THREADS)
+
+# ------------------------------------------------------------------------------
+# Kit
+# ------------------------------------------------------------------------------
+
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set pad_dir      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io
+set sram_masters {
+  RM_IHPSG13_1P_512x32_c2_bm_bist
+  RM_IHPSG13_1P_512x16_c2_bm_bist
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+}
+
+set tech_lef  $platform_dir/lef/sg13g2_tech.lef
+set cell_lefs [list \
+  $platform_dir/lef/sg13g2_stdcell.lef \
+  $platform_dir/lef/sg13g2_io.lef \
+  $platform_dir/lef/bondpad_70x70.lef]
+foreach master $sram_masters {
+  lappend cell_lefs $sram_dir/lef/$master.lef
+}
+
+set slow_libs [list \
+  $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $pad_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+foreach master $sram_masters {
+  lappend slow_libs $sram_dir/lib/${master}_slow_1p08V_125C.lib
+}
+
+set site_name     CoreSite
+set dont_use      {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set rc_script     $platform_dir/setRC.tcl
+
+# Track pitches follow the cell grid (0.48 um sites, 0.42 um Metal1 pitch).
+set track_pitches {
+  Metal1    {0.48 0.42}
+  Metal2    {0.48 0.42}
+  Metal3    {0.48 0.42}
+  Metal4    {0.48 0.42}
+  Metal5    {0.48 0.42}
+  TopMetal1 {2.28 2.28}
+  TopMetal2 {4.00 4.00}
+}
+set signal_layers      Metal1-TopMetal1
+set clock_layers       Metal2-Metal5
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Die edge to core: seal ring, bond pad, pad cell, gap
+set seal_ring_width   70
+set bond_pad_size     70
+set pad_height        180
+set pad_width         80
+set core_gap          40
+set pads_per_side     22
+set pad_spacing_least 1
+
+set core_utilization  0.53
+set keepout_size      300
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+set macro_edge_inset  100
+set pin_channel       70
+set keepout_clearance 40
+set mirror_clearance  40
+set table_spacing     70
+set macro_halo        10
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+set ring_width          10
+set ring_spacing        4
+set ring_core_offset    4
+set top1_strap_width    6
+set top1_strap_pitch    90
+set top2_strap_width    10
+set top2_strap_pitch    90
+set macro_strap_width   2
+set macro_strap_pitch   20
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+set scan_chain_count  16
+set scan_flop_twins {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set lockup_latch      sg13g2_dllrq_1
+set tie_high_cell     sg13g2_tiehi
+set scan_band_height  60
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set place_density     0.62
+set place_seed        1
+set setup_margin      0.0
+set ocv_derate        0.05
+
+# ------------------------------------------------------------------------------
+# Shared steps
+# ------------------------------------------------------------------------------
+
+proc read_libraries {} {
+  read_lef $::tech_lef
+  foreach lef $::cell_lefs {
+    read_lef $lef
+  }
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+}
+
+proc set_timing_setup {} {
+  read_sdc $::env(SDC_FILE)
+  source $::rc_script
+  set_dont_use $::dont_use
+  set_timing_derate -early [expr {1.0 - $::ocv_derate}]
+  set_timing_derate -late  [expr {1.0 + $::ocv_derate}]
+}
