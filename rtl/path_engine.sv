@@ -1,0 +1,1186 @@
+// -----------------------------------------------------------------------------
+// path_engine.sv    Path setup engine: select, reserve and repack
+// -----------------------------------------------------------------------------
+
+module path_engine #(
+  // The queue depth sets no engine resource; the port keeps the core's
+  // parameter list uniform.
+  /* verilator lint_off UNUSEDPARAM */
+  parameter int QUEUE_DEPTH = 32
+  /* verilator lint_on UNUSEDPARAM */
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_enable,
+  // take queue head
+  input  logic        take_valid,
+  input  logic [35:0] take_entry,
+  input  logic [7:0]  take_sequence,
+  output logic        take_pop,
+  // report FIFO
+  input  logic        report_room_5,
+  input  logic        report_room_1,
+  output logic        report_push,
+  output logic [63:0] report_data,
+  // host mirror access
+  input  logic        mirror_write_request,
+  input  logic [7:0]  mirror_write_row,
+  input  logic [63:0] mirror_write_value,
+  output logic        mirror_write_done,
+  input  logic        mirror_read_request,
+  input  logic [7:0]  mirror_read_row,
+  output logic        mirror_read_done,
+  output logic [63:0] mirror_read_value,
+  // memory BIST
+  input  logic [13:0] bist_command,
+  output logic [2:0]  bist_fail,
+  // shadow map writes
+  output logic        map_write_valid,
+  output logic [9:0]  map_write_placement,
+  output logic [15:0] map_write_entry,
+  output logic        map_write_keep_hold,
+  // page control
+  input  logic        engine_stop,
+  input  logic        blackout,
+  output logic        engine_busy,
+  output logic        shadow_changed,
+  output logic [2:0]  shadow_max_hold,
+  input  logic        swap_done,
+  input  logic        field_done,
+  // group power
+  output logic [3:0]  group_demand,
+  input  logic [3:0]  group_ready,
+  output logic [3:0]  group_shadow_used,
+  // clearing sweep
+  input  logic        clear_start,
+  output logic        clear_busy,
+  // status
+  output logic        mirror_write_pending_status,
+  output logic [7:0]  last_take_cycles
+);
+
+  // ---------------------------------------------------------------------------
+  // Encodings and limits
+  // ---------------------------------------------------------------------------
+
+  localparam logic [1:0] KIND_ADD     = 2'd0;
+  localparam logic [1:0] KIND_RELEASE = 2'd1;
+  localparam logic [1:0] KIND_REPLACE = 2'd2;
+
+  localparam logic [2:0] REPORT_PLACED   = 3'd0;
+  localparam logic [2:0] REPORT_MOVED    = 3'd1;
+  localparam logic [2:0] REPORT_RELEASED = 3'd2;
+  localparam logic [2:0] REPORT_STALE    = 3'd3;
+  localparam logic [2:0] REPORT_BLOCKED  = 3'd4;
+  localparam logic [2:0] REPORT_REFUSED  = 3'd5;
+
+  // A take's last write may come at most this many cycles after take_pop.
+  localparam logic [7:0] LAST_WRITE_CYCLE = 8'd125;
+
+  // Longest chain: a replace stops at 3 moves, because RELEASED, 3 MOVED and
+  // PLACED already fill the 5 report entries that the take was started with.
+  localparam logic [2:0] ADD_MOVES     = 3'd4;
+  localparam logic [2:0] REPLACE_MOVES = 3'd3;
+
+  typedef enum logic [4:0] {
+    STATE_IDLE,
+    STATE_RELEASE_READ,
+    STATE_RELEASE_WAIT,
+    STATE_RELEASE_CHECK,
+    STATE_SCAN,
+    STATE_PICK,
+    STATE_COMMIT,
+    STATE_STALE,
+    STATE_BLOCKED,
+    STATE_MIRROR_WRITE_READ,
+    STATE_MIRROR_WRITE_WAIT,
+    STATE_MIRROR_WRITE_MERGE,
+    STATE_MIRROR_READ_READ,
+    STATE_MIRROR_READ_WAIT,
+    STATE_MIRROR_READ_CAPTURE,
+    STATE_MIRROR_READ_DONE,
+    STATE_SWEEP,
+    STATE_CLEAR
+  } state_t;
+
+  function automatic logic [15:0] decode16(input logic [3:0] value);
+    return 16'(1) << value;
+  endfunction
+
+  function automatic logic [63:0] decode64(input logic [5:0] value);
+    return 64'(1) << value;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Declarations
+  // ---------------------------------------------------------------------------
+
+  state_t            state_q;
+  state_t            state_next;
+
+  // take in progress
+  logic [1:0]        take_kind_q;
+  logic [9:0]        take_placement_q;
+  logic [9:0]        take_source_q;
+  logic [13:0]       take_destination_q;
+  logic [7:0]        take_sequence_q;
+  logic [6:0]        cycle_q;
+  logic              take_done;
+  logic              in_take;
+
+  // search levels
+  logic [2:0]        level_q;
+  logic [2:0]        level_next;
+  logic [2:0]        limit_q;
+  logic [2:0]        limit_next;
+  logic [4:0][15:0]  todo_q;
+  logic [4:0][15:0]  todo_next;
+  logic [3:0][63:0]  remaining_q;
+  logic [3:0][63:0]  remaining_next;
+  logic [4:0][3:0]   middle_q;
+  logic [4:0][3:0]   middle_next;
+  logic [4:0][5:0]   slot_q;
+  logic [4:0][5:0]   slot_next;
+  logic [3:0][3:0]   child_egress_q;
+  logic [3:0][3:0]   child_egress_next;
+  logic [4:0][3:0]   level_egress;
+  logic [3:0][23:0]  entry_q;
+
+  // row read pipeline
+  logic              stage1_valid_q;
+  logic              stage2_valid_q;
+  logic [7:0]        stage1_row_q;
+  logic [7:0]        stage2_row_q;
+  logic              stage1_valid_next;
+  logic              stage2_valid_next;
+  logic [7:0]        stage1_row_next;
+  logic [15:0]       focus_q;
+  logic [15:0]       focus_next;
+  logic [63:0]       busy_row_q;
+  logic [63:0]       movable_row_q;
+  logic [63:0]       promising_q;
+  logic [63:0]       busy_row_next;
+  logic [63:0]       movable_row_next;
+  logic [63:0]       promising_next;
+  logic [63:0]       released_mask;
+  logic [63:0]       path_mask;
+
+  // route table reads for the chain
+  logic              entry_read_issue;
+  logic              entry_read1_valid_q;
+  logic [1:0]        entry_read1_level_q;
+  logic              entry_read1_table_q;
+  logic              entry_read2_valid_q;
+  logic [1:0]        entry_read2_level_q;
+  logic              entry_read2_table_q;
+  logic [23:0]       entry_read_data;
+
+  // scan and pick
+  logic [2:0]        max_moves;
+  logic              leaf;
+  logic              filter;
+  logic              late;
+  logic [3:0]        current_egress;
+  logic [15:0]       todo_current;
+  logic [15:0]       in_flight;
+  logic [15:0]       issue_mask;
+  logic [15:0]       issue_one_hot;
+  logic [3:0]        issue_index;
+  logic              issue_any;
+  logic              issue;
+  logic              exhausted;
+  logic              arrival;
+  logic [3:0]        arrival_middle;
+  logic [63:0]       free_vector;
+  logic [63:0]       free_one_hot;
+  logic [5:0]        free_index;
+  logic              free_any;
+  logic [63:0]       candidate_vector;
+  logic              candidate_any;
+  logic              reserve;
+  logic              node_hit;
+  logic              kill;
+  logic [1:0]        parent_level;
+  logic [1:0]        pick_level;
+  logic [63:0]       pick_one_hot;
+  logic [5:0]        pick_index;
+  logic [3:0]        child_egress;
+
+  // commit
+  logic [1:0]        commit_previous;
+  logic [2:0]        commit_hold;
+  logic [9:0]        commit_placement;
+  logic [23:0]       commit_route;
+
+  // release
+  logic [24:0]       release_entry;
+  logic              release_match;
+
+  // mirror write merge
+  logic [63:0]       toward_row;
+  logic [63:0]       keep_mask;
+  logic [63:0]       merged_row;
+  logic [63:0]       refused;
+  logic [5:0]        refused_index;
+  logic              refused_any;
+
+  // sweep and clear
+  logic [8:0]        sweep_count_q;
+  logic [8:0]        sweep_count_next;
+  logic              sweep_pending_q;
+  logic              sweep_pending_next;
+  logic              sweep_issue;
+  logic              mirror_read_capture;
+
+  // head of the queue
+  logic              start_allowed;
+  logic [1:0]        head_kind;
+  logic [1:0]        head_group;
+  logic              head_is_add;
+  logic              head_ready;
+  logic              take_is_add;
+
+  // occupancy
+  logic [63:0]       used_row;
+  logic [63:0]       changed_row;
+  logic [255:0]      tag_row;
+  logic [15:0]       movable_middles;
+  logic              slot_write;
+  logic [15:0]       slot_row;
+  logic [63:0]       slot_column;
+  logic              slot_used;
+  logic [3:0]        slot_tag;
+
+  // hints
+  logic              hint_write;
+  logic [7:0]        hint_write_row;
+  logic              hint_write_value;
+  logic              hint_set_middle;
+  logic [3:0]        hint_column_egress;
+  logic [15:0]       hint_column;
+  logic [15:0]       hint_elsewhere;
+
+  // macros
+  logic              mirror_enable;
+  logic              mirror_write;
+  logic [7:0]        mirror_address;
+  logic [63:0]       mirror_write_data;
+  logic [63:0]       mirror_read_data;
+  logic [1:0]        table_enable;
+  logic              table_write;
+  logic [8:0]        table_address;
+  logic [31:0]       table_write_data;
+  // bits 30:24 of a route table entry are always 0
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0]       table0_read_data;
+  logic [31:0]       table1_read_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // routes per group and shadow state
+  logic [3:0][10:0]  group_count_q;
+  logic              count_increment;
+  logic              count_decrement;
+  logic [1:0]        decrement_group;
+  logic              shadow_changed_q;
+  logic [2:0]        shadow_max_hold_q;
+  logic [3:0]        group_demand_q;
+
+  // ---------------------------------------------------------------------------
+  // Memories
+  // ---------------------------------------------------------------------------
+
+  sram_wrapper #(
+    .WORDS (256),
+    .BITS  (64)
+  ) u_mirror (
+    .clk          (clk),
+    .enable       (mirror_enable),
+    .write        (mirror_write),
+    .address      (mirror_address),
+    .write_data   (mirror_write_data),
+    .read_data    (mirror_read_data),
+    .bist_command (bist_command),
+    .bist_fail    (bist_fail[2])
+  );
+
+  sram_wrapper #(
+    .WORDS (512),
+    .BITS  (32)
+  ) u_route_table_0 (
+    .clk          (clk),
+    .enable       (table_enable[0]),
+    .write        (table_write),
+    .address      (table_address),
+    .write_data   (table_write_data),
+    .read_data    (table0_read_data),
+    .bist_command (bist_command),
+    .bist_fail    (bist_fail[0])
+  );
+
+  sram_wrapper #(
+    .WORDS (512),
+    .BITS  (32)
+  ) u_route_table_1 (
+    .clk          (clk),
+    .enable       (table_enable[1]),
+    .write        (table_write),
+    .address      (table_address),
+    .write_data   (table_write_data),
+    .read_data    (table1_read_data),
+    .bist_command (bist_command),
+    .bist_fail    (bist_fail[1])
+  );
+
+  // ---------------------------------------------------------------------------
+  // Occupancy and hints
+  // ---------------------------------------------------------------------------
+
+  occupancy_array u_occupancy (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .test_enable     (test_enable),
+    .focus           (focus_q),
+    .used_row        (used_row),
+    .changed_row     (changed_row),
+    .tag_row         (tag_row),
+    .movable_middles (movable_middles),
+    .slot_write      (slot_write),
+    .slot_row        (slot_row),
+    .slot_column     (slot_column),
+    .slot_used       (slot_used),
+    .slot_tag        (slot_tag),
+    .clear_all       (clear_start),
+    .clear_changed   (field_done)
+  );
+
+  engine_hints u_hints (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_enable   (test_enable),
+    .clear_all     (clear_start),
+    .set_all       (field_done),
+    .set_middle    (hint_set_middle),
+    .middle        (take_placement_q[9:6]),
+    .write         (hint_write),
+    .write_row     (hint_write_row),
+    .write_value   (hint_write_value),
+    .column_egress (hint_column_egress),
+    .column        (hint_column),
+    .focus         (focus_q),
+    .elsewhere     (hint_elsewhere)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Search datapath
+  // ---------------------------------------------------------------------------
+
+  assign level_egress[0]   = take_destination_q[13:10];
+  assign level_egress[4:1] = child_egress_q;
+
+  assign max_moves      = (take_kind_q == KIND_REPLACE) ? REPLACE_MOVES : ADD_MOVES;
+  assign leaf           = (level_q == limit_q);
+  assign filter         = (level_q + 3'd1 == limit_q);
+  assign late           = {1'b0, cycle_q} > (LAST_WRITE_CYCLE - 8'd1 - 8'(limit_q));
+  assign current_egress = level_egress[level_q];
+  assign todo_current   = todo_q[level_q];
+  assign in_flight      = (decode16(stage1_row_q[7:4]) & {16{stage1_valid_q}})
+                        | (decode16(stage2_row_q[7:4]) & {16{stage2_valid_q}});
+  assign issue_mask     = todo_current & ~in_flight;
+  assign exhausted      = (todo_current == 16'd0) & ~stage1_valid_q & ~stage2_valid_q;
+  assign arrival        = stage2_valid_q;
+  assign arrival_middle = stage2_row_q[7:4];
+  assign parent_level   = 2'(level_q - 3'd1);
+  assign pick_level     = level_q[1:0];
+
+  engine_first_one #(
+    .WIDTH (16),
+    .GROUP (4)
+  ) u_issue_first (
+    .vector  (issue_mask),
+    .one_hot (issue_one_hot),
+    .index   (issue_index),
+    .any     (issue_any)
+  );
+
+  // Select and reserve
+  // The mirror row comes straight from the wrapper's output register and the
+  // local row from a register loaded a cycle ahead, so the priority encoder,
+  // the slot write decode and the hint update all fit in the arrival cycle.
+  assign free_vector      = mirror_read_data & ~busy_row_q;
+  assign candidate_vector = mirror_read_data & movable_row_q & (filter ? promising_q : 64'hffff_ffff_ffff_ffff);
+  assign candidate_any    = |candidate_vector;
+
+  engine_first_one #(
+    .WIDTH (64),
+    .GROUP (8)
+  ) u_free_first (
+    .vector  (free_vector),
+    .one_hot (free_one_hot),
+    .index   (free_index),
+    .any     (free_any)
+  );
+
+  // Next candidate of a level
+  engine_first_one #(
+    .WIDTH (64),
+    .GROUP (8)
+  ) u_pick_first (
+    .vector  (remaining_q[pick_level]),
+    .one_hot (pick_one_hot),
+    .index   (pick_index),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .any     ()
+    /* verilator lint_on PINCONNECTEMPTY */
+  );
+
+  always_comb begin
+    child_egress = '0;
+    for (int t = 0; t < 64; t++) begin
+      child_egress = child_egress | (tag_row[t*4 +: 4] & {4{pick_one_hot[t]}});
+    end
+  end
+
+  // Local row preselect
+  // The replace's released slot counts as free in its own free search. Slots
+  // already on the chain are no candidates again.
+  always_comb begin
+    released_mask = '0;
+    if (state_q == STATE_SCAN && take_kind_q == KIND_REPLACE && limit_q == 3'd0
+        && focus_q[take_placement_q[9:6]]) begin
+      released_mask = decode64(take_placement_q[5:0]);
+    end
+
+    path_mask = '0;
+    for (int i = 0; i < 3; i++) begin
+      if (3'(i) < level_q && focus_q[middle_q[i]]) begin
+        path_mask = path_mask | decode64(slot_q[i]);
+      end
+    end
+
+    busy_row_next    = used_row | (changed_row & ~released_mask);
+    movable_row_next = used_row & ~changed_row & ~path_mask;
+    for (int t = 0; t < 64; t++) begin
+      promising_next[t] = hint_elsewhere[tag_row[t*4 +: 4]];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Commit, release and mirror write data
+  // ---------------------------------------------------------------------------
+
+  assign commit_previous  = 2'(level_q - 3'd1);
+  assign commit_hold      = limit_q - level_q;
+  assign commit_placement = {middle_q[level_q], slot_q[level_q]};
+  assign commit_route     = (level_q == 3'd0) ? {take_source_q, take_destination_q}
+                                              : entry_q[commit_previous];
+
+  assign release_entry = take_placement_q[9] ? {table1_read_data[31], table1_read_data[23:0]}
+                                             : {table0_read_data[31], table0_read_data[23:0]};
+  assign release_match = release_entry[24] & (release_entry[13:0] == take_destination_q);
+
+  always_comb begin
+    for (int t = 0; t < 64; t++) begin
+      toward_row[t] = (tag_row[t*4 +: 4] == mirror_write_row[3:0]);
+    end
+  end
+
+  assign keep_mask  = (used_row & toward_row) | changed_row;
+  assign merged_row = mirror_write_value | (mirror_read_data & keep_mask);
+  assign refused    = mirror_read_data & ~mirror_write_value & keep_mask;
+
+  engine_first_one #(
+    .WIDTH (64),
+    .GROUP (8)
+  ) u_refused_first (
+    .vector  (refused),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .one_hot (),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .index   (refused_index),
+    .any     (refused_any)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Queue head
+  // ---------------------------------------------------------------------------
+
+  assign head_kind     = take_entry[35:34];
+  assign head_group    = take_entry[23:22];
+  assign head_is_add   = (head_kind == KIND_ADD) | (head_kind == KIND_REPLACE);
+  assign head_ready    = ~head_is_add | group_ready[head_group];
+  assign start_allowed = ~engine_stop & ~blackout & ~clear_start;
+  assign take_is_add   = (take_kind_q == KIND_ADD) | (take_kind_q == KIND_REPLACE);
+
+  assign hint_column_egress = (state_q == STATE_PICK) ? child_egress
+                            : (state_q == STATE_IDLE) ? take_entry[13:10]
+                            : take_destination_q[13:10];
+
+  // ---------------------------------------------------------------------------
+  // Control
+  // ---------------------------------------------------------------------------
+
+  always_comb begin
+    state_next          = state_q;
+    level_next          = level_q;
+    limit_next          = limit_q;
+    todo_next           = todo_q;
+    remaining_next      = remaining_q;
+    middle_next         = middle_q;
+    slot_next           = slot_q;
+    child_egress_next   = child_egress_q;
+    focus_next          = focus_q;
+    stage1_row_next     = stage1_row_q;
+    sweep_count_next    = sweep_count_q;
+    sweep_pending_next  = sweep_pending_q | field_done;
+    issue               = 1'b0;
+    sweep_issue         = 1'b0;
+    reserve             = 1'b0;
+    node_hit            = 1'b0;
+    kill                = 1'b0;
+    take_pop            = 1'b0;
+    take_done           = 1'b0;
+    entry_read_issue    = 1'b0;
+    mirror_enable       = 1'b0;
+    mirror_write        = 1'b0;
+    mirror_address      = '0;
+    mirror_write_data   = '0;
+    table_enable        = 2'b00;
+    table_write         = 1'b0;
+    table_address       = '0;
+    table_write_data    = '0;
+    map_write_valid     = 1'b0;
+    map_write_placement = '0;
+    map_write_entry     = '0;
+    map_write_keep_hold = 1'b0;
+    report_push         = 1'b0;
+    report_data         = '0;
+    slot_write          = 1'b0;
+    slot_row            = '0;
+    slot_column         = '0;
+    slot_used           = 1'b0;
+    slot_tag            = '0;
+    hint_write          = 1'b0;
+    hint_write_row      = stage2_row_q;
+    hint_write_value    = 1'b0;
+    hint_set_middle     = 1'b0;
+    count_increment     = 1'b0;
+    count_decrement     = 1'b0;
+    decrement_group     = release_entry[23:22];
+    mirror_write_done   = 1'b0;
+    mirror_read_capture = 1'b0;
+
+    case (state_q)
+
+      // Start of a request
+      STATE_IDLE: begin
+        if (sweep_pending_q) begin
+          if (!engine_stop) begin
+            state_next = STATE_SWEEP;
+          end
+        end else if (start_allowed && mirror_write_request && report_room_1) begin
+          state_next = STATE_MIRROR_WRITE_READ;
+        end else if (start_allowed && mirror_read_request) begin
+          state_next = STATE_MIRROR_READ_READ;
+        end else if (start_allowed && take_valid && report_room_5 && head_ready) begin
+          take_pop = 1'b1;
+          case (head_kind)
+            KIND_ADD: begin
+              level_next   = 3'd0;
+              limit_next   = 3'd0;
+              todo_next[0] = hint_column;
+              state_next   = STATE_SCAN;
+            end
+            KIND_RELEASE, KIND_REPLACE: begin
+              state_next = STATE_RELEASE_READ;
+            end
+            default: begin
+              state_next = STATE_STALE;
+            end
+          endcase
+        end
+      end
+
+      // Release check against the route table
+      STATE_RELEASE_READ: begin
+        table_enable[take_placement_q[9]] = 1'b1;
+        table_address                     = take_placement_q[8:0];
+        state_next                        = STATE_RELEASE_WAIT;
+      end
+
+      STATE_RELEASE_WAIT: begin
+        state_next = STATE_RELEASE_CHECK;
+      end
+
+      STATE_RELEASE_CHECK: begin
+        if (release_match) begin
+          table_enable[take_placement_q[9]] = 1'b1;
+          table_write                       = 1'b1;
+          table_address                     = take_placement_q[8:0];
+          map_write_valid                   = 1'b1;
+          map_write_placement               = take_placement_q;
+          map_write_keep_hold               = 1'b1;
+          report_push                       = 1'b1;
+          report_data = {REPORT_RELEASED, 3'd0, release_entry[23:14], take_destination_q,
+                         take_placement_q, 10'd0, 6'd0, take_sequence_q};
+          slot_write                        = 1'b1;
+          slot_row                          = decode16(take_placement_q[9:6]);
+          slot_column                       = decode64(take_placement_q[5:0]);
+          hint_set_middle                   = 1'b1;
+          count_decrement                   = 1'b1;
+          if (take_kind_q == KIND_REPLACE) begin
+            level_next   = 3'd0;
+            limit_next   = 3'd0;
+            todo_next[0] = hint_column | decode16(take_placement_q[9:6]);
+            state_next   = STATE_SCAN;
+          end else begin
+            take_done  = 1'b1;
+            state_next = STATE_IDLE;
+          end
+        end else begin
+          report_push = 1'b1;
+          report_data = {REPORT_STALE, 3'd0, 10'd0, take_destination_q, take_placement_q,
+                         10'd0, 6'd0, take_sequence_q};
+          take_done   = 1'b1;
+          state_next  = STATE_IDLE;
+        end
+      end
+
+      // Row scan of one level
+      STATE_SCAN: begin
+        issue           = issue_any & ~late;
+        mirror_enable   = issue;
+        mirror_address  = {issue_index, current_egress};
+        stage1_row_next = {issue_index, current_egress};
+
+        if (arrival) begin
+          todo_next[level_q] = todo_current & ~decode16(arrival_middle);
+        end
+        reserve  = arrival & leaf & free_any & ~late;
+        node_hit = arrival & ~leaf & candidate_any & ~late;
+
+        // A row found without a free slot clears its hint, as does the
+        // reservation of its last free slot.
+        if (arrival && leaf) begin
+          hint_write       = 1'b1;
+          hint_write_value = reserve ? |(free_vector & ~free_one_hot) : free_any;
+        end
+
+        if (late) begin
+          kill       = 1'b1;
+          state_next = STATE_BLOCKED;
+        end else if (reserve) begin
+          kill                    = 1'b1;
+          slot_write              = 1'b1;
+          slot_row                = decode16(arrival_middle);
+          slot_column             = free_one_hot;
+          slot_used               = 1'b1;
+          slot_tag                = current_egress;
+          middle_next[level_q]    = arrival_middle;
+          slot_next[level_q]      = free_index;
+          state_next              = STATE_COMMIT;
+        end else if (node_hit) begin
+          kill                        = 1'b1;
+          remaining_next[pick_level]  = candidate_vector;
+          middle_next[level_q]        = arrival_middle;
+          focus_next                  = decode16(arrival_middle);
+          state_next                  = STATE_PICK;
+        end else if (exhausted) begin
+          if (level_q != 3'd0) begin
+            level_next = level_q - 3'd1;
+            if (remaining_q[parent_level] != 64'd0) begin
+              focus_next = decode16(middle_q[parent_level]);
+              state_next = STATE_PICK;
+            end
+          end else if (limit_q == max_moves) begin
+            state_next = STATE_BLOCKED;
+          end else begin
+            limit_next   = limit_q + 3'd1;
+            todo_next[0] = movable_middles;
+          end
+        end else if (issue) begin
+          focus_next = issue_one_hot;
+        end
+      end
+
+      // Descend into the next candidate of a level
+      STATE_PICK: begin
+        if (late) begin
+          state_next = STATE_BLOCKED;
+        end else begin
+          remaining_next[pick_level]    = remaining_q[pick_level] & ~pick_one_hot;
+          slot_next[level_q]            = pick_index;
+          child_egress_next[pick_level] = child_egress;
+          todo_next[level_q + 3'd1]     = ((level_q + 3'd1 == limit_q) ? hint_column : movable_middles)
+                                        & ~decode16(middle_q[level_q]);
+          level_next                    = level_q + 3'd1;
+          table_enable[middle_q[level_q][3]] = 1'b1;
+          table_address                 = {middle_q[level_q][2:0], pick_index};
+          entry_read_issue              = 1'b1;
+          state_next                    = STATE_SCAN;
+        end
+      end
+
+      // Chain commit, free end first, one slot a cycle
+      STATE_COMMIT: begin
+        table_enable[middle_q[level_q][3]] = 1'b1;
+        table_write                        = 1'b1;
+        table_address                      = {middle_q[level_q][2:0], slot_q[level_q]};
+        table_write_data                   = {1'b1, 7'd0, commit_route};
+        map_write_valid                    = 1'b1;
+        map_write_placement                = commit_placement;
+        map_write_entry                    = {1'b1, commit_hold, 2'b00, commit_route[23:14]};
+        map_write_keep_hold                = (take_kind_q == KIND_REPLACE) & (limit_q == 3'd0);
+        report_push                        = 1'b1;
+        slot_write                         = 1'b1;
+        slot_row                           = decode16(middle_q[level_q]);
+        slot_column                        = decode64(slot_q[level_q]);
+        slot_used                          = 1'b1;
+        slot_tag                           = level_egress[level_q];
+        if (level_q != 3'd0) begin
+          report_data = {REPORT_MOVED, commit_hold, commit_route,
+                         middle_q[commit_previous], slot_q[commit_previous],
+                         commit_placement, 6'd0, take_sequence_q};
+          level_next  = level_q - 3'd1;
+        end else begin
+          report_data     = {REPORT_PLACED, commit_hold, commit_route, 10'd0,
+                             commit_placement, 6'd0, take_sequence_q};
+          count_increment = 1'b1;
+          take_done       = 1'b1;
+          state_next      = STATE_IDLE;
+        end
+      end
+
+      STATE_STALE: begin
+        report_push = 1'b1;
+        report_data = {REPORT_STALE, 3'd0, 10'd0, take_destination_q, take_placement_q,
+                       10'd0, 6'd0, take_sequence_q};
+        take_done   = 1'b1;
+        state_next  = STATE_IDLE;
+      end
+
+      STATE_BLOCKED: begin
+        report_push = 1'b1;
+        report_data = {REPORT_BLOCKED, 3'd0, take_source_q, take_destination_q, 10'd0,
+                       10'd0, 6'd0, take_sequence_q};
+        take_done   = 1'b1;
+        state_next  = STATE_IDLE;
+      end
+
+      // Host mirror write: read, merge the kept bits, write back
+      STATE_MIRROR_WRITE_READ: begin
+        mirror_enable  = 1'b1;
+        mirror_address = mirror_write_row;
+        focus_next     = decode16(mirror_write_row[7:4]);
+        state_next     = STATE_MIRROR_WRITE_WAIT;
+      end
+
+      STATE_MIRROR_WRITE_WAIT: begin
+        state_next = STATE_MIRROR_WRITE_MERGE;
+      end
+
+      STATE_MIRROR_WRITE_MERGE: begin
+        mirror_enable     = 1'b1;
+        mirror_write      = 1'b1;
+        mirror_address    = mirror_write_row;
+        mirror_write_data = merged_row;
+        report_push       = refused_any;
+        report_data       = {REPORT_REFUSED, 3'd0, 10'd0, mirror_write_row, refused_index,
+                             10'd0, 10'd0, 6'd0, 8'd0};
+        hint_write        = 1'b1;
+        hint_write_row    = mirror_write_row;
+        hint_write_value  = |(merged_row & ~used_row & ~changed_row);
+        mirror_write_done = 1'b1;
+        state_next        = STATE_IDLE;
+      end
+
+      // Host mirror read-back
+      STATE_MIRROR_READ_READ: begin
+        mirror_enable  = 1'b1;
+        mirror_address = mirror_read_row;
+        state_next     = STATE_MIRROR_READ_WAIT;
+      end
+
+      STATE_MIRROR_READ_WAIT: begin
+        state_next = STATE_MIRROR_READ_CAPTURE;
+      end
+
+      STATE_MIRROR_READ_CAPTURE: begin
+        mirror_read_capture = 1'b1;
+        state_next          = STATE_MIRROR_READ_DONE;
+      end
+
+      STATE_MIRROR_READ_DONE: begin
+        state_next = STATE_IDLE;
+      end
+
+      // Hint refresh after copy-forward, paused while the engine is stopped
+      STATE_SWEEP: begin
+        sweep_issue     = ~engine_stop & ~sweep_count_q[8];
+        mirror_enable   = sweep_issue;
+        mirror_address  = sweep_count_q[7:0];
+        stage1_row_next = sweep_count_q[7:0];
+        if (sweep_issue) begin
+          focus_next       = decode16(sweep_count_q[7:4]);
+          sweep_count_next = sweep_count_q + 9'd1;
+        end
+        if (arrival) begin
+          hint_write       = 1'b1;
+          hint_write_value = free_any;
+        end
+        if (sweep_count_q[8] && !stage1_valid_q && !stage2_valid_q) begin
+          sweep_pending_next = 1'b0;
+          state_next         = STATE_IDLE;
+        end
+      end
+
+      // Clearing sweep of the route tables and the mirror
+      STATE_CLEAR: begin
+        table_enable     = 2'b11;
+        table_write      = 1'b1;
+        table_address    = sweep_count_q;
+        mirror_enable    = ~sweep_count_q[8];
+        mirror_write     = 1'b1;
+        mirror_address   = sweep_count_q[7:0];
+        sweep_count_next = sweep_count_q + 9'd1;
+        if (sweep_count_q == 9'd511) begin
+          state_next = STATE_IDLE;
+        end
+      end
+
+      default: begin
+        state_next = STATE_IDLE;
+      end
+
+    endcase
+
+    // A new copy-forward restarts the hint refresh from row 0.
+    if (field_done) begin
+      sweep_count_next = '0;
+      if (state_q == STATE_SWEEP) begin
+        kill = 1'b1;
+      end
+    end
+
+    if (clear_start) begin
+      state_next         = STATE_CLEAR;
+      sweep_count_next   = '0;
+      sweep_pending_next = 1'b0;
+      kill               = 1'b1;
+    end
+  end
+
+  assign stage1_valid_next = (issue | sweep_issue) & ~kill;
+  assign stage2_valid_next = stage1_valid_q & ~kill;
+
+  // ---------------------------------------------------------------------------
+  // Control registers
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_q             <= STATE_IDLE;
+      cycle_q             <= '0;
+      focus_q             <= '0;
+      stage1_valid_q      <= 1'b0;
+      stage2_valid_q      <= 1'b0;
+      stage1_row_q        <= '0;
+      stage2_row_q        <= '0;
+      entry_read1_valid_q <= 1'b0;
+      entry_read1_level_q <= '0;
+      entry_read1_table_q <= 1'b0;
+      entry_read2_valid_q <= 1'b0;
+      entry_read2_level_q <= '0;
+      entry_read2_table_q <= 1'b0;
+      sweep_count_q       <= '0;
+      sweep_pending_q     <= 1'b0;
+    end else begin
+      state_q             <= state_next;
+      cycle_q             <= take_pop ? 7'd1 : (cycle_q + {6'd0, ~&cycle_q});
+      focus_q             <= focus_next;
+      stage1_valid_q      <= stage1_valid_next;
+      stage2_valid_q      <= stage2_valid_next;
+      stage1_row_q        <= stage1_row_next;
+      stage2_row_q        <= stage1_row_q;
+      entry_read1_valid_q <= entry_read_issue;
+      entry_read1_level_q <= pick_level;
+      entry_read1_table_q <= middle_q[level_q][3];
+      entry_read2_valid_q <= entry_read1_valid_q;
+      entry_read2_level_q <= entry_read1_level_q;
+      entry_read2_table_q <= entry_read1_table_q;
+      sweep_count_q       <= sweep_count_next;
+      sweep_pending_q     <= sweep_pending_next;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Take registers
+  // ---------------------------------------------------------------------------
+
+  logic take_clk;
+
+  clock_gate u_take_gate (
+    .clk         (clk),
+    .enable      (take_pop),
+    .test_enable (test_enable),
+    .gated_clk   (take_clk)
+  );
+
+  always_ff @(posedge take_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      take_kind_q        <= '0;
+      take_placement_q   <= '0;
+      take_source_q      <= '0;
+      take_destination_q <= '0;
+      take_sequence_q    <= '0;
+    end else begin
+      take_kind_q        <= take_entry[35:34];
+      take_placement_q   <= take_entry[33:24];
+      take_source_q      <= take_entry[23:14];
+      take_destination_q <= take_entry[13:0];
+      take_sequence_q    <= take_sequence;
+    end
+  end
+
+  logic last_take_clk;
+  logic [7:0] last_take_cycles_q;
+
+  clock_gate u_last_take_gate (
+    .clk         (clk),
+    .enable      (take_done | clear_start),
+    .test_enable (test_enable),
+    .gated_clk   (last_take_clk)
+  );
+
+  always_ff @(posedge last_take_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_take_cycles_q <= '0;
+    end else begin
+      last_take_cycles_q <= clear_start ? 8'd0 : {1'b0, cycle_q};
+    end
+  end
+
+  assign last_take_cycles = last_take_cycles_q;
+
+  // ---------------------------------------------------------------------------
+  // Search registers
+  // ---------------------------------------------------------------------------
+
+  logic search_enable;
+  logic search_clk;
+
+  assign search_enable = take_pop
+                       | (state_q == STATE_RELEASE_CHECK)
+                       | (state_q == STATE_SCAN)
+                       | (state_q == STATE_PICK)
+                       | (state_q == STATE_COMMIT);
+
+  clock_gate u_search_gate (
+    .clk         (clk),
+    .enable      (search_enable),
+    .test_enable (test_enable),
+    .gated_clk   (search_clk)
+  );
+
+  always_ff @(posedge search_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      level_q        <= '0;
+      limit_q        <= '0;
+      todo_q         <= '0;
+      middle_q       <= '0;
+      slot_q         <= '0;
+      child_egress_q <= '0;
+    end else begin
+      level_q        <= level_next;
+      limit_q        <= limit_next;
+      todo_q         <= todo_next;
+      middle_q       <= middle_next;
+      slot_q         <= slot_next;
+      child_egress_q <= child_egress_next;
+    end
+  end
+
+  // Candidates left in each level's row, one gate per level
+  for (genvar l = 0; l < 4; l++) begin : g_remaining
+    logic remaining_enable;
+    logic remaining_clk;
+
+    assign remaining_enable = (node_hit | (state_q == STATE_PICK)) & (pick_level == 2'(l));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (remaining_enable),
+      .test_enable (test_enable),
+      .gated_clk   (remaining_clk)
+    );
+
+    logic [63:0] remaining_bits;
+
+    always_ff @(posedge remaining_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        remaining_bits <= '0;
+      end else begin
+        remaining_bits <= remaining_next[l];
+      end
+    end
+
+    assign remaining_q[l] = remaining_bits;
+  end
+
+  // Route table entry of each level's chosen slot
+  assign entry_read_data = entry_read2_table_q ? table1_read_data[23:0] : table0_read_data[23:0];
+
+  for (genvar l = 0; l < 4; l++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_read2_valid_q & (entry_read2_level_q == 2'(l))),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [23:0] entry_bits;
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_bits <= '0;
+      end else begin
+        entry_bits <= entry_read_data;
+      end
+    end
+
+    assign entry_q[l] = entry_bits;
+  end
+
+  // Preselected local row
+  logic preselect_clk;
+
+  clock_gate u_preselect_gate (
+    .clk         (clk),
+    .enable      ((state_q == STATE_SCAN) | (state_q == STATE_SWEEP)),
+    .test_enable (test_enable),
+    .gated_clk   (preselect_clk)
+  );
+
+  always_ff @(posedge preselect_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy_row_q    <= '0;
+      movable_row_q <= '0;
+      promising_q   <= '0;
+    end else begin
+      busy_row_q    <= busy_row_next;
+      movable_row_q <= movable_row_next;
+      promising_q   <= promising_next;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Mirror read-back
+  // ---------------------------------------------------------------------------
+
+  logic read_back_clk;
+
+  clock_gate u_read_back_gate (
+    .clk         (clk),
+    .enable      (mirror_read_capture),
+    .test_enable (test_enable),
+    .gated_clk   (read_back_clk)
+  );
+
+  always_ff @(posedge read_back_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mirror_read_value <= '0;
+    end else begin
+      mirror_read_value <= mirror_read_data;
+    end
+  end
+
+  assign mirror_read_done            = (state_q == STATE_MIRROR_READ_DONE);
+  assign mirror_write_pending_status = mirror_write_request;
+
+  // ---------------------------------------------------------------------------
+  // Routes per source group
+  // ---------------------------------------------------------------------------
+
+  logic count_clk;
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_increment | count_decrement | clear_start),
+    .test_enable (test_enable),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_count_q <= '0;
+    end else begin
+      for (int g = 0; g < 4; g++) begin
+        if (clear_start) begin
+          group_count_q[g] <= '0;
+        end else if (count_increment && take_source_q[9:8] == 2'(g)) begin
+          group_count_q[g] <= group_count_q[g] + 11'd1;
+        end else if (count_decrement && decrement_group == 2'(g)) begin
+          group_count_q[g] <= group_count_q[g] - 11'd1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      group_shadow_used[g] = |group_count_q[g];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Status towards page control and group power
+  // ---------------------------------------------------------------------------
+
+  assign in_take = (state_q == STATE_RELEASE_READ)
+                 | (state_q == STATE_RELEASE_WAIT)
+                 | (state_q == STATE_RELEASE_CHECK)
+                 | (state_q == STATE_SCAN)
+                 | (state_q == STATE_PICK)
+                 | (state_q == STATE_COMMIT)
+                 | (state_q == STATE_STALE)
+                 | (state_q == STATE_BLOCKED);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shadow_changed_q  <= 1'b0;
+      shadow_max_hold_q <= '0;
+      group_demand_q    <= '0;
+    end else begin
+      if (clear_start || (swap_done && !map_write_valid)) begin
+        shadow_changed_q  <= 1'b0;
+        shadow_max_hold_q <= '0;
+      end else if (map_write_valid) begin
+        shadow_changed_q <= 1'b1;
+        if (!map_write_keep_hold && map_write_entry[14:12] > shadow_max_hold_q) begin
+          shadow_max_hold_q <= map_write_entry[14:12];
+        end
+      end
+      group_demand_q <= ((4'd1 << head_group) & {4{take_valid & head_is_add}})
+                      | ((4'd1 << take_source_q[9:8]) & {4{in_take & take_is_add}});
+    end
+  end
+
+  assign shadow_changed  = shadow_changed_q;
+  assign shadow_max_hold = shadow_max_hold_q;
+  assign group_demand    = group_demand_q;
+
+  assign engine_busy = in_take
+                     | (state_q == STATE_MIRROR_WRITE_READ)
+                     | (state_q == STATE_MIRROR_WRITE_WAIT)
+                     | (state_q == STATE_MIRROR_WRITE_MERGE)
+                     | (state_q == STATE_MIRROR_READ_READ)
+                     | (state_q == STATE_MIRROR_READ_WAIT)
+                     | (state_q == STATE_MIRROR_READ_CAPTURE)
+                     | (state_q == STATE_MIRROR_READ_DONE)
+                     | stage1_valid_q
+                     | stage2_valid_q;
+
+  assign clear_busy = (state_q == STATE_CLEAR);
+
+endmodule
