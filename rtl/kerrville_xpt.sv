@@ -5,22 +5,22 @@
 module kerrville_xpt #(
   parameter int QUEUE_DEPTH = 32
 ) (
-  input  logic [15:0] link_in_data,
-  input  logic        link_in_fs,
-  input  logic        link_in_clk,
-  input  logic        field_marker,
-  output logic [15:0] link_out_data,
-  output logic        link_out_fs,
-  output logic        link_out_clk,
-  input  logic        spi_sclk,
-  input  logic        spi_cs_n,
+  input  wire  [15:0] link_in_data,
+  input  wire         link_in_fs,
+  input  wire         link_in_clk,
+  input  wire         field_marker,
+  output wire  [15:0] link_out_data,
+  output wire         link_out_fs,
+  output wire         link_out_clk,
+  input  wire         spi_sclk,
+  input  wire         spi_cs_n,
   inout  wire  [3:0]  spi_io,
-  output logic        irq,
-  input  logic        core_clk,
-  input  logic        rst_n,
-  input  logic        test_mode,
-  input  logic        scan_en,
-  input  logic        scan_clk
+  output wire         irq,
+  input  wire         core_clk,
+  input  wire         rst_n,
+  input  wire         test_mode,
+  input  wire         scan_en,
+  input  wire         scan_clk
 );
 
   // ---------------------------------------------------------------------------
