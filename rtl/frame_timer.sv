@@ -136,7 +136,9 @@ module frame_timer (
   );
 
   // A transmit load needs a fresh staging toggle, so a slot the core missed
-  // goes out as zeros instead of repeating stale words.
+  // goes out as zeros instead of repeating stale words. The load before output
+  // frame 0 is skipped, because its toggle can only come from a period the
+  // core ran at a random phase while the link was in reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       receive_load      <= 1'b0;
@@ -146,6 +148,7 @@ module frame_timer (
     end else begin
       receive_load      <= locked && (position[4:0] == LoadBit);
       transmit_load     <= locked && (position[4:0] == LoadBit)
+                           && !(first_frame && position[10:5] == '0)
                            && (staging_synchronized != staging_loaded);
       if (!locked || position[4:0] == LoadBit)
         staging_loaded <= staging_synchronized;
