@@ -51,12 +51,27 @@ module group_power (
   // Link side on-timers
   // ---------------------------------------------------------------------------
 
+  // The synchronizer restarts at 0 after a link reset, so every group counts
+  // as on for the two cycles it needs; otherwise link_rx would miss the first
+  // bits of a frame sync sampled right after the reset.
+  logic [3:0] on_synchronized;
+  logic [1:0] waking;
+
   sync_2ff #(.WIDTH(4)) on_sync (
     .clk   (link_clk),
     .rst_n (link_rst_n),
     .d     (group_on),
-    .q     (link_group_on)
+    .q     (on_synchronized)
   );
+
+  always_ff @(posedge link_clk or negedge link_rst_n) begin
+    if (!link_rst_n)
+      waking <= '1;
+    else
+      waking <= {waking[0], 1'b0};
+  end
+
+  assign link_group_on = on_synchronized | {4{waking[1]}};
 
   for (genvar group = 0; group < 4; group++) begin : gen_timer
     logic [11:0] count;
