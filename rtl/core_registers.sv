@@ -60,7 +60,6 @@ module core_registers (
 
   logic        request_sync;
   logic        new_request;
-  logic        accepted;
   logic        write_strobe;
   logic        read_strobe;
   logic        irq_enable;
@@ -101,9 +100,8 @@ module core_registers (
   // Every toggle is acknowledged, taken or not. A toggle left over from before
   // a core reset is seen while the core clears and is answered as not taken.
   assign new_request  = request_sync != acknowledge_toggle;
-  assign accepted     = core_ready;
-  assign write_strobe = new_request && accepted && request_write;
-  assign read_strobe  = new_request && accepted && !request_write;
+  assign write_strobe = new_request && core_ready && request_write;
+  assign read_strobe  = new_request && core_ready && !request_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -111,7 +109,7 @@ module core_registers (
       response_answered  <= 1'b0;
     end else if (new_request) begin
       acknowledge_toggle <= request_sync;
-      response_answered  <= accepted;
+      response_answered  <= core_ready;
     end
   end
 
