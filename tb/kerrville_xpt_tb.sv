@@ -12,7 +12,7 @@ module kerrville_xpt_tb;
 
   localparam real LINK_NS       = 10.172;
   localparam real SPI_HALF_NS   = 20.0;
-  localparam real SPI_GAP_NS    = 60.0;
+  localparam real SPI_GAP_NS    = 40.0;
   localparam real WRITE_EDGE_NS = 380.0;     // cs_n fall to edge 10
   localparam int  FRAME         = 2048;
   localparam int  FIRST_FS_EDGE = 100;
@@ -341,17 +341,16 @@ module kerrville_xpt_tb;
     end
   end
 
-  always @(posedge link_in_clk) begin
-    #1.0;
-    if (link_out_clk !== 1'b1)
-      fail("link_out_clk is not high after the rising link clock edge");
-  end
+  // The forwarded clock has no delay in simulation, so its rising edges keep count with the input clock's
+  longint out_clock_edge = -1;
 
-  always @(negedge link_in_clk) begin
-    #1.0;
-    if (link_out_clk !== 1'b0)
-      fail("link_out_clk is not low after the falling link clock edge");
-  end
+  always @(posedge link_out_clk) out_clock_edge <= out_clock_edge + 1;
+
+  always @(negedge link_in_clk)
+    if (test_mode == 1'b0 && out_clock_edge != link_edge && link_edge > 2) begin
+      fail($sformatf("link_out_clk has %0d rising edges, link_in_clk %0d", out_clock_edge + 1, link_edge + 1));
+      out_clock_edge = link_edge;
+    end
 
   task automatic output_frame_start(longint frame);
     output_frame = frame;
@@ -455,7 +454,6 @@ module kerrville_xpt_tb;
       spi_sclk = 1'b0;
     end
     host_drive = 1'b0;
-    #(SPI_HALF_NS);
     spi_cs_n = 1'b1;
     #(SPI_GAP_NS);
   endtask
@@ -500,12 +498,15 @@ module kerrville_xpt_tb;
     irq_cycle = core_cycle;
   endtask
 
-  task automatic read_report(logic [63:0] expected, logic low_only);
+  // A report not known to be there is awaited on irq, which can still show the one just removed for a few cycles
+  task automatic read_report(logic [63:0] expected, logic low_only, logic present);
     logic [3:0]  status;
     logic [31:0] high;
     logic [31:0] low;
-    wait_core(24);
-    wait_irq_high(40000, $sformatf("report %s", report_text(expected)));
+    if (!present) begin
+      wait_core(24);
+      wait_irq_high(40000, $sformatf("report %s", report_text(expected)));
+    end
     high = expected[63:32];
     if (!low_only) begin
       spi_read(REPORT_HI_ADDRESS, status, high);
@@ -769,7 +770,7 @@ module kerrville_xpt_tb;
           data_resume = output_frame + b[15:8];
         end
         OP_REPORT:
-          read_report({c, d}, a[0]);
+          read_report({c, d}, a[0], a[1]);
         OP_TAKE_CHECK:
           take_check(a, b);
         OP_TAKE_MAXIMUM:

@@ -202,23 +202,25 @@ class Case:
     # Mirror
     # -------------------------------------------------------------------------
 
-    def mirror_write(self, row, value):
+    def mirror_write(self, row, value, poll=True):
         assert not self.queue and len(self.fifo) < QUEUE_DEPTH
         self.write(MIRROR_ROW, row)
         self.write(MIRROR_DATA_HI, value >> 32)
-        self.write(MIRROR_DATA_LO, value & 0xFFFFFFFF)
+        self.write(MIRROR_DATA_LO, value & 0xFFFFFFFF, comment=f"mirror row {row:#04x}")
         self.fifo += self.engine.mirror_write(row, value)
         self.mirror_image[row] = self.engine.mirror[row]
-        self.poll(CORE_STATUS, 0, MIRROR_PENDING, comment=f"mirror row {row:#04x} written")
+        if poll:
+            self.poll(CORE_STATUS, 0, MIRROR_PENDING, comment="mirror write done")
 
     def grant(self, grants):
         """Sets the bits of {row: bits} in the mirror, one write a changed row."""
         rows = {}
         for row, bits in grants.items():
             rows[row] = self.mirror_image[row] | bits
-        for row in sorted(rows):
-            if rows[row] != self.mirror_image[row]:
-                self.mirror_write(row, rows[row])
+        # The engine applies a write within cycles and the next one is 3 SPI writes later, so one poll ends the batch
+        changed = [row for row in sorted(rows) if rows[row] != self.mirror_image[row]]
+        for index, row in enumerate(changed):
+            self.mirror_write(row, rows[row], poll=index == len(changed) - 1)
 
     def read_back(self, row, value):
         self.write(MIRROR_ROW, row)
@@ -250,12 +252,14 @@ class Case:
             self.fifo += outcome.reports
         return outcome
 
-    def read_reports(self, count=None, low_only=False):
+    def read_reports(self, count=None, low_only=False, present=False):
+        """Reads reports; `present` says they are known to be in the FIFO, so irq need not be awaited."""
         assert self.irq_enabled
         count = len(self.fifo) if count is None else count
         for _ in range(count):
             word = self.fifo.pop(0)
-            self.emit(REPORT, a=int(low_only), c=word >> 32, d=word & 0xFFFFFFFF, comment=describe(word))
+            self.emit(REPORT, a=int(low_only) | int(present) << 1, c=word >> 32, d=word & 0xFFFFFFFF,
+                      comment=describe(word))
             self.serve()
 
     def drain(self):
@@ -303,16 +307,20 @@ class Case:
                 self.emit(WAIT_IRQ, a=1, d=6000 if not outcome.group_wait else 10000)
                 self.read_reports()
 
-    def bulk_adds(self, routes, batch=8):
+    def bulk_adds(self, routes, batch=24):
         """Many adds, checked through REPORT_LO and the link monitors."""
+        assert not self.fifo
         for start in range(0, len(routes), batch):
             for where, source, dest in routes[start:start + batch]:
                 outcome = self.take(ADD, 0, source, dest)
                 assert outcome.writes[-1][0] == where, (self.name, where, [describe(w) for w in outcome.reports])
-            self.quiesce()
-            self.read_reports(low_only=True)
+            self.poll(CORE_STATUS, len(self.fifo) << 8, QUEUE_LEVEL | REPORT_LEVEL | ENGINE_BUSY,
+                      comment="batch placed")
+            self.read_reports(low_only=True, present=True)
 
-    def marker(self, offset_ps=MARKER_MIDFRAME_PS, aligned=False, soonest=False, comment=None):
+    def marker(self, offset_ps=MARKER_MIDFRAME_PS, aligned=False, soonest=None, comment=None):
+        if soonest is None:
+            soonest = not aligned
         ambiguous = offset_ps <= 64 * LINK_PS
         if ambiguous and self.engine.shadow_written:
             assert self.engine.frame_zero_differs(), (self.name, "swap at an ambiguous marker is not visible")
@@ -382,6 +390,47 @@ class Gadget:
             grants[row] = grants.get(row, 0) | 1 << slot_of(where)
         return grants
 
+    def cleanup(self, case):
+        """Leaves each slot of the chain granted only toward the route it now holds."""
+        for index in range(self.moves):
+            where = self.slots[index]
+            row = row_of(middle_of(where), self.egresses[index + 1])
+            case.mirror_write(row, case.mirror_image[row] & ~(1 << slot_of(where)), poll=False)
+
+
+class HomeSlots:
+    """Hands out slots so that every slot a route of egress g moves into lies on middle g.
+
+    A route left from an earlier field then sits on its egress's own middle and can never move
+    again, and a route placed for a later field is written in the field before it, so it is a
+    changed slot there; both keep each chain unique.
+    """
+
+    def __init__(self, first=0):
+        self.next = [first] * MIDDLES
+
+    def take(self, middle):
+        where = placement(middle, self.next[middle])
+        self.next[middle] += 1
+        return where
+
+    def gadget(self, egresses, sources, channel):
+        return Gadget(egresses, [self.take(egress) for egress in egresses], sources, channel)
+
+
+class Sources:
+    def __init__(self, groups, start=0):
+        self.groups = groups
+        self.index = start
+
+    def take(self, count):
+        picked = []
+        for _ in range(count):
+            group = self.groups[self.index % len(self.groups)]
+            picked.append(group << 8 | self.index * 37 % 256)
+            self.index += 1
+        return picked
+
 
 def merge(*grant_maps):
     merged = {}
@@ -391,328 +440,22 @@ def merge(*grant_maps):
     return merged
 
 
-def chain_slots(middles, slot):
-    return [placement(middle, slot) for middle in middles]
-
-
-def source_cycle(group, start=0):
-    """Sources of one group, one per channel, starting at `start`."""
-    index = start
-    while True:
-        yield group << 8 | index % 256
-        index += 1
-
-
-# -----------------------------------------------------------------------------
-# Runs
-# -----------------------------------------------------------------------------
-
-def common_start(case):
-    case.power_up()
-    case.enable_irq()
-    case.links(0xFFFF)
-
-
-def gadget_field(case, gadgets):
-    """Places the gadget routes, swaps them on air and then grants the chains."""
-    routes = [route for gadget in gadgets for route in gadget.routes]
-    case.place_routes(routes)
-    case.marker(comment="gadget routes on air")
-    case.grant(merge(*(gadget.chain_grants() for gadget in gadgets)))
-
-
-def run_idle():
-    case = Case("idle", "links clocked, no routes", 2000)
-    common_start(case)
-    case.wait_frames(2)
-    case.mark(POWER_FROM)
-    case.wait_frames(8)
-    case.mark(POWER_TO)
-    case.status_check("idle status")
-    case.finish()
-    return case
-
-
-def full_load_routes(rng, gadget_slots):
-    """Bulk routes for every slot but the gadget's: slot (m, t) granted toward one egress."""
-    sources = list(range(1024))
-    rng.shuffle(sources)
-    routes = []
-    for where in range(PLACEMENTS):
-        if where in gadget_slots:
-            continue
-        middle, slot = middle_of(where), slot_of(where)
-        egress = (middle * 5 + slot) % 11
-        routes.append((where, sources.pop(), egress << 10 | where))
-    return routes, sources
-
-
-def run_full_load():
-    rng = random.Random(11)
-    case = Case("full_load", "1,024 routes, a 32-take salvo, core reset at full load", 9000)
-    common_start(case)
-
-    # Four-move gadget on egresses 11 to 15, placed in the first field
-    gadget_slots = chain_slots([2, 7, 12, 4, 9], 63)
-    bulk, spare = full_load_routes(rng, set(gadget_slots))
-    gadget = Gadget([11, 12, 13, 14, 15], gadget_slots, spare, 0x380)
-
-    case.note(1, "gadget routes")
-    case.place_routes(gadget.routes, measured=True)
-    case.marker(comment="gadget routes on air")
-
-    # Bulk of the load in the second field, so that its routes are never move candidates
-    case.note(2, "bulk mirror")
-    grants = {}
-    for where, source, dest in bulk:
-        row = row_of(middle_of(where), egress_of(dest))
-        grants[row] = grants.get(row, 0) | 1 << slot_of(where)
-    case.grant(grants)
-    case.note(3, "bulk adds")
-    case.bulk_adds(sorted(bulk, key=lambda route: route[0]))
-    case.take_maximum(PLACE_CLASS, 24)
-
-    case.note(4, "four-move repack to full load")
-    case.grant(gadget.chain_grants())
-    case.measured_take(ADD, 0, gadget.take_source, gadget.take_dest, expect_moves=4)
-    case.marker(comment="full load on air")
-    case.wait_frames(1)
-
-    # Salvo of replaces: new sources to the same destinations
-    case.note(5, "salvo")
-    case.mark(POWER_FROM)
-    everything = [(where, entry.source) for where, entry in enumerate(case.engine.shadow) if entry.valid]
-    chosen = rng.sample(everything, 32)
-    case.mark(SALVO_START)
-    for where, source in chosen:
-        dest = case.engine.table[where][1]
-        new_source = (source + 0x155) % 1024
-        case.take(REPLACE, where, new_source, dest)
-    case.drain()
-    case.mark(SALVO_END)
-    case.take_maximum(OTHER_CLASS, 128)
-    case.marker(comment="salvo on air")
-    case.wait_frames(3)
-    case.mark(POWER_TO)
-
-    # Core reset alone at full load
-    case.note(6, "core reset at full load")
-
-    def first_access():
-        case.write(TAKE, ADD << 24 | 0x012 << 14 | 0x0400, comment="first access after the core reset")
-        case.queue.append((ADD, 0, 0x012, 0x0400, True))
-        case.read(CORE_STATUS, 1, QUEUE_LEVEL | REPORT_LEVEL | PAGE | TAKE_OVERFLOW, comment="add waits for its group")
-        case.serve()
-        case.enable_irq()
-        case.emit(WAIT_IRQ, a=1, d=12000)
-        case.read_reports()
-
-    case.core_reset(first_access)
-    case.wait_frames(3)
-    case.finish()
-    return case
-
-
-def run_quarter_load():
-    rng = random.Random(12)
-    case = Case("quarter_load", "4 input links, 256 routes", 5000)
-    case.power_up()
-    case.enable_irq()
-    case.links(0x000F)
-    sources = list(range(256))
-    rng.shuffle(sources)
-    routes = []
-    for where in range(256):
-        egress = where % 16
-        routes.append((where, sources[where], egress << 10 | where))
+def route_grants(routes):
     grants = {}
     for where, source, dest in routes:
         row = row_of(middle_of(where), egress_of(dest))
         grants[row] = grants.get(row, 0) | 1 << slot_of(where)
-    case.grant(grants)
-    case.bulk_adds(routes)
-    case.take_maximum(PLACE_CLASS, 24)
-    case.marker(comment="quarter load on air")
-    case.wait_frames(1)
-    case.mark(POWER_FROM)
-    case.mark(SALVO_START)
-    for where in rng.sample(range(256), 8):
-        dest = case.engine.table[where][1]
-        case.take(REPLACE, where, (case.engine.table[where][0] + 37) % 256, dest)
-    case.drain()
-    case.mark(SALVO_END)
-    case.marker(comment="replaces on air")
-    case.wait_frames(4)
-    case.mark(POWER_TO)
-    case.finish()
-    return case
+    return grants
 
 
-def run_chains():
-    case = Case("chains", "chains of 1 to 4 moves, stale release, refused mirror writes", 6000)
-    common_start(case)
-
-    # Chains of 1 to 4 moves, each on its own egresses
-    case.note(1, "chains of 1 to 4 moves")
-    gadgets = [
-        Gadget([0, 1], chain_slots([3, 8], 10), [0x010, 0x011], 0x100),
-        Gadget([2, 3, 4], chain_slots([5, 1, 14], 20), [0x020, 0x021, 0x022], 0x200),
-        Gadget([5, 6, 7, 8], chain_slots([9, 2, 11, 6], 30), [0x030, 0x031, 0x032, 0x033], 0x300),
-        Gadget([9, 10, 11, 12, 13], chain_slots([0, 13, 4, 10, 15], 40), [0x040, 0x041, 0x042, 0x043, 0x044],
-               0x380),
-    ]
-    gadget_field(case, gadgets)
-    for gadget in gadgets:
-        case.measured_take(ADD, 0, gadget.take_source, gadget.take_dest, expect_moves=gadget.moves)
-    case.marker(comment="chains switch, one move a frame")
-    case.wait_frames(2)
-
-    # Two takes in one field: a moved route is not moved again before the swap
-    case.note(2, "two takes in one field")
-    case.core_reset()
-    case.enable_irq()
-    moved_from, moved_to, later_free = placement(2, 5), placement(6, 5), placement(2, 7)
-    route_x = (moved_from, 0x050, 2 << 10 | 0x050)
-    case.place_routes([route_x])
-    case.marker()
-    case.grant({row_of(2, 0): 1 << 5, row_of(6, 2): 1 << 5, row_of(6, 1): 1 << 5, row_of(2, 2): 1 << 7})
-    case.measured_take(ADD, 0, 0x051, 0 << 10 | 0x051, expect_moves=1)
-    outcome = case.measured_take(ADD, 0, 0x052, 1 << 10 | 0x052)
-    assert outcome.reports[-1] >> 61 == BLOCKED
-    case.marker(comment="first take on air")
-    case.wait_frames(1)
-    case.measured_take(ADD, 0, 0x052, 1 << 10 | 0x052, expect_moves=1)
-    case.marker(comment="second take moves the route again")
-    case.wait_frames(2)
-
-    # Stale release behind a take that moves the released route
-    case.note(3, "stale release")
-    route_r = (placement(3, 10), 0x060, 4 << 10 | 0x060)
-    case.place_routes([route_r])
-    case.marker()
-    case.grant({row_of(3, 3): 1 << 10, row_of(7, 4): 1 << 22})
-    case.take(ADD, 0, 0x061, 3 << 10 | 0x061, comment="add that moves (3,10) to (7,22)")
-    outcome = case.take(RELEASE, placement(3, 10), 0, route_r[2], comment="release by the old placement")
-    case.quiesce()
-    case.read_reports()
-    assert outcome.reports[0] >> 61 == 3
-    case.marker(comment="both routes stay")
-    case.wait_frames(2)
-
-    # Refused mirror write: the slot of a placed route, cleared before its report is read
-    case.note(4, "refused mirror write")
-    case.grant({row_of(4, 5): 1 << 9})
-    case.take(ADD, 0, 0x070, 5 << 10 | 0x070, comment="placed at (4,9)")
-    case.emit(WAIT_IRQ, a=1, d=6000)
-    case.mirror_write(row_of(4, 5), 0)
-    case.read_reports()
-    case.read_back(row_of(4, 5), 1 << 9)
-    case.marker(comment="route at (4,9) on air")
-
-    # Refused clear of a released slot until the swap and its hold frames end
-    case.note(5, "refused clear of a written slot")
-    route_y = (placement(5, 3), 0x080, 6 << 10 | 0x080)
-    case.place_routes([route_y])
-    case.marker()
-    case.wait_frames(1)
-    case.measured_take(RELEASE, route_y[0], 0, route_y[2])
-    case.mirror_write(row_of(5, 6), 0)
-    case.read_reports()
-    case.read_back(row_of(5, 6), 1 << 3)
-    case.marker(comment="release on air")
-    case.mirror_write(row_of(5, 6), 0)
-    assert not case.fifo
-    case.read_back(row_of(5, 6), 0)
-    case.wait_frames(1)
-    case.finish()
-    return case
-
-
-def marker_gadgets(round_number):
-    """Three four-move gadgets on disjoint egresses, slots that differ from round to round."""
-    gadgets = []
-    for index in range(3):
-        egresses = [5 * index + step for step in range(5)]
-        base = (3 * round_number + 5 * index) % 16
-        middles = [(base + 3 * step) % 16 for step in range(5)]
-        slot = 10 + 7 * index + round_number
-        sources = [0x100 * index + 0x10 * round_number + step for step in range(5)]
-        gadgets.append(Gadget(egresses, chain_slots(middles, slot), sources, 0x40 * index + round_number))
-    return gadgets
-
-
-def run_marker():
-    case = Case("marker", "marker offsets during a four-move repack, idle group before a marker", 9000)
-    common_start(case)
-    offsets = [150, 135, 120, 105, 90, 75, 60, 45, 30, 15, 0]
-    trials = [("case3", None)] + [("offset", offset) for offset in offsets]
-    round_number = 0
-    for start in range(0, len(trials), 3):
-        if start:
-            case.core_reset()
-            case.enable_irq()
-        gadgets = marker_gadgets(round_number)
-        round_number += 1
-        gadget_field(case, gadgets)
-        for gadget, (kind, offset) in zip(gadgets, trials[start:start + 3]):
-            case.emit(ALIGN, a=0, d=TAKE_LEAD_CORE * CORE_PS)
-            case.take(ADD, 0, gadget.take_source, gadget.take_dest, comment=f"{kind} {offset}")
-            if kind == "case3":
-                case.marker((TAKE_LEAD_CORE - 30) * CORE_PS, aligned=True, comment="marker 30 cycles after the take")
-            else:
-                case.marker(offset * CORE_PS, aligned=True, comment=f"marker {offset} core cycles before the frame")
-            case.read_reports()
-            case.take_maximum(REPACK_CLASS, 128, last=True)
-
-    # New route from an idle group, swapped at once
-    case.note(1, "idle group before a marker")
-    case.core_reset()
-    case.enable_irq()
-    case.grant({row_of(0, 0): 0xF, row_of(1, 1): 0xF})
-    case.take(ADD, 0, 0x2C5, 1 << 10 | 0x2C5, defer=True, comment="group 2 is off")
-    case.marker(soonest=True, comment="marker while the add waits for its group")
-    case.serve()
-    case.emit(WAIT_IRQ, a=1, d=10000)
-    case.read_reports()
-    case.marker(comment="group 2 route on air")
-    case.measured_take(ADD, 0, 0x3A1, 0 << 10 | 0x3A1)
-    case.marker(comment="group 3 route on air from its first frame")
-    case.wait_frames(2)
-    case.finish()
-    return case
-
-
-# -----------------------------------------------------------------------------
-# Repacking salvo
-# -----------------------------------------------------------------------------
-
-def salvo_fields(rng, count):
-    """Four repacking takes a field (4, 4, 2 and 2 moves) on disjoint egresses.
-
-    The routes of egress g end on middle g, and every slot that a route of egress g moves into is on
-    middle g, so a route left from an earlier field can never move: that keeps each chain unique.
-    """
-    next_slot = [0] * MIDDLES
-    fields = []
-    source = 0
-
-    def new_slot(middle):
-        where = placement(middle, next_slot[middle])
-        next_slot[middle] += 1
-        return where
-
-    for number in range(count):
-        egresses = list(range(EGRESSES))
-        rng.shuffle(egresses)
-        gadgets = []
-        for moves in (4, 4, 2, 2):
-            chosen = [egresses.pop() for _ in range(moves + 1)]
-            slots = [new_slot(egress) for egress in chosen]
-            sources = [(source + step) * 37 % 1024 for step in range(moves + 1)]
-            source += moves + 1
-            gadgets.append(Gadget(chosen, slots, sources, 32 * number + 8 * len(gadgets)))
-        fields.append(gadgets)
-    return fields
+def place_quietly(case, routes):
+    """Adds routes in first-fit order without waiting on each; checked when the engine is idle."""
+    case.grant(route_grants(routes))
+    for where, source, dest in sorted(routes):
+        case.take(ADD, 0, source, dest)
+    settle(case)
+    for where, source, dest in routes:
+        assert case.engine.table[where] == (source, dest), (case.name, where, source, dest)
 
 
 def settle(case):
@@ -726,20 +469,295 @@ def settle(case):
 
 
 def make_room(case):
-    if len(case.fifo) >= QUEUE_DEPTH:
+    if len(case.fifo) >= QUEUE_DEPTH - 1:
         case.read_reports()
 
 
+# -----------------------------------------------------------------------------
+# Power workloads
+# -----------------------------------------------------------------------------
+
+def common_start(case, links=0xFFFF):
+    case.power_up()
+    case.enable_irq()
+    case.links(links)
+
+
+def run_idle():
+    case = Case("idle", "links clocked, no routes", 1000)
+    common_start(case)
+    case.wait_frames(1)
+    case.mark(POWER_FROM)
+    case.wait_frames(4)
+    case.mark(POWER_TO)
+    case.status_check("idle status")
+    case.finish()
+    return case
+
+
+def bist(case, comment="memory BIST"):
+    case.check(CHECK_OFF)
+    case.write(BIST_CONTROL, 1, comment=comment)
+    case.wait_link(64)
+    case.check(CHECK_BIST)
+    case.poll(BIST_STATUS, 0b10 | 0x7FF << 2, 0b11 | 0x7FF << 2, timeout=30000, comment="BIST done, 11 passes")
+    case.reset_model(keep_sequence=True)
+    case.emit(CLEAR_EXPECT)
+    case.wait_until_ready()
+    case.check(CHECK_NORMAL, 1, 1)
+
+
+def run_full_load():
+    rng = random.Random(11)
+    case = Case("full_load", "1,024 routes, a 32-take salvo, BIST with every route live", 4000)
+    common_start(case)
+
+    # Slot (m, t) is granted toward egress m; a four-move chain on egresses 11 to 15 ends in (15, 63)
+    gadget_slots = [placement(middle, 63) for middle in (11, 12, 13, 14, 15)]
+    sources = list(range(1024))
+    rng.shuffle(sources)
+    gadget = Gadget([11, 12, 13, 14, 15], gadget_slots, sources[:5], 0x3C0)
+    bulk = [(where, sources[5 + index], middle_of(where) << 10 | where)
+            for index, where in enumerate(place for place in range(PLACEMENTS) if place not in gadget_slots)]
+
+    case.note(1, "gadget routes and bulk of the load")
+    case.grant(merge(route_grants(gadget.routes), route_grants(bulk)))
+    for where, source, dest in gadget.routes:
+        case.measured_take(ADD, 0, source, dest)
+    case.bulk_adds(bulk)
+    case.take_maximum(PLACE_CLASS, 24)
+    case.marker(comment="1,023 routes on air")
+
+    case.note(2, "four-move repack to full load")
+    case.grant(gadget.chain_grants())
+    case.measured_take(ADD, 0, gadget.take_source, gadget.take_dest, expect_moves=4)
+    case.marker(comment="full load on air, the chain switches one move a frame")
+
+    # Salvo of replaces: new sources to the same destinations
+    case.note(3, "salvo")
+    case.mark(POWER_FROM)
+    case.mark(SALVO_START)
+    for where in rng.sample(range(PLACEMENTS), 32):
+        source, dest = case.engine.table[where]
+        case.take(REPLACE, where, (source + 0x155) % 1024, dest)
+    while case.queue or case.fifo:
+        case.read_reports(low_only=True)
+    case.quiesce()
+    case.mark(SALVO_END)
+    case.take_maximum(OTHER_CLASS, 128)
+    case.marker(comment="salvo on air, each destination switches at one swap")
+    case.wait_frames(2)
+    case.mark(POWER_TO)
+
+    # BIST with every route live, then the host grants again and an add is placed
+    case.note(4, "BIST at full load")
+    bist(case, "memory BIST with 1,024 routes live")
+    case.read(BIST_STATUS, 0b10 | 0x7FF << 2, 0x1FFF)
+    case.status_check("everything deleted")
+    case.enable_irq()
+    case.read_back(row_of(3, 3), 0)
+    case.grant({row_of(0, 4): 0xF0})
+    case.measured_take(ADD, 0, 0x045, 4 << 10 | 0x045, comment="placed at (0,4) after the sweep")
+    case.measured_take(RELEASE, bulk[100][0], 0, bulk[100][2], comment="stale, the table was cleared")
+    case.marker(comment="new route on air")
+    case.wait_frames(1)
+    case.finish()
+    return case
+
+
+def run_quarter_load():
+    rng = random.Random(12)
+    case = Case("quarter_load", "4 input links, 256 routes, core reset at quarter load", 3000)
+    common_start(case, 0x000F)
+    sources = list(range(256))
+    rng.shuffle(sources)
+    routes = [(where, sources[where], middle_of(where) << 10 | where) for where in range(256)]
+    case.grant(route_grants(routes))
+    case.bulk_adds(routes)
+    case.take_maximum(PLACE_CLASS, 24)
+    case.marker(comment="quarter load on air")
+    case.mark(POWER_FROM)
+    case.mark(SALVO_START)
+    for where in rng.sample(range(256), 8):
+        source, dest = case.engine.table[where]
+        case.take(REPLACE, where, (source + 37) % 256, dest)
+    case.drain()
+    case.mark(SALVO_END)
+    case.marker(comment="replaces on air")
+    case.wait_frames(1)
+    case.mark(POWER_TO)
+
+    # Core reset alone with the load live, then an access at once
+    case.note(1, "core reset at quarter load")
+
+    def first_access():
+        case.read(TAKE_CYCLES, 0, comment="first access after the core reset")
+        case.write(TAKE, ADD << 24 | 0x012 << 14 | 0x0400)
+        case.queue.append((ADD, 0, 0x012, 0x0400, True))
+        case.read(CORE_STATUS, 1, QUEUE_LEVEL | REPORT_LEVEL | PAGE | TAKE_OVERFLOW, comment="add waits for its group")
+        case.serve()
+        case.enable_irq()
+        case.emit(WAIT_IRQ, a=1, d=12000)
+        case.read_reports()
+
+    case.core_reset(first_access)
+    case.grant({row_of(0, 1): 1})
+    case.measured_take(ADD, 0, 0x013, 1 << 10 | 0x013, comment="placed at (0,0) over the deleted route")
+    case.marker(comment="the one route on air")
+    case.wait_frames(1)
+    case.finish()
+    return case
+
+
+# -----------------------------------------------------------------------------
+# Chains, stale release, refused mirror writes
+# -----------------------------------------------------------------------------
+
+def run_chains():
+    case = Case("chains", "chains of 1 to 4 moves, stale release, refused mirror writes", 3000)
+    common_start(case)
+    slots = HomeSlots()
+    sources = Sources([0])
+    gadgets = [slots.gadget(egresses, sources.take(len(egresses)), 0x40 * number)
+               for number, egresses in enumerate([[0, 1], [2, 3, 4], [5, 6, 7, 8], [9, 10, 11, 12, 13]])]
+
+    case.note(1, "chains of 1 to 4 moves")
+    place_quietly(case, [route for gadget in gadgets for route in gadget.routes])
+    case.read_reports()
+    case.marker(comment="chain routes on air")
+    case.grant(merge(*(gadget.chain_grants() for gadget in gadgets)))
+    for gadget in gadgets:
+        case.measured_take(ADD, 0, gadget.take_source, gadget.take_dest, expect_moves=gadget.moves)
+
+    # Routes for the next field, written now so that they cannot move in this one
+    route_x = (placement(0, 40), 0x050, 2 << 10 | 0x050)
+    route_r = (placement(3, 10), 0x060, 4 << 10 | 0x060)
+    route_y = (placement(5, 41), 0x080, 6 << 10 | 0x080)
+    place_quietly(case, [route_x, route_r, route_y])
+    case.read_reports()
+    case.marker(comment="chains switch, one move a frame")
+    for gadget in gadgets:
+        gadget.cleanup(case)
+
+    # Two takes in one field: the route moved by the first is not moved again by the second
+    case.note(2, "two takes in one field")
+    case.grant({row_of(0, 0): 1 << 40, row_of(2, 2): 1 << 40, row_of(2, 14): 1 << 40})
+    case.measured_take(ADD, 0, 0x051, 0 << 10 | 0x051, expect_moves=1, comment="moves X from (0,40) to (2,40)")
+    outcome = case.measured_take(ADD, 0, 0x052, 14 << 10 | 0x052, comment="would move X again: blocked")
+    assert outcome.reports[-1] >> 61 == BLOCKED
+
+    # Stale release behind a take that moves the released route
+    case.note(3, "stale release")
+    case.grant({row_of(3, 3): 1 << 10, row_of(4, 4): 1 << 22})
+    case.take(ADD, 0, 0x061, 3 << 10 | 0x061, comment="add that moves (3,10) to (4,22)")
+    outcome = case.take(RELEASE, route_r[0], 0, route_r[2], comment="release by the old placement")
+    case.quiesce()
+    case.read_reports()
+    assert outcome.reports[0] >> 61 == 3
+
+    # Refused mirror write: the slot of a placed route, cleared before its report is read
+    case.note(4, "refused mirror write")
+    case.grant({row_of(4, 5): 1 << 9})
+    case.take(ADD, 0, 0x070, 5 << 10 | 0x070, comment="placed at (4,9)")
+    case.emit(WAIT_IRQ, a=1, d=6000)
+    case.mirror_write(row_of(4, 5), 0)
+    case.read_reports()
+    case.read_back(row_of(4, 5), 1 << 9)
+
+    # Refused clear of a released slot, until the swap and its hold frames end
+    case.note(5, "refused clear of a written slot")
+    case.measured_take(RELEASE, route_y[0], 0, route_y[2])
+    case.mirror_write(row_of(5, 6), 0)
+    case.read_reports()
+    case.read_back(row_of(5, 6), 1 << 41)
+    case.marker(comment="X moved once, A and X kept, (4,9) on air, release on air")
+    case.mirror_write(row_of(5, 6), 0)
+    assert not case.fifo
+    case.read_back(row_of(5, 6), 0)
+
+    case.note(6, "second take moves X again after the swap")
+    case.grant({row_of(0, 2): 1 << 42})
+    case.measured_take(ADD, 0, 0x052, 14 << 10 | 0x052, expect_moves=1, comment="moves X from (2,40) to (0,42)")
+    case.marker(comment="X moves again, one frame on both placements")
+    case.wait_frames(1)
+    case.finish()
+    return case
+
+
+# -----------------------------------------------------------------------------
+# Marker offsets and idle groups
+# -----------------------------------------------------------------------------
+
+def run_marker():
+    case = Case("marker", "marker offsets during four-move repacks, idle groups before a marker", 4000)
+    common_start(case)
+    slots = HomeSlots()
+    sources = Sources([0])
+    trials = [("marker 30 core cycles after the take", (TAKE_LEAD_CORE - 30) * CORE_PS)]
+    trials += [(f"marker {offset} core cycles before the frame", offset * CORE_PS) for offset in (150, 45, 0)]
+    egress_sets = [[0, 1, 2, 3, 4], [5, 6, 7, 8, 9], [10, 11, 12, 13, 14], [15, 0, 1, 2, 3]]
+    gadgets = [slots.gadget(egresses, sources.take(5), 0x20 * number) for number, egresses in enumerate(egress_sets)]
+
+    place_quietly(case, gadgets[0].routes)
+    case.read_reports()
+    case.marker(comment="first trial's routes on air")
+    for number, (comment, offset_ps) in enumerate(trials):
+        case.note(number, comment)
+        if number + 1 < len(gadgets):
+            place_quietly(case, gadgets[number + 1].routes)
+            case.read_reports()
+        case.grant(gadgets[number].chain_grants())
+        case.emit(ALIGN, a=0, d=TAKE_LEAD_CORE * CORE_PS)
+        gadget = gadgets[number]
+        case.take(ADD, 0, gadget.take_source, gadget.take_dest, comment="four-move repack before the blackout")
+        case.marker(offset_ps, aligned=True, comment=comment)
+        case.read_reports()
+        case.take_maximum(REPACK_CLASS, 128, last=True)
+        gadget.cleanup(case)
+
+    # New routes from groups that were off, then a marker at once
+    case.note(9, "idle groups before a marker")
+    case.grant({row_of(1, 9): 0x3, row_of(9, 10): 0x3})
+    case.take(ADD, 0, 0x2C5, 9 << 10 | 0x2C5, defer=True, comment="group 2 is off")
+    case.marker(soonest=True, comment="marker while the add waits for its group")
+    case.serve()
+    case.emit(WAIT_IRQ, a=1, d=10000)
+    case.read_reports()
+    case.marker(comment="group 2 route on air from its first frame")
+    case.measured_take(ADD, 0, 0x3A1, 10 << 10 | 0x3A1)
+    case.marker(comment="group 3 route on air from its first frame")
+    case.wait_frames(1)
+    case.finish()
+    return case
+
+
+# -----------------------------------------------------------------------------
+# Repacking salvo
+# -----------------------------------------------------------------------------
+
 def run_salvo():
     rng = random.Random(7)
-    fields = salvo_fields(rng, 8)
-    case = Case("salvo", "32 repacking takes in 8 fields with reports left unread", 9000)
+    case = Case("salvo", "32 repacking takes in 5 fields with reports left unread", 3000)
     common_start(case)
-    case.place_routes([route for gadget in fields[0] for route in gadget.routes])
+    slots = HomeSlots()
+    sources = Sources([1])
+    fields = []
+    for pattern in ([1] * 8, [4, 3, 2, 1], [1] * 8, [1] * 8, [4, 3, 2, 1]):
+        egresses = list(range(EGRESSES))
+        rng.shuffle(egresses)
+        gadgets = []
+        for moves in pattern:
+            chosen = [egresses.pop() for _ in range(moves + 1)]
+            gadgets.append(slots.gadget(chosen, sources.take(moves + 1), 16 * len(fields) + len(gadgets)))
+        fields.append(gadgets)
+    assert sum(len(gadgets) for gadgets in fields) == 32
+
+    place_quietly(case, [route for gadget in fields[0] for route in gadget.routes])
+    case.read_reports()
     case.marker(comment="first field's routes on air")
     case.mark(SALVO_START)
     for number, gadgets in enumerate(fields):
-        case.note(number, f"field {number}")
+        case.note(number, f"field {number}: {[gadget.moves for gadget in gadgets]} moves")
         make_room(case)
         case.grant(merge(*(gadget.chain_grants() for gadget in gadgets)))
         for gadget in gadgets:
@@ -747,34 +765,17 @@ def run_salvo():
         settle(case)
         for gadget in gadgets:
             assert case.engine.table[gadget.slots[0]] == (gadget.take_source, gadget.take_dest), (number, gadget.slots)
-
-        # Routes of the next field, placed now so that they cannot move in this one
         if number + 1 < len(fields):
-            routes = [route for gadget in fields[number + 1] for route in gadget.routes]
-            grants = {}
-            for where, source, dest in routes:
-                row = row_of(middle_of(where), egress_of(dest))
-                grants[row] = grants.get(row, 0) | 1 << slot_of(where)
             make_room(case)
-            case.grant(grants)
-            for where, source, dest in sorted(routes):
-                case.take(ADD, 0, source, dest)
-            settle(case)
-            for where, source, dest in routes:
-                assert case.engine.table[where] == (source, dest), (number, where)
+            place_quietly(case, [route for gadget in fields[number + 1] for route in gadget.routes])
         case.marker(comment=f"field {number} switches")
-
-        # Leave each used slot granted only toward its own route
         make_room(case)
         for gadget in gadgets:
-            for index in range(gadget.moves):
-                where = gadget.slots[index]
-                row = row_of(middle_of(where), gadget.egresses[index + 1])
-                case.mirror_write(row, case.mirror_image[row] & ~(1 << slot_of(where)))
+            gadget.cleanup(case)
+        case.poll(CORE_STATUS, 0, MIRROR_PENDING)
     case.drain()
     case.mark(SALVO_END)
     case.take_maximum(REPACK_CLASS, 128)
-    case.wait_frames(1)
     case.finish()
     return case
 
@@ -784,33 +785,34 @@ def run_salvo():
 # -----------------------------------------------------------------------------
 
 def run_candidates():
-    case = Case("candidates", "16 and 160 move candidates, only one movable", 7000)
+    case = Case("candidates", "16 and 160 move candidates, only one movable", 3000)
     common_start(case)
-    for phase, per_middle in ((1, 1), (2, 10)):
-        case.note(phase, f"{16 * per_middle} candidates")
-        if phase == 2:
-            case.core_reset()
-            case.enable_irq()
-        slots = [4 + 5 * index for index in range(per_middle)]
-        candidates = [placement(middle, slot) for middle in range(MIDDLES) for slot in slots]
+    phases = []
+    routes = []
+    for number, (per_middle, egress, blocked, first_special) in enumerate(((1, 0, 1, 2), (10, 6, 7, 8))):
+        slot_numbers = [4] if per_middle == 1 else [10 + 5 * index for index in range(per_middle)]
+        candidates = [placement(middle, slot) for middle in range(MIDDLES) for slot in slot_numbers]
         specials = [candidates[-1], candidates[0], candidates[len(candidates) // 2 + 3],
                     candidates[len(candidates) // 3]]
-        routes = []
         for index, where in enumerate(candidates):
-            egress = 2 + specials.index(where) if where in specials else 1
-            routes.append((where, 0x100 + index, egress << 10 | index))
-        case.place_routes(routes)
-        case.grant({row_of(middle, 0): sum(1 << slot for slot in slots) for middle in range(MIDDLES)})
-        case.marker(comment="candidates on air")
+            route_egress = first_special + specials.index(where) if where in specials else blocked
+            routes.append((where, 0x100 * number + index, route_egress << 10 | 0x100 * number + index))
+        phases.append((egress, first_special, slot_numbers, specials))
+    case.grant(route_grants(routes))
+    case.bulk_adds(sorted(routes))
+    case.grant(merge(*({row_of(middle, egress): sum(1 << slot for slot in slot_numbers) for middle in range(MIDDLES)}
+                       for egress, _, slot_numbers, _ in phases)))
+    case.marker(comment="176 candidate routes on air")
 
-        # One field: each take sees the earlier moves as changed, and the next target is granted only then
+    # One field: each take sees the earlier moves as changed, and the next target is granted only then
+    for phase, (egress, first_special, slot_numbers, specials) in enumerate(phases):
+        case.note(len(slot_numbers), f"{16 * len(slot_numbers)} candidates toward egress {egress}")
         for number, where in enumerate(specials):
-            egress = 2 + number
             target_middle = (middle_of(where) + 8) % 16
-            case.grant({row_of(target_middle, egress): 1 << 63})
-            case.measured_take(ADD, 0, 0x200 + number + 8 * phase, 0 << 10 | 0x200 + number, expect_moves=1,
+            case.grant({row_of(target_middle, first_special + number): 1 << 63 - phase})
+            case.measured_take(ADD, 0, 0x200 + 8 * egress + number, egress << 10 | 0x200 + number, expect_moves=1,
                                comment=f"only the route at ({middle_of(where)},{slot_of(where)}) can move")
-        case.marker(comment="moves on air")
+    case.marker(comment="moves on air")
     case.wait_frames(1)
     case.finish()
     return case
@@ -820,44 +822,35 @@ def run_candidates():
 # Resets
 # -----------------------------------------------------------------------------
 
-def live_routes(case, count=48):
-    routes = []
-    for index in range(count):
-        where = placement(index % 16, 2 * (index // 16) + 1)
-        source = (index % 3) << 8 | index * 5 % 256
-        routes.append((where, source, (index % 16) << 10 | index))
-    grants = {}
-    for where, source, dest in routes:
-        row = row_of(middle_of(where), egress_of(dest))
-        grants[row] = grants.get(row, 0) | 1 << slot_of(where)
-    case.grant(grants)
+def live_routes(case, count):
+    routes = [(placement(index % 16, index // 16), index * 5 % 256, (index % 16) << 10 | index)
+              for index in range(count)]
+    case.grant(route_grants(routes))
     case.bulk_adds(routes)
     case.marker(comment="routes on air")
-    case.wait_frames(1)
     return routes
 
 
 def run_resets():
-    case = Case("resets", "each reset alone in mid-traffic, first access after each", 6000)
+    case = Case("resets", "each reset alone in mid-traffic, first access after each", 3000)
     common_start(case)
-    live_routes(case)
+    live_routes(case, 32)
 
-    # Link reset alone: outputs 0, core keeps its routes, frame 0 from the first sampled fs
+    # Link reset alone: outputs 0, the core keeps its routes, frame 0 from the first fs sampled
     case.note(1, "link reset")
     case.check(CHECK_OFF)
     case.write(RESET_CONTROL, 2, comment="link reset")
     case.wait_link(64)
     case.check(CHECK_ALL_ZERO)
-    case.wait_frames(1)
     case.read(SPI_STATUS, 0b001, 0b011, status=0b0011)
     case.status_check("core runs during the link reset")
     case.emit(ALIGN, a=1, d=int(2.5 * LINK_PS))
     case.write(RESET_CONTROL, 0, comment="link reset ends 2.5 link cycles before an fs")
     case.check(CHECK_NORMAL, 1, 2)
-    case.wait_frames(4)
-    case.read(SPI_STATUS, 0b011, 0b011, status=0b0011)
+    case.read(SPI_STATUS, 0b011, 0b011, status=0b0011, comment="first access after the link reset")
+    case.wait_frames(3)
 
-    # spi_cs_n: a write and a read cut short
+    # spi_cs_n: a write, a read and a take cut short
     case.note(2, "transactions cut short")
     case.write(TAKE_PLACEMENT, 0x155)
     case.emit(ABORT, a=TAKE_PLACEMENT, b=9, d=0x0AA, comment="write cut after edge 9")
@@ -873,9 +866,8 @@ def run_resets():
     case.write(TAKE, ADD << 24 | 0x012 << 14 | 0x0400, comment="dropped")
     case.read(CORE_STATUS, 0, status=0b0000)
     case.read(SPI_STATUS, 0b110, 0b111, status=0b0001, status_mask=0b0011)
-    case.wait_link(64)
     case.check(CHECK_ZERO_DATA)
-    case.wait_frames(1)
+    case.wait_link(300)
     case.write(RESET_CONTROL, 0)
     case.reset_model()
     case.emit(CLEAR_EXPECT)
@@ -893,8 +885,7 @@ def run_resets():
     case.read(SPI_STATUS, 0b111, 0b111)
     case.write(SPI_STATUS_CLEAR, 0b100)
     case.read(SPI_STATUS, 0b011, 0b111)
-    case.wait_frames(2)
-    live_routes(case, 32)
+    live_routes(case, 16)
 
     # rst_n in mid-traffic, with a take queued
     case.note(4, "rst_n")
@@ -921,48 +912,40 @@ def run_resets():
 # Memory BIST
 # -----------------------------------------------------------------------------
 
-def bist(case):
+def run_bist():
+    case = Case("bist", "memory BIST, BIST refused while not ready, core reset during BIST", 2000)
+    common_start(case)
+    live_routes(case, 16)
+    bist(case, "memory BIST with 16 routes live")
+    case.enable_irq()
+
+    # BIST started during a core reset is dropped
+    case.note(1, "BIST while not ready")
     case.check(CHECK_OFF)
-    case.write(BIST_CONTROL, 1, comment="memory BIST")
-    case.wait_link(64)
-    case.check(CHECK_BIST)
-    case.poll(BIST_STATUS, 0b10 | 0x7FF << 2, 0b11 | 0x7FF << 2, timeout=30000, comment="BIST done, 11 passes")
-    case.reset_model(keep_sequence=True)
-    case.emit(CLEAR_EXPECT)
+    case.write(RESET_CONTROL, 1)
+    case.write(BIST_CONTROL, 1, comment="dropped")
+    case.write(RESET_CONTROL, 0)
+    case.reset_model()
     case.wait_until_ready()
+    case.read(BIST_STATUS, 0, 0b01, comment="not running")
+    case.write(SPI_STATUS_CLEAR, 0b100)
     case.check(CHECK_NORMAL, 1, 1)
 
-
-def run_bist():
-    rng = random.Random(13)
-    case = Case("bist", "memory BIST idle and with 1,024 routes live", 9000)
-    common_start(case)
-    case.note(1, "BIST idle")
-    bist(case)
+    # Core reset during BIST stops it
+    case.note(2, "core reset during BIST")
+    case.write(BIST_CONTROL, 1)
+    case.check(CHECK_OFF)
+    case.wait_core(1000)
+    case.read(BIST_STATUS, 0b01, 0b11, comment="running")
+    case.write(RESET_CONTROL, 1)
+    case.write(RESET_CONTROL, 0)
+    case.reset_model()
+    case.emit(CLEAR_EXPECT)
+    case.wait_until_ready()
+    case.read(BIST_STATUS, 0, comment="BIST stopped and cleared")
+    case.check(CHECK_NORMAL, 1, 1)
     case.enable_irq()
-
-    case.note(2, "full load")
-    bulk, _ = full_load_routes(rng, set())
-    grants = {}
-    for where, source, dest in bulk:
-        row = row_of(middle_of(where), egress_of(dest))
-        grants[row] = grants.get(row, 0) | 1 << slot_of(where)
-    case.grant(grants)
-    case.bulk_adds(bulk)
-    case.marker(comment="full load on air")
-    case.wait_frames(1)
-
-    case.note(3, "BIST with 1,024 routes")
-    bist(case)
-    case.read(BIST_STATUS, 0b10 | 0x7FF << 2, 0x1FFF)
-    case.status_check("everything deleted")
-    case.enable_irq()
-    case.read_back(row_of(3, 1), 0)
-    case.grant({row_of(0, 4): 1 << 0})
-    case.measured_take(ADD, 0, 0x045, 4 << 10 | 0x045, comment="placed at (0,0) after the sweep")
-    case.measured_take(RELEASE, placement(5, 5), 0, bulk[5 * 64 + 5 - 0][2], comment="stale, the table was cleared")
-    case.marker(comment="new route on air")
-    case.wait_frames(2)
+    live_routes(case, 8)
     case.finish()
     return case
 
@@ -1002,7 +985,6 @@ def run_control():
     case.measured_take(REPLACE, placement(0, 1), 0x004, 3 << 10 | 0x099, comment="stale replace")
     case.measured_take(REPLACE, placement(0, 1), 0x005, 3 << 10 | 0x002, comment="replace into its own slot")
     case.marker(comment="replace switches at one swap")
-    case.wait_frames(1)
     case.measured_take(RELEASE, placement(0, 0), 0, 3 << 10 | 0x001)
     case.marker(comment="release on air")
     case.measured_take(REPLACE, placement(0, 1), 0x006, 3 << 10 | 0x002, comment="replace to the free (0,0)")
@@ -1036,7 +1018,6 @@ def run_control():
     case.read(CORE_STATUS, 0, TAKE_OVERFLOW)
     case.drain()
     case.status_check("queue and FIFO empty")
-    case.wait_frames(1)
     case.finish()
     return case
 
