@@ -30,17 +30,18 @@ the control units are listed in the following table.
 ================================  ======  ======  ===============================================================
 Unit                              Count   Domain  Function
 ================================  ======  ======  ===============================================================
-``frame_timer``                   1       link    slot and frame counts from ``link_in_fs``, output frame offset,
-                                                  marker sampling
-``link_rx``                       16      link    shifts in 32 bits, holds the word for one slot, toggles a ready
-                                                  flag
-``ingress_writer``                1       core    synchronizes the flags and writes 4 words a slot into each bank
+``frame_timer``                   1       link    bit, slot and frame counts from ``link_in_fs``, slot tick,
+                                                  output frame sync, marker edge
+``link_rx``                       16      link    shifts in 32 bits and holds the word for one slot
+``datapath_slot_sequencer``       1       core    runs one core period for each slot tick
+``ingress_writer``                1       core    captures the 16 words of a slot and writes 4 into each bank
 sample bank                       4       core    512x32, two frames of 256 channels
 ``egress_reader``                 1       core    for the next slot reads 16 map entries, then up to 16 bank
                                                   words, and stages them east
 connection map                    4       core    512x16, active and shadow page of 4 output links each
 ``link_tx``                       16      link    loads its staged word at the slot boundary and shifts it out
 ``page_control``                  1       core    marker, page swap, hold frames and copy-forward
+``datapath_map_writer``           1       core    queue of 8 engine writes into the shadow page
 ``group_power``                   1       both    bank group on-timers and enables
 ``path_engine``                   1       core    free search, repack, commit, release, mirror access
 route table                       2       core    512x32, the source and destination of each placement
@@ -76,43 +77,67 @@ occupancy mirror  256x64                       row {m, e}                 bit t,
 -----------------
 
 A frame is 2,048 link cycles (20.83 us) of 64 slots, and a slot is 32 link
-cycles (325.5 ns) or 37.4 core cycles. Each ``link_rx`` completes a word at
-the end of an input slot and holds it for the next slot, in which
-``ingress_writer`` writes it into its bank half {frame parity}. The words for
-output slot t are read during output slot t - 1 (the read-ahead) and loaded
-into ``link_tx`` at the start of slot t.
+cycles (325.5 ns) or 37.4 core cycles. Each ``link_rx`` completes the word of
+input slot s at the end of that slot and holds it for the next slot. Nine link
+cycles before each slot boundary, ``frame_timer`` flips a slot tick that
+carries the slot index, the frame parity and a first-frame flag into the core.
+The synchronized tick of input slot s starts one core period. The period
+captures the input words of slot s once they are complete, and reads the words
+for output slot s, which starts two slots after input slot s. Its schedule is
+given in the following table, in core cycles from its start.
 
-The output frame starts 64 link cycles (two slots) after the input frame, so
-output slot t - 1 coincides with input slot t + 1. The write of input slot s
-therefore falls in input slot s + 1, and the reads for output slot t in input
-slot t + 1 (counted modulo 64). The read-ahead of output slot 0 of frame k
-falls in input slot 1 of frame k, one slot after the last word of frame k - 1
-was written. The read-ahead of output slot 63 falls in input slot 0 of frame
-k + 1, one slot before the first word of frame k + 1 is written into the same
-bank half. The reads are done early in the slot, so about 20 link cycles
-separate them from that write. One slot of offset would make the read of slot
-0 meet the write of slot 63 of the frame before, so two slots is the least
-offset that works.
+============  ==============================================================
+Cycles        Action
+============  ==============================================================
+0             slot index, parity and first-frame flag taken from the link
+              domain
+1             swap, hold-frame and copy-forward decision in the period of
+              output slot 0
+2 to 5        active page entries of map lanes 0 to 3, all four maps at once
+6 to 9        old page entries where the hold count exceeds the frames since
+              the swap
+11 to 26      bank read for output link m = cycle - 11
+15 to 30      staging word of link m written, two registered stages east of
+              the bank
+30            staging toggle flips toward the link domain
+27 to 30      the four input words of each bank group written into its bank
+12 to 35      copy-forward, 12 entries a map in each period
+other cycles  engine writes from the write queue
+============  ==============================================================
+
+The output frame starts 64 link cycles (two slots) after the input frame.
+Input slot s of frame k is written into bank half parity(k), and output frame k
+reads half parity(k - 1), so every route has one frame of latency. The
+schedule leaves 37 core cycles between the last read of a bank half and the
+first write into it, and 17 core cycles between the write of input slot 63 and
+its first read, at the slow corner with the longest synchronizer delay. With
+one slot of offset the read of output slot 0 would meet the write of input
+slot 63 of the same frame, so two slots is the least offset that works.
 
 2.2 Memory access per slot
 --------------------------
 
 A bank has 37.4 core cycles a slot and needs 4 writes and at most 16 reads,
 so one single-port macro serves with 17 cycles to spare. A map needs 4 reads a
-slot, 8 in a hold frame, so the engine's writes and the copy-forward fit in the
-remaining 29 or more cycles. The macros' clock-to-output time at the slow
+slot, 8 in a hold frame, and the copy-forward and the engine's writes take the
+remaining cycles. The engine writes at most one entry a cycle and 6 a take,
+into a queue of 8 that is written in order. A write that keeps the hold count
+reads the shadow entry first. The macros' clock-to-output time at the slow
 corner is 5.2 to 6.4 ns of the 8.695 ns period, so each read is registered at
 the macro pins with no logic between, and the macro clock pin is clocked no
 later than that register. The sample words cross the die from the banks to
-``link_tx`` in two registered stages.
+the staging registers in two registered stages.
 
 2.3 Crossing to the link domain
 -------------------------------
 
-The staged words for slot t are held stable from the end of the read-ahead
-until ``link_tx`` loads them at the slot boundary, which a synchronized flag
-from the link domain marks. An output link with no route in the active page
-(and no hold frame) has its ``link_tx`` clock stopped and sends 0.
+Each staging word is written once in a period and then held until the
+``link_tx`` load, at least 112 ns later. The link domain loads ``link_tx`` at
+the slot boundary only when it has seen a fresh staging toggle, so a slot that
+the core missed goes out as zeros instead of a stale word. An output link with
+no route in the active page, and no hold frame, has its ``link_tx`` clock
+stopped and sends 0. Output frame 0 after the link locks carries 0 in every
+slot, because the core reads nothing for it.
 
 
 3 Path setup
@@ -140,35 +165,60 @@ the copy-forward, which keeps the hold counts of one field consistent (a route
 moved in this field is not moved again, and a slot whose old copy is still on
 air is not given to another route).
 
-3.2 Add
--------
+3.2 Free search
+---------------
 
-An add (source, destination toward egress e) searches the middles m = 0 to 15
-in order, skipping the rows whose hint is 0. Mirror row {m, e} is read, one row
-a cycle, and registered. It is ANDed with the inverse of ``used[m]`` and
-``changed[m]``, selected a cycle ahead and bypassed when the cycle before
-reserved a slot in the same row. The lowest set bit gives t. In the same cycle
-``used[m][t]``, ``egress_tag[m][t]`` and ``changed[m][t]`` are set, so the next
-search sees the reservation. A row that gives no free slot clears its hint.
-The take then writes the route table entry, the shadow map entry (valid, hold
-count 0, source) and a PLACED report with switch frame 0. From the cycle it
-leaves the queue to its last write, an add with no repack takes at most 24 core
-cycles.
+An add (source, destination toward egress e) first looks for a free slot. The
+middles m whose hint {m, e} is 1 are taken in increasing order, and mirror row
+{m, e} is read for each, one row a cycle with two reads in flight. The row
+arrives registered from the macro and is ANDed with the inverse of the local
+busy row (``used[m]`` OR ``changed[m]``), which is loaded into a register a
+cycle ahead. The lowest set bit gives t, and in that cycle ``used[m][t]`` and
+``egress_tag[m][t]`` are set, so that the next search sees the reservation. A
+row that arrives with no free slot clears its hint, and the reservation of the
+last free slot of a row clears it too. The take then writes the route table
+entry, the shadow map entry (valid, hold count 0, source) and a PLACED report
+with switch frame 0 in one cycle. At most 16 rows are read, with two cycles of
+read latency and one commit cycle, which keeps a take without repack within
+24 core cycles of leaving the queue.
 
-3.3 Repack
-----------
+After each copy-forward the engine reads all 256 mirror rows, in cycles when it
+is not stopped and before it starts another take, and sets each hint to
+whether its row holds a free slot.
+
+3.3 Repack search order
+-----------------------
 
 When no middle has a free slot toward e, the engine moves routes of this chip.
 A candidate is a slot (m, t) that is granted toward e, used and not changed.
-Its route X has egress g = ``egress_tag[m][t]`` and can move to any slot on
-another middle m' that is free toward g. Because the tags are in flops, all 64
-candidates of one mirror row are tested in one cycle against the hints of their
-own egress devices, and only a candidate with a possible target costs a mirror
-read. A target that is itself a candidate can be moved again, which gives a
-chain of up to four moves. Reservations made during the search are logged and
-undone if the chain fails. The plan is committed only when it is complete, and
-the whole take ends within 128 core cycles of leaving the queue. A take with no
-plan in that time is reported BLOCKED and changes nothing.
+Its route X has egress g = ``egress_tag[m][t]`` and can move to a slot on
+another middle that is free toward g, or to a slot that is itself a candidate
+for a further move. The engine searches in rounds of k = 1, 2, 3 and 4 moves,
+so that it always finds a shortest chain. Each round is a depth-first search in
+the following order:
+
+1. Level 0 reads the rows {m, e} of the middles that hold a movable route, in
+   increasing m. The candidates of a row are its granted, used and unchanged
+   slots, less the slots already on the chain.
+2. At the level before the last, a candidate counts only if some other middle
+   has its hint set for the candidate's egress. This test needs the tags in
+   flops, and it covers all 64 slots of a row in one cycle.
+3. The candidates of a row are taken in increasing t. The route table entry
+   of the chosen candidate is read for its commit, and its tag g is the egress
+   of the next level.
+4. The next level reads the rows {m', g} of the middles other than the
+   candidate's own, in increasing m'. At the last level these are the middles
+   whose hint {m', g} is set, and a free slot found there ends the search.
+   Otherwise the next level looks for candidates as in step 1.
+5. A level with no candidate left returns to the next candidate of the level
+   above.
+
+Nothing is written before the chain is complete. The free slot is reserved in
+the cycle it is found, and then the chain is committed one slot a cycle. A
+search stops at core cycle 124 - k of the take, k being the round, and the
+take is then reported BLOCKED and changes nothing. The last write of a take
+therefore falls within the 128-cycle budget. A replace never needs a move, because the slot it
+releases counts as free for its own add.
 
 3.4 Chain commit and hold counts
 --------------------------------
@@ -250,16 +300,16 @@ In output frame f after the swap, a slot whose new active entry has hold count
 j > f is read from the old page, which still holds its previous route. After as
 many frames as the largest hold count of the new page, the shadow page is made
 equal to the active page with every hold count 0. The copy-forward takes 256
-entries a map in the cycles that the reader leaves free, about a quarter of a
-frame. Then every ``changed`` mark is cleared, every hint is set and the engine
-resumes.
+entries a map at 12 entries a slot, so 22 slots or about a third of a frame.
+Then every ``changed`` mark is cleared, the hints are refreshed (section 3.2)
+and the engine resumes.
 
 4.4 Throughput
 --------------
 
-The engine stops from the marker to the end of the copy-forward, at most one
-frame before the swap, four hold frames and the copy-forward, so about six
-frames (125 us) of each video field of 16.68 ms. Thirty-two takes of 128
+The engine stops from the marker to the end of the copy-forward, which is at
+most one frame before the swap, four hold frames and a third of a frame for the
+copy-forward, so under six frames (125 us) of each video field of 16.68 ms. Thirty-two takes of 128
 cycles need 4,096 core cycles (36 us), and the wait for a bank group adds
 2,112 link cycles (21.5 us) for each group switched on. A full queue is
 therefore placed well within one field.
@@ -285,22 +335,29 @@ Clock             Source     Registers                          Structure
 
 The three functional clocks are asynchronous. Every crossing uses a wrapped
 two-flop synchronizer for a flag, or data held stable until a synchronized
-flag says that it is valid. Each is bounded by a maximum delay that ignores
-clock latency, with its hold check removed. There are no clock groups. The
-crossings are listed in the following table.
+flag says that it is valid. Each is bounded by a maximum delay of the shorter
+period that ignores clock latency, with its hold check removed. There are no
+clock groups. The crossings are listed in the following table.
 
-====  ====  =============================================================
-From  To    Signals
-====  ====  =============================================================
-link  core  word-ready toggles of ``link_rx``, slot timing, marker event,
-            group ready
-core  link  staged words and their load flag, group enables, output link
-            enables
-SPI   core  register command, address and write data, soft reset requests
-core  SPI   read data, answered, core ready
-SPI   link  link reset request
-link  SPI   link ready
-====  ====  =============================================================
+====  ==========  ================================  ================================================================
+From  To          Signals                           Scheme
+====  ==========  ================================  ================================================================
+link  core        slot tick                         toggle through a synchronizer
+link  core        slot index, parity, first-frame   held, qualified by the slot tick
+                  flag, the 16 input words
+link  core        marker event                      toggle through a synchronizer
+link  core        group ready (4)                   levels through synchronizers
+core  link        group on (4), staged valid (16),  levels through synchronizers
+                  BIST hold
+core  link        staging toggle                    toggle through a synchronizer
+core  link        the 16 staging words              held, qualified by the staging toggle
+SPI   core        register request                  toggle through a synchronizer, with write flag, address and data
+                                                    held
+core  SPI         acknowledge                       toggle through a synchronizer, with answered and read data held
+core  SPI         core ready                        level through a synchronizer
+link  SPI         link ready                        level through a synchronizer
+SPI   core, link  core reset, link reset            into each domain's reset synchronizer
+====  ==========  ================================  ================================================================
 
 
 6 Resets and clearing
@@ -338,11 +395,13 @@ Mode       Setting                             Clocks timed
 ``bist``   ``test_mode`` = 0, BIST running     as ``func``, with ``memory_bist`` driving the macros' BIST ports
 =========  ==================================  ================================================================
 
-In shift mode 16 chains of about 460 flops run from ``link_in_data[i]`` to
-``link_out_data[i]``, with lockup latches where a chain changes clock domain.
-The output pads take the chain ends while ``test_mode`` and ``scan_en`` are
-both 1. The chains are stitched by the flow after global placement, and every
-clock gate is enabled by ``scan_en`` during the shift.
+In shift mode 16 chains of equal length run from ``link_in_data[i]`` to
+``link_out_data[i]``. The flow replaces every flop by its scan twin after the
+floorplan, and stitches the chains after global placement, with the flops
+sorted by clock root and then in 60 um bands from south to north. A lockup
+latch sits at each change of clock root, and no chain ends on the first stage
+of a synchronizer. The output pads take the chain ends while ``test_mode`` and
+``scan_en`` are both 1, and every clock gate is enabled by ``scan_en``.
 
 Memory BIST stops the engine and the reader and holds the link outputs low.
 Every macro is disabled for a cycle before and after its BIST enable changes,
@@ -362,9 +421,13 @@ staging word) is behind an integrated clock gate placed beside its registers,
 not near the root, and at least 90% of flops are gated. Group g is bank g with
 ``link_rx`` 4g to 4g + 3, and it is on while a valid entry of either page has
 its source in the group, or an add at the head of the queue has. A map is read
-only while its active page has a valid entry, and a ``link_tx`` is clocked only
-while its output link carries a route in the active page or sends a hold
-frame. In idle no macro is enabled outside BIST.
+only for output links that carry a route in the active page, and a ``link_tx``
+is clocked only while its output link carries a route or sends a hold frame.
+These conditions are kept as one flag per output link and per group for each
+page. An engine write into the shadow page sets them, and the copy-forward and
+the clearing sweep recompute them exactly, so a link or group may stay on
+until the copy-forward after a release but is never off while it is needed. In
+idle no macro is enabled outside BIST.
 
 The power targets are checked with three testbench workloads, full load (16
 links, 1,024 routes, a salvo in progress), quarter load (4 input links, 256
@@ -404,55 +467,47 @@ total                    11     752,738
 
 A core of 1,710 um has 2,924,100 um2, less 90,000 um2 of keep-out, and 53% of
 that is 1,502,000 um2. This leaves about 749,000 um2 for cells after scan
-insertion, which the planned 32,000 cells fit at an average of 23 um2 with
-scan flops of 63.5 um2. The floorplan computes both sizes from the synthesized
-netlist and takes the larger, so the pad ring sets the die unless the cells
-need more, and the core follows with the same 360 um of ring on each side.
+insertion, or the planned 32,000 cells at an average of 23 um2 (a scan flop is
+63.5 um2). The floorplan computes both die sizes from the synthesized netlist,
+with every flop counted as its scan twin, and takes the larger, rounded up to
+10 um. A netlist larger than planned therefore grows the die and the core
+together, with 360 um of ring on each side. The README gives the size as
+built.
 
 9.2 Placement
 -------------
 
 The macros and strips are placed along the data flow, as given in the
-following table. Coordinates are from the core's southwest corner.
+following table.
 
-========================  ================================================================
+========================  ===============================================================
 Object                    Place
-========================  ================================================================
-process monitor keep-out  x 0 to 300, y 0 to 300 um, no cells, routing blocked on Metal1
-                          to Metal5
-sample banks              a column about 100 um in from the west edge above the keep-out,
-                          pin edges facing in pairs across 70 um channels
+========================  ===============================================================
+process monitor keep-out  southwest corner of the core, 300 x 300 um, rows cut back, a
+                          hard placement blockage and obstructions on Metal1 to Metal5
+sample banks 0 to 3       a column 100 um in from the west edge, bank j at the height of
+                          map j
 ``link_rx`` strip         between the west edge and the banks
-connection maps           a column about 100 um in from the east edge, paired as the banks
+connection maps 0 to 3    a column 100 um in from the east edge
 ``link_tx`` strip         between the maps and the east edge
+bank and map pairs        pairs (0, 1) and (2, 3) face their pin edges across 70 um
+                          channels, the lower pair 40 um above the keep-out, the upper
+                          pair 40 um below the mirror
 occupancy mirror          flush with the north edge, centered, pins facing south to the
                           engine
-route tables              flush with the south edge east of the keep-out, pins facing
-                          north
+route tables              flush with the south edge from 40 um east of the keep-out, pins
+                          facing north, 70 um apart
 engine, queue, reports    center, just south of the mirror
 SPI and registers         north, near the SPI pads
-========================  ================================================================
+========================  ===============================================================
 
-The pads are placed by side as given in the following table.
-
-=====  ================================================================
-Side   Pads (22 a side)
-=====  ================================================================
-west   reserved pad next to the keep-out, 16 ``link_in_data``,
-       ``link_in_clk`` in the middle, ``link_in_fs``, core VDD, core
-       VSS, I/O VDD
-north  ``core_clk`` near the middle, ``rst_n``, ``field_marker``,
-       ``spi_sclk``, ``spi_cs_n``, 4 ``spi_io``, ``irq``, 2 core VDD, 2
-       core VSS, 4 I/O VDD, 4 I/O VSS
-east   16 ``link_out_data``, ``link_out_clk`` in the middle,
-       ``link_out_fs``, core VDD, core VSS, I/O VDD, I/O VSS
-south  reserved pad next to the keep-out, ``test_mode``, ``scan_en``,
-       ``scan_clk``, core VDD, core VSS, 8 I/O VDD, 8 I/O VSS
-=====  ================================================================
-
-This gives 5 core VDD and 5 core VSS pads, with one of each on every side.
-Positions that carry no signal hold I/O supply pads, which also strengthen the
-ring supply near the output drivers.
+The banks are told from the route tables by tracing forward from the link
+input pads, so bank b is the macro that links 4b to 4b + 3 reach. The pads are
+placed by side as the requirements ask. Input links are on the west, output
+links on the east, clocks, SPI, marker and reset on the north, and test pins on
+the south. Each side holds one to two core VDD and VSS pads, five of each in
+all, and the reserved pads sit next to the keep-out. The order of the pads is
+given in the Kerrville-XPT Integration Notes, section 2.
 
 9.3 Power grid and routing
 --------------------------
