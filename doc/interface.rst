@@ -129,8 +129,7 @@ The first ``link_in_fs`` sampled after the link reset ends starts input frame
 frame count then runs on its own. A later ``link_in_fs`` at a position other
 than bit 31 of slot 0 restarts the count at that position, and the words of
 the broken frame are not specified. ``link_out_fs`` and ``link_out_data`` are 0
-until output frame 0 starts. The words of output frame 0 after a link reset are
-not specified.
+until output frame 0 starts, and output frame 0 carries 0 in every slot.
 
 2.4 Field marker
 ----------------
@@ -179,8 +178,9 @@ is the add of the same replace request.
 
 A mirror write sets a whole row from MIRROR_ROW, MIRROR_DATA_HI and
 MIRROR_DATA_LO, and is queued by the write of MIRROR_DATA_LO. It is applied
-between takes, when the report FIFO has room for one report, and
-CORE_STATUS[19] is 1 until then. A bit that the write would clear is kept at 1
+between takes, before the next take starts, when the report FIFO has room for
+one report and the engine is not stopped for a page swap. CORE_STATUS[19] is 1
+until then. A bit that the write would clear is kept at 1
 when a route of this chip toward e uses the slot, or when the slot has been
 written since the last copy-forward, because a copy sent from it may still be
 on air. If any bit was kept, the chip writes one REFUSED report with the row
@@ -442,13 +442,15 @@ Reset              Domain                       Seen at the ports while and afte
                    through synchronizers        ``spi_io`` is not driven. ``link_out_clk`` runs. After release
                                                 the core runs its clearing sweep, so every route, grant, take
                                                 and report is deleted.
-RESET_CONTROL[0]   core, while the bit is 1     Every output slot sends 0 and ``link_out_fs`` goes on. Core
+RESET_CONTROL[0]   core, while the bit is 1     The output slot in progress ends normally, every slot from the
+                                                second one on sends 0, and ``link_out_fs`` goes on. Core
                                                 registers answer not ready until the sweep after release has
                                                 ended. Every route, grant, take and report is deleted.
 RESET_CONTROL[1]   link, while the bit is 1     ``link_out_data`` and ``link_out_fs`` are 0, input words are
                                                 dropped and markers are not sampled. Routes, takes and reports
-                                                are kept, and takes are still placed. After release the link
-                                                locks to ``link_in_fs`` again (section 2.3).
+                                                are kept. Releases are still served, and adds wait for their
+                                                group (section 3.3). After release the link locks to
+                                                ``link_in_fs`` again (section 2.3).
 ``spi_cs_n`` high  SPI command state            A transaction cut short ends, and a write cut short has no
                                                 effect.
 =================  ===========================  ==============================================================
@@ -459,8 +461,9 @@ its own clock after the release, so both clocks must run. ``rst_n`` must be
 released while ``spi_cs_n`` is high. The bits of RESET_CONTROL are cleared
 only by ``rst_n``, and each soft reset is released through the same
 synchronizer. While the link is in reset no page swap is made, and a marker
-event pending in the core waits for the link. The group timers restart, so an
-add from a group waits the full 2,112 link cycles after a link reset.
+event pending in the core waits for the link. The group timers restart, so
+every add waits until its group has been on for 2,112 link cycles after the
+link reset ends.
 
 The clearing sweep writes 0 into both pages of every map, into the route table
 and into the mirror in 512 core cycles, and clears the take queue, the report
@@ -470,8 +473,8 @@ FIFO and all engine and page state. The host writes the mirror again after it.
 7 Memory BIST
 =============
 
-A write of BIST_CONTROL[0] = 1 starts memory BIST. It stops the engine, and the
-link outputs send 0 from then on. BIST runs March C- on all 11 macros at once
+A write of BIST_CONTROL[0] = 1 starts memory BIST. It stops the engine, and
+``link_out_data`` sends 0 within 3 link cycles while ``link_out_fs`` goes on. BIST runs March C- on all 11 macros at once
 at ``core_clk``, which takes about 5,200 core cycles (45 us), and
 BIST_STATUS[0] is 1 meanwhile. At its end BIST_STATUS[1] and the pass bits are
 set and the clearing sweep follows. BIST therefore deletes every route, grant,
@@ -507,8 +510,8 @@ release of a route that a queued take moves       The release is served after th
                                                   with the placement of the MOVED report.
 replace of a moved or released route              STALE only, no add.
 mirror write during a take                        Applied after the take ends, so the take sees the row as it was.
-mirror write and takes not yet started            The order is free. A host that needs an order waits for
-                                                  CORE_STATUS[19] = 0.
+mirror write and takes not yet started            The mirror write is applied before the engine starts another
+                                                  take.
 mirror write that clears a written slot           The bit stays 1 and a REFUSED report is written, until the hold
                                                   frames after the next swap have ended.
 mirror write while one is pending                 The MIRROR_DATA_LO write is dropped, and the pending write is
