@@ -7,8 +7,9 @@
 Kerrville-XPT Integration Notes
 ##################################
 
-Kerrville-XPT is a flat IHP SG13G2 chip of 2,430 um square with 88 pads, 22 on
-each side, bond pads outside the pad cells and the kit's seal ring. Its pins
+Kerrville-XPT is a flat IHP SG13G2 chip with 88 pads, 22 on each side, bond
+pads outside the pad cells and the kit's seal ring. The die is at least 2,430
+um square, and the README gives its size as built. Its pins
 and registers are given in the Kerrville-XPT Interface Specification. These
 notes give what the board and the system must provide.
 
@@ -40,23 +41,26 @@ side, beside the 17 output drivers with 10 pF loads, and on the south side.
 The pads of each side are listed in the following table in their order, west
 and east from south to north, north and south from west to east.
 
-=====  ================================================================
+=====  ==============================================================
 Side   Pads in order
-=====  ================================================================
-west   reserved, ``link_in_data[0:3]``, VDD, ``link_in_data[4:7]``,
-       ``link_in_fs``, ``link_in_clk``, VSS, ``link_in_data[8:11]``,
-       IOVDD, ``link_in_data[12:15]``
-north  IOVDD, ``field_marker``, IOVSS, VDD, ``rst_n``, IOVDD,
-       ``spi_sclk``, ``spi_cs_n``, VSS, IOVSS, ``core_clk``, VDD,
-       ``spi_io[0:1]``, IOVDD, ``spi_io[2:3]``, IOVSS, ``irq``, VSS,
-       IOVDD, IOVSS
-east   ``link_out_data[0:3]``, IOVDD, ``link_out_data[4:7]``, VDD,
-       ``link_out_fs``, ``link_out_clk``, VSS, ``link_out_data[8:11]``,
-       IOVSS, ``link_out_data[12:15]``
-south  reserved, IOVDD, IOVSS, ``test_mode``, IOVDD, IOVSS,
-       ``scan_en``, IOVDD, IOVSS, VDD, ``scan_clk``, VSS, then IOVDD
-       and IOVSS alternating (10 pads)
-=====  ================================================================
+=====  ==============================================================
+west   reserved, IOVDD, VDD, VSS, ``link_in_data[0]`` to
+       ``link_in_data[7]``, ``link_in_clk``, ``link_in_fs``,
+       ``link_in_data[8]`` to ``link_in_data[15]``
+north  IOVSS, ``field_marker``, ``rst_n``, IOVDD, IOVSS, VDD, VSS,
+       IOVDD, IOVSS, VDD, ``core_clk``, VSS, IOVDD, ``spi_sclk``,
+       ``spi_cs_n``, ``spi_io[0]`` to ``spi_io[3]``, IOVSS, ``irq``,
+       IOVDD
+east   VDD, VSS, ``link_out_data[0]`` to ``link_out_data[7]``, IOVDD,
+       ``link_out_clk``, ``link_out_fs``, IOVSS, ``link_out_data[8]``
+       to ``link_out_data[15]``
+south  reserved, IOVDD, IOVSS, IOVDD, IOVSS, VDD, VSS, IOVDD, IOVSS,
+       ``test_mode``, ``scan_clk``, ``scan_en``, then IOVDD and IOVSS
+       alternating (10 pads)
+=====  ==============================================================
+
+The pad instances are named by side and position, from ``pad_w_00`` to
+``pad_s_21``, in the order of the table.
 
 The two reserved pads are analog pad cells (sg13g2_IOPadAnalog) next to the
 300 x 300 um keep-out at the southwest corner of the core, which is left for
