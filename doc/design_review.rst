@@ -56,10 +56,10 @@ R9   A route from an idle link in an active    medium    A bank and its four rec
      bank, or from a bank switched on just               as one group, and the swap waits      from an idle group
      one frame before the swap, sends a frame            until every used group has been on
      that was never received.                            for 2,112 link cycles.
-R10  22 pads of 80 um and two 180 um corners   high      Die about 2,430 um with a core of     floorplan check (``make
-     need 2,120 um, and with bond pads and               about 1,710 um.                       check-floorplan``), DRC with
-     seal ring a die of 2,150 um holds only                                                    seal ring
-     18 pads a side.
+R10  22 pads of 80 um and two 180 um corners   high      Die of at least 2,430 um, from the    floorplan check (``make
+     need 2,120 um, and with bond pads and               pad row with bond pads and seal       check-floorplan``), DRC with
+     seal ring a die of 2,150 um holds only              ring, or larger where the cells need  seal ring
+     18 pads a side.                                     it, with a core 720 um smaller.
 R11  Timed from the pin, ``irq`` leaves 4.43   high      The budget counts from the mean       sign-off timing of ``irq`` in
      ns for the clock tree, clock to output              arrival of ``core_clk`` at the        ``func`` and ``bist``
      and 3.4 ns of pad delay, so at most                 registers, 5 pF kept.
