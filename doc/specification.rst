@@ -15,7 +15,7 @@ in the output slot that its path setup engine chose. The slot must be free on
 both hops, on this chip's output link and on the middle device's link toward
 the route's egress device. The chip is one flat IHP SG13G2 design, top module
 ``kerrville_xpt`` with the core ``xpt_core`` inside a ring of 88 pads. It runs
-at 115 MHz with 11 single-port SRAMs and about 32,000 cells.
+at 115 MHz with 11 single-port SRAMs, and about 32,000 cells were planned.
 
 The pins, frame format, registers and the outcome of every request are given
 in the Kerrville-XPT Interface Specification and are not repeated here.
@@ -217,8 +217,8 @@ Nothing is written before the chain is complete. The free slot is reserved in
 the cycle it is found, and then the chain is committed one slot a cycle. A
 search stops at core cycle 124 - k of the take, k being the round, and the
 take is then reported BLOCKED and changes nothing. The last write of a take
-therefore falls within the 128-cycle budget. A replace never needs a move, because the slot it
-releases counts as free for its own add.
+therefore falls within the 128-cycle budget. A replace never needs a move,
+because the slot it releases counts as free for its own add.
 
 3.4 Chain commit and hold counts
 --------------------------------
@@ -268,15 +268,15 @@ the row between requests into a holding register.
 -------------------
 
 A marker event is sampled in the link domain and carried into the core, and
-from then on the engine starts no new request. At the read-ahead of slot 0 of
-the next output frame (during output slot 63), the swap happens when all of
-the following hold:
+from then on the engine starts no new request. In cycle 1 of the core period
+that reads output slot 0 of the next output frame (the read-ahead of slot 0),
+the swap happens when all of the following hold:
 
-a. a marker event is pending,
-b. no take is in progress,
-c. the shadow page was written since the last swap,
+a. a marker event is pending
+b. no take is in progress and the engine's write queue is empty
+c. the shadow page was written since the last swap
 d. every bank group used by the new active page has been on for at least 2,112
-   link cycles.
+   link cycles
 
 Then the reader and the engine change page together, and the first output
 frame after the marker goes out on the new page. If (a) holds and (c) does not,
@@ -286,9 +286,11 @@ the next read-ahead of slot 0.
 4.2 Take blackout
 -----------------
 
-The engine starts no take while the read-ahead in progress is for output slot
+The engine starts no take while the core period in progress is for output slot
 60, 61, 62 or 63. Four slots are 149.7 core cycles, more than the 128 cycles
-of the longest take, so (b) always holds at the read-ahead of slot 0. An add
+of the longest take, so (b) always holds at the read-ahead of slot 0. The
+blackout is dropped when no slot tick has come for 63 core cycles, so a
+stopped link does not hold the engine. An add
 waits at the head of the queue until its source group has been on for 2,112
 link cycles, so (d) always holds as well. The swap therefore never slips a
 frame in normal operation, and the two checks remain as guards.
@@ -309,9 +311,9 @@ and the engine resumes.
 
 The engine stops from the marker to the end of the copy-forward, which is at
 most one frame before the swap, four hold frames and a third of a frame for the
-copy-forward, so under six frames (125 us) of each video field of 16.68 ms. Thirty-two takes of 128
-cycles need 4,096 core cycles (36 us), and the wait for a bank group adds
-2,112 link cycles (21.5 us) for each group switched on. A full queue is
+copy-forward, so under six frames (125 us) of each video field of 16.68 ms.
+Thirty-two takes of 128 cycles need 4,096 core cycles (36 us), and the wait for
+a bank group adds 2,112 link cycles (21.5 us) for each group switched on. A full queue is
 therefore placed well within one field.
 
 
@@ -320,18 +322,18 @@ therefore placed well within one field.
 
 The clocks are given in the following table.
 
-================  =========  =================================  ==============================================================
+================  =========  =================================  ===============================================================
 Clock             Source     Registers                          Structure
-================  =========  =================================  ==============================================================
+================  =========  =================================  ===============================================================
 ``core_clk``      north pad  engine, memories, reader, writer,  one tree, clock gates next to their registers
                              registers, BIST
 ``link_in_clk``   west pad   receive strip (west), transmit     one tree with two balanced branches
                              strip (east), frame timer
-``link_out_clk``  east pad   none                               transmit branch of ``link_in_clk`` through a pad of the data's
-                                                                type
+``link_out_clk``  east pad   none                               forwarded from the link tree behind its test clock mux, through
+                                                                a pad of the data's type
 ``spi_sclk``      north pad  SPI shift and command logic        small tree near the SPI pads
 ``scan_clk``      south pad  all, in test mode                  one test clock mux at each functional clock root
-================  =========  =================================  ==============================================================
+================  =========  =================================  ===============================================================
 
 The three functional clocks are asynchronous. Every crossing uses a wrapped
 two-flop synchronizer for a flag, or data held stable until a synchronized
@@ -512,11 +514,21 @@ given in the Kerrville-XPT Integration Notes, section 2.
 9.3 Power grid and routing
 --------------------------
 
-The grid has Metal1 rails, Metal5 straps across the Metal4 supply pins of
-every macro, vertical TopMetal1 stripes spaced to leave TopMetal1 tracks for
-signals, and horizontal TopMetal2 stripes for power only. A core ring on
-TopMetal1 and TopMetal2 joins each core supply pad. Signals route on Metal1 to
-Metal5 and on TopMetal1. The GDS gets the kit's seal ring and fill.
+The core grid is made of the layers in the following table.
+
+====================  ==========  =======  ============  =========================================================
+Layer                 Direction   Width    Pitch         Use
+====================  ==========  =======  ============  =========================================================
+Metal1                horizontal  0.44 um  cell rows     rails along the standard cell rows
+Metal5                vertical    2 um     20 um         straps over every macro, joined to its Metal4 supply pins
+TopMetal1             vertical    6 um     90 um         stripes, joined to the rails and to the macro straps
+TopMetal2             horizontal  10 um    90 um         stripes, power only
+TopMetal1, TopMetal2  ring        10 um    4 um spacing  core ring joined to every core supply pad
+====================  ==========  =======  ============  =========================================================
+
+A VDD and a VSS stripe of 6 um in each 90 um leave about 85% of TopMetal1 for
+signal tracks. Signals route on Metal1 to Metal5 and on TopMetal1, and clocks
+on Metal2 to Metal5. The GDS gets the kit's seal ring and fill.
 
 
 10 Budgets
@@ -549,9 +561,10 @@ SPI                            20 ns in and out against           40 - 1.2 - 20 
 ``irq``                        4.0 ns with 5 pF against the mean  From the pin, 8.695 - 0.261 - 4.0 = 4.43 ns would have to hold
                                arrival of ``core_clk``            the clock insertion, about 0.5 ns of clock to output and 3.4 ns
                                                                   of pad delay at the slow corner, with 5% OCV, leaving about 0.1
-                                                                  ns for a tree of 5,000 registers. The controller takes its clock
+                                                                  ns for the whole core clock tree. The controller takes its clock
                                                                   from the same board distribution, so the budget counts from the
-                                                                  mean arrival and the ``irq`` register sits at the pad.
+                                                                  mean arrival, and the ``irq`` flop drives the pad with no logic
+                                                                  between.
 scan                           10 ns in and out against           40 ns period, ample. Lockup latches separate the clock domains
                                ``scan_clk``                       on a chain.
 =============================  =================================  ================================================================
