@@ -520,7 +520,7 @@ The core grid is made of the layers in the following table.
 Layer                 Direction   Width    Pitch         Use
 ====================  ==========  =======  ============  =========================================================
 Metal1                horizontal  0.44 um  cell rows     rails along the standard cell rows
-Metal5                vertical    2 um     20 um         straps over every macro, joined to its Metal4 supply pins
+Metal5                horizontal  2 um     20 um         straps over every macro, joined to its Metal4 supply pins
 TopMetal1             vertical    6 um     90 um         stripes, joined to the rails and to the macro straps
 TopMetal2             horizontal  10 um    90 um         stripes, power only
 TopMetal1, TopMetal2  ring        10 um    4 um spacing  core ring joined to every core supply pad
