@@ -87,8 +87,12 @@ module path_engine #(
     STATE_RELEASE_READ,
     STATE_RELEASE_WAIT,
     STATE_RELEASE_CHECK,
-    STATE_SCAN,
-    STATE_PICK,
+    STATE_FREE,
+    STATE_EXPAND,
+    STATE_RECONSTRUCT_START,
+    STATE_RECONSTRUCT,
+    STATE_LEAF_START,
+    STATE_LEAF,
     STATE_COMMIT,
     STATE_STALE,
     STATE_BLOCKED,
@@ -124,25 +128,27 @@ module path_engine #(
   logic [9:0]        take_source_q;
   logic [13:0]       take_destination_q;
   logic [7:0]        take_sequence_q;
+  logic [3:0]        take_egress;
+  logic              take_is_add;
   logic [6:0]        cycle_q;
   logic              take_done;
   logic              in_take;
 
-  // search levels
-  logic [2:0]        level_q;
-  logic [2:0]        level_next;
-  logic [2:0]        limit_q;
-  logic [2:0]        limit_next;
-  logic [4:0][15:0]  todo_q;
-  logic [4:0][15:0]  todo_next;
-  logic [3:0][63:0]  remaining_q;
-  logic [3:0][63:0]  remaining_next;
+  // chain: slot j holds route j+1, route j has egress egress_q[j-1]
+  logic [1:0]        expand_level_q;
+  logic [1:0]        expand_level_next;
+  logic [2:0]        step_q;
+  logic [2:0]        step_next;
+  logic [2:0]        chain_length_q;
+  logic [2:0]        chain_length_next;
+  logic [15:0]       todo_q;
+  logic [15:0]       todo_next;
   logic [4:0][3:0]   middle_q;
   logic [4:0][3:0]   middle_next;
   logic [4:0][5:0]   slot_q;
   logic [4:0][5:0]   slot_next;
-  logic [3:0][3:0]   child_egress_q;
-  logic [3:0][3:0]   child_egress_next;
+  logic [3:0][3:0]   egress_q;
+  logic [3:0][3:0]   egress_next;
   logic [4:0][3:0]   level_egress;
   logic [3:0][23:0]  entry_q;
 
@@ -159,52 +165,68 @@ module path_engine #(
   logic [63:0]       busy_row_q;
   logic [63:0]       movable_row_q;
   logic [63:0]       promising_q;
+  logic [255:0]      tag_row_q;
   logic [63:0]       busy_row_next;
-  logic [63:0]       movable_row_next;
   logic [63:0]       promising_next;
   logic [63:0]       released_mask;
-  logic [63:0]       path_mask;
 
   // route table reads for the chain
   logic              entry_read_issue;
+  logic [1:0]        entry_read_index;
   logic              entry_read1_valid_q;
-  logic [1:0]        entry_read1_level_q;
+  logic [1:0]        entry_read1_index_q;
   logic              entry_read1_table_q;
   logic              entry_read2_valid_q;
-  logic [1:0]        entry_read2_level_q;
+  logic [1:0]        entry_read2_index_q;
   logic              entry_read2_table_q;
   logic [23:0]       entry_read_data;
 
-  // scan and pick
+  // scans of one row per cycle
   logic [2:0]        max_moves;
-  logic              leaf;
-  logic              filter;
+  logic [2:0]        minimum_moves;
   logic              late;
-  logic [3:0]        current_egress;
-  logic [15:0]       todo_current;
+  logic              scan_over_egress;
+  logic [3:0]        scan_middle;
+  logic [3:0]        scan_egress;
   logic [15:0]       in_flight;
   logic [15:0]       issue_mask;
   logic [15:0]       issue_one_hot;
   logic [3:0]        issue_index;
   logic              issue_any;
+  logic [7:0]        issue_row;
   logic              issue;
   logic              exhausted;
   logic              arrival;
   logic [3:0]        arrival_middle;
+  logic [3:0]        arrival_egress;
   logic [63:0]       free_vector;
   logic [63:0]       free_one_hot;
   logic [5:0]        free_index;
   logic              free_any;
-  logic [63:0]       candidate_vector;
-  logic              candidate_any;
   logic              reserve;
-  logic              node_hit;
   logic              kill;
-  logic [1:0]        parent_level;
-  logic [1:0]        pick_level;
-  logic [63:0]       pick_one_hot;
-  logic [5:0]        pick_index;
-  logic [3:0]        child_egress;
+
+  // expansion and reconstruction
+  logic [63:0]       movable_vector;
+  logic [15:0]       movable_egresses;
+  logic [63:0]       promising_vector;
+  logic [63:0]       promising_one_hot;
+  logic [5:0]        promising_index;
+  logic              promising_any;
+  logic [3:0]        promising_egress;
+  logic              want_any;
+  logic [7:0]        want_row;
+  logic              expand_arrival;
+  logic              add_needs;
+  logic [1:0]        query_level;
+  logic [3:0]        query_middle;
+  logic [15:0]       query_egresses;
+  logic [3:0]        query_first_middle;
+  logic [63:0]       route_vector;
+  logic [5:0]        route_index;
+  logic              route_any;
+  logic [1:0]        step_index;
+  logic [1:0]        parent_index;
 
   // commit
   logic [1:0]        commit_previous;
@@ -238,7 +260,6 @@ module path_engine #(
   logic [1:0]        head_group;
   logic              head_is_add;
   logic              head_ready;
-  logic              take_is_add;
 
   // occupancy
   logic [63:0]       used_row;
@@ -332,7 +353,7 @@ module path_engine #(
   );
 
   // ---------------------------------------------------------------------------
-  // Occupancy and hints
+  // Occupancy, hints and repack frontier
   // ---------------------------------------------------------------------------
 
   occupancy_array u_occupancy (
@@ -370,27 +391,64 @@ module path_engine #(
     .elsewhere     (hint_elsewhere)
   );
 
+  repack_frontier u_frontier (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .test_enable        (test_enable),
+    .clear              (take_pop),
+    .level              (expand_level_q),
+    .root_egress        (take_egress),
+    .movable_middles    (movable_middles),
+    .stage1_valid       (stage1_valid_q),
+    .stage1_row         (stage1_row_q),
+    .stage2_valid       (stage2_valid_q),
+    .stage2_row         (stage2_row_q),
+    .want_any           (want_any),
+    .want_row           (want_row),
+    .arrival            (expand_arrival),
+    .add_needs          (add_needs),
+    .arrival_egresses   (movable_egresses),
+    .query_level        (query_level),
+    .query_middle       (query_middle),
+    .query_egresses     (query_egresses),
+    .query_egress       (arrival_egress),
+    .query_first_middle (query_first_middle)
+  );
+
   // ---------------------------------------------------------------------------
-  // Search datapath
+  // Row scans
   // ---------------------------------------------------------------------------
 
-  assign level_egress[0]   = take_destination_q[13:10];
-  assign level_egress[4:1] = child_egress_q;
+  assign take_egress       = take_destination_q[13:10];
+  assign take_is_add       = (take_kind_q == KIND_ADD) | (take_kind_q == KIND_REPLACE);
+  assign level_egress[0]   = take_egress;
+  assign level_egress[4:1] = egress_q;
+  assign step_index        = 2'(step_q);
+  assign parent_index      = 2'(step_q - 3'd1);
 
-  assign max_moves      = (take_kind_q == KIND_REPLACE) ? REPLACE_MOVES : ADD_MOVES;
-  assign leaf           = (level_q == limit_q);
-  assign filter         = (level_q + 3'd1 == limit_q);
-  assign late           = {1'b0, cycle_q} > (LAST_WRITE_CYCLE - 8'd1 - 8'(limit_q));
-  assign current_egress = level_egress[level_q];
-  assign todo_current   = todo_q[level_q];
-  assign in_flight      = (decode16(stage1_row_q[7:4]) & {16{stage1_valid_q}})
-                        | (decode16(stage2_row_q[7:4]) & {16{stage2_valid_q}});
-  assign issue_mask     = todo_current & ~in_flight;
-  assign exhausted      = (todo_current == 16'd0) & ~stage1_valid_q & ~stage2_valid_q;
-  assign arrival        = stage2_valid_q;
-  assign arrival_middle = stage2_row_q[7:4];
-  assign parent_level   = 2'(level_q - 3'd1);
-  assign pick_level     = level_q[1:0];
+  assign max_moves     = (take_kind_q == KIND_REPLACE) ? REPLACE_MOVES : ADD_MOVES;
+  assign minimum_moves = (state_q == STATE_EXPAND) ? {1'b0, expand_level_q} + 3'd1 : chain_length_q;
+  assign late          = {1'b0, cycle_q} > (LAST_WRITE_CYCLE - 8'd1 - 8'(minimum_moves));
+
+  // A reconstruction step reads the rows of one middle toward each parent
+  // egress; the free search and the leaf read the rows of one egress.
+  assign scan_over_egress = (state_q == STATE_RECONSTRUCT);
+  assign scan_middle      = middle_q[parent_index];
+  assign scan_egress      = (state_q == STATE_FREE) ? take_egress : level_egress[chain_length_q];
+
+  always_comb begin
+    in_flight = '0;
+    if (stage1_valid_q) begin
+      in_flight = in_flight | decode16(scan_over_egress ? stage1_row_q[3:0] : stage1_row_q[7:4]);
+    end
+    if (stage2_valid_q) begin
+      in_flight = in_flight | decode16(scan_over_egress ? stage2_row_q[3:0] : stage2_row_q[7:4]);
+    end
+  end
+
+  assign issue_mask = todo_q & ~in_flight;
+  assign exhausted  = ((state_q == STATE_EXPAND) ? ~want_any : (todo_q == 16'd0))
+                    & ~stage1_valid_q & ~stage2_valid_q;
 
   engine_first_one #(
     .WIDTH (16),
@@ -402,13 +460,25 @@ module path_engine #(
     .any     (issue_any)
   );
 
+  always_comb begin
+    if (state_q == STATE_EXPAND) begin
+      issue_row = want_row;
+    end else if (scan_over_egress) begin
+      issue_row = {scan_middle, issue_index};
+    end else begin
+      issue_row = {issue_index, scan_egress};
+    end
+  end
+
+  assign arrival        = stage2_valid_q;
+  assign arrival_middle = stage2_row_q[7:4];
+  assign arrival_egress = stage2_row_q[3:0];
+
   // Select and reserve
   // The mirror row comes straight from the wrapper's output register and the
   // local row from a register loaded a cycle ahead, so the priority encoder,
   // the slot write decode and the hint update all fit in the arrival cycle.
-  assign free_vector      = mirror_read_data & ~busy_row_q;
-  assign candidate_vector = mirror_read_data & movable_row_q & (filter ? promising_q : 64'hffff_ffff_ffff_ffff);
-  assign candidate_any    = |candidate_vector;
+  assign free_vector = mirror_read_data & ~busy_row_q;
 
   engine_first_one #(
     .WIDTH (64),
@@ -420,45 +490,71 @@ module path_engine #(
     .any     (free_any)
   );
 
-  // Next candidate of a level
-  engine_first_one #(
-    .WIDTH (64),
-    .GROUP (8)
-  ) u_pick_first (
-    .vector  (remaining_q[pick_level]),
-    .one_hot (pick_one_hot),
-    .index   (pick_index),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .any     ()
-    /* verilator lint_on PINCONNECTEMPTY */
-  );
+  // Expansion: the egresses of the row's movable routes become new needs, and
+  // a route whose egress is hinted free on another middle ends the chain.
+  assign movable_vector   = mirror_read_data & movable_row_q;
+  assign promising_vector = movable_vector & promising_q;
 
   always_comb begin
-    child_egress = '0;
-    for (int t = 0; t < 64; t++) begin
-      child_egress = child_egress | (tag_row[t*4 +: 4] & {4{pick_one_hot[t]}});
+    for (int g = 0; g < 16; g++) begin
+      movable_egresses[g] = 1'b0;
+      for (int t = 0; t < 64; t++) begin
+        movable_egresses[g] = movable_egresses[g] | (movable_vector[t] & (tag_row_q[t*4 +: 4] == 4'(g)));
+      end
     end
   end
 
+  engine_first_one #(
+    .WIDTH (64),
+    .GROUP (8)
+  ) u_promising_first (
+    .vector  (promising_vector),
+    .one_hot (promising_one_hot),
+    .index   (promising_index),
+    .any     (promising_any)
+  );
+
+  always_comb begin
+    promising_egress = '0;
+    for (int t = 0; t < 64; t++) begin
+      promising_egress = promising_egress | (tag_row_q[t*4 +: 4] & {4{promising_one_hot[t]}});
+    end
+  end
+
+  assign expand_arrival = (state_q == STATE_EXPAND) & arrival;
+  assign add_needs      = ({1'b0, expand_level_q} + 3'd1) < max_moves;
+
+  // Reconstruction: the route of the current need sits on this middle with
+  // the need's egress as tag.
+  always_comb begin
+    for (int t = 0; t < 64; t++) begin
+      route_vector[t] = movable_vector[t] & (tag_row_q[t*4 +: 4] == level_egress[step_q]);
+    end
+  end
+
+  engine_first_one #(
+    .WIDTH (64),
+    .GROUP (8)
+  ) u_route_first (
+    .vector  (route_vector),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .one_hot (),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .index   (route_index),
+    .any     (route_any)
+  );
+
+  assign query_level  = (state_q == STATE_EXPAND) ? expand_level_q : parent_index;
+  assign query_middle = (state_q == STATE_RECONSTRUCT_START) ? middle_q[parent_index] : arrival_middle;
+
   // Local row preselect
-  // The replace's released slot counts as free in its own free search. Slots
-  // already on the chain are no candidates again.
+  // The replace's released slot counts as free in its own free search.
   always_comb begin
     released_mask = '0;
-    if (state_q == STATE_SCAN && take_kind_q == KIND_REPLACE && limit_q == 3'd0
-        && focus_q[take_placement_q[9:6]]) begin
+    if (state_q == STATE_FREE && take_kind_q == KIND_REPLACE && focus_q[take_placement_q[9:6]]) begin
       released_mask = decode64(take_placement_q[5:0]);
     end
-
-    path_mask = '0;
-    for (int i = 0; i < 3; i++) begin
-      if (3'(i) < level_q && focus_q[middle_q[i]]) begin
-        path_mask = path_mask | decode64(slot_q[i]);
-      end
-    end
-
-    busy_row_next    = used_row | (changed_row & ~released_mask);
-    movable_row_next = used_row & ~changed_row & ~path_mask;
+    busy_row_next = used_row | (changed_row & ~released_mask);
     for (int t = 0; t < 64; t++) begin
       promising_next[t] = hint_elsewhere[tag_row[t*4 +: 4]];
     end
@@ -468,11 +564,11 @@ module path_engine #(
   // Commit, release and mirror write data
   // ---------------------------------------------------------------------------
 
-  assign commit_previous  = 2'(level_q - 3'd1);
-  assign commit_hold      = limit_q - level_q;
-  assign commit_placement = {middle_q[level_q], slot_q[level_q]};
-  assign commit_route     = (level_q == 3'd0) ? {take_source_q, take_destination_q}
-                                              : entry_q[commit_previous];
+  assign commit_previous  = 2'(step_q - 3'd1);
+  assign commit_hold      = chain_length_q - step_q;
+  assign commit_placement = {middle_q[step_q], slot_q[step_q]};
+  assign commit_route     = (step_q == 3'd0) ? {take_source_q, take_destination_q}
+                                             : entry_q[commit_previous];
 
   assign release_entry = take_placement_q[9] ? {table1_read_data[31], table1_read_data[23:0]}
                                              : {table0_read_data[31], table0_read_data[23:0]};
@@ -509,11 +605,10 @@ module path_engine #(
   assign head_is_add   = (head_kind == KIND_ADD) | (head_kind == KIND_REPLACE);
   assign head_ready    = ~head_is_add | group_ready[head_group];
   assign start_allowed = ~engine_stop & ~blackout & ~clear_start;
-  assign take_is_add   = (take_kind_q == KIND_ADD) | (take_kind_q == KIND_REPLACE);
 
-  assign hint_column_egress = (state_q == STATE_PICK) ? child_egress
-                            : (state_q == STATE_IDLE) ? take_entry[13:10]
-                            : take_destination_q[13:10];
+  assign hint_column_egress = (state_q == STATE_IDLE) ? take_entry[13:10]
+                            : (state_q == STATE_LEAF_START) ? level_egress[chain_length_q]
+                            : take_egress;
 
   // ---------------------------------------------------------------------------
   // Control
@@ -521,32 +616,32 @@ module path_engine #(
 
   always_comb begin
     state_next          = state_q;
-    level_next          = level_q;
-    limit_next          = limit_q;
+    expand_level_next   = expand_level_q;
+    step_next           = step_q;
+    chain_length_next   = chain_length_q;
     todo_next           = todo_q;
-    remaining_next      = remaining_q;
     middle_next         = middle_q;
     slot_next           = slot_q;
-    child_egress_next   = child_egress_q;
+    egress_next         = egress_q;
     focus_next          = focus_q;
-    stage1_row_next     = stage1_row_q;
+    stage1_row_next     = issue_row;
     sweep_count_next    = sweep_count_q;
     sweep_pending_next  = sweep_pending_q | field_done;
     issue               = 1'b0;
     sweep_issue         = 1'b0;
     reserve             = 1'b0;
-    node_hit            = 1'b0;
     kill                = 1'b0;
     take_pop            = 1'b0;
     take_done           = 1'b0;
     entry_read_issue    = 1'b0;
+    entry_read_index    = step_index;
     mirror_enable       = 1'b0;
     mirror_write        = 1'b0;
-    mirror_address      = '0;
+    mirror_address      = issue_row;
     mirror_write_data   = '0;
     table_enable        = 2'b00;
     table_write         = 1'b0;
-    table_address       = '0;
+    table_address       = {middle_q[step_q][2:0], slot_q[step_q]};
     table_write_data    = '0;
     map_write_valid     = 1'b0;
     map_write_placement = '0;
@@ -582,13 +677,14 @@ module path_engine #(
         end else if (start_allowed && mirror_read_request) begin
           state_next = STATE_MIRROR_READ_READ;
         end else if (start_allowed && take_valid && report_room_5 && head_ready) begin
-          take_pop = 1'b1;
+          take_pop          = 1'b1;
+          expand_level_next = 2'd0;
+          chain_length_next = 3'd0;
+          step_next         = 3'd0;
           case (head_kind)
             KIND_ADD: begin
-              level_next   = 3'd0;
-              limit_next   = 3'd0;
-              todo_next[0] = hint_column;
-              state_next   = STATE_SCAN;
+              todo_next  = hint_column;
+              state_next = STATE_FREE;
             end
             KIND_RELEASE, KIND_REPLACE: begin
               state_next = STATE_RELEASE_READ;
@@ -628,10 +724,8 @@ module path_engine #(
           hint_set_middle                   = 1'b1;
           count_decrement                   = 1'b1;
           if (take_kind_q == KIND_REPLACE) begin
-            level_next   = 3'd0;
-            limit_next   = 3'd0;
-            todo_next[0] = hint_column | decode16(take_placement_q[9:6]);
-            state_next   = STATE_SCAN;
+            todo_next  = hint_column | decode16(take_placement_q[9:6]);
+            state_next = STATE_FREE;
           end else begin
             take_done  = 1'b1;
             state_next = STATE_IDLE;
@@ -645,22 +739,14 @@ module path_engine #(
         end
       end
 
-      // Row scan of one level
-      STATE_SCAN: begin
-        issue           = issue_any & ~late;
-        mirror_enable   = issue;
-        mirror_address  = {issue_index, current_egress};
-        stage1_row_next = {issue_index, current_egress};
+      // Free search and leaf: one row of the egress per middle
+      STATE_FREE, STATE_LEAF: begin
+        issue         = issue_any & ~late;
+        mirror_enable = issue;
+        reserve       = arrival & free_any & ~late;
 
         if (arrival) begin
-          todo_next[level_q] = todo_current & ~decode16(arrival_middle);
-        end
-        reserve  = arrival & leaf & free_any & ~late;
-        node_hit = arrival & ~leaf & candidate_any & ~late;
-
-        // A row found without a free slot clears its hint, as does the
-        // reservation of its last free slot.
-        if (arrival && leaf) begin
+          todo_next        = todo_q & ~decode16(arrival_middle);
           hint_write       = 1'b1;
           hint_write_value = reserve ? |(free_vector & ~free_one_hot) : free_any;
         end
@@ -669,78 +755,121 @@ module path_engine #(
           kill       = 1'b1;
           state_next = STATE_BLOCKED;
         end else if (reserve) begin
-          kill                    = 1'b1;
-          slot_write              = 1'b1;
-          slot_row                = decode16(arrival_middle);
-          slot_column             = free_one_hot;
-          slot_used               = 1'b1;
-          slot_tag                = current_egress;
-          middle_next[level_q]    = arrival_middle;
-          slot_next[level_q]      = free_index;
-          state_next              = STATE_COMMIT;
-        end else if (node_hit) begin
           kill                        = 1'b1;
-          remaining_next[pick_level]  = candidate_vector;
-          middle_next[level_q]        = arrival_middle;
-          focus_next                  = decode16(arrival_middle);
-          state_next                  = STATE_PICK;
+          slot_write                  = 1'b1;
+          slot_row                    = decode16(arrival_middle);
+          slot_column                 = free_one_hot;
+          slot_used                   = 1'b1;
+          slot_tag                    = scan_egress;
+          middle_next[chain_length_q] = arrival_middle;
+          slot_next[chain_length_q]   = free_index;
+          step_next                   = chain_length_q;
+          state_next                  = STATE_COMMIT;
         end else if (exhausted) begin
-          if (level_q != 3'd0) begin
-            level_next = level_q - 3'd1;
-            if (remaining_q[parent_level] != 64'd0) begin
-              focus_next = decode16(middle_q[parent_level]);
-              state_next = STATE_PICK;
-            end
-          end else if (limit_q == max_moves) begin
-            state_next = STATE_BLOCKED;
-          end else begin
-            limit_next   = limit_q + 3'd1;
-            todo_next[0] = movable_middles;
-          end
+          // A leaf that finds only stale hints lets the expansion go on.
+          state_next = STATE_EXPAND;
         end else if (issue) begin
           focus_next = issue_one_hot;
         end
       end
 
-      // Descend into the next candidate of a level
-      STATE_PICK: begin
+      // Level-by-level expansion
+      STATE_EXPAND: begin
+        issue         = want_any & ~late;
+        mirror_enable = issue;
+
         if (late) begin
+          kill       = 1'b1;
           state_next = STATE_BLOCKED;
-        end else begin
-          remaining_next[pick_level]    = remaining_q[pick_level] & ~pick_one_hot;
-          slot_next[level_q]            = pick_index;
-          child_egress_next[pick_level] = child_egress;
-          todo_next[level_q + 3'd1]     = ((level_q + 3'd1 == limit_q) ? hint_column : movable_middles)
-                                        & ~decode16(middle_q[level_q]);
-          level_next                    = level_q + 3'd1;
-          table_enable[middle_q[level_q][3]] = 1'b1;
-          table_address                 = {middle_q[level_q][2:0], pick_index};
-          entry_read_issue              = 1'b1;
-          state_next                    = STATE_SCAN;
+        end else if (arrival && promising_any) begin
+          kill                             = 1'b1;
+          chain_length_next                = {1'b0, expand_level_q} + 3'd1;
+          middle_next[expand_level_q]      = arrival_middle;
+          slot_next[expand_level_q]        = promising_index;
+          egress_next[expand_level_q]      = promising_egress;
+          if (expand_level_q == 2'd0) begin
+            state_next = STATE_LEAF_START;
+          end else begin
+            egress_next[expand_level_q - 2'd1] = arrival_egress;
+            middle_next[expand_level_q - 2'd1] = query_first_middle;
+            step_next                          = {1'b0, expand_level_q};
+            state_next                         = STATE_RECONSTRUCT_START;
+          end
+        end else if (exhausted) begin
+          if (add_needs) begin
+            expand_level_next = expand_level_q + 2'd1;
+          end else begin
+            state_next = STATE_BLOCKED;
+          end
+        end else if (issue) begin
+          focus_next = decode16(want_row[7:4]);
         end
+      end
+
+      // Backward step: find the slot of the current need's route
+      STATE_RECONSTRUCT_START: begin
+        table_enable[middle_q[step_q][3]] = ~late;
+        entry_read_issue                  = ~late;
+        todo_next                         = query_egresses;
+        focus_next                        = decode16(middle_q[parent_index]);
+        state_next                        = late ? STATE_BLOCKED : STATE_RECONSTRUCT;
+      end
+
+      STATE_RECONSTRUCT: begin
+        issue         = issue_any & ~late;
+        mirror_enable = issue;
+
+        if (arrival) begin
+          todo_next = todo_q & ~decode16(arrival_egress);
+        end
+
+        if (late || exhausted) begin
+          kill       = 1'b1;
+          state_next = STATE_BLOCKED;
+        end else if (arrival && route_any) begin
+          kill                     = 1'b1;
+          slot_next[parent_index]  = route_index;
+          if (parent_index == 2'd0) begin
+            state_next = STATE_LEAF_START;
+          end else begin
+            egress_next[parent_index - 2'd1] = arrival_egress;
+            middle_next[parent_index - 2'd1] = query_first_middle;
+            step_next                        = step_q - 3'd1;
+            state_next                       = STATE_RECONSTRUCT_START;
+          end
+        end
+      end
+
+      // Free slot for the last route of the chain
+      STATE_LEAF_START: begin
+        table_enable[middle_q[0][3]] = ~late;
+        table_address                = {middle_q[0][2:0], slot_q[0]};
+        entry_read_issue             = ~late;
+        entry_read_index             = 2'd0;
+        todo_next                    = hint_column & ~decode16(middle_q[chain_length_q - 3'd1]);
+        state_next                   = late ? STATE_BLOCKED : STATE_LEAF;
       end
 
       // Chain commit, free end first, one slot a cycle
       STATE_COMMIT: begin
-        table_enable[middle_q[level_q][3]] = 1'b1;
+        table_enable[middle_q[step_q][3]] = 1'b1;
         table_write                        = 1'b1;
-        table_address                      = {middle_q[level_q][2:0], slot_q[level_q]};
         table_write_data                   = {1'b1, 7'd0, commit_route};
         map_write_valid                    = 1'b1;
         map_write_placement                = commit_placement;
         map_write_entry                    = {1'b1, commit_hold, 2'b00, commit_route[23:14]};
-        map_write_keep_hold                = (take_kind_q == KIND_REPLACE) & (limit_q == 3'd0);
+        map_write_keep_hold                = (take_kind_q == KIND_REPLACE) & (chain_length_q == 3'd0);
         report_push                        = 1'b1;
         slot_write                         = 1'b1;
-        slot_row                           = decode16(middle_q[level_q]);
-        slot_column                        = decode64(slot_q[level_q]);
+        slot_row                           = decode16(middle_q[step_q]);
+        slot_column                        = decode64(slot_q[step_q]);
         slot_used                          = 1'b1;
-        slot_tag                           = level_egress[level_q];
-        if (level_q != 3'd0) begin
+        slot_tag                           = level_egress[step_q];
+        if (step_q != 3'd0) begin
           report_data = {REPORT_MOVED, commit_hold, commit_route,
                          middle_q[commit_previous], slot_q[commit_previous],
                          commit_placement, 6'd0, take_sequence_q};
-          level_next  = level_q - 3'd1;
+          step_next   = step_q - 3'd1;
         end else begin
           report_data     = {REPORT_PLACED, commit_hold, commit_route, 10'd0,
                              commit_placement, 6'd0, take_sequence_q};
@@ -886,10 +1015,10 @@ module path_engine #(
       stage1_row_q        <= '0;
       stage2_row_q        <= '0;
       entry_read1_valid_q <= 1'b0;
-      entry_read1_level_q <= '0;
+      entry_read1_index_q <= '0;
       entry_read1_table_q <= 1'b0;
       entry_read2_valid_q <= 1'b0;
-      entry_read2_level_q <= '0;
+      entry_read2_index_q <= '0;
       entry_read2_table_q <= 1'b0;
       sweep_count_q       <= '0;
       sweep_pending_q     <= 1'b0;
@@ -902,10 +1031,10 @@ module path_engine #(
       stage1_row_q        <= stage1_row_next;
       stage2_row_q        <= stage1_row_q;
       entry_read1_valid_q <= entry_read_issue;
-      entry_read1_level_q <= pick_level;
-      entry_read1_table_q <= middle_q[level_q][3];
+      entry_read1_index_q <= entry_read_index;
+      entry_read1_table_q <= table_enable[1];
       entry_read2_valid_q <= entry_read1_valid_q;
-      entry_read2_level_q <= entry_read1_level_q;
+      entry_read2_index_q <= entry_read1_index_q;
       entry_read2_table_q <= entry_read1_table_q;
       sweep_count_q       <= sweep_count_next;
       sweep_pending_q     <= sweep_pending_next;
@@ -941,7 +1070,7 @@ module path_engine #(
     end
   end
 
-  logic last_take_clk;
+  logic       last_take_clk;
   logic [7:0] last_take_cycles_q;
 
   clock_gate u_last_take_gate (
@@ -968,11 +1097,7 @@ module path_engine #(
   logic search_enable;
   logic search_clk;
 
-  assign search_enable = take_pop
-                       | (state_q == STATE_RELEASE_CHECK)
-                       | (state_q == STATE_SCAN)
-                       | (state_q == STATE_PICK)
-                       | (state_q == STATE_COMMIT);
+  assign search_enable = take_pop | in_take;
 
   clock_gate u_search_gate (
     .clk         (clk),
@@ -983,63 +1108,37 @@ module path_engine #(
 
   always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
-      level_q        <= '0;
-      limit_q        <= '0;
+      expand_level_q <= '0;
+      step_q         <= '0;
+      chain_length_q <= '0;
       todo_q         <= '0;
       middle_q       <= '0;
       slot_q         <= '0;
-      child_egress_q <= '0;
+      egress_q       <= '0;
     end else begin
-      level_q        <= level_next;
-      limit_q        <= limit_next;
+      expand_level_q <= expand_level_next;
+      step_q         <= step_next;
+      chain_length_q <= chain_length_next;
       todo_q         <= todo_next;
       middle_q       <= middle_next;
       slot_q         <= slot_next;
-      child_egress_q <= child_egress_next;
+      egress_q       <= egress_next;
     end
   end
 
-  // Candidates left in each level's row, one gate per level
-  for (genvar l = 0; l < 4; l++) begin : g_remaining
-    logic remaining_enable;
-    logic remaining_clk;
-
-    assign remaining_enable = (node_hit | (state_q == STATE_PICK)) & (pick_level == 2'(l));
-
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (remaining_enable),
-      .test_enable (test_enable),
-      .gated_clk   (remaining_clk)
-    );
-
-    logic [63:0] remaining_bits;
-
-    always_ff @(posedge remaining_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        remaining_bits <= '0;
-      end else begin
-        remaining_bits <= remaining_next[l];
-      end
-    end
-
-    assign remaining_q[l] = remaining_bits;
-  end
-
-  // Route table entry of each level's chosen slot
+  // Route table entry of each chain slot
   assign entry_read_data = entry_read2_table_q ? table1_read_data[23:0] : table0_read_data[23:0];
 
   for (genvar l = 0; l < 4; l++) begin : g_entry
-    logic entry_clk;
+    logic        entry_clk;
+    logic [23:0] entry_bits;
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (entry_read2_valid_q & (entry_read2_level_q == 2'(l))),
+      .enable      (entry_read2_valid_q & (entry_read2_index_q == 2'(l))),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );
-
-    logic [23:0] entry_bits;
 
     always_ff @(posedge entry_clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -1053,11 +1152,18 @@ module path_engine #(
   end
 
   // Preselected local row
+  logic preselect_enable;
   logic preselect_clk;
+
+  assign preselect_enable = (state_q == STATE_FREE)
+                          | (state_q == STATE_LEAF)
+                          | (state_q == STATE_EXPAND)
+                          | (state_q == STATE_RECONSTRUCT)
+                          | (state_q == STATE_SWEEP);
 
   clock_gate u_preselect_gate (
     .clk         (clk),
-    .enable      ((state_q == STATE_SCAN) | (state_q == STATE_SWEEP)),
+    .enable      (preselect_enable),
     .test_enable (test_enable),
     .gated_clk   (preselect_clk)
   );
@@ -1067,10 +1173,12 @@ module path_engine #(
       busy_row_q    <= '0;
       movable_row_q <= '0;
       promising_q   <= '0;
+      tag_row_q     <= '0;
     end else begin
       busy_row_q    <= busy_row_next;
-      movable_row_q <= movable_row_next;
+      movable_row_q <= used_row & ~changed_row;
       promising_q   <= promising_next;
+      tag_row_q     <= tag_row;
     end
   end
 
@@ -1140,8 +1248,12 @@ module path_engine #(
   assign in_take = (state_q == STATE_RELEASE_READ)
                  | (state_q == STATE_RELEASE_WAIT)
                  | (state_q == STATE_RELEASE_CHECK)
-                 | (state_q == STATE_SCAN)
-                 | (state_q == STATE_PICK)
+                 | (state_q == STATE_FREE)
+                 | (state_q == STATE_EXPAND)
+                 | (state_q == STATE_RECONSTRUCT_START)
+                 | (state_q == STATE_RECONSTRUCT)
+                 | (state_q == STATE_LEAF_START)
+                 | (state_q == STATE_LEAF)
                  | (state_q == STATE_COMMIT)
                  | (state_q == STATE_STALE)
                  | (state_q == STATE_BLOCKED);

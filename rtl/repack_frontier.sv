@@ -1,0 +1,194 @@
+// -----------------------------------------------------------------------------
+// repack_frontier.sv    Level-by-level repack needs and rows read
+// -----------------------------------------------------------------------------
+
+module repack_frontier (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_enable,
+  input  logic        clear,
+  // expansion
+  input  logic [1:0]  level,
+  input  logic [3:0]  root_egress,
+  input  logic [15:0] movable_middles,
+  input  logic        stage1_valid,
+  input  logic [7:0]  stage1_row,
+  input  logic        stage2_valid,
+  input  logic [7:0]  stage2_row,
+  output logic        want_any,
+  output logic [7:0]  want_row,
+  // arrival of an expanded row
+  input  logic        arrival,
+  input  logic        add_needs,
+  input  logic [15:0] arrival_egresses,
+  // chain queries
+  input  logic [1:0]  query_level,
+  input  logic [3:0]  query_middle,
+  output logic [15:0] query_egresses,
+  input  logic [3:0]  query_egress,
+  output logic [3:0]  query_first_middle
+);
+
+  // need_level[g][x]: level at which a route with egress g on middle x first
+  // had to move (0 = not seen); expanded[m][g]: mirror row {m, g} already read
+  logic [15:0][15:0][1:0] need_level;
+  logic [15:0][15:0]      expanded;
+  logic [3:0]             arrival_middle;
+  logic [15:0]            arrival_seen;
+  logic [15:0]            new_needs;
+  logic [1:0]             next_level;
+
+  assign arrival_middle = stage2_row[7:4];
+  assign next_level     = level + 2'd1;
+
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      arrival_seen[g] = |need_level[g][arrival_middle];
+    end
+  end
+
+  assign new_needs = arrival_egresses & ~arrival_seen & {16{arrival & add_needs}};
+
+  // ---------------------------------------------------------------------------
+  // Needs, one clock gate per egress
+  // ---------------------------------------------------------------------------
+
+  for (genvar g = 0; g < 16; g++) begin : g_need
+    logic                  need_enable;
+    logic                  need_clk;
+    logic [15:0][1:0]      need_bits;
+
+    assign need_enable = clear | new_needs[g];
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (need_enable),
+      .test_enable (test_enable),
+      .gated_clk   (need_clk)
+    );
+
+    always_ff @(posedge need_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        need_bits <= '0;
+      end else begin
+        for (int x = 0; x < 16; x++) begin
+          if (clear) begin
+            need_bits[x] <= 2'd0;
+          end else if (arrival_middle == 4'(x)) begin
+            need_bits[x] <= next_level;
+          end
+        end
+      end
+    end
+
+    assign need_level[g] = need_bits;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Rows read, one clock gate per middle
+  // ---------------------------------------------------------------------------
+
+  for (genvar m = 0; m < 16; m++) begin : g_expanded
+    logic        row_enable;
+    logic        row_clk;
+    logic [15:0] row_bits;
+
+    assign row_enable = clear | (arrival & (arrival_middle == 4'(m)));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (row_enable),
+      .test_enable (test_enable),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        row_bits <= '0;
+      end else begin
+        row_bits <= {16{~clear}} & (row_bits | (16'd1 << stage2_row[3:0]));
+      end
+    end
+
+    assign expanded[m] = row_bits;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Next row to read: egress first, then middle
+  // ---------------------------------------------------------------------------
+
+  logic [255:0] want;
+  logic [7:0]   want_index;
+
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      logic [15:0] frontier;
+      for (int x = 0; x < 16; x++) begin
+        frontier[x] = (need_level[g][x] == level);
+      end
+      for (int m = 0; m < 16; m++) begin
+        logic elsewhere;
+        if (level == 2'd0) begin
+          elsewhere = (root_egress == 4'(g));
+        end else begin
+          elsewhere = |(frontier & ~(16'd1 << m));
+        end
+        want[g*16 + m] = elsewhere & movable_middles[m] & ~expanded[m][g]
+                       & ~(stage1_valid & (stage1_row == 8'((m << 4) | g)))
+                       & ~(stage2_valid & (stage2_row == 8'((m << 4) | g)));
+      end
+    end
+  end
+
+  engine_first_one #(
+    .WIDTH (256),
+    .GROUP (16)
+  ) u_want_first (
+    .vector  (want),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .one_hot (),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .index   (want_index),
+    .any     (want_any)
+  );
+
+  assign want_row = {want_index[3:0], want_index[7:4]};
+
+  // ---------------------------------------------------------------------------
+  // Chain queries
+  // ---------------------------------------------------------------------------
+
+  logic [15:0] query_members;
+
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      logic [15:0] members;
+      for (int x = 0; x < 16; x++) begin
+        members[x] = (need_level[g][x] == query_level) & (query_middle != 4'(x));
+      end
+      if (query_level == 2'd0) begin
+        query_egresses[g] = (root_egress == 4'(g));
+      end else begin
+        query_egresses[g] = |members;
+      end
+    end
+    for (int x = 0; x < 16; x++) begin
+      query_members[x] = (need_level[query_egress][x] == query_level) & (query_middle != 4'(x));
+    end
+  end
+
+  engine_first_one #(
+    .WIDTH (16),
+    .GROUP (4)
+  ) u_member_first (
+    .vector  (query_members),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .one_hot (),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .index   (query_first_middle),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .any     ()
+    /* verilator lint_on PINCONNECTEMPTY */
+  );
+
+endmodule
