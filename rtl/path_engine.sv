@@ -77,10 +77,6 @@ module path_engine #(
   // A take's last write may come at most this many cycles after take_pop.
   localparam logic [7:0] LAST_WRITE_CYCLE = 8'd125;
 
-  // Longest chain: a replace stops at 3 moves, because RELEASED, 3 MOVED and
-  // PLACED already fill the 5 report entries that the take was started with.
-  localparam logic [2:0] ADD_MOVES     = 3'd4;
-  localparam logic [2:0] REPLACE_MOVES = 3'd3;
 
   typedef enum logic [4:0] {
     STATE_IDLE,
@@ -182,7 +178,6 @@ module path_engine #(
   logic [23:0]       entry_read_data;
 
   // scans of one row per cycle
-  logic [2:0]        max_moves;
   logic [2:0]        minimum_moves;
   logic              late;
   logic              scan_over_egress;
@@ -426,7 +421,6 @@ module path_engine #(
   assign step_index        = 2'(step_q);
   assign parent_index      = 2'(step_q - 3'd1);
 
-  assign max_moves     = (take_kind_q == KIND_REPLACE) ? REPLACE_MOVES : ADD_MOVES;
   assign minimum_moves = (state_q == STATE_EXPAND) ? {1'b0, expand_level_q} + 3'd1 : chain_length_q;
   assign late          = {1'b0, cycle_q} > (LAST_WRITE_CYCLE - 8'd1 - 8'(minimum_moves));
 
@@ -522,7 +516,8 @@ module path_engine #(
   end
 
   assign expand_arrival = (state_q == STATE_EXPAND) & arrival;
-  assign add_needs      = ({1'b0, expand_level_q} + 3'd1) < max_moves;
+  // Needs of level 4 are never expanded, since a chain has at most 4 moves.
+  assign add_needs      = (expand_level_q != 2'd3);
 
   // Reconstruction: the route of the current need sits on this middle with
   // the need's egress as tag.
@@ -858,7 +853,7 @@ module path_engine #(
         map_write_valid                    = 1'b1;
         map_write_placement                = commit_placement;
         map_write_entry                    = {1'b1, commit_hold, 2'b00, commit_route[23:14]};
-        map_write_keep_hold                = (take_kind_q == KIND_REPLACE) & (chain_length_q == 3'd0);
+        map_write_keep_hold                = (take_kind_q == KIND_REPLACE);
         report_push                        = 1'b1;
         slot_write                         = 1'b1;
         slot_row                           = decode16(middle_q[step_q]);
