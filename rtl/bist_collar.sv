@@ -28,8 +28,9 @@ module bist_collar #(
   localparam int DATA   = 9;
 
   logic [13:0] command;
-  logic        select_change;
-  logic        changing;
+  logic        select_late;
+  logic        select_later;
+  logic        select_steady;
   logic        in_range;
   logic        check_issued;
   logic        expect_issued;
@@ -37,36 +38,42 @@ module bist_collar #(
   logic        expect_due;
   logic        mismatch;
 
+  // ---------------------------------------------------------------------------
   // Command register beside the macro
+  // ---------------------------------------------------------------------------
+
   // The broadcast command crosses the die, so it gets one full cycle to arrive
   // and then drives the macro pins straight from this register.
-  // A change of select takes two cycles here: one with the old select and no
-  // access, then the new select with no access. The macro is then disabled
-  // next to every A_BIST_EN change, also when a core reset cuts BIST short.
-  assign select_change = bist_command[SELECT] != command[SELECT];
-
   always_ff @(posedge clk) begin
-    changing <= select_change && !changing;
-    if (select_change && !changing) begin
-      command <= {command[SELECT], 1'b0, bist_command[11:0]};
-    end else if (changing) begin
-      command <= {bist_command[SELECT], 1'b0, bist_command[11:0]};
-    end else begin
-      command <= bist_command;
-    end
+    command <= bist_command;
   end
 
+  // Select reaches the macro one cycle after the rest of the command, and an
+  // access is let through only when select has been steady for three samples.
+  // The macro is then disabled in the cycle before and the cycle after every
+  // A_BIST_EN change, also when a core reset cuts BIST short. The chain has no
+  // feedback, so the collar settles from any start state without a reset.
+  always_ff @(posedge clk) begin
+    select_late  <= command[SELECT];
+    select_later <= select_late;
+  end
+
+  assign select_steady = command[SELECT] == select_late && select_late == select_later;
+
   assign in_range        = 10'(command[8:0]) < 10'(WORDS);
-  assign bist_select     = command[SELECT];
-  assign bist_enable     = command[ENABLE] & in_range;
+  assign bist_select     = select_late;
+  assign bist_enable     = command[ENABLE] && select_steady && in_range;
   assign bist_write      = command[WRITE];
   assign bist_read       = command[READ];
   assign bist_address    = command[ADDRESS_BITS-1:0];
   assign bist_write_data = {BITS{command[DATA]}};
 
-  // Compare pipeline
+  // ---------------------------------------------------------------------------
+  // Compare
+  // ---------------------------------------------------------------------------
+
   always_ff @(posedge clk) begin
-    check_issued  <= command[SELECT] & command[ENABLE] & command[READ] & in_range;
+    check_issued  <= bist_select & bist_enable & command[READ];
     expect_issued <= command[DATA];
     check_due     <= check_issued;
     expect_due    <= expect_issued;
@@ -74,9 +81,9 @@ module bist_collar #(
 
   assign mismatch = check_due & (read_data != {BITS{expect_due}});
 
-  // Sticky fail, cleared while the collar is deselected
+  // Sticky fail, cleared while the macro is deselected
   always_ff @(posedge clk) begin
-    bist_fail <= command[SELECT] & (bist_fail | mismatch);
+    bist_fail <= bist_select & (bist_fail | mismatch);
   end
 
 endmodule
