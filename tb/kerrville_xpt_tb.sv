@@ -416,6 +416,7 @@ module kerrville_xpt_tb;
   // ---------------------------------------------------------------------------
 
   longint take_edge_cycle = 0;
+  longint take_edge_link  = 0;
   longint irq_cycle       = 0;
 
   task automatic spi(input logic read, input logic [6:0] address, input logic [31:0] data, input int stop_after,
@@ -448,8 +449,10 @@ module kerrville_xpt_tb;
           value = {value[27:0], sample};
       end
       spi_sclk = 1'b1;
-      if (number == 10 && !read && address == TAKE_ADDRESS)
+      if (number == 10 && !read && address == TAKE_ADDRESS) begin
         take_edge_cycle = core_cycle;
+        take_edge_link = link_edge;
+      end
       #(SPI_HALF_NS);
       spi_sclk = 1'b0;
     end
@@ -521,6 +524,15 @@ module kerrville_xpt_tb;
                      report_text({high, low}), {high, low}));
   endtask
 
+  // A take written during output slots 58 to 63 may wait for the blackout to end at the next frame start
+  function automatic longint blackout_allowance();
+    longint phase;
+    phase = (take_edge_link - FIRST_FS_EDGE - OUTPUT_OFFSET) % FRAME;
+    if (phase < 58 * 32)
+      return 0;
+    return longint'($ceil(real'(FRAME - phase) * LINK_NS / (core_high_ns + core_low_ns)));
+  endfunction
+
   task automatic take_check(logic [23:0] flags, int limit);
     logic [3:0]  status;
     logic [31:0] value;
@@ -549,7 +561,7 @@ module kerrville_xpt_tb;
                        wait_floor));
       if (delay > wait_floor + 400 + last)
         fail($sformatf("add from a group that was off answered after %0d core cycles", delay));
-    end else if (delay > last + 24 || delay < 1)
+    end else if (delay > last + 24 + blackout_allowance() || delay < 1)
       fail($sformatf("TAKE write to irq %0d core cycles against TAKE_CYCLES %0d", delay, last));
     if (flags[1:0] == 2'd0 && last > place_cycles)
       place_cycles = last;

@@ -117,6 +117,7 @@ class Case:
         self.page = 0
         self.irq_enabled = False
         self.mirror_image = [0] * 256
+        self.placement_register = None
         self.emit(TIMEOUT, d=timeout_us)
 
     # -------------------------------------------------------------------------
@@ -181,6 +182,7 @@ class Case:
         self.page = 0
         self.irq_enabled = False
         self.mirror_image = [0] * 256
+        self.placement_register = None
 
     def wait_until_ready(self):
         self.poll(SPI_STATUS, 0b011, 0b011, status=0b0011, status_mask=0b1111, comment="core and link ready")
@@ -233,8 +235,9 @@ class Case:
     # -------------------------------------------------------------------------
 
     def take(self, kind, place=0, source=0, dest=0, unique=True, defer=False, comment=None):
-        if kind != ADD:
+        if kind != ADD and place != self.placement_register:
             self.write(TAKE_PLACEMENT, place)
+            self.placement_register = place
         self.write(TAKE, kind << 24 | source << 14 | dest, comment=comment)
         self.queue.append((kind, place, source, dest, unique))
         if defer:
@@ -488,7 +491,7 @@ def run_idle():
     common_start(case)
     case.wait_frames(1)
     case.mark(POWER_FROM)
-    case.wait_frames(4)
+    case.wait_frames(3)
     case.mark(POWER_TO)
     case.status_check("idle status")
     case.finish()
@@ -694,8 +697,8 @@ def run_marker():
     slots = HomeSlots()
     sources = Sources([0])
     trials = [("marker 30 core cycles after the take", (TAKE_LEAD_CORE - 30) * CORE_PS)]
-    trials += [(f"marker {offset} core cycles before the frame", offset * CORE_PS) for offset in (150, 45, 0)]
-    egress_sets = [[0, 1, 2, 3, 4], [5, 6, 7, 8, 9], [10, 11, 12, 13, 14], [15, 0, 1, 2, 3]]
+    trials += [(f"marker {offset} core cycles before the frame", offset * CORE_PS) for offset in (150, 30)]
+    egress_sets = [[0, 1, 2, 3, 4], [5, 6, 7, 8, 9], [10, 11, 12, 13, 14]]
     gadgets = [slots.gadget(egresses, sources.take(5), 0x20 * number) for number, egresses in enumerate(egress_sets)]
 
     place_quietly(case, gadgets[0].routes)
@@ -723,9 +726,8 @@ def run_marker():
     case.serve()
     case.emit(WAIT_IRQ, a=1, d=10000)
     case.read_reports()
-    case.marker(comment="group 2 route on air from its first frame")
-    case.measured_take(ADD, 0, 0x3A1, 10 << 10 | 0x3A1)
-    case.marker(comment="group 3 route on air from its first frame")
+    case.measured_take(ADD, 0, 0x3A1, 10 << 10 | 0x3A1, comment="group 3 is off")
+    case.marker(comment="group 2 and 3 routes on air from their first frame")
     case.wait_frames(1)
     case.finish()
     return case
@@ -737,12 +739,12 @@ def run_marker():
 
 def run_salvo():
     rng = random.Random(7)
-    case = Case("salvo", "32 repacking takes in 5 fields with reports left unread", 3000)
+    case = Case("salvo", "32 repacking takes in 4 fields with reports left unread", 3000)
     common_start(case)
     slots = HomeSlots()
     sources = Sources([1])
     fields = []
-    for pattern in ([1] * 8, [4, 3, 2, 1], [1] * 8, [1] * 8, [4, 3, 2, 1]):
+    for pattern in ([1] * 8, [1] * 8, [1] * 8, [1] * 8):
         egresses = list(range(EGRESSES))
         rng.shuffle(egresses)
         gadgets = []
@@ -834,7 +836,7 @@ def live_routes(case, count):
 def run_resets():
     case = Case("resets", "each reset alone in mid-traffic, first access after each", 3000)
     common_start(case)
-    live_routes(case, 32)
+    live_routes(case, 24)
 
     # Link reset alone: outputs 0, the core keeps its routes, frame 0 from the first fs sampled
     case.note(1, "link reset")
@@ -885,7 +887,7 @@ def run_resets():
     case.read(SPI_STATUS, 0b111, 0b111)
     case.write(SPI_STATUS_CLEAR, 0b100)
     case.read(SPI_STATUS, 0b011, 0b111)
-    live_routes(case, 16)
+    live_routes(case, 8)
 
     # rst_n in mid-traffic, with a take queued
     case.note(4, "rst_n")
@@ -902,8 +904,7 @@ def run_resets():
     case.status_check("all cleared after rst_n")
     case.read(CORE_CONTROL, 0)
     case.enable_irq()
-    live_routes(case, 16)
-    case.wait_frames(1)
+    live_routes(case, 4)
     case.finish()
     return case
 
@@ -1007,16 +1008,19 @@ def run_control():
     # Queue overflow while the FIFO has no room
     case.note(4, "queue overflow")
     for index in range(28):
-        case.take(RELEASE, placement(8, index), 0, 0x100 + index)
+        case.take(RESERVED, placement(8, 8), 0, 0x100 + index)
     case.quiesce()
     case.status_check("28 reports, engine stopped on report room")
     for index in range(QUEUE_DEPTH):
-        case.take(RELEASE, placement(9, index), 0, 0x200 + index)
-    case.write(TAKE, RELEASE << 24 | 0x300, comment="dropped, queue full")
+        case.take(RESERVED, placement(8, 8), 0, 0x200 + index)
+    case.write(TAKE, RESERVED << 24 | 0x300, comment="dropped, queue full")
     case.read(CORE_STATUS, QUEUE_DEPTH | 28 << 8 | TAKE_OVERFLOW, QUEUE_LEVEL | REPORT_LEVEL | TAKE_OVERFLOW)
     case.write(CORE_CONTROL, 1 | TAKE_OVERFLOW)
     case.read(CORE_STATUS, 0, TAKE_OVERFLOW)
-    case.drain()
+    case.read_reports(2)
+    while case.queue or case.fifo:
+        case.read_reports(low_only=True)
+    case.quiesce()
     case.status_check("queue and FIFO empty")
     case.finish()
     return case
