@@ -20,3 +20,8 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
+
+# The analog pads' Liberty is the same at every corner, so it is derated as a
+# typical-only view. They carry no signal, so this changes no path.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sg13g2_IOPadAnalog]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */sg13g2_IOPadAnalog]
