@@ -190,35 +190,38 @@ whether its row holds a free slot.
 -----------------------
 
 When no middle has a free slot toward e, the engine moves routes of this chip.
-A candidate is a slot (m, t) that is granted toward e, used and not changed.
-Its route X has egress g = ``egress_tag[m][t]`` and can move to a slot on
-another middle that is free toward g, or to a slot that is itself a candidate
-for a further move. The engine searches in rounds of k = 1, 2, 3 and 4 moves,
-so that it always finds a shortest chain. Each round is a depth-first search in
-the following order:
+A route X on middle m can make room toward egress e when its slot is granted
+toward e and it is used and not changed. X has egress g = ``egress_tag`` of its
+slot and needs a slot toward g on a middle other than m, either free or made
+free by a further move. The engine searches level by level, so that it always
+finds a shortest chain, in the following order:
 
-1. Level 0 reads the rows {m, e} of the middles that hold a movable route, in
-   increasing m. The candidates of a row are its granted, used and unchanged
-   slots, less the slots already on the chain.
-2. At the level before the last, a candidate counts only if some other middle
-   has its hint set for the candidate's egress. This test needs the tags in
-   flops, and it covers all 64 slots of a row in one cycle.
-3. The candidates of a row are taken in increasing t. The route table entry
-   of the chosen candidate is read for its commit, and its tag g is the egress
-   of the next level.
-4. The next level reads the rows {m', g} of the middles other than the
-   candidate's own, in increasing m'. At the last level these are the middles
-   whose hint {m', g} is set, and a free slot found there ends the search.
-   Otherwise the next level looks for candidates as in step 1.
-5. A level with no candidate left returns to the next candidate of the level
-   above.
+1. Level 0 is the need for a slot toward e. A need at level i for egress g,
+   raised by a route on middle x, asks for the rows {m, g} of the middles
+   m other than x.
+2. The rows of a level are read one a cycle, lowest egress first and then
+   lowest middle. Only middles that hold a movable route are read, and no row
+   is read twice in one take.
+3. In each row that arrives, the movable routes are tested in one cycle. A
+   route whose egress has its hint set on another middle can move into a free
+   slot, and the lowest such slot ends the expansion with a chain of i + 1
+   moves. The other movable routes raise needs for their egress devices at
+   level i + 1, up to level 3.
+4. The chain is then rebuilt backward. At each level the lowest middle that
+   raised the need is taken, and the route with the needed egress is found in
+   its rows of the level before.
+5. The free slot for the last route of the chain is searched as in section
+   3.2, over the hinted middles other than the route's own. When the hints
+   prove stale there, the expansion goes on.
 
-Nothing is written before the chain is complete. The free slot is reserved in
-the cycle it is found, and then the chain is committed one slot a cycle. A
-search stops at core cycle 124 - k of the take, k being the round, and the
-take is then reported BLOCKED and changes nothing. The last write of a take
-therefore falls within the 128-cycle budget. A replace never needs a move,
-because the slot it releases counts as free for its own add.
+The tags are kept in flops so that step 3 covers all 64 slots of a row at
+once, and the route table is read only for the routes of the chain. Nothing is
+written before the chain is complete. The free slot is reserved in the cycle it
+is found, and then the chain is committed one slot a cycle. A search stops once
+the cycle count of the take passes 124 less the number of moves it still
+needs, and the take is then reported BLOCKED and changes nothing. The last
+write of a take therefore falls within the 128-cycle budget. A replace never
+needs a move, because the slot it releases counts as free for its own add.
 
 3.4 Chain commit and hold counts
 --------------------------------
