@@ -217,7 +217,7 @@ replace whose release acts is always placed, because the slot just given up
 counts as free for its own add.
 
 An add goes to the first free slot in the engine's search order (Kerrville-XPT
-Specification, section 4) and the take ends within 24 core cycles of leaving
+Specification, section 3) and the take ends within 24 core cycles of leaving
 the queue. If no slot toward its egress device is free, the engine moves up to
 four routes of this chip to other middle devices, make before break, and the
 take ends within 128 core cycles. An add for which no plan is found in that

@@ -540,9 +540,9 @@ on Metal2 to Metal5. The GDS gets the kit's seal ring and fill.
 10.1 Port budgets
 -----------------
 
-The port budgets of the Interface Specification, section 1.3, lead to the
-design choices in the following table. Setup uncertainty is 3% of each period
-and hold uncertainty 50 ps.
+The port budgets of the Kerrville-XPT Interface Specification, section 1.3,
+lead to the design choices in the following table. Setup uncertainty is 3% of
+each period and hold uncertainty 50 ps.
 
 =============================  =================================  ================================================================
 Port                           Budget                             Derivation and consequence
