@@ -29,8 +29,6 @@ module bist_collar #(
 
   logic [13:0] command;
   logic        select_late;
-  logic        select_later;
-  logic        select_steady;
   logic        in_range;
   logic        check_issued;
   logic        expect_issued;
@@ -48,21 +46,17 @@ module bist_collar #(
     command <= bist_command;
   end
 
-  // Select reaches the macro one cycle after the rest of the command, and an
-  // access is let through only when select has been steady for three samples.
-  // The macro is then disabled in the cycle before and the cycle after every
-  // A_BIST_EN change, also when a core reset cuts BIST short. The chain has no
-  // feedback, so the collar settles from any start state without a reset.
+  // Select reaches the macro one cycle after the rest of the command. When a
+  // core reset cuts BIST short, the command drops to no access at once and
+  // A_BIST_EN falls a cycle later, so the macro is still disabled next to the
+  // change. memory_bist spaces its own select changes from every access.
   always_ff @(posedge clk) begin
-    select_late  <= command[SELECT];
-    select_later <= select_late;
+    select_late <= command[SELECT];
   end
-
-  assign select_steady = command[SELECT] == select_late && select_late == select_later;
 
   assign in_range        = 10'(command[8:0]) < 10'(WORDS);
   assign bist_select     = select_late;
-  assign bist_enable     = command[ENABLE] && select_steady && in_range;
+  assign bist_enable     = command[ENABLE] && in_range;
   assign bist_write      = command[WRITE];
   assign bist_read       = command[READ];
   assign bist_address    = command[ADDRESS_BITS-1:0];

@@ -29,10 +29,10 @@ module memory_bist (
   } state_t;
 
   // A read lands in the collar's fail flag 4 cycles after it leaves here, and
-  // the flags are registered once more on their way back. A collar lets no
-  // access through in the two cycles after a select change, so select is held
-  // that long with no access on entry, and the functional side waits longer
-  // than that on exit.
+  // the flags are registered once more on their way back. The collars apply
+  // select a cycle after the rest of the command, so select is held with no
+  // access for two cycles on entry, and the functional side waits four after
+  // select falls.
   localparam logic [3:0] DRAIN_CYCLES = 4'd8;
   localparam logic [3:0] ENTER_CYCLES = 4'd2;
   localparam logic [3:0] LEAVE_CYCLES = 4'd4;
