@@ -840,6 +840,7 @@ def run_resets():
 
     # Link reset alone: outputs 0, the core keeps its routes, frame 0 from the first fs sampled
     case.note(1, "link reset")
+    case.status_check("no marker waits before the link reset")
     case.check(CHECK_OFF)
     case.write(RESET_CONTROL, 2, comment="link reset")
     case.wait_link(64)
