@@ -192,9 +192,10 @@ class Case:
         self.irq_enabled = True
 
     def status_check(self, comment=None):
-        self.read(CORE_STATUS, self.page << 22 | len(self.fifo) << 8,
+        """CORE_STATUS as the model has it; the engine may stay busy for a while after a copy-forward."""
+        self.poll(CORE_STATUS, self.page << 22 | len(self.fifo) << 8,
                   QUEUE_LEVEL | REPORT_LEVEL | ENGINE_BUSY | SWAP_PENDING | TAKE_OVERFLOW | MIRROR_PENDING | PAGE,
-                  comment=comment)
+                  timeout=5000, comment=comment)
 
     def quiesce(self, timeout=400000):
         assert not self.queue, (self.name, "takes still wait for report room")
