@@ -12,6 +12,22 @@ def   = "build/flow/kerrville_xpt.final.def"
 gds   = "build/flow/kerrville_xpt.final.gds"
 
 # ------------------------------------------------------------------------------
+# Kit views
+# ------------------------------------------------------------------------------
+
+# The pad ring adds the I/O cells and their bond pads to the kit's core views
+[platform]
+lef     = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+           "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+           "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
+           "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+gds     = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds",
+           "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds",
+           "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
+netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl",
+           "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl"]
+
+# ------------------------------------------------------------------------------
 # Corners
 # ------------------------------------------------------------------------------
 
@@ -62,10 +78,17 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 # ------------------------------------------------------------------------------
 
 [[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_core.u_spi_registers.*", "u_core.u_spi_slave.*"]
+modes  = ["func", "bist"]
+reason = "spi_sclk runs only in a transaction and rst_n is released while spi_cs_n is high, so the SPI domain takes rst_n directly, without a synchronizer"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func", "bist"]
-reason = "asynchronous assert; released through the core and link reset synchronizers, and into the SPI domain while spi_cs_n holds it idle"
+reason = "asynchronous assert, released through the core and link reset synchronizers"
 
 [[crossing]]
 scheme = "other"
@@ -77,6 +100,55 @@ reason = "test_mode bypasses the reset synchronizers; the tester holds rst_n hig
 scheme = "static"
 from   = ["test_mode", "scan_en"]
 reason = "set by the tester before a mode starts and held through it; case analysis in every mode"
+
+# ------------------------------------------------------------------------------
+# Crossings between core_clk, link_in_clk and spi_sclk
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_spi_registers.request_toggle",
+          "u_core.u_core_registers.acknowledge_toggle",
+          "u_core.u_core_sequencer.core_ready",
+          "u_core.u_link_reset_sync.stage2",
+          "u_core.u_link_datapath.timer.slot_toggle",
+          "u_core.u_link_datapath.timer.marker_toggle",
+          "u_core.u_link_datapath.power.gen_timer[*].ready",
+          "u_core.u_link_datapath.power.group_on",
+          "u_core.u_link_datapath.reader.staging_toggle",
+          "u_core.u_link_datapath.reader.staged_valid",
+          "u_core.u_link_datapath.bist_hold_register"]
+reason = "request and acknowledge toggles of the SPI register access, core and link ready levels, slot and marker toggles, group on and ready levels, staging toggle and valid flags, and BIST hold, each through sync_2ff"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core.u_spi_registers.core_reset", "u_core.u_spi_registers.link_reset"]
+reason = "RESET_CONTROL bits, ANDed with rst_n into the core and link reset synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_spi_registers.request_write",
+          "u_core.u_spi_registers.request_address",
+          "u_core.u_spi_registers.request_data"]
+reason = "request held in the SPI domain until the next request; the core takes it after u_request_sync sees the request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_core_registers.response_answered", "u_core.u_core_registers.response_data"]
+reason = "answer held in the core until the next request; the SPI slave loads it after u_spi_registers.u_sync sees the acknowledge toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_link_datapath.timer.slot_index",
+          "u_core.u_link_datapath.timer.slot_parity",
+          "u_core.u_link_datapath.timer.slot_first_frame",
+          "u_core.u_link_datapath.gen_receive[*].receiver.word"]
+reason = "slot number and received words held for a whole slot; the core period that takes them starts from the synchronized slot toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_link_datapath.reader.gen_staging[*].word"]
+reason = "staged output words held until the next staging toggle; the link loads them after timer.staging_sync and request_sync"
 
 # ------------------------------------------------------------------------------
 # Scan
