@@ -194,7 +194,8 @@ MIRROR_DATA_LO then read it.
 -----------------
 
 The host requests routes by writing takes into the take queue, which holds
-``QUEUE_DEPTH`` entries (32 unless the chip is built otherwise). A write of
+``QUEUE_DEPTH`` entries. The chip is built with ``QUEUE_DEPTH`` = 16, and the
+design accepts 16 to 64. A write of
 TAKE pushes one take. The placement of a release or replace is the value of
 TAKE_PLACEMENT at that write. The kinds of take are listed in the following
 table.
@@ -350,7 +351,9 @@ Rising edges  Driver  Content
 ============  ======  ===========================================================
 
 A write takes effect after edge 10, and further edges are ignored. A write
-that ends before edge 10 has no effect. In a read, the chip drives ``spi_io``
+that ends before edge 10 has no effect. A read reaches the core at edge 3, so a
+read of REPORT_LO that ends after edge 3 removes the report even if the host
+has not received it. The host must not cut such a read short. In a read, the chip drives ``spi_io``
 from just after edge 10 until ``spi_cs_n`` rises. A read with answered = 0
 returns data 0 and had no side effect. SPI registers always answer, and a core
 register answers while the core is ready (section 6). ``spi_cs_n`` stays high
@@ -435,9 +438,9 @@ Each reset acts on its own domain, as given in the following table. The core is
 ready when it is out of reset and its clearing sweep has ended, which
 SPI_STATUS[0] shows.
 
-=================  ===========================  ==============================================================
+=================  ===========================  ===============================================================
 Reset              Domain                       Seen at the ports while and after it is asserted
-=================  ===========================  ==============================================================
+=================  ===========================  ===============================================================
 ``rst_n`` low      SPI directly, core and link  ``link_out_data``, ``link_out_fs`` and ``irq`` are 0 and
                    through synchronizers        ``spi_io`` is not driven. ``link_out_clk`` runs. After release
                                                 the core runs its clearing sweep, so every route, grant, take
@@ -447,13 +450,13 @@ RESET_CONTROL[0]   core, while the bit is 1     The output slot in progress ends
                                                 registers answer not ready until the sweep after release has
                                                 ended. Every route, grant, take and report is deleted.
 RESET_CONTROL[1]   link, while the bit is 1     ``link_out_data`` and ``link_out_fs`` are 0, input words are
-                                                dropped and markers are not sampled. Routes, takes and reports
+                                                dropped, and no marker event is made. Routes, takes and reports
                                                 are kept. Releases are still served, and adds wait for their
                                                 group (section 3.3). After release the link locks to
                                                 ``link_in_fs`` again (section 2.3).
 ``spi_cs_n`` high  SPI command state            A transaction cut short ends, and a write cut short has no
                                                 effect.
-=================  ===========================  ==============================================================
+=================  ===========================  ===============================================================
 
 ``rst_n`` is asserted asynchronously. Its release is synchronized into the
 core and link domains, each of which leaves reset at the second rising edge of
