@@ -355,6 +355,7 @@ module kerrville_xpt_tb;
   task automatic output_frame_start(longint frame);
     output_frame = frame;
     if (swap_state == SWAP_DECIDING && frame == swap_frame + 1) begin
+      $display("marker: the swap came at output frame %0d", match_swapped ? swap_frame : frame);
       if (match_swapped)
         apply_swap(1);
       else if (match_unswapped)

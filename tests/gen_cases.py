@@ -698,8 +698,8 @@ def run_marker():
     slots = HomeSlots()
     sources = Sources([0])
     trials = [("marker 30 core cycles after the take", (TAKE_LEAD_CORE - 30) * CORE_PS)]
-    trials += [(f"marker {offset} core cycles before the frame", offset * CORE_PS) for offset in (150, 30)]
-    egress_sets = [[0, 1, 2, 3, 4], [5, 6, 7, 8, 9], [10, 11, 12, 13, 14]]
+    trials += [(f"marker {offset} core cycles before the frame", offset * CORE_PS) for offset in (150, 75, 0)]
+    egress_sets = [[0, 1, 2, 3, 4], [5, 6, 7, 8, 9], [10, 11, 12, 13, 14], [15, 0, 1, 2, 3]]
     gadgets = [slots.gadget(egresses, sources.take(5), 0x20 * number) for number, egresses in enumerate(egress_sets)]
 
     place_quietly(case, gadgets[0].routes)
