@@ -49,6 +49,8 @@ module kerrville_xpt_tb;
   localparam logic [7:0] OP_TAKE_MAXIMUM = 8'h14;
   localparam logic [7:0] OP_TIMEOUT      = 8'h17;
   localparam logic [7:0] OP_NOTE         = 8'h18;
+  localparam logic [7:0] OP_PROBE        = 8'h19;
+  localparam logic [7:0] OP_BRANCH       = 8'h1A;
 
   // Swap expectation
   localparam int SWAP_NONE      = 0;
@@ -686,6 +688,7 @@ module kerrville_xpt_tb;
     logic [31:0]  value;
     longint       deadline;
     logic         matched;
+    int           probe_level;
 
     for (int index = 0; index < PROGRAM_WORDS; index++)
       program_words[index] = '0;
@@ -822,6 +825,16 @@ module kerrville_xpt_tb;
           spi(a[8], a[6:0], d, b, status, value);
         OP_LINKS:
           link_enable = d[15:0];
+        // The report level at which the engine stopped on report room gives the built queue depth
+        OP_PROBE: begin
+          spi_read(7'h10, status, value);
+          probe_level = int'(value[15:8]);
+          $display("probe: %0d reports after 20 takes, so the queue depth is %s", probe_level,
+                   probe_level == 12 ? "16" : "32 or more");
+        end
+        OP_BRANCH:
+          if (probe_level == int'(a[7:0]))
+            command_index = int'(d) - 1;
         default: begin
           fail($sformatf("unknown command %02h", code));
           finish_run();
