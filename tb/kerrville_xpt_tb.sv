@@ -829,7 +829,7 @@ module kerrville_xpt_tb;
         OP_PROBE: begin
           spi_read(7'h10, status, value);
           probe_level = int'(value[15:8]);
-          $display("probe: %0d reports after 20 takes, so the queue depth is %s", probe_level,
+          $display("probe: %0d reports after 20 takes, so the queue depth is %0s", probe_level,
                    probe_level == 12 ? "16" : "32 or more");
         end
         OP_BRANCH:
