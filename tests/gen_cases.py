@@ -9,15 +9,13 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
 
-from xpt_model import (ADD, BLOCKED, EGRESSES, MAX_MOVES, MIDDLES, PLACEMENTS, QUEUE_DEPTH, RELEASE, REPLACE,
-                       REPORT_ROOM, RESERVED, SLOTS, Engine, describe, egress_of, middle_of, placement,
-                       row_of, slot_of)
+from xpt_model import (ADD, BLOCKED, EGRESSES, MIDDLES, PLACEMENTS, QUEUE_DEPTH, RELEASE, REPLACE, REPORT_ROOM,
+                       RESERVED, Engine, describe, egress_of, middle_of, placement, row_of, slot_of)
 
 CASES = Path(__file__).resolve().parent / "cases"
 
 CORE_PS = 8695
 LINK_PS = 10172
-GROUP_WAIT_LINK = 2112
 
 # Registers
 ID = 0x00
@@ -306,24 +304,6 @@ class Case:
 
     def take_maximum(self, klass, bound, last=False):
         self.emit(TAKE_MAXIMUM, a=klass | int(last) << 4, b=bound)
-
-    def place_routes(self, routes, measured=False):
-        """Places [(placement, source, dest)] where the mirror lets first-fit put them, and checks that."""
-        grants = {}
-        for where, source, dest in routes:
-            row = row_of(middle_of(where), egress_of(dest))
-            grants[row] = grants.get(row, 0) | 1 << slot_of(where)
-        self.grant(grants)
-        for where, source, dest in sorted(routes, key=lambda route: route[0]):
-            if measured:
-                outcome = self.measured_take(ADD, 0, source, dest)
-            else:
-                outcome = self.take(ADD, 0, source, dest)
-            assert outcome is not None and outcome.writes and outcome.writes[-1][0] == where, \
-                (self.name, where, source, dest, outcome and [describe(word) for word in outcome.reports])
-            if not measured:
-                self.emit(WAIT_IRQ, a=1, d=6000 if not outcome.group_wait else 10000)
-                self.read_reports()
 
     def bulk_adds(self, routes, batch=10):
         """Many adds, checked through REPORT_LO and the link monitors."""
