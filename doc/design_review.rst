@@ -14,9 +14,9 @@ corrected plan. Each holds a failing case, and the specification carries its
 fix. The findings are listed in the following table with the test or run that
 covers each.
 
-===  ========================================  ========  ====================================  =============================
+===  ========================================  ========  ====================================  ==============================
 ID   Failing case                              Severity  Fix                                   Test or run
-===  ========================================  ========  ====================================  =============================
+===  ========================================  ========  ====================================  ==============================
 R1   A chain of moves (X1 from s1 to s2, X2    high      A 3-bit hold count per map entry.     testbench run ``chains``
      from s2 to the free s3) needs s2 to                 The slot left by move j reads the
      carry both X2's old copy and X1's new               old page for j frames, so a chain
@@ -43,11 +43,13 @@ R6   One candidate costs about 19 cycles, so   high      Free hints per mirror r
      slot toward e on each middle and only               tested against its egress's hints in
      the last route movable, the search needs            one cycle.
      about 325 cycles.
-R7   A core reset clears the local occupancy   high      A clearing sweep after ``rst_n``, a   testbench runs ``resets`` and
-     but not the maps or route table, so the             core reset and BIST, before SPI is    ``bist``, four-state reset
-     next take lands on a live slot. BIST                answered. BIST stops traffic and      simulation
-     with live routes breaks the macros'                 disables each macro for a cycle
-     enable rule.                                        around its BIST enable.
+R7   A core reset clears the local occupancy   high      A clearing sweep after ``rst_n``, a   testbench runs
+     but not the maps or route table, so the             core reset and BIST, before SPI is    ``quarter_load`` (core reset
+     next take lands on a live slot. BIST                answered. BIST stops traffic and      with 256 routes live, then a
+     with live routes breaks the macros'                 disables each macro for a cycle       take and a read),
+     enable rule.                                        around its BIST enable.               ``full_load`` (BIST with 1,024
+                                                                                               routes live) and ``bist``,
+                                                                                               four-state reset simulation
 R8   A two-flop reset synchronizer on          medium    SPI registers reset directly by       testbench run ``resets``
      ``spi_sclk`` releases during the first              ``rst_n``, released while
      command, whose first bits are lost and              ``spi_cs_n`` is high, command state
@@ -86,11 +88,11 @@ R16  The controller withdraws a grant while    high      A mirror write may not 
      the old copy of a moved or released                 changed since the last swap until     refused clear of a released
      route is still on air.                              the hold frames after the next swap   slot
                                                          end (REFUSED).
-R17  Replacing a source takes a release and    medium    A replace take, a release and an add  testbench run ``control``,
-     an add, and a marker between them                   in one request.                       replace
-     silences the destination for a field.
-R18  Memory BIST deleted the routes but left   high      The sweep after BIST clears the       testbench run ``bist``, take
-     the local occupancy set.                            occupancy, tags, changed marks,       after BIST
-                                                         hints, queue, swap and group state
+R17  Replacing a source takes a release and    medium    A replace take, a release and an add  testbench runs ``full_load``
+     an add, and a marker between them                   in one request.                       (a salvo of 32 replaces) and
+     silences the destination for a field.                                                     ``control``
+R18  Memory BIST deleted the routes but left   high      The sweep after BIST clears the       testbench runs ``full_load``
+     the local occupancy set.                            occupancy, tags, changed marks,       and ``bist``, a take after
+                                                         hints, queue, swap and group state    BIST
                                                          too.
-===  ========================================  ========  ====================================  =============================
+===  ========================================  ========  ====================================  ==============================
