@@ -396,19 +396,20 @@ TAKE_CYCLES counts from the cycle in which a take leaves the queue to its last
 write to the map, the route table or the report FIFO. The fields of
 CORE_STATUS are given in the following table.
 
-======  ==================================================
+======  ================================================================
 Bits    Field
-======  ==================================================
+======  ================================================================
 [7:0]   take queue level
 [15:8]  report FIFO level
-[16]    engine busy, a take or mirror access in progress
+[16]    engine busy, a take, a mirror access or the hint refresh after a
+        copy-forward in progress
 [17]    swap pending, a marker event waits
 [18]    take overflow, sticky, set by a dropped TAKE write
 [19]    mirror write pending
 [20]    mirror read-back ready
 [21]    hold frames or copy-forward in progress
 [22]    active page
-======  ==================================================
+======  ================================================================
 
 The pass bits of BIST_STATUS are ordered as in the following table. They are
 valid while the done bit is 1.
