@@ -504,6 +504,28 @@ def run_idle():
     return case
 
 
+def run_power_up():
+    case = Case("power_up", "first commands and reset values, meant to start from a random state", 1000)
+    case.power_up(200)
+    case.read(SPI_STATUS, 0b011, 0b111)
+    case.read(CORE_CONTROL, 0)
+    case.read(TAKE_PLACEMENT, 0)
+    case.read(TAKE_CYCLES, 0)
+    case.read(MIRROR_ROW, 0)
+    case.read(BIST_STATUS, 0)
+    case.read(REPORT_HI, 0)
+    case.read(REPORT_LO, 0)
+    case.status_check("reset values")
+    case.emit(WAIT_IRQ, a=0 | 1 << 1, d=200, comment="irq stays low")
+    case.enable_irq()
+    case.links(0xFFFF)
+    case.grant({row_of(0, 0): 1})
+    case.measured_take(ADD, 0, 0x001, 0x001, comment="placed at (0,0)")
+    case.marker(comment="one route on air")
+    case.finish()
+    return case
+
+
 def bist(case, comment="memory BIST"):
     case.check(CHECK_OFF)
     case.write(BIST_CONTROL, 1, comment=comment)
@@ -1028,7 +1050,8 @@ def run_control(depth):
     return case
 
 
-RUNS = [run_full_load, run_quarter_load, run_idle, run_chains, run_marker, run_candidates, run_resets, run_bist]
+RUNS = [run_full_load, run_quarter_load, run_idle, run_chains, run_marker, run_candidates, run_resets, run_bist,
+        run_power_up]
 DEPTH_RUNS = [run_control, run_salvo]
 
 
