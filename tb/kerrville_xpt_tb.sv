@@ -689,6 +689,7 @@ module kerrville_xpt_tb;
     longint       deadline;
     logic         matched;
     int           probe_level;
+    logic [1:0]   reset_fault;
 
     for (int index = 0; index < PROGRAM_WORDS; index++)
       program_words[index] = '0;
@@ -803,6 +804,7 @@ module kerrville_xpt_tb;
         end
         OP_RESET_PIN: begin
           #(LINK_NS * 0.3);
+          reset_fault = 2'b00;
           rst_n = 1'b0;
           deadline = core_cycle + d;
           while (core_cycle < deadline) begin
@@ -811,10 +813,11 @@ module kerrville_xpt_tb;
               check_mode = 4'b1111;
               frame_sync_resume = 0;
               data_resume = 0;
-              if (irq !== 1'b0)
+              if (irq !== 1'b0 && !reset_fault[0])
                 fail("irq is not 0 while rst_n is low");
-              if (spi_io !== 4'b1111)
+              if (spi_io !== 4'b1111 && !reset_fault[1])
                 fail($sformatf("spi_io is driven (%b) while rst_n is low", spi_io));
+              reset_fault = reset_fault | {spi_io !== 4'b1111, irq !== 1'b0};
             end
           end
           rst_n = 1'b1;
