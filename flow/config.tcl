@@ -83,11 +83,15 @@ set macro_halo        10
 # Power grid
 # ------------------------------------------------------------------------------
 
+# Every TopMetal1 stripe drops a via stack to each Metal1 rail, which closes
+# its width to vertical wires on Metal2 and Metal4; narrow, sparse stripes
+# keep those tracks, and TopMetal2 carries the current across.
+
 set ring_width          10
 set ring_spacing        4
 set ring_core_offset    4
-set top1_strap_width    6
-set top1_strap_pitch    90
+set top1_strap_width    2.2
+set top1_strap_pitch    180
 set top2_strap_width    10
 set top2_strap_pitch    90
 set macro_strap_width   2
@@ -112,9 +116,14 @@ set scan_band_height  60
 # Placement
 # ------------------------------------------------------------------------------
 
-set place_density     0.62
+# The cells fill under half of the free core, and the wires are long, so a
+# high target density keeps them together: 0.55 and 0.62 gave longer wires
+# and more overflow than 0.82.
+
+set place_density     0.82
 set place_seed        1
 set setup_margin      0.0
+set route_adjustment  0.3
 set ocv_derate        0.05
 
 # ------------------------------------------------------------------------------
@@ -131,8 +140,12 @@ proc read_libraries {} {
   }
 }
 
+# The SDC's own messages are kept, so that a stage can refuse a constraint
+# that matches nothing.
 proc set_timing_setup {} {
+  utl::teeStringBegin
   read_sdc $::env(SDC_FILE)
+  set ::sdc_messages [utl::teeStringEnd]
   source $::rc_script
   set_dont_use $::dont_use
   set_timing_derate -early [expr {1.0 - $::ocv_derate}]

@@ -15,12 +15,12 @@ set_timing_setup
 # ------------------------------------------------------------------------------
 
 # Chains are cut from where the flops land, so the first pass needs no
-# timing; the second starts from it with the chains in place.
+# timing; the second starts from it with the chains in place. Routability
+# inflation is left off, because it spread the cells and lengthened the wires.
 global_placement -density $place_density -random_seed $place_seed
 stitch_scan_chains
 
-global_placement -incremental -timing_driven -routability_driven \
-  -density $place_density -random_seed $place_seed
+global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
 
 # ------------------------------------------------------------------------------
 # Repair
@@ -44,6 +44,7 @@ global_connect
 estimate_parasitics -placement
 write_db  $build_dir/place.odb
 write_def $build_dir/place.def
+write_verilog -remove_cells {bondpad_70x70} $build_dir/$design_top.place.v
 
 # ------------------------------------------------------------------------------
 # Reports
@@ -77,4 +78,69 @@ report_worst_slack -max -digits 3 > $reports/place_slack.rpt
 report_tns -digits 3 >> $reports/place_slack.rpt
 report_design_area > $reports/place_area.rpt
 report_failing_paths -format tsv -file $reports/place_failing.tsv
-check_routability -allow_congestion -report_file $reports/place_congestion.rpt
+
+# Congestion from a trial global route; the saved database holds no routes.
+set_global_routing_layer_adjustment Metal2-TopMetal1 $route_adjustment
+global_route -allow_congestion -congestion_iterations 30 -verbose \
+  -congestion_report_file $reports/place_congestion.rpt
+
+# ------------------------------------------------------------------------------
+# Stage checks
+# ------------------------------------------------------------------------------
+
+# The stage fails on a constraint that matches nothing, an unconstrained
+# endpoint, a misplaced macro or an unconnected supply pin; the database is
+# then kept as place.failed.odb for inspection.
+set faults {}
+if {[regexp {not found|does nothing} $sdc_messages]} {
+  lappend faults "constraints that match nothing"
+}
+
+utl::teeStringBegin
+check_setup -unconstrained_endpoints
+if {[regexp {unconstrained endpoint} [utl::teeStringEnd]]} {
+  lappend faults "unconstrained endpoints"
+}
+
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"} {
+    lappend faults "macro [$inst getName] not fixed"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] \
+      || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend faults "macro [$inst getName] outside the core"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] \
+        && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      lappend faults "macro [$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supplies
+    }
+  }
+}
+if {$open_supplies > 0} {
+  lappend faults "$open_supplies supply pins unconnected"
+}
+
+if {[llength $faults] > 0} {
+  file rename -force $build_dir/place.odb $build_dir/place.failed.odb
+  error "place: [join $faults {; }]"
+}
