@@ -515,7 +515,10 @@ module path_engine #(
     end
   end
 
-  assign expand_arrival = (state_q == STATE_EXPAND) & arrival;
+  // The row that ends a chain is not marked as read: if the leaf then finds
+  // only stale hints, the expansion reads it again with the hints corrected,
+  // so that another route of the same row can still end the chain.
+  assign expand_arrival = (state_q == STATE_EXPAND) & arrival & ~promising_any;
   // Needs of level 4 are never expanded, since a chain has at most 4 moves.
   assign add_needs      = (expand_level_q != 2'd3);
 
