@@ -5,6 +5,7 @@
 module frame_timer (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       marker_rst_n,
   input  logic       test_enable,
   input  logic       frame_sync,
   input  logic       field_marker,
@@ -45,16 +46,24 @@ module frame_timer (
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       frame_sync_sample <= 1'b0;
-      marker_sample     <= 1'b0;
-      marker_previous   <= 1'b0;
-      marker_toggle     <= 1'b0;
-    end else begin
+    else
       frame_sync_sample <= frame_sync;
-      marker_sample     <= field_marker;
-      marker_previous   <= marker_sample;
-      if (marker_sample && !marker_previous)
+  end
+
+  // The marker toggle crosses to the core, which is not reset with the link
+  // domain. It is therefore reset by rst_n alone, and a link reset only masks
+  // new edges, so that it cannot flip the toggle and make a false event.
+  always_ff @(posedge clk or negedge marker_rst_n) begin
+    if (!marker_rst_n) begin
+      marker_sample   <= 1'b0;
+      marker_previous <= 1'b0;
+      marker_toggle   <= 1'b0;
+    end else begin
+      marker_sample   <= field_marker;
+      marker_previous <= marker_sample;
+      if (marker_sample && !marker_previous && rst_n)
         marker_toggle <= !marker_toggle;
     end
   end

@@ -7,6 +7,7 @@ module link_datapath (
   input  logic        core_rst_n,
   input  logic        link_clk,
   input  logic        link_rst_n,
+  input  logic        marker_rst_n,
   input  logic        test_enable,
   input  logic [15:0] link_in_data,
   input  logic        link_in_fs,
@@ -104,6 +105,7 @@ module link_datapath (
   frame_timer timer (
     .clk               (link_clk),
     .rst_n             (link_rst_n),
+    .marker_rst_n      (marker_rst_n),
     .test_enable       (test_enable),
     .frame_sync        (link_in_fs),
     .field_marker      (field_marker),

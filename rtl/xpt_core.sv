@@ -39,6 +39,7 @@ module xpt_core #(
   logic        link_reset_request_n;
   logic        core_rst_n;
   logic        link_rst_n;
+  logic        marker_rst_n;
 
   // SPI transaction
   logic [6:0]  address;
@@ -173,6 +174,14 @@ module xpt_core #(
     .rst_n      (link_reset_request_n),
     .test_mode  (test_mode),
     .rst_n_sync (link_rst_n)
+  );
+
+  // Marker crossing flops, reset by rst_n only (see frame_timer)
+  reset_sync u_marker_reset_sync (
+    .clk        (link_clock),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_n_sync (marker_rst_n)
   );
 
   // ---------------------------------------------------------------------------
@@ -388,6 +397,7 @@ module xpt_core #(
     .core_rst_n          (core_rst_n),
     .link_clk            (link_clock),
     .link_rst_n          (link_rst_n),
+    .marker_rst_n        (marker_rst_n),
     .test_enable         (scan_en),
     .link_in_data        (link_in_data),
     .link_in_fs          (link_in_fs),
