@@ -3,7 +3,7 @@
 // -----------------------------------------------------------------------------
 
 module kerrville_xpt #(
-  parameter int QUEUE_DEPTH = 32
+  parameter int QUEUE_DEPTH = 16
 ) (
   input  wire  [15:0] link_in_data,
   input  wire         link_in_fs,
