@@ -524,13 +524,13 @@ Layer                 Direction   Width    Pitch         Use
 ====================  ==========  =======  ============  =========================================================
 Metal1                horizontal  0.44 um  cell rows     rails along the standard cell rows
 Metal5                horizontal  2 um     20 um         straps over every macro, joined to its Metal4 supply pins
-TopMetal1             vertical    6 um     90 um         stripes, joined to the rails and to the macro straps
+TopMetal1             vertical    2.2 um   180 um        stripes, joined to the rails and to the macro straps
 TopMetal2             horizontal  10 um    90 um         stripes, power only
 TopMetal1, TopMetal2  ring        10 um    4 um spacing  core ring joined to every core supply pad
 ====================  ==========  =======  ============  =========================================================
 
-A VDD and a VSS stripe of 6 um in each 90 um leave about 85% of TopMetal1 for
-signal tracks. Signals route on Metal1 to Metal5 and on TopMetal1, and clocks
+A VDD and a VSS stripe of 2.2 um in each 180 um leave about 97% of TopMetal1
+for signal tracks, which the routing of the crowded center needs. Signals route on Metal1 to Metal5 and on TopMetal1, and clocks
 on Metal2 to Metal5. The GDS gets the kit's seal ring and fill.
 
 
