@@ -50,10 +50,10 @@ R7   A core reset clears the local occupancy   high      A clearing sweep after 
      enable rule.                                        around its BIST enable.               ``full_load`` (BIST with 1,024
                                                                                                routes live) and ``bist``,
                                                                                                four-state reset simulation
-R8   A two-flop reset synchronizer on          medium    SPI registers reset directly by       testbench run ``resets``
-     ``spi_sclk`` releases during the first              ``rst_n``, released while
-     command, whose first bits are lost and              ``spi_cs_n`` is high, command state
-     can decode as a write.                              cleared while it is high.
+R8   A two-flop reset synchronizer on          medium    SPI registers reset directly by       testbench runs ``resets`` and
+     ``spi_sclk`` releases during the first              ``rst_n``, released while             ``power_up`` (first command
+     command, whose first bits are lost and              ``spi_cs_n`` is high, command state   after ``rst_n`` from a random
+     can decode as a write.                              cleared while it is high.             state)
 R9   A route from an idle link in an active    medium    A bank and its four receivers switch  testbench run ``marker``, add
      bank, or from a bank switched on just               as one group, and the swap waits      from an idle group
      one frame before the swap, sends a frame            until every used group has been on
