@@ -9,9 +9,9 @@ Kerrville-XPT Integration Notes
 
 Kerrville-XPT is a flat IHP SG13G2 chip with 88 pads, 22 on each side, bond
 pads outside the pad cells and the kit's seal ring. The die is at least 2,430
-um square, and the README gives its size as built. Its pins
-and registers are given in the Kerrville-XPT Interface Specification. These
-notes give what the board and the system must provide.
+um square, and the README gives its size as built. The pins and registers are
+given in the Kerrville-XPT Interface Specification. These notes give what the
+board and the system must provide.
 
 
 1 Supplies
@@ -31,8 +31,7 @@ I/O VSS   0 V      sg13g2_IOPadIOVss  13
 
 The static drop on the die is held within 1.6% per rail at full-load power
 (Kerrville-XPT Specification, section 10.3). The drop of the package and board
-adds to it, so it must be budgeted on top. Most I/O supply pads sit on the east
-side, beside the 17 output drivers with 10 pF loads, and on the south side.
+adds to it, so it must be budgeted on top.
 
 
 2 Pads
