@@ -213,7 +213,7 @@ module path_engine #(
   logic [7:0]        want_row;
   logic              expand_arrival;
   logic              add_needs;
-  logic [1:0]        query_level;
+  logic [1:0]        frontier_level;
   logic [3:0]        query_middle;
   logic [15:0]       query_egresses;
   logic [3:0]        query_first_middle;
@@ -391,7 +391,7 @@ module path_engine #(
     .rst_n              (rst_n),
     .test_enable        (test_enable),
     .clear              (take_pop),
-    .level              (expand_level_q),
+    .level              (frontier_level),
     .root_egress        (take_egress),
     .movable_middles    (movable_middles),
     .stage1_valid       (stage1_valid_q),
@@ -403,7 +403,6 @@ module path_engine #(
     .arrival            (expand_arrival),
     .add_needs          (add_needs),
     .arrival_egresses   (movable_egresses),
-    .query_level        (query_level),
     .query_middle       (query_middle),
     .query_egresses     (query_egresses),
     .query_egress       (arrival_egress),
@@ -542,7 +541,8 @@ module path_engine #(
     .any     (route_any)
   );
 
-  assign query_level  = (state_q == STATE_EXPAND) ? expand_level_q : parent_index;
+  // Expansion works on its own level, reconstruction on the parent's level.
+  assign frontier_level = (state_q == STATE_EXPAND) ? expand_level_q : parent_index;
   assign query_middle = (state_q == STATE_RECONSTRUCT_START) ? middle_q[parent_index] : arrival_middle;
 
   // Local row preselect

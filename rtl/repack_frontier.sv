@@ -21,8 +21,7 @@ module repack_frontier (
   input  logic        arrival,
   input  logic        add_needs,
   input  logic [15:0] arrival_egresses,
-  // chain queries
-  input  logic [1:0]  query_level,
+  // chain queries on the same level
   input  logic [3:0]  query_middle,
   output logic [15:0] query_egresses,
   input  logic [3:0]  query_egress,
@@ -114,28 +113,60 @@ module repack_frontier (
   end
 
   // ---------------------------------------------------------------------------
+  // Needs of the current level
+  // ---------------------------------------------------------------------------
+
+  // For every egress: is there a need of this level at all, and on two
+  // middles or more. A need on another middle than m then exists exactly when
+  // there are two, or when the only one is not on m.
+  logic [15:0][15:0] frontier;
+  logic [15:0]       frontier_any;
+  logic [15:0]       frontier_many;
+
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      logic seen;
+      for (int x = 0; x < 16; x++) begin
+        frontier[g][x] = (need_level[g][x] == level);
+      end
+      seen             = 1'b0;
+      frontier_many[g] = 1'b0;
+      for (int x = 0; x < 16; x++) begin
+        frontier_many[g] = frontier_many[g] | (seen & frontier[g][x]);
+        seen             = seen | frontier[g][x];
+      end
+      frontier_any[g] = seen;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Next row to read: egress first, then middle
   // ---------------------------------------------------------------------------
 
   logic [255:0] want;
   logic [7:0]   want_index;
+  logic [15:0]  stage1_middle;
+  logic [15:0]  stage1_egress;
+  logic [15:0]  stage2_middle;
+  logic [15:0]  stage2_egress;
+
+  assign stage1_middle = (16'd1 << stage1_row[7:4]) & {16{stage1_valid}};
+  assign stage1_egress = 16'd1 << stage1_row[3:0];
+  assign stage2_middle = (16'd1 << stage2_row[7:4]) & {16{stage2_valid}};
+  assign stage2_egress = 16'd1 << stage2_row[3:0];
 
   always_comb begin
     for (int g = 0; g < 16; g++) begin
-      logic [15:0] frontier;
-      for (int x = 0; x < 16; x++) begin
-        frontier[x] = (need_level[g][x] == level);
-      end
       for (int m = 0; m < 16; m++) begin
         logic elsewhere;
         if (level == 2'd0) begin
           elsewhere = (root_egress == 4'(g));
         end else begin
-          elsewhere = |(frontier & ~(16'd1 << m));
+          elsewhere = frontier_many[g] | (frontier_any[g] & ~frontier[g][m]);
         end
         want[g*16 + m] = elsewhere & movable_middles[m] & ~expanded[m][g]
-                       & ~(stage1_valid & (stage1_row == 8'((m << 4) | g)))
-                       & ~(stage2_valid & (stage2_row == 8'((m << 4) | g)));
+                       & ~(stage1_middle[m] & stage1_egress[g])
+                       & ~(stage2_middle[m] & stage2_egress[g]);
       end
     end
   end
@@ -155,26 +186,20 @@ module repack_frontier (
   assign want_row = {want_index[3:0], want_index[7:4]};
 
   // ---------------------------------------------------------------------------
-  // Chain queries
+  // Chain queries on the current level
   // ---------------------------------------------------------------------------
 
   logic [15:0] query_members;
 
   always_comb begin
     for (int g = 0; g < 16; g++) begin
-      logic [15:0] members;
-      for (int x = 0; x < 16; x++) begin
-        members[x] = (need_level[g][x] == query_level) & (query_middle != 4'(x));
-      end
-      if (query_level == 2'd0) begin
+      if (level == 2'd0) begin
         query_egresses[g] = (root_egress == 4'(g));
       end else begin
-        query_egresses[g] = |members;
+        query_egresses[g] = frontier_many[g] | (frontier_any[g] & ~frontier[g][query_middle]);
       end
     end
-    for (int x = 0; x < 16; x++) begin
-      query_members[x] = (need_level[query_egress][x] == query_level) & (query_middle != 4'(x));
-    end
+    query_members = frontier[query_egress] & ~(16'd1 << query_middle);
   end
 
   engine_first_one #(
