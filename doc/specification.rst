@@ -362,6 +362,7 @@ core  SPI         acknowledge                       toggle through a synchronize
 core  SPI         core ready                        level through a synchronizer
 link  SPI         link ready                        level through a synchronizer
 SPI   core, link  core reset, link reset            into each domain's reset synchronizer
+pin   link        ``rst_n`` for the marker flops    a reset synchronizer of their own
 ====  ==========  ================================  ================================================================
 
 
@@ -375,8 +376,11 @@ and lose its first bits. The SPI registers are therefore reset by ``rst_n``
 alone, which is released while ``spi_cs_n`` is high, and the command state is
 cleared while ``spi_cs_n`` is high. The core and link reset bits of
 RESET_CONTROL live in the SPI domain, so that they survive the resets they
-make. Each is ANDed with ``rst_n`` before its domain's synchronizer. In test
-mode the synchronizers are bypassed.
+make. Each is ANDed with ``rst_n`` before its domain's synchronizer. The
+marker flops of ``frame_timer`` are reset by ``rst_n`` alone, through a
+synchronizer of their own, and a link reset only masks marker edges, so that a
+link reset makes no false marker event in the core. In test mode the
+synchronizers are bypassed.
 
 After ``rst_n``, after a core reset and after BIST, ``core_sequencer`` runs the
 clearing sweep. It writes 0 into both pages of every map, the route table and
