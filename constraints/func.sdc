@@ -83,10 +83,10 @@ set_output_delay {*}$core_registers -min 0.0 [get_ports irq]
 # ------------------------------------------------------------------------------
 
 # rst_n asserts asynchronously and is released through the core and link reset
-# synchronizers, or while spi_cs_n holds the SPI domain idle. Bound it to one
-# core period so that the release reaches every first stage in the same cycle.
+# synchronizers, or while spi_cs_n holds the SPI domain idle, so it has no
+# input delay and is bounded to one core period instead.
 set_max_delay 8.695 -ignore_clock_latency -from [get_ports rst_n]
-# Removal at the synchronizers' first stages is resolved by their second stage.
+# A release near a clock edge is resolved by the synchronizers' second stage.
 set_false_path -hold -from [get_ports rst_n]
 
 # ------------------------------------------------------------------------------
