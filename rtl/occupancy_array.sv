@@ -11,7 +11,6 @@ module occupancy_array (
   output logic [63:0]  used_row,
   output logic [63:0]  changed_row,
   output logic [255:0] tag_row,
-  output logic [15:0]  movable_middles,
   // slot write: used and tag take the given values, changed is set
   input  logic         slot_write,
   input  logic [15:0]  slot_row,
@@ -115,21 +114,6 @@ module occupancy_array (
       used_row    = used_row    | (used[m]    & {64{focus[m]}});
       changed_row = changed_row | (changed[m] & {64{focus[m]}});
       tag_row     = tag_row     | (tag[m]     & {256{focus[m]}});
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Middles with movable routes
-  // ---------------------------------------------------------------------------
-
-  // Registered to keep the 1,024-input reduction off the search address path.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      movable_middles <= '0;
-    end else begin
-      for (int m = 0; m < 16; m++) begin
-        movable_middles[m] <= |(used[m] & ~changed[m]);
-      end
     end
   end
 

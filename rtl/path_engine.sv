@@ -218,6 +218,8 @@ module path_engine #(
   logic [15:0]       query_egresses;
   logic [3:0]        query_first_middle;
   logic [63:0]       route_vector;
+  logic [3:0]        compare_egress;
+  logic [63:0]       tag_match;
   logic [5:0]        route_index;
   logic              route_any;
   logic [1:0]        step_index;
@@ -234,7 +236,6 @@ module path_engine #(
   logic              release_match;
 
   // mirror write merge
-  logic [63:0]       toward_row;
   logic [63:0]       keep_mask;
   logic [63:0]       merged_row;
   logic [63:0]       refused;
@@ -261,6 +262,7 @@ module path_engine #(
   logic [63:0]       changed_row;
   logic [255:0]      tag_row;
   logic [15:0]       movable_middles;
+  logic [63:0]       movable_row_next;
   logic              slot_write;
   logic [15:0]       slot_row;
   logic [63:0]       slot_column;
@@ -359,7 +361,6 @@ module path_engine #(
     .used_row        (used_row),
     .changed_row     (changed_row),
     .tag_row         (tag_row),
-    .movable_middles (movable_middles),
     .slot_write      (slot_write),
     .slot_row        (slot_row),
     .slot_column     (slot_column),
@@ -521,13 +522,19 @@ module path_engine #(
   // Needs of level 4 are never expanded, since a chain has at most 4 moves.
   assign add_needs      = (expand_level_q != 2'd3);
 
-  // Reconstruction: the route of the current need sits on this middle with
-  // the need's egress as tag.
+  // Slots of the preselected row whose tag is the need's egress (for the
+  // reconstruction) or the written row's egress (for a mirror write)
+  assign compare_egress = (state_q == STATE_RECONSTRUCT) ? level_egress[step_q] : mirror_write_row[3:0];
+
   always_comb begin
     for (int t = 0; t < 64; t++) begin
-      route_vector[t] = movable_vector[t] & (tag_row_q[t*4 +: 4] == level_egress[step_q]);
+      tag_match[t] = (tag_row_q[t*4 +: 4] == compare_egress);
     end
   end
+
+  // Reconstruction: the route of the current need sits on this middle with
+  // the need's egress as tag.
+  assign route_vector = movable_vector & tag_match;
 
   engine_first_one #(
     .WIDTH (64),
@@ -552,7 +559,8 @@ module path_engine #(
     if (state_q == STATE_FREE && take_kind_q == KIND_REPLACE && focus_q[take_placement_q[9:6]]) begin
       released_mask = decode64(take_placement_q[5:0]);
     end
-    busy_row_next = used_row | (changed_row & ~released_mask);
+    busy_row_next    = used_row | (changed_row & ~released_mask);
+    movable_row_next = used_row & ~changed_row;
     for (int t = 0; t < 64; t++) begin
       promising_next[t] = hint_elsewhere[tag_row[t*4 +: 4]];
     end
@@ -572,13 +580,9 @@ module path_engine #(
                                              : {table0_read_data[31], table0_read_data[23:0]};
   assign release_match = release_entry[24] & (release_entry[13:0] == take_destination_q);
 
-  always_comb begin
-    for (int t = 0; t < 64; t++) begin
-      toward_row[t] = (tag_row[t*4 +: 4] == mirror_write_row[3:0]);
-    end
-  end
-
-  assign keep_mask  = (used_row & toward_row) | changed_row;
+  // From the preselected rows: changed = busy and not movable, and a used
+  // slot that is not changed is movable.
+  assign keep_mask  = (busy_row_q & ~movable_row_q) | (movable_row_q & tag_match);
   assign merged_row = mirror_write_value | (mirror_read_data & keep_mask);
   assign refused    = mirror_read_data & ~mirror_write_value & keep_mask;
 
@@ -915,7 +919,7 @@ module path_engine #(
                              10'd0, 10'd0, 6'd0, 8'd0};
         hint_write        = 1'b1;
         hint_write_row    = mirror_write_row;
-        hint_write_value  = |(merged_row & ~used_row & ~changed_row);
+        hint_write_value  = |(merged_row & ~busy_row_q);
         mirror_write_done = 1'b1;
         state_next        = STATE_IDLE;
       end
@@ -1153,7 +1157,8 @@ module path_engine #(
   logic preselect_enable;
   logic preselect_clk;
 
-  assign preselect_enable = (state_q == STATE_FREE)
+  assign preselect_enable = (state_q == STATE_MIRROR_WRITE_WAIT)
+                          | (state_q == STATE_FREE)
                           | (state_q == STATE_LEAF)
                           | (state_q == STATE_EXPAND)
                           | (state_q == STATE_RECONSTRUCT)
@@ -1174,9 +1179,37 @@ module path_engine #(
       tag_row_q     <= '0;
     end else begin
       busy_row_q    <= busy_row_next;
-      movable_row_q <= used_row & ~changed_row;
+      movable_row_q <= movable_row_next;
       promising_q   <= promising_next;
       tag_row_q     <= tag_row;
+    end
+  end
+
+  // Middles with movable routes
+  // A route becomes movable only when copy-forward clears the changed marks,
+  // and the hint refresh that follows passes every middle, so the flag of a
+  // middle is taken there. Between refreshes a flag may stay set for a middle
+  // whose routes have since moved or left, which costs a row read at most.
+  logic movable_clk;
+
+  clock_gate u_movable_gate (
+    .clk         (clk),
+    .enable      ((state_q == STATE_SWEEP) | clear_start),
+    .test_enable (test_enable),
+    .gated_clk   (movable_clk)
+  );
+
+  always_ff @(posedge movable_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      movable_middles <= '0;
+    end else begin
+      for (int m = 0; m < 16; m++) begin
+        if (clear_start) begin
+          movable_middles[m] <= 1'b0;
+        end else if (focus_q[m]) begin
+          movable_middles[m] <= |movable_row_next;
+        end
+      end
     end
   end
 
