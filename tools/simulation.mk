@@ -1,0 +1,10 @@
+# ------------------------------------------------------------------------------
+# simulation.mk    Simulator command for the project's own checks
+# ------------------------------------------------------------------------------
+
+CHECK_THREADS ?= 3
+
+# Four-state, zero-delay run of file list $(1) with top module $(2); plusargs
+# follow on the same line. The kit's specify blocks are left out.
+check_simulation = poppy sim -f $(1) --top $(2) -nospecify --timescale 1ns/1ps \
+  --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
