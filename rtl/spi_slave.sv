@@ -123,8 +123,9 @@ module spi_slave (
     end
   end
 
-  // No drive in test mode, where the enable flop shifts scan data
+  // No drive in test mode, where the enable flop shifts scan data, and none
+  // outside a transaction or in reset, whatever the enable flop holds
   assign io_out    = out_shift[35:32];
-  assign io_enable = driving & ~test_mode;
+  assign io_enable = driving & ~test_mode & transaction_rst_n;
 
 endmodule

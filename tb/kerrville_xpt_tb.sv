@@ -69,7 +69,7 @@ module kerrville_xpt_tb;
   logic        link_in_fs   = 1'b0;
   logic        field_marker = 1'b0;
   logic        spi_sclk     = 1'b0;
-  logic        spi_cs_n     = 1'b1;
+  logic        spi_cs_n     = 1'b0;
   logic        rst_n        = 1'b1;
   logic        test_mode    = 1'b0;
   logic        scan_en      = 1'b0;
@@ -126,6 +126,12 @@ module kerrville_xpt_tb;
       #(core_high_ns) core_clk = 1'b0;
     end
   end
+
+  // The host deselects the chip just after power-up. A two-state simulator
+  // starts flops at random values and sees no edge on a reset that is low
+  // from time 0, so the chip select's rise is what clears the SPI command
+  // state there, as it does between transactions.
+  initial #1.0 spi_cs_n = 1'b1;
 
   initial forever #(LINK_NS / 2.0) link_in_clk = ~link_in_clk;
 
