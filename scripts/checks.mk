@@ -15,12 +15,14 @@ CELL_LIBERTY  := $(LIBERTY_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib
 .PHONY: checks checks-fail \
         check-gating-share check-gating-share-fails \
         check-idle-srams check-idle-srams-netlist check-idle-srams-fails \
-        check-four-state-reset check-four-state-reset-netlist check-four-state-reset-fails
+        check-four-state-reset check-four-state-reset-netlist check-four-state-reset-fails \
+        check-scan-flush check-scan-flush-fails
 
 checks: check-gating-share check-idle-srams check-idle-srams-netlist \
-        check-four-state-reset check-four-state-reset-netlist
+        check-four-state-reset check-four-state-reset-netlist check-scan-flush
 
-checks-fail: check-gating-share-fails check-idle-srams-fails check-four-state-reset-fails
+checks-fail: check-gating-share-fails check-idle-srams-fails check-four-state-reset-fails \
+             check-scan-flush-fails
 
 # ------------------------------------------------------------------------------
 # Shared recipes
@@ -81,3 +83,15 @@ check-four-state-reset-netlist: $(CHECK_NETLIST)
 
 check-four-state-reset-fails:
 	$(call expect_failure,$(call simulation_check,four_state_reset,$(CHECKS)/four_state_reset/fault,four_state_harness,--extra tests/cases/four_state_reset_fault.sv,),four_state_reset)
+
+# ------------------------------------------------------------------------------
+# Scan shift through every chain
+# ------------------------------------------------------------------------------
+
+SCAN_NETLIST ?= $(CHECK_NETLIST)
+
+check-scan-flush: $(SCAN_NETLIST)
+	@$(call simulation_check,scan_flush,$(CHECKS)/scan_flush/netlist,scan_flush_harness,--netlist $(SCAN_NETLIST) $(GATING_OPTIONS),)
+
+check-scan-flush-fails:
+	$(call expect_failure,$(call simulation_check,scan_flush,$(CHECKS)/scan_flush/fault,scan_flush_harness,--netlist tests/cases/scan_flush_broken.v --flops 48,),scan_flush)
