@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# simulation.mk    Simulator command for the project's own checks
+# simulation.mk    Simulator and layout commands for the project's checks
 # ------------------------------------------------------------------------------
 
 CHECK_THREADS ?= 3
@@ -8,3 +8,6 @@ CHECK_THREADS ?= 3
 # follow on the same line. The kit's specify blocks are left out.
 check_simulation = poppy sim -f $(1) --top $(2) -nospecify --timescale 1ns/1ps \
   --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
+
+# A database script of the checks, with the threads pinned
+check_layout = laypnr -threads $(CHECK_THREADS) -no_splash -exit
