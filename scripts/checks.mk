@@ -16,13 +16,15 @@ CELL_LIBERTY  := $(LIBERTY_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib
         check-gating-share check-gating-share-fails \
         check-idle-srams check-idle-srams-netlist check-idle-srams-fails \
         check-four-state-reset check-four-state-reset-netlist check-four-state-reset-fails \
-        check-scan-flush check-scan-flush-fails
+        check-scan-flush check-scan-flush-fails \
+        check-utilization check-utilization-fails
 
 checks: check-gating-share check-idle-srams check-idle-srams-netlist \
-        check-four-state-reset check-four-state-reset-netlist check-scan-flush
+        check-four-state-reset check-four-state-reset-netlist check-scan-flush \
+        check-utilization
 
 checks-fail: check-gating-share-fails check-idle-srams-fails check-four-state-reset-fails \
-             check-scan-flush-fails
+             check-scan-flush-fails check-utilization-fails
 
 # ------------------------------------------------------------------------------
 # Shared recipes
@@ -95,3 +97,15 @@ check-scan-flush: $(SCAN_NETLIST)
 
 check-scan-flush-fails:
 	$(call expect_failure,$(call simulation_check,scan_flush,$(CHECKS)/scan_flush/fault,scan_flush_harness,--netlist tests/cases/scan_flush_broken.v --flops 48,),scan_flush)
+
+# ------------------------------------------------------------------------------
+# Core utilization
+# ------------------------------------------------------------------------------
+
+UTILIZATION_DB ?= build/flow/floorplan.odb
+
+check-utilization: $(UTILIZATION_DB)
+	@CHECK_DB=$(UTILIZATION_DB) $(check_layout) scripts/utilization.tcl
+
+check-utilization-fails:
+	$(call expect_failure,CHECK_DB=tests/cases/utilization_overfull.def $(check_layout) scripts/utilization.tcl,utilization)
