@@ -111,6 +111,27 @@ module path_engine #(
     return 64'(1) << value;
   endfunction
 
+  // Chain positions run from 0 to 4; a 3-bit index past 4 reads entry 4.
+  function automatic logic [3:0] middle_of(input logic [4:0][3:0] values, input logic [2:0] index);
+    case (index)
+      3'd0:    return values[0];
+      3'd1:    return values[1];
+      3'd2:    return values[2];
+      3'd3:    return values[3];
+      default: return values[4];
+    endcase
+  endfunction
+
+  function automatic logic [5:0] slot_of(input logic [4:0][5:0] values, input logic [2:0] index);
+    case (index)
+      3'd0:    return values[0];
+      3'd1:    return values[1];
+      3'd2:    return values[2];
+      3'd3:    return values[3];
+      default: return values[4];
+    endcase
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Declarations
   // ---------------------------------------------------------------------------
@@ -223,6 +244,10 @@ module path_engine #(
   logic [5:0]        route_index;
   logic              route_any;
   logic [1:0]        step_index;
+  logic [3:0]        step_middle;
+  logic [5:0]        step_slot;
+  logic [3:0]        step_egress;
+  logic [3:0]        end_egress;
   logic [1:0]        parent_index;
 
   // commit
@@ -419,6 +444,10 @@ module path_engine #(
   assign level_egress[0]   = take_egress;
   assign level_egress[4:1] = egress_q;
   assign step_index        = 2'(step_q);
+  assign step_middle       = middle_of(middle_q, step_q);
+  assign step_slot         = slot_of(slot_q, step_q);
+  assign step_egress       = middle_of(level_egress, step_q);
+  assign end_egress        = middle_of(level_egress, chain_length_q);
   assign parent_index      = 2'(step_q - 3'd1);
 
   assign minimum_moves = (state_q == STATE_EXPAND) ? {1'b0, expand_level_q} + 3'd1 : chain_length_q;
@@ -428,7 +457,7 @@ module path_engine #(
   // egress; the free search and the leaf read the rows of one egress.
   assign scan_over_egress = (state_q == STATE_RECONSTRUCT);
   assign scan_middle      = middle_q[parent_index];
-  assign scan_egress      = (state_q == STATE_FREE) ? take_egress : level_egress[chain_length_q];
+  assign scan_egress      = (state_q == STATE_FREE) ? take_egress : end_egress;
 
   always_comb begin
     in_flight = '0;
@@ -524,7 +553,7 @@ module path_engine #(
 
   // Slots of the preselected row whose tag is the need's egress (for the
   // reconstruction) or the written row's egress (for a mirror write)
-  assign compare_egress = (state_q == STATE_RECONSTRUCT) ? level_egress[step_q] : mirror_write_row[3:0];
+  assign compare_egress = (state_q == STATE_RECONSTRUCT) ? step_egress : mirror_write_row[3:0];
 
   always_comb begin
     for (int t = 0; t < 64; t++) begin
@@ -572,7 +601,7 @@ module path_engine #(
 
   assign commit_previous  = 2'(step_q - 3'd1);
   assign commit_hold      = chain_length_q - step_q;
-  assign commit_placement = {middle_q[step_q], slot_q[step_q]};
+  assign commit_placement = {step_middle, step_slot};
   assign commit_route     = (step_q == 3'd0) ? {take_source_q, take_destination_q}
                                              : entry_q[commit_previous];
 
@@ -609,7 +638,7 @@ module path_engine #(
   assign start_allowed = ~engine_stop & ~blackout & ~clear_start;
 
   assign hint_column_egress = (state_q == STATE_IDLE) ? take_entry[13:10]
-                            : (state_q == STATE_LEAF_START) ? level_egress[chain_length_q]
+                            : (state_q == STATE_LEAF_START) ? end_egress
                             : take_egress;
 
   // ---------------------------------------------------------------------------
@@ -643,7 +672,7 @@ module path_engine #(
     mirror_write_data   = '0;
     table_enable        = 2'b00;
     table_write         = 1'b0;
-    table_address       = {middle_q[step_q][2:0], slot_q[step_q]};
+    table_address       = {step_middle[2:0], step_slot};
     table_write_data    = '0;
     map_write_valid     = 1'b0;
     map_write_placement = '0;
@@ -810,7 +839,7 @@ module path_engine #(
 
       // Backward step: find the slot of the current need's route
       STATE_RECONSTRUCT_START: begin
-        table_enable[middle_q[step_q][3]] = ~late;
+        table_enable[step_middle[3]] = ~late;
         entry_read_issue                  = ~late;
         todo_next                         = query_egresses;
         focus_next                        = decode16(middle_q[parent_index]);
@@ -848,13 +877,13 @@ module path_engine #(
         table_address                = {middle_q[0][2:0], slot_q[0]};
         entry_read_issue             = ~late;
         entry_read_index             = 2'd0;
-        todo_next                    = hint_column & ~decode16(middle_q[chain_length_q - 3'd1]);
+        todo_next                    = hint_column & ~decode16(middle_of(middle_q, chain_length_q - 3'd1));
         state_next                   = late ? STATE_BLOCKED : STATE_LEAF;
       end
 
       // Chain commit, free end first, one slot a cycle
       STATE_COMMIT: begin
-        table_enable[middle_q[step_q][3]] = 1'b1;
+        table_enable[step_middle[3]] = 1'b1;
         table_write                        = 1'b1;
         table_write_data                   = {1'b1, 7'd0, commit_route};
         map_write_valid                    = 1'b1;
@@ -863,10 +892,10 @@ module path_engine #(
         map_write_keep_hold                = (take_kind_q == KIND_REPLACE);
         report_push                        = 1'b1;
         slot_write                         = 1'b1;
-        slot_row                           = decode16(middle_q[step_q]);
-        slot_column                        = decode64(slot_q[step_q]);
+        slot_row                           = decode16(step_middle);
+        slot_column                        = decode64(step_slot);
         slot_used                          = 1'b1;
-        slot_tag                           = level_egress[step_q];
+        slot_tag                           = step_egress;
         if (step_q != 3'd0) begin
           report_data = {REPORT_MOVED, commit_hold, commit_route,
                          middle_q[commit_previous], slot_q[commit_previous],
