@@ -149,15 +149,17 @@ slot, because the core reads nothing for it.
 The engine keeps, in flops, the state of the latest (shadow) page that the
 searches need. It is listed in the following table.
 
-====================  ==============  =====================================================
-State                 Size            Meaning
-====================  ==============  =====================================================
-``used[m][t]``        1,024 bits      slot (m, t) is used by a route of this chip
-``egress_tag[m][t]``  1,024 x 4 bits  egress device of the route at (m, t)
-``changed[m][t]``     1,024 bits      the shadow entry of (m, t) was written since the last
-                                      copy-forward
-``hint[{m, e}]``      256 bits        mirror row {m, e} may hold a free slot
-====================  ==============  =====================================================
+=======================  ==============  ========================================================
+State                    Size            Meaning
+=======================  ==============  ========================================================
+``used[m][t]``           1,024 bits      slot (m, t) is used by a route of this chip
+``egress_tag[m][t]``     1,024 x 4 bits  egress device of the route at (m, t)
+``changed[m][t]``        1,024 bits      the shadow entry of (m, t) was written since the last
+                                         copy-forward
+``hint[{m, e}]``         256 bits        mirror row {m, e} may hold a free slot
+movable flag             16 bits         middle m may hold a movable route (used and not changed)
+repack needs, rows read  512 + 256 bits  per take, cleared when the take leaves the queue
+=======================  ==============  ========================================================
 
 A slot (m, t) is free toward e when mirror bit t of row {m, e} is 1 and both
 ``used`` and ``changed`` are 0. A changed slot is never reused or moved before
@@ -178,50 +180,68 @@ cycle ahead. The lowest set bit gives t, and in that cycle ``used[m][t]`` and
 row that arrives with no free slot clears its hint, and the reservation of the
 last free slot of a row clears it too. The take then writes the route table
 entry, the shadow map entry (valid, hold count 0, source) and a PLACED report
-with switch frame 0 in one cycle. At most 16 rows are read, with two cycles of
-read latency and one commit cycle, which keeps a take without repack within
-24 core cycles of leaving the queue.
+with switch frame 0 in one cycle. Counting the cycle in which the take leaves
+the queue as cycle 0, the rows are issued from cycle 1 and each arrives two
+cycles later. If the i-th hinted row holds the first free slot, the last write
+is in cycle i + 3, so at most in cycle 19 against the budget of 24. With n
+hinted rows and none free, the repack starts in cycle n + 4.
 
-After each copy-forward the engine reads all 256 mirror rows, in cycles when it
-is not stopped and before it starts another take, and sets each hint to
-whether its row holds a free slot.
+After each copy-forward every hint is set, and the engine then reads all 256
+mirror rows in row order and sets each hint exactly, taking the movable flag of
+each middle at the same time. This takes about 260 cycles, pauses while the
+engine is stopped, and comes before any mirror access or take. When idle, the
+engine serves the hint refresh, a mirror write, a mirror read-back and a take,
+in that order.
 
 3.3 Repack search order
 -----------------------
 
 When no middle has a free slot toward e, the engine moves routes of this chip.
-A route X on middle m can make room toward egress e when its slot is granted
-toward e and it is used and not changed. X has egress g = ``egress_tag`` of its
-slot and needs a slot toward g on a middle other than m, either free or made
-free by a further move. The engine searches level by level, so that it always
-finds a shortest chain, in the following order:
+A need (g, x) stands for a route with egress g on middle x that has to leave
+its slot, and it can go to a slot toward g on any middle other than x. The new
+route is the need of level 0 (egress e, no middle excluded). A route is movable
+when its slot is used and not changed. The engine searches level by level, so
+that it always finds a shortest chain, in the following order:
 
-1. Level 0 is the need for a slot toward e. A need at level i for egress g,
-   raised by a route on middle x, asks for the rows {m, g} of the middles
-   m other than x.
-2. The rows of a level are read one a cycle, lowest egress first and then
-   lowest middle. Only middles that hold a movable route are read, and no row
-   is read twice in one take.
-3. In each row that arrives, the movable routes are tested in one cycle. A
-   route whose egress has its hint set on another middle can move into a free
-   slot, and the lowest such slot ends the expansion with a chain of i + 1
-   moves. The other movable routes raise needs for their egress devices at
-   level i + 1, up to level 3.
-4. The chain is then rebuilt backward. At each level the lowest middle that
-   raised the need is taken, and the route with the needed egress is found in
-   its rows of the level before.
+1. Level L (0 to 3) reads one mirror row a cycle, lowest egress first and then
+   lowest middle. At level 0 these are the rows {m, e} of every middle whose
+   movable flag is set. At level L of 1 or more, row {m, g} is read when a need
+   (g, x) of level L exists with x other than m, middle m's movable flag is
+   set, and the row has not been read before in this take.
+2. In the cycle a row arrives, each movable route in it (slot bit set in the
+   row, used, not changed) raises the need (its egress tag, m) at level L + 1,
+   unless that need was raised before.
+3. In the same cycle each movable route is tested against the hints of its own
+   egress on the other middles. If any passes, the chain is found with L + 1
+   moves at the lowest such slot of the row, and the reads in flight are
+   dropped. When level 3 ends without a find, the take is BLOCKED.
+4. The chain is rebuilt backward, one level a step. For a need (g, x), the
+   rows {x, g'} toward the egress devices g' of the level below are read in
+   increasing g'. The first that holds a movable route on x with egress g gives
+   the chain slot, the lowest such t. The parent middle is the lowest middle
+   other than x with a need for g' at the level below.
 5. The free slot for the last route of the chain is searched as in section
-   3.2, over the hinted middles other than the route's own. When the hints
-   prove stale there, the expansion goes on.
+   3.2, over the hinted middles other than the route's own. If the hints prove
+   stale, the expansion goes on at the level where it stopped, and the row that
+   gave the find is read again.
 
-The tags are kept in flops so that step 3 covers all 64 slots of a row at
-once, and the route table is read only for the routes of the chain. Nothing is
-written before the chain is complete. The free slot is reserved in the cycle it
-is found, and then the chain is committed one slot a cycle. A search stops once
-the cycle count of the take passes 124 less the number of moves it still
-needs, and the take is then reported BLOCKED and changes nothing. The last
-write of a take therefore falls within the 128-cycle budget. A replace never
-needs a move, because the slot it releases counts as free for its own add.
+The tags are kept in flops so that steps 2 and 3 cover all 64 slots of a row in
+one cycle, and the route table is read only for the routes of the chain. The
+only reservation is made at the leaf, so nothing has to be undone. A take
+gives up once its cycle number passes 124 less the moves still to be made
+(L + 1 during the expansion, k afterwards), and it is then reported BLOCKED and
+changes nothing. The last write of a take is therefore at most in cycle 125.
+
+Each mirror row is read at most once per take in the expansion, so a chain is
+found when the rows of its levels, plus about 20 cycles of rebuild, leaf and
+commit, fit in the budget. This covers the 16-candidate and 160-candidate
+cases of the design review and the chains that are the only ones in a small
+occupancy. In a large occupancy with many egress devices at each level the
+budget can run out before a chain of three or four moves is reached, and the
+take is then BLOCKED although a chain exists.
+
+A replace never needs a move, because the slot it releases counts as free for
+its own add.
 
 3.4 Chain commit and hold counts
 --------------------------------
