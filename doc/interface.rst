@@ -179,8 +179,8 @@ is the add of the same replace request.
 A mirror write sets a whole row from MIRROR_ROW, MIRROR_DATA_HI and
 MIRROR_DATA_LO, and is queued by the write of MIRROR_DATA_LO. It is applied
 between takes, before the next take starts, when the report FIFO has room for
-one report and the engine is not stopped for a page swap. CORE_STATUS[19] is 1
-until then. A bit that the write would clear is kept at 1
+one report, the engine is not stopped for a page swap and the last four slots
+before an output frame start have passed. CORE_STATUS[19] is 1 until then. A bit that the write would clear is kept at 1
 when a route of this chip toward e uses the slot, or when the slot has been
 written since the last copy-forward, because a copy sent from it may still be
 on air. If any bit was kept, the chip writes one REFUSED report with the row
@@ -306,7 +306,13 @@ RELEASED                                   up to the last frame before the swap
 In a chain of k moves, numbered i = 1 to k from the move into the free slot,
 move i has switch frame i - 1 and the new route is PLACED with switch frame k.
 The new route is therefore first sent in output frame k, the (k + 1)-th frame
-after the swap. A route placed without moves has switch frame 0. A slot that a
+after the swap. A route placed without moves has switch frame 0.
+
+A replace reports PLACED with switch frame 0. Its new route may be placed into
+the slot just released, which keeps its hold count. If a move left that slot in
+the same field with hold count h, the slot still sends the moved route's old
+copy in frames 0 to h - 1, and the new route is first sent in frame h although
+the report says 0. A slot that a
 move left in the same field sends the moved route's old copy in its hold frames
 even if the route that took the slot over is released.
 
