@@ -179,8 +179,8 @@ is the add of the same replace request.
 A mirror write sets a whole row from MIRROR_ROW, MIRROR_DATA_HI and
 MIRROR_DATA_LO, and is queued by the write of MIRROR_DATA_LO. It is applied
 between takes, before the next take starts, when the report FIFO has room for
-one report, the engine is not stopped for a page swap and the last four slots
-before an output frame start have passed. CORE_STATUS[19] is 1 until then. A bit that the write would clear is kept at 1
+one report and the engine is stopped neither for a page swap nor by the take
+blackout (section 3.5). CORE_STATUS[19] is 1 until then. A bit that the write would clear is kept at 1
 when a route of this chip toward e uses the slot, or when the slot has been
 written since the last copy-forward, because a copy sent from it may still be
 on air. If any bit was kept, the chip writes one REFUSED report with the row
@@ -283,8 +283,12 @@ change roles at the start of an output frame, so that every take and move
 written before it goes on air in a known frame. Output frame 0 after the swap
 is the first output frame sent from the new active page.
 
-After a marker event the engine finishes the take in progress and starts no
-new one. The swap is made at the start of the first output frame that begins
+The engine starts no take or mirror access while the core reads the words
+for output slots 60 to 63, which it does about two slots ahead of them (the
+take blackout), so that no take is in progress at a frame start. A take that
+must be on the new page at a frame start therefore leaves the queue before
+that time. After a marker event the engine finishes the take in progress and
+starts no new one. The swap is made at the start of the first output frame that begins
 after the marker event has reached the core, if the shadow page was written
 since the last swap. A marker event sampled during output slot 62 or 63 may
 take effect at that frame start or at the next one. A marker event with no
