@@ -283,17 +283,19 @@ change roles at the start of an output frame, so that every take and move
 written before it goes on air in a known frame. Output frame 0 after the swap
 is the first output frame sent from the new active page.
 
-The engine starts no take or mirror access while the core reads the words
-for output slots 60 to 63, which it does about two slots ahead of them (the
-take blackout), so that no take is in progress at a frame start. A take that
-must be on the new page at a frame start therefore leaves the queue before
-that time. After a marker event the engine finishes the take in progress and
-starts no new one. The swap is made at the start of the first output frame that begins
+After a marker event the engine finishes the take in progress and starts no
+new one. The swap is made at the start of the first output frame that begins
 after the marker event has reached the core, if the shadow page was written
 since the last swap. A marker event sampled during output slot 62 or 63 may
 take effect at that frame start or at the next one. A marker event with no
 write since the last swap is consumed without a swap. CORE_STATUS[17] is 1
 while a marker event waits, and CORE_STATUS[22] gives the active page.
+
+The engine starts no take or mirror access while the core reads the words for
+output slots 60 to 63, in the slot and a half before each is sent (the take
+blackout), so that no take is in progress at a frame start. A take that must
+be on the new page at a frame start therefore leaves the queue before that
+time.
 
 A route is moved make before break. Each moved route is sent from both its old
 and its new placement in exactly one output frame. The frames follow from the
