@@ -61,9 +61,9 @@ south  reserved, IOVDD, IOVSS, IOVDD, IOVSS, VDD, VSS, IOVDD, IOVSS,
 The pad instances are named by side and position, from ``pad_w_00`` to
 ``pad_s_21``, in the order of the table.
 
-The two reserved pads are analog pad cells (sg13g2_IOPadAnalog) next to the
-300 x 300 um keep-out at the southwest corner of the core, which is left for
-the process monitor. They have no connection to the core.
+The two reserved pads are analog pad cells (sg13g2_IOPadAnalog) next to the 300
+x 300 um keep-out at the southwest corner of the core, which is left for the
+process monitor. They have no connection to the core.
 
 
 3 Clocks

@@ -45,8 +45,8 @@ Pin                      Dir    Pad cell               Side   Function
 ``scan_clk``             in     sg13g2_IOPadIn         south  scan clock
 =======================  =====  =====================  =====  ===============================================
 
-The supply and reserved pads are listed in the Kerrville-XPT Integration
-Notes, section 2.
+The supply and reserved pads are listed in the Kerrville-XPT Integration Notes,
+section 2.
 
 1.2 Clocks
 ----------
@@ -115,11 +115,11 @@ next rising edge of ``link_out_clk``, which has the phase of the link clock.
 Let edge n be the rising edge of ``link_in_clk`` at which ``link_in_fs`` is
 sampled high. Bit 31 of input slot s is then sampled at edge n + 32s, and
 ``link_out_fs`` and bit 31 of output slot t are launched at edge n + 64 + 32t.
-The output frame therefore starts exactly 64 link cycles after the input
-frame. Input frame k is the frame that starts with the k-th sampled
-``link_in_fs``, and output frame k carries the samples of input frame k - 1,
-so every routed channel leaves exactly one frame after it arrives. An output
-slot that carries no route sends the word 0.
+The output frame therefore starts exactly 64 link cycles after the input frame.
+Input frame k is the frame that starts with the k-th sampled ``link_in_fs``,
+and output frame k carries the samples of input frame k - 1, so every routed
+channel leaves exactly one frame after it arrives. An output slot that carries
+no route sends the word 0.
 
 2.3 Frame lock
 --------------
@@ -127,8 +127,8 @@ slot that carries no route sends the word 0.
 The first ``link_in_fs`` sampled after the link reset ends starts input frame
 0, also when it is sampled at the first rising edge after the reset ends. The
 frame count then runs on its own. A later ``link_in_fs`` at a position other
-than bit 31 of slot 0 restarts the count at that position, and the words of
-the broken frame are not specified. ``link_out_fs`` and ``link_out_data`` are 0
+than bit 31 of slot 0 restarts the count at that position, and the words of the
+broken frame are not specified. ``link_out_fs`` and ``link_out_data`` are 0
 until output frame 0 starts, and output frame 0 carries 0 in every slot.
 
 2.4 Field marker
@@ -180,11 +180,12 @@ A mirror write sets a whole row from MIRROR_ROW, MIRROR_DATA_HI and
 MIRROR_DATA_LO, and is queued by the write of MIRROR_DATA_LO. It is applied
 between takes, before the next take starts, when the report FIFO has room for
 one report and the engine is stopped neither for a page swap nor by the take
-blackout (section 3.5). CORE_STATUS[19] is 1 until then. A bit that the write would clear is kept at 1
-when a route of this chip toward e uses the slot, or when the slot has been
-written since the last copy-forward, because a copy sent from it may still be
-on air. If any bit was kept, the chip writes one REFUSED report with the row
-and the lowest kept slot. The other bits are written as given.
+blackout (section 3.5). CORE_STATUS[19] is 1 until then. A bit that the write
+would clear is kept at 1 when a route of this chip toward e uses the slot, or
+when the slot has been written since the last copy-forward, because a copy sent
+from it may still be on air. If any bit was kept, the chip writes one REFUSED
+report with the row and the lowest kept slot. The other bits are written as
+given.
 
 A write of MIRROR_ROW starts a read-back of that row. CORE_STATUS[20] is set
 when the row is in the read-back register, and MIRROR_DATA_HI and
@@ -195,10 +196,9 @@ MIRROR_DATA_LO then read it.
 
 The host requests routes by writing takes into the take queue, which holds
 ``QUEUE_DEPTH`` entries. The chip is built with ``QUEUE_DEPTH`` = 16, and the
-design accepts 16 to 64. A write of
-TAKE pushes one take. The placement of a release or replace is the value of
-TAKE_PLACEMENT at that write. The kinds of take are listed in the following
-table.
+design accepts 16 to 64. A write of TAKE pushes one take. The placement of a
+release or replace is the value of TAKE_PLACEMENT at that write. The kinds of
+take are listed in the following table.
 
 ====  ========  ==============================  =============================================================
 Kind  Name      Fields used                     Action
@@ -255,9 +255,9 @@ left reset, modulo 256, and the first take accepted has number 0. A dropped
 TAKE write gets no number. The sweep after BIST deletes the queued takes but
 keeps the count, so a number is not reused until it wraps.
 
-The reports of one take are written in the order given in the following
-table, and the reports of different takes in take order. A REFUSED report
-stands between the reports of two takes.
+The reports of one take are written in the order given in the following table,
+and the reports of different takes in take order. A REFUSED report stands
+between the reports of two takes.
 
 ========  ===============================================================
 Take      Reports in order
@@ -283,19 +283,18 @@ change roles at the start of an output frame, so that every take and move
 written before it goes on air in a known frame. Output frame 0 after the swap
 is the first output frame sent from the new active page.
 
-After a marker event the engine finishes the take in progress and starts no
-new one. The swap is made at the start of the first output frame that begins
-after the marker event has reached the core, if the shadow page was written
-since the last swap. A marker event sampled during output slot 62 or 63 may
-take effect at that frame start or at the next one. A marker event with no
-write since the last swap is consumed without a swap. CORE_STATUS[17] is 1
-while a marker event waits, and CORE_STATUS[22] gives the active page.
+After a marker event the engine finishes the take in progress and starts no new
+one. The swap is made at the start of the first output frame that begins after
+the marker event has reached the core, if the shadow page was written since the
+last swap. A marker event sampled during output slot 62 or 63 may take effect
+at that frame start or at the next one. A marker event with no write since the
+last swap is consumed without a swap. CORE_STATUS[17] is 1 while a marker event
+waits, and CORE_STATUS[22] gives the active page.
 
 The engine starts no take or mirror access while the core reads the words for
 output slots 60 to 63, in the slot and a half before each is sent (the take
-blackout), so that no take is in progress at a frame start. A take that must
-be on the new page at a frame start therefore leaves the queue before that
-time.
+blackout), so that no take is in progress at a frame start. A take that must be
+on the new page at a frame start therefore leaves the queue before that time.
 
 A route is moved make before break. Each moved route is sent from both its old
 and its new placement in exactly one output frame. The frames follow from the
@@ -318,9 +317,9 @@ A replace reports PLACED with switch frame 0. Its new route may be placed into
 the slot just released, which keeps its hold count. If a move left that slot in
 the same field with hold count h, the slot still sends the moved route's old
 copy in frames 0 to h - 1, and the new route is first sent in frame h although
-the report says 0. A slot that a
-move left in the same field sends the moved route's old copy in its hold frames
-even if the route that took the slot over is released.
+the report says 0. A slot that a move left in the same field sends the moved
+route's old copy in its hold frames even if the route that took the slot over
+is released.
 
 The engine starts again when the hold frames of the swap have ended and the
 shadow page has been refreshed from the active page (the copy-forward).
@@ -362,21 +361,22 @@ Rising edges  Driver  Content
 12 to 19      chip    read: data D[31:0], D[31:28] first
 ============  ======  ===========================================================
 
-A write takes effect after edge 10, and further edges are ignored. A write
-that ends before edge 10 has no effect. A read reaches the core at edge 3, so a
-read of REPORT_LO that ends after edge 3 removes the report even if the host
-has not received it. The host must not cut such a read short. In a read, the chip drives ``spi_io``
-from just after edge 10 until ``spi_cs_n`` rises. A read with answered = 0
-returns data 0 and had no side effect. SPI registers always answer, and a core
-register answers while the core is ready (section 6). ``spi_cs_n`` stays high
-for at least one ``spi_sclk`` period between transactions. Transactions then
-take effect in the order they are sent, so a read sees every earlier write.
+A write takes effect after edge 10, and further edges are ignored. A write that
+ends before edge 10 has no effect. A read reaches the core at edge 3, so a read
+of REPORT_LO that ends after edge 3 removes the report even if the host has not
+received it. The host must not cut such a read short. In a read, the chip
+drives ``spi_io`` from just after edge 10 until ``spi_cs_n`` rises. A read with
+answered = 0 returns data 0 and had no side effect. SPI registers always
+answer, and a core register answers while the core is ready (section 6).
+``spi_cs_n`` stays high for at least one ``spi_sclk`` period between
+transactions. Transactions then take effect in the order they are sent, so a
+read sees every earlier write.
 
 4.2 Register map
 ----------------
 
-The registers are listed in the following table. Addresses not listed read as
-0 and ignore writes, and write-only registers read as 0. The core registers
+The registers are listed in the following table. Addresses not listed read as 0
+and ignore writes, and write-only registers read as 0. The core registers
 return to their reset values at ``rst_n`` and at a core reset.
 
 =======  ================  ======  ======  ==========  ================================================================
@@ -405,8 +405,8 @@ Address  Name              Domain  Access  Reset       Content
 =======  ================  ======  ======  ==========  ================================================================
 
 TAKE_CYCLES counts from the cycle in which a take leaves the queue to its last
-write to the map, the route table or the report FIFO. The fields of
-CORE_STATUS are given in the following table.
+write to the map, the route table or the report FIFO. The fields of CORE_STATUS
+are given in the following table.
 
 ======  ================================================================
 Bits    Field
@@ -471,15 +471,14 @@ RESET_CONTROL[1]   link, while the bit is 1     ``link_out_data`` and ``link_out
                                                 effect.
 =================  ===========================  ===============================================================
 
-``rst_n`` is asserted asynchronously. Its release is synchronized into the
-core and link domains, each of which leaves reset at the second rising edge of
-its own clock after the release, so both clocks must run. ``rst_n`` must be
-released while ``spi_cs_n`` is high. The bits of RESET_CONTROL are cleared
-only by ``rst_n``, and each soft reset is released through the same
-synchronizer. While the link is in reset no page swap is made, and a marker
-event pending in the core waits for the link. The group timers restart, so
-every add waits until its group has been on for 2,112 link cycles after the
-link reset ends.
+``rst_n`` is asserted asynchronously. Its release is synchronized into the core
+and link domains, each of which leaves reset at the second rising edge of its
+own clock after the release, so both clocks must run. ``rst_n`` must be
+released while ``spi_cs_n`` is high. The bits of RESET_CONTROL are cleared only
+by ``rst_n``, and each soft reset is released through the same synchronizer.
+While the link is in reset no page swap is made, and a marker event pending in
+the core waits for the link. The group timers restart, so every add waits until
+its group has been on for 2,112 link cycles after the link reset ends.
 
 The clearing sweep writes 0 into both pages of every map, into the route table
 and into the mirror in 512 core cycles, and clears the take queue, the report
@@ -490,13 +489,13 @@ FIFO and all engine and page state. The host writes the mirror again after it.
 =============
 
 A write of BIST_CONTROL[0] = 1 starts memory BIST. It stops the engine, and
-``link_out_data`` sends 0 within 3 link cycles while ``link_out_fs`` goes on. BIST runs March C- on all 11 macros at once
-at ``core_clk``, which takes about 5,200 core cycles (45 us), and
-BIST_STATUS[0] is 1 meanwhile. At its end BIST_STATUS[1] and the pass bits are
-set and the clearing sweep follows. BIST therefore deletes every route, grant,
-queued take and unread report, and the core answers not ready during the
-sweep. A BIST start while the core is not ready is dropped like any core write,
-and one while BIST runs is ignored.
+``link_out_data`` sends 0 within 3 link cycles while ``link_out_fs`` goes on.
+BIST runs March C- on all 11 macros at once at ``core_clk``, which takes about
+5,200 core cycles (45 us), and BIST_STATUS[0] is 1 meanwhile. At its end
+BIST_STATUS[1] and the pass bits are set and the clearing sweep follows. BIST
+therefore deletes every route, grant, queued take and unread report, and the
+core answers not ready during the sweep. A BIST start while the core is not
+ready is dropped like any core write, and one while BIST runs is ignored.
 
 
 8 Test mode

@@ -8,24 +8,24 @@ Kerrville-XPT Specification
 ###########################
 
 Kerrville-XPT is the ingress stage of a time-space-time audio router. Sixteen
-of these chips feed 16 middle devices, which feed the egress devices. Each
-chip takes 16 input links of 64 channels, stores every channel for one frame,
-and sends it on one of its 16 output links (link m leads to middle device m)
-in the output slot that its path setup engine chose. The slot must be free on
-both hops, on this chip's output link and on the middle device's link toward
-the route's egress device. The chip is one flat IHP SG13G2 design, top module
+of these chips feed 16 middle devices, which feed the egress devices. Each chip
+takes 16 input links of 64 channels, stores every channel for one frame, and
+sends it on one of its 16 output links (link m leads to middle device m) in the
+output slot that its path setup engine chose. The slot must be free on both
+hops, on this chip's output link and on the middle device's link toward the
+route's egress device. The chip is one flat IHP SG13G2 design, top module
 ``kerrville_xpt`` with the core ``xpt_core`` inside a ring of 88 pads. It runs
 at 115 MHz with 11 single-port SRAMs, and about 32,000 cells were planned.
 
-The pins, frame format, registers and the outcome of every request are given
-in the Kerrville-XPT Interface Specification and are not repeated here.
+The pins, frame format, registers and the outcome of every request are given in
+the Kerrville-XPT Interface Specification and are not repeated here.
 
 
 1 Block structure
 =================
 
-The units of the core, in the order of the data flow from west to east, and
-the control units are listed in the following table.
+The units of the core, in the order of the data flow from west to east, and the
+control units are listed in the following table.
 
 ================================  ======  ======  ===============================================================
 Unit                              Count   Domain  Function
@@ -55,9 +55,9 @@ occupancy mirror                  1       core    256x64, the slots granted to t
 ================================  ======  ======  ===============================================================
 
 The memories are organized as in the following table. They are the kit's
-single-port macros RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_512x16_c2_bm_bist
-and RM_IHPSG13_1P_256x64_c2_bm_bist, each wrapped with its read data registered
-at its pins.
+single-port macros RM_IHPSG13_1P_512x32_c2_bm_bist,
+RM_IHPSG13_1P_512x16_c2_bm_bist and RM_IHPSG13_1P_256x64_c2_bm_bist, each
+wrapped with its read data registered at its pins.
 
 ================  ======  ===================  =========================  ==============================================
 Memory            Macro   Selection            Address                    Entry
@@ -105,28 +105,28 @@ Cycles        Action
 other cycles  engine writes from the write queue
 ============  ==============================================================
 
-The output frame starts 64 link cycles (two slots) after the input frame.
-Input slot s of frame k is written into bank half parity(k), and output frame k
-reads half parity(k - 1), so every route has one frame of latency. The
-schedule leaves 37 core cycles between the last read of a bank half and the
-first write into it, and 17 core cycles between the write of input slot 63 and
-its first read, at the slow corner with the longest synchronizer delay. With
-one slot of offset the read of output slot 0 would meet the write of input
-slot 63 of the same frame, so two slots is the least offset that works.
+The output frame starts 64 link cycles (two slots) after the input frame. Input
+slot s of frame k is written into bank half parity(k), and output frame k reads
+half parity(k - 1), so every route has one frame of latency. The schedule
+leaves 37 core cycles between the last read of a bank half and the first write
+into it, and 17 core cycles between the write of input slot 63 and its first
+read, at the slow corner with the longest synchronizer delay. With one slot of
+offset the read of output slot 0 would meet the write of input slot 63 of the
+same frame, so two slots is the least offset that works.
 
 2.2 Memory access per slot
 --------------------------
 
-A bank has 37.4 core cycles a slot and needs 4 writes and at most 16 reads,
-so one single-port macro serves with 17 cycles to spare. A map needs 4 reads a
+A bank has 37.4 core cycles a slot and needs 4 writes and at most 16 reads, so
+one single-port macro serves with 17 cycles to spare. A map needs 4 reads a
 slot, 8 in a hold frame, and the copy-forward and the engine's writes take the
 remaining cycles. The engine writes at most one entry a cycle and 6 a take,
 into a queue of 8 that is written in order. A write that keeps the hold count
 reads the shadow entry first. The macros' clock-to-output time at the slow
 corner is 5.2 to 6.4 ns of the 8.695 ns period, so each read is registered at
 the macro pins with no logic between, and the macro clock pin is clocked no
-later than that register. The sample words cross the die from the banks to
-the staging registers in two registered stages.
+later than that register. The sample words cross the die from the banks to the
+staging registers in two registered stages.
 
 2.3 Crossing to the link domain
 -------------------------------
@@ -227,15 +227,15 @@ that it always finds a shortest chain, in the following order:
 
 The tags are kept in flops so that steps 2 and 3 cover all 64 slots of a row in
 one cycle, and the route table is read only for the routes of the chain. The
-only reservation is made at the leaf, so nothing has to be undone. A take
-gives up once its cycle number passes 124 less the moves still to be made
-(L + 1 during the expansion, k afterwards), and it is then reported BLOCKED and
+only reservation is made at the leaf, so nothing has to be undone. A take gives
+up once its cycle number passes 124 less the moves still to be made (L + 1
+during the expansion, k afterwards), and it is then reported BLOCKED and
 changes nothing. The last write of a take is therefore at most in cycle 125.
 
 Each mirror row is read at most once per take in the expansion, so a chain is
 found when the rows of its levels, plus about 20 cycles of rebuild, leaf and
-commit, fit in the budget. This covers the 16-candidate and 160-candidate
-cases of the design review and the chains that are the only ones in a small
+commit, fit in the budget. This covers the 16-candidate and 160-candidate cases
+of the design review and the chains that are the only ones in a small
 occupancy. In a large occupancy with many egress devices at each level the
 budget can run out before a chain of three or four moves is reached, and the
 take is then BLOCKED although a chain exists.
@@ -277,11 +277,11 @@ for a field.
 
 The mirror and the route table are written only by the engine, and by the
 clearing sweep and BIST. A mirror write is done between requests and when the
-report FIFO has room for one report, so no search sees two versions of a row.
-A bit that would be cleared is kept when (m, t) is used toward e or changed,
-and one REFUSED report is written if any bit was kept. The hint of the row is
-then set to (written row AND NOT used AND NOT changed) != 0. A read-back reads
-the row between requests into a holding register.
+report FIFO has room for one report, so no search sees two versions of a row. A
+bit that would be cleared is kept when (m, t) is used toward e or changed, and
+one REFUSED report is written if any bit was kept. The hint of the row is then
+set to (written row AND NOT used AND NOT changed) != 0. A read-back reads the
+row between requests into a holding register.
 
 
 4 Page swap
@@ -301,22 +301,22 @@ c. the shadow page was written since the last swap
 d. every bank group used by the new active page has been on for at least 2,112
    link cycles
 
-Then the reader and the engine change page together, and the first output
-frame after the marker goes out on the new page. If (a) holds and (c) does not,
-the marker is consumed with no swap. If (b) or (d) fails, the swap is tried at
-the next read-ahead of slot 0.
+Then the reader and the engine change page together, and the first output frame
+after the marker goes out on the new page. If (a) holds and (c) does not, the
+marker is consumed with no swap. If (b) or (d) fails, the swap is tried at the
+next read-ahead of slot 0.
 
 4.2 Take blackout
 -----------------
 
 The engine starts no take while the core period in progress is for output slot
-60, 61, 62 or 63. Four slots are 149.7 core cycles, more than the 128 cycles
-of the longest take, so (b) always holds at the read-ahead of slot 0. The
-blackout is dropped when no slot tick has come for 63 core cycles, so a
-stopped link does not hold the engine. An add
-waits at the head of the queue until its source group has been on for 2,112
-link cycles, so (d) always holds as well. The swap therefore never slips a
-frame in normal operation, and the two checks remain as guards.
+60, 61, 62 or 63. Four slots are 149.7 core cycles, more than the 128 cycles of
+the longest take, so (b) always holds at the read-ahead of slot 0. The blackout
+is dropped when no slot tick has come for 63 core cycles, so a stopped link
+does not hold the engine. An add waits at the head of the queue until its
+source group has been on for 2,112 link cycles, so (d) always holds as well.
+The swap therefore never slips a frame in normal operation, and the two checks
+remain as guards.
 
 4.3 Hold frames and copy-forward
 --------------------------------
@@ -336,8 +336,8 @@ The engine stops from the marker to the end of the copy-forward, which is at
 most one frame before the swap, four hold frames and a third of a frame for the
 copy-forward, so under six frames (125 us) of each video field of 16.68 ms.
 Thirty-two takes of 128 cycles need 4,096 core cycles (36 us), and the wait for
-a bank group adds 2,112 link cycles (21.5 us) for each group switched on. A full queue is
-therefore placed well within one field.
+a bank group adds 2,112 link cycles (21.5 us) for each group switched on. A
+full queue is therefore placed well within one field.
 
 
 5 Clocks and crossings
@@ -359,10 +359,10 @@ Clock             Source     Registers                          Structure
 ================  =========  =================================  ===============================================================
 
 The three functional clocks are asynchronous. Every crossing uses a wrapped
-two-flop synchronizer for a flag, or data held stable until a synchronized
-flag says that it is valid. Each is bounded by a maximum delay of the shorter
-period that ignores clock latency, with its hold check removed. There are no
-clock groups. The crossings are listed in the following table.
+two-flop synchronizer for a flag, or data held stable until a synchronized flag
+says that it is valid. Each is bounded by a maximum delay of the shorter period
+that ignores clock latency, with its hold check removed. There are no clock
+groups. The crossings are listed in the following table.
 
 ====  ==========  ================================  ================================================================
 From  To          Signals                           Scheme
@@ -391,16 +391,15 @@ pin   link        ``rst_n`` for the marker flops    a reset synchronizer of thei
 
 ``rst_n`` resets the core and link domains through their own reset
 synchronizers and the SPI domain directly. ``spi_sclk`` runs only during a
-transaction, so a synchronizer on it would release during the first command
-and lose its first bits. The SPI registers are therefore reset by ``rst_n``
-alone, which is released while ``spi_cs_n`` is high, and the command state is
-cleared while ``spi_cs_n`` is high. The core and link reset bits of
-RESET_CONTROL live in the SPI domain, so that they survive the resets they
-make. Each is ANDed with ``rst_n`` before its domain's synchronizer. The
-marker flops of ``frame_timer`` are reset by ``rst_n`` alone, through a
-synchronizer of their own, and a link reset only masks marker edges, so that a
-link reset makes no false marker event in the core. In test mode the
-synchronizers are bypassed.
+transaction, so a synchronizer on it would release during the first command and
+lose its first bits. The SPI registers are therefore reset by ``rst_n`` alone,
+which is released while ``spi_cs_n`` is high, and the command state is cleared
+while ``spi_cs_n`` is high. The core and link reset bits of RESET_CONTROL live
+in the SPI domain, so that they survive the resets they make. Each is ANDed
+with ``rst_n`` before its domain's synchronizer. The marker flops of
+``frame_timer`` are reset by ``rst_n`` alone, through a synchronizer of their
+own, and a link reset only masks marker edges, so that a link reset makes no
+false marker event in the core. In test mode the synchronizers are bypassed.
 
 After ``rst_n``, after a core reset and after BIST, ``core_sequencer`` runs the
 clearing sweep. It writes 0 into both pages of every map, the route table and
@@ -454,9 +453,9 @@ only for output links that carry a route in the active page, and a ``link_tx``
 is clocked only while its output link carries a route or sends a hold frame.
 These conditions are kept as one flag per output link and per group for each
 page. An engine write into the shadow page sets them, and the copy-forward and
-the clearing sweep recompute them exactly, so a link or group may stay on
-until the copy-forward after a release but is never off while it is needed. In
-idle no macro is enabled outside BIST.
+the clearing sweep recompute them exactly, so a link or group may stay on until
+the copy-forward after a release but is never off while it is needed. In idle
+no macro is enabled outside BIST.
 
 The power targets are checked with three testbench workloads, full load (16
 links, 1,024 routes, a salvo in progress), quarter load (4 input links, 256
@@ -471,19 +470,18 @@ macros at most 40% of the full-load figure.
 9.1 Die and core size
 ---------------------
 
-A side of the pad ring holds 22 pads of 80 um between two corner cells of
-180 um. The kit places the 70 um bond pads outside the pad cells and needs
-70 um for the seal ring, so each side of the die holds 2 x (70 + 70 + 180) um
-of ring, 1,760 um of pads and at least 1 um of I/O filler beside every pad.
-That is 2,423 um, rounded up to 2,430 um so that pads and fillers stay on whole
-microns. From the die edge inward, each side holds the seal ring, the bond pads,
-the pad cells and a 40 um gap, 360 um in all, which leaves a core of 1,710 um
-square.
+A side of the pad ring holds 22 pads of 80 um between two corner cells of 180
+um. The kit places the 70 um bond pads outside the pad cells and needs 70 um
+for the seal ring, so each side of the die holds 2 x (70 + 70 + 180) um of
+ring, 1,760 um of pads and at least 1 um of I/O filler beside every pad. That
+is 2,423 um, rounded up to 2,430 um so that pads and fillers stay on whole
+microns. From the die edge inward, each side holds the seal ring, the bond
+pads, the pad cells and a 40 um gap, 360 um in all, which leaves a core of
+1,710 um square.
 
 The core must also hold the cells at a starting utilization of 53%, counted as
-the cell area after scan insertion plus the macro area, over the core area
-less the 300 x 300 um keep-out. The macro areas are given in the following
-table.
+the cell area after scan insertion plus the macro area, over the core area less
+the 300 x 300 um keep-out. The macro areas are given in the following table.
 
 ======  ===============  =====  ==========
 Macro   Size (um)        Count  Area (um2)
@@ -500,14 +498,13 @@ insertion, or the planned 32,000 cells at an average of 23 um2 (a scan flop is
 63.5 um2). The floorplan computes both die sizes from the synthesized netlist,
 with every flop counted as its scan twin, and takes the larger, rounded up to
 10 um. A netlist larger than planned therefore grows the die and the core
-together, with 360 um of ring on each side. The README gives the size as
-built.
+together, with 360 um of ring on each side. The README gives the size as built.
 
 9.2 Placement
 -------------
 
-The macros and strips are placed along the data flow, as given in the
-following table.
+The macros and strips are placed along the data flow, as given in the following
+table.
 
 ========================  ===============================================================
 Object                    Place
@@ -530,13 +527,13 @@ engine, queue, reports    center, just south of the mirror
 SPI and registers         north, near the SPI pads
 ========================  ===============================================================
 
-The banks are told from the route tables by tracing forward from the link
-input pads, so bank b is the macro that links 4b to 4b + 3 reach. The pads are
-placed by side as the requirements ask. Input links are on the west, output
-links on the east, clocks, SPI, marker and reset on the north, and test pins on
-the south. Each side holds one to two core VDD and VSS pads, five of each in
-all, and the reserved pads sit next to the keep-out. The order of the pads is
-given in the Kerrville-XPT Integration Notes, section 2.
+The banks are told from the route tables by tracing forward from the link input
+pads, so bank b is the macro that links 4b to 4b + 3 reach. The pads are placed
+by side as the requirements ask. Input links are on the west, output links on
+the east, clocks, SPI, marker and reset on the north, and test pins on the
+south. Each side holds one to two core VDD and VSS pads, five of each in all,
+and the reserved pads sit next to the keep-out. The order of the pads is given
+in the Kerrville-XPT Integration Notes, section 2.
 
 9.3 Power grid and routing
 --------------------------
@@ -554,8 +551,9 @@ TopMetal1, TopMetal2  ring        10 um    4 um spacing  core ring joined to eve
 ====================  ==========  =======  ============  =========================================================
 
 A VDD and a VSS stripe of 2.2 um in each 180 um leave about 97% of TopMetal1
-for signal tracks, which the routing of the crowded center needs. Signals route on Metal1 to Metal5 and on TopMetal1, and clocks
-on Metal2 to Metal5. The GDS gets the kit's seal ring and fill.
+for signal tracks, which the routing of the crowded center needs. Signals route
+on Metal1 to Metal5 and on TopMetal1, and clocks on Metal2 to Metal5. The GDS
+gets the kit's seal ring and fill.
 
 
 10 Budgets
@@ -602,9 +600,9 @@ scan                           10 ns in and out against           40 ns period, 
 Insertion delay is at most 3.5 ns and skew within 0.7 ns for every clock.
 Registers on port paths lie within 0.3 ns of the mean arrival for the link
 clock and within 0.5 ns for the core clock. The link tree is balanced for this
-reason, and its hold at the pads is fixed with delay cells as above. Gates
-near a clock root lengthen the insertion delay, so only the test clock mux sits
-at the root and every clock gate sits beside its registers.
+reason, and its hold at the pads is fixed with delay cells as above. Gates near
+a clock root lengthen the insertion delay, so only the test clock mux sits at
+the root and every clock gate sits beside its registers.
 
 10.3 IR drop
 ------------
