@@ -4,6 +4,8 @@
 
 include tools/simulation.mk
 
+# The checks read the flow's outputs as they stand and never rebuild them, so
+# a missing netlist or database fails its check.
 CHECKS        := build/checks
 PYTHON        ?= python3
 CHECK_NETLIST ?= build/flow/kerrville_xpt.place.v
@@ -17,14 +19,15 @@ CELL_LIBERTY  := $(LIBERTY_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib
         check-idle-srams check-idle-srams-netlist check-idle-srams-fails \
         check-four-state-reset check-four-state-reset-netlist check-four-state-reset-fails \
         check-scan-flush check-scan-flush-fails \
-        check-utilization check-utilization-fails
+        check-utilization check-utilization-fails \
+        check-clock-tree check-clock-tree-ideal check-clock-tree-fails
 
 checks: check-gating-share check-idle-srams check-idle-srams-netlist \
         check-four-state-reset check-four-state-reset-netlist check-scan-flush \
         check-utilization
 
 checks-fail: check-gating-share-fails check-idle-srams-fails check-four-state-reset-fails \
-             check-scan-flush-fails check-utilization-fails
+             check-scan-flush-fails check-utilization-fails check-clock-tree-fails
 
 # ------------------------------------------------------------------------------
 # Shared recipes
@@ -54,7 +57,7 @@ simulation_check = $(PYTHON) scripts/$(1).py prepare --out $(2) $(4) && \
 GATING_NETLIST ?= build/flow/kerrville_xpt.synth.v
 GATING_OPTIONS := --liberty $(CELL_LIBERTY) --liberty $(PAD_LIBERTY)
 
-check-gating-share: $(GATING_NETLIST)
+check-gating-share:
 	$(PYTHON) scripts/gating_share.py $(GATING_NETLIST) $(GATING_OPTIONS)
 
 check-gating-share-fails:
@@ -67,7 +70,7 @@ check-gating-share-fails:
 check-idle-srams:
 	@$(call simulation_check,idle_srams,$(CHECKS)/idle_srams/rtl,kerrville_xpt_tb,,+test=idle)
 
-check-idle-srams-netlist: $(CHECK_NETLIST)
+check-idle-srams-netlist:
 	@$(call simulation_check,idle_srams,$(CHECKS)/idle_srams/netlist,kerrville_xpt_tb,--netlist $(CHECK_NETLIST),+test=idle)
 
 check-idle-srams-fails:
@@ -80,7 +83,7 @@ check-idle-srams-fails:
 check-four-state-reset:
 	@$(call simulation_check,four_state_reset,$(CHECKS)/four_state_reset/rtl,four_state_harness,,)
 
-check-four-state-reset-netlist: $(CHECK_NETLIST)
+check-four-state-reset-netlist:
 	@$(call simulation_check,four_state_reset,$(CHECKS)/four_state_reset/netlist,four_state_harness,--netlist $(CHECK_NETLIST),)
 
 check-four-state-reset-fails:
@@ -92,7 +95,7 @@ check-four-state-reset-fails:
 
 SCAN_NETLIST ?= $(CHECK_NETLIST)
 
-check-scan-flush: $(SCAN_NETLIST)
+check-scan-flush:
 	@$(call simulation_check,scan_flush,$(CHECKS)/scan_flush/netlist,scan_flush_harness,--netlist $(SCAN_NETLIST) $(GATING_OPTIONS),)
 
 check-scan-flush-fails:
@@ -104,8 +107,31 @@ check-scan-flush-fails:
 
 UTILIZATION_DB ?= build/flow/floorplan.odb
 
-check-utilization: $(UTILIZATION_DB)
+check-utilization:
 	@CHECK_DB=$(UTILIZATION_DB) $(check_layout) scripts/utilization.tcl
 
 check-utilization-fails:
 	$(call expect_failure,CHECK_DB=tests/cases/utilization_overfull.def $(check_layout) scripts/utilization.tcl,utilization)
+
+# ------------------------------------------------------------------------------
+# Clock insertion delay and skew
+# ------------------------------------------------------------------------------
+
+CLOCK_DB   ?= build/flow/cts.odb
+CLOCK_SPEF ?=
+
+check-clock-tree:
+	@CHECK_LAYOUT="$(check_layout)" CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) \
+	  CLOCK_OUT=$(CHECKS)/clock_tree/tree bash scripts/clock_tree.sh
+
+# The placed layout has no tree: with ideal clocks the script runs through
+# and must fail.
+PLACED_DB ?= build/flow/place.odb
+
+check-clock-tree-ideal:
+	@CHECK_LAYOUT="$(check_layout)" CLOCK_DB=$(PLACED_DB) CLOCK_IDEAL=1 \
+	  CLOCK_OUT=$(CHECKS)/clock_tree/ideal bash scripts/clock_tree.sh
+
+check-clock-tree-fails:
+	$(call expect_failure,CHECK_LAYOUT="$(check_layout)" CLOCK_DB=$(PLACED_DB) \
+	  CLOCK_OUT=$(CHECKS)/clock_tree/placed bash scripts/clock_tree.sh,clock_tree)
