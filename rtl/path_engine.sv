@@ -231,10 +231,14 @@ module path_engine #(
   logic              promising_any;
   logic [3:0]        promising_egress;
   logic              want_any;
-  logic [7:0]        want_row;
+  logic              pick_valid;
+  logic [7:0]        pick_row;
+  logic              expand_steady_next;
   logic              expand_arrival;
   logic              add_needs;
-  logic [1:0]        frontier_level;
+  logic [1:0]        frontier_level_q;
+  logic              expand_steady_q;
+  logic [1:0]        frontier_level_next;
   logic [3:0]        query_middle;
   logic [15:0]       query_egresses;
   logic [3:0]        query_first_middle;
@@ -417,15 +421,18 @@ module path_engine #(
     .rst_n              (rst_n),
     .test_enable        (test_enable),
     .clear              (take_pop),
-    .level              (frontier_level),
+    .level              (frontier_level_q),
+    .expanding          (state_q == STATE_EXPAND),
     .root_egress        (take_egress),
     .movable_middles    (movable_middles),
     .stage1_valid       (stage1_valid_q),
     .stage1_row         (stage1_row_q),
     .stage2_valid       (stage2_valid_q),
     .stage2_row         (stage2_row_q),
+    .pick_enable        (expand_steady_q & expand_steady_next),
     .want_any           (want_any),
-    .want_row           (want_row),
+    .pick_valid         (pick_valid),
+    .pick_row           (pick_row),
     .arrival            (expand_arrival),
     .add_needs          (add_needs),
     .arrival_egresses   (movable_egresses),
@@ -470,7 +477,7 @@ module path_engine #(
   end
 
   assign issue_mask = todo_q & ~in_flight;
-  assign exhausted  = ((state_q == STATE_EXPAND) ? ~want_any : (todo_q == 16'd0))
+  assign exhausted  = ((state_q == STATE_EXPAND) ? expand_steady_q & ~want_any & ~pick_valid : (todo_q == 16'd0))
                     & ~stage1_valid_q & ~stage2_valid_q;
 
   engine_first_one #(
@@ -485,7 +492,7 @@ module path_engine #(
 
   always_comb begin
     if (state_q == STATE_EXPAND) begin
-      issue_row = want_row;
+      issue_row = pick_row;
     end else if (scan_over_egress) begin
       issue_row = {scan_middle, issue_index};
     end else begin
@@ -578,7 +585,13 @@ module path_engine #(
   );
 
   // Expansion works on its own level, reconstruction on the parent's level.
-  assign frontier_level = (state_q == STATE_EXPAND) ? expand_level_q : parent_index;
+  // The level is registered a cycle ahead to keep the select off the path
+  // through the 256 row requests into the mirror address.
+  assign frontier_level_next = (state_next == STATE_EXPAND) ? expand_level_next : 2'(step_next - 3'd1);
+
+  // Expansion goes on at the same level in the next cycle
+  assign expand_steady_next = (state_q == STATE_EXPAND) & (state_next == STATE_EXPAND)
+                            & (expand_level_next == expand_level_q);
   assign query_middle = (state_q == STATE_RECONSTRUCT_START) ? middle_q[parent_index] : arrival_middle;
 
   // Local row preselect
@@ -806,7 +819,7 @@ module path_engine #(
 
       // Level-by-level expansion
       STATE_EXPAND: begin
-        issue         = want_any & ~late;
+        issue         = pick_valid & ~late;
         mirror_enable = issue;
 
         if (late) begin
@@ -833,7 +846,7 @@ module path_engine #(
             state_next = STATE_BLOCKED;
           end
         end else if (issue) begin
-          focus_next = decode16(want_row[7:4]);
+          focus_next = decode16(pick_row[7:4]);
         end
       end
 
@@ -1139,16 +1152,20 @@ module path_engine #(
 
   always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
-      expand_level_q <= '0;
-      step_q         <= '0;
+      expand_level_q   <= '0;
+      frontier_level_q <= '0;
+      expand_steady_q  <= 1'b0;
+      step_q           <= '0;
       chain_length_q <= '0;
       todo_q         <= '0;
       middle_q       <= '0;
       slot_q         <= '0;
       egress_q       <= '0;
     end else begin
-      expand_level_q <= expand_level_next;
-      step_q         <= step_next;
+      expand_level_q   <= expand_level_next;
+      frontier_level_q <= frontier_level_next;
+      expand_steady_q  <= expand_steady_next;
+      step_q           <= step_next;
       chain_length_q <= chain_length_next;
       todo_q         <= todo_next;
       middle_q       <= middle_next;

@@ -9,6 +9,8 @@ module repack_frontier (
   input  logic        clear,
   // expansion
   input  logic [1:0]  level,
+  input  logic        expanding,
+  input  logic        pick_enable,
   input  logic [3:0]  root_egress,
   input  logic [15:0] movable_middles,
   input  logic        stage1_valid,
@@ -16,7 +18,8 @@ module repack_frontier (
   input  logic        stage2_valid,
   input  logic [7:0]  stage2_row,
   output logic        want_any,
-  output logic [7:0]  want_row,
+  output logic        pick_valid,
+  output logic [7:0]  pick_row,
   // arrival of an expanded row
   input  logic        arrival,
   input  logic        add_needs,
@@ -123,19 +126,25 @@ module repack_frontier (
   logic [15:0]       frontier_any;
   logic [15:0]       frontier_many;
 
+  // Pairwise tree: a pair has one if either half has one, and two or more
+  // if either half has two or both halves have one.
   always_comb begin
     for (int g = 0; g < 16; g++) begin
-      logic seen;
+      logic [15:0] any_level;
+      logic [15:0] many_level;
       for (int x = 0; x < 16; x++) begin
         frontier[g][x] = (need_level[g][x] == level);
+        any_level[x]   = frontier[g][x];
+        many_level[x]  = 1'b0;
       end
-      seen             = 1'b0;
-      frontier_many[g] = 1'b0;
-      for (int x = 0; x < 16; x++) begin
-        frontier_many[g] = frontier_many[g] | (seen & frontier[g][x]);
-        seen             = seen | frontier[g][x];
+      for (int width = 8; width >= 1; width = width / 2) begin
+        for (int i = 0; i < width; i++) begin
+          many_level[i] = many_level[2*i] | many_level[2*i+1] | (any_level[2*i] & any_level[2*i+1]);
+          any_level[i]  = any_level[2*i] | any_level[2*i+1];
+        end
       end
-      frontier_any[g] = seen;
+      frontier_any[g]  = any_level[0];
+      frontier_many[g] = many_level[0];
     end
   end
 
@@ -155,16 +164,48 @@ module repack_frontier (
   assign stage2_middle = (16'd1 << stage2_row[7:4]) & {16{stage2_valid}};
   assign stage2_egress = 16'd1 << stage2_row[3:0];
 
+  // Rows that some need of the level may use, registered: a level's needs do
+  // not change while it is expanded, so the engine lets one cycle pass after
+  // entering a level and then issues from this register.
+  logic [255:0] elsewhere_q;
+  logic         elsewhere_clk;
+
+  clock_gate u_elsewhere_gate (
+    .clk         (clk),
+    .enable      (expanding),
+    .test_enable (test_enable),
+    .gated_clk   (elsewhere_clk)
+  );
+
+  always_ff @(posedge elsewhere_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      elsewhere_q <= '0;
+    end else begin
+      for (int g = 0; g < 16; g++) begin
+        for (int m = 0; m < 16; m++) begin
+          if (level == 2'd0) begin
+            elsewhere_q[g*16 + m] <= (root_egress == 4'(g));
+          end else begin
+            elsewhere_q[g*16 + m] <= frontier_many[g] | (frontier_any[g] & ~frontier[g][m]);
+          end
+        end
+      end
+    end
+  end
+
+  // The row picked here is read in the next cycle, straight from the
+  // register; the row being read now and the two in flight are left out.
+  logic [15:0] pick_middle;
+  logic [15:0] pick_egress;
+
+  assign pick_middle = (16'd1 << pick_row[7:4]) & {16{pick_valid}};
+  assign pick_egress = 16'd1 << pick_row[3:0];
+
   always_comb begin
     for (int g = 0; g < 16; g++) begin
       for (int m = 0; m < 16; m++) begin
-        logic elsewhere;
-        if (level == 2'd0) begin
-          elsewhere = (root_egress == 4'(g));
-        end else begin
-          elsewhere = frontier_many[g] | (frontier_any[g] & ~frontier[g][m]);
-        end
-        want[g*16 + m] = elsewhere & movable_middles[m] & ~expanded[m][g]
+        want[g*16 + m] = elsewhere_q[g*16 + m] & movable_middles[m] & ~expanded[m][g]
+                       & ~(pick_middle[m] & pick_egress[g])
                        & ~(stage1_middle[m] & stage1_egress[g])
                        & ~(stage2_middle[m] & stage2_egress[g]);
       end
@@ -183,7 +224,15 @@ module repack_frontier (
     .any     (want_any)
   );
 
-  assign want_row = {want_index[3:0], want_index[7:4]};
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick_valid <= 1'b0;
+      pick_row   <= '0;
+    end else begin
+      pick_valid <= pick_enable & want_any;
+      pick_row   <= {want_index[3:0], want_index[7:4]};
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Chain queries on the current level
