@@ -225,12 +225,15 @@ that it always finds a shortest chain, in the following order:
    stale, the expansion goes on at the level where it stopped, and the row that
    gave the find is read again.
 
-The tags are kept in flops so that steps 2 and 3 cover all 64 slots of a row in
-one cycle, and the route table is read only for the routes of the chain. The
-only reservation is made at the leaf, so nothing has to be undone. A take gives
-up once its cycle number passes 124 less the moves still to be made (L + 1
-during the expansion, k afterwards), and it is then reported BLOCKED and
-changes nothing. The last write of a take is therefore at most in cycle 125.
+A level issues its first row two cycles after it begins, because the rows that
+its needs may use and the first row to read are registered, and then one row a
+cycle. It ends in the cycle after its last arrival. The tags are kept in flops
+so that steps 2 and 3 cover all 64 slots of a row in one cycle, and the route
+table is read only for the routes of the chain. The only reservation is made at
+the leaf, so nothing has to be undone. A take gives up once its cycle number
+passes 124 less the moves still to be made (L + 1 during the expansion, k
+afterwards), and it is then reported BLOCKED and changes nothing. The last
+write of a take is therefore at most in cycle 125.
 
 Each mirror row is read at most once per take in the expansion, so a chain is
 found when the rows of its levels, plus about 20 cycles of rebuild, leaf and
