@@ -49,7 +49,8 @@ R7   A core reset clears the local occupancy   high      A clearing sweep after 
      with live routes breaks the macros'                 disables each macro for a cycle       take and a read),
      enable rule.                                        around its BIST enable.               ``full_load`` (BIST with 1,024
                                                                                                routes live) and ``bist``,
-                                                                                               four-state reset simulation
+                                                                                               ``make
+                                                                                               check-four-state-reset``
 R8   A two-flop reset synchronizer on          medium    SPI registers reset directly by       testbench runs ``resets`` and
      ``spi_sclk`` releases during the first              ``rst_n``, released while             ``power_up`` (first command
      command, whose first bits are lost and              ``spi_cs_n`` is high, command state   after ``rst_n`` from a random
@@ -58,9 +59,9 @@ R9   A route from an idle link in an active    medium    A bank and its four rec
      bank, or from a bank switched on just               as one group, and the swap waits      from an idle group
      one frame before the swap, sends a frame            until every used group has been on
      that was never received.                            for 2,112 link cycles.
-R10  22 pads of 80 um and two 180 um corners   high      Die of at least 2,430 um, from the    floorplan check (``make
-     need 2,120 um, and with bond pads and               pad row with bond pads and seal       check-floorplan``), DRC with
-     seal ring a die of 2,150 um holds only              ring, or larger where the cells need  seal ring
+R10  22 pads of 80 um and two 180 um corners   high      Die of at least 2,430 um, from the    ``make check-floorplan``,
+     need 2,120 um, and with bond pads and               pad row with bond pads and seal       ``make check-utilization``,
+     seal ring a die of 2,150 um holds only              ring, or larger where the cells need  DRC with seal ring
      18 pads a side.                                     it, with a core 720 um smaller.
 R11  Timed from the pin, ``irq`` leaves 4.43   high      The budget counts from the mean       sign-off timing of ``irq`` in
      ns for the clock tree, clock to output              arrival of ``core_clk`` at the        ``func`` and ``bist``
