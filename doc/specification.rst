@@ -432,7 +432,9 @@ floorplan, and stitches the chains after global placement, with the flops
 sorted by clock root and then in 60 um bands from south to north. A lockup
 latch sits at each change of clock root, and no chain ends on the first stage
 of a synchronizer. The output pads take the chain ends while ``test_mode`` and
-``scan_en`` are both 1, and every clock gate is enabled by ``scan_en``.
+``scan_en`` are both 1, and every clock gate is enabled by ``scan_en``. The
+check ``check-scan-flush`` shifts a pattern through all 16 chains of the
+stitched netlist.
 
 Memory BIST stops the engine and the reader and holds the link outputs low.
 Every macro is disabled for a cycle before and after its BIST enable changes,
@@ -464,7 +466,9 @@ The power targets are checked with three testbench workloads, full load (16
 links, 1,024 routes, a salvo in progress), quarter load (4 input links, 256
 routes) and idle (links clocked, no routes). Idle standard-cell power must be
 at most 15% of the full-load figure, and quarter-load core power with the
-macros at most 40% of the full-load figure.
+macros at most 40% of the full-load figure. The project's checks
+``check-gating-share``, ``check-idle-srams`` and ``check-power-ratios`` hold
+the design to these targets.
 
 
 9 Floorplan
@@ -605,7 +609,9 @@ Registers on port paths lie within 0.3 ns of the mean arrival for the link
 clock and within 0.5 ns for the core clock. The link tree is balanced for this
 reason, and its hold at the pads is fixed with delay cells as above. Gates near
 a clock root lengthen the insertion delay, so only the test clock mux sits at
-the root and every clock gate sits beside its registers.
+the root and every clock gate sits beside its registers. The check
+``check-clock-tree`` measures insertion and skew of every clock at the register
+and macro clock pins, at both corners in ``func`` and ``shift``.
 
 10.3 IR drop
 ------------
