@@ -111,8 +111,8 @@ module path_engine #(
     return 64'(1) << value;
   endfunction
 
-  // Chain positions run from 0 to 4; a 3-bit index past 4 reads entry 4.
-  function automatic logic [3:0] middle_of(input logic [4:0][3:0] values, input logic [2:0] index);
+  // Chain positions run from 0 to 4; a 3-bit position past 4 reads entry 4.
+  function automatic logic [3:0] nibble_at(input logic [4:0][3:0] values, input logic [2:0] index);
     case (index)
       3'd0:    return values[0];
       3'd1:    return values[1];
@@ -122,7 +122,7 @@ module path_engine #(
     endcase
   endfunction
 
-  function automatic logic [5:0] slot_of(input logic [4:0][5:0] values, input logic [2:0] index);
+  function automatic logic [5:0] slot_at(input logic [4:0][5:0] values, input logic [2:0] index);
     case (index)
       3'd0:    return values[0];
       3'd1:    return values[1];
@@ -446,15 +446,26 @@ module path_engine #(
   // Row scans
   // ---------------------------------------------------------------------------
 
+  // Repack search
+  // A need is a route with egress g on middle x that has to leave its slot;
+  // the new route is the need of level 0. The expansion of level L reads the
+  // rows {m, g} of its needs one a cycle, egress first and then middle, with
+  // m != x, m holding movable routes, and each row at most once per take.
+  // Every movable route of a row becomes a need of level L+1, and one whose
+  // egress is hinted free on another middle ends the chain with L+1 moves.
+  // The chain is then rebuilt backwards one level a step (reconstruct), the
+  // free slot is read last (leaf), and the commit writes one slot a cycle from
+  // the free end.
+
   assign take_egress       = take_destination_q[13:10];
   assign take_is_add       = (take_kind_q == KIND_ADD) | (take_kind_q == KIND_REPLACE);
   assign level_egress[0]   = take_egress;
   assign level_egress[4:1] = egress_q;
   assign step_index        = 2'(step_q);
-  assign step_middle       = middle_of(middle_q, step_q);
-  assign step_slot         = slot_of(slot_q, step_q);
-  assign step_egress       = middle_of(level_egress, step_q);
-  assign end_egress        = middle_of(level_egress, chain_length_q);
+  assign step_middle       = nibble_at(middle_q, step_q);
+  assign step_slot         = slot_at(slot_q, step_q);
+  assign step_egress       = nibble_at(level_egress, step_q);
+  assign end_egress        = nibble_at(level_egress, chain_length_q);
   assign parent_index      = 2'(step_q - 3'd1);
 
   assign minimum_moves = (state_q == STATE_EXPAND) ? {1'b0, expand_level_q} + 3'd1 : chain_length_q;
@@ -890,7 +901,7 @@ module path_engine #(
         table_address                = {middle_q[0][2:0], slot_q[0]};
         entry_read_issue             = ~late;
         entry_read_index             = 2'd0;
-        todo_next                    = hint_column & ~decode16(middle_of(middle_q, chain_length_q - 3'd1));
+        todo_next                    = hint_column & ~decode16(nibble_at(middle_q, chain_length_q - 3'd1));
         state_next                   = late ? STATE_BLOCKED : STATE_LEAF;
       end
 
