@@ -11,3 +11,7 @@ check_simulation = poppy sim -f $(1) --top $(2) -nospecify --timescale 1ns/1ps \
 
 # A database script of the checks, with the threads pinned
 check_layout = laypnr -threads $(CHECK_THREADS) -no_splash -exit
+
+# Switching activity of the nets under scope $(2), written to $(1) from time
+# $(3) in picoseconds to the end of the run
+check_activity = --activity $(1) --activity-scope $(2) --activity-from $(3)
