@@ -14,20 +14,26 @@ LIBERTY_DIR   := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 PAD_LIBERTY   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 CELL_LIBERTY  := $(LIBERTY_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib
 
-.PHONY: checks checks-fail \
+.PHONY: checks checks-early checks-fail \
         check-gating-share check-gating-share-fails \
         check-idle-srams check-idle-srams-netlist check-idle-srams-fails \
         check-four-state-reset check-four-state-reset-netlist check-four-state-reset-fails \
         check-scan-flush check-scan-flush-fails \
         check-utilization check-utilization-fails \
-        check-clock-tree check-clock-tree-ideal check-clock-tree-fails
+        check-clock-tree check-clock-tree-ideal check-clock-tree-fails \
+        check-power-ratios check-power-ratios-fails
 
-checks: check-gating-share check-idle-srams check-idle-srams-netlist \
-        check-four-state-reset check-four-state-reset-netlist check-scan-flush \
-        check-utilization
+# Through placement, for CI
+checks-early: check-gating-share check-idle-srams check-idle-srams-netlist \
+              check-four-state-reset check-four-state-reset-netlist check-scan-flush \
+              check-utilization
+
+# Every check, on the routed chip
+checks: checks-early check-clock-tree check-power-ratios
 
 checks-fail: check-gating-share-fails check-idle-srams-fails check-four-state-reset-fails \
-             check-scan-flush-fails check-utilization-fails check-clock-tree-fails
+             check-scan-flush-fails check-utilization-fails check-clock-tree-fails \
+             check-power-ratios-fails
 
 # ------------------------------------------------------------------------------
 # Shared recipes
@@ -135,3 +141,49 @@ check-clock-tree-ideal:
 check-clock-tree-fails:
 	$(call expect_failure,CHECK_LAYOUT="$(check_layout)" CLOCK_DB=$(PLACED_DB) \
 	  CLOCK_OUT=$(CHECKS)/clock_tree/placed bash scripts/clock_tree.sh,clock_tree)
+
+# ------------------------------------------------------------------------------
+# Power of the three workloads
+# ------------------------------------------------------------------------------
+
+# Each workload runs on the RTL for its power window, then on the netlist with
+# activity recorded over that window, which the layout's power analysis reads.
+# Without POWER_SPEF the parasitics are estimated from placement and the
+# ratios are marked as estimates.
+POWER_NETLIST    ?= $(CHECK_NETLIST)
+POWER_DB         ?= $(PLACED_DB)
+POWER_SPEF       ?=
+POWER_PROPAGATED ?= 0
+POWER_OUT        := $(CHECKS)/power_ratios
+POWER_LIBERTY    := $(foreach library,$(LIBERTY_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
+                      $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+                      $(foreach macro,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist \
+                        RM_IHPSG13_1P_256x64_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib),--liberty $(library))
+
+check-power-ratios:
+	@mkdir -p $(POWER_OUT)
+	@$(PYTHON) scripts/power_ratios.py prepare --out $(POWER_OUT) --netlist $(POWER_NETLIST)
+	@for workload in full_load quarter_load idle; do \
+	  echo "$$workload: RTL run"; \
+	  $(call check_simulation,$(POWER_OUT)/rtl.f,kerrville_xpt_tb) +test=$$workload \
+	    > $(POWER_OUT)/$$workload.rtl.log 2>&1; \
+	  start=$$($(PYTHON) scripts/power_ratios.py window --log $(POWER_OUT)/$$workload.rtl.log) \
+	    || { echo "$$start"; exit 2; }; \
+	  echo "$$workload: netlist run, activity from $$start ps"; \
+	  $(call check_simulation,$(POWER_OUT)/netlist.f,kerrville_xpt_tb) \
+	    $(call check_activity,$(POWER_OUT)/$$workload.nets.saif,kerrville_xpt_tb.dut,$$start) \
+	    +test=$$workload > $(POWER_OUT)/$$workload.netlist.log 2>&1 \
+	    || { echo "FAIL  power_ratios: the $$workload netlist run failed"; exit 2; }; \
+	  $(PYTHON) scripts/power_ratios.py pins --netlist $(POWER_NETLIST) $(POWER_LIBERTY) \
+	    --saif $(POWER_OUT)/$$workload.nets.saif --log $(POWER_OUT)/$$workload.netlist.log \
+	    --start $$start --out $(POWER_OUT)/$$workload.saif || exit 2; \
+	  POWER_DB=$(POWER_DB) POWER_SAIF=$(POWER_OUT)/$$workload.saif POWER_SPEF=$(POWER_SPEF) \
+	    POWER_PROPAGATED=$(POWER_PROPAGATED) POWER_REPORT=$(POWER_OUT)/$$workload.power.json \
+	    $(check_layout) scripts/power_ratios.tcl > $(POWER_OUT)/$$workload.power.log 2>&1 \
+	    || { tail -3 $(POWER_OUT)/$$workload.power.log; exit 2; }; \
+	done
+	@$(PYTHON) scripts/power_ratios.py evaluate --folder $(POWER_OUT) $(if $(POWER_SPEF),,--estimate)
+
+# Power reports in which idle draws 40% of full load must fail the ratios.
+check-power-ratios-fails:
+	$(call expect_failure,$(PYTHON) scripts/power_ratios.py evaluate --folder tests/cases/power_ratios_idle_high,power_ratios)
