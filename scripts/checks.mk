@@ -179,6 +179,7 @@ check-power-ratios:
 	    --start $$start --out $(POWER_OUT)/$$workload.saif || exit 2; \
 	  POWER_DB=$(POWER_DB) POWER_SAIF=$(POWER_OUT)/$$workload.saif POWER_SPEF=$(POWER_SPEF) \
 	    POWER_PROPAGATED=$(POWER_PROPAGATED) POWER_REPORT=$(POWER_OUT)/$$workload.power.json \
+	    POWER_INSTANCES=$(POWER_OUT)/$$workload.instances.json \
 	    $(check_layout) scripts/power_ratios.tcl > $(POWER_OUT)/$$workload.power.log 2>&1 \
 	    || { tail -3 $(POWER_OUT)/$$workload.power.log; exit 2; }; \
 	done

@@ -118,6 +118,26 @@ def pins(arguments):
 # Ratios
 # ------------------------------------------------------------------------------
 
+def unit_power(folder):
+    # Power by top-level unit, where the instance reports exist; pads left out
+    units = {}
+    for workload in WORKLOADS:
+        path = os.path.join(folder, f"{workload}.instances.json")
+        if not os.path.isfile(path):
+            return {}
+        for entry in json.load(open(path)):
+            name = entry["name"]
+            if re.match(r"pad_[nesw]_\d+$", name) or re.match(r"bond", name):
+                continue
+            # Synthesis names only registers by their RTL path; other cells
+            # carry a bare number and are pooled.
+            unit = nl.unit_of(name) if "." in name else "(cells named by synthesis)"
+            unit = re.sub(r"_\d\d$", "_NN", unit)
+            units.setdefault(unit, {}).setdefault(workload, 0.0)
+            units[unit][workload] += float(entry["total"])
+    return units
+
+
 def evaluate(arguments):
     power = {}
     for workload in WORKLOADS:
@@ -142,6 +162,14 @@ def evaluate(arguments):
         print(f"{workload:<14} {1e3 * figures['standard']:>11.3f} {1e3 * figures['macro']:>11.3f}"
               f" {1e3 * figures['core']:>10.3f} {1e3 * figures['pad']:>10.3f}")
     print()
+
+    units = unit_power(arguments.folder)
+    if units:
+        print(f"{'unit (cells and SRAMs, mW)':<34}" + "".join(f" {workload:>13}" for workload in WORKLOADS))
+        for unit in sorted(units, key=lambda name: -units[name].get("full_load", 0.0)):
+            print(f"{unit:<34}" + "".join(f" {1e3 * units[unit].get(workload, 0.0):>13.3f}"
+                                          for workload in WORKLOADS))
+        print()
 
     full = power["full_load"]
     if full["standard"] <= 0.0 or full["core"] <= 0.0:

@@ -74,5 +74,8 @@ if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
 # The activity file names each cell's output pins under the bench's dut.
 read_saif -scope kerrville_xpt_tb/dut $::env(POWER_SAIF)
 report_power -format json -digits 4 > $::env(POWER_REPORT)
+if {[info exists ::env(POWER_INSTANCES)] && $::env(POWER_INSTANCES) ne ""} {
+  report_power -instances [get_cells *] -format json -digits 4 > $::env(POWER_INSTANCES)
+}
 report_power -digits 3
 exit 0
