@@ -60,7 +60,7 @@ def read_liberty(path, cells):
             if group == "cell" and len(stack) == 2:
                 cell = Cell(argument)
                 cells[argument] = cell
-            elif group == "pin" and cell is not None and len(stack) == 3:
+            elif group in ("pin", "bus") and cell is not None and len(stack) == 3:
                 pin = argument
             elif group == "ff" and cell is not None:
                 cell.flop_clock = "?"
@@ -71,7 +71,7 @@ def read_liberty(path, cells):
             group = stack.pop() if stack else ""
             if group == "cell" and len(stack) == 1:
                 cell = None
-            elif group == "pin" and len(stack) == 2:
+            elif group in ("pin", "bus") and len(stack) == 2:
                 pin = None
             pending = []
         elif token == ";":
@@ -217,7 +217,19 @@ def parse_statement(tokens, netlist):
                     if depth == 0:
                         break
                 end += 1
-            pins[pin] = net_name(tokens[start + 1:end])
+            expression = tokens[start + 1:end]
+            if expression and expression[0] == "{":
+                # Concatenation on a bus pin, most significant bit first
+                parts = [[]]
+                for token in expression[1:-1]:
+                    if token == ",":
+                        parts.append([])
+                    else:
+                        parts[-1].append(token)
+                for index, part in enumerate(parts):
+                    pins[f"{pin}[{len(parts) - 1 - index}]"] = net_name(part)
+            else:
+                pins[pin] = net_name(expression)
             position = end + 1
         else:
             position += 1
@@ -239,9 +251,8 @@ class Drivers:
             cell = cells.get(instance.master)
             if cell is None:
                 continue
-            for pin in cell.outputs:
-                net = instance.pins.get(pin)
-                if net:
+            for pin, net in instance.pins.items():
+                if net and pin.split("[")[0] in cell.outputs:
                     self.driver[net] = (instance, pin)
 
     def resolve(self, net):

@@ -67,6 +67,8 @@ def pins(arguments):
 
     start = re.search(r"POWER_WINDOW from (\S+)", log)
     end = re.search(r"POWER_WINDOW to (\S+)", log)
+    if re.search(r"^ERROR", log, re.M):
+        return say_fail(f"the bench reported errors in the netlist run ({arguments.log})")
     if not start or not end:
         return say_fail(f"the netlist run in {arguments.log} did not reach the end of its power window")
     if abs(float(start.group(1)) * 1000.0 - arguments.start) > 1000.0:
