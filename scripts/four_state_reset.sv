@@ -19,8 +19,7 @@ module four_state_harness;
   localparam int  WINDOW_EDGES = 2 * FRAME + 256;
   localparam int  REPORT_LIMIT = 10;
 
-  localparam logic [6:0]  ID_ADDRESS  = 7'h00;
-  localparam logic [31:0] ID_VALUE    = 32'h4B58_5054;
+  localparam logic [6:0] ID_ADDRESS = 7'h00;
 
   // ---------------------------------------------------------------------------
   // Pins
@@ -204,6 +203,7 @@ module four_state_harness;
       $finish;
     end
 
+    // Two frames of outputs, with SPI-domain and core registers read
     checking = 1'b1;
     window_end = link_edge + WINDOW_EDGES;
     spi_read(ID_ADDRESS, status, id);
