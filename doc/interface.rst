@@ -532,8 +532,8 @@ mirror write that clears a written slot           The bit stays 1 and a REFUSED 
 mirror write while one is pending                 The MIRROR_DATA_LO write is dropped, and the pending write is
                                                   unchanged.
 MIRROR_ROW or MIRROR_DATA_HI write while pending  The pending write keeps the row and data it was queued with. A
-                                                  read-back started then may see the row before or after that
-                                                  write.
+                                                  read-back started then sees the row after that write, which the
+                                                  engine serves first.
 TAKE write to a full queue                        Dropped, CORE_STATUS[18] set, no sequence number used.
 TAKE write while the engine is stopped            Queued and served after the stop.
 marker event during a take                        The take ends normally and the swap follows at the next frame
