@@ -21,6 +21,7 @@
     "rtl/occupancy_array.sv",
     "rtl/page_control.sv",
     "rtl/path_engine.sv",
+    "rtl/repack_frontier.sv",
     "rtl/report_fifo.sv",
     "rtl/reset_sync.sv",
     "rtl/scan_output_select.sv",
@@ -57,7 +58,9 @@
       "+test=candidates",
       "+test=resets",
       "+test=bist",
-      "+test=control"
+      "+test=control",
+      "+test=power_up +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=power_up +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/specification.rst",
