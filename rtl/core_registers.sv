@@ -115,6 +115,7 @@ module core_registers (
 
   clock_gate u_response_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (new_request),
     .test_enable (test_enable),
     .gated_clk   (response_clk)
@@ -181,6 +182,7 @@ module core_registers (
 
   clock_gate u_placement_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (placement_load),
     .test_enable (test_enable),
     .gated_clk   (placement_clk)
@@ -211,6 +213,7 @@ module core_registers (
 
   clock_gate u_maximum_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (maximum_load),
     .test_enable (test_enable),
     .gated_clk   (maximum_clk)
@@ -241,6 +244,7 @@ module core_registers (
 
   clock_gate u_row_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (row_load || mirror_read_start),
     .test_enable (test_enable),
     .gated_clk   (row_clk)
@@ -262,6 +266,7 @@ module core_registers (
 
   clock_gate u_staging_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (staging_load),
     .test_enable (test_enable),
     .gated_clk   (staging_clk)
@@ -277,6 +282,7 @@ module core_registers (
 
   clock_gate u_mirror_write_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (mirror_write_start),
     .test_enable (test_enable),
     .gated_clk   (mirror_write_clk)

@@ -64,6 +64,7 @@ module datapath_map_writer (
 
     clock_gate entry_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (push && write_pointer == 3'(index)),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)

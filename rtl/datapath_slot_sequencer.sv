@@ -75,6 +75,7 @@ module datapath_slot_sequencer (
   // in cycle 0, two core cycles after the toggle that qualifies them.
   clock_gate info_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (period_start),
     .test_enable (test_enable),
     .gated_clk   (info_clk)

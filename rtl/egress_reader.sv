@@ -125,6 +125,7 @@ module egress_reader (
 
     clock_gate entry_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (active_take | old_take),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
@@ -166,6 +167,7 @@ module egress_reader (
 
   clock_gate middle_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (send_phase && entry_valid[send_index]),
     .test_enable (test_enable),
     .gated_clk   (middle_clk)
@@ -180,6 +182,7 @@ module egress_reader (
 
   clock_gate west_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (middle_valid),
     .test_enable (test_enable),
     .gated_clk   (west_clk)
@@ -240,6 +243,7 @@ module egress_reader (
 
   clock_gate first_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (read_valid[1]),
     .test_enable (test_enable),
     .gated_clk   (first_clk)
@@ -254,6 +258,7 @@ module egress_reader (
 
   clock_gate second_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (first_valid),
     .test_enable (test_enable),
     .gated_clk   (second_clk)
@@ -284,6 +289,7 @@ module egress_reader (
 
   clock_gate valid_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (stage_phase | stop),
     .test_enable (test_enable),
     .gated_clk   (valid_clk)
@@ -304,6 +310,7 @@ module egress_reader (
 
     clock_gate staging_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (stage_phase && stage_index == 4'(link) && second_valid),
       .test_enable (test_enable),
       .gated_clk   (staging_clk)

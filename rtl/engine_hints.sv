@@ -40,6 +40,7 @@ module engine_hints (
 
     clock_gate u_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (group_enable),
       .test_enable (test_enable),
       .gated_clk   (group_clk)

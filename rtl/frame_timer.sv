@@ -76,6 +76,7 @@ module frame_timer (
   // A sync pulse is seen one cycle after its bit, so it loads position 1.
   clock_gate counter_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (locked | frame_sync_sample),
     .test_enable (test_enable),
     .gated_clk   (counter_clk)
@@ -114,6 +115,7 @@ module frame_timer (
 
   clock_gate tick_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (tick_bit),
     .test_enable (test_enable),
     .gated_clk   (tick_clk)

@@ -80,6 +80,7 @@ module group_power (
 
     clock_gate timer_gate (
       .clk         (link_clk),
+      .rst_n       (link_rst_n),
       .enable      (link_group_on[group] ? !ready : (ready || count != '0)),
       .test_enable (test_enable),
       .gated_clk   (timer_clk)

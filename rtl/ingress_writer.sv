@@ -35,6 +35,7 @@ module ingress_writer (
 
   clock_gate address_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (capture),
     .test_enable (test_enable),
     .gated_clk   (address_clk)
@@ -60,6 +61,7 @@ module ingress_writer (
 
     clock_gate data_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (capture & bank_on[bank]),
       .test_enable (test_enable),
       .gated_clk   (data_clk)

@@ -19,6 +19,7 @@ module link_rx (
   // Shift register
   clock_gate shift_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (enable),
     .test_enable (test_enable),
     .gated_clk   (shift_clk)
@@ -34,6 +35,7 @@ module link_rx (
   // Held word
   clock_gate word_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (enable & receive_load),
     .test_enable (test_enable),
     .gated_clk   (word_clk)

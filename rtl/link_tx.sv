@@ -20,6 +20,7 @@ module link_tx (
   // has left, so a word is never cut short and the output rests at zero.
   clock_gate shift_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (request | (|shift)),
     .test_enable (test_enable),
     .gated_clk   (shift_clk)

@@ -26,52 +26,56 @@ module occupancy_array (
   logic [15:0][63:0]      changed;
   logic [15:0][63:0][3:0] tag;
   logic [15:0]            row_write;
+  logic [63:0]            write_column;
   logic                   used_value;
   logic [3:0]             tag_value;
 
-  assign row_write  = slot_row & {16{slot_write}};
-  assign used_value = slot_used & ~clear_all;
-  assign tag_value  = slot_tag & {4{~clear_all}};
+  // The clearing writes 0 into every slot through the same multiplexers.
+  assign row_write    = slot_row & {16{slot_write}};
+  assign write_column = slot_column | {64{clear_all}};
+  assign used_value   = slot_used & ~clear_all;
+  assign tag_value    = slot_tag & {4{~clear_all}};
 
   // ---------------------------------------------------------------------------
-  // Used and tag, one clock gate per slot
+  // Used and tag, one clock gate per middle
   // ---------------------------------------------------------------------------
 
-  // Each slot has its own gate so that used and tag need no hold multiplexer:
-  // the written values are broadcast and only the addressed slot is clocked.
   for (genvar m = 0; m < 16; m++) begin : g_middle
-    for (genvar t = 0; t < 64; t++) begin : g_slot
-      logic       slot_enable;
-      logic       slot_clk;
-      logic       used_bit;
-      logic [3:0] tag_bits;
+    logic             row_enable;
+    logic             row_clk;
+    logic [63:0]      used_bits;
+    logic [63:0][3:0] tag_bits;
 
-      assign slot_enable = clear_all | (row_write[m] & slot_column[t]);
+    assign row_enable = clear_all | row_write[m];
 
-      clock_gate u_gate (
-        .clk         (clk),
-        .enable      (slot_enable),
-        .test_enable (test_enable),
-        .gated_clk   (slot_clk)
-      );
+    clock_gate u_gate (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .enable      (row_enable),
+      .test_enable (test_enable),
+      .gated_clk   (row_clk)
+    );
 
-      always_ff @(posedge slot_clk or negedge rst_n) begin
-        if (!rst_n) begin
-          used_bit <= 1'b0;
-          tag_bits <= '0;
-        end else begin
-          used_bit <= used_value;
-          tag_bits <= tag_value;
+    always_ff @(posedge row_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        used_bits <= '0;
+        tag_bits  <= '0;
+      end else begin
+        for (int t = 0; t < 64; t++) begin
+          if (write_column[t]) begin
+            used_bits[t] <= used_value;
+            tag_bits[t]  <= tag_value;
+          end
         end
       end
-
-      assign used[m][t] = used_bit;
-      assign tag[m][t]  = tag_bits;
     end
+
+    assign used[m] = used_bits;
+    assign tag[m]  = tag_bits;
   end
 
   // ---------------------------------------------------------------------------
-  // Changed, one clock gate per row
+  // Changed, one clock gate per middle
   // ---------------------------------------------------------------------------
 
   for (genvar m = 0; m < 16; m++) begin : g_changed
@@ -83,6 +87,7 @@ module occupancy_array (
 
     clock_gate u_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (row_enable),
       .test_enable (test_enable),
       .gated_clk   (row_clk)

@@ -213,6 +213,7 @@ module page_control (
 
   clock_gate pointer_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (copy_window | copy_begin),
     .test_enable (test_enable),
     .gated_clk   (pointer_clk)
@@ -239,6 +240,7 @@ module page_control (
 
   clock_gate capture_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (copy_capture[1]),
     .test_enable (test_enable),
     .gated_clk   (capture_clk)
@@ -258,6 +260,7 @@ module page_control (
   // Exact use flags of the active page, gathered from the copied entries
   clock_gate exact_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (copy_begin | copy_capture[1]),
     .test_enable (test_enable),
     .gated_clk   (exact_clk)
@@ -321,6 +324,7 @@ module page_control (
 
   clock_gate flag_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (flag_update),
     .test_enable (test_enable),
     .gated_clk   (flag_clk)
@@ -358,6 +362,7 @@ module page_control (
 
   clock_gate clear_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (clear_start | clear_busy),
     .test_enable (test_enable),
     .gated_clk   (clear_clk)

@@ -1104,6 +1104,7 @@ module path_engine #(
 
   clock_gate u_take_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (take_pop),
     .test_enable (test_enable),
     .gated_clk   (take_clk)
@@ -1130,6 +1131,7 @@ module path_engine #(
 
   clock_gate u_last_take_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (take_done | clear_start),
     .test_enable (test_enable),
     .gated_clk   (last_take_clk)
@@ -1156,6 +1158,7 @@ module path_engine #(
 
   clock_gate u_search_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (search_enable),
     .test_enable (test_enable),
     .gated_clk   (search_clk)
@@ -1194,6 +1197,7 @@ module path_engine #(
 
     clock_gate u_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (entry_read2_valid_q & (entry_read2_index_q == 2'(l))),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
@@ -1223,6 +1227,7 @@ module path_engine #(
 
   clock_gate u_preselect_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (preselect_enable),
     .test_enable (test_enable),
     .gated_clk   (preselect_clk)
@@ -1251,6 +1256,7 @@ module path_engine #(
 
   clock_gate u_movable_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      ((state_q == STATE_SWEEP) | clear_start),
     .test_enable (test_enable),
     .gated_clk   (movable_clk)
@@ -1278,6 +1284,7 @@ module path_engine #(
 
   clock_gate u_read_back_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (mirror_read_capture),
     .test_enable (test_enable),
     .gated_clk   (read_back_clk)
@@ -1302,6 +1309,7 @@ module path_engine #(
 
   clock_gate u_count_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (count_increment | count_decrement | clear_start),
     .test_enable (test_enable),
     .gated_clk   (count_clk)

@@ -64,6 +64,7 @@ module repack_frontier (
 
     clock_gate u_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (need_enable),
       .test_enable (test_enable),
       .gated_clk   (need_clk)
@@ -99,6 +100,7 @@ module repack_frontier (
 
     clock_gate u_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (row_enable),
       .test_enable (test_enable),
       .gated_clk   (row_clk)
@@ -172,6 +174,7 @@ module repack_frontier (
 
   clock_gate u_elsewhere_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (expanding),
     .test_enable (test_enable),
     .gated_clk   (elsewhere_clk)

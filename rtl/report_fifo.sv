@@ -44,6 +44,7 @@ module report_fifo #(
 
     clock_gate u_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (write && write_pointer == POINTER_BITS'(i)),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)

@@ -98,6 +98,7 @@ module spi_registers (
 
   clock_gate u_request_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (request_load),
     .test_enable (test_enable),
     .gated_clk   (request_clk)

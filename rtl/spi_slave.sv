@@ -79,6 +79,7 @@ module spi_slave (
 
   clock_gate u_data_gate (
     .clk         (clk),
+    .rst_n       (transaction_rst_n),
     .enable      (data_shift_enable),
     .test_enable (test_enable),
     .gated_clk   (data_clk)
@@ -100,6 +101,7 @@ module spi_slave (
 
   clock_gate u_out_gate (
     .clk         (clk),
+    .rst_n       (transaction_rst_n),
     .enable      (out_shift_enable),
     .test_enable (test_enable),
     .gated_clk   (out_clk)

@@ -134,6 +134,7 @@ module sram_wrapper #(
 
   clock_gate u_read_gate (
     .clk         (clk),
+    .rst_n       (1'b1),
     .enable      (read_pending),
     .test_enable (scan_enable_tie),
     .gated_clk   (read_clk)
