@@ -175,8 +175,11 @@ middles m whose hint {m, e} is 1 are taken in increasing order, and mirror row
 {m, e} is read for each, one row a cycle with two reads in flight. The row
 arrives registered from the macro and is ANDed with the inverse of the local
 busy row (``used[m]`` OR ``changed[m]``), which is loaded into a register a
-cycle ahead. The lowest set bit gives t, and in that cycle ``used[m][t]`` and
-``egress_tag[m][t]`` are set, so that the next search sees the reservation. A
+cycle ahead. The lowest set bit gives t, and in that cycle ``used[m][t]``,
+``changed[m][t]`` and ``egress_tag[m][t]`` are set, so that the next search
+sees the reservation. No bypass of the preselected row is needed, because a
+reservation ends the scan and drops the reads in flight, and the next row read
+comes at least two cycles later, when the flops already hold the reservation. A
 row that arrives with no free slot clears its hint, and the reservation of the
 last free slot of a row clears it too. The take then writes the route table
 entry, the shadow map entry (valid, hold count 0, source) and a PLACED report
