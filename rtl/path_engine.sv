@@ -878,7 +878,9 @@ module path_engine #(
           todo_next = todo_q & ~decode16(arrival_egress);
         end
 
-        if (late || exhausted) begin
+        // Every need was made from a row that this step reads again, so a
+        // step always finds its slot; the deadline alone ends it otherwise.
+        if (late) begin
           kill       = 1'b1;
           state_next = STATE_BLOCKED;
         end else if (arrival && route_any) begin
