@@ -223,9 +223,9 @@ the queue. If no slot toward its egress device is free, the engine moves up to
 four routes of this chip to other middle devices, make before break, and the
 take ends within 128 core cycles. An add for which no plan is found in that
 time is reported as BLOCKED and changes nothing. Input links 4g to 4g + 3 form
-group g. An add from a group that was off waits at the head of the queue until
-the group has been on for 2,112 link cycles (about 21.5 us). The chip does not
-check that a destination is used only once.
+group g. An add or replace whose source is in a group that was off waits at the
+head of the queue until the group has been on for 2,112 link cycles (about 21.5
+us). The chip does not check that a destination is used only once.
 
 3.4 Reports
 -----------
