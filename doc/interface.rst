@@ -464,8 +464,8 @@ RESET_CONTROL[0]   core, while the bit is 1     The output slot in progress ends
                                                 ended. Every route, grant, take and report is deleted.
 RESET_CONTROL[1]   link, while the bit is 1     ``link_out_data`` and ``link_out_fs`` are 0, input words are
                                                 dropped, and no marker event is made. Routes, takes and reports
-                                                are kept. Releases are still served, and adds wait for their
-                                                group (section 3.3). After release the link locks to
+                                                are kept. Releases are still served, and adds and replaces wait
+                                                for their group (section 3.3). After release the link locks to
                                                 ``link_in_fs`` again (section 2.3).
 ``spi_cs_n`` high  SPI command state            A transaction cut short ends, and a write cut short has no
                                                 effect.
@@ -477,8 +477,9 @@ own clock after the release, so both clocks must run. ``rst_n`` must be
 released while ``spi_cs_n`` is high. The bits of RESET_CONTROL are cleared only
 by ``rst_n``, and each soft reset is released through the same synchronizer.
 While the link is in reset no page swap is made, and a marker event pending in
-the core waits for the link. The group timers restart, so every add waits until
-its group has been on for 2,112 link cycles after the link reset ends.
+the core waits for the link. The group timers restart, so every add or replace
+waits until its group has been on for 2,112 link cycles after the link reset
+ends.
 
 The clearing sweep writes 0 into both pages of every map, into the route table
 and into the mirror in 512 core cycles, and clears the take queue, the report
