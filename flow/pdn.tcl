@@ -24,8 +24,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core_grid -voltage_domains CORE -starts_with POWER
 
 add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} \
-  -widths $ring_width -spacings $ring_spacing -core_offsets $ring_core_offset \
-  -connect_to_pads
+  -widths $ring_width -spacings $ring_spacing -core_offsets $ring_core_offset
 
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $top1_strap_width \
@@ -52,3 +51,7 @@ add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
 add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
 
 pdngen
+
+# The kit's supply pads have no pin on their core-side edge, so the ring's
+# own pad connection finds nothing; the links are drawn by script.
+source $::env(FLOW_DIR)/pad_links.tcl

@@ -96,10 +96,22 @@ if {[regexp {not found|does nothing} $sdc_messages]} {
   lappend faults "constraints that match nothing"
 }
 
+# A forwarded clock's own output port is a clock source, not an endpoint.
 utl::teeStringBegin
-check_setup -unconstrained_endpoints
-if {[regexp {unconstrained endpoint} [utl::teeStringEnd]]} {
-  lappend faults "unconstrained endpoints"
+check_setup -verbose -unconstrained_endpoints
+set unconstrained {}
+foreach line [split [utl::teeStringEnd] "\n"] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} {
+    continue
+  }
+  set port [get_ports -quiet $name]
+  if {$port ne "" && [sta::is_clock_src [sta::get_port_pin $port]]} {
+    continue
+  }
+  lappend unconstrained $name
+}
+if {[llength $unconstrained] > 0} {
+  lappend faults "unconstrained endpoints [lrange $unconstrained 0 4]"
 }
 
 set block [ord::get_db_block]
