@@ -8,18 +8,17 @@ TOP        := kerrville_xpt
 BUILD      := build/flow
 KIT        := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAMS      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-PADS       := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io
 SRAM_CELLS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist \
               RM_IHPSG13_1P_256x64_c2_bm_bist
 
 RTL_FILES  := $(sort $(wildcard rtl/*.sv))
-SDC_FILE   ?= $(firstword $(wildcard constraints/func.sdc) $(BUILD)/scratch/scratch.sdc)
+SDC_FILE   ?= constraints/func.sdc
 NETLIST    := $(BUILD)/$(TOP).synth.v
 PARAMETERS ?=
 
 FLOW_STAGE_FILES := flow/config.tcl flow/scan.tcl
 FLOORPLAN_FILES  := flow/floorplan.tcl flow/pad_ring.tcl flow/macros.tcl \
-                    flow/keepout.tcl flow/pdn.tcl $(FLOW_STAGE_FILES)
+                    flow/keepout.tcl flow/pdn.tcl flow/pad_links.tcl $(FLOW_STAGE_FILES)
 PLACE_FILES      := flow/place.tcl $(FLOW_STAGE_FILES)
 
 export DESIGN_TOP       := $(TOP)
@@ -39,7 +38,7 @@ export SYNTH_LIBS       := $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                            $(KIT)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
                            $(foreach cell,$(SRAM_CELLS),$(SRAMS)/lib/$(cell)_slow_1p08V_125C.lib)
 
-.PHONY: all synth floorplan place check-floorplan check-floorplan-fails clean FORCE
+.PHONY: all synth floorplan place equivalence check-floorplan check-floorplan-fails clean FORCE
 all: place
 
 # ------------------------------------------------------------------------------
@@ -71,7 +70,6 @@ synth: $(NETLIST)
 $(NETLIST): $(BUILD)/stamps/synth
 	@mkdir -p $(BUILD)/synth
 	$(SYNTHESIS) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
-	@grep -E 'cells, .* registers' $(BUILD)/synth/synth.log || true
 
 floorplan: $(BUILD)/floorplan.odb
 $(BUILD)/floorplan.odb: $(BUILD)/stamps/floorplan
@@ -83,6 +81,30 @@ place: $(BUILD)/place.odb
 $(BUILD)/place.odb: $(BUILD)/stamps/place
 	$(LAYOUT) flow/place.tcl > $(BUILD)/place.log 2>&1 || { tail -30 $(BUILD)/place.log; exit 1; }
 	@cat $(BUILD)/reports/place_clocks.rpt
+
+# ------------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ------------------------------------------------------------------------------
+
+# The check runs in the real folder behind the build link, with its inputs
+# one folder below it.
+LIBERTY_LIST = $(subst $(eval) ,$(comma)$(eval) ,$(foreach lib,$(filter-out %io_slow_1p08V_3p0V_125C.lib,$(SYNTH_LIBS)),'$(lib)'))
+comma := ,
+
+equivalence: $(BUILD)/place.odb
+	@rm -rf $(BUILD)/equivalence
+	@mkdir -p $(BUILD)/equivalence/in
+	$(call reference,$(BUILD)/equivalence/in/reference.v) > $(BUILD)/equivalence/reference.log 2>&1 \
+	  || { tail -20 $(BUILD)/equivalence/reference.log; exit 1; }
+	cp $(BUILD)/$(TOP).place.v $(BUILD)/equivalence/in/netlist.v
+	cp tools/pad_models.v $(BUILD)/equivalence/in/pad_models.v
+	cp -r $(BUILD)/synth/stages $(BUILD)/equivalence/in/stages
+	sed -e "s#@REFERENCE@#in/reference.v#" -e "s#@BOXES@#in/reference.v.boxes#" \
+	    -e "s#@NETLIST@#in/netlist.v#" -e "s#@PADS@#in/pad_models.v#" -e "s#@STAGES@#in/stages#" \
+	    -e "s#@LIBERTY@#$(LIBERTY_LIST)#" -e "s#@THREADS@#$(THREADS)#" $(EQUIVALENCE_JOB) > $(BUILD)/equivalence/job.yaml
+	cd $$(realpath $(BUILD)/equivalence) && $(EQUIVALENCE) job.yaml > equivalence.log 2>&1 \
+	  || { tail -30 equivalence.log; exit 1; }
+	@tail -5 $(BUILD)/equivalence/equivalence.log
 
 # ------------------------------------------------------------------------------
 # Checks

@@ -240,6 +240,29 @@ result pad_ring [expr {$counts_ok && $supply_ok}] \
   "pads by side $side_count, core VDD on [dict get $supply_sides sg13g2_IOPadVdd],\
   VSS on [dict get $supply_sides sg13g2_IOPadVss]"
 
+# Each core supply pad must carry a wire of its own net from the ring.
+set unlinked {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni {sg13g2_IOPadVdd sg13g2_IOPadVss}} {
+    continue
+  }
+  set net [$block findNet [expr {$master eq "sg13g2_IOPadVdd" ? "VDD" : "VSS"}]]
+  set box [$inst getBBox]
+  set linked 0
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia] && [overlaps $shape [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+        set linked 1
+      }
+    }
+  }
+  if {!$linked} {
+    lappend unlinked [$inst getName]
+  }
+}
+result supply_pads [expr {[llength $unlinked] == 0}] "[llength $unlinked] core supply pads without a ring link $unlinked"
+
 set reserved_ok [expr {[llength $reserved] == 2}]
 foreach inst $reserved {
   set box [$inst getBBox]
