@@ -11,3 +11,16 @@ EQUIVALENCE := eqcheck --config
 
 # The synthesis script may read the sign-off SDC helpers from this folder.
 SDC_HELPERS := /opt/signoff
+
+# Reference for the equivalence check: the RTL as word-level cells. Signal
+# pads are plain wires on both sides (tools/pad_models.v), so that the held
+# scan_en reaches the core; the other pads are black boxes, because the
+# reference refuses the bidirectional pad's logic on its inout pin (UTIL-011).
+# $(1): output file
+PAD_BOXES  := sg13g2_IOPadInOut16mA sg13g2_IOPadAnalog \
+              sg13g2_IOPadVdd sg13g2_IOPadVss sg13g2_IOPadIOVdd sg13g2_IOPadIOVss
+reference = gatesyn ref --top $(DESIGN_TOP) \
+  $(foreach lib,$(filter-out %sg13g2_io_slow_1p08V_3p0V_125C.lib,$(SYNTH_LIBS)),--lib $(lib)) \
+  $(foreach setting,$(PARAMETERS),-G $(setting)) $(foreach pad,$(PAD_BOXES),--blackbox $(pad)) \
+  --three-state --all-boxes --threads $(THREADS) -o $(1) $(RTL_FILES) tools/pad_models.v tools/pad_boxes.v
+EQUIVALENCE_JOB := tools/equivalence.yaml
