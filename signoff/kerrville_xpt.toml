@@ -94,12 +94,12 @@ reason = "asynchronous assert, released through the core and link reset synchron
 scheme = "other"
 from   = ["rst_n"]
 modes  = ["shift"]
-reason = "test_mode bypasses the reset synchronizers; the tester holds rst_n high while it shifts"
+reason = "test_mode bypasses the reset synchronizers, and the tester holds rst_n high while it shifts"
 
 [[crossing]]
 scheme = "static"
 from   = ["test_mode", "scan_en"]
-reason = "set by the tester before a mode starts and held through it; case analysis in every mode"
+reason = "set by the tester before a mode starts and held through it, with case analysis in every mode"
 
 # ------------------------------------------------------------------------------
 # Crossings between core_clk, link_in_clk and spi_sclk
@@ -130,12 +130,12 @@ scheme = "qualified"
 from   = ["u_core.u_spi_registers.request_write",
           "u_core.u_spi_registers.request_address",
           "u_core.u_spi_registers.request_data"]
-reason = "request held in the SPI domain until the next request; the core takes it after u_request_sync sees the request toggle"
+reason = "request held in the SPI domain until the next request, and taken by the core after u_request_sync sees the request toggle"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_core.u_core_registers.response_answered", "u_core.u_core_registers.response_data"]
-reason = "answer held in the core until the next request; the SPI slave loads it after u_spi_registers.u_sync sees the acknowledge toggle"
+reason = "answer held in the core until the next request, and loaded by the SPI slave after u_spi_registers.u_sync sees the acknowledge toggle"
 
 [[crossing]]
 scheme = "qualified"
@@ -143,12 +143,12 @@ from   = ["u_core.u_link_datapath.timer.slot_index",
           "u_core.u_link_datapath.timer.slot_parity",
           "u_core.u_link_datapath.timer.slot_first_frame",
           "u_core.u_link_datapath.gen_receive[*].receiver.word"]
-reason = "slot number and received words held for a whole slot; the core period that takes them starts from the synchronized slot toggle"
+reason = "slot number and received words held for a whole slot, and taken in the core period that the synchronized slot toggle starts"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_core.u_link_datapath.reader.gen_staging[*].word"]
-reason = "staged output words held until the next staging toggle; the link loads them after timer.staging_sync and request_sync"
+reason = "staged output words held until the next staging toggle, and loaded by the link after timer.staging_sync and request_sync"
 
 # ------------------------------------------------------------------------------
 # Scan
@@ -157,7 +157,7 @@ reason = "staged output words held until the next staging toggle; the link loads
 [[inserted]]
 hold   = { scan_en = 0 }
 stage  = "layout"
-reason = "scan flops and chains are added after the floorplan and stitched after global placement; functional mode has scan_en low"
+reason = "scan flops and chains are added after the floorplan and stitched after global placement, and functional mode has scan_en low"
 
 # ------------------------------------------------------------------------------
 # Board loads on the pads
@@ -165,7 +165,7 @@ reason = "scan flops and chains are added after the floorplan and stitched after
 
 [[timing.macro_pin]]
 name   = ["pad_e_*/pad", "pad_n_15/pad", "pad_n_16/pad", "pad_n_17/pad", "pad_n_18/pad", "pad_n_20/pad"]
-reason = "the 10 pF link and SPI loads and the 5 pF irq load exceed the output pads' own 2.1 pF limit; their delay tables reach 15 pF"
+reason = "the 10 pF link and SPI loads and the 5 pF irq load exceed the output pads' own 2.1 pF limit, while their delay tables reach 15 pF"
 
 # ------------------------------------------------------------------------------
 # Power
