@@ -224,7 +224,7 @@ proc stitch_scan_chains {} {
       set row [expr {($y - [$core yMin]) / $band}]
       lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $flop]
     }
-    foreach item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
       lappend order [lindex $item 2]
     }
   }
