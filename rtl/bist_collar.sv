@@ -7,6 +7,7 @@ module bist_collar #(
   parameter int BITS  = 32
 ) (
   input  logic                     clk,
+  input  logic                     test_enable,
   input  logic [13:0]              bist_command,
   input  logic [BITS-1:0]          read_data,
   output logic                     bist_select,
@@ -35,6 +36,33 @@ module bist_collar #(
   logic        check_due;
   logic        expect_due;
   logic        mismatch;
+  logic        collar_rst_n;
+  logic        active;
+  logic        collar_clk;
+
+  // ---------------------------------------------------------------------------
+  // Collar clock
+  // ---------------------------------------------------------------------------
+
+  // memory_bist drives write and read together only while the core is in
+  // reset, and the collar takes that as its own reset. The gate is open then,
+  // so a collar started from unknown values settles as it did ungated.
+  assign collar_rst_n = !(bist_command[WRITE] & bist_command[READ]);
+
+  // Clocked while any flop below would change
+  assign active = (bist_command != command)
+                  | command[SELECT] | select_late
+                  | check_issued | check_due | bist_fail
+                  | (expect_issued != command[DATA])
+                  | (expect_due != expect_issued);
+
+  clock_gate u_collar_gate (
+    .clk         (clk),
+    .rst_n       (collar_rst_n),
+    .enable      (active),
+    .test_enable (test_enable),
+    .gated_clk   (collar_clk)
+  );
 
   // ---------------------------------------------------------------------------
   // Command register beside the macro
@@ -42,7 +70,7 @@ module bist_collar #(
 
   // The broadcast command crosses the die, so it gets one full cycle to arrive
   // and then drives the macro pins straight from this register.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge collar_clk) begin
     command <= bist_command;
   end
 
@@ -50,7 +78,7 @@ module bist_collar #(
   // core reset cuts BIST short, the command drops to no access at once and
   // A_BIST_EN falls a cycle later, so the macro is still disabled next to the
   // change. memory_bist spaces its own select changes from every access.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge collar_clk) begin
     select_late <= command[SELECT];
   end
 
@@ -66,7 +94,7 @@ module bist_collar #(
   // Compare
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge collar_clk) begin
     check_issued  <= bist_select & bist_enable & command[READ];
     expect_issued <= command[DATA];
     check_due     <= check_issued;
@@ -76,7 +104,7 @@ module bist_collar #(
   assign mismatch = check_due & (read_data != {BITS{expect_due}});
 
   // Sticky fail, cleared while the macro is deselected
-  always_ff @(posedge clk) begin
+  always_ff @(posedge collar_clk) begin
     bist_fail <= bist_select & (bist_fail | mismatch);
   end
 

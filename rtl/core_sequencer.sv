@@ -5,6 +5,7 @@
 module core_sequencer (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
   input  logic bist_request,
   input  logic engine_busy,
   input  logic engine_clear_busy,
@@ -35,10 +36,21 @@ module core_sequencer (
   logic       settled;
   logic       bist_phase;
 
+  logic       sequencer_clk;
+
   assign settled = settle_count == SETTLE_CYCLES;
 
+  // Ready with no BIST request, nothing here changes
+  clock_gate u_sequencer_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (state != READY || bist_request),
+    .test_enable (test_enable),
+    .gated_clk   (sequencer_clk)
+  );
+
   // core_ready is a flop of its own, because the SPI domain synchronizes it
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequencer_clk or negedge rst_n) begin
     if (!rst_n) begin
       state        <= CLEAR_START;
       settle_count <= '0;

@@ -5,6 +5,7 @@
 module memory_bist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        start,
   output logic [13:0] bist_command,
   input  logic [10:0] bist_fail,
@@ -37,6 +38,10 @@ module memory_bist (
   localparam logic [3:0] ENTER_CYCLES = 4'd2;
   localparam logic [3:0] LEAVE_CYCLES = 4'd4;
 
+  // Write and read together, which no march step issues, tell the collars
+  // that the core is in reset (see bist_collar).
+  localparam logic [13:0] COMMAND_RESET = 14'b00_11_0_000000000;
+
   state_t      state;
   logic [8:0]  address;
   logic        write_phase;
@@ -53,6 +58,26 @@ module memory_bist (
   logic        command_write;
   logic        command_read;
   logic        command_data;
+  logic [13:0] command_next;
+  logic        active;
+  logic        bist_clk;
+
+  // ---------------------------------------------------------------------------
+  // Clock
+  // ---------------------------------------------------------------------------
+
+  // Outside a run only the command's address, the fail flags and the
+  // finished pulse can still settle, so the gate opens for those and a start.
+  assign active = start || state != IDLE || finished
+                  || bist_command != command_next || fail != bist_fail;
+
+  clock_gate u_bist_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (active),
+    .test_enable (test_enable),
+    .gated_clk   (bist_clk)
+  );
 
   // ---------------------------------------------------------------------------
   // Element table
@@ -83,7 +108,7 @@ module memory_bist (
   // Sequence
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       state       <= IDLE;
       address     <= '0;
@@ -172,12 +197,13 @@ module memory_bist (
   assign command_write = in_march && has_write && (write_phase || !has_read);
   assign command_read  = in_march && has_read && !(write_phase && has_write);
   assign command_data  = command_write ? state != ELEMENT_0 && !read_value : read_value;
+  assign command_next  = {select, enable, command_write, command_read, command_data, address};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
-      bist_command <= '0;
+      bist_command <= COMMAND_RESET;
     end else begin
-      bist_command <= {select, enable, command_write, command_read, command_data, address};
+      bist_command <= command_next;
     end
   end
 
@@ -185,7 +211,7 @@ module memory_bist (
   // Results
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       fail <= '0;
     end else begin
@@ -193,7 +219,7 @@ module memory_bist (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       running  <= 1'b0;
       done     <= 1'b0;

@@ -39,6 +39,7 @@ module sram_wrapper #(
     .BITS  (BITS)
   ) u_collar (
     .clk             (clk),
+    .test_enable     (scan_enable_tie),
     .bist_command    (bist_command),
     .read_data       (read_data),
     .bist_select     (bist_select),
@@ -127,7 +128,8 @@ module sram_wrapper #(
   end
 
   // The scan flow reconnects this tie to scan_en, because the wrapper has no
-  // test enable port and the register must shift with the rest of the chain.
+  // test enable port and the registers must shift with the rest of the chain.
+  // The collar's clock gate takes it too.
   sg13g2_tielo u_scan_enable_tie (
     .L_LO (scan_enable_tie)
   );

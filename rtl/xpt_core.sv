@@ -313,6 +313,7 @@ module xpt_core #(
   core_sequencer u_core_sequencer (
     .clk                 (core_clock),
     .rst_n               (core_rst_n),
+    .test_enable         (scan_en),
     .bist_request        (bist_request),
     .engine_busy         (engine_busy),
     .engine_clear_busy   (engine_clear_busy),
@@ -329,6 +330,7 @@ module xpt_core #(
   memory_bist u_memory_bist (
     .clk          (core_clock),
     .rst_n        (core_rst_n),
+    .test_enable  (scan_en),
     .start        (bist_start),
     .bist_command (bist_command),
     .bist_fail    ({engine_bist_fail, datapath_bist_fail}),
