@@ -103,7 +103,27 @@ module core_registers (
   assign write_strobe = new_request && core_ready && request_write;
   assign read_strobe  = new_request && core_ready && !request_write;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // ---------------------------------------------------------------------------
+  // Register clock
+  // ---------------------------------------------------------------------------
+
+  logic registers_active;
+  logic registers_clk;
+
+  // A request, a clear, an engine answer, a new take-cycle maximum or a
+  // read-back waiting to restart
+  assign registers_active = new_request || clear || mirror_write_done || mirror_read_done
+                            || mirror_read_again || maximum_load;
+
+  clock_gate u_registers_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (registers_active),
+    .test_enable (test_enable),
+    .gated_clk   (registers_clk)
+  );
+
+  always_ff @(posedge registers_clk or negedge rst_n) begin
     if (!rst_n) begin
       acknowledge_toggle <= 1'b0;
       response_answered  <= 1'b0;
@@ -114,7 +134,7 @@ module core_registers (
   end
 
   clock_gate u_response_gate (
-    .clk         (clk),
+    .clk         (registers_clk),
     .rst_n       (rst_n),
     .enable      (new_request),
     .test_enable (test_enable),
@@ -157,7 +177,7 @@ module core_registers (
   // Control and take overflow
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge registers_clk or negedge rst_n) begin
     if (!rst_n) begin
       irq_enable    <= 1'b0;
       take_overflow <= 1'b0;
@@ -181,7 +201,7 @@ module core_registers (
   assign placement_load = write_strobe && request_address == ADDRESS_TAKE_PLACEMENT;
 
   clock_gate u_placement_gate (
-    .clk         (clk),
+    .clk         (registers_clk),
     .rst_n       (rst_n),
     .enable      (placement_load),
     .test_enable (test_enable),
@@ -212,7 +232,7 @@ module core_registers (
   assign maximum_load = last_take_cycles > take_cycles_maximum;
 
   clock_gate u_maximum_gate (
-    .clk         (clk),
+    .clk         (registers_clk),
     .rst_n       (rst_n),
     .enable      (maximum_load),
     .test_enable (test_enable),
@@ -243,7 +263,7 @@ module core_registers (
   assign mirror_read_start = (row_load || mirror_read_again) && !mirror_read_request;
 
   clock_gate u_row_gate (
-    .clk         (clk),
+    .clk         (registers_clk),
     .rst_n       (rst_n),
     .enable      (row_load || mirror_read_start),
     .test_enable (test_enable),
@@ -265,7 +285,7 @@ module core_registers (
   end
 
   clock_gate u_staging_gate (
-    .clk         (clk),
+    .clk         (registers_clk),
     .rst_n       (rst_n),
     .enable      (staging_load),
     .test_enable (test_enable),
@@ -281,7 +301,7 @@ module core_registers (
   end
 
   clock_gate u_mirror_write_gate (
-    .clk         (clk),
+    .clk         (registers_clk),
     .rst_n       (rst_n),
     .enable      (mirror_write_start),
     .test_enable (test_enable),
@@ -299,7 +319,7 @@ module core_registers (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge registers_clk or negedge rst_n) begin
     if (!rst_n) begin
       mirror_write_request <= 1'b0;
       mirror_read_request  <= 1'b0;
@@ -347,7 +367,8 @@ module core_registers (
   // Interrupt
   // ---------------------------------------------------------------------------
 
-  // Straight from a flop, because the pin budget leaves no room for logic
+  // Straight from a flop on the ungated clock, because the pin budget leaves
+  // no room for logic or a later clock
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       irq <= 1'b0;

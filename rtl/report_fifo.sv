@@ -35,6 +35,21 @@ module report_fifo #(
   assign read  = pop && !empty;
 
   // ---------------------------------------------------------------------------
+  // Queue clock
+  // ---------------------------------------------------------------------------
+
+  logic queue_clk;
+
+  // Nothing below changes without a push, a pop or a clear
+  clock_gate u_queue_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (push || pop || clear),
+    .test_enable (test_enable),
+    .gated_clk   (queue_clk)
+  );
+
+  // ---------------------------------------------------------------------------
   // Entries, one clock gate each
   // ---------------------------------------------------------------------------
 
@@ -43,7 +58,7 @@ module report_fifo #(
     logic [63:0] value;
 
     clock_gate u_gate (
-      .clk         (clk),
+      .clk         (queue_clk),
       .rst_n       (rst_n),
       .enable      (write && write_pointer == POINTER_BITS'(i)),
       .test_enable (test_enable),
@@ -73,7 +88,7 @@ module report_fifo #(
   end
 
   // Room flags come from the next level, so they are exact and leave a flop
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer  <= '0;

@@ -35,6 +35,21 @@ module take_queue #(
   assign read  = pop && head_valid;
 
   // ---------------------------------------------------------------------------
+  // Queue clock
+  // ---------------------------------------------------------------------------
+
+  logic queue_clk;
+
+  // Nothing below changes without a push, a pop or a clear
+  clock_gate u_queue_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (push || pop || clear),
+    .test_enable (test_enable),
+    .gated_clk   (queue_clk)
+  );
+
+  // ---------------------------------------------------------------------------
   // Entries, one clock gate each
   // ---------------------------------------------------------------------------
 
@@ -43,7 +58,7 @@ module take_queue #(
     logic [35:0] value;
 
     clock_gate u_gate (
-      .clk         (clk),
+      .clk         (queue_clk),
       .rst_n       (rst_n),
       .enable      (write && write_pointer == POINTER_BITS'(i)),
       .test_enable (test_enable),
@@ -63,7 +78,7 @@ module take_queue #(
   // Pointers and level
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer  <= '0;
@@ -97,7 +112,7 @@ module take_queue #(
 
   // The first take after the core leaves reset is number 0. A clear drops the
   // queued takes but keeps the count, so numbers are never reused.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       accepted      <= 8'd0;
       head_sequence <= 8'd0;
