@@ -55,6 +55,20 @@ module datapath_map_writer (
   assign push = map_write_valid && !flush;
 
   // ---------------------------------------------------------------------------
+  // Writer clock
+  // ---------------------------------------------------------------------------
+
+  logic writer_clk;
+
+  clock_gate writer_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (map_write_valid || count != '0 || state != Idle || flush),
+    .test_enable (test_enable),
+    .gated_clk   (writer_clk)
+  );
+
+  // ---------------------------------------------------------------------------
   // Queue storage, one clock gate an entry
   // ---------------------------------------------------------------------------
 
@@ -63,7 +77,7 @@ module datapath_map_writer (
     logic [EntryBits-1:0] stored;
 
     clock_gate entry_gate (
-      .clk         (clk),
+      .clk         (writer_clk),
       .rst_n       (rst_n),
       .enable      (push && write_pointer == 3'(index)),
       .test_enable (test_enable),
@@ -98,7 +112,7 @@ module datapath_map_writer (
   assign issue_read  = !flush && head_free && state == Idle && count != '0 && head_keep;
   assign pop         = issue_write;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge writer_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer  <= '0;

@@ -63,16 +63,46 @@ module egress_reader (
   assign stage_index = 4'(cycle - StageWrite);
 
   // ---------------------------------------------------------------------------
-  // Map reads
+  // Reader clock
   // ---------------------------------------------------------------------------
 
   logic [15:0] entry_valid;
   logic [15:0] entry_old;
+  logic [3:0]  active_issued [2];
+  logic [3:0]  old_issued [2];
+  logic        middle_valid;
+  logic        west_valid;
+  logic [1:0]  read_valid;
+  logic        first_valid;
+  logic        second_valid;
+  logic        reader_active;
+  logic        reader_clk;
+
+  // Open while a link's map is read, while an entry or a pipeline stage still
+  // holds a valid flag, and for the staging toggle once a period. Otherwise
+  // every register below would keep its value.
+  assign reader_active = (|link_used) | (|entry_valid) | (|entry_old)
+                         | (|active_issued[0]) | (|active_issued[1])
+                         | (|old_issued[0]) | (|old_issued[1])
+                         | middle_valid | west_valid | (|read_valid)
+                         | first_valid | second_valid | (|staged_valid)
+                         | (run && cycle == StageLast);
+
+  clock_gate reader_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (reader_active),
+    .test_enable (test_enable),
+    .gated_clk   (reader_clk)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Map reads
+  // ---------------------------------------------------------------------------
+
   logic [9:0]  entry_source [16];
   logic [3:0]  active_read;
   logic [3:0]  old_read;
-  logic [3:0]  active_issued [2];
-  logic [3:0]  old_issued [2];
 
   for (genvar map = 0; map < 4; map++) begin : gen_map_read
     assign active_read[map] = active_phase && !first_frame && link_used[map * 4 + int'(read_lane)];
@@ -82,7 +112,7 @@ module egress_reader (
   assign map_read_enable  = active_read | old_read;
   assign map_read_address = {active_phase ? active_page : !active_page, read_lane, slot};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge reader_clk or negedge rst_n) begin
     if (!rst_n) begin
       active_issued[0] <= '0;
       active_issued[1] <= '0;
@@ -124,7 +154,7 @@ module egress_reader (
     assign old_take    = old_data_phase && data_lane == 2'(Lane) && old_issued[1][Map];
 
     clock_gate entry_gate (
-      .clk         (clk),
+      .clk         (reader_clk),
       .rst_n       (rst_n),
       .enable      (active_take | old_take),
       .test_enable (test_enable),
@@ -158,15 +188,13 @@ module egress_reader (
   // Sources westward to the banks, two stages
   // ---------------------------------------------------------------------------
 
-  logic       middle_valid;
   logic [9:0] middle_source;
-  logic       west_valid;
   logic [9:0] west_source;
   logic       middle_clk;
   logic       west_clk;
 
   clock_gate middle_gate (
-    .clk         (clk),
+    .clk         (reader_clk),
     .rst_n       (rst_n),
     .enable      (send_phase && entry_valid[send_index]),
     .test_enable (test_enable),
@@ -181,7 +209,7 @@ module egress_reader (
   end
 
   clock_gate west_gate (
-    .clk         (clk),
+    .clk         (reader_clk),
     .rst_n       (rst_n),
     .enable      (middle_valid),
     .test_enable (test_enable),
@@ -195,7 +223,7 @@ module egress_reader (
       west_source <= middle_source;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge reader_clk or negedge rst_n) begin
     if (!rst_n) begin
       middle_valid <= 1'b0;
       west_valid   <= 1'b0;
@@ -209,7 +237,6 @@ module egress_reader (
   // Bank reads
   // ---------------------------------------------------------------------------
 
-  logic [1:0] read_valid;
   logic [1:0] read_bank [2];
 
   for (genvar bank = 0; bank < 4; bank++) begin : gen_bank_read
@@ -218,7 +245,7 @@ module egress_reader (
 
   assign bank_read_address = {!input_parity, west_source[7:0]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge reader_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid   <= '0;
       read_bank[0] <= '0;
@@ -234,15 +261,13 @@ module egress_reader (
   // Words eastward, two stages
   // ---------------------------------------------------------------------------
 
-  logic        first_valid;
   logic [31:0] first_word;
-  logic        second_valid;
   logic [31:0] second_word;
   logic        first_clk;
   logic        second_clk;
 
   clock_gate first_gate (
-    .clk         (clk),
+    .clk         (reader_clk),
     .rst_n       (rst_n),
     .enable      (read_valid[1]),
     .test_enable (test_enable),
@@ -257,7 +282,7 @@ module egress_reader (
   end
 
   clock_gate second_gate (
-    .clk         (clk),
+    .clk         (reader_clk),
     .rst_n       (rst_n),
     .enable      (first_valid),
     .test_enable (test_enable),
@@ -271,7 +296,7 @@ module egress_reader (
       second_word <= first_word;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge reader_clk or negedge rst_n) begin
     if (!rst_n) begin
       first_valid  <= 1'b0;
       second_valid <= 1'b0;
@@ -288,7 +313,7 @@ module egress_reader (
   logic valid_clk;
 
   clock_gate valid_gate (
-    .clk         (clk),
+    .clk         (reader_clk),
     .rst_n       (rst_n),
     .enable      (stage_phase | stop),
     .test_enable (test_enable),
@@ -309,7 +334,7 @@ module egress_reader (
     logic [31:0] word;
 
     clock_gate staging_gate (
-      .clk         (clk),
+      .clk         (reader_clk),
       .rst_n       (rst_n),
       .enable      (stage_phase && stage_index == 4'(link) && second_valid),
       .test_enable (test_enable),
@@ -328,7 +353,7 @@ module egress_reader (
 
   // The toggle flips with the last staging write; link_tx loads 60 ns or more
   // after the link has seen it.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge reader_clk or negedge rst_n) begin
     if (!rst_n)
       staging_toggle <= 1'b0;
     else if (run && cycle == StageLast)

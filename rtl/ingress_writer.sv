@@ -24,17 +24,33 @@ module ingress_writer (
 
   logic       capture;
   logic [1:0] lane;
+  logic       writer_clk;
   logic       address_clk;
 
   assign capture = period_active && cycle >= FirstCapture && cycle <= LastCapture;
   assign lane    = 2'(cycle - FirstCapture);
 
   // ---------------------------------------------------------------------------
+  // Writer clock
+  // ---------------------------------------------------------------------------
+
+  // Open for captures while a bank is on, and for the write enables that
+  // follow. The address is only used with a write enable, so it may keep a
+  // stale value while every bank is off.
+  clock_gate writer_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      ((capture & (|bank_on)) | (|write_enable)),
+    .test_enable (test_enable),
+    .gated_clk   (writer_clk)
+  );
+
+  // ---------------------------------------------------------------------------
   // Bank address
   // ---------------------------------------------------------------------------
 
   clock_gate address_gate (
-    .clk         (clk),
+    .clk         (writer_clk),
     .rst_n       (rst_n),
     .enable      (capture),
     .test_enable (test_enable),
@@ -60,7 +76,7 @@ module ingress_writer (
     assign selected = link_words[(bank * 4 + int'(lane)) * 32 +: 32];
 
     clock_gate data_gate (
-      .clk         (clk),
+      .clk         (writer_clk),
       .rst_n       (rst_n),
       .enable      (capture & bank_on[bank]),
       .test_enable (test_enable),
@@ -76,7 +92,7 @@ module ingress_writer (
 
     assign write_data[bank * 32 +: 32] = data;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge writer_clk or negedge rst_n) begin
       if (!rst_n)
         write_enable[bank] <= 1'b0;
       else

@@ -120,12 +120,24 @@ module link_datapath (
     .output_frame_sync (link_out_fs)
   );
 
+  // One clock a bank group, running while the group is on
+  logic [3:0] receive_clk;
+
+  for (genvar group = 0; group < 4; group++) begin : gen_receive_group
+    clock_gate receive_gate (
+      .clk         (link_clk),
+      .rst_n       (link_rst_n),
+      .enable      (link_group_on[group]),
+      .test_enable (test_enable),
+      .gated_clk   (receive_clk[group])
+    );
+  end
+
   for (genvar link = 0; link < 16; link++) begin : gen_receive
     link_rx receiver (
-      .clk          (link_clk),
+      .clk          (receive_clk[link / 4]),
       .rst_n        (link_rst_n),
       .test_enable  (test_enable),
-      .enable       (link_group_on[link / 4]),
       .receive_load (receive_load),
       .serial_in    (link_in_data[link]),
       .word         (link_words[link * 32 +: 32])

@@ -6,26 +6,16 @@ module link_rx (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_enable,
-  input  logic        enable,
   input  logic        receive_load,
   input  logic        serial_in,
   output logic [31:0] word
 );
 
   logic [31:0] shift;
-  logic        shift_clk;
   logic        word_clk;
 
-  // Shift register
-  clock_gate shift_gate (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .enable      (enable),
-    .test_enable (test_enable),
-    .gated_clk   (shift_clk)
-  );
-
-  always_ff @(posedge shift_clk or negedge rst_n) begin
+  // Shift register, on the bank group's gated clock
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       shift <= '0;
     else
@@ -36,7 +26,7 @@ module link_rx (
   clock_gate word_gate (
     .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (enable & receive_load),
+    .enable      (receive_load),
     .test_enable (test_enable),
     .gated_clk   (word_clk)
   );

@@ -80,30 +80,56 @@ module page_control (
     .q     (marker_synchronized)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign marker_event = marker_synchronized ^ marker_previous;
+
+  // ---------------------------------------------------------------------------
+  // Page clock
+  // ---------------------------------------------------------------------------
+
+  logic       decision;
+  logic       groups_ready;
+  logic       last_hold_frame;
+  logic       copy_begin;
+  logic       copy_finish;
+  logic       copy_window;
+  logic [2:0] copy_phase;
+  logic [3:0] copy_issued [2];
+  logic [1:0] copy_capture;
+  logic       copy_done;
+  logic       page_active;
+  logic       page_clk;
+
+  // Everything here waits for a marker, a clear or an engine write, and runs
+  // on until the swap, hold frames and copy-forward are over.
+  assign page_active = marker_event | marker_pending | swap_done | hold_active
+                       | copy_begin | copy_active | field_done | copy_done
+                       | (copy_phase != '0) | (|copy_issued[0]) | (|copy_issued[1])
+                       | (|copy_capture) | map_write_valid | clear_start | clear_busy;
+
+  clock_gate page_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (page_active),
+    .test_enable (test_enable),
+    .gated_clk   (page_clk)
+  );
+
+  always_ff @(posedge page_clk or negedge rst_n) begin
     if (!rst_n)
       marker_previous <= 1'b0;
     else
       marker_previous <= marker_synchronized;
   end
 
-  assign marker_event = marker_synchronized ^ marker_previous;
-
   // ---------------------------------------------------------------------------
   // Swap decision at the read-ahead of slot 0
   // ---------------------------------------------------------------------------
-
-  logic decision;
-  logic groups_ready;
-  logic last_hold_frame;
-  logic copy_begin;
-  logic copy_finish;
 
   assign decision        = run && cycle == DecisionCycle && slot == '0;
   assign groups_ready    = &(~(shadow_group_used | group_shadow_used) | group_ready);
   assign last_hold_frame = frames_since_swap + 3'd1 == hold_frames;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge page_clk or negedge rst_n) begin
     if (!rst_n) begin
       active_page       <= 1'b0;
       frames_since_swap <= '0;
@@ -156,15 +182,11 @@ module page_control (
   // Groups of three reads and three writes share the map port with nothing
   // else, because the engine is stopped and the reader is done by cycle 12.
   // A write takes the word its read left in the data register a cycle before.
-  logic        copy_window;
-  logic [2:0]  copy_phase;
   logic        copy_read_phase;
   logic        copy_write_phase;
   logic [8:0]  read_pointer;
   logic [8:0]  write_pointer;
-  logic [3:0]  copy_issued [2];
   logic [1:0]  copy_lane [2];
-  logic [1:0]  copy_capture;
   logic [15:0] exact_link_used;
   logic [3:0]  exact_group_used;
   logic [3:0]  copy_read_enable;
@@ -194,7 +216,7 @@ module page_control (
   assign copy_address = copy_write_phase ? {!active_page, write_pointer[7:0]}
                                          : {active_page, read_pointer[7:0]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge page_clk or negedge rst_n) begin
     if (!rst_n) begin
       copy_phase     <= '0;
       copy_issued[0] <= '0;
@@ -212,7 +234,7 @@ module page_control (
   end
 
   clock_gate pointer_gate (
-    .clk         (clk),
+    .clk         (page_clk),
     .rst_n       (rst_n),
     .enable      (copy_window | copy_begin),
     .test_enable (test_enable),
@@ -239,7 +261,7 @@ module page_control (
   end
 
   clock_gate capture_gate (
-    .clk         (clk),
+    .clk         (page_clk),
     .rst_n       (rst_n),
     .enable      (copy_capture[1]),
     .test_enable (test_enable),
@@ -259,7 +281,7 @@ module page_control (
 
   // Exact use flags of the active page, gathered from the copied entries
   clock_gate exact_gate (
-    .clk         (clk),
+    .clk         (page_clk),
     .rst_n       (rst_n),
     .enable      (copy_begin | copy_capture[1]),
     .test_enable (test_enable),
@@ -285,7 +307,7 @@ module page_control (
 
   assign copy_finish = copy_write_phase && write_pointer == LastEntry;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge page_clk or negedge rst_n) begin
     if (!rst_n) begin
       copy_active <= 1'b0;
       field_done  <= 1'b0;
@@ -310,9 +332,8 @@ module page_control (
   logic       flag_clk;
   logic       flag_update;
   logic       write_uses_link;
-  logic       copy_done;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge page_clk or negedge rst_n) begin
     if (!rst_n)
       copy_done <= 1'b0;
     else
@@ -323,7 +344,7 @@ module page_control (
   assign flag_update     = clear_start || clear_busy || copy_done || map_write_valid;
 
   clock_gate flag_gate (
-    .clk         (clk),
+    .clk         (page_clk),
     .rst_n       (rst_n),
     .enable      (flag_update),
     .test_enable (test_enable),
@@ -361,7 +382,7 @@ module page_control (
   logic clear_clk;
 
   clock_gate clear_gate (
-    .clk         (clk),
+    .clk         (page_clk),
     .rst_n       (rst_n),
     .enable      (clear_start | clear_busy),
     .test_enable (test_enable),
