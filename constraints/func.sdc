@@ -68,6 +68,13 @@ set_input_delay  -clock spi_sclk -min  0.0 [get_ports {spi_cs_n spi_io[*]}]
 set_output_delay -clock spi_sclk -max 20.0 [get_ports {spi_io[*]}]
 set_output_delay -clock spi_sclk -min  0.0 [get_ports {spi_io[*]}]
 
+# spi_cs_n high turns the spi_io drivers off with no spi_sclk edge. The host
+# keeps spi_cs_n high for a whole spi_sclk period before it drives spi_io again,
+# so the release gets a second period.
+set_multicycle_path 2 -setup -from [get_ports spi_cs_n] -to [get_ports {spi_io[*]}]
+# The release keeps its hold check on the launching edge.
+set_multicycle_path 1 -hold  -from [get_ports spi_cs_n] -to [get_ports {spi_io[*]}]
+
 # ------------------------------------------------------------------------------
 # Interrupt (core_clk)
 # ------------------------------------------------------------------------------
@@ -88,6 +95,10 @@ set_output_delay {*}$core_registers -min 0.0 [get_ports irq]
 set_max_delay 8.695 -ignore_clock_latency -from [get_ports rst_n]
 # A release near a clock edge is resolved by the synchronizers' second stage.
 set_false_path -hold -from [get_ports rst_n]
+
+# rst_n low also turns the spi_io drivers off with no clock. Counted with the
+# 20 ns SPI output budget, that release is bounded to one spi_sclk period.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {spi_io[*]}]
 
 # ------------------------------------------------------------------------------
 # Crossings between core_clk, link_in_clk and spi_sclk
