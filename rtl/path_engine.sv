@@ -332,10 +332,55 @@ module path_engine #(
   logic [2:0]        shadow_max_hold_q;
   logic [3:0]        group_demand_q;
 
+  // engine clock
+  logic              request_start;
+  logic              engine_work;
+  logic [1:0]        engine_tail;
+  logic              engine_clk;
+  logic [3:0]        group_demand_next;
+
+  // ---------------------------------------------------------------------------
+  // Engine clock
+  // ---------------------------------------------------------------------------
+
+  // A shallow superset of the idle state's exits, which keeps the gate
+  // enable off the long request selection paths
+  assign request_start = (sweep_pending_q & ~engine_stop)
+                       | (start_allowed & (mirror_write_request | mirror_read_request | take_valid));
+
+  // Open while a request runs or may start, while reads are in flight, for a
+  // copy-forward, swap or clear, until the take cycle count stops, and while
+  // the queue head changes the group demand. The row, index and pick
+  // registers load every cycle from registers that are still by then, so two
+  // more edges leave them at their idle values.
+  assign engine_work = (state_q != STATE_IDLE) | request_start
+                     | stage1_valid_q | stage2_valid_q
+                     | entry_read1_valid_q | entry_read2_valid_q
+                     | field_done | swap_done | clear_start
+                     | (cycle_q != 7'h7F)
+                     | (group_demand_next != group_demand_q);
+
+  clock_gate u_engine_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (engine_work | (|engine_tail)),
+    .test_enable (test_enable),
+    .gated_clk   (engine_clk)
+  );
+
+  always_ff @(posedge engine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      engine_tail <= '0;
+    end else begin
+      engine_tail <= {engine_tail[0], engine_work};
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Memories
   // ---------------------------------------------------------------------------
 
+  // On the ungated clock, which their BIST collars need during BIST
   sram_wrapper #(
     .WORDS (256),
     .BITS  (64)
@@ -383,7 +428,7 @@ module path_engine #(
   // ---------------------------------------------------------------------------
 
   occupancy_array u_occupancy (
-    .clk             (clk),
+    .clk             (engine_clk),
     .rst_n           (rst_n),
     .test_enable     (test_enable),
     .focus           (focus_q),
@@ -400,7 +445,7 @@ module path_engine #(
   );
 
   engine_hints u_hints (
-    .clk           (clk),
+    .clk           (engine_clk),
     .rst_n         (rst_n),
     .test_enable   (test_enable),
     .clear_all     (clear_start),
@@ -417,7 +462,7 @@ module path_engine #(
   );
 
   repack_frontier u_frontier (
-    .clk                (clk),
+    .clk                (engine_clk),
     .rst_n              (rst_n),
     .test_enable        (test_enable),
     .clear              (take_pop),
@@ -1062,7 +1107,7 @@ module path_engine #(
   // Control registers
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q             <= STATE_IDLE;
       cycle_q             <= '0;
@@ -1105,7 +1150,7 @@ module path_engine #(
   logic take_clk;
 
   clock_gate u_take_gate (
-    .clk         (clk),
+    .clk         (engine_clk),
     .rst_n       (rst_n),
     .enable      (take_pop),
     .test_enable (test_enable),
@@ -1132,7 +1177,7 @@ module path_engine #(
   logic [7:0] last_take_cycles_q;
 
   clock_gate u_last_take_gate (
-    .clk         (clk),
+    .clk         (engine_clk),
     .rst_n       (rst_n),
     .enable      (take_done | clear_start),
     .test_enable (test_enable),
@@ -1159,7 +1204,7 @@ module path_engine #(
   assign search_enable = take_pop | in_take;
 
   clock_gate u_search_gate (
-    .clk         (clk),
+    .clk         (engine_clk),
     .rst_n       (rst_n),
     .enable      (search_enable),
     .test_enable (test_enable),
@@ -1198,7 +1243,7 @@ module path_engine #(
     logic [23:0] entry_bits;
 
     clock_gate u_gate (
-      .clk         (clk),
+      .clk         (engine_clk),
       .rst_n       (rst_n),
       .enable      (entry_read2_valid_q & (entry_read2_index_q == 2'(l))),
       .test_enable (test_enable),
@@ -1228,7 +1273,7 @@ module path_engine #(
                           | (state_q == STATE_SWEEP);
 
   clock_gate u_preselect_gate (
-    .clk         (clk),
+    .clk         (engine_clk),
     .rst_n       (rst_n),
     .enable      (preselect_enable),
     .test_enable (test_enable),
@@ -1257,7 +1302,7 @@ module path_engine #(
   logic movable_clk;
 
   clock_gate u_movable_gate (
-    .clk         (clk),
+    .clk         (engine_clk),
     .rst_n       (rst_n),
     .enable      ((state_q == STATE_SWEEP) | clear_start),
     .test_enable (test_enable),
@@ -1285,7 +1330,7 @@ module path_engine #(
   logic read_back_clk;
 
   clock_gate u_read_back_gate (
-    .clk         (clk),
+    .clk         (engine_clk),
     .rst_n       (rst_n),
     .enable      (mirror_read_capture),
     .test_enable (test_enable),
@@ -1310,7 +1355,7 @@ module path_engine #(
   logic count_clk;
 
   clock_gate u_count_gate (
-    .clk         (clk),
+    .clk         (engine_clk),
     .rst_n       (rst_n),
     .enable      (count_increment | count_decrement | clear_start),
     .test_enable (test_enable),
@@ -1356,7 +1401,7 @@ module path_engine #(
                  | (state_q == STATE_STALE)
                  | (state_q == STATE_BLOCKED);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       shadow_changed_q  <= 1'b0;
       shadow_max_hold_q <= '0;
@@ -1371,10 +1416,12 @@ module path_engine #(
           shadow_max_hold_q <= map_write_entry[14:12];
         end
       end
-      group_demand_q <= ((4'd1 << head_group) & {4{take_valid & head_is_add}})
-                      | ((4'd1 << take_source_q[9:8]) & {4{in_take & take_is_add}});
+      group_demand_q <= group_demand_next;
     end
   end
+
+  assign group_demand_next = ((4'd1 << head_group) & {4{take_valid & head_is_add}})
+                           | ((4'd1 << take_source_q[9:8]) & {4{in_take & take_is_add}});
 
   assign shadow_changed  = shadow_changed_q;
   assign shadow_max_hold = shadow_max_hold_q;
