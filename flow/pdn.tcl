@@ -19,8 +19,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ------------------------------------------------------------------------------
 
-# TopMetal1 runs north-south and also carries signals, so its stripes stay
-# narrow and far apart; TopMetal2 is for power alone.
+# TopMetal1 runs north-south and also carries signals; TopMetal2 is for
+# power alone.
 define_pdn_grid -name core_grid -voltage_domains CORE -starts_with POWER
 
 add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} \

@@ -16,7 +16,8 @@ set_timing_setup
 
 # Chains are cut from where the flops land, so the first pass needs no
 # timing; the second starts from it with the chains in place. Routability
-# inflation is left off, because it spread the cells and lengthened the wires.
+# inflation is left off; with global-route overflow near zero it changed
+# nothing here.
 global_placement -density $place_density -random_seed $place_seed
 stitch_scan_chains
 
