@@ -13,6 +13,7 @@ SRAM_CELLS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist \
 
 RTL_FILES  := $(sort $(wildcard rtl/*.sv))
 SDC_FILE   ?= constraints/func.sdc
+SDC_INPUTS := $(sort $(SDC_FILE) $(wildcard constraints/*.sdc))
 NETLIST    := $(BUILD)/$(TOP).synth.v
 PARAMETERS ?=
 
@@ -53,13 +54,13 @@ define write_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(BUILD)/stamps/synth: $(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/analog_pad.v FORCE
+$(BUILD)/stamps/synth: $(RTL_FILES) $(SDC_INPUTS) tools/synth.tcl tools/analog_pad.v FORCE
 	$(call write_stamp,$(PARAMETERS) $(SYNTH_LIBS))
 
-$(BUILD)/stamps/floorplan: $(NETLIST) $(SDC_FILE) $(FLOORPLAN_FILES) FORCE
+$(BUILD)/stamps/floorplan: $(NETLIST) $(SDC_INPUTS) $(FLOORPLAN_FILES) FORCE
 	$(call write_stamp,$(THREADS))
 
-$(BUILD)/stamps/place: $(BUILD)/floorplan.odb $(SDC_FILE) $(PLACE_FILES) FORCE
+$(BUILD)/stamps/place: $(BUILD)/floorplan.odb $(SDC_INPUTS) $(PLACE_FILES) FORCE
 	$(call write_stamp,$(THREADS))
 
 # ------------------------------------------------------------------------------
