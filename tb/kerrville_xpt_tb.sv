@@ -51,6 +51,7 @@ module kerrville_xpt_tb;
   localparam logic [7:0] OP_NOTE         = 8'h18;
   localparam logic [7:0] OP_PROBE        = 8'h19;
   localparam logic [7:0] OP_BRANCH       = 8'h1A;
+  localparam logic [7:0] OP_TEST_CLOCK   = 8'h1B;
 
   // Swap expectation
   localparam int SWAP_NONE      = 0;
@@ -675,6 +676,32 @@ module kerrville_xpt_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Test clocking
+  // ---------------------------------------------------------------------------
+
+  // Test mode is left on: every domain then runs on scan_clk, so the run ends here
+  task automatic test_clock(int cycles);
+    int mismatches;
+    mismatches = 0;
+    check_mode = 4'b0000;
+    @(negedge scan_clk);
+    test_mode = 1'b1;
+    repeat (2) @(negedge scan_clk);
+    for (int index = 0; index < cycles; index++) begin
+      @(posedge scan_clk);
+      #(5.0);
+      mismatches += int'(link_out_clk !== 1'b1);
+      @(negedge scan_clk);
+      #(5.0);
+      mismatches += int'(link_out_clk !== 1'b0);
+    end
+    $display("test mode: link_out_clk followed scan_clk for %0d cycles with %0d mismatches", cycles, mismatches);
+    if (mismatches != 0)
+      fail($sformatf("link_out_clk does not carry scan_clk in test mode (%0d of %0d samples)", mismatches,
+                     2 * cycles));
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Command player
   // ---------------------------------------------------------------------------
 
@@ -844,6 +871,8 @@ module kerrville_xpt_tb;
         OP_BRANCH:
           if (probe_level == int'(a[7:0]))
             command_index = int'(d) - 1;
+        OP_TEST_CLOCK:
+          test_clock(int'(d));
         default: begin
           fail($sformatf("unknown command %02h", code));
           finish_run();

@@ -61,6 +61,7 @@ TIMEOUT = 0x17
 NOTE = 0x18
 PROBE = 0x19
 BRANCH = 0x1A
+TEST_CLOCK = 0x1B
 
 # Checker modes: [0] data, [1] data must be 0, [2] frame sync, [3] frame sync must be 0
 CHECK_OFF = 0b0000
@@ -344,8 +345,10 @@ class Case:
             first_access()
         self.check(CHECK_NORMAL)
 
-    def finish(self):
+    def finish(self, test_clock_cycles=0):
         self.read(SPI_STATUS, 0b011, 0b111, status=0b0011, comment="no write dropped")
+        if test_clock_cycles:
+            self.emit(TEST_CLOCK, d=test_clock_cycles, comment="link_out_clk carries scan_clk in test mode")
         self.emit(END)
 
     def save(self, lines=None):
@@ -500,7 +503,7 @@ def run_idle():
     case.wait_frames(3)
     case.mark(POWER_TO)
     case.status_check("idle status")
-    case.finish()
+    case.finish(test_clock_cycles=50)
     return case
 
 
