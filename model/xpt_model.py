@@ -233,8 +233,11 @@ class Engine:
         if not found:
             outcome.reports.append(report_word(BLOCKED, 0, source, dest, 0, 0, sequence))
             return
+        # The search goes level by level, so only the shortest chains compete
+        shortest = min(len(chain) for chain in found)
+        found = [chain for chain in found if len(chain) == shortest]
         if unique and len(found) != 1:
-            raise ValueError(f"repack toward egress {egress} has {len(found)} chains: {found[:4]}")
+            raise ValueError(f"repack toward egress {egress} has {len(found)} shortest chains: {found[:4]}")
         chain = found[0]
         moves = len(chain) - 1
         outcome.repack = True

@@ -655,11 +655,16 @@ def run_chains():
     for gadget in gadgets:
         case.measured_take(ADD, 0, gadget.take_source, gadget.take_dest, expect_moves=gadget.moves)
 
+    # The slot just left by a move keeps its hold count through the replace
+    case.measured_take(REPLACE, gadgets[0].slots[0], 0x0C3, gadgets[0].take_dest,
+                       comment="old copy of the moved route in frame 0, the new source from frame 1")
+
     # Routes for the next field, written now so that they cannot move in this one
     route_x = (placement(0, 40), 0x050, 2 << 10 | 0x050)
     route_r = (placement(3, 10), 0x060, 4 << 10 | 0x060)
     route_y = (placement(5, 41), 0x080, 6 << 10 | 0x080)
-    place_quietly(case, [route_x, route_r, route_y])
+    route_w = (placement(2, 31), 0x0A0, 15 << 10 | 0x0A0)
+    place_quietly(case, [route_x, route_r, route_y, route_w])
     case.read_reports()
     case.marker(comment="chains switch, one move a frame")
     for gadget in gadgets:
@@ -705,6 +710,23 @@ def run_chains():
     case.grant({row_of(0, 2): 1 << 42})
     case.measured_take(ADD, 0, 0x052, 14 << 10 | 0x052, expect_moves=1, comment="moves X from (2,40) to (0,42)")
     case.marker(comment="X moves again, one frame on both placements")
+
+    # W's tag must survive the later writes into middle 2
+    case.note(7, "refused clear of a route's slot toward its egress")
+    case.mirror_write(row_of(2, 15), 0)
+    case.read_reports()
+    case.read_back(row_of(2, 15), 1 << slot_of(route_w[0]))
+
+    # Route A of egress 2 moves into middle 10 at level 1, and the rebuild finds A at slot 12
+    case.note(8, "two-move chain through row (10,2)")
+    route_a = (placement(14, 12), 0x0B1, 2 << 10 | 0x0B1)
+    route_b = (placement(10, 20), 0x0B2, 12 << 10 | 0x0B2)
+    place_quietly(case, [route_a, route_b])
+    case.read_reports()
+    case.marker(comment="A and B on air")
+    case.grant({row_of(14, 7): 1 << 12, row_of(10, 2): 1 << 20, row_of(15, 12): 1 << 20})
+    case.measured_take(ADD, 0, 0x0B3, 7 << 10 | 0x0B3, expect_moves=2, comment="A to (10,20), B to (15,20)")
+    case.marker(comment="the chain switches, one move a frame")
     case.wait_frames(1)
     case.finish()
     return case
