@@ -117,6 +117,7 @@ class Case:
         self.lines = []
         self.engine = Engine()
         self.fifo = []
+        self.pushed = 0
         self.queue = []
         self.page = 0
         self.irq_enabled = False
@@ -182,6 +183,7 @@ class Case:
     def reset_model(self, keep_sequence=False):
         self.engine.reset(keep_sequence)
         self.fifo = []
+        self.pushed = 0
         self.queue = []
         self.page = 0
         self.irq_enabled = False
@@ -214,7 +216,9 @@ class Case:
         self.write(MIRROR_ROW, row)
         self.write(MIRROR_DATA_HI, value >> 32)
         self.write(MIRROR_DATA_LO, value & 0xFFFFFFFF, comment=f"mirror row {row:#04x}")
-        self.fifo += self.engine.mirror_write(row, value)
+        reports = self.engine.mirror_write(row, value)
+        self.fifo += reports
+        self.pushed += len(reports)
         self.mirror_image[row] = self.engine.mirror[row]
         if poll:
             self.poll(CORE_STATUS, 0, MIRROR_PENDING, comment="mirror write done")
@@ -259,6 +263,7 @@ class Case:
             for where, entry in outcome.writes:
                 self.emit(SHADOW, a=where, d=entry.valid << 14 | entry.hold << 11 | entry.source)
             self.fifo += outcome.reports
+            self.pushed += len(outcome.reports)
         return outcome
 
     def read_reports(self, count=None, low_only=False, present=False):
@@ -1070,6 +1075,23 @@ def run_control(depth):
     while case.queue or case.fifo:
         case.read_reports(low_only=True)
     case.quiesce()
+    case.status_check("queue and FIFO empty")
+
+    # Refused clears of a slot written in this field fill the FIFO, which then wraps at entry 8
+    case.note(5, "report FIFO full with its write pointer at entry 8")
+    case.grant({row_of(6, 9): 1 << 20})
+    outcome = case.measured_take(ADD, 0, 0x0D1, 9 << 10 | 0x0D1, comment="placed at (6,20), changed")
+    assert outcome.writes[-1][0] == placement(6, 20)
+    rows = [row_of(6, egress) for egress in range(EGRESSES)]
+    case.grant({row: 1 << 20 for row in rows})
+    lead = (8 - case.pushed) % case.depth
+    for index in range(lead + case.depth):
+        case.mirror_write(rows[index % len(rows)], 0)
+        if index + 1 == lead:
+            case.read_reports(present=True)
+    assert case.pushed % case.depth == 8 and len(case.fifo) == case.depth
+    case.read(CORE_STATUS, case.depth << 8, REPORT_LEVEL, comment="FIFO full")
+    case.read_reports(present=True)
     case.status_check("queue and FIFO empty")
     case.finish()
     return case
