@@ -131,3 +131,5 @@ clean:
 # ------------------------------------------------------------------------------
 
 include scripts/checks.mk
+
+include flow/backend.mk

@@ -1,0 +1,89 @@
+# ------------------------------------------------------------------------------
+# backend.mk    Clock tree, routing, final views, GDS and sign-off
+# ------------------------------------------------------------------------------
+
+BACKEND       := build/backend
+PLACE_DB      ?= $(BUILD)/place.odb
+FINAL         := $(BACKEND)/$(TOP).final
+SIGNOFF_JOBS  ?= 8
+SIGNOFF_PARTS ?= timing layout decks
+
+BACKEND_FILES := flow/config.tcl flow/backend.tcl constraints/func.sdc \
+                 constraints/shift.sdc constraints/board.sdc
+
+export BACKEND_DIR := $(CURDIR)/$(BACKEND)
+
+.PHONY: cts route finish gds signoff layout-picture
+
+# ------------------------------------------------------------------------------
+# Clock tree, routing and final views
+# ------------------------------------------------------------------------------
+
+cts: $(BACKEND)/cts.odb
+$(BACKEND)/cts.odb: $(PLACE_DB) flow/cts.tcl $(BACKEND_FILES)
+	@mkdir -p $(BACKEND)
+	PLACE_DB=$(abspath $(PLACE_DB)) $(LAYOUT) flow/cts.tcl > $(BACKEND)/cts.log 2>&1 \
+	  || { tail -30 $(BACKEND)/cts.log; exit 1; }
+	@head -8 $(BACKEND)/reports/cts_summary.rpt
+
+route: $(BACKEND)/route.odb
+$(BACKEND)/route.odb: $(BACKEND)/cts.odb flow/route.tcl $(BACKEND_FILES)
+	$(LAYOUT) flow/route.tcl > $(BACKEND)/route.log 2>&1 || { tail -30 $(BACKEND)/route.log; exit 1; }
+	@grep -E 'GRT-9011|violations are left|Number of violations' $(BACKEND)/route.log | tail -3
+
+finish: $(FINAL).def
+$(FINAL).def: $(BACKEND)/route.odb flow/finish.tcl $(BACKEND_FILES)
+	$(LAYOUT) flow/finish.tcl > $(BACKEND)/finish.log 2>&1 || { tail -30 $(BACKEND)/finish.log; exit 1; }
+	@head -8 $(BACKEND)/reports/final_summary.rpt
+
+# ------------------------------------------------------------------------------
+# GDS with seal ring and metal fill
+# ------------------------------------------------------------------------------
+
+KLAYOUT_TECH  := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_SCRIPTS   := $(KLAYOUT_TECH)/tech/scripts
+GDS_LEFS      := $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/sg13g2_io.lef \
+                 $(KIT)/lef/bondpad_70x70.lef $(foreach cell,$(SRAM_CELLS),$(SRAMS)/lef/$(cell).lef)
+GDS_CELLS     := $(KIT)/gds/sg13g2_stdcell.gds $(KIT)/gds/sg13g2_io.gds $(KIT)/gds/bondpad_70x70.gds \
+                 $(foreach cell,$(SRAM_CELLS),$(SRAMS)/gds/$(cell).gds)
+KIT_KLAYOUT   := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz
+join_paths     = $(subst $(eval) ,:,$(strip $(1)))
+
+# The die's width and height in microns, from the DEF's DIEAREA
+die_size = $(shell awk '/^DIEAREA/ {print ($$7 - $$3) / 1000, ($$8 - $$4) / 1000; exit}' $(FINAL).def)
+
+# Metal fill only: the kit's Activ and poly fill did not end on a die of this size.
+gds: $(FINAL).gds
+$(FINAL).gds: $(FINAL).def flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$(FINAL).def -rd output=$(BACKEND)/merged.gds \
+	  -rd tech=$(KIT)/sg13g2.lyt -rd layer_map=$(KIT)/sg13g2.map \
+	  -rd lefs=$(call join_paths,$(GDS_LEFS)) -rd cells=$(call join_paths,$(GDS_CELLS)) \
+	  > $(BACKEND)/gds.log 2>&1 || { tail -20 $(BACKEND)/gds.log; exit 1; }
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd input=$(BACKEND)/merged.gds \
+	  -rd output=$(BACKEND)/sealed.gds -rd width=$(word 1,$(die_size)) \
+	  -rd height=$(word 2,$(die_size)) >> $(BACKEND)/gds.log 2>&1 \
+	  || { tail -20 $(BACKEND)/gds.log; exit 1; }
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ \
+	  $(BACKEND)/sealed.gds >> $(BACKEND)/gds.log 2>&1 || { tail -20 $(BACKEND)/gds.log; exit 1; }
+	@grep '^gds:' $(BACKEND)/gds.log
+
+# ------------------------------------------------------------------------------
+# Layout picture
+# ------------------------------------------------------------------------------
+
+layout-picture: doc/layout.png
+doc/layout.png: $(FINAL).gds flow/picture.py
+	klayout -zz -r flow/picture.py -rd input=$(FINAL).gds -rd output=$@ -rd width=900 \
+	  -rd layers=$(KIT)/sg13g2.lyp
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# Each group writes its own folder, so that a part can be rerun alone.
+signoff: $(FINAL).gds
+	@for part in $(SIGNOFF_PARTS); do \
+	  signoff run signoff/$(TOP).toml --only $$part -j $(SIGNOFF_JOBS) \
+	    --out $(BACKEND)/signoff_$$part > $(BACKEND)/signoff_$$part.log 2>&1; \
+	  tail -1 $(BACKEND)/signoff_$$part.log; \
+	done
