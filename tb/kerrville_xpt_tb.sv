@@ -567,10 +567,10 @@ module kerrville_xpt_tb;
     if (flags[2]) begin
       wait_floor = longint'($ceil(2112.0 * LINK_NS / (core_high_ns + core_low_ns)));
       if (delay < wait_floor - 2)
-        fail($sformatf("add from a group that was off answered after %0d core cycles, before the group's %0d", delay,
+        fail($sformatf("take from a group that was off answered after %0d core cycles, before the group's %0d", delay,
                        wait_floor));
       if (delay > wait_floor + 400 + last)
-        fail($sformatf("add from a group that was off answered after %0d core cycles", delay));
+        fail($sformatf("take from a group that was off answered after %0d core cycles", delay));
     end else if (delay > last + 24 + blackout_allowance() || delay < 1)
       fail($sformatf("TAKE write to irq %0d core cycles against TAKE_CYCLES %0d", delay, last));
     if (flags[1:0] == 2'd0 && last > place_cycles)

@@ -1045,6 +1045,12 @@ def run_control(depth):
     case.marker(comment="replace on air")
     case.wait_frames(1)
 
+    # A replace waits for the group of its new source like an add
+    where = next(place for place, route in enumerate(case.engine.table) if route == (0x006, 3 << 10 | 0x002))
+    outcome = case.measured_take(REPLACE, where, 0x3C7, 3 << 10 | 0x002, comment="new source in group 3, which is off")
+    assert outcome.group_wait
+    case.marker(comment="group 3 source on air")
+
     # irq enable
     case.note(3, "irq enable")
     case.write(CORE_CONTROL, 0)
