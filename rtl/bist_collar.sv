@@ -16,7 +16,8 @@ module bist_collar #(
   output logic                     bist_read,
   output logic [$clog2(WORDS)-1:0] bist_address,
   output logic [BITS-1:0]          bist_write_data,
-  output logic                     bist_fail
+  output logic                     bist_fail,
+  output logic                     busy
 );
 
   localparam int ADDRESS_BITS = $clog2(WORDS);
@@ -55,6 +56,9 @@ module bist_collar #(
                   | check_issued | check_due | bist_fail
                   | (expect_issued != command[DATA])
                   | (expect_due != expect_issued);
+
+  // The wrapper keeps its own clock running while the collar needs one
+  assign busy = active | !collar_rst_n;
 
   clock_gate u_collar_gate (
     .clk         (clk),

@@ -29,6 +29,30 @@ module sram_wrapper #(
   logic                    read_pending;
   logic                    read_clk;
   logic                    scan_enable_tie;
+  logic                    collar_busy;
+  logic                    wrapper_clk;
+
+  // The scan flow reconnects this tie to scan_en, because the wrapper has no
+  // test enable port and the registers must shift with the rest of the chain.
+  // Every clock gate of the wrapper and its collar takes it.
+  sg13g2_tielo u_scan_enable_tie (
+    .L_LO (scan_enable_tie)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Wrapper clock
+  // ---------------------------------------------------------------------------
+
+  // The macro, the output register and the collar share one gate, open for
+  // an access, for the cycle after a read and while the collar is busy
+  // (BIST, or the core in reset)
+  clock_gate u_wrapper_gate (
+    .clk         (clk),
+    .rst_n       (1'b1),
+    .enable      (enable | read_pending | collar_busy),
+    .test_enable (scan_enable_tie),
+    .gated_clk   (wrapper_clk)
+  );
 
   // ---------------------------------------------------------------------------
   // BIST collar
@@ -38,7 +62,7 @@ module sram_wrapper #(
     .WORDS (WORDS),
     .BITS  (BITS)
   ) u_collar (
-    .clk             (clk),
+    .clk             (wrapper_clk),
     .test_enable     (scan_enable_tie),
     .bist_command    (bist_command),
     .read_data       (read_data),
@@ -48,7 +72,8 @@ module sram_wrapper #(
     .bist_read       (bist_read),
     .bist_address    (bist_address),
     .bist_write_data (bist_write_data),
-    .bist_fail       (bist_fail)
+    .bist_fail       (bist_fail),
+    .busy            (collar_busy)
   );
 
   // ---------------------------------------------------------------------------
@@ -57,7 +82,7 @@ module sram_wrapper #(
 
   if (WORDS == 512 && BITS == 32) begin : g_512x32
     RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
-      .A_CLK       (clk),
+      .A_CLK       (wrapper_clk),
       .A_MEN       (enable),
       .A_WEN       (enable & write),
       .A_REN       (enable & ~write),
@@ -66,7 +91,7 @@ module sram_wrapper #(
       .A_DLY       (1'b1),
       .A_DOUT      (macro_data),
       .A_BM        ({BITS{1'b1}}),
-      .A_BIST_CLK  (clk),
+      .A_BIST_CLK  (wrapper_clk),
       .A_BIST_EN   (bist_select),
       .A_BIST_MEN  (bist_enable),
       .A_BIST_WEN  (bist_enable & bist_write),
@@ -77,7 +102,7 @@ module sram_wrapper #(
     );
   end else if (WORDS == 512 && BITS == 16) begin : g_512x16
     RM_IHPSG13_1P_512x16_c2_bm_bist u_macro (
-      .A_CLK       (clk),
+      .A_CLK       (wrapper_clk),
       .A_MEN       (enable),
       .A_WEN       (enable & write),
       .A_REN       (enable & ~write),
@@ -86,7 +111,7 @@ module sram_wrapper #(
       .A_DLY       (1'b1),
       .A_DOUT      (macro_data),
       .A_BM        ({BITS{1'b1}}),
-      .A_BIST_CLK  (clk),
+      .A_BIST_CLK  (wrapper_clk),
       .A_BIST_EN   (bist_select),
       .A_BIST_MEN  (bist_enable),
       .A_BIST_WEN  (bist_enable & bist_write),
@@ -97,7 +122,7 @@ module sram_wrapper #(
     );
   end else if (WORDS == 256 && BITS == 64) begin : g_256x64
     RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
-      .A_CLK       (clk),
+      .A_CLK       (wrapper_clk),
       .A_MEN       (enable),
       .A_WEN       (enable & write),
       .A_REN       (enable & ~write),
@@ -106,7 +131,7 @@ module sram_wrapper #(
       .A_DLY       (1'b1),
       .A_DOUT      (macro_data),
       .A_BM        ({BITS{1'b1}}),
-      .A_BIST_CLK  (clk),
+      .A_BIST_CLK  (wrapper_clk),
       .A_BIST_EN   (bist_select),
       .A_BIST_MEN  (bist_enable),
       .A_BIST_WEN  (bist_enable & bist_write),
@@ -123,19 +148,12 @@ module sram_wrapper #(
 
   assign macro_read = bist_select ? (bist_enable & bist_read) : (enable & ~write);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge wrapper_clk) begin
     read_pending <= macro_read;
   end
 
-  // The scan flow reconnects this tie to scan_en, because the wrapper has no
-  // test enable port and the registers must shift with the rest of the chain.
-  // The collar's clock gate takes it too.
-  sg13g2_tielo u_scan_enable_tie (
-    .L_LO (scan_enable_tie)
-  );
-
   clock_gate u_read_gate (
-    .clk         (clk),
+    .clk         (wrapper_clk),
     .rst_n       (1'b1),
     .enable      (read_pending),
     .test_enable (scan_enable_tie),
