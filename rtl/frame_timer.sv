@@ -17,7 +17,8 @@ module frame_timer (
   output logic       receive_load,
   output logic       transmit_load,
   output logic       marker_toggle,
-  output logic       output_frame_sync
+  output logic       output_frame_sync,
+  output logic       staging_fresh
 );
 
   // The tick leaves nine link cycles before the slot boundary, which centres
@@ -166,5 +167,8 @@ module frame_timer (
       output_frame_sync <= locked && (position == OutputSyncPosition);
     end
   end
+
+  // From a fresh staging toggle to the load it allows
+  assign staging_fresh = staging_synchronized != staging_loaded;
 
 endmodule

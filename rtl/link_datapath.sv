@@ -117,7 +117,8 @@ module link_datapath (
     .receive_load      (receive_load),
     .transmit_load     (transmit_load),
     .marker_toggle     (marker_toggle),
-    .output_frame_sync (link_out_fs)
+    .output_frame_sync (link_out_fs),
+    .staging_fresh     (staging_fresh)
   );
 
   // One clock a bank group, running while the group is on
@@ -144,8 +145,23 @@ module link_datapath (
     );
   end
 
+  // The staged valid flags only decide what a transmit load takes, and the
+  // core writes them before it flips the staging toggle, so the synchronizer
+  // samples them from the toggle to the load. A request held in between at
+  // most keeps a transmitter shifting zeros.
+  logic staging_fresh;
+  logic request_clk;
+
+  clock_gate request_gate (
+    .clk         (link_clk),
+    .rst_n       (link_rst_n),
+    .enable      (staging_fresh),
+    .test_enable (test_enable),
+    .gated_clk   (request_clk)
+  );
+
   sync_2ff #(.WIDTH(16)) request_sync (
-    .clk   (link_clk),
+    .clk   (request_clk),
     .rst_n (link_rst_n),
     .d     (staged_valid),
     .q     (transmit_request)
@@ -158,16 +174,29 @@ module link_datapath (
     .q     (link_bist_hold)
   );
 
+  // One clock for the transmitters, running while any of them sends
+  logic [15:0] transmit_sending;
+  logic        transmit_clk;
+
+  clock_gate transmit_gate (
+    .clk         (link_clk),
+    .rst_n       (link_rst_n),
+    .enable      (|transmit_sending),
+    .test_enable (test_enable),
+    .gated_clk   (transmit_clk)
+  );
+
   for (genvar link = 0; link < 16; link++) begin : gen_transmit
     link_tx transmitter (
-      .clk         (link_clk),
+      .clk         (transmit_clk),
       .rst_n       (link_rst_n),
       .test_enable (test_enable),
       .request     (transmit_request[link]),
       .hold        (link_bist_hold),
       .load        (transmit_load),
       .staged_word (staging[link * 32 +: 32]),
-      .serial_out  (link_out_data[link])
+      .serial_out  (link_out_data[link]),
+      .sending     (transmit_sending[link])
     );
   end
 

@@ -10,7 +10,8 @@ module link_tx (
   input  logic        hold,
   input  logic        load,
   input  logic [31:0] staged_word,
-  output logic        serial_out
+  output logic        serial_out,
+  output logic        sending
 );
 
   logic [31:0] shift;
@@ -18,10 +19,12 @@ module link_tx (
 
   // The clock keeps running after the request falls until the last one bit
   // has left, so a word is never cut short and the output rests at zero.
+  assign sending = request | (|shift);
+
   clock_gate shift_gate (
     .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (request | (|shift)),
+    .enable      (sending),
     .test_enable (test_enable),
     .gated_clk   (shift_clk)
   );
