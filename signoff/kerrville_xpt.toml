@@ -8,8 +8,8 @@ design  = "design.json"
 
 [files]
 synth = "build/flow/kerrville_xpt.synth.v"
-def   = "build/flow/kerrville_xpt.final.def"
-gds   = "build/flow/kerrville_xpt.final.gds"
+def   = "build/backend/kerrville_xpt.final.def"
+gds   = "build/backend/kerrville_xpt.final.gds"
 
 # ------------------------------------------------------------------------------
 # Kit views
