@@ -40,6 +40,9 @@ set_case_analysis 0 [get_ports test_mode]
 # Scan shift is off, so every scan flop captures its functional input and every
 # clock gate follows its own enable.
 set_case_analysis 0 [get_ports scan_en]
+# The kit's scan flops put no SCE condition on their SCD checks, so scan_en low
+# leaves every chain timed. The flops ignore SCD then, so those checks are off.
+set_disable_timing -from CLK -to SCD [get_lib_cells */sg13g2_sdf*]
 
 source [file join $constraints_dir board.sdc]
 
