@@ -168,8 +168,14 @@ name   = ["pad_e_*/pad", "pad_n_15/pad", "pad_n_16/pad", "pad_n_17/pad", "pad_n_
 reason = "the 10 pF link and SPI loads and the 5 pF irq load exceed the output pads' own 2.1 pF limit, while their delay tables reach 15 pF"
 
 # ------------------------------------------------------------------------------
-# Power
+# Simulation and power
 # ------------------------------------------------------------------------------
+
+# The analog pad's Liberty gives its pad pin its own value as function, which
+# becomes a wire driven by itself in the netlist simulation. It has no digital
+# function, so an empty module stands in for it.
+[sim]
+models = ["tools/analog_pad.v"]
 
 [power]
 workload = "test=full_load"
