@@ -349,15 +349,15 @@ module path_engine #(
                        | (start_allowed & (mirror_write_request | mirror_read_request | take_valid));
 
   // Open while a request runs or may start, while reads are in flight, for a
-  // copy-forward, swap or clear, until the take cycle count stops, and while
-  // the queue head changes the group demand. The row, index and pick
-  // registers load every cycle from registers that are still by then, so two
-  // more edges leave them at their idle values.
+  // copy-forward, swap or clear, and while the queue head changes the group
+  // demand. The row, index and pick registers load every cycle from
+  // registers that are still by then, so two more edges leave them at their
+  // idle values. The take cycle count stops with the clock, which is harmless
+  // because only a take reads it and take_pop restarts it.
   assign engine_work = (state_q != STATE_IDLE) | request_start
                      | stage1_valid_q | stage2_valid_q
                      | entry_read1_valid_q | entry_read2_valid_q
                      | field_done | swap_done | clear_start
-                     | (cycle_q != 7'h7F)
                      | (group_demand_next != group_demand_q);
 
   clock_gate u_engine_gate (
@@ -380,7 +380,7 @@ module path_engine #(
   // Memories
   // ---------------------------------------------------------------------------
 
-  // On the ungated clock, which their BIST collars need during BIST
+  // On the ungated clock, since each wrapper gates its own macro and collar
   sram_wrapper #(
     .WORDS (256),
     .BITS  (64)
