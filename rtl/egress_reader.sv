@@ -38,29 +38,7 @@ module egress_reader (
   localparam logic [5:0] SourceSend = 6'd9;   // 9..24: source of link 0..15 westward
   localparam logic [5:0] StageWrite = 6'd15;  // 15..30: staging of link 0..15
   localparam logic [5:0] StageLast  = 6'd30;
-
-  logic        active_phase;
-  logic        old_phase;
-  logic        active_data_phase;
-  logic        old_data_phase;
-  logic        send_phase;
-  logic        stage_phase;
-  logic [1:0]  read_lane;
-  logic [1:0]  data_lane;
-  logic [3:0]  send_index;
-  logic [3:0]  stage_index;
-
-  assign active_phase      = run && cycle >= ActiveRead && cycle < ActiveRead + 6'd4;
-  assign old_phase         = run && cycle >= OldRead    && cycle < OldRead + 6'd4;
-  assign active_data_phase = run && cycle >= ActiveData && cycle < ActiveData + 6'd4;
-  assign old_data_phase    = run && cycle >= OldData    && cycle < OldData + 6'd4;
-  assign send_phase        = run && cycle >= SourceSend && cycle < SourceSend + 6'd16;
-  assign stage_phase       = run && cycle >= StageWrite && cycle <= StageLast;
-
-  assign read_lane   = cycle[1:0] - 2'd2;
-  assign data_lane   = cycle[1:0];
-  assign send_index  = 4'(cycle - SourceSend);
-  assign stage_index = 4'(cycle - StageWrite);
+  localparam logic [5:0] IdleCycle  = 6'd63;
 
   // ---------------------------------------------------------------------------
   // Reader clock
@@ -75,18 +53,20 @@ module egress_reader (
   logic [1:0]  read_valid;
   logic        first_valid;
   logic        second_valid;
+  logic        reader_busy;
   logic        reader_active;
   logic        reader_clk;
 
-  // Open while a link's map is read, while an entry or a pipeline stage still
-  // holds a valid flag, and for the staging toggle once a period. Otherwise
-  // every register below would keep its value.
-  assign reader_active = (|link_used) | (|entry_valid) | (|entry_old)
-                         | (|active_issued[0]) | (|active_issued[1])
-                         | (|old_issued[0]) | (|old_issued[1])
-                         | middle_valid | west_valid | (|read_valid)
-                         | first_valid | second_valid | (|staged_valid)
-                         | (run && cycle == StageLast);
+  // A link's map is read, or an entry or a pipeline stage still holds a valid
+  // flag. Otherwise every register below keeps its value.
+  assign reader_busy = (|link_used) | (|entry_valid) | (|entry_old)
+                       | (|active_issued[0]) | (|active_issued[1])
+                       | (|old_issued[0]) | (|old_issued[1])
+                       | middle_valid | west_valid | (|read_valid)
+                       | first_valid | second_valid | (|staged_valid);
+
+  // The staging toggle still flips once a period
+  assign reader_active = reader_busy | (run && cycle == StageLast);
 
   clock_gate reader_gate (
     .clk         (clk),
@@ -95,6 +75,38 @@ module egress_reader (
     .test_enable (test_enable),
     .gated_clk   (reader_clk)
   );
+
+  // ---------------------------------------------------------------------------
+  // Phases and lanes
+  // ---------------------------------------------------------------------------
+
+  // Without work the schedule stays at the idle cycle, outside every phase,
+  // so the lane and link multiplexers do not switch each cycle.
+  logic [5:0]  schedule_cycle;
+  logic        active_phase;
+  logic        old_phase;
+  logic        active_data_phase;
+  logic        old_data_phase;
+  logic        send_phase;
+  logic        stage_phase;
+  logic [1:0]  read_lane;
+  logic [1:0]  data_lane;
+  logic [3:0]  send_index;
+  logic [3:0]  stage_index;
+
+  assign schedule_cycle = reader_busy ? cycle : IdleCycle;
+
+  assign active_phase      = run && schedule_cycle >= ActiveRead && schedule_cycle < ActiveRead + 6'd4;
+  assign old_phase         = run && schedule_cycle >= OldRead    && schedule_cycle < OldRead + 6'd4;
+  assign active_data_phase = run && schedule_cycle >= ActiveData && schedule_cycle < ActiveData + 6'd4;
+  assign old_data_phase    = run && schedule_cycle >= OldData    && schedule_cycle < OldData + 6'd4;
+  assign send_phase        = run && schedule_cycle >= SourceSend && schedule_cycle < SourceSend + 6'd16;
+  assign stage_phase       = run && schedule_cycle >= StageWrite && schedule_cycle <= StageLast;
+
+  assign read_lane   = schedule_cycle[1:0] - 2'd2;
+  assign data_lane   = schedule_cycle[1:0];
+  assign send_index  = 4'(schedule_cycle - SourceSend);
+  assign stage_index = 4'(schedule_cycle - StageWrite);
 
   // ---------------------------------------------------------------------------
   // Map reads

@@ -27,8 +27,10 @@ module ingress_writer (
   logic       writer_clk;
   logic       address_clk;
 
+  // The lane stays still while every bank is off, so the word multiplexers
+  // do not switch each cycle.
   assign capture = period_active && cycle >= FirstCapture && cycle <= LastCapture;
-  assign lane    = 2'(cycle - FirstCapture);
+  assign lane    = (|bank_on) ? 2'(cycle - FirstCapture) : 2'd0;
 
   // ---------------------------------------------------------------------------
   // Writer clock
