@@ -39,6 +39,7 @@ set route_layer_adjustments {
   TopMetal1 0.15
 }
 set route_iterations      64
+set routed_setup_margin   0.05
 set antenna_cell          sg13g2_antennanp
 set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 

@@ -25,25 +25,16 @@ clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_
   -apply_ndr none
 
 # ------------------------------------------------------------------------------
-# SRAM clocks
+# Early clocks for SRAMs and irq
 # ------------------------------------------------------------------------------
 
-# A macro's read data leaves late in the period, so its clock must not come
-# after its read registers'. The tree balances it with them at a leaf, so each
-# macro is moved one level up, past its leaf buffer, which goes if it drives
-# nothing else.
-set macros {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macros $inst
-  }
-}
-foreach inst $macros {
-  set clock_pin [$inst findITerm A_CLK]
-  set leaf_net  [$clock_pin getNet]
-  set buffer    [[$leaf_net getFirstOutput] getInst]
+# Connects a clock pin to the net ahead of its leaf buffer, and removes the
+# buffer if that leaves it without loads.
+proc clock_ahead {clock_pin} {
+  set leaf_net [$clock_pin getNet]
+  set buffer   [[$leaf_net getFirstOutput] getInst]
   if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
-    continue
+    return
   }
   $clock_pin disconnect
   $clock_pin connect [[$buffer findITerm A] getNet]
@@ -51,7 +42,27 @@ foreach inst $macros {
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $leaf_net
   }
-  puts "cts: [$inst getName] clocked ahead of its leaf buffer"
+  puts "cts: [[$clock_pin getInst] getName] clocked ahead of its leaf buffer"
+}
+
+# A macro's read data leaves late in the period, so its clock must not come
+# after its read registers', which the tree balances it with at a leaf.
+set macros {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach inst $macros {
+  clock_ahead [$inst findITerm A_CLK]
+}
+
+# The irq budget counts from the mean arrival, and the pad alone takes most
+# of it, so the irq register is clocked ahead of the mean.
+foreach pin [get_fanin -to [get_ports irq] -startpoints_only] {
+  if {[get_property $pin is_clock]} {
+    clock_ahead [[ord::get_db_block] findITerm [get_full_name $pin]]
+  }
 }
 
 # ------------------------------------------------------------------------------

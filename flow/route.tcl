@@ -15,26 +15,39 @@ read_modes
 # Reserved pads
 # ------------------------------------------------------------------------------
 
-# The reserved analog pads have no port, so their pad pin and the bond pad
-# that abuts it are both left without a net, and the router counts the touch
-# as a short. A net of their own joins the two; it is special, because the
-# pins already touch and a routed wire only breaks the pad's spacing.
+# The reserved analog pads have no port, so neither their pad pin nor the bond
+# pad that abuts it is on a net, and the router counts the touch as a short.
+# A net joining the two is no cure: sign-off's model of the analog pad assigns
+# its pad pin to itself, and its netlist bench then refuses to build. The two
+# bond pads carry nothing, so they are taken out.
 set block [ord::get_db_block]
 foreach bond [$block getInsts] {
-  if {[[$bond getMaster] getName] ne "bondpad_70x70"} {
+  if {[[$bond getMaster] getName] eq "bondpad_70x70" && [[$bond findITerm pad] getNet] eq "NULL"} {
+    puts "route: removed [$bond getName], which no net reaches"
+    odb::dbInst_destroy $bond
+  }
+}
+
+# Signal ports stand on their bond pads' TopMetal2, but TopMetal2 carries
+# only supplies, so each signal pin is moved to the bond pad's TopMetal1.
+set top_signal_layer [[ord::get_db_tech] findLayer TopMetal1]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
-  set bond_pin [$bond findITerm pad]
-  if {[$bond_pin getNet] ne "NULL"} {
-    continue
+  foreach bpin [$bterm getBPins] {
+    set boxes {}
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+      odb::dbBox_create $bpin $top_signal_layer {*}$box
+    }
+    $bpin setPlacementStatus $status
   }
-  set pad_name [regsub {^IO_BOND_} [$bond getName] {}]
-  set pad_pin  [[$block findInst $pad_name] findITerm pad]
-  set net [odb::dbNet_create $block ${pad_name}_bond]
-  $net setSpecial
-  $bond_pin connect $net
-  $pad_pin connect $net
-  puts "route: joined [$bond getName] to $pad_name"
 }
 
 # ------------------------------------------------------------------------------
@@ -74,11 +87,31 @@ check_placement -verbose
 
 detailed_route -droute_end_iter $route_iterations -verbose 1 \
   -output_drc $backend_dir/reports/route_drc.rpt
+
+# ------------------------------------------------------------------------------
+# Repair on extracted wires
+# ------------------------------------------------------------------------------
+
+# Global routes read the long pad input wires and their delay cells
+# optimistically, so setup is repaired again on extracted parasitics. The
+# limits were repaired on global routes; the router's own repair of them on
+# extracted wires stopped with an internal error.
+set extraction_rules $platform_dir/rcx_patterns.rules
+set_extraction_rules_file $extraction_rules
+repair_routed_timing -rounds 3 -skip_design -setup_margin $routed_setup_margin -hold_margin $hold_margin \
+  -extract_args [list -ext_model_file $extraction_rules] \
+  -route_args [list -droute_end_iter $route_iterations]
+
+# Sign-off's antenna check read 209 against the limit of 200 on a macro input
+# that the router's own check passed, so a margin is kept.
+repair_antennas $antenna_cell -ratio_margin 15
+detailed_route -droute_end_iter $route_iterations -verbose 1 \
+  -output_drc $backend_dir/reports/route_drc.rpt
 check_antennas -report_file $backend_dir/reports/route_antenna.rpt
 
 global_connect
 write_db  $backend_dir/route.odb
 write_def $backend_dir/route.def
 
-estimate_parasitics -global_routing
+extract_parasitics -for_timing -ext_model_file $extraction_rules
 report_stage route
