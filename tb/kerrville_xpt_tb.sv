@@ -429,6 +429,19 @@ module kerrville_xpt_tb;
   longint take_edge_link  = 0;
   longint irq_cycle       = 0;
 
+  // The constraints give the spi_io release from spi_cs_n a second spi_sclk
+  // period. These two checks hold both sides to it: the chip stops driving
+  // within one period of spi_cs_n rising, and the host waits that period
+  // before it selects the chip again.
+  real chip_select_rise_ns = -1.0e9;
+
+  always @(posedge spi_cs_n) begin
+    chip_select_rise_ns = $realtime;
+    #(SPI_GAP_NS - 0.1);
+    if (spi_cs_n && spi_io !== 4'b1111)
+      fail($sformatf("spi_io is still driven (%b) one spi_sclk period after spi_cs_n rose", spi_io));
+  end
+
   task automatic spi(input logic read, input logic [6:0] address, input logic [31:0] data, input int stop_after,
                      output logic [3:0] status, output logic [31:0] value);
     int         edges;
@@ -440,6 +453,8 @@ module kerrville_xpt_tb;
     command = {read, address};
     status = '0;
     value = '0;
+    if ($realtime - chip_select_rise_ns < SPI_GAP_NS)
+      fail("the host selects the chip less than one spi_sclk period after deselecting it");
     spi_cs_n = 1'b0;
     for (int number = 1; number <= edges; number++) begin
       if (number <= 2) begin
