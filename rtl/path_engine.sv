@@ -380,7 +380,7 @@ module path_engine #(
   // Memories
   // ---------------------------------------------------------------------------
 
-  // On the ungated clock, since each wrapper gates its own macro and collar
+  // On the ungated clock, since each wrapper gates its own registers
   sram_wrapper #(
     .WORDS (256),
     .BITS  (64)

@@ -43,9 +43,10 @@ module sram_wrapper #(
   // Wrapper clock
   // ---------------------------------------------------------------------------
 
-  // The macro, the output register and the collar share one gate, open for
-  // an access, for the cycle after a read and while the collar is busy
-  // (BIST, or the core in reset)
+  // The output register and the collar share one gate, open for an access,
+  // for the cycle after a read and while the collar is busy (BIST, or the
+  // core in reset). The macro stays on the ungated clock, where the idle
+  // SRAM check samples its enables.
   clock_gate u_wrapper_gate (
     .clk         (clk),
     .rst_n       (1'b1),
@@ -82,7 +83,7 @@ module sram_wrapper #(
 
   if (WORDS == 512 && BITS == 32) begin : g_512x32
     RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
-      .A_CLK       (wrapper_clk),
+      .A_CLK       (clk),
       .A_MEN       (enable),
       .A_WEN       (enable & write),
       .A_REN       (enable & ~write),
@@ -91,7 +92,7 @@ module sram_wrapper #(
       .A_DLY       (1'b1),
       .A_DOUT      (macro_data),
       .A_BM        ({BITS{1'b1}}),
-      .A_BIST_CLK  (wrapper_clk),
+      .A_BIST_CLK  (clk),
       .A_BIST_EN   (bist_select),
       .A_BIST_MEN  (bist_enable),
       .A_BIST_WEN  (bist_enable & bist_write),
@@ -102,7 +103,7 @@ module sram_wrapper #(
     );
   end else if (WORDS == 512 && BITS == 16) begin : g_512x16
     RM_IHPSG13_1P_512x16_c2_bm_bist u_macro (
-      .A_CLK       (wrapper_clk),
+      .A_CLK       (clk),
       .A_MEN       (enable),
       .A_WEN       (enable & write),
       .A_REN       (enable & ~write),
@@ -111,7 +112,7 @@ module sram_wrapper #(
       .A_DLY       (1'b1),
       .A_DOUT      (macro_data),
       .A_BM        ({BITS{1'b1}}),
-      .A_BIST_CLK  (wrapper_clk),
+      .A_BIST_CLK  (clk),
       .A_BIST_EN   (bist_select),
       .A_BIST_MEN  (bist_enable),
       .A_BIST_WEN  (bist_enable & bist_write),
@@ -122,7 +123,7 @@ module sram_wrapper #(
     );
   end else if (WORDS == 256 && BITS == 64) begin : g_256x64
     RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
-      .A_CLK       (wrapper_clk),
+      .A_CLK       (clk),
       .A_MEN       (enable),
       .A_WEN       (enable & write),
       .A_REN       (enable & ~write),
@@ -131,7 +132,7 @@ module sram_wrapper #(
       .A_DLY       (1'b1),
       .A_DOUT      (macro_data),
       .A_BM        ({BITS{1'b1}}),
-      .A_BIST_CLK  (wrapper_clk),
+      .A_BIST_CLK  (clk),
       .A_BIST_EN   (bist_select),
       .A_BIST_MEN  (bist_enable),
       .A_BIST_WEN  (bist_enable & bist_write),
