@@ -49,12 +49,17 @@ GDS_CELLS     := $(KIT)/gds/sg13g2_stdcell.gds $(KIT)/gds/sg13g2_io.gds $(KIT)/g
 KIT_KLAYOUT   := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz
 join_paths     = $(subst $(eval) ,:,$(strip $(1)))
 
-# The die's width and height in microns, from the DEF's DIEAREA
+# The die's width and height, and the keep-out's corners, in microns from the DEF
 die_size = $(shell awk '/^DIEAREA/ {print ($$7 - $$3) / 1000, ($$8 - $$4) / 1000; exit}' $(FINAL).def)
+keepout  = $(shell awk '/^BLOCKAGES/ {found = 1; next} found && /RECT/ {gsub(/[()]/, ""); \
+             print $$5 / 1000 "," $$6 / 1000 "," $$7 / 1000 "," $$8 / 1000; exit}' $(FINAL).def)
 
-# Metal fill only: the kit's Activ and poly fill did not end on a die of this size.
+# Activ and Metal1 to Metal5 are filled in tiles by flow/fill.py: the kit's
+# Activ fill took over 22 GB and had not ended after 13 minutes, and its metal
+# fill left the centre's 800 um windows under 25% on Metal2 to Metal5. The
+# kit's fill serves TopMetal1 and TopMetal2.
 gds: $(FINAL).gds
-$(FINAL).gds: $(FINAL).def flow/gds.py
+$(FINAL).gds: $(FINAL).def flow/gds.py flow/fill.py
 	klayout -zz -r flow/gds.py -rd def_file=$(FINAL).def -rd output=$(BACKEND)/merged.gds \
 	  -rd tech=$(KIT)/sg13g2.lyt -rd layer_map=$(KIT)/sg13g2.map \
 	  -rd lefs=$(call join_paths,$(GDS_LEFS)) -rd cells=$(call join_paths,$(GDS_CELLS)) \
@@ -63,9 +68,11 @@ $(FINAL).gds: $(FINAL).def flow/gds.py
 	  -rd output=$(BACKEND)/sealed.gds -rd width=$(word 1,$(die_size)) \
 	  -rd height=$(word 2,$(die_size)) >> $(BACKEND)/gds.log 2>&1 \
 	  || { tail -20 $(BACKEND)/gds.log; exit 1; }
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ \
-	  $(BACKEND)/sealed.gds >> $(BACKEND)/gds.log 2>&1 || { tail -20 $(BACKEND)/gds.log; exit 1; }
-	@grep '^gds:' $(BACKEND)/gds.log
+	klayout -zz -r flow/fill.py -rd input=$(BACKEND)/sealed.gds -rd output=$(BACKEND)/filled.gds \
+	  -rd keepout=$(keepout) >> $(BACKEND)/gds.log 2>&1 || { tail -20 $(BACKEND)/gds.log; exit 1; }
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ -rd no_metal \
+	  $(BACKEND)/filled.gds >> $(BACKEND)/gds.log 2>&1 || { tail -20 $(BACKEND)/gds.log; exit 1; }
+	@grep '^gds:\|^fill:' $(BACKEND)/gds.log
 
 # ------------------------------------------------------------------------------
 # Layout picture

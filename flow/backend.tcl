@@ -41,7 +41,8 @@ set route_layer_adjustments {
 set route_iterations      64
 set routed_setup_margin   0.05
 set antenna_cell          sg13g2_antennanp
-set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set decap_cells           {sg13g2_decap_8 sg13g2_decap_4}
+set fill_cells            {sg13g2_fill_2 sg13g2_fill_1}
 
 # ------------------------------------------------------------------------------
 # Shared steps

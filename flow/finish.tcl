@@ -15,11 +15,15 @@ read_modes
 # Filler cells
 # ------------------------------------------------------------------------------
 
-# Plain fillers only: the kit's decap cells break Metal1 spacing (M1.b).
-filler_placement $fill_cells
+# The chip is short of GatPoly and Activ for the density rules (13% and 31%
+# against 15% and 35%), and a decap cell carries about half again as much of
+# both as a plain filler, so decaps go first. Their Metal1 covers the cell,
+# so the router then clears any wire that comes too close.
+filler_placement [concat $decap_cells $fill_cells]
 global_connect
 check_placement -verbose
-detailed_route -check_only -output_drc $backend_dir/reports/finish_drc.rpt
+detailed_route -droute_end_iter $route_iterations -verbose 1 \
+  -output_drc $backend_dir/reports/finish_drc.rpt
 
 # ------------------------------------------------------------------------------
 # Final views
@@ -28,7 +32,7 @@ detailed_route -check_only -output_drc $backend_dir/reports/finish_drc.rpt
 set final $backend_dir/$design_top.final
 write_db  $final.odb
 write_def $final.def
-write_verilog -remove_cells [concat bondpad_70x70 $fill_cells] $final.v
+write_verilog -remove_cells [concat bondpad_70x70 $decap_cells $fill_cells] $final.v
 
 # ------------------------------------------------------------------------------
 # Parasitics and timing

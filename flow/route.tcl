@@ -51,6 +51,44 @@ foreach bterm [$block getBTerms] {
 }
 
 # ------------------------------------------------------------------------------
+# Antenna diodes at the SRAM inputs
+# ------------------------------------------------------------------------------
+
+# The SRAMs' LEF gives each input pin metal of its own, which sign-off's
+# antenna check adds to the routed wire and the router's repair does not, so
+# a short wire on Metal2 already broke the ratio there. Every SRAM signal
+# input gets a diode beside its pin before the route.
+set diode_master [[ord::get_db] findMaster $antenna_cell]
+set diode_count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set macro_box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    if {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]} {
+      set y [expr {[$macro_box yMin] - [$diode_master getHeight]}]
+    } else {
+      set y [$macro_box yMax]
+    }
+    set diode [odb::dbInst_create $block $diode_master antenna_sram_$diode_count]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr diode_count
+  }
+}
+puts "route: $diode_count antenna diodes at SRAM inputs"
+detailed_placement
+global_connect
+
+# ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
 
