@@ -186,3 +186,14 @@ models = ["tools/analog_pad.v"]
 workload = "test=full_load"
 from_ns  = "power_from_ns"
 to_ns    = "power_to_ns"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+# The scan flow puts a lockup latch where a chain passes from one clock
+# domain to the next; the latch is transparent only in shift mode
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches between scan chain segments of different clock domains"
