@@ -6,7 +6,6 @@ BACKEND       := build/backend
 PLACE_DB      ?= $(BUILD)/place.odb
 FINAL         := $(BACKEND)/$(TOP).final
 SIGNOFF_JOBS  ?= 8
-SIGNOFF_PARTS ?= timing layout decks
 
 BACKEND_FILES := flow/config.tcl flow/backend.tcl constraints/func.sdc \
                  constraints/shift.sdc constraints/board.sdc
@@ -78,9 +77,10 @@ $(FINAL).gds: $(FINAL).def flow/gds.py flow/fill.py
 # Layout picture
 # ------------------------------------------------------------------------------
 
+# Drawn from the sealed GDS before metal fill, which would hide the cells
 layout-picture: doc/layout.png
 doc/layout.png: $(FINAL).gds flow/picture.py
-	klayout -zz -r flow/picture.py -rd input=$(FINAL).gds -rd output=$@ -rd width=900 \
+	klayout -zz -r flow/picture.py -rd input=$(BACKEND)/sealed.gds -rd output=$@ -rd width=900 \
 	  -rd layers=$(KIT)/sg13g2.lyp
 
 # ------------------------------------------------------------------------------
@@ -88,9 +88,17 @@ doc/layout.png: $(FINAL).gds flow/picture.py
 # ------------------------------------------------------------------------------
 
 # Each group writes its own folder, so that a part can be rerun alone.
+# The whole sign-off run, then the project's own checks on the final layout;
+# both always run, and the target fails if either does
+FINAL_CHECKS := CHECK_NETLIST=$(FINAL).v GATING_NETLIST=$(FINAL).v \
+                CLOCK_DB=$(FINAL).odb CLOCK_SPEF=$(FINAL).spef \
+                POWER_DB=$(FINAL).odb POWER_SPEF=$(FINAL).spef POWER_PROPAGATED=1 \
+                UTILIZATION_DB=$(BUILD)/floorplan.odb
+
 signoff: $(FINAL).gds
-	@for part in $(SIGNOFF_PARTS); do \
-	  signoff run signoff/$(TOP).toml --only $$part -j $(SIGNOFF_JOBS) \
-	    --out $(BACKEND)/signoff_$$part > $(BACKEND)/signoff_$$part.log 2>&1; \
-	  tail -1 $(BACKEND)/signoff_$$part.log; \
-	done
+	@status=0; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(BACKEND)/signoff \
+	  > $(BACKEND)/signoff.log 2>&1 || status=1; \
+	tail -1 $(BACKEND)/signoff.log; \
+	$(MAKE) -k checks checks-fail $(FINAL_CHECKS) || status=1; \
+	exit $$status
