@@ -1,0 +1,50 @@
+.. ----------------------------------------------------------------------------
+.. index.rst    Table of the layout runs after placement
+.. ----------------------------------------------------------------------------
+
+===========================
+Layout runs after placement
+===========================
+
+Every run starts from the same placed chip (55% of the core after placement
+repair, 45,000 cells, 16 scan chains). Timing is the worst functional setup
+slack at the slow corner and the worst hold slack at the fast corner, by the
+router's own extraction unless marked as sign-off's. Overflow is the global
+route's, in tracks over the adjusted capacity. Markers are the router's
+design-rule markers at the end of the run. Area is the standard-cell and
+macro area without fillers.
+
+The runs are listed in the order they were made.
+
+=====  ==========  ==============  ==========  ==========  ========  =======  =============  ======================
+Run    Stage       Setup WNS       Setup TNS   Hold        Overflow  Markers  Area (um2)     Record
+=====  ==========  ==============  ==========  ==========  ========  =======  =============  ======================
+r1     cts         +1.279 (est.)   0           met         --        --       2,160,657      03-clock-tree-modes
+r3     cts         +1.395 (est.)   0           met         --        --       2,163,702      03-clock-tree-modes
+r4     route       +1.381 (est.)   0           +0.366      40        12       2,167,942      04-first-route
+r5     route       --              --          --          5         68       --             04-first-route
+r6     finish      -0.112          -0.248      +0.376      45        0        2,166,676      04-first-route
+r6     sign-off    -0.166          -0.312      +0.034      --        --       --             04-first-route
+r7     route       --              --          --          --        --       --             05-routed-repair
+r8     finish      -0.089          -0.089      +0.370      47        0        2,166,779      05-routed-repair
+r9     finish      +1.671          0           +0.379      52        0        2,166,748      05-routed-repair
+r9     sign-off    -0.069          -0.069      +0.064      --        --       --             05-routed-repair
+f1     sign-off    +1.421          0           +0.078      --        0        2,179,110      07-final-run
+=====  ==========  ==============  ==========  ==========  ========  =======  =============  ======================
+
+Runs r5 and r7 did not finish: r5 was stopped at 68 markers after six
+minutes of detailed routing, and r7 ended with an internal error of the
+router in its routed repair. Estimated figures (est.) come from placement
+parasitics before routing.
+
+Run f1 is the final layout: a clean clone of commit fd746d7 built from
+synthesis to GDS by ``make gds`` and judged by the sign-off command. Its
+hold figure is the worst of all modes and corners (shift, fast corner).
+
+RTL freeze
+==========
+
+The RTL was frozen at commit 5ff0e35, after the second level of clock
+gating and with the SRAM macros on the ungated clock. Every layout figure in
+the README comes from that RTL. A later RTL change needs a reason from a
+report, a review or a failing test, and is recorded here with it.
