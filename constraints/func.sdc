@@ -73,7 +73,8 @@ set_output_delay -clock spi_sclk -min  0.0 [get_ports {spi_io[*]}]
 
 # spi_cs_n high turns the spi_io drivers off with no spi_sclk edge. The host
 # keeps spi_cs_n high for a whole spi_sclk period before it drives spi_io again,
-# so the release gets a second period.
+# so the release gets a second period. The testbench asserts both sides: the
+# chip lets go of spi_io within one period and the host waits that long.
 set_multicycle_path 2 -setup -from [get_ports spi_cs_n] -to [get_ports {spi_io[*]}]
 # The release keeps its hold check on the launching edge.
 set_multicycle_path 1 -hold  -from [get_ports spi_cs_n] -to [get_ports {spi_io[*]}]
