@@ -29,16 +29,24 @@ clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_
 # ------------------------------------------------------------------------------
 
 # Connects a clock pin to the net ahead of its leaf buffer, and removes the
-# buffer if that leaves it without loads.
+# buffer if that leaves it without loads. The pin stays where it is if the
+# net ahead would pass the fanout limit.
 proc clock_ahead {clock_pin} {
   set leaf_net [$clock_pin getNet]
   set buffer   [[$leaf_net getFirstOutput] getInst]
   if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
     return
   }
+  set upper_net [[$buffer findITerm A] getNet]
+  set leaf_loads [expr {[llength [$leaf_net getITerms]] - 1}]
+  set upper_loads [expr {[llength [$upper_net getITerms]] - 1}]
+  if {$leaf_loads > 1 && $upper_loads >= $::cts_cluster_size} {
+    puts "cts: [[$clock_pin getInst] getName] kept at its leaf, the net ahead is full"
+    return
+  }
   $clock_pin disconnect
-  $clock_pin connect [[$buffer findITerm A] getNet]
-  if {[llength [$leaf_net getITerms]] == 1} {
+  $clock_pin connect $upper_net
+  if {$leaf_loads == 1} {
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $leaf_net
   }
