@@ -29,10 +29,14 @@ r7     route       --              --          --          --        --       --
 r8     finish      -0.089          -0.089      +0.370      47        0        2,166,779      05-routed-repair
 r9     finish      +1.671          0           +0.379      52        0        2,166,748      05-routed-repair
 r9     sign-off    -0.069          -0.069      +0.064      --        --       --             05-routed-repair
+r10    sign-off    +0.243          0           +0.060      --        0        2,166,748      06-pins-antenna-signoff
+r11    finish      -0.030          -0.030      +0.382      47        0        2,180,445      06-pins-antenna-signoff
+r11    sign-off    +0.249          0           +0.077      --        0        2,180,445      06-pins-antenna-signoff
 f1     sign-off    +1.421          0           +0.078      --        0        2,179,110      07-final-run
 =====  ==========  ==============  ==========  ==========  ========  =======  =============  ======================
 
-Runs r5 and r7 did not finish: r5 was stopped at 68 markers after six
+Run r10 is the first built with `make gds` from the placed chip, r11 adds the
+SRAM antenna diodes and the decap fillers. Runs r5 and r7 did not finish: r5 was stopped at 68 markers after six
 minutes of detailed routing, and r7 ended with an internal error of the
 router in its routed repair. Estimated figures (est.) come from placement
 parasitics before routing.
