@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# fill.py    Activ and Metal1 to Metal5 fill in tiles
+# fill.py    Activ, GatPoly and metal fill in tiles
 # ------------------------------------------------------------------------------
 
 # Run as: klayout -zz -r flow/fill.py -rd input=IN.gds -rd output=OUT.gds
@@ -15,18 +15,28 @@ SEAL_RING = 75.0
 TILE = 200.0
 
 # Activ fill goes only where no cell stands, clear of every cell's outline by
-# more than the spacing to NWell, GatPoly and Cont.
+# more than the spacing to NWell, GatPoly and Cont. The chip is short of
+# GatPoly too (13.8% against 15%), so a GatPoly fill bar crosses each Activ
+# square with the end cap of 0.2 um that the rules ask of it.
 ACTIV = {"layer": (1, 22), "width": 3.4, "gap": 1.2}
 ACTIV_CLEARANCE = 1.5
+GATPOLY = {"layer": (5, 22), "height": 2.0, "end_cap": 0.2}
 
-# Metal fill keeps 0.42 um from the layer's own metal; a coarse pattern goes
-# first and a fine one fills what it leaves.
+# Metal fill takes every free part at least 1 um wide and 0.42 um from the
+# layer's own metal, cut by 0.42 um gaps into pieces of at most 4.58 um, as a
+# filler may be no wider than 5 um, and keeps 1 um from TRANS. Squares on a
+# grid left the centre's 800 um windows under 25% on Metal2 and Metal3. The
+# pieces shrink where a tile would pass half metal, to stay clear of the
+# upper limits (60% over the chip, 75% in a window).
+METAL_TARGET = 0.5
 METALS = [(8, "Metal1"), (10, "Metal2"), (30, "Metal3"), (50, "Metal4"), (67, "Metal5")]
-METAL_CLEARANCE = 0.42
-METAL_PATTERNS = [{"width": 2.0, "gap": 0.6}, {"width": 1.0, "gap": 0.6}]
-
-# Blocks whose inside is not filled: the SRAMs, pads and their bond pads
-UNFILLED_CELLS = ("RM_IHPSG13_", "sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner", "bondpad_")
+METAL_CLEARANCE = 0.43
+METAL_WIDTH = 1.0
+METAL_PIECE = 4.57
+METAL_PITCH = 5.0
+TRANS_CLEARANCE = 1.0
+TRANS = (26, 0)
+NO_METAL_FILL = (160, 0)
 
 layout = pya.Layout()
 layout.read(input)
@@ -48,20 +58,17 @@ x0, y0, x1, y1 = (float(value) for value in keepout.split(","))
 reserved = pya.Region(pya.Box(units(x0), units(y0), units(x1), units(y1)))
 
 outlines = pya.Region()
-blocks = pya.Region()
 for instance in top.each_inst():
     name = instance.cell.name
     if name.startswith("VIA_") or name == "sealring" or not instance.cell.bbox().width():
         continue
-    box = instance.bbox()
-    outlines.insert(box)
-    if name.startswith(UNFILLED_CELLS):
-        blocks.insert(box)
+    outlines.insert(instance.bbox())
 outlines.merge()
-blocks.merge()
 
 activ_area = inside - outlines.sized(units(ACTIV_CLEARANCE)) - reserved
-metal_area = inside - blocks.sized(units(METAL_CLEARANCE)) - reserved
+trans = pya.Region(top.begin_shapes_rec(layout.layer(*TRANS)))
+unfilled = pya.Region(top.begin_shapes_rec(layout.layer(*NO_METAL_FILL)))
+metal_area = inside - trans.sized(units(TRANS_CLEARANCE)) - unfilled - reserved
 
 
 def pattern_cell(name, layer, width, gap):
@@ -69,7 +76,7 @@ def pattern_cell(name, layer, width, gap):
     offset = units(gap / 2)
     cell.shapes(layout.layer(*layer)).insert(
         pya.Box(offset, offset, offset + units(width), offset + units(width)))
-    return cell.cell_index(), pya.Box(0, 0, units(width + gap), units(width + gap))
+    return cell, pya.Box(0, 0, units(width + gap), units(width + gap))
 
 
 def tiles():
@@ -86,21 +93,43 @@ def tiles():
 origin = pya.Point(die.left, die.bottom)
 
 # ------------------------------------------------------------------------------
-# Activ
+# Activ and GatPoly
 # ------------------------------------------------------------------------------
 
 cell, footprint = pattern_cell("FILL_ACTIV", ACTIV["layer"], ACTIV["width"], ACTIV["gap"])
-top.fill_region(activ_area, cell, footprint, origin)
-print(f"fill: Activ in {activ_area.area() * dbu * dbu / 1e6:.3f} mm2")
+square = cell.bbox()
+bar_bottom = square.center().y - units(GATPOLY["height"] / 2)
+cell.shapes(layout.layer(*GATPOLY["layer"])).insert(pya.Box(
+    square.left - units(GATPOLY["end_cap"]), bar_bottom,
+    square.right + units(GATPOLY["end_cap"]), bar_bottom + units(GATPOLY["height"])))
+top.fill_region(activ_area, cell.cell_index(), footprint, origin)
+print(f"fill: Activ in {activ_area.area() * dbu * dbu / 1e6:.3f} mm2", flush=True)
 
 # ------------------------------------------------------------------------------
 # Metal1 to Metal5
 # ------------------------------------------------------------------------------
 
+def pieces(tile, piece):
+    grid = pya.Region()
+    pitch = units(METAL_PITCH)
+    y = tile.bottom - (tile.bottom - die.bottom) % pitch
+    while y < tile.top:
+        x = tile.left - (tile.left - die.left) % pitch
+        while x < tile.right:
+            grid.insert(pya.Box(x, y, x + units(piece), y + units(piece)))
+            x += pitch
+        y += pitch
+    return grid
+
+
+def cut(free, tile, piece):
+    return (free & pieces(tile, piece)).sized(-half_width).sized(half_width)
+
+
+half_width = units(METAL_WIDTH / 2)
 for number, name in METALS:
-    own = [layout.layer(number, datatype) for datatype in (0, 2)]
-    cells = [pattern_cell(f"FILL_{name.upper()}_{index}", (number, 22), pattern["width"], pattern["gap"])
-             for index, pattern in enumerate(METAL_PATTERNS)]
+    own = [layout.layer(number, datatype) for datatype in (0, 2, 23)]
+    fill_layer = layout.layer(number, 22)
     for tile in tiles():
         free = metal_area & pya.Region(tile)
         if free.is_empty():
@@ -110,13 +139,15 @@ for number, name in METALS:
         for layer in own:
             metal += pya.Region(top.begin_shapes_rec_overlapping(layer, search))
         free -= metal.sized(units(METAL_CLEARANCE))
-        for pattern_index, (cell, footprint) in enumerate(cells):
-            if free.is_empty():
-                break
-            left = pya.Region()
-            top.fill_region(free, cell, footprint, origin, left, pya.Vector(), None)
-            free = left
-    print(f"fill: {name} done")
+        free = free.sized(-half_width).sized(half_width)
+        fill = cut(free, tile, METAL_PIECE)
+        tile_area = tile.area()
+        room = METAL_TARGET * tile_area - (metal & pya.Region(tile)).area()
+        if fill.area() > max(room, 0):
+            scale = max(room, 0) / fill.area()
+            fill = cut(free, tile, max(METAL_WIDTH, METAL_PIECE * scale ** 0.5))
+        top.shapes(fill_layer).insert(fill)
+    print(f"fill: {name} done", flush=True)
 
 layout.write(output)
 print(f"fill: written to {output}")
