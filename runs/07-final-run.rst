@@ -18,18 +18,30 @@ rule gave a die of 2,710 um and a core of 1,989.6 x 1,984.5 um at 52.7%
 utilization, 55% after routing. Detailed routing ended with no router
 violations.
 
-The sign-off command's timing, at each mode's worst path, is given below.
+The sign-off command's worst slack in each mode and corner is given below.
 
 ======  ==================  ===========  ==========
 Mode    Corner              Setup (ns)   Hold (ns)
 ======  ==================  ===========  ==========
-func    slow_1p08V_125C     +1.421       +0.604
-func    fast_1p32V_m40C     +5.789       +0.214
-shift   slow_1p08V_125C     +29.165      +0.213
-shift   fast_1p32V_m40C     +35.317      +0.078
-bist    slow_1p08V_125C     +1.421       +0.604
-bist    fast_1p32V_m40C     +5.789       +0.214
+func    slow_1p08V_125C     +0.091       +0.277
+func    typ_1p20V_25C       +2.088       +0.159
+func    fast_1p32V_m40C     +2.800       +0.078
+shift   slow_1p08V_125C     +15.748      +0.213
+shift   typ_1p20V_25C       +16.636      +0.159
+shift   fast_1p32V_m40C     +17.167      +0.078
+bist    slow_1p08V_125C     +0.091       +0.277
+bist    typ_1p20V_25C       +2.088       +0.159
+bist    fast_1p32V_m40C     +2.800       +0.078
 ======  ==================  ===========  ==========
+
+The run read 96.9 mW for the full-load workload at the typical corner, of
+which 79.5 mW are the pads, 1.1 mW the SRAMs and 4.9 mW the clock network.
+The static drop at that power was 0.11% on VDD (1.38 mV) and 0.08% on VSS,
+fed at the five core supply pads of each rail. Signal wire came to 4.44 m.
+The command's own figure clock_skew_ns reads 1.33 ns, while the project's
+clock tree check finds the register and macro arrivals of each clock within
+0.33 ns (core_clk) and 0.46 ns (scan_clk); the two are measured differently,
+and the project's check is the one that judges the 0.7 ns target.
 
 The sign-off groups that had ended when this record was written are listed
 below, as the run printed them.
@@ -53,6 +65,8 @@ below, as the run printed them.
    PASS  corners      15 of 15 items passed
    PASS  slack        60 of 60 items passed
    PASS  power        6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  routing      6 of 6 items passed
 
 The structure failure was the two scan lockup latches, which are now listed
 with their reason in the sign-off configuration (commit 4681f94). The
