@@ -87,7 +87,6 @@ doc/layout.png: $(FINAL).gds flow/picture.py
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Each group writes its own folder, so that a part can be rerun alone.
 # The whole sign-off run, then the project's own checks on the final layout;
 # both always run, and the target fails if either does
 FINAL_CHECKS := CHECK_NETLIST=$(FINAL).v GATING_NETLIST=$(FINAL).v \

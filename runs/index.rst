@@ -32,6 +32,7 @@ r9     sign-off    -0.069          -0.069      +0.064      --        --       --
 r10    sign-off    +0.243          0           +0.060      --        0        2,166,748      06-pins-antenna-signoff
 r11    finish      -0.030          -0.030      +0.382      47        0        2,180,445      06-pins-antenna-signoff
 r11    sign-off    +0.249          0           +0.077      --        0        2,180,445      06-pins-antenna-signoff
+r12    gds         -0.030          -0.030      +0.382      47        0        2,180,445      08-fill-density
 f1     sign-off    +0.091          0           +0.078      --        0        2,179,110      07-final-run
 =====  ==========  ==============  ==========  ==========  ========  =======  =============  ======================
 
