@@ -68,6 +68,25 @@ below, as the run printed them.
    PASS  ir           2 of 2 items passed
    PASS  routing      6 of 6 items passed
 
+The rest of the command's groups were run afterwards on the same files.
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed
+   FAIL  drc          3 of 9 items passed
+         fail rule/GFil.g: 1 of '5.9. GFil.g: Min. global GatPoly density [%]: 15.00.'
+         fail rule/M2.j: 1 of '5.17. M2.j: Min. global Metal2 density [%]: 35.00.'
+         fail rule/M2Fil.h: 8 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 um2 chip area [%]: 25.00'
+         fail rule/M3Fil.h: 4 of '5.18. M3Fil.h: ...'
+         fail rule/M4Fil.h: 3 of '5.18. M4Fil.h: ...'
+         fail rule/M5Fil.h: 2 of '5.18. M5Fil.h: ...'
+
+Every DRC marker is a density rule. Run f1's GDS carries the tile fill of
+commit fd746d7, whose square metal pieces fit few of the gaps that the
+routing leaves in the core; the polygon fill of commit b95f21b was measured
+within all these rules on a rebuilt GDS (run 08) but has not yet been judged
+by the sign-off DRC.
+
 The structure failure was the two scan lockup latches, which are now listed
 with their reason in the sign-off configuration (commit 4681f94). The
 capacitance failure is the specification's 10 pF on ``spi_io`` against the
