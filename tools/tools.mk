@@ -9,7 +9,7 @@ LAYOUT      := laypnr -threads $(THREADS) -no_splash -exit
 SIMULATOR   := poppy
 EQUIVALENCE := eqcheck --config
 
-# The synthesis script may read the sign-off SDC helpers from this folder.
+# The synthesis script may read the sign-off command's SDC procedures here.
 SDC_HELPERS := /opt/signoff
 
 # Reference for the equivalence check: the RTL as word-level cells. Signal
