@@ -81,6 +81,19 @@ The rest of the command's groups were run afterwards on the same files.
          fail rule/M4Fil.h: 3 of '5.18. M4Fil.h: ...'
          fail rule/M5Fil.h: 2 of '5.18. M5Fil.h: ...'
 
+   PASS  lvs          26 of 26 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   faults       no [[fault]] is listed for this run
+
+A whole run of the command was started first and was stopped by the
+machine's out-of-memory killer while other jobs ran, so the groups were judged
+in three partial runs on the same files (timing, layout and logic; function
+and decks; and the front end in CI). The goals check needs the bench's figures
+in the same run, so it was judged only by those figures: take placement 4
+cycles, repack 105, salvo 62,124, latency 1 frame, all within their goals. The
+record check has no runs/signoff.csv to compare with until a whole run is
+made with --record.
+
 Every DRC marker is a density rule. Run f1's GDS carries the tile fill of
 commit fd746d7, whose square metal pieces fit few of the gaps that the
 routing leaves in the core; the polygon fill of commit b95f21b was measured
