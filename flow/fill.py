@@ -36,6 +36,8 @@ METAL_PIECE = 4.57
 METAL_PITCH = 5.0
 TRANS_CLEARANCE = 1.0
 TRANS = (26, 0)
+GRID = 0.005
+CORNER_CELL = "sg13g2_Corner"
 NO_METAL_FILL = (160, 0)
 
 layout = pya.Layout()
@@ -57,18 +59,24 @@ inside = pya.Region(die.enlarged(-units(SEAL_RING), -units(SEAL_RING)))
 x0, y0, x1, y1 = (float(value) for value in keepout.split(","))
 reserved = pya.Region(pya.Box(units(x0), units(y0), units(x1), units(y1)))
 
+# The pad ring's corner cells draw their metal at 45 degrees, which the
+# clearance cut does not hold to the spacing rule, so they take no metal fill.
 outlines = pya.Region()
+corners = pya.Region()
 for instance in top.each_inst():
     name = instance.cell.name
     if name.startswith("VIA_") or name == "sealring" or not instance.cell.bbox().width():
         continue
     outlines.insert(instance.bbox())
+    if name == CORNER_CELL:
+        corners.insert(instance.bbox())
 outlines.merge()
 
 activ_area = inside - outlines.sized(units(ACTIV_CLEARANCE)) - reserved
 trans = pya.Region(top.begin_shapes_rec(layout.layer(*TRANS)))
 unfilled = pya.Region(top.begin_shapes_rec(layout.layer(*NO_METAL_FILL)))
-metal_area = inside - trans.sized(units(TRANS_CLEARANCE)) - unfilled - reserved
+metal_area = (inside - trans.sized(units(TRANS_CLEARANCE)) - unfilled - reserved
+              - corners.sized(units(TRANS_CLEARANCE)))
 
 
 def pattern_cell(name, layer, width, gap):
@@ -122,8 +130,12 @@ def pieces(tile, piece):
     return grid
 
 
+# The cut follows the wires' own coordinates, some of which lie off the 5 nm
+# drawing grid, so the pieces are snapped to it; the clearance has 10 nm to
+# spare for that.
 def cut(free, tile, piece):
-    return (free & pieces(tile, piece)).sized(-half_width).sized(half_width)
+    fill = (free & pieces(tile, piece)).sized(-half_width).sized(half_width)
+    return fill.snapped(units(GRID), units(GRID))
 
 
 half_width = units(METAL_WIDTH / 2)
