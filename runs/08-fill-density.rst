@@ -58,3 +58,17 @@ Metal5       42.8%         55.2%                52.5%, window 42.7  75% window
 The GatPoly bar was then widened from 1.4 to 2.0 um. On the GDS of run r12
 (``make gds``, the same chip rebuilt from the placed database) GatPoly covers
 16.3% of the die, and every other figure is as in the last column.
+
+Sign-off's DRC on r12 then passed every density rule and failed on the fill
+alone:
+
+.. code-block:: text
+
+   FAIL  drc  3 of 11 items passed
+     fail rule/metal2_filler_Offgrid: 299907 of '3.1 metal2_filler_Offgrid ... drawing grid of 5 nm'
+     fail rule/M3Fil.c: 4 of 'Min. Metal3:filler space to Metal3 is 0.42 um' at (172.75, 2494.33) ...
+
+The cut follows the wires' own coordinates, some of which lie off the 5 nm
+grid, and the four markers per layer sit in the pad ring's corner cells,
+whose metal runs at 45 degrees. The pieces are now snapped to the grid (the
+clearance has 10 nm to spare) and the corner cells take no metal fill.

@@ -34,6 +34,8 @@ r11    finish      -0.030          -0.030      +0.382      47        0        2,
 r11    sign-off    +0.249          0           +0.077      --        0        2,180,445      06-pins-antenna-signoff
 r12    gds         -0.030          -0.030      +0.382      47        0        2,180,445      08-fill-density
 f1     sign-off    +0.091          0           +0.078      --        0        2,179,110      07-final-run
+rA     finish      +1.684          0           +0.425      358       0        2,179,824      09-clock-power
+rB     sign-off    +0.373          0           +0.088      255       0        2,150,380      09-clock-power
 =====  ==========  ==============  ==========  ==========  ========  =======  =============  ======================
 
 Run r10 is the first built with `make gds` from the placed chip, r11 adds the
@@ -41,6 +43,10 @@ SRAM antenna diodes and the decap fillers. Runs r5 and r7 did not finish: r5 was
 minutes of detailed routing, and r7 ended with an internal error of the
 router in its routed repair. Estimated figures (est.) come from placement
 parasitics before routing.
+
+Runs rA and rB start from f1's placement (the frozen RTL) and differ only in
+the clock tree's slew aim. Their global routes end with 255 to 358 tracks of
+overflow on the adjusted capacity, all within the real track count.
 
 Run f1 is the final layout: a clean clone of commit fd746d7 built from
 synthesis to GDS by ``make gds`` and judged by the sign-off command. Its
