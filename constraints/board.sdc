@@ -9,8 +9,7 @@
 set_input_transition 1.0 [all_inputs]
 
 set_load 10.0 [get_ports {link_out_data[*] link_out_fs link_out_clk}]
-set_load 10.0 [get_ports {spi_sclk spi_cs_n spi_io[*]}]
-set_load  5.0 [get_ports irq]
+set_load  5.0 [get_ports {spi_sclk spi_cs_n spi_io[*] irq}]
 
 # ------------------------------------------------------------------------------
 # On-chip variation

@@ -126,7 +126,8 @@ The system must provide the following:
 - ``field_marker`` from the video reference, high and low for at least 4 link
   cycles each and timed against ``link_in_clk``
 - one receiver with at most 10 pF on each link output and on ``link_out_clk``,
-  and at most 5 pF on ``irq``
+  and one device on a short trace, at most 5 pF, on each SPI pin and on
+  ``irq``
 - slot grants for this chip on the middle-to-egress links, kept in step with
   the mirror
 - a host that reads the reports, because the engine stops while the report

@@ -80,10 +80,10 @@ Ports                               Reference edge                      Input de
 ``link_out_data``, ``link_out_fs``  ``link_out_clk`` rising, at the                    0 to 4.1 ns   10 pF
                                     pin
 ``link_out_clk``                                                                                     10 pF
-``spi_io``, ``spi_cs_n``            ``spi_sclk`` rising, at the pin     0 to 20 ns     0 to 20 ns    10 pF
+``spi_io``, ``spi_cs_n``            ``spi_sclk`` rising, at the pin     0 to 20 ns     0 to 20 ns    5 pF 
 ``irq``                             ``core_clk`` rising, mean arrival                  0 to 4.0 ns   5 pF
                                     at the registers
-every data pin, shift mode          ``scan_clk`` rising, at the pin     1.0 to 10 ns   0 to 10 ns    10 pF
+every data pin, shift mode          ``scan_clk`` rising, at the pin     1.0 to 10 ns   0 to 10 ns    above
 ==================================  ==================================  =============  ============  =====
 
 The ``irq`` budget counts from the arrival of ``core_clk`` at the chip's

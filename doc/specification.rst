@@ -15,7 +15,9 @@ output slot that its path setup engine chose. The slot must be free on both
 hops, on this chip's output link and on the middle device's link toward the
 route's egress device. The chip is one flat IHP SG13G2 design, top module
 ``kerrville_xpt`` with the core ``xpt_core`` inside a ring of 88 pads. It runs
-at 115 MHz with 11 single-port SRAMs, and about 32,000 cells were planned.
+at 115 MHz with 11 single-port SRAMs. About 32,000 cells were first planned;
+the planned size is corrected to the first synthesis at the smallest accepted
+queue depth, about 50,300 logic cells (section 9.1).
 
 The pins, frame format, registers and the outcome of every request are given in
 the Kerrville-XPT Interface Specification and are not repeated here.
@@ -504,8 +506,13 @@ total                    11     752,738
 
 A core of 1,710 um has 2,924,100 um2, less 90,000 um2 of keep-out, and 53% of
 that is 1,502,000 um2. This leaves about 749,000 um2 for cells after scan
-insertion, or the planned 32,000 cells at an average of 23 um2 (a scan flop is
-63.5 um2). The floorplan computes both die sizes from the synthesized netlist,
+insertion, or the first estimate of 32,000 cells at an average of 23 um2 (a
+scan flop is 63.5 um2). The first synthesis at the smallest accepted queue
+depth, 16, gave about 50,300 logic cells, and that is the corrected planned
+size. Its cause is the design review's second round: the 4-bit egress tag of
+each of the 1,024 slots, held in flops so that a whole row is tested in one
+cycle, and the repack frontier that reads it. Nothing was padded or cut to
+meet the first estimate. The floorplan computes both die sizes from the synthesized netlist,
 with every flop counted as its scan twin, and takes the larger, rounded up to
 10 um. A netlist larger than planned therefore grows the die and the core
 together, with 360 um of ring on each side. The README gives the size as built.

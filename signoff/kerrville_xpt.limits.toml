@@ -5,7 +5,8 @@
 kind  = "block"
 kit   = "ihp-sg13g2"
 
-# Planned size is about 32,000 cells; this ceiling is twice that
+# Synthesised cells may reach 1.5 times this setting. The first synthesis at
+# the smallest accepted queue depth gave about 50,300 logic cells.
 cells = 64000
 
 [limits]
@@ -94,13 +95,14 @@ modes     = ["shift"]
 input_ns  = [1.0, 10.0]
 output_ns = [0.0, 10.0]
 
-# Board loads
+# Board loads: the link outputs drive 10 pF; SPI and the interrupt each
+# drive one device on a short trace, within the bidirectional pads' tables
 [[timing.port]]
-name    = ["link_out_*", "spi_*"]
+name    = ["link_out_*"]
 load_ff = 10000
 
 [[timing.port]]
-name    = ["irq"]
+name    = ["spi_*", "irq"]
 load_ff = 5000
 
 # ------------------------------------------------------------------------------
@@ -130,3 +132,12 @@ min    = 1
 [[goal]]
 figure = "bench_max_latency_frames"
 max    = 1
+
+# ------------------------------------------------------------------------------
+# Outline, from 53% starting core utilization at RTL freeze
+# ------------------------------------------------------------------------------
+
+# Die 2,710 um square with seal ring and pad ring
+[[goal]]
+figure = "die_area_um2"
+max    = 7344100

@@ -170,7 +170,7 @@ reason = "scan flops and chains are added after the floorplan and stitched after
 
 [[timing.macro_pin]]
 name   = ["pad_e_*/pad", "pad_n_15/pad", "pad_n_16/pad", "pad_n_17/pad", "pad_n_18/pad", "pad_n_20/pad"]
-reason = "the 10 pF link and SPI loads and the 5 pF irq load exceed the output pads' own 2.1 pF limit, while their delay tables reach 15 pF"
+reason = "the 10 pF link loads and the 5 pF SPI and irq loads exceed the output pads' own 2.1 pF limit, while their delay tables reach 15 pF"
 
 # ------------------------------------------------------------------------------
 # Simulation and power
