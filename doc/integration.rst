@@ -1,44 +1,201 @@
 ..
    -----------------------------------------------------------------------------
-   integration.rst    Supplies, pads, clocks, reset and SPI bring-up
+   integration.rst    Datasheet for board and system integration
    -----------------------------------------------------------------------------
 
 ##################################
 Kerrville-XPT Integration Notes
 ##################################
 
-Kerrville-XPT is a flat IHP SG13G2 chip with 88 pads, 22 on each side, bond
-pads outside the pad cells and the kit's seal ring. The die is at least 2,430
-um square, and the README gives its size as built. The pins and registers are
-given in the Kerrville-XPT Interface Specification. These notes give what the
-board and the system must provide.
+Kerrville-XPT is the ingress stage of a time-space-time audio router. It
+receives 16 input links of 64 channels, holds every channel for one frame and
+sends it on one of 16 output links in the slot that its path setup engine
+chose, so the chip switches 1,024 channels. It is one flat IHP SG13G2 die
+with a core clock of 115 MHz, 11 single-port SRAMs and a ring of 88 pads.
+These notes give what a board and a system need from the chip as it was
+built. The registers, the frame format and the outcome of every request are
+owned by the Kerrville-XPT Interface Specification, which these notes cite by
+section.
+
+Every figure names the run that made it. Run f2 is the final layout, a clean
+clone of commit df502f1 built by ``make gds``. Run f1 is the layout before
+it, which the README describes.
 
 
-1 Supplies
-==========
+1 The chip in brief
+===================
 
-The chip has two supplies, as given in the following table. Timing is signed
-off at the slow corner (core 1.08 V, I/O 3.0 V, 125 C) and at the fast corner.
+The chip is summarized in the following table.
 
-========  =======  =================  ============================
-Supply    Nominal  Pad cell           Pads
-========  =======  =================  ============================
-core VDD  1.2 V    sg13g2_IOPadVdd    5, at least one on each side
-core VSS  0 V      sg13g2_IOPadVss    5, at least one on each side
-I/O VDD   3.3 V    sg13g2_IOPadIOVdd  14
-I/O VSS   0 V      sg13g2_IOPadIOVss  13
-========  =======  =================  ============================
+=====================  ==========================================================
+Item                   Value
+=====================  ==========================================================
+Function               ingress stage, 16 input and 16 output links of 64 slots
+Top module             ``kerrville_xpt``
+Process                IHP SG13G2, standard cells, I/O cells and SRAM macros of
+                       the kit
+Core clock             115 MHz (``core_clk``)
+Link clock             98.304 MHz (``link_in_clk``, forwarded as
+                       ``link_out_clk``)
+Host port              quad SPI slave, mode 0, up to 25 MHz
+Memories               11 single-port SRAMs (six 512x32, four 512x16, one
+                       256x64)
+Pads                   88, 22 on each side: 49 signal, 10 core supply, 27 I/O
+                       supply and 2 reserved
+Die                    2,710 x 2,710 um with seal ring (f2)
+Scan                   16 chains of 873 or 874 flops (f2)
+=====================  ==========================================================
 
-The static drop on the die is held within 1.6% per rail at full-load power
-(Kerrville-XPT Specification, section 10.3). The drop of the package and board
-adds to it, so it must be budgeted on top.
+The chip is handed over as a package of files made from the final layout by
+``make handoff``. Section 11 lists them.
 
 
-2 Pads
-======
+2 Supplies and power
+====================
 
-The pads of each side are listed in the following table in their order, west
-and east from south to north, north and south from west to east.
+2.1 Supply pads
+---------------
+
+The chip has a core supply and an I/O supply, each with its own ground. Their
+pads are listed in the following table. Instance names give the side and the
+position on it (section 4).
+
+========  =======  =================  =====  ===================================
+Supply    Nominal  Pad cell           Count  Pads
+========  =======  =================  =====  ===================================
+VDD       1.2 V    sg13g2_IOPadVdd    5      ``pad_w_02``, ``pad_n_05``,
+                                             ``pad_n_09``, ``pad_e_00``,
+                                             ``pad_s_05``
+VSS       0 V      sg13g2_IOPadVss    5      ``pad_w_03``, ``pad_n_06``,
+                                             ``pad_n_11``, ``pad_e_01``,
+                                             ``pad_s_06``
+IOVDD     3.3 V    sg13g2_IOPadIOVdd  14     ``pad_w_01``, ``pad_n_03``,
+                                             ``pad_n_07``, ``pad_n_12``,
+                                             ``pad_n_21``, ``pad_e_10``,
+                                             ``pad_s_01``, ``pad_s_03``,
+                                             ``pad_s_07``, ``pad_s_12``,
+                                             ``pad_s_14``, ``pad_s_16``,
+                                             ``pad_s_18``, ``pad_s_20``
+IOVSS     0 V      sg13g2_IOPadIOVss  13     ``pad_n_00``, ``pad_n_04``,
+                                             ``pad_n_08``, ``pad_n_19``,
+                                             ``pad_e_13``, ``pad_s_02``,
+                                             ``pad_s_04``, ``pad_s_08``,
+                                             ``pad_s_13``, ``pad_s_15``,
+                                             ``pad_s_17``, ``pad_s_19``,
+                                             ``pad_s_21``
+========  =======  =================  =====  ===================================
+
+Every supply pad must be bonded. The four supply nets run around the whole
+ring through the abutting pad cells, and the core supply pads feed a ring of
+TopMetal1 and TopMetal2 around the core, which feeds the core grid. The two
+reserved pads, ``pad_w_00`` and ``pad_s_00``, are analog pad cells beside the
+process monitor keep-out. In the final layout they have no bond pad and no
+connection to the core, so they cannot be bonded (section 3).
+
+Timing was signed off at the three corners of the following table, which
+bound the supplies the board must hold.
+
+===============  ========  =========  ===========
+Corner           VDD       IOVDD      Temperature
+===============  ========  =========  ===========
+slow             1.08 V    3.0 V      125 C
+typical          1.20 V    3.3 V      25 C
+fast             1.32 V    3.6 V      -40 C
+===============  ========  =========  ===========
+
+2.2 Power per workload
+----------------------
+
+Power was measured by the project's power check on the final netlist, database
+and extracted parasitics of run f2, at the typical corner, with the activity
+of the three testbench workloads of the Kerrville-XPT Specification, section
+8. Full load has 16 links, 1,024 routes and a salvo in progress, quarter load
+has 4 input links and 256 routes, and idle has the links clocked and no
+routes. The results are given in the following table in mW. Core is the sum of
+the standard cells and the SRAMs. Pads is the pad cells' own figure, which
+holds the switching of the board loads of section 5. Total is core plus
+pads.
+
+============  =======  =====  ======  ======  ======
+Workload      Cells    SRAMs  Core    Pads    Total
+============  =======  =====  ======  ======  ======
+full load     12.754   1.093  13.846  72.943  86.789
+quarter load  4.928    0.338  5.266   29.464  34.730
+idle          1.695    0.002  1.696   15.852  17.548
+============  =======  =====  ======  ======  ======
+
+Idle standard-cell power is 13.3% of the full-load figure (at most 15%), and
+quarter-load core power is 38.0% (at most 40%), so both power targets of the
+Kerrville-XPT Specification, section 8, are met on f2. The pad figure depends
+on the board loads and on the traffic, so a board with lighter loads draws
+less.
+
+2.3 Static IR drop
+------------------
+
+The static drop on the die must stay under 1.6% of each core rail at
+full-load power (Kerrville-XPT Specification, section 10.3). On run f1 it was
+0.11% on VDD (1.38 mV) and 0.08% on VSS at 96.9 mW, fed at the five core
+supply pads of each rail. The drop of the package and board adds to it and
+must be budgeted on top.
+
+
+3 Die and pad outline
+=====================
+
+The outline of run f2 is given in the following table, read from the final
+layout's DEF and, for the seal ring, from its GDS. Coordinates are in um from
+the south-west corner of the die, and a distance "from the edge" holds for
+every side.
+
+=====================  ==========================================================
+Item                   As built (f2)
+=====================  ==========================================================
+Die                    2,710 x 2,710 um, 7,344,100 um2
+Seal ring              the kit's seal ring in the outer 70 um, its metal stack
+                       32.2 to 36.4 um from the edge
+Bond pads              70 x 70 um, Metal2 to TopMetal2, 70 to 140 um from the
+                       edge, centres 105 um from the edge
+Bond pad pitch         93 um, centres at 378 + 93k um along the side (k = 0
+                       to 21)
+Pad cells              80 x 180 um, 140 to 320 um from the edge, 13 um of I/O
+                       filler between neighbours
+Corner cells           180 x 180 um, 140 to 320 um from both edges
+Core                   (360, 362.88) to (2349.6, 2347.38), 1,989.6 x
+                       1,984.5 um, 40 to 42.9 um inside the pad cells
+Keep-out               (360, 362.88) to (660, 662.88), 300 x 300 um at the
+                       core's south-west corner
+=====================  ==========================================================
+
+Along the west and east sides the position k counts from the south, and along
+the north and south sides from the west, so it is the order of section 4 less
+one. The first and last pad cells stand 18 and 19 um from the corner cells.
+
+The die size is set by the core and not by the pads. The floorplan sizes the
+core for 53% starting utilization of the synthesized netlist, with every flop
+counted as its scan twin, and for f2 that is a core of 1,983.8 um. With 360 um
+of seal ring, bond pads, pad cells and gap on each side, the die needs 2,703.8
+um, which is rounded up to 2,710 um. The pads alone would need 2,423 um, so
+the die is larger than the 2,430 um planned in the Kerrville-XPT
+Specification, section 9.1. The 2,070 um between the corner cells hold 22 pads of 80
+um, and the spare 310 um are shared as 13 um gaps, which gives the 93 um pitch.
+The core rows snap to the 0.48 um site and the 3.78 um row, so the core is a
+little short of 1,990 um in each direction.
+
+The keep-out is left for a process monitor. It has no cells and no fill, and
+placement and Metal1 to Metal5 are blocked in it. The two reserved pads next
+to it are analog pad cells whose bond pads were taken out, because nothing in
+the design reaches them and the router counted the unconnected touch as a
+short. A monitor placed there later would need both bond pads put back.
+
+
+4 Pinout
+========
+
+The pads are placed in the order of the following table, west and east from
+south to north and north and south from west to east. The pad instances are
+named by side and position, from ``pad_w_00`` to ``pad_s_21`` in this order,
+and section 3 gives the bond pad centre of each position.
 
 =====  ==============================================================
 Side   Pads in order
@@ -58,33 +215,156 @@ south  reserved, IOVDD, IOVSS, IOVDD, IOVSS, VDD, VSS, IOVDD, IOVSS,
        alternating (10 pads)
 =====  ==============================================================
 
-The pad instances are named by side and position, from ``pad_w_00`` to
-``pad_s_21``, in the order of the table.
-
-The two reserved pads are analog pad cells (sg13g2_IOPadAnalog) next to the 300
-x 300 um keep-out at the southwest corner of the core, which is left for the
-process monitor. They have no connection to the core.
+The pad cells of the signal pins are given in the Kerrville-XPT Interface
+Specification, section 1.1.
 
 
-3 Clocks
+5 Board loads and port timing
+=============================
+
+5.1 Board loads
+---------------
+
+The loads that the timing was signed off with are given in the following
+table. They hold in every mode. Every input is driven with a transition of at
+most 1 ns.
+
+=====================================================  ======  ==================
+Pins                                                   Load    Pad cell
+=====================================================  ======  ==================
+``link_out_data[15:0]``, ``link_out_fs``,              10 pF   sg13g2_IOPadOut16mA
+``link_out_clk``
+``spi_io[3:0]``                                        5 pF    sg13g2_IOPadInOut16mA
+``irq``                                                5 pF    sg13g2_IOPadOut16mA
+``spi_sclk``, ``spi_cs_n``                             5 pF    sg13g2_IOPadIn
+=====================================================  ======  ==================
+
+A link output therefore drives one receiver, and each SPI pin and ``irq``
+drives one device on a short trace. These loads exceed the limits of 2.1 and
+2.2 pF that the kit's Liberty gives for the output and bidirectional pads, but
+they lie within the pads' delay tables, which reach 15 pF on the output pads
+and 10 pF on the bidirectional ones. The timing therefore holds at these
+loads, and a heavier load is outside what was signed off.
+
+5.2 Functional and BIST modes
+-----------------------------
+
+In the ``func`` and ``bist`` modes ``test_mode`` and ``scan_en`` are held at
+0, and the port budgets of the following table apply. They are those of the
+Kerrville-XPT Interface Specification, section 1.3, and the ``bist`` mode uses
+the same constraints as ``func``. An input delay is the time from the
+reference edge to the change of data at the pin. An output delay is the setup
+time that the receiver needs before the reference edge, and its minimum of 0
+is the hold time.
+
+==================================  ================================  ============  ============
+Pins                                Reference edge                    Input delay   Output delay
+==================================  ================================  ============  ============
+``link_in_data``, ``link_in_fs``,   ``link_in_clk`` rising, at the    1.0 to 4.6
+``field_marker``                    pin                               ns
+``link_out_data``, ``link_out_fs``  ``link_out_clk`` rising, at its                 0 to 4.1 ns
+                                    pin
+``spi_cs_n``, ``spi_io``            ``spi_sclk`` rising, at the pin   0 to 20 ns    0 to 20 ns
+``irq``                             ``core_clk`` rising, mean                       0 to 4.0 ns
+                                    arrival at the registers
+==================================  ================================  ============  ============
+
+``link_out_clk`` leaves through the same branch of the link clock tree and the
+same pad type as the link outputs, so a receiver that samples with it sees the
+budget above. ``irq`` is timed from the arrival of ``core_clk`` at the chip's
+registers, 2.09 to 2.62 ns after the pin at the slow corner on f2 (section
+6.2), so the controller that samples ``irq`` must take its clock from the same
+board distribution as ``core_clk``.
+
+``rst_n`` is asynchronous. Its release reaches every core and link
+synchronizer within one core period (8.695 ns), and ``rst_n`` low turns the
+``spi_io`` drivers off within 40 ns. The host must keep ``spi_cs_n`` high for
+a whole ``spi_sclk`` period before it drives ``spi_io`` again, because the
+release of ``spi_io`` after ``spi_cs_n`` rises is timed over two periods.
+
+5.3 Shift mode
+--------------
+
+In the ``shift`` mode ``test_mode`` and ``scan_en`` are held at 1 and every
+clock is ``scan_clk`` at 25 MHz. The budgets of the following table apply.
+
+==========================================  ========================  ============  ============
+Pins                                        Reference edge            Input delay   Output delay
+==========================================  ========================  ============  ============
+``link_in_data``, ``link_in_fs``,           ``scan_clk`` rising, at   1.0 to 10 ns
+``field_marker``, ``spi_cs_n``, ``spi_io``  the pin
+``link_out_data``, ``link_out_fs``,         ``scan_clk`` rising, at                 0 to 10 ns
+``irq``, ``spi_io``                         the pin
+==========================================  ========================  ============  ============
+
+``link_out_clk`` carries ``scan_clk`` in this mode, and no data is timed
+against it. ``rst_n`` reaches every flop directly, because test mode bypasses
+the reset synchronizers, and the tester must release it with ``scan_clk``
+stopped and hold it high while it shifts.
+
+
+6 Clocks
 ========
 
-``core_clk`` (115 MHz) and ``link_in_clk`` (98.304 MHz) must both run whenever
-the links carry audio. They are asynchronous, but the slot schedule relies on
-37.4 core cycles in each 32-bit slot, so ``core_clk`` must not run below its
-nominal frequency while the links run. ``link_in_clk`` is the clock that the
-input links were launched with, and ``link_out_clk`` is forwarded with the
-output links on the same pad type so that a receiver can sample them with it.
-``spi_sclk`` runs only while ``spi_cs_n`` is low, at up to 25 MHz. Every input
-must switch within 1 ns.
+6.1 Clock sources
+-----------------
 
-The ``irq`` budget is timed against ``core_clk`` as the chip's registers see
-it. The controller that samples ``irq`` must take its clock from the same board
-distribution as ``core_clk``.
+The clocks are listed in the following table. The functional clocks are
+asynchronous to each other. Setup uncertainty is 3% of each period, hold
+uncertainty 50 ps, and on-chip variation is taken as 5% on every cell and net.
+
+================  ============  =========  ===========================================  =============
+Clock             Frequency     Period     Source                                       Modes
+================  ============  =========  ===========================================  =============
+``core_clk``      115 MHz       8.695 ns   pin ``core_clk``                             func, bist
+``link_in_clk``   98.304 MHz    10.172 ns  pin ``link_in_clk``, the clock of the input  func, bist
+                                           links
+``link_out_clk``  98.304 MHz    10.172 ns  ``link_in_clk`` forwarded through the chip   func, bist
+                                           to its own output pad
+``spi_sclk``      up to 25 MHz  40 ns      pin ``spi_sclk``, running only while         func, bist
+                                           ``spi_cs_n`` is low
+``scan_clk``      25 MHz        40 ns      pin ``scan_clk``, replacing every other      shift
+                                           clock while ``test_mode`` is 1
+================  ============  =========  ===========================================  =============
+
+``core_clk`` and ``link_in_clk`` must both run whenever the links carry audio.
+The slot schedule relies on 37.4 core cycles in each 32-bit slot, so
+``core_clk`` must not run below its nominal frequency while the links run.
+``spi_sclk`` is low when idle. ``scan_clk`` is held low in functional use.
+
+6.2 Clock trees as built
+------------------------
+
+The insertion delay and skew of each clock tree were measured by the project's
+clock tree check on the final database and extracted parasitics of run f2, at
+every register and macro clock pin, without the on-chip variation derates.
+They are given in the following table. The targets are at most 3.5 ns of
+insertion and 0.7 ns of skew (Kerrville-XPT Specification, section 10.2), and
+every row meets them.
+
+===============  ======  ======  =====  ==================  ==========
+Clock            Mode    Corner  Sinks  Insertion (ns)      Skew (ns)
+===============  ======  ======  =====  ==================  ==========
+``core_clk``     func    slow    12183  2.085 to 2.616      0.532
+``link_in_clk``  func    slow    1670   1.972 to 2.204      0.232
+``spi_sclk``     func    slow    133    1.209 to 1.263      0.054
+``scan_clk``     shift   slow    13986  2.140 to 2.823      0.684
+``core_clk``     func    fast    12183  0.906 to 1.116      0.210
+``link_in_clk``  func    fast    1670   0.833 to 0.969      0.136
+``spi_sclk``     func    fast    133    0.538 to 0.553      0.015
+``scan_clk``     shift   fast    13986  0.925 to 1.208      0.283
+===============  ======  ======  =====  ==================  ==========
+
+``link_out_clk`` has no register or macro sink, because it only drives its
+pad. The skew of ``scan_clk`` at the slow corner keeps only 16 ps of margin
+to its target.
 
 
-4 Reset sequence
-================
+7 Resets
+========
+
+7.1 Power-up sequence
+---------------------
 
 The chip is brought up in the following steps:
 
@@ -92,45 +372,140 @@ The chip is brought up in the following steps:
    ``test_mode``, ``scan_en`` and ``scan_clk`` low. These three test pins stay
    low in functional use.
 2. Start ``core_clk`` and ``link_in_clk``.
-3. Release ``rst_n`` with both clocks running and ``spi_cs_n`` high. The core
-   clears its memories, which takes about 5 us.
-4. Start ``link_in_fs`` and the links. The chip locks to the first frame sync.
+3. Release ``rst_n`` with both clocks running and ``spi_cs_n`` high. Each of
+   the core and link domains leaves reset at the second rising edge of its own
+   clock, and the core then runs its clearing sweep of 512 core cycles (4.5
+   us).
+4. Start ``link_in_fs`` and the links. The chip locks to the first frame sync
+   (Kerrville-XPT Interface Specification, section 2.3).
 
-A core or link reset alone is made through RESET_CONTROL. A core reset deletes
-every route and every grant, so the host writes the mirror again after it.
+No order between VDD and IOVDD was analysed for this chip. The sequence above
+assumes both are within their range before ``rst_n`` is released.
+
+7.2 Each reset alone
+--------------------
+
+Each reset acts on its own domain, as the Kerrville-XPT Interface
+Specification, section 6, states in full. What the board sees and what the
+host must do after each are summarized in the following table.
+
+=================  ==============  ===============================  ===============================
+Reset              Domain          At the pins                      Afterwards
+=================  ==============  ===============================  ===============================
+``rst_n`` low      SPI, core and   ``link_out_data``,               the clearing sweep, then the
+                   link            ``link_out_fs`` and ``irq`` at   host writes the mirror again
+                                   0, ``spi_io`` not driven,
+                                   ``link_out_clk`` running
+RESET_CONTROL[0]   core alone      output slots send 0 from the     core registers answer not
+                                   second slot on,                  ready until the sweep ends,
+                                   ``link_out_fs`` goes on          every route, grant, take and
+                                                                    report is deleted, the host
+                                                                    writes the mirror again
+RESET_CONTROL[1]   link alone      ``link_out_data`` and            routes, takes and reports are
+                                   ``link_out_fs`` at 0, input      kept, the link locks to
+                                   words dropped, no marker         ``link_in_fs`` again, and adds
+                                   event                            wait 2,112 link cycles for
+                                                                    their group
+``spi_cs_n`` high  SPI command     a transaction cut short ends     a write cut short has no
+                   state                                            effect
+=================  ==============  ===============================  ===============================
+
+The bits of RESET_CONTROL are cleared only by ``rst_n``. A domain reset through
+RESET_CONTROL lasts while its bit is 1 and is released through the same
+synchronizer as ``rst_n``, so the clock of that domain must run.
 
 
-5 SPI bring-up
+8 SPI bring-up
 ==============
 
-The host starts the chip over SPI in the following steps:
+The port is a quad SPI slave in mode 0 at up to 25 MHz, and its transactions
+are given in the Kerrville-XPT Interface Specification, section 4.1. The host
+starts the chip in the following steps, with the registers of section 4.2 of
+that document:
 
 1. Read ID, which must return 0x4B585054, and poll SPI_STATUS until bits 0
    (core ready) and 1 (link ready) are 1.
 2. Write every mirror row with the slots that the router controller grants to
-   this chip, waiting for CORE_STATUS[19] = 0 between rows.
+   this chip (MIRROR_ROW, MIRROR_DATA_HI, then MIRROR_DATA_LO), waiting for
+   CORE_STATUS[19] = 0 between rows.
 3. Set CORE_CONTROL[0] to enable ``irq``.
-4. Write takes, and read the reports when ``irq`` is high. The routes go on air
-   at the page swap after the next marker.
+4. Write takes, and read the reports while ``irq`` is high. The routes go on
+   air at the page swap after the next ``field_marker`` event.
 
 ``spi_cs_n`` must stay high for at least one ``spi_sclk`` period between
-transactions. A write that found the core not ready sets SPI_STATUS[2], which
-the host clears through SPI_STATUS_CLEAR.
+transactions. A core write that found the core not ready sets SPI_STATUS[2],
+which the host clears through SPI_STATUS_CLEAR. The host must keep reading
+reports, because the engine stops while the report FIFO is nearly full
+(Kerrville-XPT Interface Specification, section 3.6).
+
+The system must also provide ``field_marker`` from the video reference, high
+and low for at least 4 link cycles each and timed against ``link_in_clk``, and
+slot grants for this chip on the middle-to-egress links, kept in step with the
+mirror.
 
 
-6 What the system provides
-==========================
+9 Memory BIST
+=============
 
-The system must provide the following:
+Memory BIST runs March C- on all 11 macros at once at ``core_clk`` and takes
+about 5,200 core cycles (45 us). It is started and read in the following
+steps:
 
-- ``field_marker`` from the video reference, high and low for at least 4 link
-  cycles each and timed against ``link_in_clk``
-- one receiver with at most 10 pF on each link output and on ``link_out_clk``,
-  and one device on a short trace, at most 5 pF, on each SPI pin and on
-  ``irq``
-- slot grants for this chip on the middle-to-egress links, kept in step with
-  the mirror
-- a host that reads the reports, because the engine stops while the report
-  FIFO is nearly full
-- the process monitor for the keep-out and its two reserved pads, if one is
-  used
+1. Wait until SPI_STATUS[0] (core ready) is 1.
+2. Write BIST_CONTROL[0] = 1. The engine stops, and ``link_out_data`` sends 0
+   within 3 link cycles while ``link_out_fs`` goes on.
+3. Poll BIST_STATUS until bit 1 (done) is 1. Bit 0 is 1 while BIST runs.
+4. Read the pass bits BIST_STATUS[12:2], one for each macro. With every macro
+   passing, BIST_STATUS reads 0x00001FFE.
+5. Wait until SPI_STATUS[0] is 1 again, after the clearing sweep, and write
+   the mirror again.
+
+BIST deletes every route, grant, queued take and unread report, because the
+clearing sweep follows it. The order of the pass bits and the cases of a BIST
+start while the core is not ready or while BIST runs are given in the
+Kerrville-XPT Interface Specification, sections 4.2 and 7.
+
+
+10 Test mode and scan
+=====================
+
+With ``test_mode`` = 1 every functional clock is replaced by ``scan_clk``, the
+reset synchronizers are bypassed and ``link_out_clk`` carries ``scan_clk``.
+With ``scan_en`` = 1 as well, the chip shifts 16 scan chains on the pins of the
+following table.
+
+=================  ============================================================
+Pin                Use in test mode
+=================  ============================================================
+``test_mode``      1 for the whole test
+``scan_en``        1 to shift, 0 to capture
+``scan_clk``       25 MHz
+``rst_n``          held high while shifting, released with ``scan_clk`` stopped
+``link_in_data``   scan in, chain i at ``link_in_data[i]``
+``link_out_data``  scan out, chain i at ``link_out_data[i]``
+=================  ============================================================
+
+The chains of run f2, as the flow stitched them after global placement, are
+given in the following table. They hold 13,973 flops, and two lockup latches
+(``scan_lockup_7_1`` and ``scan_lockup_15_1``) sit where chains 7 and 15 pass
+from one clock domain to the next. A lockup latch adds no shift cycle, so a
+chain of n flops shifts in n cycles.
+
+=====  ========  =====  =====  ========  =====
+Chain  Flops     Latch  Chain  Flops     Latch
+=====  ========  =====  =====  ========  =====
+0      873              8      874
+1      873              9      873
+2      873              10     873
+3      873              11     874
+4      874              12     873
+5      873              13     873
+6      873              14     874
+7      874       1      15     873       1
+=====  ========  =====  =====  ========  =====
+
+Only the shift is timed (section 5.3). Capture with ``scan_en`` = 0 runs every
+domain on ``scan_clk`` but is not a signed-off mode, so capture at 25 MHz has
+not been checked. The project's scan flush check shifts a pattern through all
+16 chains, and found them intact on f1. No capture patterns have been made for
+the chip.
