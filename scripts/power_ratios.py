@@ -65,14 +65,13 @@ def pins(arguments):
     text = open(arguments.saif).read()
     log = open(arguments.log).read()
 
-    start = re.search(r"POWER_WINDOW from (\S+)", log)
-    end = re.search(r"POWER_WINDOW to (\S+)", log)
+    window = power_window(log)
     if re.search(r"^ERROR", log, re.M):
         return say_fail(f"the bench reported errors in the netlist run ({arguments.log})")
-    if not start or not end:
+    if not window:
         return say_fail(f"the netlist run in {arguments.log} did not reach the end of its power window")
-    if abs(float(start.group(1)) * 1000.0 - arguments.start) > 1000.0:
-        return say_fail(f"the netlist run's window starts at {start.group(1)} ns, the RTL run's at"
+    if abs(float(window[0]) * 1000.0 - arguments.start) > 1000.0:
+        return say_fail(f"the netlist run's window starts at {window[0]} ns, the RTL run's at"
                         f" {arguments.start / 1000.0:.0f} ns")
 
     duration = re.search(r"\(DURATION (\d+)\)", text)
@@ -110,10 +109,35 @@ def pins(arguments):
 
     coverage = annotated / driven if driven else 0.0
     print(f"{arguments.saif}: {annotated} of {driven} driven nets have activity ({100.0 * coverage:.1f}%),"
-          f" window {start.group(1)} to {end.group(1)} ns")
+          f" window {window[0]} to {window[1]} ns")
     if coverage < COVERAGE:
         return say_fail(f"only {100.0 * coverage:.1f}% of the driven nets have activity")
     return 0
+
+
+# ------------------------------------------------------------------------------
+# Reports of a workload
+# ------------------------------------------------------------------------------
+
+def power_window(text):
+    # Start and end of the activity window in ns, as the netlist run prints them
+    start = re.search(r"POWER_WINDOW from (\S+)", text)
+    end = re.search(r"POWER_WINDOW to (\S+)", text)
+    return (start.group(1), end.group(1)) if start and end else None
+
+
+def read_groups(folder, workload):
+    # Total power in watts by cell group
+    path = os.path.join(folder, f"{workload}.power.json")
+    try:
+        report = json.load(open(path))
+        groups = {group: float(report[group]["total"]) for group in report}
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise ValueError(f"cannot read the {workload} power report {path} ({error})")
+    missing = [group for group in STANDARD_GROUPS + ("Macro", "Total") if group not in groups]
+    if missing:
+        raise ValueError(f"the {workload} report has no {', '.join(missing)} group")
+    return groups
 
 
 # ------------------------------------------------------------------------------
@@ -143,15 +167,10 @@ def unit_power(folder):
 def evaluate(arguments):
     power = {}
     for workload in WORKLOADS:
-        path = os.path.join(arguments.folder, f"{workload}.power.json")
         try:
-            report = json.load(open(path))
-            groups = {group: float(report[group]["total"]) for group in report}
-        except (OSError, ValueError, KeyError, TypeError) as error:
-            return say_fail(f"cannot read the {workload} power report {path} ({error})")
-        missing = [group for group in STANDARD_GROUPS + ("Macro", "Total") if group not in groups]
-        if missing:
-            return say_fail(f"the {workload} report has no {', '.join(missing)} group")
+            groups = read_groups(arguments.folder, workload)
+        except ValueError as error:
+            return say_fail(str(error))
         standard = sum(groups[group] for group in STANDARD_GROUPS)
         core = groups["Total"] - groups.get("Pad", 0.0)
         power[workload] = {"standard": standard, "macro": groups["Macro"], "core": core,

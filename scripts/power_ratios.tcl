@@ -78,4 +78,12 @@ if {[info exists ::env(POWER_INSTANCES)] && $::env(POWER_INSTANCES) ne ""} {
   report_power -instances [get_cells *] -format json -digits 4 > $::env(POWER_INSTANCES)
 }
 report_power -digits 3
+
+# ------------------------------------------------------------------------------
+# Further analysis at the same activity
+# ------------------------------------------------------------------------------
+
+if {[info exists ::env(POWER_AFTER)] && $::env(POWER_AFTER) ne ""} {
+  source $::env(POWER_AFTER)
+}
 exit 0
