@@ -49,12 +49,22 @@ proc clock_ahead {clock_pin} {
   }
   $clock_pin disconnect
   $clock_pin connect $upper_net
+
+  # Without its leaf buffer the pin hangs on the wire that the buffer ahead
+  # drove, which can be long: the irq register sat 630 um from a buf_2 and
+  # reached 167 ps of slew at the typical corner. Size that driver up.
   if {$leaf_loads == 1} {
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $leaf_net
+    set driver [[$upper_net getFirstOutput] getInst]
+    if {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      $driver swapMaster [[ord::get_db] findMaster $::clock_ahead_driver]
+    }
   }
   puts "cts: [[$clock_pin getInst] getName] clocked ahead of its leaf buffer"
 }
+
+set clock_ahead_driver sg13g2_buf_8
 
 # A macro's read data leaves late in the period, so its clock must not come
 # after its read registers', which the tree balances it with at a leaf.
