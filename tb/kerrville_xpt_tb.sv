@@ -216,6 +216,7 @@ module kerrville_xpt_tb;
   // ---------------------------------------------------------------------------
 
   logic [15:0] link_enable = 16'hFFFF;
+  logic        scan_drive  = 1'b0;
   logic [15:0] frame_enable [4];
   logic [31:0] slot_words [16];
   longint      marker_edge = -100;
@@ -238,9 +239,9 @@ module kerrville_xpt_tb;
       if (phase % 32 == 0)
         for (int link = 0; link < 16; link++)
           slot_words[link] = frame_enable[input_frame & 3][link] ? link_word(input_frame, link, phase / 32) : '0;
-      link_in_fs = phase == 0;
+      link_in_fs = !scan_drive && phase == 0;
       for (int link = 0; link < 16; link++)
-        link_in_data[link] = slot_words[link][31 - phase % 32];
+        link_in_data[link] = !scan_drive && slot_words[link][31 - phase % 32];
     end
     if (edge_next == marker_edge)
       field_marker = 1'b1;
@@ -716,6 +717,33 @@ module kerrville_xpt_tb;
                      2 * cycles));
   endtask
 
+  // Zeros shifted in at every link input for longer than any chain leave
+  // every chain holding zeros, so each link output must then read 0. Inputs
+  // change after a falling edge and outputs are read before the next one.
+  task automatic scan_shift(int flush_cycles, int check_cycles);
+    int mismatches;
+    mismatches = 0;
+    scan_drive = 1'b1;
+    link_in_data = '0;
+    link_in_fs = 1'b0;
+    @(negedge scan_clk);
+    scan_en = 1'b1;
+    for (int index = 0; index < flush_cycles + check_cycles; index++) begin
+      @(posedge scan_clk);
+      #(15.0);
+      if (index >= flush_cycles && link_out_data !== 16'h0000) begin
+        mismatches++;
+        if (mismatches <= 3)
+          fail($sformatf("shift cycle %0d: link_out_data is %04h after %0d cycles of zeros at link_in_data", index,
+                         link_out_data, flush_cycles));
+      end
+    end
+    $display("shift mode: %0d cycles of zeros in, link_out_data 0 in the last %0d with %0d mismatches", flush_cycles,
+             check_cycles, mismatches);
+    if (mismatches > 3)
+      fail($sformatf("link_out_data is not 0 in %0d of %0d shift cycles", mismatches, check_cycles));
+  endtask
+
   // ---------------------------------------------------------------------------
   // Command player
   // ---------------------------------------------------------------------------
@@ -886,8 +914,11 @@ module kerrville_xpt_tb;
         OP_BRANCH:
           if (probe_level == int'(a[7:0]))
             command_index = int'(d) - 1;
-        OP_TEST_CLOCK:
+        OP_TEST_CLOCK: begin
           test_clock(int'(d));
+          if (b != 0)
+            scan_shift(int'(b), int'(c));
+        end
         default: begin
           fail($sformatf("unknown command %02h", code));
           finish_run();

@@ -93,6 +93,10 @@ READ_BACK_READY = 1 << 20
 HOLD_BUSY = 1 << 21
 PAGE = 1 << 22
 
+# Shift: zeros for longer than the longest chain of the final netlist (874 flops), then outputs checked
+SHIFT_FLUSH_CYCLES = 1024
+SHIFT_CHECK_CYCLES = 64
+
 # Marker placed in the middle of a frame, far from the ambiguous slots 62 and 63
 MARKER_MIDFRAME_PS = 1000 * LINK_PS
 # Edge 10 of a TAKE write ahead of the output frame start, so that it leaves the queue before the blackout
@@ -350,10 +354,12 @@ class Case:
             first_access()
         self.check(CHECK_NORMAL)
 
-    def finish(self, test_clock_cycles=0):
+    def finish(self, test_clock_cycles=0, shift=False):
         self.read(SPI_STATUS, 0b011, 0b111, status=0b0011, comment="no write dropped")
         if test_clock_cycles:
-            self.emit(TEST_CLOCK, d=test_clock_cycles, comment="link_out_clk carries scan_clk in test mode")
+            flush, checked = (SHIFT_FLUSH_CYCLES, SHIFT_CHECK_CYCLES) if shift else (0, 0)
+            self.emit(TEST_CLOCK, b=flush, c=checked, d=test_clock_cycles,
+                      comment="link_out_clk carries scan_clk in test mode" + (", then zeros shift out" if shift else ""))
         self.emit(END)
 
     def save(self, lines=None):
@@ -508,7 +514,7 @@ def run_idle():
     case.wait_frames(3)
     case.mark(POWER_TO)
     case.status_check("idle status")
-    case.finish(test_clock_cycles=50)
+    case.finish(test_clock_cycles=50, shift=True)
     return case
 
 
