@@ -25,6 +25,8 @@ module kerrville_xpt_tb;
   localparam logic [6:0] REPORT_HI_ADDRESS   = 7'h14;
   localparam logic [6:0] REPORT_LO_ADDRESS   = 7'h15;
   localparam logic [6:0] TAKE_CYCLES_ADDRESS = 7'h16;
+  localparam logic [6:0] BIST_CONTROL_ADDRESS = 7'h1C;
+  localparam logic [6:0] BIST_STATUS_ADDRESS  = 7'h1D;
 
   // Commands
   localparam logic [7:0] OP_END          = 8'h00;
@@ -52,6 +54,7 @@ module kerrville_xpt_tb;
   localparam logic [7:0] OP_PROBE        = 8'h19;
   localparam logic [7:0] OP_BRANCH       = 8'h1A;
   localparam logic [7:0] OP_TEST_CLOCK   = 8'h1B;
+  localparam logic [7:0] OP_BIST_WAIT    = 8'h1C;
 
   // Swap expectation
   localparam int SWAP_NONE      = 0;
@@ -479,6 +482,8 @@ module kerrville_xpt_tb;
         take_edge_cycle = core_cycle;
         take_edge_link = link_edge;
       end
+      if (number == 10 && !read && address == BIST_CONTROL_ADDRESS)
+        bist_start_cycle = core_cycle;
       #(SPI_HALF_NS);
       spi_sclk = 1'b0;
     end
@@ -745,6 +750,53 @@ module kerrville_xpt_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Memory BIST
+  // ---------------------------------------------------------------------------
+
+  // Pass bits of BIST_STATUS from bit 2 on, in this order
+  string bist_macros [11] = '{
+    "u_core.u_link_datapath.gen_bank[0].sample_bank",
+    "u_core.u_link_datapath.gen_bank[1].sample_bank",
+    "u_core.u_link_datapath.gen_bank[2].sample_bank",
+    "u_core.u_link_datapath.gen_bank[3].sample_bank",
+    "u_core.u_link_datapath.gen_map[0].connection_map",
+    "u_core.u_link_datapath.gen_map[1].connection_map",
+    "u_core.u_link_datapath.gen_map[2].connection_map",
+    "u_core.u_link_datapath.gen_map[3].connection_map",
+    "u_core.u_path_engine.u_route_table_0",
+    "u_core.u_path_engine.u_route_table_1",
+    "u_core.u_path_engine.u_mirror"};
+
+  longint bist_start_cycle = 0;
+
+  // Done is polled, so the cycle count is that of the first read that saw it
+  task automatic bist_wait(logic [10:0] expected_pass, longint timeout);
+    logic [3:0]  status;
+    logic [31:0] value;
+    longint      deadline;
+    longint      cycles;
+    deadline = core_cycle + timeout;
+    value = '0;
+    while (!value[1] && core_cycle < deadline) begin
+      spi_read(BIST_STATUS_ADDRESS, status, value);
+      if (status != 4'b0011)
+        value = '0;
+    end
+    cycles = core_cycle - bist_start_cycle;
+    if (!value[1]) begin
+      fail($sformatf("BIST not done %0d core cycles after its start (BIST_STATUS %08h)", cycles, value));
+      return;
+    end
+    for (int index = 0; index < 11; index++)
+      $display("BIST %-50s %s, done within %0d core cycles", bist_macros[index], value[2 + index] ? "pass" : "FAIL",
+               cycles);
+    if (value[0])
+      fail("BIST_STATUS shows running and done together");
+    if (value[12:2] != expected_pass)
+      fail($sformatf("BIST pass bits %03h, expected %03h", value[12:2], expected_pass));
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Command player
   // ---------------------------------------------------------------------------
 
@@ -919,6 +971,8 @@ module kerrville_xpt_tb;
           if (b != 0)
             scan_shift(int'(b), int'(c));
         end
+        OP_BIST_WAIT:
+          bist_wait(d[10:0], b);
         default: begin
           fail($sformatf("unknown command %02h", code));
           finish_run();

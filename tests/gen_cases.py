@@ -62,6 +62,7 @@ NOTE = 0x18
 PROBE = 0x19
 BRANCH = 0x1A
 TEST_CLOCK = 0x1B
+BIST_WAIT = 0x1C
 
 # Checker modes: [0] data, [1] data must be 0, [2] frame sync, [3] frame sync must be 0
 CHECK_OFF = 0b0000
@@ -96,6 +97,7 @@ PAGE = 1 << 22
 # Shift: zeros for longer than the longest chain of the final netlist (874 flops), then outputs checked
 SHIFT_FLUSH_CYCLES = 1024
 SHIFT_CHECK_CYCLES = 64
+ALL_PASS = 0x7FF
 
 # Marker placed in the middle of a frame, far from the ambiguous slots 62 and 63
 MARKER_MIDFRAME_PS = 1000 * LINK_PS
@@ -545,7 +547,7 @@ def bist(case, comment="memory BIST"):
     case.write(BIST_CONTROL, 1, comment=comment)
     case.wait_link(64)
     case.check(CHECK_BIST)
-    case.poll(BIST_STATUS, 0b10 | 0x7FF << 2, 0b11 | 0x7FF << 2, timeout=30000, comment="BIST done, 11 passes")
+    case.emit(BIST_WAIT, b=30000, d=ALL_PASS, comment="BIST done, 11 passes")
     case.reset_model(keep_sequence=True)
     case.emit(CLEAR_EXPECT)
     case.wait_until_ready()
@@ -1003,6 +1005,26 @@ def run_bist():
     case.wait_until_ready()
     case.read(BIST_STATUS, 0, comment="BIST stopped and cleared")
     case.check(CHECK_NORMAL, 1, 1)
+
+    # A core reset inside a link reset leaves the core with no slot tick, and BIST must still run
+    case.note(3, "BIST after a core reset inside a link reset")
+    case.check(CHECK_OFF)
+    case.write(RESET_CONTROL, 2, comment="link reset")
+    case.wait_link(64)
+    case.check(CHECK_ALL_ZERO)
+    case.write(RESET_CONTROL, 3, comment="core reset as well")
+    case.write(RESET_CONTROL, 2, comment="core reset ends, link still in reset")
+    case.reset_model()
+    case.emit(CLEAR_EXPECT)
+    case.poll(SPI_STATUS, 0b001, 0b011, comment="core ready, link not")
+    case.read(BIST_STATUS, 0, comment="first access after the core reset")
+    case.write(BIST_CONTROL, 1)
+    case.emit(BIST_WAIT, b=30000, d=ALL_PASS, comment="BIST done while the link is in reset")
+    case.poll(SPI_STATUS, 0b001, 0b011, comment="sweep after BIST done")
+    case.emit(ALIGN, a=1, d=int(2.5 * LINK_PS))
+    case.write(RESET_CONTROL, 0, comment="link reset ends 2.5 link cycles before an fs")
+    case.check(CHECK_NORMAL, 1, 2)
+    case.read(SPI_STATUS, 0b011, 0b011, comment="first access after the link reset")
     case.enable_irq()
     live_routes(case, 8)
     case.finish()
