@@ -133,3 +133,4 @@ clean:
 include scripts/checks.mk
 
 include flow/backend.mk
+include flow/handoff.mk

@@ -1,0 +1,155 @@
+# ------------------------------------------------------------------------------
+# handoff.mk    Integration package built from the final layout
+# ------------------------------------------------------------------------------
+
+# The package is read from the final database as it stands. HANDOFF_FROM may
+# name the final files of another tree, which no rule here can rebuild.
+HANDOFF       ?= build/handoff
+HANDOFF_WORK  ?= $(HANDOFF)_work
+HANDOFF_FROM  ?= $(FINAL)
+HANDOFF_SYNTH ?= $(NETLIST)
+HANDOFF_VIEWS := handoff
+PACKAGE       := $(HANDOFF)/$(TOP)
+
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_MODES   := func shift bist
+PAD_LIBERTY_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
+
+# Capacitance against the nominal extraction: the spread of the kit's
+# maximum and minimum rule sets, as sign-off times these corners
+SPEF_SCALE_slow_1p08V_125C := 1.12
+SPEF_SCALE_typ_1p20V_25C   := 1.0
+SPEF_SCALE_fast_1p32V_m40C := 0.88
+
+PAD_LIBERTY_slow_1p08V_125C := $(PAD_LIBERTY_DIR)/sg13g2_io_slow_1p08V_3p0V_125C.lib
+PAD_LIBERTY_typ_1p20V_25C   := $(PAD_LIBERTY_DIR)/sg13g2_io_typ_1p2V_3p3V_25C.lib
+PAD_LIBERTY_fast_1p32V_m40C := $(PAD_LIBERTY_DIR)/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+
+generated = Generated from the final layout by $(1); do not edit.
+
+# ------------------------------------------------------------------------------
+# Package contents
+# ------------------------------------------------------------------------------
+
+HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(PACKAGE)_$(corner).spef)
+HANDOFF_TEXT  := $(PACKAGE).lef $(foreach corner,$(HANDOFF_CORNERS),$(PACKAGE)_$(corner).lib) \
+                 $(foreach mode,$(HANDOFF_MODES),$(PACKAGE).$(mode).sdc) $(PACKAGE).pinout.csv
+HANDOFF_FILES := $(PACKAGE).gds $(PACKAGE).def $(PACKAGE).synth.v $(PACKAGE).v $(PACKAGE).pg.v \
+                 $(HANDOFF_SPEFS) $(HANDOFF_TEXT) $(PACKAGE).scan.rpt $(PACKAGE).scan.csv \
+                 $(PACKAGE).power.rpt $(PACKAGE).ir.rpt
+
+# The finish stage writes the database, netlist and parasitics with the DEF,
+# so the DEF stands for all four.
+HANDOFF_FINISHED     := $(HANDOFF_FROM).def
+HANDOFF_TIMING_FILES := flow/handoff_timing.tcl flow/config.tcl $(wildcard constraints/*.sdc)
+handoff_database      = HANDOFF_DB=$(abspath $(HANDOFF_FROM).odb) HANDOFF_SPEF=$(abspath $(PACKAGE))
+
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/model_$(corner).lib) \
+            $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sdc_$(mode).sdc)
+
+.PHONY: handoff handoff-views
+
+handoff: $(PACKAGE).manifest
+
+# Remade on every call, so that it names the commit in hand
+$(PACKAGE).manifest: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
+	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF) --database $(HANDOFF_FROM).odb \
+	  --synthesis $(HANDOFF_SYNTH) --output $@
+
+# The text views are committed under handoff/; sign-off holds them to these.
+handoff-views: $(HANDOFF_TEXT)
+	@mkdir -p $(HANDOFF_VIEWS)
+	cp $^ $(HANDOFF_VIEWS)/
+
+# ------------------------------------------------------------------------------
+# Layout, netlists and parasitics as the flow wrote them
+# ------------------------------------------------------------------------------
+
+# The GDS and DEF here are the files that sign-off reads.
+$(PACKAGE).gds: $(HANDOFF_FROM).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(PACKAGE).def: $(HANDOFF_FROM).def
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(PACKAGE).v: $(HANDOFF_FINISHED)
+	@mkdir -p $(@D)
+	cp $(HANDOFF_FROM).v $@
+
+$(PACKAGE).synth.v: $(HANDOFF_SYNTH)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(PACKAGE)_%.spef: $(HANDOFF_FINISHED) scripts/handoff_spef.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/handoff_spef.py $(HANDOFF_FROM).spef $@ --scale $(SPEF_SCALE_$*)
+
+# ------------------------------------------------------------------------------
+# Views read from the database
+# ------------------------------------------------------------------------------
+
+HANDOFF_DATABASE_VIEWS := $(PACKAGE).pg.v $(PACKAGE).pinout.csv $(PACKAGE).scan.rpt \
+                          $(PACKAGE).scan.csv $(HANDOFF_WORK)/abstract.lef
+
+$(HANDOFF_DATABASE_VIEWS) &: $(HANDOFF_FINISHED) flow/handoff.tcl flow/scan.tcl flow/config.tcl
+	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	$(handoff_database) HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_WORK=$(abspath $(HANDOFF_WORK)) \
+	  $(LAYOUT) flow/handoff.tcl > $(HANDOFF_WORK)/views.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/views.log; exit 1; }
+	@grep '^handoff:' $(HANDOFF_WORK)/views.log
+
+$(PACKAGE).lef: $(HANDOFF_WORK)/abstract.lef scripts/handoff_views.py
+	$(PYTHON) scripts/handoff_views.py lef $< $@ \
+	  --note "$(TOP) abstract. $(call generated,flow/handoff.tcl)"
+
+# ------------------------------------------------------------------------------
+# Timing models and mode constraints
+# ------------------------------------------------------------------------------
+
+# Each corner's model in a session of its own
+$(HANDOFF_WORK)/model_%.lib: $(HANDOFF_FINISHED) $(PACKAGE)_%.spef $(HANDOFF_TIMING_FILES)
+	@mkdir -p $(@D)
+	$(handoff_database) HANDOFF_STEP=model HANDOFF_CORNER=$* HANDOFF_OUTPUT=$(abspath $@) \
+	  $(LAYOUT) flow/handoff_timing.tcl > $(HANDOFF_WORK)/model_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/model_$*.log; exit 1; }
+
+$(PACKAGE)_%.lib: $(HANDOFF_WORK)/model_%.lib scripts/handoff_views.py
+	$(PYTHON) scripts/handoff_views.py liberty $< $@ --pad-liberty $(PAD_LIBERTY_$*) \
+	  --note "$(TOP) timing model at $*. $(call generated,flow/handoff_timing.tcl)"
+
+$(HANDOFF_WORK)/sdc_%.sdc: $(HANDOFF_FINISHED) $(HANDOFF_SPEFS) $(HANDOFF_TIMING_FILES)
+	@mkdir -p $(@D)
+	$(handoff_database) HANDOFF_STEP=sdc HANDOFF_MODE=$* HANDOFF_OUTPUT=$(abspath $@) \
+	  $(LAYOUT) flow/handoff_timing.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
+
+$(PACKAGE).%.sdc: $(HANDOFF_WORK)/sdc_%.sdc scripts/handoff_views.py
+	$(PYTHON) scripts/handoff_views.py sdc $< $@ --means $(HANDOFF_WORK)/sdc_$*.means \
+	  --source constraints/$*.sdc \
+	  --note "$(TOP) $* mode constraints. $(call generated,flow/handoff_timing.tcl)"
+
+# ------------------------------------------------------------------------------
+# Power and static drop of the three workloads
+# ------------------------------------------------------------------------------
+
+# The project's power check runs each workload on the final netlist and
+# analyses it at the typical corner; the drop is taken in the same session.
+# A missed power ratio is that check's verdict, not the package's, so only a
+# missing report stops the package.
+HANDOFF_POWER := $(HANDOFF_WORK)/power_ratios
+
+$(PACKAGE).power.rpt $(PACKAGE).ir.rpt &: $(PACKAGE).v $(HANDOFF_FINISHED) \
+    $(PACKAGE)_typ_1p20V_25C.spef flow/handoff_ir.tcl scripts/power_ratios.py \
+    scripts/power_ratios.tcl scripts/handoff_power.py
+	rm -rf $(HANDOFF_POWER)
+	-$(MAKE) --no-print-directory check-power-ratios CHECKS=$(HANDOFF_WORK) \
+	  POWER_NETLIST=$(PACKAGE).v POWER_DB=$(HANDOFF_FROM).odb \
+	  POWER_SPEF=$(PACKAGE)_typ_1p20V_25C.spef POWER_PROPAGATED=1 \
+	  POWER_AFTER=$(CURDIR)/flow/handoff_ir.tcl > $(HANDOFF_WORK)/power.log 2>&1
+	@grep -h 'power_ratios:' $(HANDOFF_WORK)/power.log || true
+	$(PYTHON) scripts/handoff_power.py --folder $(HANDOFF_POWER) \
+	  --power $(PACKAGE).power.rpt --drop $(PACKAGE).ir.rpt \
+	  --note "$(call generated,scripts/handoff_power.py)" \
+	  || { tail -20 $(HANDOFF_WORK)/power.log; exit 1; }
