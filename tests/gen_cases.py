@@ -1125,7 +1125,24 @@ def run_control(depth):
             case.read_reports(present=True)
     assert case.pushed % case.depth == 8 and len(case.fifo) == case.depth
     case.read(CORE_STATUS, case.depth << 8, REPORT_LEVEL, comment="FIFO full")
+
+    # A refused mirror write and a take meet the full FIFO: both wait for room, and no report is lost or changed
+    case.note(6, "refused mirror write and take against the full FIFO")
+    case.write(MIRROR_ROW, rows[0])
+    case.write(MIRROR_DATA_HI, 0)
+    case.write(MIRROR_DATA_LO, 0, comment="refused clear, waits for room for one report")
+    refused = case.engine.mirror_write(rows[0], 0)
+    assert len(refused) == 1
+    case.take(RESERVED, placement(8, 8), 0, 0x3FF, defer=True, comment="waits for room for five reports")
+    case.read(CORE_STATUS, 1 | case.depth << 8 | MIRROR_PENDING, QUEUE_LEVEL | REPORT_LEVEL | MIRROR_PENDING,
+              comment="both wait")
+    case.read_reports(1, present=True)
+    case.fifo += refused
+    case.pushed += len(refused)
+    case.poll(CORE_STATUS, 1 | case.depth << 8, QUEUE_LEVEL | REPORT_LEVEL | MIRROR_PENDING,
+              comment="mirror write applied into the last free entry, the take still waits")
     case.read_reports(present=True)
+    case.read_reports()
     case.status_check("queue and FIFO empty")
     case.finish()
     return case
