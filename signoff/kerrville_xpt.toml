@@ -197,3 +197,25 @@ to_ns    = "power_to_ns"
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches between scan chain segments of different clock domains"
+
+# ------------------------------------------------------------------------------
+# Integration views
+# ------------------------------------------------------------------------------
+
+# The committed abstract, timing models, mode constraints and pinout must
+# equal the ones that make handoff builds from this layout
+[[rebuilt]]
+committed = "handoff/kerrville_xpt.lef"
+built     = "build/handoff/kerrville_xpt.lef"
+
+[[rebuilt]]
+committed = "handoff/kerrville_xpt_*.lib"
+built     = "build/handoff/kerrville_xpt_*.lib"
+
+[[rebuilt]]
+committed = "handoff/kerrville_xpt.*.sdc"
+built     = "build/handoff/kerrville_xpt.*.sdc"
+
+[[rebuilt]]
+committed = "handoff/kerrville_xpt.pinout.csv"
+built     = "build/handoff/kerrville_xpt.pinout.csv"
