@@ -934,6 +934,10 @@ module kerrville_xpt_tb;
           #(LINK_NS * 0.3);
           reset_fault = 2'b00;
           rst_n = 1'b0;
+          // A marker high through the release is sampled only while the link
+          // domain is still in reset, so it must make no marker event
+          if (a[0])
+            field_marker = 1'b1;
           deadline = core_cycle + d;
           while (core_cycle < deadline) begin
             @(negedge core_clk);
@@ -950,6 +954,11 @@ module kerrville_xpt_tb;
           end
           rst_n = 1'b1;
           check_mode = 4'b0000;
+          if (a[0]) begin
+            repeat (2) @(posedge link_in_clk);
+            @(negedge link_in_clk);
+            field_marker = 1'b0;
+          end
           #10.0;
         end
         OP_ABORT:
