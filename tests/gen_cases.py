@@ -556,7 +556,7 @@ def bist(case, comment="memory BIST"):
 
 def run_full_load():
     rng = random.Random(11)
-    case = Case("full_load", "1,024 routes, a 32-take salvo, BIST with every route live", 4000)
+    case = Case("full_load", "1,024 routes, a four-move repack and a 32-take salvo", 4000)
     common_start(case)
 
     # Slot (m, t) is granted toward egress m; a four-move chain on egresses 11 to 15 ends in (15, 63)
@@ -590,19 +590,6 @@ def run_full_load():
     case.marker(comment="salvo on air, each destination switches at one swap")
     case.wait_frames(2)
     case.mark(POWER_TO)
-
-    # BIST with every route live, then the host grants again and an add is placed
-    case.note(4, "BIST at full load")
-    bist(case, "memory BIST with 1,024 routes live")
-    case.read(BIST_STATUS, 0b10 | 0x7FF << 2, 0x1FFF)
-    case.status_check("everything deleted")
-    case.enable_irq()
-    case.read_back(row_of(3, 3), 0)
-    case.grant({row_of(0, 4): 0xF0})
-    case.measured_take(ADD, 0, 0x045, 4 << 10 | 0x045, comment="placed at (0,4) after the sweep")
-    case.measured_take(RELEASE, bulk[100][0], 0, bulk[100][2], comment="stale, the table was cleared")
-    case.marker(comment="new route on air")
-    case.wait_frames(1)
     case.finish()
     return case
 
@@ -978,6 +965,9 @@ def run_bist():
     case = Case("bist", "memory BIST, BIST refused while not ready, core reset during BIST", 2000)
     common_start(case)
     live_routes(case, 16)
+
+    # Edge 10 of the BIST write falls in output slot 0, while every link sends its routed word
+    case.emit(ALIGN, a=0, d=(2048 - 12) * LINK_PS)
     bist(case, "memory BIST with 16 routes live")
     case.enable_irq()
 
