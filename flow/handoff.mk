@@ -44,7 +44,7 @@ HANDOFF_FINISHED     := $(HANDOFF_FROM).def
 HANDOFF_TIMING_FILES := flow/handoff_timing.tcl flow/config.tcl $(wildcard constraints/*.sdc)
 handoff_database      = HANDOFF_DB=$(abspath $(HANDOFF_FROM).odb) HANDOFF_SPEF=$(abspath $(PACKAGE))
 
-.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/model_$(corner).lib) \
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,func shift,$(HANDOFF_WORK)/$(mode)_model_$(corner).lib)) \
             $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sdc_$(mode).sdc)
 
 .PHONY: handoff handoff-views
@@ -108,15 +108,25 @@ $(PACKAGE).lef: $(HANDOFF_WORK)/abstract.lef scripts/handoff_views.py
 # Timing models and mode constraints
 # ------------------------------------------------------------------------------
 
-# Each corner's model in a session of its own
-$(HANDOFF_WORK)/model_%.lib: $(HANDOFF_FINISHED) $(PACKAGE)_%.spef $(HANDOFF_TIMING_FILES)
+# Each corner's model in a session of its own, for functional and shift
+# mode; the shift model gives the scan clock's arcs.
+# $(1): mode, $(2): corner
+define timing_model
 	@mkdir -p $(@D)
-	$(handoff_database) HANDOFF_STEP=model HANDOFF_CORNER=$* HANDOFF_OUTPUT=$(abspath $@) \
-	  $(LAYOUT) flow/handoff_timing.tcl > $(HANDOFF_WORK)/model_$*.log 2>&1 \
-	  || { tail -20 $(HANDOFF_WORK)/model_$*.log; exit 1; }
+	$(handoff_database) HANDOFF_STEP=model HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
+	  HANDOFF_OUTPUT=$(abspath $@) $(LAYOUT) flow/handoff_timing.tcl \
+	  > $(HANDOFF_WORK)/$(1)_model_$(2).log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1)_model_$(2).log; exit 1; }
+endef
 
-$(PACKAGE)_%.lib: $(HANDOFF_WORK)/model_%.lib scripts/handoff_views.py
-	$(PYTHON) scripts/handoff_views.py liberty $< $@ --pad-liberty $(PAD_LIBERTY_$*) \
+$(HANDOFF_WORK)/func_model_%.lib: $(HANDOFF_FINISHED) $(PACKAGE)_%.spef $(HANDOFF_TIMING_FILES)
+	$(call timing_model,func,$*)
+
+$(HANDOFF_WORK)/shift_model_%.lib: $(HANDOFF_FINISHED) $(PACKAGE)_%.spef $(HANDOFF_TIMING_FILES)
+	$(call timing_model,shift,$*)
+
+$(PACKAGE)_%.lib: $(HANDOFF_WORK)/func_model_%.lib $(HANDOFF_WORK)/shift_model_%.lib scripts/handoff_views.py
+	$(PYTHON) scripts/handoff_views.py liberty $< $@ --test-model $(word 2,$^) \
+	  --pad-liberty $(PAD_LIBERTY_$*) \
 	  --note "$(TOP) timing model at $*. $(call generated,flow/handoff_timing.tcl)"
 
 $(HANDOFF_WORK)/sdc_%.sdc: $(HANDOFF_FINISHED) $(HANDOFF_SPEFS) $(HANDOFF_TIMING_FILES)

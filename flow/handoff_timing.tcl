@@ -8,6 +8,7 @@ set_thread_count $thread_count
 set step       $::env(HANDOFF_STEP)
 set output     $::env(HANDOFF_OUTPUT)
 set spef_stem  $::env(HANDOFF_SPEF)
+set mode       $::env(HANDOFF_MODE)
 set constraints_dir [file normalize $::env(FLOW_DIR)/../constraints]
 
 # ------------------------------------------------------------------------------
@@ -37,9 +38,9 @@ proc corner_libraries {corner} {
 # Timing model of one corner
 # ------------------------------------------------------------------------------
 
-# One corner a session: with several loaded, every corner's model gets the
-# slow clock-to-output. The functional constraints set no driving cell, so
-# no port's arcs carry a slow-library driver.
+# One corner and one mode a session: with several corners loaded, every
+# corner's model gets the slow clock-to-output. The mode constraints set no
+# driving cell, so no port's arcs carry a slow-library driver.
 if {$step eq "model"} {
   set corner $::env(HANDOFF_CORNER)
   foreach library [corner_libraries $corner] {
@@ -47,7 +48,7 @@ if {$step eq "model"} {
   }
   read_db $::env(HANDOFF_DB)
   set ::clock_tree_built 1
-  read_sdc $constraints_dir/func.sdc
+  read_sdc $constraints_dir/$mode.sdc
   read_spef ${spef_stem}_$corner.spef
   report_checks -path_delay max -group_path_count 1 -digits 3
   write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $output
@@ -61,7 +62,6 @@ if {$step eq "model"} {
 # With the three corners loaded, at_mean_arrival picks the register nearest
 # the mean clock arrival at all of them, so the written reference pin holds
 # at every corner.
-set mode $::env(HANDOFF_MODE)
 foreach corner [dict keys $corner_suffixes] {
   foreach library [corner_libraries $corner] {
     read_liberty $library

@@ -57,9 +57,72 @@ def pad_io_volts(path):
     return float(found.group(1))
 
 
+def group_end(text, start):
+    # Index just past the brace that closes the group opening at start
+    depth = 0
+    for index in range(text.index("{", start), len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return index + 1
+    raise ValueError("a group is not closed")
+
+
+def pin_groups(text):
+    return {match.group(1): (match.start(), group_end(text, match.start()))
+            for match in re.finditer(r'^[ \t]*pin\("([^"]+)"\)\s*\{', text, re.M)}
+
+
+def timing_groups(text):
+    found = []
+    for match in re.finditer(r"^[ \t]*timing\(\)\s*\{", text, re.M):
+        found.append(text[match.start():group_end(text, match.start())])
+    return found
+
+
+def merge_test_clocks(text, test):
+    # The scan clock is a clock only in the shift model. Its pin is taken
+    # whole from that model, and every other pin gains the arcs related to
+    # it; the shift model's tables keep their own templates under new names.
+    test = re.sub(r"\btemplate_(\d+)\b", r"shift_template_\1", test)
+    templates = [test[match.start():group_end(test, match.start())]
+                 for match in re.finditer(r"^[ \t]*lu_table_template\(shift_template_\d+\)", test, re.M)]
+    test_pins = pin_groups(test)
+    pins = pin_groups(text)
+    clocks = [name for name, (start, end) in test_pins.items()
+              if re.search(r"^\s*clock : true;", test[start:end], re.M)
+              and not re.search(r"^\s*clock : true;", text[slice(*pins[name])], re.M)]
+    if not clocks:
+        raise ValueError("the shift model has no clock of its own")
+
+    merged = 0
+    for name, (start, end) in sorted(pins.items(), key=lambda item: -item[1][0]):
+        test_start, test_end = test_pins[name]
+        if name in clocks:
+            text = text[:start] + test[test_start:test_end] + text[end:]
+            merged += len(timing_groups(test[test_start:test_end]))
+            continue
+        added = [group for group in timing_groups(test[test_start:test_end])
+                 if re.search(r'related_pin : "([^"]+)";', group).group(1) in clocks]
+        if added:
+            close = text.rindex("\n", start, text.rindex("}", start, end)) + 1
+            text = text[:close] + "".join(group.strip("\n") + "\n" for group in added) + text[close:]
+            merged += len(added)
+
+    last = list(re.finditer(r"^[ \t]*lu_table_template\(template_\d+\)", text, re.M))[-1]
+    after = group_end(text, last.start())
+    text = text[:after] + "\n" + "\n".join(templates) + text[after:]
+    return text, clocks, merged
+
+
 def liberty(arguments):
     text = open(arguments.input).read()
     text = replace_writer(text, "/*", arguments.note)
+    if arguments.test_model:
+        text, clocks, merged = merge_test_clocks(text, open(arguments.test_model).read())
+        print(f"{arguments.output}: {merged} timing groups of {', '.join(clocks)} from {arguments.test_model}")
 
     # The model gives every supply the core voltage; IOVDD is the pads' own.
     volts = pad_io_volts(arguments.pad_liberty)
@@ -134,6 +197,7 @@ def main():
         step.add_argument("output")
         step.add_argument("--note", required=True)
     steps.choices["liberty"].add_argument("--pad-liberty", required=True)
+    steps.choices["liberty"].add_argument("--test-model")
     steps.choices["sdc"].add_argument("--means", required=True)
     steps.choices["sdc"].add_argument("--source", required=True)
     arguments = parser.parse_args()
