@@ -87,16 +87,18 @@ doc/layout.png: $(FINAL).gds flow/picture.py
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# The whole sign-off run, then the project's own checks on the final layout;
-# both always run, and the target fails if either does
-FINAL_CHECKS := CHECK_NETLIST=$(FINAL).v GATING_NETLIST=$(FINAL).v \
-                CLOCK_DB=$(FINAL).odb CLOCK_SPEF=$(FINAL).spef \
-                POWER_DB=$(FINAL).odb POWER_SPEF=$(FINAL).spef POWER_PROPAGATED=1 \
-                UTILIZATION_DB=$(BUILD)/floorplan.odb
+# The whole sign-off run on the integration package, which is built first,
+# then the project's own checks on the package's netlist and parasitics;
+# both always run, and the target fails if either does. The run renews
+# runs/signoff.csv.
+FINAL_CHECKS = CHECK_NETLIST=$(PACKAGE).v GATING_NETLIST=$(PACKAGE).v \
+               CLOCK_DB=$(FINAL).odb CLOCK_SPEF=$(PACKAGE)_typ_1p20V_25C.spef \
+               POWER_DB=$(FINAL).odb POWER_SPEF=$(PACKAGE)_typ_1p20V_25C.spef POWER_PROPAGATED=1 \
+               UTILIZATION_DB=$(BUILD)/floorplan.odb
 
-signoff: $(FINAL).gds
+signoff: handoff
 	@status=0; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(BACKEND)/signoff \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --record --out $(BACKEND)/signoff \
 	  > $(BACKEND)/signoff.log 2>&1 || status=1; \
 	tail -1 $(BACKEND)/signoff.log; \
 	$(MAKE) -k checks checks-fail $(FINAL_CHECKS) || status=1; \

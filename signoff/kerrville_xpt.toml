@@ -6,10 +6,12 @@ include = "signoff/kerrville_xpt.limits.toml"
 name    = "kerrville_xpt"
 design  = "design.json"
 
+# The integration package's own files (make handoff), so that sign-off
+# judges what is handed over
 [files]
-synth = "build/flow/kerrville_xpt.synth.v"
-def   = "build/backend/kerrville_xpt.final.def"
-gds   = "build/backend/kerrville_xpt.final.gds"
+synth = "build/handoff/kerrville_xpt.synth.v"
+def   = "build/handoff/kerrville_xpt.def"
+gds   = "build/handoff/kerrville_xpt.gds"
 
 # The kit's extra DRC rules take over an hour on this die and run on one core;
 # a release of a chip this size leaves them out, so every run does the same
