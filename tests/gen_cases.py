@@ -542,12 +542,12 @@ def run_power_up():
     return case
 
 
-def bist(case, comment="memory BIST"):
+def bist(case, comment="memory BIST", expected=ALL_PASS):
     case.check(CHECK_OFF)
     case.write(BIST_CONTROL, 1, comment=comment)
     case.wait_link(64)
     case.check(CHECK_BIST)
-    case.emit(BIST_WAIT, b=30000, d=ALL_PASS, comment="BIST done, 11 passes")
+    case.emit(BIST_WAIT, b=30000, d=expected, comment=f"BIST done, pass bits {expected:03x}")
     case.reset_model(keep_sequence=True)
     case.emit(CLEAR_EXPECT)
     case.wait_until_ready()
@@ -1022,6 +1022,17 @@ def run_bist():
     return case
 
 
+def run_bist_fault():
+    case = Case("bist_fault", "memory BIST with stuck-at cells from tests/cases/bist_fault.sv and +bist_fault", 1000)
+    common_start(case)
+    faulty = 1 << 1 | 1 << 7 | 1 << 10
+    bist(case, "cells stuck in sample bank 1, connection map 3 and the mirror", expected=ALL_PASS & ~faulty)
+    case.enable_irq()
+    live_routes(case, 8)
+    case.finish()
+    return case
+
+
 # -----------------------------------------------------------------------------
 # Registers, queue and reports
 # -----------------------------------------------------------------------------
@@ -1140,7 +1151,7 @@ def run_control(depth):
 
 
 RUNS = [run_full_load, run_quarter_load, run_idle, run_chains, run_marker, run_candidates, run_resets, run_bist,
-        run_power_up]
+        run_power_up, run_bist_fault]
 DEPTH_RUNS = [run_control, run_salvo]
 
 
