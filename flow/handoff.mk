@@ -47,14 +47,21 @@ handoff_database      = HANDOFF_DB=$(abspath $(HANDOFF_FROM).odb) HANDOFF_SPEF=$
 .SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,func shift,$(HANDOFF_WORK)/$(mode)_model_$(corner).lib)) \
             $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sdc_$(mode).sdc)
 
-.PHONY: handoff handoff-views
+.PHONY: handoff handoff-views handoff-verify
 
 handoff: $(PACKAGE).manifest
 
 # Remade on every call, so that it names the commit in hand
 $(PACKAGE).manifest: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
-	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF) --database $(HANDOFF_FROM).odb \
+	$(PYTHON) scripts/handoff_manifest.py write --folder $(HANDOFF) --database $(HANDOFF_FROM).odb \
 	  --synthesis $(HANDOFF_SYNTH) --output $@
+
+# After a whole sign-off run: the files that it read are the package's
+SIGNOFF_REPORT ?= $(BACKEND)/signoff/report.json
+
+handoff-verify:
+	$(PYTHON) scripts/handoff_manifest.py verify --folder $(HANDOFF) --manifest $(PACKAGE).manifest \
+	  --report $(SIGNOFF_REPORT) --require $(TOP).gds $(TOP).def $(TOP).synth.v
 
 # The text views are committed under handoff/; sign-off holds them to these.
 handoff-views: $(HANDOFF_TEXT)
@@ -154,6 +161,7 @@ $(PACKAGE).power.rpt $(PACKAGE).ir.rpt &: $(PACKAGE).v $(HANDOFF_FINISHED) \
     $(PACKAGE)_typ_1p20V_25C.spef flow/handoff_ir.tcl scripts/power_ratios.py \
     scripts/power_ratios.tcl scripts/handoff_power.py
 	rm -rf $(HANDOFF_POWER)
+	@mkdir -p $(HANDOFF_WORK)
 	-$(MAKE) --no-print-directory check-power-ratios CHECKS=$(HANDOFF_WORK) \
 	  POWER_NETLIST=$(PACKAGE).v POWER_DB=$(HANDOFF_FROM).odb \
 	  POWER_SPEF=$(PACKAGE)_typ_1p20V_25C.spef POWER_PROPAGATED=1 \

@@ -5,6 +5,7 @@
 
 import argparse
 import hashlib
+import json
 import os
 import subprocess
 import sys
@@ -28,14 +29,31 @@ def commit():
     return head.stdout.strip() + (" (with uncommitted changes)" if status.stdout.strip() else "")
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--folder", required=True)
-    parser.add_argument("--database", required=True)
-    parser.add_argument("--synthesis", required=True)
-    parser.add_argument("--output", required=True)
-    arguments = parser.parse_args()
+def verify(arguments):
+    # Every package file that the sign-off run read has the manifest's
+    # checksum, and the run read each required file.
+    folder = os.path.normpath(arguments.folder)
+    listed = {}
+    for line in open(arguments.manifest):
+        if line.strip() and not line.startswith("#"):
+            digest, entry = line.split()
+            listed[os.path.join(folder, entry)] = digest
+    inputs = {os.path.normpath(path): digest
+              for path, digest in json.load(open(arguments.report)).get("inputs", {}).items()}
+    read = {path: digest for path, digest in inputs.items() if os.path.dirname(path) == folder}
+    problems = [f"{path} as read differs from the manifest"
+                for path, digest in sorted(read.items()) if listed.get(path) != digest]
+    problems += [f"the run did not read {os.path.join(folder, entry)}"
+                 for entry in arguments.require if os.path.join(folder, entry) not in read]
+    for problem in problems:
+        print(f"handoff_manifest: {problem}")
+    if problems:
+        return 1
+    print(f"{arguments.report}: the {len(read)} package files that the run read match {arguments.manifest}")
+    return 0
 
+
+def write(arguments):
     name = os.path.basename(arguments.output)
     files = sorted(entry for entry in os.listdir(arguments.folder)
                    if entry != name and os.path.isfile(os.path.join(arguments.folder, entry)))
@@ -60,6 +78,27 @@ def main():
         handle.write("\n".join(lines) + "\n")
     print(f"{arguments.output}: {len(files)} files from commit {made_by}")
     return 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    steps = parser.add_subparsers(dest="step", required=True)
+    step = steps.add_parser("write")
+    step.add_argument("--folder", required=True)
+    step.add_argument("--database", required=True)
+    step.add_argument("--synthesis", required=True)
+    step.add_argument("--output", required=True)
+    step = steps.add_parser("verify")
+    step.add_argument("--folder", required=True)
+    step.add_argument("--manifest", required=True)
+    step.add_argument("--report", required=True)
+    step.add_argument("--require", nargs="*", default=[])
+    arguments = parser.parse_args()
+    try:
+        return {"write": write, "verify": verify}[arguments.step](arguments)
+    except (OSError, ValueError) as error:
+        print(f"handoff_manifest: the {arguments.step} step cannot run ({error})")
+        return 1
 
 
 if __name__ == "__main__":
