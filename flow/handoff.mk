@@ -11,6 +11,14 @@ HANDOFF_SYNTH ?= $(NETLIST)
 HANDOFF_VIEWS := handoff
 PACKAGE       := $(HANDOFF)/$(TOP)
 
+# With BACKEND on the command line, the layout rules would remake another
+# tree's final files whenever a flow script here is newer than they are.
+ifneq ($(filter handoff handoff-views,$(MAKECMDGOALS)),)
+ifeq ($(origin BACKEND),command line)
+$(error handoff: name another tree's final files as HANDOFF_FROM=DIR/$(TOP).final, not by BACKEND)
+endif
+endif
+
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES   := func shift bist
 PAD_LIBERTY_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
