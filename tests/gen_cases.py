@@ -509,7 +509,7 @@ def common_start(case, links=0xFFFF):
 
 
 def run_idle():
-    case = Case("idle", "links clocked, no routes", 1000)
+    case = Case("idle", "links clocked, no routes", 400)
     common_start(case)
     case.wait_frames(1)
     case.mark(POWER_FROM)
@@ -521,7 +521,7 @@ def run_idle():
 
 
 def run_power_up():
-    case = Case("power_up", "first commands and reset values, meant to start from a random state", 1000)
+    case = Case("power_up", "first commands and reset values, meant to start from a random state", 300)
     case.power_up(200)
     case.read(SPI_STATUS, 0b011, 0b111)
     case.read(CORE_CONTROL, 0)
@@ -596,7 +596,7 @@ def run_full_load():
 
 def run_quarter_load():
     rng = random.Random(12)
-    case = Case("quarter_load", "4 input links, 256 routes, core reset at quarter load", 3000)
+    case = Case("quarter_load", "4 input links, 256 routes, core reset at quarter load", 1200)
     common_start(case, 0x000F)
     sources = list(range(256))
     rng.shuffle(sources)
@@ -640,7 +640,7 @@ def run_quarter_load():
 # -----------------------------------------------------------------------------
 
 def run_chains():
-    case = Case("chains", "chains of 1 to 4 moves, stale release, refused mirror writes", 3000)
+    case = Case("chains", "chains of 1 to 4 moves, stale release, refused mirror writes", 1200)
     common_start(case)
     slots = HomeSlots()
     sources = Sources([0])
@@ -737,7 +737,7 @@ def run_chains():
 # -----------------------------------------------------------------------------
 
 def run_marker():
-    case = Case("marker", "marker offsets during four-move repacks, idle groups before a marker", 4000)
+    case = Case("marker", "marker offsets during four-move repacks, idle groups before a marker", 1600)
     common_start(case)
     slots = HomeSlots()
     sources = Sources([0])
@@ -784,7 +784,7 @@ def run_marker():
 
 def run_salvo(depth):
     rng = random.Random(7)
-    case = Case("salvo", "32 repacking takes in 4 fields with reports left unread", 3000, depth)
+    case = Case("salvo", "32 repacking takes in 4 fields with reports left unread", 2000, depth)
     common_start(case)
     case.probe_depth()
     slots = HomeSlots()
@@ -833,7 +833,7 @@ def run_salvo(depth):
 # -----------------------------------------------------------------------------
 
 def run_candidates():
-    case = Case("candidates", "16 and 160 move candidates, only one movable", 3000)
+    case = Case("candidates", "16 and 160 move candidates, only one movable", 1200)
     common_start(case)
     phases = []
     routes = []
@@ -880,7 +880,7 @@ def live_routes(case, count):
 
 
 def run_resets():
-    case = Case("resets", "each reset alone in mid-traffic, first access after each", 3000)
+    case = Case("resets", "each reset alone in mid-traffic, first access after each", 800)
     common_start(case)
     live_routes(case, 24)
 
@@ -962,7 +962,7 @@ def run_resets():
 # -----------------------------------------------------------------------------
 
 def run_bist():
-    case = Case("bist", "memory BIST, BIST refused while not ready, core reset during BIST", 2000)
+    case = Case("bist", "memory BIST, BIST refused while not ready, core reset during BIST", 800)
     common_start(case)
     live_routes(case, 16)
 
@@ -1023,7 +1023,7 @@ def run_bist():
 
 
 def run_bist_fault():
-    case = Case("bist_fault", "memory BIST with stuck-at cells from tests/cases/bist_fault.sv and +bist_fault", 1000)
+    case = Case("bist_fault", "memory BIST with stuck-at cells from tests/cases/bist_fault.sv and +bist_fault", 400)
     common_start(case)
     faulty = 1 << 1 | 1 << 7 | 1 << 10
     bist(case, "cells stuck in sample bank 1, connection map 3 and the mirror", expected=ALL_PASS & ~faulty)
@@ -1038,7 +1038,7 @@ def run_bist_fault():
 # -----------------------------------------------------------------------------
 
 def run_control(depth):
-    case = Case("control", "registers, queue overflow, take kinds, irq", 4000, depth)
+    case = Case("control", "registers, queue overflow, take kinds, irq", 1500, depth)
     common_start(case)
 
     case.note(1, "registers")
