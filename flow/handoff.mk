@@ -162,20 +162,22 @@ $(PACKAGE).%.sdc: $(HANDOFF_WORK)/sdc_%.sdc scripts/handoff_views.py
 # The project's power check runs each workload on the final netlist and
 # analyses it at the typical corner; the drop is taken in the same session.
 # A missed power ratio is that check's verdict, not the package's, so only a
-# missing report stops the package.
+# missing report stops the package, and then the runs are made again.
 HANDOFF_POWER := $(HANDOFF_WORK)/power_ratios
 
-$(PACKAGE).power.rpt $(PACKAGE).ir.rpt &: $(PACKAGE).v $(HANDOFF_FINISHED) \
-    $(PACKAGE)_typ_1p20V_25C.spef flow/handoff_ir.tcl scripts/power_ratios.py \
-    scripts/power_ratios.tcl scripts/handoff_power.py
+$(HANDOFF_WORK)/power.log: $(PACKAGE).v $(HANDOFF_FINISHED) $(PACKAGE)_typ_1p20V_25C.spef \
+    flow/handoff_ir.tcl scripts/power_ratios.py scripts/power_ratios.tcl
 	rm -rf $(HANDOFF_POWER)
 	@mkdir -p $(HANDOFF_WORK)
 	-$(MAKE) --no-print-directory check-power-ratios CHECKS=$(HANDOFF_WORK) \
 	  POWER_NETLIST=$(PACKAGE).v POWER_DB=$(HANDOFF_FROM).odb \
 	  POWER_SPEF=$(PACKAGE)_typ_1p20V_25C.spef POWER_PROPAGATED=1 \
-	  POWER_AFTER=$(CURDIR)/flow/handoff_ir.tcl > $(HANDOFF_WORK)/power.log 2>&1
-	@grep -h 'power_ratios:' $(HANDOFF_WORK)/power.log || true
+	  POWER_AFTER=$(CURDIR)/flow/handoff_ir.tcl > $@.new 2>&1
+	@mv $@.new $@
+	@grep -h 'power_ratios:' $@ || true
+
+$(PACKAGE).power.rpt $(PACKAGE).ir.rpt &: $(HANDOFF_WORK)/power.log scripts/handoff_power.py
 	$(PYTHON) scripts/handoff_power.py --folder $(HANDOFF_POWER) \
 	  --power $(PACKAGE).power.rpt --drop $(PACKAGE).ir.rpt \
 	  --note "$(call generated,scripts/handoff_power.py)" \
-	  || { tail -20 $(HANDOFF_WORK)/power.log; exit 1; }
+	  || { tail -20 $(HANDOFF_WORK)/power.log; rm -f $(HANDOFF_WORK)/power.log; exit 1; }

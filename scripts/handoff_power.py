@@ -78,8 +78,10 @@ def rail_drop(folder, workload, rail):
 
 def drop_report(folder, note, cores):
     nominal = rail_drop(folder, "full_load", "VDD")[0]
+    with open(os.path.join(folder, "full_load.VDD.sources")) as handle:
+        pads = sum(1 for line in handle if line.strip())
     lines = ["Kerrville-XPT static drop of the core rails", note, "",
-             "Worst static drop of each core rail, fed at its five core supply pads, at the power of",
+             f"Worst static drop of each core rail, fed at its {pads} core supply pads, at the power of",
              f"each workload without the pads (typical corner, {CORNER}).", "",
              f"{'workload':<13} {'rail':<5} {'core (mW)':>10} {'worst (mV)':>11} {'worst (%)':>10}"
              f" {'mean (mV)':>10} {'pins':>8}"]
