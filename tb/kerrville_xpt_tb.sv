@@ -429,9 +429,10 @@ module kerrville_xpt_tb;
   // SPI host
   // ---------------------------------------------------------------------------
 
-  longint take_edge_cycle = 0;
-  longint take_edge_link  = 0;
-  longint irq_cycle       = 0;
+  longint take_edge_cycle  = 0;
+  longint take_edge_link   = 0;
+  longint irq_cycle        = 0;
+  longint bist_start_cycle = 0;
 
   // The constraints give the spi_io release from spi_cs_n a second spi_sclk
   // period. These two checks hold both sides to it: the chip stops driving
@@ -767,8 +768,6 @@ module kerrville_xpt_tb;
     "u_core.u_path_engine.u_route_table_1",
     "u_core.u_path_engine.u_mirror"};
 
-  longint bist_start_cycle = 0;
-
   // Done is polled, so the cycle count is that of the first read that saw it
   task automatic bist_wait(logic [10:0] expected_pass, longint timeout);
     logic [3:0]  status;
@@ -788,7 +787,7 @@ module kerrville_xpt_tb;
       return;
     end
     for (int index = 0; index < 11; index++)
-      $display("BIST %-50s %s, done within %0d core cycles", bist_macros[index], value[2 + index] ? "pass" : "FAIL",
+      $display("BIST %s %s, done within %0d core cycles", bist_macros[index], value[2 + index] ? "pass" : "FAIL",
                cycles);
     if (value[0])
       fail("BIST_STATUS shows running and done together");
