@@ -85,15 +85,17 @@ IOVSS     0 V      sg13g2_IOPadIOVss  13     ``pad_n_00``, ``pad_n_04``,
                                              ``pad_s_21``
 ========  =======  =================  =====  ===================================
 
-Every supply pad must be bonded. The four supply nets run around the whole
+Every supply pad has a bond pad, and the drop figures of section 2.3 count on
+all five core supply pads of each rail being bonded. The four supply nets run
+around the whole
 ring through the abutting pad cells, and the core supply pads feed a ring of
 TopMetal1 and TopMetal2 around the core, which feeds the core grid. The two
 reserved pads, ``pad_w_00`` and ``pad_s_00``, are analog pad cells beside the
 process monitor keep-out. In the final layout they have no bond pad and no
 connection to the core, so they cannot be bonded (section 3).
 
-Timing was signed off at the three corners of the following table, which
-bound the supplies the board must hold.
+Timing was checked at the three corners of the following table, so the board
+must hold each supply within the range they span.
 
 ===============  ========  =========  ===========
 Corner           VDD       IOVDD      Temperature
@@ -107,37 +109,57 @@ fast             1.32 V    3.6 V      -40 C
 ----------------------
 
 Power was measured by the project's power check on the final netlist, database
-and extracted parasitics of run f2, at the typical corner, with the activity
-of the three testbench workloads of the Kerrville-XPT Specification, section
-8. Full load has 16 links, 1,024 routes and a salvo in progress, quarter load
-has 4 input links and 256 routes, and idle has the links clocked and no
-routes. The results are given in the following table in mW. Core is the sum of
-the standard cells and the SRAMs. Pads is the pad cells' own figure, which
-holds the switching of the board loads of section 5. Total is core plus
-pads.
+and extracted parasitics of run f2, at the typical corner with propagated
+clocks, from the activity of the three testbench workloads of the
+Kerrville-XPT Specification, section 8. Full load has 16 links, 1,024 routes
+and a salvo in progress, quarter load has 4 input links and 256 routes, and
+idle has the links clocked and no routes. The results are given in the
+following table in mW, as the package's power report gives them. Cells are the
+sequential and combinational standard cells, clock the clock tree's buffers
+and gates, and core the cells, clock and SRAMs together. Pads is the kit's
+Liberty figure for the pad cells, which holds the switching of the board loads
+of section 5. Total is core plus pads.
 
-============  =======  =====  ======  ======  ======
-Workload      Cells    SRAMs  Core    Pads    Total
-============  =======  =====  ======  ======  ======
-full load     12.754   1.093  13.846  72.943  86.789
-quarter load  4.928    0.338  5.266   29.464  34.730
-idle          1.695    0.002  1.696   15.852  17.548
-============  =======  =====  ======  ======  ======
+============  =====  =====  =====  ======  ======  ======
+Workload      Cells  Clock  SRAMs  Core    Pads    Total
+============  =====  =====  =====  ======  ======  ======
+full load     8.289  4.465  1.093  13.846  72.943  86.789
+quarter load  2.621  2.307  0.338  5.266   29.464  34.730
+idle          0.506  1.189  0.002  1.696   15.852  17.548
+============  =====  =====  =====  ======  ======  ======
 
 Idle standard-cell power is 13.3% of the full-load figure (at most 15%), and
 quarter-load core power is 38.0% (at most 40%), so both power targets of the
 Kerrville-XPT Specification, section 8, are met on f2. The pad figure depends
 on the board loads and on the traffic, so a board with lighter loads draws
-less.
+less. The activity comes from a simulation without cell delays, so glitch
+power is left out.
 
 2.3 Static IR drop
 ------------------
 
-The static drop on the die must stay under 1.6% of each core rail at
-full-load power (Kerrville-XPT Specification, section 10.3). On run f1 it was
-0.11% on VDD (1.38 mV) and 0.08% on VSS at 96.9 mW, fed at the five core
-supply pads of each rail. The drop of the package and board adds to it and
-must be budgeted on top.
+The static drop on the die must stay under 2% of each core rail at 1.25 times
+the full-load power, which is 1.6% at full-load power (Kerrville-XPT
+Specification, section 10.3). The package's drop report gives the worst drop
+of each core rail at the core power of each workload, fed at the five core
+supply pads of the rail, at the typical corner of run f2. It is given in the
+following table.
+
+============  ====  =========  ==========  =========  =========
+Workload      Rail  Core (mW)  Worst (mV)  Worst (%)  Mean (mV)
+============  ====  =========  ==========  =========  =========
+full load     VDD   13.846     2.458       0.205      0.504
+full load     VSS   13.846     1.980       0.165      0.312
+quarter load  VDD   5.266      1.983       0.165      0.188
+quarter load  VSS   5.266      1.649       0.137      0.117
+idle          VDD   1.696      1.814       0.151      0.064
+idle          VSS   1.696      1.567       0.131      0.040
+============  ====  =========  ==========  =========  =========
+
+At 1.25 times full-load power the drop is 0.256% on VDD and 0.206% on VSS,
+well within the limit. The pads' own current is left out, and IOVDD and IOVSS
+were not analysed because they feed no core cell. The drop of the package and
+board adds to these figures and must be budgeted on top.
 
 
 3 Die and pad outline
@@ -192,40 +214,34 @@ short. A monitor placed there later would need both bond pads put back.
 4 Pinout
 ========
 
-The pads are placed in the order of the following table, west and east from
-south to north and north and south from west to east. The pad instances are
-named by side and position, from ``pad_w_00`` to ``pad_s_21`` in this order,
-and section 3 gives the bond pad centre of each position.
+The pads are numbered from 1 to 88 clockwise seen from above, from the south
+end of the west side. Order is the position along a side, west and east from
+south to north and north and south from west to east, so instance
+``pad_w_00`` is west 1 and ``pad_s_21`` is south 22. Domain names the supply
+of each pad, and the bond pad centres are in um from the south-west corner of
+the die. The two reserved pads have no bond pad (section 3). The pinout is
+given in the following table, which is the package's pinout file of run f2
+included as it stands.
 
-=====  ==============================================================
-Side   Pads in order
-=====  ==============================================================
-west   reserved, IOVDD, VDD, VSS, ``link_in_data[0]`` to
-       ``link_in_data[7]``, ``link_in_clk``, ``link_in_fs``,
-       ``link_in_data[8]`` to ``link_in_data[15]``
-north  IOVSS, ``field_marker``, ``rst_n``, IOVDD, IOVSS, VDD, VSS,
-       IOVDD, IOVSS, VDD, ``core_clk``, VSS, IOVDD, ``spi_sclk``,
-       ``spi_cs_n``, ``spi_io[0]`` to ``spi_io[3]``, IOVSS, ``irq``,
-       IOVDD
-east   VDD, VSS, ``link_out_data[0]`` to ``link_out_data[7]``, IOVDD,
-       ``link_out_clk``, ``link_out_fs``, IOVSS, ``link_out_data[8]``
-       to ``link_out_data[15]``
-south  reserved, IOVDD, IOVSS, IOVDD, IOVSS, VDD, VSS, IOVDD, IOVSS,
-       ``test_mode``, ``scan_clk``, ``scan_en``, then IOVDD and IOVSS
-       alternating (10 pads)
-=====  ==============================================================
+.. csv-table::
+   :file: ../handoff/kerrville_xpt.pinout.csv
+   :header-rows: 2
 
-The pad cells of the signal pins are given in the Kerrville-XPT Interface
-Specification, section 1.1.
+The pad cells of the signal pins and their functions are given in the
+Kerrville-XPT Interface Specification, section 1.1.
 
 
 5 Board loads and port timing
 =============================
 
+The figures of this section are those of the package's standalone constraints
+for the three modes, which hold the project's mode constraints with every
+variable resolved, and they are the same at the three corners.
+
 5.1 Board loads
 ---------------
 
-The loads that the timing was signed off with are given in the following
+The loads that the timing was checked with are given in the following
 table. They hold in every mode. Every input is driven with a transition of at
 most 1 ns.
 
@@ -243,8 +259,8 @@ A link output therefore drives one receiver, and each SPI pin and ``irq``
 drives one device on a short trace. These loads exceed the limits of 2.1 and
 2.2 pF that the kit's Liberty gives for the output and bidirectional pads, but
 they lie within the pads' delay tables, which reach 15 pF on the output pads
-and 10 pF on the bidirectional ones. The timing therefore holds at these
-loads, and a heavier load is outside what was signed off.
+and 10 pF on the bidirectional ones. Timing is therefore computed inside the
+tables at these loads, and a heavier load is outside what was checked.
 
 5.2 Functional and BIST modes
 -----------------------------
@@ -255,26 +271,27 @@ Kerrville-XPT Interface Specification, section 1.3, and the ``bist`` mode uses
 the same constraints as ``func``. An input delay is the time from the
 reference edge to the change of data at the pin. An output delay is the setup
 time that the receiver needs before the reference edge, and its minimum of 0
-is the hold time.
+is the receiver's hold time.
 
-==================================  ================================  ============  ============
-Pins                                Reference edge                    Input delay   Output delay
-==================================  ================================  ============  ============
-``link_in_data``, ``link_in_fs``,   ``link_in_clk`` rising, at the    1.0 to 4.6
-``field_marker``                    pin                               ns
-``link_out_data``, ``link_out_fs``  ``link_out_clk`` rising, at its                 0 to 4.1 ns
+==================================  ================================  =============  ============
+Pins                                Reference edge                    Input delay    Output delay
+==================================  ================================  =============  ============
+``link_in_data``, ``link_in_fs``,   ``link_in_clk`` rising, at the    1.0 to 4.6 ns
+``field_marker``                    pin
+``link_out_data``, ``link_out_fs``  ``link_out_clk`` rising, at its                  0 to 4.1 ns
                                     pin
-``spi_cs_n``, ``spi_io``            ``spi_sclk`` rising, at the pin   0 to 20 ns    0 to 20 ns
-``irq``                             ``core_clk`` rising, mean                       0 to 4.0 ns
+``spi_cs_n``, ``spi_io``            ``spi_sclk`` rising, at the pin   0 to 20 ns     0 to 20 ns
+``irq``                             ``core_clk`` rising, mean                        0 to 4.0 ns
                                     arrival at the registers
-==================================  ================================  ============  ============
+==================================  ================================  =============  ============
 
 ``link_out_clk`` leaves through the same branch of the link clock tree and the
 same pad type as the link outputs, so a receiver that samples with it sees the
 budget above. ``irq`` is timed from the arrival of ``core_clk`` at the chip's
 registers, 2.09 to 2.62 ns after the pin at the slow corner on f2 (section
 6.2), so the controller that samples ``irq`` must take its clock from the same
-board distribution as ``core_clk``.
+board distribution as ``core_clk``. The package's constraints give this
+reference as the clock pin of a register at the mean arrival.
 
 ``rst_n`` is asynchronous. Its release reaches every core and link
 synchronizer within one core period (8.695 ns), and ``rst_n`` low turns the
@@ -358,6 +375,12 @@ Clock            Mode    Corner  Sinks  Insertion (ns)      Skew (ns)
 ``link_out_clk`` has no register or macro sink, because it only drives its
 pad. The skew of ``scan_clk`` at the slow corner keeps only 16 ps of margin
 to its target.
+
+The sign-off command's clock check on f2 finds one pin over its slew limit.
+The clock pin of the ``irq`` register sees 166.6 ps at the typical corner in
+every mode, against 150 ps. The flow has since been changed to size up the
+buffer ahead of that pin, which f2 does not carry, so this check stays open
+on f2.
 
 
 7 Resets
@@ -485,8 +508,10 @@ Pin                Use in test mode
 ``link_out_data``  scan out, chain i at ``link_out_data[i]``
 =================  ============================================================
 
-The chains of run f2, as the flow stitched them after global placement, are
-given in the following table. They hold 13,973 flops, and two lockup latches
+The chains of run f2 are given in the following table, as the package's scan
+chain report gives them. The flow stitches them after global placement, and
+the package's scan chain order file lists every flop of each chain in shift
+order. The chains hold 13,973 flops, and two lockup latches
 (``scan_lockup_7_1`` and ``scan_lockup_15_1``) sit where chains 7 and 15 pass
 from one clock domain to the next. A lockup latch adds no shift cycle, so a
 chain of n flops shifts in n cycles.
@@ -505,7 +530,54 @@ Chain  Flops     Latch  Chain  Flops     Latch
 =====  ========  =====  =====  ========  =====
 
 Only the shift is timed (section 5.3). Capture with ``scan_en`` = 0 runs every
-domain on ``scan_clk`` but is not a signed-off mode, so capture at 25 MHz has
+domain on ``scan_clk`` but is not one of the timed modes, so capture at 25 MHz has
 not been checked. The project's scan flush check shifts a pattern through all
 16 chains, and found them intact on f1. No capture patterns have been made for
 the chip.
+
+
+11 Hand-off package
+===================
+
+``make handoff`` builds the package into ``build/handoff/`` from the final
+database, netlists and parasitics of the layout as they stand, and rebuilds
+nothing of the layout. The files of run f2's package are listed in the
+following table. Each is named ``kerrville_xpt`` with the suffix given.
+
+===========================  ==================================================
+File                         Content
+===========================  ==================================================
+``.gds``                     final layout with seal ring and metal fill
+``.def``                     final placed and routed layout (section 3)
+``.v``                       final netlist, without bond pads, fillers and
+                             decaps
+``.pg.v``                    final netlist with the supply ports VDD, VSS,
+                             IOVDD and IOVSS connected
+``.synth.v``                 netlist after synthesis
+``_<corner>.spef``           extracted parasitics at the slow, typical and fast
+                             corners, with the capacitance scaled by 1.12, 1.0
+                             and 0.88
+``.lef``                     abstract of the die, 2,710 um square, with each
+                             signal pin on the TopMetal1 of its bond pad
+``_<corner>.lib``            timing model at each corner, with the arcs of the
+                             functional and the scan ports
+``.func.sdc``,               standalone constraints of each mode (section 5)
+``.shift.sdc``,
+``.bist.sdc``
+``.pinout.csv``              pinout (section 4)
+``.scan.rpt``,               scan chains and the order of their flops
+``.scan.csv``                (section 10)
+``.power.rpt``,              power and static drop of the three workloads
+``.ir.rpt``                  (section 2)
+``.manifest``                SHA-256 checksum of every file, with the commit
+                             and the database that the package was made from
+===========================  ==================================================
+
+The manifest is checked in the package folder with ``grep -v '^#'
+kerrville_xpt.manifest | sha256sum -c``, and ``make handoff-verify`` compares
+the files that a sign-off run read with it, so that the run is seen to judge
+the GDS, DEF and netlists that were handed over. The text views (abstract,
+timing models, constraints and pinout) are also committed under
+``handoff/``, and sign-off holds them to what ``make handoff`` builds, so a
+later change that moves them shows in sign-off. The large files (GDS, DEF,
+netlists and parasitics) are not committed, and the manifest identifies them.
