@@ -90,7 +90,8 @@ doc/layout.png: $(FINAL).gds flow/picture.py
 # The whole sign-off run on the integration package, which is built first,
 # then the project's own checks on the package's netlist and parasitics;
 # both always run, and the target fails if either does. The run renews
-# runs/signoff.csv.
+# runs/signoff.csv. Last, the package's checksums are held to the files
+# that the run read.
 FINAL_CHECKS = CHECK_NETLIST=$(PACKAGE).v GATING_NETLIST=$(PACKAGE).v \
                CLOCK_DB=$(FINAL).odb CLOCK_SPEF=$(PACKAGE)_typ_1p20V_25C.spef \
                POWER_DB=$(FINAL).odb POWER_SPEF=$(PACKAGE)_typ_1p20V_25C.spef POWER_PROPAGATED=1 \
@@ -102,4 +103,5 @@ signoff: handoff
 	  > $(BACKEND)/signoff.log 2>&1 || status=1; \
 	tail -1 $(BACKEND)/signoff.log; \
 	$(MAKE) -k checks checks-fail $(FINAL_CHECKS) || status=1; \
+	$(MAKE) handoff-verify || status=1; \
 	exit $$status
