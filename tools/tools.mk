@@ -2,7 +2,7 @@
 # tools.mk    Commands for synthesis, layout, simulation and equivalence
 # ------------------------------------------------------------------------------
 
-THREADS     ?= 6
+THREADS     ?= 8
 
 SYNTHESIS   := gatesyn tools/synth.tcl
 LAYOUT      := laypnr -threads $(THREADS) -no_splash -exit
