@@ -18,8 +18,10 @@ owned by the Kerrville-XPT Interface Specification, which these notes cite by
 section.
 
 Every figure names the run that made it. Run f2 is the final layout, a clean
-clone of commit df502f1 built by ``make gds``. Run f1 is the layout before
-it, which the README describes.
+clone of commit df502f1 built by ``make gds`` and judged by a whole run of the
+sign-off command. That run did not sign the chip off, and the items that
+concern integration are noted where they apply. Run f1 is the layout before
+it.
 
 
 1 The chip in brief
@@ -132,8 +134,13 @@ Idle standard-cell power is 13.3% of the full-load figure (at most 15%), and
 quarter-load core power is 38.0% (at most 40%), so both power targets of the
 Kerrville-XPT Specification, section 8, are met on f2. The pad figure depends
 on the board loads and on the traffic, so a board with lighter loads draws
-less. The activity comes from a simulation without cell delays, so glitch
-power is left out.
+less.
+
+The sign-off command's own power check reads 95.69 mW for the full-load
+workload on f2, 78.80 mW of it in the pads, at the same corner and over the
+same window. Its activity comes from a run without cell delays, so glitch
+power is left out. The difference from the project's figure was not analysed,
+and the power targets are judged on the project's figures.
 
 2.3 Static IR drop
 ------------------
@@ -157,9 +164,12 @@ idle          VSS   1.696      1.567       0.131      0.040
 ============  ====  =========  ==========  =========  =========
 
 At 1.25 times full-load power the drop is 0.256% on VDD and 0.206% on VSS,
-well within the limit. The pads' own current is left out, and IOVDD and IOVSS
-were not analysed because they feed no core cell. The drop of the package and
-board adds to these figures and must be budgeted on top.
+well within the limit. The sign-off command's own drop check on f2, at its
+full-load power of 95.69 mW, finds 0.119% (1.43 mV) on VDD and 0.070% (0.84
+mV) on VSS. Both analyses leave out the pads' own current and assume ideal
+supplies at the five core supply pads of each rail. IOVDD and IOVSS were not
+analysed, because they feed no core cell. The drop of the package and board
+adds to these figures and must be budgeted on top.
 
 
 3 Die and pad outline
@@ -199,16 +209,25 @@ counted as its scan twin, and for f2 that is a core of 1,983.8 um. With 360 um
 of seal ring, bond pads, pad cells and gap on each side, the die needs 2,703.8
 um, which is rounded up to 2,710 um. The pads alone would need 2,423 um, so
 the die is larger than the 2,430 um planned in the Kerrville-XPT
-Specification, section 9.1. The 2,070 um between the corner cells hold 22 pads of 80
-um, and the spare 310 um are shared as 13 um gaps, which gives the 93 um pitch.
+Specification, section 9.1. The 2,070 um between the corner cells hold 22 pads
+of 80 um, and the spare 310 um are shared as 13 um gaps, which gives the 93 um
+pitch.
 The core rows snap to the 0.48 um site and the 3.78 um row, so the core is a
 little short of 1,990 um in each direction.
 
-The keep-out is left for a process monitor. It has no cells and no fill, and
-placement and Metal1 to Metal5 are blocked in it. The two reserved pads next
+The keep-out is left for a process monitor. It has no cells, placement and
+Metal1 to Metal5 are blocked in it, and the Activ, GatPoly and Metal1 to Metal5
+fill is left out of it. The two reserved pads next
 to it are analog pad cells whose bond pads were taken out, because nothing in
 the design reaches them and the router counted the unconnected touch as a
 short. A monitor placed there later would need both bond pads put back.
+
+The sign-off DRC of f2 finds no marker in the layout's own shapes, and LVS
+passes. The DRC treats the SRAMs, the bond pads and every I/O, corner and
+filler cell of the pad ring as the kit's black boxes, and it does not count
+1,231 markers of the pad rules
+(Pad.fR on Metal2 to TopMetal2) where a bond pad meets its I/O cell. The
+kit's extra rules were not run.
 
 
 4 Pinout
@@ -287,11 +306,12 @@ Pins                                Reference edge                    Input dela
 
 ``link_out_clk`` leaves through the same branch of the link clock tree and the
 same pad type as the link outputs, so a receiver that samples with it sees the
-budget above. ``irq`` is timed from the arrival of ``core_clk`` at the chip's
-registers, 2.09 to 2.62 ns after the pin at the slow corner on f2 (section
-6.2), so the controller that samples ``irq`` must take its clock from the same
-board distribution as ``core_clk``. The package's constraints give this
-reference as the clock pin of a register at the mean arrival.
+budget above. ``irq`` is timed from the mean arrival of ``core_clk`` at the
+chip's registers, which sign-off puts 2.56 ns after the pin at the slow corner
+on f2 (1.60 ns typical, 1.04 ns fast). The controller that samples ``irq`` must
+therefore take its clock from the same board distribution as ``core_clk``. The
+package's constraints give this reference as the clock pin of a register at
+the mean arrival.
 
 ``rst_n`` is asynchronous. Its release reaches every core and link
 synchronizer within one core period (8.695 ns), and ``rst_n`` low turns the
@@ -318,6 +338,30 @@ Pins                                        Reference edge            Input dela
 against it. ``rst_n`` reaches every flop directly, because test mode bypasses
 the reset synchronizers, and the tester must release it with ``scan_clk``
 stopped and hold it high while it shifts.
+
+5.4 Timing as built
+-------------------
+
+Sign-off timed run f2 in every mode at the three corners with extracted
+parasitics, and every item passed. The worst slack of each kind is given in
+the following table, in ns. Setup and hold count every path, and the output
+columns count the paths that end at an output pin. The ``bist`` mode gives
+the same figures as ``func``.
+
+=====  =======  ======  =====  ============  ===========
+Mode   Corner   Setup   Hold   Output setup  Output hold
+=====  =======  ======  =====  ============  ===========
+func   slow     0.238   0.240  0.584         1.607
+func   typical  3.293   0.166  2.159         0.812
+func   fast     3.767   0.095  2.858         0.414
+shift  slow     15.751  0.240  17.048        5.922
+shift  typical  16.635  0.166  21.572        3.403
+shift  fast     17.158  0.081  23.952        2.186
+=====  =======  ======  =====  ============  ===========
+
+The worst output setup slack of ``func`` is that of ``irq`` at every corner,
+and the worst output hold slack is that of a link output. At the typical and
+fast corners the worst setup path starts at a ``link_in_data`` pin.
 
 
 6 Clocks
@@ -374,7 +418,11 @@ Clock            Mode    Corner  Sinks  Insertion (ns)      Skew (ns)
 
 ``link_out_clk`` has no register or macro sink, because it only drives its
 pad. The skew of ``scan_clk`` at the slow corner keeps only 16 ps of margin
-to its target.
+to its target. The sign-off command reads its own skew figure of 1.31 ns on
+f2, which it measures differently, and the project's check is the one that
+judges the target. Its check of the registers on port paths passes, with
+``core_clk`` within 0.29 ns and ``link_in_clk`` within 0.13 ns of their mean
+arrival at the slow corner (at most 0.5 ns).
 
 The sign-off command's clock check on f2 finds one pin over its slew limit.
 The clock pin of the ``irq`` register sees 166.6 ps at the typical corner in
@@ -530,8 +578,8 @@ Chain  Flops     Latch  Chain  Flops     Latch
 =====  ========  =====  =====  ========  =====
 
 Only the shift is timed (section 5.3). Capture with ``scan_en`` = 0 runs every
-domain on ``scan_clk`` but is not one of the timed modes, so capture at 25 MHz has
-not been checked. The project's scan flush check shifts a pattern through all
+domain on ``scan_clk`` but is not one of the timed modes, so capture at 25 MHz
+has not been checked. The project's scan flush check shifts a pattern through all
 16 chains, and found them intact on f1. No capture patterns have been made for
 the chip.
 
@@ -541,8 +589,8 @@ the chip.
 
 ``make handoff`` builds the package into ``build/handoff/`` from the final
 database, netlists and parasitics of the layout as they stand, and rebuilds
-nothing of the layout. The files of run f2's package are listed in the
-following table. Each is named ``kerrville_xpt`` with the suffix given.
+nothing of the layout. The files of the package made from run f2 are listed
+in the following table. Each is named ``kerrville_xpt`` with the suffix given.
 
 ===========================  ==================================================
 File                         Content
@@ -573,9 +621,14 @@ File                         Content
                              and the database that the package was made from
 ===========================  ==================================================
 
-The manifest is checked in the package folder with ``grep -v '^#'
-kerrville_xpt.manifest | sha256sum -c``, and ``make handoff-verify`` compares
-the files that a sign-off run read with it, so that the run is seen to judge
+The manifest is checked in the package folder with the following command.
+
+.. code-block:: sh
+
+   grep -v '^#' kerrville_xpt.manifest | sha256sum -c
+
+``make handoff-verify`` compares the files that a sign-off run read with the
+manifest, so that the run is seen to judge
 the GDS, DEF and netlists that were handed over. The text views (abstract,
 timing models, constraints and pinout) are also committed under
 ``handoff/``, and sign-off holds them to what ``make handoff`` builds, so a
