@@ -313,8 +313,8 @@ therefore take its clock from the same board distribution as ``core_clk``. The
 package's constraints give this reference as the clock pin of a register at
 the mean arrival.
 
-``rst_n`` is asynchronous. Its release reaches every core and link
-synchronizer within one core period (8.695 ns), and ``rst_n`` low turns the
+``rst_n`` is asynchronous. Its release reaches every register that it resets
+within one core period (8.695 ns), and ``rst_n`` low turns the
 ``spi_io`` drivers off within 40 ns. The host must keep ``spi_cs_n`` high for
 a whole ``spi_sclk`` period before it drives ``spi_io`` again, because the
 release of ``spi_io`` after ``spi_cs_n`` rises is timed over two periods.
