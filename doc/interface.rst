@@ -46,7 +46,7 @@ Pin                      Dir    Pad cell               Side   Function
 =======================  =====  =====================  =====  ===============================================
 
 The supply and reserved pads are listed in the Kerrville-XPT Integration Notes,
-section 2.
+sections 2 and 4.
 
 1.2 Clocks
 ----------

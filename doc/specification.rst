@@ -550,7 +550,7 @@ by side as the requirements ask. Input links are on the west, output links on
 the east, clocks, SPI, marker and reset on the north, and test pins on the
 south. Each side holds one to two core VDD and VSS pads, five of each in all,
 and the reserved pads sit next to the keep-out. The order of the pads is given
-in the Kerrville-XPT Integration Notes, section 2.
+in the Kerrville-XPT Integration Notes, section 4.
 
 9.3 Power grid and routing
 --------------------------
