@@ -50,21 +50,32 @@ proc clock_ahead {clock_pin} {
   $clock_pin disconnect
   $clock_pin connect $upper_net
 
-  # Without its leaf buffer the pin hangs on the wire that the buffer ahead
-  # drove, which can be long: the irq register sat 630 um from a buf_2 and
-  # reached 167 ps of slew at the typical corner. Size that driver up.
   if {$leaf_loads == 1} {
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $leaf_net
-    set driver [[$upper_net getFirstOutput] getInst]
-    if {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-      $driver swapMaster [[ord::get_db] findMaster $::clock_ahead_driver]
-    }
+  }
+
+  # A pin left alone on a long wire from a small buffer breaks the clock slew
+  # limit: the irq register sat 710 um from a buf_2, at 167 ps typical against
+  # 150. That driver alone is sized up, since a stronger driver of a shared net
+  # moves every sink behind it and widens the skew.
+  set driver [$upper_net getFirstOutput]
+  lassign [$driver getAvgXY] found driver_x driver_y
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set reach [ord::dbu_to_microns [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y)}]]
+  if {[llength [$upper_net getITerms]] == 2 && $reach > $::clock_ahead_reach && \
+      [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    [$driver getInst] swapMaster [[ord::get_db] findMaster $::clock_ahead_driver]
+    puts "cts: [[$driver getInst] getName] sized up for a pin [format %.0f $reach] um away"
   }
   puts "cts: [[$clock_pin getInst] getName] clocked ahead of its leaf buffer"
 }
 
 set clock_ahead_driver sg13g2_buf_8
+set clock_ahead_reach  200
+set test_clock_delay     sg13g2_dlygate4sd1_1
+set test_clock_tolerance 0.1
+set test_clock_delays    12
 
 # A macro's read data leaves late in the period, so its clock must not come
 # after its read registers', which the tree balances it with at a leaf.
@@ -84,6 +95,49 @@ foreach pin [get_fanin -to [get_ports irq] -startpoints_only] {
   if {[get_property $pin is_clock]} {
     clock_ahead [[ord::get_db_block] findITerm [get_full_name $pin]]
   }
+}
+
+# ------------------------------------------------------------------------------
+# Test clock balance
+# ------------------------------------------------------------------------------
+
+# In shift mode scan_clk reaches the three trees through their test clock
+# muxes (input A1), and the builder brought the link tree's registers 0.37 ns
+# before the core tree's on average, which took scan_clk's skew past 0.7 ns
+# once routed. Delay cells ahead of the link and SPI muxes' scan inputs bring
+# each tree's mean arrival up to the core tree's.
+proc mean_arrival {mux} {
+  set total 0.0
+  set count 0
+  foreach pin [get_fanout -from [get_pins $mux/X] -endpoints_only] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[get_property $pin is_clock] && [string is double -strict $arrival]} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "cts: no register clock pin behind $mux"
+  }
+  return [expr {$total / $count}]
+}
+
+set_mode shift
+estimate_parasitics -placement
+set core_mean [mean_arrival u_core.u_core_clock_mux.u_mux]
+foreach tree {link spi} {
+  set mux u_core.u_${tree}_clock_mux.u_mux
+  set mean [mean_arrival $mux]
+  set count 0
+  while {$core_mean - $mean > $test_clock_tolerance && $count < $test_clock_delays} {
+    insert_buffer -buffer_cell $test_clock_delay -load_pins [get_pins $mux/A1] \
+      -buffer_name ${tree}_scan_delay -net_name ${tree}_scan_delay
+    estimate_parasitics -placement
+    set mean [mean_arrival $mux]
+    incr count
+  }
+  puts [format "cts: %s tree mean %.3f ns against the core tree's %.3f after %d delay cells" \
+    $tree $mean $core_mean $count]
 }
 
 # ------------------------------------------------------------------------------
