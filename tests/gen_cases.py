@@ -516,7 +516,7 @@ def run_idle():
     case.wait_frames(3)
     case.mark(POWER_TO)
     case.status_check("idle status")
-    case.finish(test_clock_cycles=50, shift=True)
+    case.finish(test_clock_cycles=50)
     return case
 
 
@@ -538,7 +538,7 @@ def run_power_up():
     case.grant({row_of(0, 0): 1})
     case.measured_take(ADD, 0, 0x001, 0x001, comment="placed at (0,0)")
     case.marker(comment="one route on air")
-    case.finish()
+    case.finish(test_clock_cycles=50, shift=True)
     return case
 
 
