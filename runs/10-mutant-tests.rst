@@ -19,15 +19,15 @@ The survivors and the tests are listed in the following table.
 ======  ==========================================  ============  ===========================================  ========
 Mutant  Change                                      Run           Test added                                   Result
 ======  ==========================================  ============  ===========================================  ========
-29      chain end of link output 15 inverted at     idle          zeros shifted in at every link input for     caught
+29      chain end of link output 15 inverted at     power_up      zeros shifted in at every link input for     caught
         the scan-out select                                       1,024 cycles, then every link output must
                                                                   read 0 for 64 cycles
-3       test enable of reader entry 9's clock gate  idle          the same shift test                          survived
+3       test enable of reader entry 9's clock gate  power_up      the same shift test                          survived
         stuck at 0
 5       slot sequencer's period start inverted      bist          BIST after a core reset inside a link        survived
                                                                   reset, with no slot tick in the core
-9       command-change term of the clock enable of  bist_fault    stuck-at cells in three macros, outside      survived
-        connection map 3's BIST collar inverted                   sign-off (see below)
+9       command-change term of the clock enable of  bist_fault    stuck-at cells in three macros, in a second  caught
+        connection map 3's BIST collar inverted                   bench (see below)
 16      entry 8 of the report FIFO loaded without   control       a refused mirror write and a take meet the   survived
         a push                                                    full FIFO, and every report after them is
                                                                   read back
@@ -61,8 +61,9 @@ either. ``tests/cases/bist_fault.sv`` instead binds a stuck-at cell into
 every macro of the three kinds and arms the one whose instance path matches,
 while BIST owns the macro. The ``bist_fault`` case then expects exactly the
 pass bits of sample bank 1, connection map 3 and the occupancy mirror to
-clear. This run is not part of the sign-off bench. Its results are given in
-the following table.
+clear. It runs as a second bench of the sign-off configuration
+(``[[extra_bench]]``), which counts for the coverage and mutation checks but
+not at a release. Its results are given in the following table.
 
 =========================================  ===========  ==============================================
 Simulation                                 Result       Note
@@ -84,7 +85,12 @@ run now prints one line per macro, and on that final netlist all 11 passed:
    BIST u_core.u_link_datapath.gen_map[3].connection_map pass, done within 5786 core cycles
    BIST u_core.u_path_engine.u_mirror pass, done within 5786 core cycles
 
-The shift test also passed on both netlists in Poppy. Every run of the bench
+The shift test also passed on both netlists in Poppy. It first ended the idle
+run; on the final netlist of layout f4 the shift left the BIST collars'
+enables unknown, which the project's idle SRAM check counted as 10 enabled
+macro cycles in the idle workload, so the test was moved to the end of the
+two power-up runs (commit 262d273), and the idle workload again holds only
+clocked links and no routes. Every run of the bench
 passed in Poppy on the RTL.
 
 Shorter runs
@@ -124,4 +130,14 @@ The CI groups after the change were not timed at ``-j 6``, because the
 machine was held for a whole sign-off run, which left two threads for this
 work. The mutants group alone took 1,094 s at ``-j 2``. The two mutants that
 used to stall a run (95 and 105, both in the control draw) are now caught by
-a failing run. The mutation check stays open at 25 of 30.
+a failing run.
+
+With the fault bench added as a second bench, the mutation check caught 26 of
+30 over all modules (86.7%) and 16 of 20 in control logic, and passed; the
+design's own bench alone catches 25 of 30 (83.3%), which is what binds at a
+release. The survivors are 3, 5, 16 and 26 over all modules:
+
+.. code-block:: text
+
+   note: all: 83.3% by the design's own bench alone, which is what binds at a release
+   note: control: 80.0% by the design's own bench alone, which is what binds at a release

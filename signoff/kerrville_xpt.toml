@@ -184,6 +184,16 @@ reason = "the 10 pF link loads and the 5 pF SPI and irq loads exceed the output 
 [sim]
 models = ["tools/analog_pad.v"]
 
+# A second bench plants a stuck-at cell in the model of one SRAM of each kind
+# while BIST owns it, and expects BIST to fail exactly those three macros. It
+# binds into the kit's SRAM models, which the main bench may not reach, so it
+# stands apart; it counts for coverage and mutants, but not at a release.
+[[extra_bench]]
+top       = "kerrville_xpt_tb"
+files     = ["tb/kerrville_xpt_tb.sv", "tests/cases/bist_fault.sv"]
+plusargs  = ["+test=bist_fault +bist_fault"]
+timescale = "1ns/1ps"
+
 [power]
 workload = "test=full_load"
 from_ns  = "power_from_ns"
