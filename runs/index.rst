@@ -36,6 +36,11 @@ r12    gds         -0.030          -0.030      +0.382      47        0        2,
 f1     sign-off    +0.091          0           +0.078      --        0        2,179,110      07-final-run
 rA     finish      +1.684          0           +0.425      358       0        2,179,824      09-clock-power
 rB     sign-off    +0.373          0           +0.088      255       0        2,150,380      09-clock-power
+f2     sign-off    +0.238          0           +0.081      898       0        2,157,306      12-closure
+f3     sign-off    +0.209          0           +0.065      --        0        --             12-closure
+f4     sign-off    +0.209          0           +0.065      842       0        2,161,479      12-closure
+f5     finish      +1.167          0           +0.310      --        0        --             12-closure
+f6     sign-off    +0.300          0           +0.063      836       0        2,162,121      12-closure
 =====  ==========  ==============  ==========  ==========  ========  =======  =============  ======================
 
 Run r10 is the first built with `make gds` from the placed chip, r11 adds the
