@@ -17,11 +17,25 @@ built. The registers, the frame format and the outcome of every request are
 owned by the Kerrville-XPT Interface Specification, which these notes cite by
 section.
 
-Every figure names the run that made it. Run f2 is the final layout, a clean
-clone of commit df502f1 built by ``make gds`` and judged by a whole run of the
-sign-off command. That run did not sign the chip off, and the items that
-concern integration are noted where they apply. Run f1 is the layout before
-it.
+Every figure names the run that made it. Run rel is the final layout, a clean
+clone of commit ebe8aa4 built and judged by ``make signoff``, which builds the
+layout and the hand-off package, runs the sign-off command on every check and
+then the project's own checks on the package's netlist and parasitics. Its
+layout is the one recorded as layout f6 in the record of the closure from
+layout f2 to f6, and the text views of its package match the committed ones
+byte for byte. The sign-off command signed the chip off (SIGNOFF PASS, 30
+groups passed, and the frozen, levels, faults and record groups had nothing
+to judge). Every project check passed, and the package files that sign-off
+read match the package's manifest.
+
+Nothing failed in run rel, but some items remain open. ``make signoff`` does
+not apply the sign-off command's release bars. By the main testbench alone,
+which is what binds at a release, the mutation check catches 25 of 30
+mutants (83.3%, where 85% is needed). It passes at 26 of 30 (86.7%) only
+because the SRAM fault testbench of section 9 is counted as a second
+testbench. The kit's extra DRC rules were not run (section 3), scan capture
+is not timed (section 10), and the SRAM fault testbench was run on the RTL
+but not on the final netlist (section 9).
 
 
 1 The chip in brief
@@ -44,8 +58,8 @@ Memories               11 single-port SRAMs (six 512x32, four 512x16, one
                        256x64)
 Pads                   88, 22 on each side: 49 signal, 10 core supply, 27 I/O
                        supply and 2 reserved
-Die                    2,710 x 2,710 um with seal ring (f2)
-Scan                   16 chains of 873 or 874 flops (f2)
+Die                    2,710 x 2,710 um with seal ring (rel)
+Scan                   16 chains of 873 or 874 flops (rel)
 =====================  ==========================================================
 
 The chip is handed over as a package of files made from the final layout by
@@ -111,7 +125,7 @@ fast             1.32 V    3.6 V      -40 C
 ----------------------
 
 Power was measured by the project's power check on the final netlist, database
-and extracted parasitics of run f2, at the typical corner with propagated
+and extracted parasitics of run rel, at the typical corner with propagated
 clocks, from the activity of the three testbench workloads of the
 Kerrville-XPT Specification, section 8. Full load has 16 links, 1,024 routes
 and a salvo in progress, quarter load has 4 input links and 256 routes, and
@@ -125,20 +139,23 @@ of section 5. Total is core plus pads.
 ============  =====  =====  =====  ======  ======  ======
 Workload      Cells  Clock  SRAMs  Core    Pads    Total
 ============  =====  =====  =====  ======  ======  ======
-full load     8.289  4.465  1.093  13.846  72.943  86.789
-quarter load  2.621  2.307  0.338  5.266   29.464  34.730
-idle          0.506  1.189  0.002  1.696   15.852  17.548
+full load     8.446  4.509  1.093  14.047  72.943  86.990
+quarter load  2.646  2.344  0.338  5.327   29.465  34.792
+idle          0.505  1.218  0.002  1.725   15.852  17.577
 ============  =====  =====  =====  ======  ======  ======
 
 Idle standard-cell power is 13.3% of the full-load figure (at most 15%), and
-quarter-load core power is 38.0% (at most 40%), so both power targets of the
-Kerrville-XPT Specification, section 8, are met on f2. The pad figure depends
-on the board loads and on the traffic, so a board with lighter loads draws
-less.
+quarter-load core power is 37.9% (at most 40%), so both power targets of the
+Kerrville-XPT Specification, section 8, are met in run rel. The pad figure
+depends on the board loads and on the traffic, so a board with lighter loads
+draws less. In the idle run on the final netlist, the project's idle SRAM
+check found all 11 SRAMs disabled for the 9,460 core cycles after the
+clearing sweep, and its gating check finds 99.4% of the 13,973 flops behind
+one of the 276 clock gates.
 
-The sign-off command's own power check reads 95.69 mW for the full-load
-workload on f2, 78.80 mW of it in the pads, at the same corner and over the
-same window. Its activity comes from a run without cell delays, so glitch
+The sign-off command's own power check reads 95.89 mW for the full-load
+workload in run rel, 78.80 mW of it in the pads, at the same corner and over
+the same window. Its activity comes from a run without cell delays, so glitch
 power is left out. The difference from the project's figure was not analysed,
 and the power targets are judged on the project's figures.
 
@@ -149,39 +166,39 @@ The static drop on the die must stay under 2% of each core rail at 1.25 times
 the full-load power, which is 1.6% at full-load power (Kerrville-XPT
 Specification, section 10.3). The package's drop report gives the worst drop
 of each core rail at the core power of each workload, fed at the five core
-supply pads of the rail, at the typical corner of run f2. It is given in the
+supply pads of the rail, at the typical corner of run rel. It is given in the
 following table.
 
 ============  ====  =========  ==========  =========  =========
 Workload      Rail  Core (mW)  Worst (mV)  Worst (%)  Mean (mV)
 ============  ====  =========  ==========  =========  =========
-full load     VDD   13.846     2.458       0.205      0.504
-full load     VSS   13.846     1.980       0.165      0.312
-quarter load  VDD   5.266      1.983       0.165      0.188
-quarter load  VSS   5.266      1.649       0.137      0.117
-idle          VDD   1.696      1.814       0.151      0.064
-idle          VSS   1.696      1.567       0.131      0.040
+full load     VDD   14.047     2.424       0.202      0.510
+full load     VSS   14.047     2.082       0.174      0.316
+quarter load  VDD   5.327      1.963       0.164      0.190
+quarter load  VSS   5.327      1.845       0.154      0.119
+idle          VDD   1.725      1.793       0.149      0.065
+idle          VSS   1.725      1.769       0.147      0.041
 ============  ====  =========  ==========  =========  =========
 
-At 1.25 times full-load power the drop is 0.256% on VDD and 0.206% on VSS,
-well within the limit. The sign-off command's own drop check on f2, at its
-full-load power of 95.69 mW, finds 0.119% (1.43 mV) on VDD and 0.070% (0.84
-mV) on VSS. Both analyses leave out the pads' own current and assume ideal
-supplies at the five core supply pads of each rail. IOVDD and IOVSS were not
-analysed, because they feed no core cell. The drop of the package and board
-adds to these figures and must be budgeted on top.
+At 1.25 times full-load power the drop is 0.252% (3.03 mV) on VDD and 0.217%
+(2.60 mV) on VSS, well within the limit. The sign-off command's own drop check
+in run rel, at its full-load power of 95.89 mW, finds 0.120% (1.43 mV) on VDD
+and 0.071% (0.86 mV) on VSS. Both analyses leave out the pads' own current
+and assume ideal supplies at the five core supply pads of each rail. IOVDD
+and IOVSS were not analysed, because they feed no core cell. The drop of the
+package and board adds to these figures and must be budgeted on top.
 
 
 3 Die and pad outline
 =====================
 
-The outline of run f2 is given in the following table, read from the final
+The outline of run rel is given in the following table, read from the final
 layout's DEF and, for the seal ring, from its GDS. Coordinates are in um from
 the south-west corner of the die, and a distance "from the edge" holds for
 every side.
 
 =====================  ==========================================================
-Item                   As built (f2)
+Item                   As built (rel)
 =====================  ==========================================================
 Die                    2,710 x 2,710 um, 7,344,100 um2
 Seal ring              the kit's seal ring in the outer 70 um, its metal stack
@@ -205,15 +222,17 @@ one. The first and last pad cells stand 18 and 19 um from the corner cells.
 
 The die size is set by the core and not by the pads. The floorplan sizes the
 core for 53% starting utilization of the synthesized netlist, with every flop
-counted as its scan twin, and for f2 that is a core of 1,983.8 um. With 360 um
-of seal ring, bond pads, pad cells and gap on each side, the die needs 2,703.8
-um, which is rounded up to 2,710 um. The pads alone would need 2,423 um, so
+counted as its scan twin, and in run rel that is a core of 1,983.8 um. With
+360 um of seal ring, bond pads, pad cells and gap on each side, the die needs
+2,703.8 um, which is rounded up to 2,710 um. The pads alone would need 2,423 um, so
 the die is larger than the 2,430 um planned in the Kerrville-XPT
 Specification, section 9.1. The 2,070 um between the corner cells hold 22 pads
 of 80 um, and the spare 310 um are shared as 13 um gaps, which gives the 93 um
 pitch.
 The core rows snap to the 0.48 um site and the 3.78 um row, so the core is a
-little short of 1,990 um in each direction.
+little short of 1,990 um in each direction. The project's utilization check
+reads 52.8% on the starting floorplan of run rel, with the keep-out taken
+out of the core.
 
 The keep-out is left for a process monitor. It has no cells, placement and
 Metal1 to Metal5 are blocked in it, and the Activ, GatPoly and Metal1 to Metal5
@@ -222,12 +241,16 @@ to it are analog pad cells whose bond pads were taken out, because nothing in
 the design reaches them and the router counted the unconnected touch as a
 short. A monitor placed there later would need both bond pads put back.
 
-The sign-off DRC of f2 finds no marker in the layout's own shapes, and LVS
-passes. The DRC treats the SRAMs, the bond pads and every I/O, corner and
-filler cell of the pad ring as the kit's black boxes, and it does not count
-1,231 markers of the pad rules
+The sign-off DRC of run rel ran 591 rules of the kit's deck, density
+included, and finds no marker in the layout's own shapes. LVS passes, with 53
+ports, 69,943 nets and 239,574 instances compared. Both treat the SRAMs, the
+bond pads and every I/O, corner and filler cell of the pad ring as the kit's
+black boxes, and the DRC does not count 1,231 markers of the pad rules
 (Pad.fR on Metal2 to TopMetal2) where a bond pad meets its I/O cell. The
-kit's extra rules were not run.
+kit's extra rules were not run, because the sign-off configuration leaves
+them out for a design of this size. The antenna check finds no net over its
+rule, but it could not judge the inputs of the bond pads and of the output
+and bidirectional pad cells, whose LEF gives no gate area.
 
 
 4 Pinout
@@ -239,7 +262,7 @@ south to north and north and south from west to east, so instance
 ``pad_w_00`` is west 1 and ``pad_s_21`` is south 22. Domain names the supply
 of each pad, and the bond pad centres are in um from the south-west corner of
 the die. The two reserved pads have no bond pad (section 3). The pinout is
-given in the following table, which is the package's pinout file of run f2
+given in the following table, which is the package's pinout file of run rel
 included as it stands.
 
 .. csv-table::
@@ -307,11 +330,14 @@ Pins                                Reference edge                    Input dela
 ``link_out_clk`` leaves through the same branch of the link clock tree and the
 same pad type as the link outputs, so a receiver that samples with it sees the
 budget above. ``irq`` is timed from the mean arrival of ``core_clk`` at the
-chip's registers, which sign-off puts 2.56 ns after the pin at the slow corner
-on f2 (1.60 ns typical, 1.04 ns fast). The controller that samples ``irq`` must
-therefore take its clock from the same board distribution as ``core_clk``. The
-package's constraints give this reference as the clock pin of a register at
-the mean arrival.
+chip's registers, which the package's constraints of run rel put 2.555 ns
+after the pin at the slow corner (1.576 ns typical, 1.008 ns fast). The
+controller that samples ``irq`` must therefore take its clock from the same
+board distribution as ``core_clk``. The package's constraints give this
+reference as the clock pin of the register nearest the mean at every corner.
+The sign-off command's clock check measures its own mean at 2.584 ns slow
+(1.613 ns typical, 1.049 ns fast). The difference of at most 41 ps was not
+analysed.
 
 ``rst_n`` is asynchronous. Its release reaches every register that it resets
 within one core period (8.695 ns), and ``rst_n`` low turns the
@@ -342,8 +368,8 @@ stopped and hold it high while it shifts.
 5.4 Timing as built
 -------------------
 
-Sign-off timed run f2 in every mode at the three corners with extracted
-parasitics, and every item passed. The worst slack of each kind is given in
+Sign-off timed run rel in every mode at the three corners with extracted
+parasitics, and all 60 items passed. The worst slack of each kind is given in
 the following table, in ns. Setup and hold count every path, and the output
 columns count the paths that end at an output pin. The ``bist`` mode gives
 the same figures as ``func``.
@@ -351,17 +377,19 @@ the same figures as ``func``.
 =====  =======  ======  =====  ============  ===========
 Mode   Corner   Setup   Hold   Output setup  Output hold
 =====  =======  ======  =====  ============  ===========
-func   slow     0.238   0.240  0.584         1.607
-func   typical  3.293   0.166  2.159         0.812
-func   fast     3.767   0.095  2.858         0.414
-shift  slow     15.751  0.240  17.048        5.922
-shift  typical  16.635  0.166  21.572        3.403
-shift  fast     17.158  0.081  23.952        2.186
+func   slow     0.300   0.235  0.764         1.468
+func   typical  2.786   0.165  2.260         0.739
+func   fast     3.395   0.088  2.918         0.375
+shift  slow     15.517  0.235  16.999        5.763
+shift  typical  16.518  0.158  21.558        3.315
+shift  fast     17.132  0.063  23.933        2.137
 =====  =======  ======  =====  ============  ===========
 
 The worst output setup slack of ``func`` is that of ``irq`` at every corner,
 and the worst output hold slack is that of a link output. At the typical and
-fast corners the worst setup path starts at a ``link_in_data`` pin.
+fast corners the worst setup path starts at a ``link_in_data`` pin. At the
+slow corner it runs from the read data of the mirror SRAM to the enable of a
+clock gate in the path engine.
 
 
 6 Clocks
@@ -397,7 +425,7 @@ The slot schedule relies on 37.4 core cycles in each 32-bit slot, so
 ------------------------
 
 The insertion delay and skew of each clock tree were measured by the project's
-clock tree check on the final database and extracted parasitics of run f2, at
+clock tree check on the final database and extracted parasitics of run rel, at
 every register and macro clock pin, without the on-chip variation derates.
 They are given in the following table. The targets are at most 3.5 ns of
 insertion and 0.7 ns of skew (Kerrville-XPT Specification, section 10.2), and
@@ -406,29 +434,34 @@ every row meets them.
 ===============  ======  ======  =====  ==================  ==========
 Clock            Mode    Corner  Sinks  Insertion (ns)      Skew (ns)
 ===============  ======  ======  =====  ==================  ==========
-``core_clk``     func    slow    12183  2.085 to 2.616      0.532
-``link_in_clk``  func    slow    1670   1.972 to 2.204      0.232
-``spi_sclk``     func    slow    133    1.209 to 1.263      0.054
-``scan_clk``     shift   slow    13986  2.140 to 2.823      0.684
-``core_clk``     func    fast    12183  0.906 to 1.116      0.210
-``link_in_clk``  func    fast    1670   0.833 to 0.969      0.136
-``spi_sclk``     func    fast    133    0.538 to 0.553      0.015
-``scan_clk``     shift   fast    13986  0.925 to 1.208      0.283
+``core_clk``     func    slow    12183  2.057 to 2.717      0.659
+``link_in_clk``  func    slow    1670   1.984 to 2.207      0.223
+``spi_sclk``     func    slow    133    1.221 to 1.295      0.074
+``scan_clk``     shift   slow    13986  2.264 to 2.923      0.659
+``core_clk``     func    fast    12183  0.888 to 1.156      0.268
+``link_in_clk``  func    fast    1670   0.838 to 0.968      0.130
+``spi_sclk``     func    fast    133    0.545 to 0.568      0.022
+``scan_clk``     shift   fast    13986  0.980 to 1.248      0.268
 ===============  ======  ======  =====  ==================  ==========
 
 ``link_out_clk`` has no register or macro sink, because it only drives its
-pad. The skew of ``scan_clk`` at the slow corner keeps only 16 ps of margin
-to its target. The sign-off command reads its own skew figure of 1.31 ns on
-f2, which it measures differently, and the project's check is the one that
-judges the target. Its check of the registers on port paths passes, with
-``core_clk`` within 0.29 ns and ``link_in_clk`` within 0.13 ns of their mean
-arrival at the slow corner (at most 0.5 ns).
+pad. The skew of ``core_clk`` and of ``scan_clk`` at the slow corner is
+0.659 ns, which keeps 41 ps of margin to the target. In both modes it is the
+core tree's spread from the ``irq`` register, which is clocked ahead of its
+leaf buffer for its port budget, to the read registers of sample bank 3. In
+shift mode the link and SPI trees' registers arrive inside that spread,
+because their test clock inputs are balanced to the core tree. The sign-off
+command reads its own skew figure of 1.39 ns in run rel, which it measures
+differently, and the project's check is the one that judges the target.
 
-The sign-off command's clock check on f2 finds one pin over its slew limit.
-The clock pin of the ``irq`` register sees 166.6 ps at the typical corner in
-every mode, against 150 ps. The flow has since been changed to size up the
-buffer ahead of that pin, which f2 does not carry, so this check stays open
-on f2.
+The sign-off command's clock check passed all 27 items in run rel. Its check
+of the registers on port paths finds ``core_clk`` within 0.40 ns and
+``link_in_clk`` within 0.10 ns of their mean arrival at the slow corner (at
+most 0.5 ns). The ``core_clk`` figure is that of the ``irq`` register. The
+worst clock slew is 122.5 ps at the typical corner, against a limit of
+150 ps, and no clock pin is over it. The buffer that drives the clock pin of
+the ``irq`` register is sized up by the flow, so that pin no longer sees the
+166.6 ps that it saw on layout f2.
 
 
 7 Resets
@@ -449,6 +482,11 @@ The chip is brought up in the following steps:
    us).
 4. Start ``link_in_fs`` and the links. The chip locks to the first frame sync
    (Kerrville-XPT Interface Specification, section 2.3).
+
+The project's four-state reset check starts the final netlist of run rel from
+unknown flops and memories. It found ``irq``, ``spi_io``, ``link_out_fs``,
+``link_out_data`` and ``link_out_clk`` known from the end of the clearing
+sweep for the two frames that it watches.
 
 No order between VDD and IOVDD was analysed for this chip. The sequence above
 assumes both are within their range before ``rst_n`` is released.
@@ -518,9 +556,11 @@ mirror.
 9 Memory BIST
 =============
 
-Memory BIST runs March C- on all 11 macros at once at ``core_clk`` and takes
-about 5,200 core cycles (45 us). It is started and read in the following
-steps:
+Memory BIST runs March C- on all 11 macros at once at ``core_clk``. On the
+final netlist of run rel it was done within 5,786 core cycles (50.3 us) of
+its start. That count runs to the end of the first BIST_STATUS read that saw
+done, so it includes the polling interval. BIST is started and read in the
+following steps:
 
 1. Wait until SPI_STATUS[0] (core ready) is 1.
 2. Write BIST_CONTROL[0] = 1. The engine stops, and ``link_out_data`` sends 0
@@ -535,6 +575,35 @@ BIST deletes every route, grant, queued take and unread report, because the
 clearing sweep follows it. The order of the pass bits and the cases of a BIST
 start while the core is not ready or while BIST runs are given in the
 Kerrville-XPT Interface Specification, sections 4.2 and 7.
+
+The result of each macro is given in the following table, where Bit is the
+macro's pass bit in BIST_STATUS. The final netlist column is the ``bist``
+test on the final netlist of run rel, which passed from three random starts
+and from all ones. The test runs BIST twice, with 16 routes live and after a
+core reset inside a link reset, and every macro passed both times. The second
+run was done within 5,803 core cycles. The planted fault column is the SRAM
+fault testbench, which is the second testbench of the sign-off
+configuration. It forces one stuck-at cell into one macro of each kind while
+BIST owns that macro. Sign-off ran it on the RTL with the kit's SRAM models
+in run rel, and BIST reported exactly those three macros as failing
+(BIST_STATUS[12:2] = 0x37D, done within 5,785 core cycles). It was not run
+on the final netlist.
+
+===  ====================================================  ======  =============  ==========================
+Bit  Macro                                                 SRAM    Final netlist  Planted fault (RTL)
+===  ====================================================  ======  =============  ==========================
+2    ``u_core.u_link_datapath.gen_bank[0].sample_bank``    512x32  pass           none, pass
+3    ``u_core.u_link_datapath.gen_bank[1].sample_bank``    512x32  pass           word 37 bit 5 at 1, fail
+4    ``u_core.u_link_datapath.gen_bank[2].sample_bank``    512x32  pass           none, pass
+5    ``u_core.u_link_datapath.gen_bank[3].sample_bank``    512x32  pass           none, pass
+6    ``u_core.u_link_datapath.gen_map[0].connection_map``  512x16  pass           none, pass
+7    ``u_core.u_link_datapath.gen_map[1].connection_map``  512x16  pass           none, pass
+8    ``u_core.u_link_datapath.gen_map[2].connection_map``  512x16  pass           none, pass
+9    ``u_core.u_link_datapath.gen_map[3].connection_map``  512x16  pass           word 300 bit 9 at 0, fail
+10   ``u_core.u_path_engine.u_route_table_0``              512x32  pass           none, pass
+11   ``u_core.u_path_engine.u_route_table_1``              512x32  pass           none, pass
+12   ``u_core.u_path_engine.u_mirror``                     256x64  pass           word 200 bit 63 at 1, fail
+===  ====================================================  ======  =============  ==========================
 
 
 10 Test mode and scan
@@ -556,13 +625,14 @@ Pin                Use in test mode
 ``link_out_data``  scan out, chain i at ``link_out_data[i]``
 =================  ============================================================
 
-The chains of run f2 are given in the following table, as the package's scan
+The chains of run rel are given in the following table, as the package's scan
 chain report gives them. The flow stitches them after global placement, and
 the package's scan chain order file lists every flop of each chain in shift
 order. The chains hold 13,973 flops, and two lockup latches
-(``scan_lockup_7_1`` and ``scan_lockup_15_1``) sit where chains 7 and 15 pass
-from one clock domain to the next. A lockup latch adds no shift cycle, so a
-chain of n flops shifts in n cycles.
+(``scan_lockup_7_1`` and ``scan_lockup_15_1``, at positions 742 and 819 of
+their chains) sit where chains 7 and 15 pass from one clock domain to the
+next. A lockup latch adds no shift cycle, so a chain of n flops shifts in n
+cycles.
 
 =====  ========  =====  =====  ========  =====
 Chain  Flops     Latch  Chain  Flops     Latch
@@ -577,11 +647,16 @@ Chain  Flops     Latch  Chain  Flops     Latch
 7      874       1      15     873       1
 =====  ========  =====  =====  ========  =====
 
+The project's scan flush check shifts 0011 and a marker from ``link_in_data``
+to ``link_out_data`` through all 16 chains of the final netlist. In run rel
+every chain shifted them out intact, with lengths of 873 to 874 flops and
+13,973 in all, which is every flop of the netlist. The ``chains`` test of the
+testbench also passed on the final netlist, from three random starts and from
+all ones.
+
 Only the shift is timed (section 5.3). Capture with ``scan_en`` = 0 runs every
 domain on ``scan_clk`` but is not one of the timed modes, so capture at 25 MHz
-has not been checked. The project's scan flush check shifts a pattern through all
-16 chains, and found them intact on f1. No capture patterns have been made for
-the chip.
+has not been checked. No capture patterns have been made for the chip.
 
 
 11 Hand-off package
@@ -589,7 +664,7 @@ the chip.
 
 ``make handoff`` builds the package into ``build/handoff/`` from the final
 database, netlists and parasitics of the layout as they stand, and rebuilds
-nothing of the layout. The files of the package made from run f2 are listed
+nothing of the layout. The files of the package made from run rel are listed
 in the following table. Each is named ``kerrville_xpt`` with the suffix given.
 
 ===========================  ==================================================
@@ -628,9 +703,11 @@ The manifest is checked in the package folder with the following command.
    grep -v '^#' kerrville_xpt.manifest | sha256sum -c
 
 ``make handoff-verify`` compares the files that a sign-off run read with the
-manifest, so that the run is seen to judge
-the GDS, DEF and netlists that were handed over. The text views (abstract,
-timing models, constraints and pinout) are also committed under
+manifest, so that the run is seen to judge the GDS, DEF and netlists that
+were handed over. In run rel the manifest holds 20 files from commit
+ebe8aa4, and the 11 package files that sign-off read match it. The text views
+(abstract, timing models, constraints and pinout) are also committed under
 ``handoff/``, and sign-off holds them to what ``make handoff`` builds, so a
-later change that moves them shows in sign-off. The large files (GDS, DEF,
-netlists and parasitics) are not committed, and the manifest identifies them.
+later change that moves them shows in sign-off. In run rel all 8 committed
+views equal the ones built. The large files (GDS, DEF, netlists and
+parasitics) are not committed, and the manifest identifies them.
