@@ -41,6 +41,7 @@ f3     sign-off    +0.209          0           +0.065      --        0        --
 f4     sign-off    +0.209          0           +0.065      842       0        2,161,479      12-closure
 f5     finish      +1.167          0           +0.310      --        0        --             12-closure
 f6     sign-off    +0.300          0           +0.063      836       0        2,162,121      12-closure
+rel    sign-off    +0.300          0           +0.063      836       0        2,162,121      13-release
 =====  ==========  ==============  ==========  ==========  ========  =======  =============  ======================
 
 Run r10 is the first built with `make gds` from the placed chip, r11 adds the
@@ -53,7 +54,12 @@ Runs rA and rB start from f1's placement (the frozen RTL) and differ only in
 the clock tree's slew aim. Their global routes end with 255 to 358 tracks of
 overflow on the adjusted capacity, all within the real track count.
 
-Run f1 is the final layout: a clean clone of commit fd746d7 built from
+Runs f2 to f6 and rel follow the closure of the frozen RTL: f2, f4 and rel
+are clean clones built from synthesis by ``make gds`` or ``make signoff``,
+while f3, f5 and f6 restart from an earlier placement. Run rel repeats f6's
+layout exactly and is the release.
+
+Run f1 was the final layout before them: a clean clone of commit fd746d7 built from
 synthesis to GDS by ``make gds`` and judged by the sign-off command. Its
 hold figure is the worst of all modes and corners (shift, fast corner).
 
