@@ -122,13 +122,16 @@ Lines covered                          98.594%           98.594%
 Branches covered                       97.138%           97.674%
 Simulated time of all runs             6.16 ms           6.17 ms
 Longest run (full load)                1.90 ms           1.77 ms
-CI groups, wall time                   9 min 7 s         not measured
+CI groups, wall time                   9 min 7 s         7 min 46 s
 Of that, mutants                       546 s             1,094 s at -j 2
 =====================================  ================  ================
 
-The CI groups after the change were not timed at ``-j 6``, because the
-machine was held for a whole sign-off run, which left two threads for this
-work. The mutants group alone took 1,094 s at ``-j 2``. The two mutants that
+The CI groups after the change were first not timed at ``-j 6``, because
+the machine was held for a whole sign-off run, and the mutants group alone
+took 1,094 s at ``-j 2``. The later figure of 7 min 46 s is that of
+``.ci/run`` from a clean clone of commit ffa62ff at ``CI_THREADS=6``, with
+the SRAM fault bench counted as a second bench; the whole of ``.ci/run``
+then took 11 min 7 s. The two mutants that
 used to stall a run (95 and 105, both in the control draw) are now caught by
 a failing run.
 
