@@ -34,8 +34,8 @@ which is what binds at a release, the mutation check catches 25 of 30
 mutants (83.3%, where 85% is needed). It passes at 26 of 30 (86.7%) only
 because the SRAM fault testbench of section 9 is counted as a second
 testbench. The kit's extra DRC rules were not run (section 3), scan capture
-is not timed (section 10), and the SRAM fault testbench was run on the RTL
-but not on the final netlist (section 9).
+is not timed (section 10), and sign-off runs the SRAM fault testbench on the
+RTL only (section 9), so its run on the final netlist was made by hand.
 
 
 1 The chip in brief
@@ -586,11 +586,12 @@ fault testbench, which is the second testbench of the sign-off
 configuration. It forces one stuck-at cell into one macro of each kind while
 BIST owns that macro. Sign-off ran it on the RTL with the kit's SRAM models
 in run rel, and BIST reported exactly those three macros as failing
-(BIST_STATUS[12:2] = 0x37D, done within 5,785 core cycles). It was not run
-on the final netlist.
+(BIST_STATUS[12:2] = 0x37D, done within 5,785 core cycles). The same
+testbench was also run by hand in the simulator on the final netlist of run
+rel, with the same result for every macro.
 
 ===  ====================================================  ======  =============  ==========================
-Bit  Macro                                                 SRAM    Final netlist  Planted fault (RTL)
+Bit  Macro                                                 SRAM    Final netlist  Planted fault             
 ===  ====================================================  ======  =============  ==========================
 2    ``u_core.u_link_datapath.gen_bank[0].sample_bank``    512x32  pass           none, pass
 3    ``u_core.u_link_datapath.gen_bank[1].sample_bank``    512x32  pass           word 37 bit 5 at 1, fail
