@@ -52,6 +52,15 @@ modes          = ["shift"]
 period_ns      = 40.0
 uncertainty_ns = [0.05, 1.2]
 
+# Scan capture clock, 25 MHz, the same test clock through every domain's mux.
+# Optional: it binds once the configuration has a capture mode.
+[[timing.clock]]
+name           = ["scan_clk"]
+modes          = ["capture"]
+period_ns      = 40.0
+uncertainty_ns = [0.05, 1.2]
+optional       = true
+
 # Any other clock
 [[timing.clock]]
 name           = ["*"]
@@ -94,6 +103,15 @@ name      = ["*"]
 modes     = ["shift"]
 input_ns  = [1.0, 10.0]
 output_ns = [0.0, 10.0]
+
+# Scan capture: the tester's inputs and strobes, as in shift. Optional, as
+# above.
+[[timing.port]]
+name      = ["*"]
+modes     = ["capture"]
+input_ns  = [1.0, 10.0]
+output_ns = [0.0, 10.0]
+optional  = true
 
 # Board loads: the link outputs drive 10 pF; SPI and the interrupt each
 # drive one device on a short trace, within the bidirectional pads' tables
