@@ -67,6 +67,10 @@ sdc  = ["constraints/shift.sdc"]
 name = "bist"
 sdc  = ["constraints/bist.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
 # ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
@@ -100,8 +104,8 @@ reason = "asynchronous assert, released through the core and link reset synchron
 [[crossing]]
 scheme = "other"
 from   = ["rst_n"]
-modes  = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, and the tester holds rst_n high while it shifts"
+modes  = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizers; the tester holds rst_n high while it shifts and captures, and releases it only with scan_clk stopped"
 
 [[crossing]]
 scheme = "static"
