@@ -21,6 +21,16 @@ set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
 # The analog pads' Liberty is the same at every corner, so it is derated as a
-# typical-only view. They carry no signal, so this changes no path.
+# typical-only view. They carry no digital signal, so this changes no path.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sg13g2_IOPadAnalog]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */sg13g2_IOPadAnalog]
+
+# ------------------------------------------------------------------------------
+# Process monitor pads
+# ------------------------------------------------------------------------------
+
+# The analog pad's Liberty gives its pad pin an arc from itself to itself, so
+# with pm_pad on that pin the port's net loops through the pad. The pin is an
+# analog connection to the bond pad with no digital function, so the arc is
+# cut here rather than by the timer.
+set_disable_timing -from pad -to pad [get_lib_cells */sg13g2_IOPadAnalog]

@@ -7,8 +7,9 @@
 # ------------------------------------------------------------------------------
 
 # West and east run south to north, north and south run west to east. Signal
-# pads are named by their port, supply pads by kind. The reserved pads sit
-# next to the keep-out at the south-west corner.
+# pads are named by their port, supply pads by kind. The process monitor's
+# reserved analog pads, pm_pad[0] and pm_pad[1], sit next to the keep-out at
+# the south-west corner.
 set link_in  {}
 set link_out {}
 foreach bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
@@ -17,7 +18,7 @@ foreach bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
 }
 
 set side_pads(west) [concat \
-  reserved iovdd vdd vss [lrange $link_in 0 7] link_in_clk link_in_fs [lrange $link_in 8 15]]
+  pm_pad\[0\] iovdd vdd vss [lrange $link_in 0 7] link_in_clk link_in_fs [lrange $link_in 8 15]]
 
 set side_pads(north) {
   iovss field_marker rst_n iovdd iovss vdd vss iovdd iovss vdd core_clk vss
@@ -28,7 +29,7 @@ set side_pads(east) [concat \
   vdd vss [lrange $link_out 0 7] iovdd link_out_clk link_out_fs iovss [lrange $link_out 8 15]]
 
 set side_pads(south) {
-  reserved iovdd iovss iovdd iovss vdd vss iovdd iovss test_mode scan_clk scan_en
+  pm_pad[1] iovdd iovss iovdd iovss vdd vss iovdd iovss test_mode scan_clk scan_en
   iovdd iovss iovdd iovss iovdd iovss iovdd iovss iovdd iovss
 }
 
@@ -55,9 +56,10 @@ foreach bterm [$block getBTerms] {
 }
 
 # Pads of one supply kind are alike and are taken in name order, side by
-# side in the order of the names' side letters; pads that no port claims
-# are the reserved ones.
-set free_pads [dict create vdd {} vss {} iovdd {} iovss {} reserved {}]
+# side in the order of the names' side letters. Every signal pad, the
+# reserved analog pads too, is claimed by its port; one that no port claims
+# is an error.
+set free_pads [dict create vdd {} vss {} iovdd {} iovss {}]
 set port_pads [dict values $pad_by_port]
 set pad_names {}
 foreach inst [$block getInsts] {
@@ -71,7 +73,7 @@ foreach name [lsort -dictionary $pad_names] {
   if {[dict exists $supply_kind $master]} {
     dict lappend free_pads [dict get $supply_kind $master] $inst
   } elseif {[lsearch -exact $port_pads $inst] < 0} {
-    dict lappend free_pads reserved $inst
+    error "pad ring: no port reaches the pad pin of $name"
   }
 }
 

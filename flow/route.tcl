@@ -12,19 +12,16 @@ set ::clock_tree_built 1
 read_modes
 
 # ------------------------------------------------------------------------------
-# Reserved pads
+# Bond pads
 # ------------------------------------------------------------------------------
 
-# The reserved analog pads have no port, so neither their pad pin nor the bond
-# pad that abuts it is on a net, and the router counts the touch as a short.
-# A net joining the two is no cure: sign-off's model of the analog pad assigns
-# its pad pin to itself, and its netlist bench then refuses to build. The two
-# bond pads carry nothing, so they are taken out.
+# Every bond pad abuts its pad's pad pin and must share its net: a bond pad
+# with no net would count as a short against the pin that it touches. The
+# reserved analog pads carry their pm_pad ports for this reason.
 set block [ord::get_db_block]
 foreach bond [$block getInsts] {
   if {[[$bond getMaster] getName] eq "bondpad_70x70" && [[$bond findITerm pad] getNet] eq "NULL"} {
-    puts "route: removed [$bond getName], which no net reaches"
-    odb::dbInst_destroy $bond
+    error "route: bond pad [$bond getName] has no net"
   }
 }
 

@@ -20,7 +20,8 @@ module kerrville_xpt #(
   input  wire         rst_n,
   input  wire         test_mode,
   input  wire         scan_en,
-  input  wire         scan_clk
+  input  wire         scan_clk,
+  inout  wire  [1:0]  pm_pad
 );
 
   // ---------------------------------------------------------------------------
@@ -54,13 +55,15 @@ module kerrville_xpt #(
 
   // Pads are named by side and position, counted from the south end of the
   // west and east sides and from the west end of the north and south sides.
-  // Supply and reserved pads have nothing that reads them, so they are kept. The reserved pads beside the process monitor are
-  // analog pads, which connect the bond pad to padres through the ESD clamps
-  // and a series resistor, with no input buffer to draw current from a
-  // floating or mid-rail level and no driver to fight the monitor.
+  // Supply and reserved pads have nothing that reads them, so they are kept.
+  // The reserved pads beside the process monitor's keep-out are analog pads,
+  // which connect the bond pad to padres through the ESD clamps and a series
+  // resistor, with no input buffer to draw current from a floating or
+  // mid-rail level and no driver to fight the monitor. Each has its port,
+  // pm_pad, on its pad pin and bond pad, and nothing inside the chip joins it.
 
   // West, south to north
-  (* keep *) sg13g2_IOPadAnalog    pad_w_00 (.pad (), .padres ());
+  (* keep *) sg13g2_IOPadAnalog    pad_w_00 (.pad (pm_pad[0]), .padres ());
   (* keep *) sg13g2_IOPadIOVdd     pad_w_01 ();
   (* keep *) sg13g2_IOPadVdd       pad_w_02 ();
   (* keep *) sg13g2_IOPadVss       pad_w_03 ();
@@ -132,7 +135,7 @@ module kerrville_xpt #(
   sg13g2_IOPadOut16mA   pad_e_21 (.pad (link_out_data[15]), .c2p (link_out_data_c2p[15]));
 
   // South, west to east
-  (* keep *) sg13g2_IOPadAnalog    pad_s_00 (.pad (), .padres ());
+  (* keep *) sg13g2_IOPadAnalog    pad_s_00 (.pad (pm_pad[1]), .padres ());
   (* keep *) sg13g2_IOPadIOVdd     pad_s_01 ();
   (* keep *) sg13g2_IOPadIOVss     pad_s_02 ();
   (* keep *) sg13g2_IOPadIOVdd     pad_s_03 ();

@@ -178,6 +178,7 @@ set port_sides {
   core_clk north rst_n north field_marker north spi_sclk north spi_cs_n north spi_io* north irq north
   link_out_data* east link_out_clk east link_out_fs east
   test_mode south scan_en south scan_clk south
+  pm_pad?0? west pm_pad?1? south
 }
 set wrong_side {}
 set port_count 0
@@ -202,13 +203,14 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-result pin_sides [expr {$port_count == 49 && [llength $wrong_side] == 0}] \
+result pin_sides [expr {$port_count == 51 && [llength $wrong_side] == 0}] \
   "$port_count signal pads, [llength $wrong_side] on a wrong side [lrange $wrong_side 0 3]"
 
 # Pad counts by side, with a core supply pair on each
 set side_count [dict create west 0 north 0 east 0 south 0]
 set supply_sides [dict create sg13g2_IOPadVdd {} sg13g2_IOPadVss {}]
 set reserved {}
+set unbonded {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match sg13g2_IOPad* $master]} {
@@ -221,6 +223,25 @@ foreach inst [$block getInsts] {
   }
   if {$master eq "sg13g2_IOPadAnalog"} {
     lappend reserved $inst
+  }
+  # A reserved pad is bonded: its pad pin carries its pm_pad port's net, and
+  # a bond pad on that net abuts it.
+  if {$master eq "sg13g2_IOPadAnalog"} {
+    set pad_net [[$inst findITerm pad] getNet]
+    if {$pad_net eq "NULL" || [llength [$pad_net getBTerms]] != 1
+        || ![string match pm_pad* [[lindex [$pad_net getBTerms] 0] getName]]} {
+      lappend unbonded [$inst getName]
+    } else {
+      set bonded 0
+      foreach iterm [$pad_net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq "bondpad_70x70"} {
+          set bonded 1
+        }
+      }
+      if {!$bonded} {
+        lappend unbonded [$inst getName]
+      }
+    }
   }
 }
 set supply_ok 1
@@ -263,7 +284,7 @@ foreach inst [$block getInsts] {
 }
 result supply_pads [expr {[llength $unlinked] == 0}] "[llength $unlinked] core supply pads without a ring link $unlinked"
 
-set reserved_ok [expr {[llength $reserved] == 2}]
+set reserved_ok [expr {[llength $reserved] == 2 && [llength $unbonded] == 0}]
 foreach inst $reserved {
   set box [$inst getBBox]
   if {[pad_side $inst] eq "west"} {
@@ -272,7 +293,7 @@ foreach inst $reserved {
     set reserved_ok [expr {$reserved_ok && [$box xMin] < $keepout_x1 && [$box xMax] > $keepout_x0 - [ord::microns_to_dbu 100]}]
   }
 }
-result reserved_pads $reserved_ok "[llength $reserved] reserved pads, each beside the keep-out"
+result reserved_pads $reserved_ok "[llength $reserved] reserved pads, each beside the keep-out; without a pm_pad port and bond pad: {$unbonded}"
 
 # ------------------------------------------------------------------------------
 # Macros

@@ -64,7 +64,8 @@ module four_state_harness;
     .rst_n         (rst_n),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_clk      (scan_clk)
+    .scan_clk      (scan_clk),
+    .pm_pad        ()
   );
 
   // ---------------------------------------------------------------------------

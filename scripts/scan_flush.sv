@@ -40,7 +40,8 @@ module scan_flush_harness;
     .rst_n         (1'b1),
     .test_mode     (1'b1),
     .scan_en       (1'b1),
-    .scan_clk      (scan_clk)
+    .scan_clk      (scan_clk),
+    .pm_pad        ()
   );
 
   // ---------------------------------------------------------------------------

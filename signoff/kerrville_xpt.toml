@@ -179,6 +179,14 @@ name   = ["pad_e_*/pad", "pad_n_15/pad", "pad_n_16/pad", "pad_n_17/pad", "pad_n_
 reason = "the 10 pF link loads and the 5 pF SPI and irq loads exceed the output pads' own 2.1 pF limit, while their delay tables reach 15 pF"
 
 # ------------------------------------------------------------------------------
+# Process monitor pads
+# ------------------------------------------------------------------------------
+
+[[timing.analog_port]]
+name   = ["pm_pad*"]
+reason = "reserved analog pads beside the process monitor's keep-out: each port reaches only its analog pad's pad pin and bond pad, with nothing inside the chip, so it carries no timed signal"
+
+# ------------------------------------------------------------------------------
 # Simulation and power
 # ------------------------------------------------------------------------------
 

@@ -84,6 +84,8 @@ module kerrville_xpt_tb;
   wire         link_out_fs;
   wire         link_out_clk;
   wire         irq;
+  // The process monitor's reserved analog pads: joined to nothing in the chip
+  wire  [1:0]  pm_pad;
 
   assign spi_io = host_drive ? host_nibble : 4'bzzzz;
   pullup (spi_io[0]);
@@ -107,7 +109,8 @@ module kerrville_xpt_tb;
     .rst_n         (rst_n),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_clk      (scan_clk)
+    .scan_clk      (scan_clk),
+    .pm_pad        (pm_pad)
   );
 
   // ---------------------------------------------------------------------------
