@@ -8,7 +8,7 @@ FINAL         := $(BACKEND)/$(TOP).final
 SIGNOFF_JOBS  ?= 8
 
 BACKEND_FILES := flow/config.tcl flow/backend.tcl constraints/func.sdc \
-                 constraints/shift.sdc constraints/board.sdc
+                 constraints/shift.sdc constraints/capture.sdc constraints/board.sdc
 
 export BACKEND_DIR := $(CURDIR)/$(BACKEND)
 

@@ -10,9 +10,11 @@ file mkdir $backend_dir/reports
 # ------------------------------------------------------------------------------
 
 # Setup is repaired at the slow corner and hold at both; the SRAMs' fast view
-# is characterized at -55 C.
+# is characterized at -55 C. Scan capture is repaired beside func and shift,
+# so that its hold paths between the domains, which func bounds only by a
+# maximum delay, get their delay where func can spare it.
 set corner_names {slow fast}
-set mode_names   {func shift}
+set mode_names   {func shift capture}
 set constraints_dir [file normalize $::env(FLOW_DIR)/../constraints]
 set corner_suffixes {
   slow {slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C}
@@ -50,7 +52,7 @@ set fill_cells            {sg13g2_fill_2 sg13g2_fill_1}
 # ------------------------------------------------------------------------------
 
 # Every library is read once; a scene then pairs a mode's constraints with
-# one corner's libraries, so that repairs see func and shift at both corners.
+# one corner's libraries, so that repairs see every mode at both corners.
 proc read_scenes {} {
   read_lef $::tech_lef
   foreach lef $::cell_lefs {
