@@ -97,7 +97,23 @@ if {[regexp {not found|does nothing} $sdc_messages]} {
   lappend faults "constraints that match nothing"
 }
 
-# A forwarded clock's own output port is a clock source, not an endpoint.
+# A forwarded clock's own output port is a clock source, not an endpoint. An
+# analog port (pm_pad) reaches only its analog pad's pad pin, whose self arc
+# the board constraints cut, so it is no endpoint either.
+proc analog_port {port} {
+  set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    return 0
+  }
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] ne "sg13g2_IOPadAnalog"} {
+      return 0
+    }
+  }
+  return [expr {[llength [$net getITerms]] > 0}]
+}
+
 utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints
 set unconstrained {}
@@ -106,7 +122,7 @@ foreach line [split [utl::teeStringEnd] "\n"] {
     continue
   }
   set port [get_ports -quiet $name]
-  if {$port ne "" && [sta::is_clock_src [sta::get_port_pin $port]]} {
+  if {$port ne "" && ([sta::is_clock_src [sta::get_port_pin $port]] || [analog_port $port])} {
     continue
   }
   lappend unconstrained $name
