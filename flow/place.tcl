@@ -98,20 +98,23 @@ if {[regexp {not found|does nothing} $sdc_messages]} {
 }
 
 # A forwarded clock's own output port is a clock source, not an endpoint. An
-# analog port (pm_pad) reaches only its analog pad's pad pin, whose self arc
-# the board constraints cut, so it is no endpoint either.
+# analog port (pm_pad) reaches only its analog pad's pad pin and bond pad, and
+# the board constraints cut the pad's self arc, so it is no endpoint either.
 proc analog_port {port} {
   set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
     return 0
   }
   set net [$bterm getNet]
+  set pads 0
   foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] ne "sg13g2_IOPadAnalog"} {
-      return 0
+    switch [[[$iterm getInst] getMaster] getName] {
+      sg13g2_IOPadAnalog { incr pads }
+      bondpad_70x70      { }
+      default            { return 0 }
     }
   }
-  return [expr {[llength [$net getITerms]] > 0}]
+  return [expr {$pads == 1}]
 }
 
 utl::teeStringBegin
