@@ -12,7 +12,7 @@ BACKEND_FILES := flow/config.tcl flow/backend.tcl constraints/func.sdc \
 
 export BACKEND_DIR := $(CURDIR)/$(BACKEND)
 
-.PHONY: cts route finish gds signoff layout-picture
+.PHONY: cts route eco finish gds signoff layout-picture
 
 # ------------------------------------------------------------------------------
 # Clock tree, routing and final views
@@ -30,8 +30,16 @@ $(BACKEND)/route.odb: $(BACKEND)/cts.odb flow/route.tcl $(BACKEND_FILES)
 	$(LAYOUT) flow/route.tcl > $(BACKEND)/route.log 2>&1 || { tail -30 $(BACKEND)/route.log; exit 1; }
 	@grep -E 'GRT-9011|violations are left|Number of violations' $(BACKEND)/route.log | tail -3
 
+# Hold misses that the routed repair leaves get delay cells at the capturing
+# pin, checked against the maximum-delay bounds; with none, the database
+# passes unchanged.
+eco: $(BACKEND)/eco.odb
+$(BACKEND)/eco.odb: $(BACKEND)/route.odb flow/eco.tcl $(BACKEND_FILES)
+	$(LAYOUT) flow/eco.tcl > $(BACKEND)/eco.log 2>&1 || { tail -30 $(BACKEND)/eco.log; exit 1; }
+	@grep -E '^(worst|round|latest)' $(BACKEND)/reports/eco.rpt
+
 finish: $(FINAL).def
-$(FINAL).def: $(BACKEND)/route.odb flow/finish.tcl $(BACKEND_FILES)
+$(FINAL).def: $(BACKEND)/eco.odb flow/finish.tcl $(BACKEND_FILES)
 	$(LAYOUT) flow/finish.tcl > $(BACKEND)/finish.log 2>&1 || { tail -30 $(BACKEND)/finish.log; exit 1; }
 	@head -8 $(BACKEND)/reports/final_summary.rpt
 

@@ -7,7 +7,7 @@ source $::env(FLOW_DIR)/backend.tcl
 set_thread_count $thread_count
 
 read_scenes
-read_db $backend_dir/route.odb
+read_db $backend_dir/eco.odb
 set ::clock_tree_built 1
 read_modes
 

@@ -1,0 +1,187 @@
+# ------------------------------------------------------------------------------
+# eco.tcl    Hold repair by delay cells on the routed database
+# ------------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/config.tcl
+source $::env(FLOW_DIR)/backend.tcl
+set_thread_count $thread_count
+
+read_scenes
+read_db $backend_dir/route.odb
+set ::clock_tree_built 1
+read_modes
+
+set extraction_rules $platform_dir/rcx_patterns.rules
+set_extraction_rules_file $extraction_rules
+
+# ------------------------------------------------------------------------------
+# Settings
+# ------------------------------------------------------------------------------
+
+# The routed repair leaves a hold margin of 0.1 ns on the flow's nominal
+# extraction; what sign-off's corner extraction takes back is kept here.
+# ECO_HOLD_MARGIN raises it to exercise the stage on a clean database.
+set eco_hold_margin  0.03
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+  set eco_hold_margin $::env(ECO_HOLD_MARGIN)
+}
+set eco_rounds       3
+set eco_short_delay  sg13g2_dlygate4sd1_1
+set eco_long_delay   sg13g2_dlygate4sd3_1
+set eco_long_miss    0.15
+
+# ------------------------------------------------------------------------------
+# Measures
+# ------------------------------------------------------------------------------
+
+proc all_scenes {} {
+  set scenes {}
+  foreach mode $::mode_names {
+    foreach corner $::corner_names {
+      lappend scenes ${mode}_$corner
+    }
+  }
+  return $scenes
+}
+
+# Worst hold slack below the margin at each register or macro pin, over every
+# mode and corner; ports are reported, since no delay inside the chip mends
+# an output's hold.
+proc hold_misses {} {
+  set misses [dict create]
+  set ::eco_port_misses {}
+  foreach scene [all_scenes] {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $::eco_hold_margin \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+      set pin   [get_property $path endpoint]
+      set name  [get_full_name $pin]
+      set slack [get_property $path slack]
+      if {[get_ports -quiet $name] ne ""} {
+        if {$slack < 0} {
+          lappend ::eco_port_misses "$name $scene [format %.3f $slack]"
+        }
+        continue
+      }
+      if {![dict exists $misses $name] || $slack < [dict get $misses $name]} {
+        dict set misses $name $slack
+      }
+    }
+  }
+  return $misses
+}
+
+proc worst_setup {} {
+  set worst ""
+  foreach scene [all_scenes] {
+    foreach path [find_timing_paths -path_delay max -scenes $scene -group_path_count 1] {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+# Only the new cells move: the others are locked while they are placed. Each
+# new cell's nets lose their old wires and are routed again.
+proc route_changes {buffers} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $buffers [$inst getName]] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  foreach name $buffers {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route -droute_end_iter $::route_iterations -verbose 1 \
+    -output_drc $::backend_dir/reports/eco_drc.rpt
+  extract_parasitics -for_timing -ext_model_file $::extraction_rules
+}
+
+# ------------------------------------------------------------------------------
+# Rounds
+# ------------------------------------------------------------------------------
+
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+set setup_before [worst_setup]
+set report [open $backend_dir/reports/eco.rpt w]
+puts $report "worst setup before the ECO [format %.3f $setup_before] ns, hold margin $eco_hold_margin ns"
+
+set inserted 0
+set eco_buffers {}
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  set misses [hold_misses]
+  puts $report "round $round: [dict size $misses] register or macro pins, [llength $eco_port_misses] ports under the margin"
+  foreach miss $eco_port_misses {
+    puts $report "  port $miss"
+  }
+  if {[dict size $misses] == 0} {
+    break
+  }
+
+  # A delay cell goes right ahead of the capturing pin, so that only the
+  # failing path and its siblings into that pin are slowed.
+  global_route -start_incremental
+  set round_buffers {}
+  dict for {name slack} $misses {
+    set cell [expr {$slack < $eco_hold_margin - $eco_long_miss ? $eco_long_delay : $eco_short_delay}]
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
+                  -buffer_name eco_hold -net_name eco_hold]
+    puts $report [format "  %-70s %8.3f %s %s" $name $slack $cell [get_full_name $buffer]]
+    lappend eco_buffers [get_full_name $buffer]
+    lappend round_buffers [get_full_name $buffer]
+    incr inserted
+  }
+  route_changes $round_buffers
+}
+
+# The delay must stay within every maximum-delay bound of func: each new
+# cell's latest path is timed in every mode and corner, and the stage stops
+# if one misses or the worst setup got worse.
+set through_worst ""
+foreach buffer $eco_buffers {
+  foreach scene [all_scenes] {
+    foreach path [find_timing_paths -path_delay max -scenes $scene \
+                    -through [get_pins $buffer/X] -group_path_count 1] {
+      set slack [get_property $path slack]
+      if {$through_worst eq "" || $slack < $through_worst} {
+        set through_worst $slack
+      }
+    }
+  }
+}
+puts $report "latest path through a delay cell: [expr {$through_worst eq "" ? "none" : [format %.3f $through_worst]}] ns"
+set setup_after [worst_setup]
+set misses [hold_misses]
+puts $report "worst setup after the ECO [format %.3f $setup_after] ns, $inserted delay cells,\
+ [dict size $misses] pins and [llength $eco_port_misses] ports still under the margin"
+close $report
+puts [exec cat $backend_dir/reports/eco.rpt]
+
+if {$setup_after < 0 || ($through_worst ne "" && $through_worst < 0)
+    || ($inserted > 0 && $setup_after < $setup_before - 0.05)} {
+  error "eco: the delay cells took setup from [format %.3f $setup_before] to [format %.3f $setup_after] ns"
+}
+if {[dict size $misses] > 0 || [llength $eco_port_misses] > 0} {
+  error "eco: [dict size $misses] pins and [llength $eco_port_misses] ports under the hold margin after $eco_rounds rounds"
+}
+
+global_connect
+write_db  $backend_dir/eco.odb
+write_def $backend_dir/eco.def
+report_stage eco
