@@ -10,7 +10,8 @@ Kerrville-XPT Design Review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. Findings R1 to
 R12 come from the first review and R13 to R18 from a second reading of the
-corrected plan. Each holds a failing case, and the specification carries its
+corrected plan. R19 to R23 come from the review of release 1.1, which bonds
+the reserved pads and adds the capture mode. Each holds a failing case, and the specification carries its
 fix. The findings are listed in the following table with the test or run that
 covers each.
 
@@ -96,4 +97,26 @@ R18  Memory BIST deleted the routes but left   high      The sweep after BIST cl
      the local occupancy set.                            occupancy, tags, changed marks,       and ``bist``, a take after
                                                          hints, queue, swap and group state    BIST
                                                          too.
+R19  With ``pm_pad`` on the analog pad's       high      Cut the pad-to-pad arc in the board   trial build with the ports,
+     pad pin, a netlist model built from the             constraints, with its reason, and     then sign-off's function,
+     Liberty (function ``pad``) loops the                build one trial netlist with the      power and lvs groups on it,
+     port's net on itself.                               ports before the release depends on   then the whole run
+                                                         it.
+R20  The flow and its checks take the          high      The pad ring names ``pm_pad``, the    ``make place`` and the
+     reserved pads as those that no port                 placement stage passes the analog     floorplan check (51 signal
+     claims, and the placement stage refuses             ports, and the floorplan check        pads, each reserved pad
+     an inout port with no delay.                        counts 51 signal pads.                bonded)
+R21  Rebalancing the test-mode trees for       medium    Keep the trees' test-mode balance,    capture hold at three corners
+     capture puts one more delay cell ahead              and mend a capture hold miss with     and the clock tree check in
+     of the link mux and the scan_clk skew               delay at the capturing flop, checked  shift and capture
+     near 0.74 ns.                                       against the func maximum delays.
+R22  Capture has no sign-off entries: with     medium    A capture entry for the reset         the whole sign-off run with
+     the reset synchronizers bypassed, the               bypass, optional capture entries for  ``capture``
+     crossings check fails on ``rst_n``.                 ``scan_clk`` and the scan ports in
+                                                         the limits, capture in the package
+                                                         and the clock check.
+R23  The clock tree check reads the typical    medium    Read each corner's own parasitics,    the clock tree check at slow
+     parasitics at the slow and fast corners,            measure, and shorten the spread at    and fast in every mode
+     where a 6% later long branch uses up the            its cause if it misses.
+     41 ps skew margin.
 ===  ========================================  ========  ====================================  ==============================
