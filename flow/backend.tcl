@@ -18,6 +18,7 @@ set mode_names   {func shift capture}
 set constraints_dir [file normalize $::env(FLOW_DIR)/../constraints]
 set corner_suffixes {
   slow {slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C}
+  typ  {typ_1p20V_25C typ_1p2V_3p3V_25C typ_1p20V_25C}
   fast {fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C}
 }
 

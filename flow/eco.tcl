@@ -1,11 +1,14 @@
 # ------------------------------------------------------------------------------
-# eco.tcl    Hold repair by delay cells on the routed database
+# eco.tcl    Hold and clock slew repair on the routed database
 # ------------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/config.tcl
 source $::env(FLOW_DIR)/backend.tcl
 set_thread_count $thread_count
 
+# Sign-off times every mode at the typical corner too, and holds clock pin
+# slew there, so this stage adds it.
+set corner_names {slow typ fast}
 read_scenes
 read_db $backend_dir/route.odb
 set ::clock_tree_built 1
@@ -29,6 +32,10 @@ set eco_rounds       3
 set eco_short_delay  sg13g2_dlygate4sd1_1
 set eco_long_delay   sg13g2_dlygate4sd3_1
 set eco_long_miss    0.15
+# Sign-off holds register clock pins to 0.15 ns at the typical corner. This
+# session reads the worst slew over its corners, the slow one, where the
+# trial layout's pins ran 1.5 times their typical slew.
+set eco_clock_slew   0.21
 
 # ------------------------------------------------------------------------------
 # Measures
@@ -83,13 +90,13 @@ proc worst_setup {} {
   return $worst
 }
 
-# Only the new cells move: the others are locked while they are placed. Each
-# new cell's nets lose their old wires and are routed again.
-proc route_changes {buffers} {
+# Only new and resized cells move: the others are locked while they are placed.
+# Their nets lose their old wires and are routed again.
+proc route_changes {cells} {
   set block [ord::get_db_block]
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $buffers [$inst getName]] < 0} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $cells [$inst getName]] < 0} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -99,10 +106,10 @@ proc route_changes {buffers} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
-  foreach name $buffers {
+  foreach name $cells {
     foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
     }
@@ -150,6 +157,59 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   route_changes $round_buffers
 }
 
+# ------------------------------------------------------------------------------
+# Clock pin slew
+# ------------------------------------------------------------------------------
+
+# A leaf driver whose registers lie far apart can pass sign-off's clock pin
+# slew limit. Such a driver alone is sized up one step, which moves only its
+# own sinks' arrivals. SRAM clock pins hang ahead of the leaves on purpose and
+# keep their own Liberty limits.
+proc slow_clock_drivers {} {
+  set drivers [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[[[[[ord::get_db_block] findITerm [get_full_name $pin]] getInst] getMaster] isBlock]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $::eco_clock_slew} {
+      continue
+    }
+    set net [[[ord::get_db_block] findITerm [get_full_name $pin]] getNet]
+    set driver [[$net getFirstOutput] getInst]
+    set name [$driver getName]
+    if {![dict exists $drivers $name] || $slew > [dict get $drivers $name]} {
+      dict set drivers $name $slew
+    }
+  }
+  return $drivers
+}
+
+set_mode func
+set resized {}
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  set drivers [slow_clock_drivers]
+  puts $report "clock slew round $round: [dict size $drivers] leaf drivers with a register pin over $eco_clock_slew ns"
+  if {[dict size $drivers] == 0} {
+    break
+  }
+  global_route -start_incremental
+  set round_cells {}
+  dict for {name slew} $drivers {
+    set inst [[ord::get_db_block] findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> kind size] || $size >= 16} {
+      error "eco: clock driver $name ($master) cannot be sized up"
+    }
+    set larger ${kind}_[expr {$size * 2}]
+    $inst swapMaster [[ord::get_db] findMaster $larger]
+    puts $report [format "  %-60s %6.3f %s -> %s" $name $slew $master $larger]
+    lappend resized $name
+    lappend round_cells $name
+  }
+  route_changes $round_cells
+}
+
 # The delay must stay within every maximum-delay bound of func: each new
 # cell's latest path is timed in every mode and corner, and the stage stops
 # if one misses or the worst setup got worse.
@@ -168,14 +228,19 @@ foreach buffer $eco_buffers {
 puts $report "latest path through a delay cell: [expr {$through_worst eq "" ? "none" : [format %.3f $through_worst]}] ns"
 set setup_after [worst_setup]
 set misses [hold_misses]
+set drivers [slow_clock_drivers]
 puts $report "worst setup after the ECO [format %.3f $setup_after] ns, $inserted delay cells,\
- [dict size $misses] pins and [llength $eco_port_misses] ports still under the margin"
+ [llength $resized] clock drivers sized up; [dict size $misses] pins and [llength $eco_port_misses] ports\
+ under the hold margin, [dict size $drivers] clock drivers over the slew aim"
 close $report
 puts [exec cat $backend_dir/reports/eco.rpt]
 
 if {$setup_after < 0 || ($through_worst ne "" && $through_worst < 0)
     || ($inserted > 0 && $setup_after < $setup_before - 0.05)} {
   error "eco: the delay cells took setup from [format %.3f $setup_before] to [format %.3f $setup_after] ns"
+}
+if {[dict size $drivers] > 0} {
+  error "eco: [dict size $drivers] clock drivers still over the slew aim after $eco_rounds rounds"
 }
 if {[dict size $misses] > 0 || [llength $eco_port_misses] > 0} {
   error "eco: [dict size $misses] pins and [llength $eco_port_misses] ports under the hold margin after $eco_rounds rounds"
