@@ -23,8 +23,9 @@ HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES   := func shift bist
 PAD_LIBERTY_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
 
-# Capacitance against the nominal extraction: the spread of the kit's
-# maximum and minimum rule sets, as sign-off times these corners
+# Sign-off extracts once with the kit's rules and the kit's via resistance,
+# and times the slow and fast corners with that capacitance scaled by the
+# spread of the kit's maximum and minimum rule sets; resistance stays nominal.
 SPEF_SCALE_slow_1p08V_125C := 1.12
 SPEF_SCALE_typ_1p20V_25C   := 1.0
 SPEF_SCALE_fast_1p32V_m40C := 0.88
@@ -97,9 +98,17 @@ $(PACKAGE).synth.v: $(HANDOFF_SYNTH)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(PACKAGE)_%.spef: $(HANDOFF_FINISHED) scripts/handoff_spef.py
+# The finish stage's own extraction took the flow's via resistance, so the
+# package extracts the final layout afresh.
+$(HANDOFF_WORK)/nominal.spef: $(HANDOFF_FINISHED) flow/handoff_parasitics.tcl flow/config.tcl
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/handoff_spef.py $(HANDOFF_FROM).spef $@ --scale $(SPEF_SCALE_$*)
+	$(handoff_database) HANDOFF_OUTPUT=$(abspath $@) $(LAYOUT) flow/handoff_parasitics.tcl \
+	  > $(HANDOFF_WORK)/parasitics.log 2>&1 || { tail -20 $(HANDOFF_WORK)/parasitics.log; exit 1; }
+	@grep '^handoff:' $(HANDOFF_WORK)/parasitics.log
+
+$(PACKAGE)_%.spef: $(HANDOFF_WORK)/nominal.spef scripts/handoff_spef.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/handoff_spef.py $< $@ --scale $(SPEF_SCALE_$*)
 
 # ------------------------------------------------------------------------------
 # Views read from the database
