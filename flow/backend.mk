@@ -93,7 +93,7 @@ doc/layout.png: $(FINAL).gds flow/picture.py
 # runs/signoff.csv. Last, the package's checksums are held to the files
 # that the run read.
 FINAL_CHECKS = CHECK_NETLIST=$(PACKAGE).v GATING_NETLIST=$(PACKAGE).v \
-               CLOCK_DB=$(FINAL).odb CLOCK_SPEF=$(PACKAGE)_typ_1p20V_25C.spef \
+               CLOCK_DB=$(FINAL).odb CLOCK_SPEF=$(PACKAGE)_%.spef \
                POWER_DB=$(FINAL).odb POWER_SPEF=$(PACKAGE)_typ_1p20V_25C.spef POWER_PROPAGATED=1 \
                UTILIZATION_DB=$(BUILD)/floorplan.odb
 

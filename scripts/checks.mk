@@ -20,7 +20,7 @@ CELL_LIBERTY  := $(LIBERTY_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib
         check-four-state-reset check-four-state-reset-netlist check-four-state-reset-fails \
         check-scan-flush check-scan-flush-fails \
         check-utilization check-utilization-fails \
-        check-clock-tree check-clock-tree-ideal check-clock-tree-fails \
+        check-clock-tree check-clock-tree-ideal check-clock-tree-fails check-clock-tree-spef-fails \
         check-power-ratios check-power-ratios-fails
 
 # Through placement, for CI
@@ -123,6 +123,9 @@ check-utilization-fails:
 # Clock insertion delay and skew
 # ------------------------------------------------------------------------------
 
+# CLOCK_SPEF names each corner's parasitics with % for the corner, as the
+# package's build/handoff/kerrville_xpt_%.spef; left empty, wires are
+# estimated from placement.
 CLOCK_DB   ?= build/flow/cts.odb
 CLOCK_SPEF ?=
 
@@ -138,9 +141,32 @@ check-clock-tree-ideal:
 	@CHECK_LAYOUT="$(check_layout)" CLOCK_DB=$(PLACED_DB) CLOCK_IDEAL=1 \
 	  CLOCK_OUT=$(CHECKS)/clock_tree/ideal bash scripts/clock_tree.sh
 
-check-clock-tree-fails:
+check-clock-tree-fails: check-clock-tree-spef-fails
 	$(call expect_failure,CHECK_LAYOUT="$(check_layout)" CLOCK_DB=$(PLACED_DB) \
 	  CLOCK_OUT=$(CHECKS)/clock_tree/placed bash scripts/clock_tree.sh,clock_tree)
+
+# With only the typical corner's parasitics at hand, neither the corner
+# pattern nor that one file may serve: the check cannot run (status 2) at
+# any corner and mode.
+CLOCK_SPEF_MISSING := $(CHECKS)/clock_tree/missing/$(TOP)_%.spef
+
+check-clock-tree-spef-fails:
+	@mkdir -p $(CHECKS)/clock_tree/missing
+	@touch $(subst %,typ_1p20V_25C,$(CLOCK_SPEF_MISSING))
+	@for spef in $(CLOCK_SPEF_MISSING) $(subst %,typ_1p20V_25C,$(CLOCK_SPEF_MISSING)); do \
+	  CHECK_LAYOUT="$(check_layout)" CLOCK_DB=$(PLACED_DB) CLOCK_SPEF=$$spef \
+	    CLOCK_OUT=$(CHECKS)/clock_tree/missing bash scripts/clock_tree.sh \
+	    > $(CHECKS)/clock_tree/missing.log 2>&1; \
+	  status=$$?; \
+	  refused=$$(grep -c 'FAIL  clock_tree: \(no parasitics\|CLOCK_SPEF names one file\)' \
+	    $(CHECKS)/clock_tree/missing.log); \
+	  if [ $$status -eq 2 ] && [ $$refused -eq 8 ]; then \
+	    echo "clock_tree refused $$spef at every corner and mode, as it must"; \
+	  else \
+	    tail -3 $(CHECKS)/clock_tree/missing.log; \
+	    echo "clock_tree ended with status $$status and $$refused of 8 refusals on $$spef"; exit 1; \
+	  fi; \
+	done
 
 # ------------------------------------------------------------------------------
 # Power of the three workloads

@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
 # ------------------------------------------------------------------------------
-# clock_tree.sh    Clock tree check at both corners in both modes
+# clock_tree.sh    Clock tree check at both corners in every mode
 # ------------------------------------------------------------------------------
 
 # CHECK_LAYOUT holds the layout command; CLOCK_DB the database after the
-# clock tree, CLOCK_SPEF its parasitics if routed, CLOCK_OUT the report folder.
+# clock tree, CLOCK_SPEF its parasitics if routed, with % for the corner's
+# name (as in build/handoff/kerrville_xpt_%.spef), CLOCK_OUT the report folder.
 
 set -u
 layout=${CHECK_LAYOUT:?CHECK_LAYOUT is not set}
@@ -15,7 +16,7 @@ runs=0
 failed=0
 unable=0
 for corner in slow fast; do
-  for mode in func shift; do
+  for mode in func shift bist capture; do
     report="$out/$corner-$mode.rpt"
     rm -f "$report"
     CLOCK_CORNER=$corner CLOCK_MODE=$mode CLOCK_REPORT=$report \
@@ -44,4 +45,4 @@ if [ "$failed" -gt 0 ]; then
   echo "FAIL  clock_tree: $failed of $runs corner and mode runs missed the limits or found no tree"
   exit 1
 fi
-echo "PASS  clock_tree: insertion delay at most 3.5 ns and skew within 0.7 ns, slow and fast, func and shift"
+echo "PASS  clock_tree: insertion delay at most 3.5 ns and skew within 0.7 ns, slow and fast, in all four modes"

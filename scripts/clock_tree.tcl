@@ -57,6 +57,19 @@ switch $corner {
     fail "unknown corner $corner (slow or fast)"
   }
 }
+
+# Each corner reads its own extraction. CLOCK_SPEF holds % where the corner's
+# name goes, so that one file is never read at both corners.
+set spef ""
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+  if {[string first % $::env(CLOCK_SPEF)] < 0} {
+    fail "CLOCK_SPEF names one file for every corner ($::env(CLOCK_SPEF)), where % must stand for the corner"
+  }
+  set spef [string map [list % $cell_corner] $::env(CLOCK_SPEF)]
+  if {![file exists $spef]} {
+    fail "no parasitics $spef for the $corner corner"
+  }
+}
 set libraries [list \
   $platform_dir/lib/sg13g2_stdcell_$cell_corner.lib \
   $pad_dir/lib/sg13g2_io_$pad_corner.lib]
@@ -102,9 +115,9 @@ source $rc_script
 # Latency and skew are the tree's own, so the SDC's OCV derates are taken off.
 unset_timing_derate
 
-if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
-  read_spef $::env(CLOCK_SPEF)
-  set parasitics "extracted ($::env(CLOCK_SPEF))"
+if {$spef ne ""} {
+  read_spef $spef
+  set parasitics "extracted ($spef)"
 } else {
   estimate_parasitics -placement
   set parasitics "estimated from placement"
