@@ -20,7 +20,9 @@ endif
 endif
 
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-HANDOFF_MODES   := func shift bist
+HANDOFF_MODES   := func shift bist capture
+TEST_MODES      := shift capture
+MODEL_MODES     := func $(TEST_MODES)
 PAD_LIBERTY_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
 
 # Sign-off extracts once with the kit's rules and the kit's via resistance,
@@ -53,7 +55,7 @@ HANDOFF_FINISHED     := $(HANDOFF_FROM).def
 HANDOFF_TIMING_FILES := flow/handoff_timing.tcl flow/config.tcl $(wildcard constraints/*.sdc)
 handoff_database      = HANDOFF_DB=$(abspath $(HANDOFF_FROM).odb) HANDOFF_SPEF=$(abspath $(PACKAGE))
 
-.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,func shift,$(HANDOFF_WORK)/$(mode)_model_$(corner).lib)) \
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(MODEL_MODES),$(HANDOFF_WORK)/$(mode)_model_$(corner).lib)) \
             $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sdc_$(mode).sdc)
 
 .PHONY: handoff handoff-views handoff-verify
@@ -132,8 +134,8 @@ $(PACKAGE).lef: $(HANDOFF_WORK)/abstract.lef scripts/handoff_views.py
 # Timing models and mode constraints
 # ------------------------------------------------------------------------------
 
-# Each corner's model in a session of its own, for functional and shift
-# mode; the shift model gives the scan clock's arcs.
+# Each corner's model in a session of its own, for functional, shift and
+# capture mode; the two test models give the scan clock's arcs.
 # $(1): mode, $(2): corner
 define timing_model
 	@mkdir -p $(@D)
@@ -148,8 +150,16 @@ $(HANDOFF_WORK)/func_model_%.lib: $(HANDOFF_FINISHED) $(PACKAGE)_%.spef $(HANDOF
 $(HANDOFF_WORK)/shift_model_%.lib: $(HANDOFF_FINISHED) $(PACKAGE)_%.spef $(HANDOFF_TIMING_FILES)
 	$(call timing_model,shift,$*)
 
-$(PACKAGE)_%.lib: $(HANDOFF_WORK)/func_model_%.lib $(HANDOFF_WORK)/shift_model_%.lib scripts/handoff_views.py
-	$(PYTHON) scripts/handoff_views.py liberty $< $@ --test-model $(word 2,$^) \
+$(HANDOFF_WORK)/capture_model_%.lib: $(HANDOFF_FINISHED) $(PACKAGE)_%.spef $(HANDOFF_TIMING_FILES)
+	$(call timing_model,capture,$*)
+
+# Shift and capture both time the scan clock's arcs; each keeps its own,
+# under the case analysis of its mode's constraints.
+$(PACKAGE)_%.lib: $(foreach mode,$(MODEL_MODES),$(HANDOFF_WORK)/$(mode)_model_%.lib) \
+    $(foreach mode,$(TEST_MODES),$(HANDOFF_WORK)/sdc_$(mode).sdc) scripts/handoff_views.py
+	$(PYTHON) scripts/handoff_views.py liberty $< $@ \
+	  $(foreach mode,$(TEST_MODES),--test-model $(mode) $(HANDOFF_WORK)/$(mode)_model_$*.lib \
+	    $(HANDOFF_WORK)/sdc_$(mode).sdc) \
 	  --pad-liberty $(PAD_LIBERTY_$*) \
 	  --note "$(TOP) timing model at $*. $(call generated,flow/handoff_timing.tcl)"
 

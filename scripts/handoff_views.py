@@ -82,47 +82,107 @@ def timing_groups(text):
     return found
 
 
-def merge_test_clocks(text, test):
-    # The scan clock is a clock only in the shift model. Its pin is taken
-    # whole from that model, and every other pin gains the arcs related to
-    # it; the shift model's tables keep their own templates under new names.
-    test = re.sub(r"\btemplate_(\d+)\b", r"shift_template_\1", test)
-    templates = [test[match.start():group_end(test, match.start())]
-                 for match in re.finditer(r"^[ \t]*lu_table_template\(shift_template_\d+\)", test, re.M)]
-    test_pins = pin_groups(test)
+def case_condition(sdc_path, pins):
+    # The mode's case analysis on the chip's own ports, as a Liberty when
+    found = re.findall(r"^set_case_analysis ([01]) \[get_ports \{?([^\s{}\]]+)\}?\]", open(sdc_path).read(), re.M)
+    terms = [(name, value) for value, name in found if name in pins]
+    if not terms:
+        raise ValueError(f"{sdc_path} sets no case analysis on a port of the model")
+    return " & ".join(name if value == "1" else f"!{name}" for name, value in sorted(terms))
+
+
+def add_condition(group, condition):
+    lines = group.split("\n")
+    at = next((index for index, line in enumerate(lines) if "related_pin :" in line), 0)
+    indent = re.match(r"\s*", lines[at + 1]).group(0)
+    lines.insert(at + 1, f'{indent}when : "{condition}";')
+    return "\n".join(lines)
+
+
+def related(group):
+    found = re.search(r'related_pin : "([^"]+)";', group)
+    return found.group(1) if found else ""
+
+
+def merge_test_clocks(text, tests):
+    # The scan clock is a clock only in the test models. Its pin comes from
+    # the first of them, and every pin gains the arcs related to it. Where
+    # the test modes time a pin's arcs from one related pin alike, these are
+    # kept once; where they differ, each mode keeps all of them under a when
+    # of its case analysis, because the timer drops an arc without a when
+    # beside arcs with one. Each model's tables keep their own templates
+    # under the mode's name.
     pins = pin_groups(text)
-    clocks = [name for name, (start, end) in test_pins.items()
-              if re.search(r"^\s*clock : true;", test[start:end], re.M)
-              and not re.search(r"^\s*clock : true;", text[slice(*pins[name])], re.M)]
+    models = []
+    for mode, path, sdc_path in tests:
+        test = re.sub(r"\btemplate_(\d+)\b", rf"{mode}_template_\1", open(path).read())
+        templates = {match.group(1): test[match.start():group_end(test, match.start())]
+                     for match in re.finditer(rf"^[ \t]*lu_table_template\(({mode}_template_\d+)\)", test, re.M)}
+        models.append((mode, test, pin_groups(test), templates, case_condition(sdc_path, pins)))
+
+    clocks = sorted({name for _, test, test_pins, _, _ in models for name, (start, end) in test_pins.items()
+                     if re.search(r"^\s*clock : true;", test[start:end], re.M)
+                     and not re.search(r"^\s*clock : true;", text[slice(*pins[name])], re.M)})
     if not clocks:
-        raise ValueError("the shift model has no clock of its own")
+        raise ValueError("the test models have no clock of their own")
+
+    def shape(group, templates):
+        # A group's tables with each template's axes in place of its name
+        return re.sub(r"\(([a-z]+_template_\d+)\)",
+                      lambda match: re.sub(r"^.*\n", "", templates[match.group(1)], count=1), group)
 
     merged = 0
+    conditioned = 0
     for name, (start, end) in sorted(pins.items(), key=lambda item: -item[1][0]):
-        test_start, test_end = test_pins[name]
-        if name in clocks:
-            text = text[:start] + test[test_start:test_end] + text[end:]
-            merged += len(timing_groups(test[test_start:test_end]))
+        by_pin = {}
+        for index, (_, test, test_pins, templates, _) in enumerate(models):
+            for group in timing_groups(test[slice(*test_pins[name])]):
+                if name in clocks or related(group) in clocks:
+                    by_pin.setdefault(related(group), [[] for _ in models])[index].append(
+                        (group, shape(group, templates)))
+        added = []
+        for source, found in by_pin.items():
+            if all(sorted(key for _, key in groups) == sorted(key for _, key in found[0]) for groups in found):
+                added += [group for group, _ in found[0]]
+            elif not source:
+                raise ValueError(f"the test models give {name} different clock tree paths")
+            else:
+                for groups, (_, _, _, _, condition) in zip(found, models):
+                    added += [add_condition(group, condition) for group, _ in groups]
+                    conditioned += len(groups)
+        if not added:
             continue
-        added = [group for group in timing_groups(test[test_start:test_end])
-                 if re.search(r'related_pin : "([^"]+)";', group).group(1) in clocks]
-        if added:
+        merged += len(added)
+        body = "".join(group.strip("\n") + "\n" for group in added)
+        if name in clocks:
+            _, test, test_pins, _, _ = models[0]
+            whole = test[slice(*test_pins[name])]
+            first = re.search(r"^[ \t]*timing\(\)\s*\{", whole, re.M)
+            head = whole[:first.start()] if first else whole[:whole.rindex("\n", 0, whole.rindex("}")) + 1]
+            text = text[:start] + head + body + whole[whole.rindex("\n", 0, whole.rindex("}")) + 1:] + text[end:]
+        else:
             close = text.rindex("\n", start, text.rindex("}", start, end)) + 1
-            text = text[:close] + "".join(group.strip("\n") + "\n" for group in added) + text[close:]
-            merged += len(added)
+            text = text[:close] + body + text[close:]
 
     last = list(re.finditer(r"^[ \t]*lu_table_template\(template_\d+\)", text, re.M))[-1]
     after = group_end(text, last.start())
+    templates = [template for _, _, _, model_templates, _ in models for template in model_templates.values()]
     text = text[:after] + "\n" + "\n".join(templates) + text[after:]
-    return text, clocks, merged
+    return text, clocks, merged, conditioned
 
 
 def liberty(arguments):
     text = open(arguments.input).read()
     text = replace_writer(text, "/*", arguments.note)
     if arguments.test_model:
-        text, clocks, merged = merge_test_clocks(text, open(arguments.test_model).read())
-        print(f"{arguments.output}: {merged} timing groups of {', '.join(clocks)} from {arguments.test_model}")
+        tests = arguments.test_model
+        text, clocks, merged, conditioned = merge_test_clocks(text, tests)
+        modes = " and ".join(mode for mode, _, _ in tests)
+        opening = text.index("{\n", text.index("library")) + 2
+        text = (text[:opening] + f"  /* Arcs of {', '.join(clocks)} that differ between {modes} hold under "
+                "a when of each mode's case analysis. */\n" + text[opening:])
+        print(f"{arguments.output}: {merged} timing groups of {', '.join(clocks)} from the {modes} models, "
+              f"{conditioned} of them by mode")
 
     # The model gives every supply the core voltage; IOVDD is the pads' own.
     volts = pad_io_volts(arguments.pad_liberty)
@@ -197,7 +257,8 @@ def main():
         step.add_argument("output")
         step.add_argument("--note", required=True)
     steps.choices["liberty"].add_argument("--pad-liberty", required=True)
-    steps.choices["liberty"].add_argument("--test-model")
+    steps.choices["liberty"].add_argument("--test-model", nargs=3, action="append",
+                                          metavar=("MODE", "MODEL", "SDC"))
     steps.choices["sdc"].add_argument("--means", required=True)
     steps.choices["sdc"].add_argument("--source", required=True)
     arguments = parser.parse_args()
