@@ -103,6 +103,25 @@ proc supply_pair {inst power ground} {
   return [join $nets /]
 }
 
+# A port whose net holds no cell but its pad and bond pad, and whose pad
+# drives or reads nothing on its other signal pins, is joined to nothing
+# inside the chip.
+proc joined_inside {inst bond net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $inst && [$iterm getInst] ne $bond} {
+      return 1
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set other [$iterm getNet]
+    if {[$iterm getSigType] eq "SIGNAL" && $other ne "NULL" && $other ne $net
+        && [llength [$other getITerms]] > 1} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # West and east run south to north, north and south west to east, as the
 # pads are named; pad numbers run clockwise from the south end of the west
 # side, as for a bonding diagram.
@@ -117,6 +136,7 @@ foreach inst [$block getInsts] {
 }
 
 set rows {}
+set unjoined {}
 foreach side {west north east south} {
   set order 0
   set along [lsort -integer -index 0 [dict get $pads $side]]
@@ -147,6 +167,12 @@ foreach side {west north east south} {
         GROUND  { set direction ground }
         default { set direction [string tolower [$bterm getIoType]] }
       }
+      if {[string match *Analog [[$inst getMaster] getName]]} {
+        set direction analog
+      }
+      if {$direction ni {power ground} && ![joined_inside $inst $bond $net]} {
+        lappend unjoined $signal
+      }
     }
     if {$signal in {VDD VSS}} {
       set domain [supply_pair $inst vdd vss]
@@ -160,13 +186,17 @@ foreach side {west north east south} {
 
 set csv [open $package/$design_top.pinout.csv w]
 puts $csv "# $design_top pinout. Generated from the final layout by flow/handoff.tcl; do not edit."
+if {[llength $unjoined] > 0} {
+  puts $csv "# Each of these reaches only its pad's pad pin and bond pad, and connects to\
+    nothing inside the chip: [join $unjoined {, }]"
+}
 puts $csv "pad,side,order,instance,cell,signal,direction,domain,bond_x_um,bond_y_um"
 set number 0
 foreach row $rows {
   puts $csv [join [concat [incr number] $row] ,]
 }
 close $csv
-puts "handoff: $number pads in the pinout"
+puts "handoff: $number pads in the pinout, [llength $unjoined] joined to nothing inside ([join $unjoined {, }])"
 
 # ------------------------------------------------------------------------------
 # Scan chains
