@@ -58,26 +58,26 @@ handoff_database      = HANDOFF_DB=$(abspath $(HANDOFF_FROM).odb) HANDOFF_SPEF=$
 .SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(MODEL_MODES),$(HANDOFF_WORK)/$(mode)_model_$(corner).lib)) \
             $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sdc_$(mode).sdc)
 
-.PHONY: handoff handoff-views handoff-verify
+.PHONY: handoff handoff-views handoff-verify handoff-readback-fails
 
 handoff: $(PACKAGE).manifest
 
 # Remade on every call, so that it names the commit in hand
-$(PACKAGE).manifest: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
+$(PACKAGE).manifest: $(HANDOFF_FILES) $(HANDOFF_WORK)/readback.rpt scripts/handoff_manifest.py FORCE
 	$(PYTHON) scripts/handoff_manifest.py write --folder $(HANDOFF) --database $(HANDOFF_FROM).odb \
 	  --synthesis $(HANDOFF_SYNTH) --output $@
 
 # After a whole sign-off run: the files that it read are the package's
 SIGNOFF_REPORT ?= $(BACKEND)/signoff/report.json
 
-handoff-verify:
+handoff-verify: handoff-readback-fails
 	$(PYTHON) scripts/handoff_manifest.py verify --folder $(HANDOFF) --manifest $(PACKAGE).manifest \
 	  --report $(SIGNOFF_REPORT) --require $(TOP).gds $(TOP).def $(TOP).synth.v
 
 # The text views are committed under handoff/; sign-off holds them to these.
-handoff-views: $(HANDOFF_TEXT)
+handoff-views: $(HANDOFF_TEXT) $(HANDOFF_WORK)/readback.rpt
 	@mkdir -p $(HANDOFF_VIEWS)
-	cp $^ $(HANDOFF_VIEWS)/
+	cp $(HANDOFF_TEXT) $(HANDOFF_VIEWS)/
 
 # ------------------------------------------------------------------------------
 # Layout, netlists and parasitics as the flow wrote them
@@ -129,6 +129,21 @@ $(HANDOFF_DATABASE_VIEWS) &: $(HANDOFF_FINISHED) flow/handoff.tcl flow/scan.tcl 
 $(PACKAGE).lef: $(HANDOFF_WORK)/abstract.lef scripts/handoff_views.py
 	$(PYTHON) scripts/handoff_views.py lef $< $@ \
 	  --note "$(TOP) abstract. $(call generated,flow/handoff.tcl)"
+
+# The abstract is read back in the router as a placed block: no pin may lie
+# under an obstruction on its layer, and each signal pin needs an access
+# point. The writer's own abstract, with the bond pads blocked, must fail.
+# $(1): abstract, $(2): report
+readback = HANDOFF_ABSTRACT=$(abspath $(1)) HANDOFF_REPORT=$(abspath $(2)) \
+  $(LAYOUT) flow/handoff_readback.tcl > $(basename $(2)).log 2>&1
+
+$(HANDOFF_WORK)/readback.rpt: $(PACKAGE).lef flow/handoff_readback.tcl flow/config.tcl
+	@$(call readback,$<,$@) || { tail -3 $(HANDOFF_WORK)/readback.log; rm -f $@; exit 1; }
+	@tail -1 $@
+
+handoff-readback-fails: $(HANDOFF_WORK)/abstract.lef
+	$(call expect_failure,$(call readback,$<,$(HANDOFF_WORK)/readback_blocked.rpt),abstract read-back)
+	@grep 'FAIL  abstract: .* under an obstruction' $(HANDOFF_WORK)/readback_blocked.rpt
 
 # ------------------------------------------------------------------------------
 # Timing models and mode constraints

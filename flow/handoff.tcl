@@ -37,8 +37,8 @@ write_verilog -include_pwr_gnd -remove_cells $removed $package/$design_top.pg.v
 # Abstract
 # ------------------------------------------------------------------------------
 
-# Every layer that the chip uses is blocked over the die, so the bond pads
-# are the only shapes open to the package.
+# Every layer that the chip uses is blocked over the die, bond pads and all;
+# the package's abstract then has each pin's shape cut out of its layer.
 write_abstract_lef -bloat_occupied_layers $work/abstract.lef
 
 # ------------------------------------------------------------------------------

@@ -34,15 +34,83 @@ def replace_writer(text, comment, note):
 # Abstract
 # ------------------------------------------------------------------------------
 
+def nanometres(value):
+    return round(float(value) * 1000)
+
+
+def microns(value):
+    return f"{value / 1000:.3f}".rstrip("0").rstrip(".")
+
+
+def shapes(section):
+    # Rectangles of a PIN or OBS section, by layer, in nanometres
+    found = {}
+    layer = None
+    for line in section.splitlines():
+        words = line.split()
+        if words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif words[:1] == ["RECT"]:
+            found.setdefault(layer, []).append(tuple(nanometres(word) for word in words[1:5]))
+        elif words[:1] in (["POLYGON"], ["VIA"]):
+            raise ValueError(f"a {words[0]} in the abstract, where only rectangles are read")
+    return found
+
+
+def subtract(blocked, open_rects):
+    # The blocked area less the open rectangles, in bands between the edges
+    # of either, each band's spans joined with the band below where equal
+    edges = sorted({y for rect in blocked + open_rects for y in (rect[1], rect[3])})
+    bands = []
+    for low, high in zip(edges, edges[1:]):
+        spans = []
+        for x0, y0, x1, y1 in sorted(blocked):
+            if y0 <= low and y1 >= high:
+                if spans and x0 <= spans[-1][1]:
+                    spans[-1][1] = max(spans[-1][1], x1)
+                else:
+                    spans.append([x0, x1])
+        for x0, y0, x1, y1 in open_rects:
+            if y0 <= low and y1 >= high:
+                spans = [piece for start, end in spans
+                         for piece in ([start, min(end, x0)], [max(start, x1), end]) if piece[0] < piece[1]]
+        if bands and bands[-1][1] == low and bands[-1][2] == spans:
+            bands[-1][1] = high
+        else:
+            bands.append([low, high, spans])
+    return [(start, low, end, high) for low, high, spans in bands for start, end in spans]
+
+
 def lef(arguments):
     text = open(arguments.input).read()
     text = replace_writer(text, "#", arguments.note)
     pins = re.findall(r"^\s*PIN (\S+)", text, re.M)
-    if "OBS" not in text or not pins:
+    obstruction = re.search(r"^  OBS\n(.*?)^  END\n", text, re.M | re.S)
+    if not obstruction or not pins:
         return fail(f"{arguments.input} has no pins or no obstructions")
+
+    # The writer blocks every layer over the die, the bond pads included.
+    # Each layer's obstruction is cut back from the pins' shapes on it, so
+    # that every pin can be reached.
+    pin_shapes = {}
+    for section in re.findall(r"^  PIN (?:.*?)^  END \S+\n", text, re.M | re.S):
+        for layer, rects in shapes(section).items():
+            pin_shapes.setdefault(layer, []).extend(rects)
+    blocked = shapes(obstruction.group(1))
+    lines = ["  OBS"]
+    opened = 0
+    for layer, rects in blocked.items():
+        kept = subtract(rects, pin_shapes.get(layer, []))
+        opened += sum(1 for pin in pin_shapes.get(layer, [])
+                      if any(x0 < pin[2] and pin[0] < x1 and y0 < pin[3] and pin[1] < y1
+                             for x0, y0, x1, y1 in rects))
+        lines.append(f"    LAYER {layer} ;")
+        lines += [f"     RECT  {' '.join(microns(value) for value in rect)} ;" for rect in kept]
+    text = text[:obstruction.start()] + "\n".join(lines) + "\n  END\n" + text[obstruction.end():]
+
     open(arguments.output, "w").write(text)
-    shapes = len(re.findall(r"^\s*PORT", text, re.M))
-    print(f"{arguments.output}: {len(pins)} pins with {shapes} shapes")
+    ports = len(re.findall(r"^\s*PORT", text, re.M))
+    print(f"{arguments.output}: {len(pins)} pins with {ports} shapes, {opened} of them cut out of the obstructions")
     return 0
 
 
