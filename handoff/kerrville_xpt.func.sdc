@@ -70,10 +70,10 @@ set_input_delay 20.0000 -clock [get_clocks {spi_sclk}] -max -add_delay [get_port
 set_input_delay 0.0000 -clock [get_clocks {spi_sclk}] -min -add_delay [get_ports {spi_io[3]}]
 set_input_delay 20.0000 -clock [get_clocks {spi_sclk}] -max -add_delay [get_ports {spi_io[3]}]
 # The irq budget counts from the mean arrival of core_clk at the registers:
-# slow_1p08V_125C 2.555 ns, typ_1p20V_25C 1.576 ns, fast_1p32V_m40C 1.008 ns.
+# slow_1p08V_125C 2.504 ns, typ_1p20V_25C 1.583 ns, fast_1p32V_m40C 1.048 ns.
 # The reference pin is the register nearest that mean at every corner.
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_path_engine.u_frontier.g_expanded[2].row_bits[4]$_DFF_PN0_/CLK}] [get_ports {irq}]
-set_output_delay 4.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_path_engine.u_frontier.g_expanded[2].row_bits[4]$_DFF_PN0_/CLK}] [get_ports {irq}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_path_engine.u_occupancy.g_middle[2].used_bits[51]$_DFFE_PN0P_/CLK}] [get_ports {irq}]
+set_output_delay 4.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_path_engine.u_occupancy.g_middle[2].used_bits[51]$_DFFE_PN0P_/CLK}] [get_ports {irq}]
 set_output_delay 0.0000 -clock [get_clocks {link_out_clk}] -min -add_delay [get_ports {link_out_data[0]}]
 set_output_delay 4.1000 -clock [get_clocks {link_out_clk}] -max -add_delay [get_ports {link_out_data[0]}]
 set_output_delay 0.0000 -clock [get_clocks {link_out_clk}] -min -add_delay [get_ports {link_out_data[10]}]
@@ -116,6 +116,7 @@ set_output_delay 0.0000 -clock [get_clocks {spi_sclk}] -min -add_delay [get_port
 set_output_delay 20.0000 -clock [get_clocks {spi_sclk}] -max -add_delay [get_ports {spi_io[2]}]
 set_output_delay 0.0000 -clock [get_clocks {spi_sclk}] -min -add_delay [get_ports {spi_io[3]}]
 set_output_delay 20.0000 -clock [get_clocks {spi_sclk}] -max -add_delay [get_ports {spi_io[3]}]
+set_disable_timing -from {pad} -to {pad} [get_lib_cells {*/sg13g2_IOPadAnalog}]
 set_disable_timing -from {CLK} -to {SCD} [get_lib_cells {*/sg13g2_sdfbbp_1}]
 set_disable_timing -from {CLK} -to {SCD} [get_lib_cells {*/sg13g2_sdfrbp_1}]
 set_disable_timing -from {CLK} -to {SCD} [get_lib_cells {*/sg13g2_sdfrbp_2}]
@@ -229,6 +230,8 @@ set_input_transition 1.0000 [get_ports {link_in_data[3]}]
 set_input_transition 1.0000 [get_ports {link_in_data[2]}]
 set_input_transition 1.0000 [get_ports {link_in_data[1]}]
 set_input_transition 1.0000 [get_ports {link_in_data[0]}]
+set_input_transition 1.0000 [get_ports {pm_pad[1]}]
+set_input_transition 1.0000 [get_ports {pm_pad[0]}]
 set_input_transition 1.0000 [get_ports {spi_io[3]}]
 set_input_transition 1.0000 [get_ports {spi_io[2]}]
 set_input_transition 1.0000 [get_ports {spi_io[1]}]

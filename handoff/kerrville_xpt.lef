@@ -478,6 +478,30 @@ MACRO kerrville_xpt
         RECT  2570 1459 2640 1529 ;
     END
   END link_out_fs
+  PIN pm_pad[0]
+    DIRECTION INOUT ;
+    USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 210.000000 LAYER TopMetal1 ;
+    ANTENNAPARTIALMETALAREA 5110.000000 LAYER TopMetal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 292.000000 LAYER TopMetal1 ;
+    ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
+    PORT
+      LAYER TopMetal1 ;
+        RECT  70 343 140 413 ;
+    END
+  END pm_pad[0]
+  PIN pm_pad[1]
+    DIRECTION INOUT ;
+    USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 210.000000 LAYER TopMetal1 ;
+    ANTENNAPARTIALMETALAREA 5110.000000 LAYER TopMetal2 ;
+    ANTENNAPARTIALMETALSIDEAREA 292.000000 LAYER TopMetal1 ;
+    ANTENNAPARTIALMETALSIDEAREA 858.000000 LAYER TopMetal2 ;
+    PORT
+      LAYER TopMetal1 ;
+        RECT  343 70 413 140 ;
+    END
+  END pm_pad[1]
   PIN rst_n
     DIRECTION INPUT ;
     USE SIGNAL ;
@@ -774,9 +798,120 @@ MACRO kerrville_xpt
     LAYER Metal5 ;
      RECT  0 0 2710 2710 ;
     LAYER TopMetal1 ;
-     RECT  70 70 2640 2640 ;
+     RECT  70 70 343 140 ;
+     RECT  413 70 1180 140 ;
+     RECT  1250 70 1273 140 ;
+     RECT  1343 70 1366 140 ;
+     RECT  1436 70 2640 140 ;
+     RECT  70 140 2640 343 ;
+     RECT  140 343 2640 413 ;
+     RECT  70 413 2640 529 ;
+     RECT  70 529 2570 599 ;
+     RECT  70 599 2640 622 ;
+     RECT  70 622 2570 692 ;
+     RECT  70 692 2640 715 ;
+     RECT  140 715 2570 785 ;
+     RECT  70 785 2640 808 ;
+     RECT  140 808 2570 878 ;
+     RECT  70 878 2640 901 ;
+     RECT  140 901 2570 971 ;
+     RECT  70 971 2640 994 ;
+     RECT  140 994 2570 1064 ;
+     RECT  70 1064 2640 1087 ;
+     RECT  140 1087 2570 1157 ;
+     RECT  70 1157 2640 1180 ;
+     RECT  140 1180 2570 1250 ;
+     RECT  70 1250 2640 1273 ;
+     RECT  140 1273 2640 1343 ;
+     RECT  70 1343 2640 1366 ;
+     RECT  140 1366 2570 1436 ;
+     RECT  70 1436 2640 1459 ;
+     RECT  140 1459 2570 1529 ;
+     RECT  70 1529 2640 1552 ;
+     RECT  140 1552 2640 1622 ;
+     RECT  70 1622 2640 1645 ;
+     RECT  140 1645 2570 1715 ;
+     RECT  70 1715 2640 1738 ;
+     RECT  140 1738 2570 1808 ;
+     RECT  70 1808 2640 1831 ;
+     RECT  140 1831 2570 1901 ;
+     RECT  70 1901 2640 1924 ;
+     RECT  140 1924 2570 1994 ;
+     RECT  70 1994 2640 2017 ;
+     RECT  140 2017 2570 2087 ;
+     RECT  70 2087 2640 2110 ;
+     RECT  140 2110 2570 2180 ;
+     RECT  70 2180 2640 2203 ;
+     RECT  140 2203 2570 2273 ;
+     RECT  70 2273 2640 2296 ;
+     RECT  140 2296 2570 2366 ;
+     RECT  70 2366 2640 2570 ;
+     RECT  70 2570 436 2640 ;
+     RECT  506 2570 529 2640 ;
+     RECT  599 2570 1273 2640 ;
+     RECT  1343 2570 1552 2640 ;
+     RECT  1622 2570 1645 2640 ;
+     RECT  1715 2570 1738 2640 ;
+     RECT  1808 2570 1831 2640 ;
+     RECT  1901 2570 1924 2640 ;
+     RECT  1994 2570 2017 2640 ;
+     RECT  2087 2570 2203 2640 ;
+     RECT  2273 2570 2640 2640 ;
     LAYER TopMetal2 ;
-     RECT  0 0 2710 2710 ;
+     RECT  0 0 2710 70 ;
+     RECT  0 70 436 140 ;
+     RECT  506 70 529 140 ;
+     RECT  599 70 622 140 ;
+     RECT  692 70 715 140 ;
+     RECT  785 70 808 140 ;
+     RECT  878 70 901 140 ;
+     RECT  971 70 994 140 ;
+     RECT  1064 70 1087 140 ;
+     RECT  1157 70 1459 140 ;
+     RECT  1529 70 1552 140 ;
+     RECT  1622 70 1645 140 ;
+     RECT  1715 70 1738 140 ;
+     RECT  1808 70 1831 140 ;
+     RECT  1901 70 1924 140 ;
+     RECT  1994 70 2017 140 ;
+     RECT  2087 70 2110 140 ;
+     RECT  2180 70 2203 140 ;
+     RECT  2273 70 2296 140 ;
+     RECT  2366 70 2710 140 ;
+     RECT  0 140 2710 343 ;
+     RECT  0 343 2570 413 ;
+     RECT  2640 343 2710 413 ;
+     RECT  0 413 2710 436 ;
+     RECT  0 436 70 506 ;
+     RECT  140 436 2570 506 ;
+     RECT  2640 436 2710 506 ;
+     RECT  0 506 2710 529 ;
+     RECT  0 529 70 599 ;
+     RECT  140 529 2710 599 ;
+     RECT  0 599 2710 622 ;
+     RECT  0 622 70 692 ;
+     RECT  140 622 2710 692 ;
+     RECT  0 692 2710 1273 ;
+     RECT  0 1273 2570 1343 ;
+     RECT  2640 1273 2710 1343 ;
+     RECT  0 1343 2710 1552 ;
+     RECT  0 1552 2570 1622 ;
+     RECT  2640 1552 2710 1622 ;
+     RECT  0 1622 2710 2570 ;
+     RECT  0 2570 343 2640 ;
+     RECT  413 2570 622 2640 ;
+     RECT  692 2570 715 2640 ;
+     RECT  785 2570 808 2640 ;
+     RECT  878 2570 901 2640 ;
+     RECT  971 2570 994 2640 ;
+     RECT  1064 2570 1087 2640 ;
+     RECT  1157 2570 1180 2640 ;
+     RECT  1250 2570 1366 2640 ;
+     RECT  1436 2570 1459 2640 ;
+     RECT  1529 2570 2110 2640 ;
+     RECT  2180 2570 2296 2640 ;
+     RECT  2366 2570 2710 2640 ;
+     RECT  0 2640 2710 2710 ;
   END
 END kerrville_xpt
 END LIBRARY

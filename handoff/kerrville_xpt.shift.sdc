@@ -105,6 +105,7 @@ set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay [get_port
 set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay [get_ports {spi_io[2]}]
 set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay [get_ports {spi_io[3]}]
 set_output_delay 10.0000 -clock [get_clocks {scan_clk}] -max -add_delay [get_ports {spi_io[3]}]
+set_disable_timing -from {pad} -to {pad} [get_lib_cells {*/sg13g2_IOPadAnalog}]
 set_max_delay -ignore_clock_latency\
     -from [get_ports {rst_n}] 40.0000
 set_false_path -hold\
@@ -163,6 +164,8 @@ set_input_transition 1.0000 [get_ports {link_in_data[3]}]
 set_input_transition 1.0000 [get_ports {link_in_data[2]}]
 set_input_transition 1.0000 [get_ports {link_in_data[1]}]
 set_input_transition 1.0000 [get_ports {link_in_data[0]}]
+set_input_transition 1.0000 [get_ports {pm_pad[1]}]
+set_input_transition 1.0000 [get_ports {pm_pad[0]}]
 set_input_transition 1.0000 [get_ports {spi_io[3]}]
 set_input_transition 1.0000 [get_ports {spi_io[2]}]
 set_input_transition 1.0000 [get_ports {spi_io[1]}]
