@@ -26,8 +26,8 @@ MODEL_MODES     := func $(TEST_MODES)
 PAD_LIBERTY_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
 
 # Sign-off extracts once with the kit's rules and the kit's via resistance,
-# and times the slow and fast corners with that capacitance scaled by the
-# spread of the kit's maximum and minimum rule sets; resistance stays nominal.
+# and times the slow and fast corners with that capacitance scaled by 1.12
+# and 0.88; resistance stays nominal.
 SPEF_SCALE_slow_1p08V_125C := 1.12
 SPEF_SCALE_typ_1p20V_25C   := 1.0
 SPEF_SCALE_fast_1p32V_m40C := 0.88
@@ -80,7 +80,7 @@ handoff-views: $(HANDOFF_TEXT) $(HANDOFF_WORK)/readback.rpt
 	cp $(HANDOFF_TEXT) $(HANDOFF_VIEWS)/
 
 # ------------------------------------------------------------------------------
-# Layout, netlists and parasitics as the flow wrote them
+# Layout and netlists as the flow wrote them, and parasitics
 # ------------------------------------------------------------------------------
 
 # The GDS and DEF here are the files that sign-off reads.
