@@ -20,11 +20,14 @@ endif
 endif
 
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-HANDOFF_MODES   := func shift bist
+HANDOFF_MODES   := func shift bist capture
+TEST_MODES      := shift capture
+MODEL_MODES     := func $(TEST_MODES)
 PAD_LIBERTY_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
 
-# Capacitance against the nominal extraction: the spread of the kit's
-# maximum and minimum rule sets, as sign-off times these corners
+# Sign-off extracts once with the kit's rules and the kit's via resistance,
+# and times the slow and fast corners with that capacitance scaled by 1.12
+# and 0.88; resistance stays nominal.
 SPEF_SCALE_slow_1p08V_125C := 1.12
 SPEF_SCALE_typ_1p20V_25C   := 1.0
 SPEF_SCALE_fast_1p32V_m40C := 0.88
@@ -52,32 +55,32 @@ HANDOFF_FINISHED     := $(HANDOFF_FROM).def
 HANDOFF_TIMING_FILES := flow/handoff_timing.tcl flow/config.tcl $(wildcard constraints/*.sdc)
 handoff_database      = HANDOFF_DB=$(abspath $(HANDOFF_FROM).odb) HANDOFF_SPEF=$(abspath $(PACKAGE))
 
-.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,func shift,$(HANDOFF_WORK)/$(mode)_model_$(corner).lib)) \
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(MODEL_MODES),$(HANDOFF_WORK)/$(mode)_model_$(corner).lib)) \
             $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sdc_$(mode).sdc)
 
-.PHONY: handoff handoff-views handoff-verify
+.PHONY: handoff handoff-views handoff-verify handoff-readback-fails
 
 handoff: $(PACKAGE).manifest
 
 # Remade on every call, so that it names the commit in hand
-$(PACKAGE).manifest: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
+$(PACKAGE).manifest: $(HANDOFF_FILES) $(HANDOFF_WORK)/readback.rpt scripts/handoff_manifest.py FORCE
 	$(PYTHON) scripts/handoff_manifest.py write --folder $(HANDOFF) --database $(HANDOFF_FROM).odb \
 	  --synthesis $(HANDOFF_SYNTH) --output $@
 
 # After a whole sign-off run: the files that it read are the package's
 SIGNOFF_REPORT ?= $(BACKEND)/signoff/report.json
 
-handoff-verify:
+handoff-verify: handoff-readback-fails
 	$(PYTHON) scripts/handoff_manifest.py verify --folder $(HANDOFF) --manifest $(PACKAGE).manifest \
 	  --report $(SIGNOFF_REPORT) --require $(TOP).gds $(TOP).def $(TOP).synth.v
 
 # The text views are committed under handoff/; sign-off holds them to these.
-handoff-views: $(HANDOFF_TEXT)
+handoff-views: $(HANDOFF_TEXT) $(HANDOFF_WORK)/readback.rpt
 	@mkdir -p $(HANDOFF_VIEWS)
-	cp $^ $(HANDOFF_VIEWS)/
+	cp $(HANDOFF_TEXT) $(HANDOFF_VIEWS)/
 
 # ------------------------------------------------------------------------------
-# Layout, netlists and parasitics as the flow wrote them
+# Layout and netlists as the flow wrote them, and parasitics
 # ------------------------------------------------------------------------------
 
 # The GDS and DEF here are the files that sign-off reads.
@@ -97,9 +100,17 @@ $(PACKAGE).synth.v: $(HANDOFF_SYNTH)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(PACKAGE)_%.spef: $(HANDOFF_FINISHED) scripts/handoff_spef.py
+# The finish stage's own extraction took the flow's via resistance, so the
+# package extracts the final layout afresh.
+$(HANDOFF_WORK)/nominal.spef: $(HANDOFF_FINISHED) flow/handoff_parasitics.tcl flow/config.tcl
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/handoff_spef.py $(HANDOFF_FROM).spef $@ --scale $(SPEF_SCALE_$*)
+	$(handoff_database) HANDOFF_OUTPUT=$(abspath $@) $(LAYOUT) flow/handoff_parasitics.tcl \
+	  > $(HANDOFF_WORK)/parasitics.log 2>&1 || { tail -20 $(HANDOFF_WORK)/parasitics.log; exit 1; }
+	@grep '^handoff:' $(HANDOFF_WORK)/parasitics.log
+
+$(PACKAGE)_%.spef: $(HANDOFF_WORK)/nominal.spef scripts/handoff_spef.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/handoff_spef.py $< $@ --scale $(SPEF_SCALE_$*)
 
 # ------------------------------------------------------------------------------
 # Views read from the database
@@ -119,12 +130,27 @@ $(PACKAGE).lef: $(HANDOFF_WORK)/abstract.lef scripts/handoff_views.py
 	$(PYTHON) scripts/handoff_views.py lef $< $@ \
 	  --note "$(TOP) abstract. $(call generated,flow/handoff.tcl)"
 
+# The abstract is read back in the router as a placed block: no pin may lie
+# under an obstruction on its layer, and each signal pin needs an access
+# point. The writer's own abstract, with the bond pads blocked, must fail.
+# $(1): abstract, $(2): report
+readback = HANDOFF_ABSTRACT=$(abspath $(1)) HANDOFF_REPORT=$(abspath $(2)) \
+  $(LAYOUT) flow/handoff_readback.tcl > $(basename $(2)).log 2>&1
+
+$(HANDOFF_WORK)/readback.rpt: $(PACKAGE).lef flow/handoff_readback.tcl flow/config.tcl
+	@$(call readback,$<,$@) || { tail -3 $(HANDOFF_WORK)/readback.log; rm -f $@; exit 1; }
+	@tail -1 $@
+
+handoff-readback-fails: $(HANDOFF_WORK)/abstract.lef
+	$(call expect_failure,$(call readback,$<,$(HANDOFF_WORK)/readback_blocked.rpt),abstract read-back)
+	@grep 'FAIL  abstract: .* under an obstruction' $(HANDOFF_WORK)/readback_blocked.rpt
+
 # ------------------------------------------------------------------------------
 # Timing models and mode constraints
 # ------------------------------------------------------------------------------
 
-# Each corner's model in a session of its own, for functional and shift
-# mode; the shift model gives the scan clock's arcs.
+# Each corner's model in a session of its own, for functional, shift and
+# capture mode; the two test models give the scan clock's arcs.
 # $(1): mode, $(2): corner
 define timing_model
 	@mkdir -p $(@D)
@@ -139,8 +165,16 @@ $(HANDOFF_WORK)/func_model_%.lib: $(HANDOFF_FINISHED) $(PACKAGE)_%.spef $(HANDOF
 $(HANDOFF_WORK)/shift_model_%.lib: $(HANDOFF_FINISHED) $(PACKAGE)_%.spef $(HANDOFF_TIMING_FILES)
 	$(call timing_model,shift,$*)
 
-$(PACKAGE)_%.lib: $(HANDOFF_WORK)/func_model_%.lib $(HANDOFF_WORK)/shift_model_%.lib scripts/handoff_views.py
-	$(PYTHON) scripts/handoff_views.py liberty $< $@ --test-model $(word 2,$^) \
+$(HANDOFF_WORK)/capture_model_%.lib: $(HANDOFF_FINISHED) $(PACKAGE)_%.spef $(HANDOFF_TIMING_FILES)
+	$(call timing_model,capture,$*)
+
+# Shift and capture both time the scan clock's arcs; each keeps its own,
+# under the case analysis of its mode's constraints.
+$(PACKAGE)_%.lib: $(foreach mode,$(MODEL_MODES),$(HANDOFF_WORK)/$(mode)_model_%.lib) \
+    $(foreach mode,$(TEST_MODES),$(HANDOFF_WORK)/sdc_$(mode).sdc) scripts/handoff_views.py
+	$(PYTHON) scripts/handoff_views.py liberty $< $@ \
+	  $(foreach mode,$(TEST_MODES),--test-model $(mode) $(HANDOFF_WORK)/$(mode)_model_$*.lib \
+	    $(HANDOFF_WORK)/sdc_$(mode).sdc) \
 	  --pad-liberty $(PAD_LIBERTY_$*) \
 	  --note "$(TOP) timing model at $*. $(call generated,flow/handoff_timing.tcl)"
 
