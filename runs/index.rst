@@ -70,3 +70,10 @@ The RTL was frozen at commit 5ff0e35, after the second level of clock
 gating and with the SRAM macros on the ungated clock. Every layout figure in
 the README comes from that RTL. A later RTL change needs a reason from a
 report, a review or a failing test, and is recorded here with it.
+
+The only change since is at the top level, for release 1.1: the ports
+``pm_pad[0]`` and ``pm_pad[1]`` on the pad pins of the two reserved analog
+pads (commit 92aa4d9). Its reason is the review of release 1.1 in the
+Kerrville-XPT Design Review (findings R19 and R20): the process monitor in the
+keep-out needs both pads bonded, and a bond pad without a net counts as a
+short. Nothing inside the chip joins the ports, and no other RTL changed.
