@@ -166,9 +166,9 @@ reason = "staged output words held until the next staging toggle, and loaded by 
 # ------------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "sg13g2_slgcp_1/SCE" = 0 }
 stage  = "layout"
-reason = "scan flops and chains are added after the floorplan and stitched after global placement, and functional mode has scan_en low"
+reason = "scan flops and chains are added after the floorplan and stitched after global placement. Functional mode has scan_en low, and the test enable (SCE) of every clock gate is then low too: it comes from scan_en through the input pad pad_s_11, or from a tie cell in the SRAM wrappers that the scan flow joins to scan_en"
 
 # ------------------------------------------------------------------------------
 # Board loads on the pads
