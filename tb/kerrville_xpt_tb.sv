@@ -435,6 +435,7 @@ module kerrville_xpt_tb;
   longint take_edge_cycle  = 0;
   longint take_edge_link   = 0;
   longint irq_cycle        = 0;
+  longint irq_link         = 0;
   longint bist_start_cycle = 0;
 
   // The constraints give the spi_io release from spi_cs_n a second spi_sclk
@@ -534,6 +535,7 @@ module kerrville_xpt_tb;
     if (irq !== 1'b1)
       fail($sformatf("time-out after %0d core cycles waiting for irq (%s)", timeout, what));
     irq_cycle = core_cycle;
+    irq_link = link_edge;
   endtask
 
   // A report not known to be there is awaited on irq, which can still show the one just removed for a few cycles
@@ -575,6 +577,7 @@ module kerrville_xpt_tb;
     int          largest;
     longint      delay;
     longint      wait_floor;
+    longint      lead;
     string       group_note;
     spi_read(TAKE_CYCLES_ADDRESS, status, value);
     last = int'(value[7:0]);
@@ -598,6 +601,15 @@ module kerrville_xpt_tb;
         fail($sformatf("take from a group that was off answered after %0d core cycles", delay));
     end else if (delay > last + 24 + blackout_allowance() || delay < 1)
       fail($sformatf("TAKE write to irq %0d core cycles against TAKE_CYCLES %0d", delay, last));
+
+    // A take written while output slots 60 to 63 are read waits at least until slot 63's read has begun
+    if (flags[3]) begin
+      lead = next_start(take_edge_link, OUTPUT_OFFSET) - irq_link;
+      $display("take: written %0d link cycles before the output frame, irq %0d link cycles before it",
+               next_start(take_edge_link, OUTPUT_OFFSET) - take_edge_link, lead);
+      if (lead > 80)
+        fail($sformatf("take written in the blackout answered %0d link cycles before the output frame start", lead));
+    end
     if (flags[1:0] == 2'd0 && last > place_cycles)
       place_cycles = last;
     if (flags[1:0] == 2'd1 && last > repack_cycles)

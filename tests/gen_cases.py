@@ -104,6 +104,11 @@ MARKER_MIDFRAME_PS = 1000 * LINK_PS
 # Edge 10 of a TAKE write ahead of the output frame start, so that it leaves the queue before the blackout
 TAKE_LEAD_CORE = 217
 
+# The read of output slot t falls in the 48 link cycles before it is sent, so the blackout lies within 176 and
+# 32 link cycles before the output frame start
+BLACKOUT_BEFORE_LINK = 200
+BLACKOUT_INSIDE_LINK = 100
+
 
 def full(value, width=32):
     return value & ((1 << width) - 1)
@@ -295,7 +300,7 @@ class Case:
             self.read_reports()
         self.quiesce()
 
-    def measured_take(self, kind, place=0, source=0, dest=0, limit=None, expect_moves=None, comment=None):
+    def measured_take(self, kind, place=0, source=0, dest=0, limit=None, expect_moves=None, held=False, comment=None):
         assert self.irq_enabled and not self.fifo and not self.queue
         outcome = self.take(kind, place, source, dest, comment=comment)
         group_wait = outcome.group_wait
@@ -310,7 +315,7 @@ class Case:
             assert outcome.moves == expect_moves, (self.name, comment, outcome.moves, expect_moves)
         timeout = 6000 + (4000 if group_wait else 0)
         self.emit(WAIT_IRQ, a=1, d=timeout)
-        self.emit(TAKE_CHECK, a=klass | group_wait << 2, b=limit or bound)
+        self.emit(TAKE_CHECK, a=klass | group_wait << 2 | held << 3, b=limit or bound)
         self.read_reports()
         return outcome
 
@@ -1146,6 +1151,16 @@ def run_control(depth):
     case.read_reports(present=True)
     case.read_reports()
     case.status_check("queue and FIFO empty")
+
+    # Edge 10 of a take before the read of output slot 60 can begin, then inside the read of slots 60 to 63
+    case.note(7, "take blackout")
+    stale = placement(8, 8)
+    case.write(TAKE_PLACEMENT, stale)
+    case.placement_register = stale
+    for lead, held in ((BLACKOUT_BEFORE_LINK, False), (BLACKOUT_INSIDE_LINK, True)):
+        case.emit(ALIGN, a=0, d=lead * LINK_PS)
+        case.measured_take(RESERVED, stale, 0, 0x3A0 + lead % 16, held=held,
+                           comment=f"TAKE edge 10 at {lead} link cycles before the output frame")
     case.finish()
     return case
 
