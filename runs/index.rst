@@ -42,6 +42,7 @@ f4     sign-off    +0.209          0           +0.065      842       0        2,
 f5     finish      +1.167          0           +0.310      --        0        --             12-closure
 f6     sign-off    +0.300          0           +0.063      836       0        2,162,121      12-closure
 rel    sign-off    +0.300          0           +0.063      836       0        2,162,121      13-release
+mut    mutants     --              --          --          --        --       --             14-mutant-release
 =====  ==========  ==============  ==========  ==========  ========  =======  =============  ======================
 
 Run r10 is the first built with `make gds` from the placed chip, r11 adds the
@@ -62,6 +63,9 @@ layout exactly and is the release.
 Run f1 was the final layout before them: a clean clone of commit fd746d7 built from
 synthesis to GDS by ``make gds`` and judged by the sign-off command. Its
 hold figure is the worst of all modes and corners (shift, fast corner).
+
+Run mut is no layout run. It judges the mutation check of the frozen RTL
+at the release bar, and is listed for its record.
 
 RTL freeze
 ==========
