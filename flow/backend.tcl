@@ -28,7 +28,7 @@ set corner_suffixes {
 
 set cts_cluster_size 8
 set cts_max_skew     0.3
-set cts_max_slew     0.2
+set cts_max_slew     0.22
 set hold_margin      0.1
 
 # ------------------------------------------------------------------------------

@@ -19,9 +19,12 @@ read_modes
 # balanced against each other; scan shift and the port checks need that. The
 # kit's fanout limit of 8 holds on clock nets too, so no cluster may have more
 # sinks. The skew bound keeps the link port registers near the mean. The slew
-# aim of 0.2 ns at the slow corner (about 0.13 ns typical, against sign-off's
-# 0.15) halves the buffers ahead of the clock gates, which run in every
-# workload: idle clock power fell from 1.52 to 1.24 mW.
+# aim sets the buffers ahead of the clock gates, which run in every workload:
+# at 0.2 ns (slow corner) idle clock power fell from 1.52 to 1.24 mW, but on
+# the placement with the pm_pad ports the builder then chose 69 sg13g2_buf_16
+# and the quarter-load ratio reached 40.0%. At 0.22 ns (about 0.147 ns
+# typical, against sign-off's 0.15) it chose 25, and the ECO stage sizes up
+# the few leaves that pass the limit.
 set_mode shift
 set_cts_config -sink_clustering_size $cts_cluster_size -apply_ndr none
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
