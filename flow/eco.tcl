@@ -34,8 +34,13 @@ set eco_long_delay   sg13g2_dlygate4sd3_1
 set eco_long_miss    0.15
 # Sign-off holds register clock pins to 0.15 ns at the typical corner. This
 # session reads the worst slew over its corners, the slow one, where the
-# trial layout's pins ran 1.5 times their typical slew.
-set eco_clock_slew   0.21
+# trial layout's pins ran 1.5 times their typical slew, and its extraction
+# reads about 10% under sign-off's.
+set eco_clock_slew   0.2
+# The SRAMs' clock pins hang ahead of the leaves, on longer nets, and are held
+# to their Liberty limit of 0.595 ns at the slow corner, where sign-off read
+# 0.689 ns on a pin that this session read at 0.629.
+set eco_macro_slew   0.5
 
 # ------------------------------------------------------------------------------
 # Measures
@@ -163,16 +168,16 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
 # A leaf driver whose registers lie far apart can pass sign-off's clock pin
 # slew limit. Such a driver alone is sized up one step, which moves only its
-# own sinks' arrivals. SRAM clock pins hang ahead of the leaves on purpose and
-# keep their own Liberty limits.
+# own sinks' arrivals.
 proc slow_clock_drivers {} {
   set drivers [dict create]
   foreach pin [all_registers -clock_pins] {
+    set aim $::eco_clock_slew
     if {[[[[[ord::get_db_block] findITerm [get_full_name $pin]] getInst] getMaster] isBlock]} {
-      continue
+      set aim $::eco_macro_slew
     }
     set slew [get_property $pin slew_max]
-    if {![string is double -strict $slew] || $slew <= $::eco_clock_slew} {
+    if {![string is double -strict $slew] || $slew <= $aim} {
       continue
     }
     set net [[[ord::get_db_block] findITerm [get_full_name $pin]] getNet]
@@ -189,7 +194,7 @@ set_mode func
 set resized {}
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set drivers [slow_clock_drivers]
-  puts $report "clock slew round $round: [dict size $drivers] leaf drivers with a register pin over $eco_clock_slew ns"
+  puts $report "clock slew round $round: [dict size $drivers] clock drivers with a register pin over $eco_clock_slew ns or an SRAM pin over $eco_macro_slew ns"
   if {[dict size $drivers] == 0} {
     break
   }
