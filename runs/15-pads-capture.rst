@@ -21,6 +21,10 @@ t1    trial with the ports and capture repair (commit 8c5f969   sign-off design,
                                                                 timing, crossings, structure
 e1    t1's routed database through the ECO stage of commit      sign-off timing and crossings
       317784b, then finish, GDS and package at 8 threads
+e2    t1's placement with the clock trees aimed at 0.22 ns      sign-off timing; project
+      (commit b18d7ed), routed, ECO, finish and package          clock tree and power checks
+e3    e2's route through the ECO stage of commit 887913e        sign-off timing; project
+      (SRAM clock pins held too), finish and package            clock tree and power checks
 ====  ========================================================  ==============================
 
 1 Reserved pads
@@ -157,7 +161,60 @@ link_in_clk (func, bist)   1.909 to 2.158   0.250      0.793 to 0.904   0.111
 spi_sclk (func, bist)      1.536 to 1.664   0.128      0.636 to 0.695   0.060
 =========================  ===============  =========  ===============  =========
 
-5 What was not checked
+5 Always-on clock power and the slew aim
+========================================
+
+With the 0.2 ns slew aim, the project's power ratio check passed on e1 with
+no margin left, where release 1.0 had passed at 13.3% and 37.9%. The
+per-instance power of the idle and quarter-load runs put the difference in
+the clock buffers that run in every workload: the tree builder, given the
+placement that the pm_pad netlist led to, chose 69 ``sg13g2_buf_16`` where
+release 1.0's tree had 42, and drew 0.16 mW more with the clock gates closed.
+The same tree came out with the capture mode left out of the repairs, so
+the mode is not its cause. With the aim at 0.22 ns (about 0.147 ns typical,
+against sign-off's 0.15) the builder chose 25.
+
+===========================  ==========  ==========  ==========
+Figure                       b0 (0.2)    e1 (0.2)    e3 (0.22)
+===========================  ==========  ==========  ==========
+``sg13g2_buf_16`` in trees   42          69          25
+Full-load core power         14.047 mW   13.951 mW   13.530 mW
+Quarter-load core power      5.327 mW    5.578 mW    5.279 mW
+Idle standard-cell power     1.723 mW    1.874 mW    1.663 mW
+Idle ratio (at most 15%)     13.3%       14.6%       13.4%
+Quarter-load ratio (40%)     37.9%       40.0%       39.0%
+scan_clk skew, slow          0.700       0.501       0.649
+Setup, worst (sign-off)      +0.300      +0.333      +0.082
+===========================  ==========  ==========  ==========
+
+Power is the project's power ratio check on each package, and skew the
+clock tree check on each corner's own parasitics (section 4). Core power is
+below release 1.0's in every workload, but the quarter-load
+ratio keeps 1.0 point of margin where release 1.0 kept 2.1, because full
+load fell more than quarter load.
+
+On e2 sign-off's electrical check failed on two SRAM clock pins:
+
+.. code-block:: text
+
+   fail slew/func/slow_1p08V_125C: 2 pins over; worst u_core.u_path_engine.u_route_table_1.g_512x32.u_macro/A_CLK 0.6889 ns (at most 0.5952)
+
+The SRAMs are clocked ahead of their leaf buffers, and route table 1's pin
+hung from a ``sg13g2_buf_1``. The ECO stage now holds SRAM clock pins to
+0.5 ns and register clock pins to 0.2 ns by its own extraction, which read
+that pin at 0.629 ns. On e3 it sized six drivers, and every timing group of
+sign-off passed. The earlier SRAM clock took scan_clk's skew from 0.603 to
+0.649 ns at the slow corner, 51 ps inside the target.
+
+The worst setup path of e3 is the frontier's ``pick_row[5]`` onto itself, at
++0.082 ns by sign-off, where the router's extraction read +0.289 ns. With the
+technology LEF's via resistance restored the extraction read +0.250 ns, and
+a routed repair of the ECO stage to a 0.35 ns margin on that extraction
+gained nothing. Raising the late capacitance by 12% in the extraction gave
+-0.205 ns, far from sign-off's figure, and the routed repair refused it.
+Neither change was kept, so setup keeps less margin than in release 1.0.
+
+6 What was not checked
 ======================
 
 The ECO stage times on the router's extraction, whose via resistance is
