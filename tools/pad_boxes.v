@@ -11,8 +11,8 @@ module sg13g2_IOPadInOut16mA (
 endmodule
 
 module sg13g2_IOPadAnalog (
-  inout  pad,
-  inout  padres
+  input  pad,
+  input  padres
 );
 endmodule
 
