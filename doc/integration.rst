@@ -17,25 +17,29 @@ built. The registers, the frame format and the outcome of every request are
 owned by the Kerrville-XPT Interface Specification, which these notes cite by
 section.
 
-Every figure names the run that made it. Run rel is the final layout, a clean
-clone of commit ebe8aa4 built and judged by ``make signoff``, which builds the
-layout and the hand-off package, runs the sign-off command on every check and
-then the project's own checks on the package's netlist and parasitics. Its
-layout is the one recorded as layout f6 in the record of the closure from
-layout f2 to f6, and the text views of its package match the committed ones
-byte for byte. The sign-off command signed the chip off (SIGNOFF PASS, 30
-groups passed, and the frozen, levels, faults and record groups had nothing
-to judge). Every project check passed, and the package files that sign-off
-read match the package's manifest.
+Every figure names the run that made it. Run rel11 is the final layout of
+release 1.1, a clean clone of commit 6348204 built and judged by ``make
+signoff``, which builds the layout and the hand-off package, runs the sign-off
+command on every check and then the project's own checks on the package's
+netlist and parasitics. Release 1.1 bonds the two analog pads beside the
+process monitor keep-out as ``pm_pad[0]`` and ``pm_pad[1]`` and times scan
+capture as a fourth mode. The sign-off command signed the chip off in run
+rel11 (SIGNOFF PASS, 30 groups passed, and the frozen, levels, faults and
+record groups had nothing to judge). Every project check passed, and the
+package files that sign-off read match the package's manifest. The few
+figures that come from the record of an earlier run name that run instead.
 
-Nothing failed in run rel, but some items remain open. ``make signoff`` does
-not apply the sign-off command's release bars. By the main testbench alone,
-which is what binds at a release, the mutation check catches 25 of 30
-mutants (83.3%, where 85% is needed). It passes at 26 of 30 (86.7%) only
-because the SRAM fault testbench of section 9 is counted as a second
-testbench. The kit's extra DRC rules were not run (section 3), scan capture
-is not timed (section 10), and sign-off runs the SRAM fault testbench on the
-RTL only (section 9), so its run on the final netlist was made by hand.
+Nothing failed in run rel11, but some items remain open. ``make signoff`` does
+not apply the sign-off command's release bars, and ``signoff run --release``
+is not expected to pass. By the main testbench alone, which is what binds at a
+release, the mutation check catches 25 of 30 mutants (83.3%, where 85% is
+needed). It passes at 26 of 30 (86.7%) only because the SRAM fault testbench
+of section 9 is counted as a second testbench. Run 14 gives the cause of each
+of the four mutants that neither testbench catches (3, 5, 16 and 26). Capture
+is timed, but no scan patterns have been made for the chip (section 10). The
+kit's extra DRC rules were not run (section 3). Sign-off runs the SRAM fault
+testbench on the RTL only, and a run by hand on a final netlist is recorded
+for release 1.0 alone (section 9).
 
 
 1 The chip in brief
@@ -56,10 +60,10 @@ Link clock             98.304 MHz (``link_in_clk``, forwarded as
 Host port              quad SPI slave, mode 0, up to 25 MHz
 Memories               11 single-port SRAMs (six 512x32, four 512x16, one
                        256x64)
-Pads                   88, 22 on each side: 49 signal, 10 core supply, 27 I/O
-                       supply and 2 reserved
-Die                    2,710 x 2,710 um with seal ring (rel)
-Scan                   16 chains of 873 or 874 flops (rel)
+Pads                   88, 22 on each side: 51 signal, 10 core supply and 27
+                       I/O supply
+Die                    2,710 x 2,710 um with seal ring (rel11)
+Scan                   16 chains of 873 or 874 flops (rel11)
 =====================  ==========================================================
 
 The chip is handed over as a package of files made from the final layout by
@@ -103,12 +107,11 @@ IOVSS     0 V      sg13g2_IOPadIOVss  13     ``pad_n_00``, ``pad_n_04``,
 
 Every supply pad has a bond pad, and the drop figures of section 2.3 count on
 all five core supply pads of each rail being bonded. The four supply nets run
-around the whole
-ring through the abutting pad cells, and the core supply pads feed a ring of
-TopMetal1 and TopMetal2 around the core, which feeds the core grid. The two
-reserved pads, ``pad_w_00`` and ``pad_s_00``, are analog pad cells beside the
-process monitor keep-out. In the final layout they have no bond pad and no
-connection to the core, so they cannot be bonded (section 3).
+around the whole ring through the abutting pad cells, and the core supply pads
+feed a ring of TopMetal1 and TopMetal2 around the core, which feeds the core
+grid. The two analog pads beside the process monitor keep-out, ``pad_w_00``
+and ``pad_s_00``, carry the analog pins ``pm_pad[0]`` and ``pm_pad[1]``,
+which are bonded but connect to nothing inside the chip (section 3).
 
 Timing was checked at the three corners of the following table, so the board
 must hold each supply within the range they span.
@@ -192,13 +195,13 @@ package and board adds to these figures and must be budgeted on top.
 3 Die and pad outline
 =====================
 
-The outline of run rel is given in the following table, read from the final
+The outline of run rel11 is given in the following table, read from the final
 layout's DEF and, for the seal ring, from its GDS. Coordinates are in um from
 the south-west corner of the die, and a distance "from the edge" holds for
 every side.
 
 =====================  ==========================================================
-Item                   As built (rel)
+Item                   As built (rel11)
 =====================  ==========================================================
 Die                    2,710 x 2,710 um, 7,344,100 um2
 Seal ring              the kit's seal ring in the outer 70 um, its metal stack
@@ -222,35 +225,36 @@ one. The first and last pad cells stand 18 and 19 um from the corner cells.
 
 The die size is set by the core and not by the pads. The floorplan sizes the
 core for 53% starting utilization of the synthesized netlist, with every flop
-counted as its scan twin, and in run rel that is a core of 1,983.8 um. With
+counted as its scan twin, and in run rel11 that is a core of 1,982.8 um. With
 360 um of seal ring, bond pads, pad cells and gap on each side, the die needs
-2,703.8 um, which is rounded up to 2,710 um. The pads alone would need 2,423 um, so
-the die is larger than the 2,430 um planned in the Kerrville-XPT
+2,702.8 um, which is rounded up to 2,710 um. The pads alone would need 2,423
+um, so the die is larger than the 2,430 um planned in the Kerrville-XPT
 Specification, section 9.1. The 2,070 um between the corner cells hold 22 pads
 of 80 um, and the spare 310 um are shared as 13 um gaps, which gives the 93 um
-pitch.
-The core rows snap to the 0.48 um site and the 3.78 um row, so the core is a
-little short of 1,990 um in each direction. The project's utilization check
-reads 52.8% on the starting floorplan of run rel, with the keep-out taken
-out of the core.
+pitch. The core rows snap to the 0.48 um site and the 3.78 um row, so the core
+is a little short of 1,990 um in each direction. The project's utilization
+check reads 52.8% on the starting floorplan of run rel11, with the keep-out
+taken out of the core.
 
 The keep-out is left for a process monitor. It has no cells, placement and
 Metal1 to Metal5 are blocked in it, and the Activ, GatPoly and Metal1 to Metal5
-fill is left out of it. The two reserved pads next
-to it are analog pad cells whose bond pads were taken out, because nothing in
-the design reaches them and the router counted the unconnected touch as a
-short. A monitor placed there later would need both bond pads put back.
+fill is left out of it. The two analog pads next to it, west 1 and south 1,
+have their bond pads and carry the ports ``pm_pad[0]`` and ``pm_pad[1]``.
+Each port reaches only its pad cell's pad pin and its bond pad, and nothing
+inside the chip joins it, so both pins are reserved for the monitor and have
+no function in this layout. They are analog ports and are left out of the
+timing (section 5.1).
 
-The sign-off DRC of run rel ran 591 rules of the kit's deck, density
-included, and finds no marker in the layout's own shapes. LVS passes, with 53
-ports, 69,943 nets and 239,574 instances compared. Both treat the SRAMs, the
-bond pads and every I/O, corner and filler cell of the pad ring as the kit's
-black boxes, and the DRC does not count 1,231 markers of the pad rules
-(Pad.fR on Metal2 to TopMetal2) where a bond pad meets its I/O cell. The
-kit's extra rules were not run, because the sign-off configuration leaves
-them out for a design of this size. The antenna check finds no net over its
-rule, but it could not judge the inputs of the bond pads and of the output
-and bidirectional pad cells, whose LEF gives no gate area.
+The sign-off DRC of run rel11 ran 591 rules of the kit's deck, density
+included, and finds no marker in the layout's own shapes. LVS passes, with 55
+ports (51 signal and 4 supply), 70,762 nets and 238,752 instances compared.
+Both treat the SRAMs, the bond pads and every I/O, corner and filler cell of
+the pad ring as the kit's black boxes, and the DRC does not count 1,263
+markers of the pad rules (Pad.fR on Metal2 to TopMetal2) where a bond pad
+meets its I/O cell. The kit's extra rules were not run, because the sign-off
+configuration leaves them out for a design of this size. The antenna check
+finds no net over its rule, but it could not judge the inputs of the bond pads
+and of the output and bidirectional pad cells, whose LEF gives no gate area.
 
 
 4 Pinout
@@ -261,13 +265,14 @@ end of the west side. Order is the position along a side, west and east from
 south to north and north and south from west to east, so instance
 ``pad_w_00`` is west 1 and ``pad_s_21`` is south 22. Domain names the supply
 of each pad, and the bond pad centres are in um from the south-west corner of
-the die. The two reserved pads have no bond pad (section 3). The pinout is
-given in the following table, which is the package's pinout file of run rel
-included as it stands.
+the die. The analog pins ``pm_pad[0]`` and ``pm_pad[1]`` (west 1 and south
+1) are reserved for the process monitor and have no connection inside the
+chip (section 3). The pinout is given in the following table, which is the
+package's pinout file of run rel11 included as it stands.
 
 .. csv-table::
    :file: ../handoff/kerrville_xpt.pinout.csv
-   :header-rows: 2
+   :header-rows: 3
 
 The pad cells of the signal pins and their functions are given in the
 Kerrville-XPT Interface Specification, section 1.1.
@@ -302,7 +307,10 @@ drives one device on a short trace. These loads exceed the limits of 2.1 and
 2.2 pF that the kit's Liberty gives for the output and bidirectional pads, but
 they lie within the pads' delay tables, which reach 15 pF on the output pads
 and 10 pF on the bidirectional ones. Timing is therefore computed inside the
-tables at these loads, and a heavier load is outside what was checked.
+tables at these loads, and a heavier load is outside what was checked. The
+analog pins ``pm_pad[0]`` and ``pm_pad[1]`` carry no timed signal, so they
+have no load or budget in any mode, and the constraints cut the arc from the
+analog pad's pad pin to itself.
 
 5.2 Functional and BIST modes
 -----------------------------
