@@ -282,7 +282,7 @@ Kerrville-XPT Interface Specification, section 1.1.
 =============================
 
 The figures of this section are those of the package's standalone constraints
-for the three modes, which hold the project's mode constraints with every
+for the four modes, which hold the project's mode constraints with every
 variable resolved, and they are the same at the three corners.
 
 5.1 Board loads
@@ -338,13 +338,13 @@ Pins                                Reference edge                    Input dela
 ``link_out_clk`` leaves through the same branch of the link clock tree and the
 same pad type as the link outputs, so a receiver that samples with it sees the
 budget above. ``irq`` is timed from the mean arrival of ``core_clk`` at the
-chip's registers, which the package's constraints of run rel put 2.555 ns
-after the pin at the slow corner (1.576 ns typical, 1.008 ns fast). The
+chip's registers, which the package's constraints of run rel11 put 2.591 ns
+after the pin at the slow corner (1.618 ns typical, 1.052 ns fast). The
 controller that samples ``irq`` must therefore take its clock from the same
 board distribution as ``core_clk``. The package's constraints give this
 reference as the clock pin of the register nearest the mean at every corner.
-The sign-off command's clock check measures its own mean at 2.584 ns slow
-(1.613 ns typical, 1.049 ns fast). The difference of at most 41 ps was not
+The sign-off command's clock check measures its own mean at 2.572 ns slow
+(1.606 ns typical, 1.045 ns fast). The difference of at most 19 ps was not
 analysed.
 
 ``rst_n`` is asynchronous. Its release reaches every register that it resets
@@ -373,31 +373,63 @@ against it. ``rst_n`` reaches every flop directly, because test mode bypasses
 the reset synchronizers, and the tester must release it with ``scan_clk``
 stopped and hold it high while it shifts.
 
-5.4 Timing as built
+5.4 Capture mode
+----------------
+
+In the ``capture`` mode ``test_mode`` is held at 1 and ``scan_en`` at 0.
+Every domain runs on ``scan_clk`` at 25 MHz through its test clock mux, and
+every scan flop takes its functional input, so the paths between the
+functional domains are timed for setup and hold on one clock. The tester
+drives and strobes the pins with the budgets of shift mode, which are given
+in the following table.
+
+==========================================  ========================  ============  ============
+Pins                                        Reference edge            Input delay   Output delay
+==========================================  ========================  ============  ============
+``link_in_data``, ``link_in_fs``,           ``scan_clk`` rising, at   1.0 to 10 ns
+``field_marker``, ``spi_cs_n``, ``spi_io``  the pin
+``link_out_data``, ``link_out_fs``,         ``scan_clk`` rising, at                 0 to 10 ns
+``irq``, ``spi_io``                         the pin
+==========================================  ========================  ============  ============
+
+The outputs carry their functional values in this mode. ``link_out_clk``
+carries ``scan_clk`` as in shift, and ``rst_n`` is constrained as in shift,
+released with ``scan_clk`` stopped.
+
+5.5 Timing as built
 -------------------
 
-Sign-off timed run rel in every mode at the three corners with extracted
-parasitics, and all 60 items passed. The worst slack of each kind is given in
-the following table, in ns. Setup and hold count every path, and the output
-columns count the paths that end at an output pin. The ``bist`` mode gives
-the same figures as ``func``.
+Sign-off timed run rel11 in the four modes at the three corners with extracted
+parasitics, and all 78 items of its slack check passed. The worst slack of
+each kind is given in the following table, in ns. Setup and hold count the
+paths that end at a register or macro pin, and the output columns count the
+paths that end at an output pin. The ``bist`` mode gives the same figures as
+``func``.
 
-=====  =======  ======  =====  ============  ===========
-Mode   Corner   Setup   Hold   Output setup  Output hold
-=====  =======  ======  =====  ============  ===========
-func   slow     0.300   0.235  0.764         1.468
-func   typical  2.786   0.165  2.260         0.739
-func   fast     3.395   0.088  2.918         0.375
-shift  slow     15.517  0.235  16.999        5.763
-shift  typical  16.518  0.158  21.558        3.315
-shift  fast     17.132  0.063  23.933        2.137
-=====  =======  ======  =====  ============  ===========
+=======  =======  ======  =====  ============  ===========
+Mode     Corner   Setup   Hold   Output setup  Output hold
+=======  =======  ======  =====  ============  ===========
+func     slow     0.082   0.308  0.733         1.709
+func     typical  2.766   0.175  2.228         0.866
+func     fast     3.416   0.084  2.874         0.444
+shift    slow     16.107  0.201  16.340        5.902
+shift    typical  16.842  0.154  21.189        3.401
+shift    fast     17.276  0.084  23.711        2.211
+capture  slow     19.247  0.201  18.047        5.902
+capture  typical  19.353  0.154  22.143        3.401
+capture  fast     19.389  0.084  24.268        2.211
+=======  =======  ======  =====  ============  ===========
 
 The worst output setup slack of ``func`` is that of ``irq`` at every corner,
 and the worst output hold slack is that of a link output. At the typical and
-fast corners the worst setup path starts at a ``link_in_data`` pin. At the
-slow corner it runs from the read data of the mirror SRAM to the enable of a
-clock gate in the path engine.
+fast corners the worst setup path starts at the ``link_in_fs`` pin. At the
+slow corner it runs from a register of the path engine's frontier back to its
+own input. In ``capture`` the worst setup slack at the slow corner is that of
+a link output against the tester's strobe budget, and at the typical and fast
+corners that of a path engine register into the lockup latch of chain 15. The
+worst capture hold paths are those of ``shift`` at the slow and typical
+corners and that of ``func`` at the fast corner, which ends at the data input
+of a connection map.
 
 
 6 Clocks
@@ -420,8 +452,8 @@ Clock             Frequency     Period     Source                               
                                            to its own output pad
 ``spi_sclk``      up to 25 MHz  40 ns      pin ``spi_sclk``, running only while         func, bist
                                            ``spi_cs_n`` is low
-``scan_clk``      25 MHz        40 ns      pin ``scan_clk``, replacing every other      shift
-                                           clock while ``test_mode`` is 1
+``scan_clk``      25 MHz        40 ns      pin ``scan_clk``, replacing every other      shift,
+                                           clock while ``test_mode`` is 1               capture
 ================  ============  =========  ===========================================  =============
 
 ``core_clk`` and ``link_in_clk`` must both run whenever the links carry audio.
@@ -433,43 +465,51 @@ The slot schedule relies on 37.4 core cycles in each 32-bit slot, so
 ------------------------
 
 The insertion delay and skew of each clock tree were measured by the project's
-clock tree check on the final database and extracted parasitics of run rel, at
-every register and macro clock pin, without the on-chip variation derates.
-They are given in the following table. The targets are at most 3.5 ns of
-insertion and 0.7 ns of skew (Kerrville-XPT Specification, section 10.2), and
-every row meets them.
+clock tree check on the final database of run rel11, with the package's
+extracted parasitics of each corner, at every register and macro clock pin and
+without the on-chip variation derates. The check ran in all four modes at the
+slow and fast corners. The ``func`` and ``bist`` modes gave the same figures,
+as did ``shift`` and ``capture``, and they are given in the following table.
+The targets are at most 3.5 ns of insertion and 0.7 ns of skew (Kerrville-XPT
+Specification, section 10.2), and every row meets them.
 
-===============  ======  ======  =====  ==================  ==========
-Clock            Mode    Corner  Sinks  Insertion (ns)      Skew (ns)
-===============  ======  ======  =====  ==================  ==========
-``core_clk``     func    slow    12183  2.057 to 2.717      0.659
-``link_in_clk``  func    slow    1670   1.984 to 2.207      0.223
-``spi_sclk``     func    slow    133    1.221 to 1.295      0.074
-``scan_clk``     shift   slow    13986  2.264 to 2.923      0.659
-``core_clk``     func    fast    12183  0.888 to 1.156      0.268
-``link_in_clk``  func    fast    1670   0.838 to 0.968      0.130
-``spi_sclk``     func    fast    133    0.545 to 0.568      0.022
-``scan_clk``     shift   fast    13986  0.980 to 1.248      0.268
-===============  ======  ======  =====  ==================  ==========
+===============  ==============  ======  =====  ==================  ==========
+Clock            Modes           Corner  Sinks  Insertion (ns)      Skew (ns)
+===============  ==============  ======  =====  ==================  ==========
+``core_clk``     func, bist      slow    12183  2.157 to 2.769      0.612
+``link_in_clk``  func, bist      slow    1670   1.945 to 2.216      0.272
+``spi_sclk``     func, bist      slow    133    1.324 to 1.504      0.180
+``scan_clk``     shift, capture  slow    13986  2.459 to 3.108      0.649
+``core_clk``     func, bist      fast    12183  0.852 to 1.105      0.253
+``link_in_clk``  func, bist      fast    1670   0.818 to 0.937      0.119
+``spi_sclk``     func, bist      fast    133    0.535 to 0.621      0.086
+``scan_clk``     shift, capture  fast    13986  0.993 to 1.318      0.325
+===============  ==============  ======  =====  ==================  ==========
 
 ``link_out_clk`` has no register or macro sink, because it only drives its
-pad. The skew of ``core_clk`` and of ``scan_clk`` at the slow corner is
-0.659 ns, which keeps 41 ps of margin to the target. In both modes it is the
-core tree's spread from the ``irq`` register, which is clocked ahead of its
-leaf buffer for its port budget, to the read registers of sample bank 3. In
-shift mode the link and SPI trees' registers arrive inside that spread,
-because their test clock inputs are balanced to the core tree. The sign-off
-command reads its own skew figure of 1.39 ns in run rel, which it measures
-differently, and the project's check is the one that judges the target.
+pad. The largest skew is that of ``scan_clk`` at the slow corner, 0.649 ns,
+which keeps 51 ps of margin to the target. Its earliest sink is the clock pin
+of route table 0's SRAM, which the flow clocks ahead of the leaves, and its
+latest a register of link transmitter 13. In ``func`` and ``bist`` the core
+tree's own spread is 0.612 ns, from the same SRAM to a register of the path
+engine. The sign-off command reads its own skew figure of 1.44 ns in run
+rel11, which it measures differently, and the project's check is the one that
+judges the target.
 
-The sign-off command's clock check passed all 27 items in run rel. Its check
-of the registers on port paths finds ``core_clk`` within 0.40 ns and
-``link_in_clk`` within 0.10 ns of their mean arrival at the slow corner (at
+The sign-off command's clock check passed all 32 items in run rel11. Its check
+of the registers on port paths finds ``core_clk`` within 0.35 ns and
+``link_in_clk`` within 0.08 ns of their mean arrival at the slow corner (at
 most 0.5 ns). The ``core_clk`` figure is that of the ``irq`` register. The
-worst clock slew is 122.5 ps at the typical corner, against a limit of
-150 ps, and no clock pin is over it. The buffer that drives the clock pin of
-the ``irq`` register is sized up by the flow, so that pin no longer sees the
-166.6 ps that it saw on layout f2.
+worst clock slew is 128.7 ps at the typical corner, against a limit of 150 ps,
+and no clock pin is over it.
+
+The clock trees are built for a slew of 0.22 ns at the slow corner. After
+routing, the ECO stage sizes up by one step every clock driver whose register
+clock pins see more than 0.2 ns, or whose SRAM clock pins see more than 0.5
+ns, at the slow corner. It also puts a delay cell ahead of every pin whose
+hold slack in any mode and corner is under 0.03 ns. In run rel11 it sized six
+clock drivers up, the worst at 0.629 ns, and added no delay cell, because no
+pin was under the hold margin.
 
 
 7 Resets
@@ -663,9 +703,10 @@ every chain shifted them out intact, with lengths of 873 to 874 flops and
 testbench also passed on the final netlist, from three random starts and from
 all ones.
 
-Only the shift is timed (section 5.3). Capture with ``scan_en`` = 0 runs every
-domain on ``scan_clk`` but is not one of the timed modes, so capture at 25 MHz
-has not been checked. No capture patterns have been made for the chip.
+Shift and capture are both timed at 25 MHz (sections 5.3 to 5.5), and the
+flow repairs capture beside the functional and shift modes. No capture
+patterns have been made for the chip, so the fault coverage of the chains is
+not known.
 
 
 11 Hand-off package
