@@ -128,7 +128,7 @@ fast             1.32 V    3.6 V      -40 C
 ----------------------
 
 Power was measured by the project's power check on the final netlist, database
-and extracted parasitics of run rel, at the typical corner with propagated
+and extracted parasitics of run rel11, at the typical corner with propagated
 clocks, from the activity of the three testbench workloads of the
 Kerrville-XPT Specification, section 8. Full load has 16 links, 1,024 routes
 and a salvo in progress, quarter load has 4 input links and 256 routes, and
@@ -142,22 +142,22 @@ of section 5. Total is core plus pads.
 ============  =====  =====  =====  ======  ======  ======
 Workload      Cells  Clock  SRAMs  Core    Pads    Total
 ============  =====  =====  =====  ======  ======  ======
-full load     8.446  4.509  1.093  14.047  72.943  86.990
-quarter load  2.646  2.344  0.338  5.327   29.465  34.792
-idle          0.505  1.218  0.002  1.725   15.852  17.577
+full load     8.401  4.037  1.093  13.530  64.412  77.942
+quarter load  2.655  2.287  0.338  5.279   26.135  31.414
+idle          0.506  1.157  0.002  1.664   14.198  15.862
 ============  =====  =====  =====  ======  ======  ======
 
-Idle standard-cell power is 13.3% of the full-load figure (at most 15%), and
-quarter-load core power is 37.9% (at most 40%), so both power targets of the
-Kerrville-XPT Specification, section 8, are met in run rel. The pad figure
+Idle standard-cell power is 13.4% of the full-load figure (at most 15%), and
+quarter-load core power is 39.0% (at most 40%), so both power targets of the
+Kerrville-XPT Specification, section 8, are met in run rel11. The pad figure
 depends on the board loads and on the traffic, so a board with lighter loads
 draws less. In the idle run on the final netlist, the project's idle SRAM
 check found all 11 SRAMs disabled for the 9,460 core cycles after the
 clearing sweep, and its gating check finds 99.4% of the 13,973 flops behind
 one of the 276 clock gates.
 
-The sign-off command's own power check reads 95.89 mW for the full-load
-workload in run rel, 78.80 mW of it in the pads, at the same corner and over
+The sign-off command's own power check reads 95.22 mW for the full-load
+workload in run rel11, 78.66 mW of it in the pads, at the same corner and over
 the same window. Its activity comes from a run without cell delays, so glitch
 power is left out. The difference from the project's figure was not analysed,
 and the power targets are judged on the project's figures.
@@ -169,24 +169,24 @@ The static drop on the die must stay under 2% of each core rail at 1.25 times
 the full-load power, which is 1.6% at full-load power (Kerrville-XPT
 Specification, section 10.3). The package's drop report gives the worst drop
 of each core rail at the core power of each workload, fed at the five core
-supply pads of the rail, at the typical corner of run rel. It is given in the
+supply pads of the rail, at the typical corner of run rel11. It is given in the
 following table.
 
 ============  ====  =========  ==========  =========  =========
 Workload      Rail  Core (mW)  Worst (mV)  Worst (%)  Mean (mV)
 ============  ====  =========  ==========  =========  =========
-full load     VDD   14.047     2.424       0.202      0.510
-full load     VSS   14.047     2.082       0.174      0.316
-quarter load  VDD   5.327      1.963       0.164      0.190
-quarter load  VSS   5.327      1.845       0.154      0.119
-idle          VDD   1.725      1.793       0.149      0.065
-idle          VSS   1.725      1.769       0.147      0.041
+full load     VDD   13.530     2.141       0.178      0.494
+full load     VSS   13.530     3.036       0.253      0.310
+quarter load  VDD   5.279      1.810       0.151      0.191
+quarter load  VSS   5.279      2.309       0.192      0.121
+idle          VDD   1.664      1.668       0.139      0.064
+idle          VSS   1.664      2.215       0.185      0.041
 ============  ====  =========  ==========  =========  =========
 
-At 1.25 times full-load power the drop is 0.252% (3.03 mV) on VDD and 0.217%
-(2.60 mV) on VSS, well within the limit. The sign-off command's own drop check
-in run rel, at its full-load power of 95.89 mW, finds 0.120% (1.43 mV) on VDD
-and 0.071% (0.86 mV) on VSS. Both analyses leave out the pads' own current
+At 1.25 times full-load power the drop is 0.223% (2.68 mV) on VDD and 0.316%
+(3.80 mV) on VSS, well within the limit. The sign-off command's own drop check
+in run rel11, at its full-load power of 95.22 mW, finds 0.106% (1.27 mV) on
+VDD and 0.071% (0.85 mV) on VSS. Both analyses leave out the pads' own current
 and assume ideal supplies at the five core supply pads of each rail. IOVDD
 and IOVSS were not analysed, because they feed no core cell. The drop of the
 package and board adds to these figures and must be budgeted on top.
@@ -531,7 +531,7 @@ The chip is brought up in the following steps:
 4. Start ``link_in_fs`` and the links. The chip locks to the first frame sync
    (Kerrville-XPT Interface Specification, section 2.3).
 
-The project's four-state reset check starts the final netlist of run rel from
+The project's four-state reset check starts the final netlist of run rel11 from
 unknown flops and memories. It found ``irq``, ``spi_io``, ``link_out_fs``,
 ``link_out_data`` and ``link_out_clk`` known from the end of the clearing
 sweep for the two frames that it watches.
@@ -605,7 +605,7 @@ mirror.
 =============
 
 Memory BIST runs March C- on all 11 macros at once at ``core_clk``. On the
-final netlist of run rel it was done within 5,786 core cycles (50.3 us) of
+final netlist of run rel11 it was done within 5,786 core cycles (50.3 us) of
 its start. That count runs to the end of the first BIST_STATUS read that saw
 done, so it includes the polling interval. BIST is started and read in the
 following steps:
@@ -626,17 +626,18 @@ Kerrville-XPT Interface Specification, sections 4.2 and 7.
 
 The result of each macro is given in the following table, where Bit is the
 macro's pass bit in BIST_STATUS. The final netlist column is the ``bist``
-test on the final netlist of run rel, which passed from three random starts
+test on the final netlist of run rel11, which passed from three random starts
 and from all ones. The test runs BIST twice, with 16 routes live and after a
 core reset inside a link reset, and every macro passed both times. The second
 run was done within 5,803 core cycles. The planted fault column is the SRAM
 fault testbench, which is the second testbench of the sign-off
 configuration. It forces one stuck-at cell into one macro of each kind while
 BIST owns that macro. Sign-off ran it on the RTL with the kit's SRAM models
-in run rel, and BIST reported exactly those three macros as failing
-(BIST_STATUS[12:2] = 0x37D, done within 5,785 core cycles). The same
-testbench was also run by hand in the simulator on the final netlist of run
-rel, with the same result for every macro.
+in run rel11, and BIST reported exactly those three macros as failing
+(BIST_STATUS[12:2] = 0x37D, done within 5,785 core cycles). Sign-off does not
+run it on a netlist. It was run by hand in the simulator on the final netlist
+of release 1.0, with the same result for every macro (run 13), and no such
+run is recorded for the final netlist of release 1.1.
 
 ===  ====================================================  ======  =============  ==========================
 Bit  Macro                                                 SRAM    Final netlist  Planted fault             
@@ -674,7 +675,7 @@ Pin                Use in test mode
 ``link_out_data``  scan out, chain i at ``link_out_data[i]``
 =================  ============================================================
 
-The chains of run rel are given in the following table, as the package's scan
+The chains of run rel11 are given in the following table, as the package's scan
 chain report gives them. The flow stitches them after global placement, and
 the package's scan chain order file lists every flop of each chain in shift
 order. The chains hold 13,973 flops, and two lockup latches
@@ -697,7 +698,7 @@ Chain  Flops     Latch  Chain  Flops     Latch
 =====  ========  =====  =====  ========  =====
 
 The project's scan flush check shifts 0011 and a marker from ``link_in_data``
-to ``link_out_data`` through all 16 chains of the final netlist. In run rel
+to ``link_out_data`` through all 16 chains of the final netlist. In run rel11
 every chain shifted them out intact, with lengths of 873 to 874 flops and
 13,973 in all, which is every flop of the netlist. The ``chains`` test of the
 testbench also passed on the final netlist, from three random starts and from
@@ -714,7 +715,7 @@ not known.
 
 ``make handoff`` builds the package into ``build/handoff/`` from the final
 database, netlists and parasitics of the layout as they stand, and rebuilds
-nothing of the layout. The files of the package made from run rel are listed
+nothing of the layout. The files of the package made from run rel11 are listed
 in the following table. Each is named ``kerrville_xpt`` with the suffix given.
 
 ===========================  ==================================================
@@ -722,21 +723,21 @@ File                         Content
 ===========================  ==================================================
 ``.gds``                     final layout with seal ring and metal fill
 ``.def``                     final placed and routed layout (section 3)
-``.v``                       final netlist, without bond pads, fillers and
-                             decaps
+``.v``                       final netlist, without bond pads and without the
+                             core's fillers and decaps
 ``.pg.v``                    final netlist with the supply ports VDD, VSS,
                              IOVDD and IOVSS connected
 ``.synth.v``                 netlist after synthesis
-``_<corner>.spef``           extracted parasitics at the slow, typical and fast
-                             corners, with the capacitance scaled by 1.12, 1.0
-                             and 0.88
+``_<corner>.spef``           parasitics at the slow, typical and fast corners
 ``.lef``                     abstract of the die, 2,710 um square, with each
                              signal pin on the TopMetal1 of its bond pad
-``_<corner>.lib``            timing model at each corner, with the arcs of the
-                             functional and the scan ports
+``_<corner>.lib``            timing model at each corner, with the functional
+                             arcs and the arcs of ``scan_clk`` in shift and
+                             capture
 ``.func.sdc``,               standalone constraints of each mode (section 5)
 ``.shift.sdc``,
-``.bist.sdc``
+``.bist.sdc``,
+``.capture.sdc``
 ``.pinout.csv``              pinout (section 4)
 ``.scan.rpt``,               scan chains and the order of their flops
 ``.scan.csv``                (section 10)
@@ -746,6 +747,17 @@ File                         Content
                              and the database that the package was made from
 ===========================  ==================================================
 
+The parasitics are extracted afresh from the final layout with the kit's
+extraction rules and the via resistance of the technology LEF, as sign-off
+extracts them, and the capacitance is scaled by 1.12 at the slow and 0.88 at
+the fast corner, as sign-off times those corners. Where the ``scan_clk`` arcs
+of shift and capture differ, each holds under a ``when`` condition of its own
+mode's case analysis. The abstract's obstructions are cut back from the shape
+of every pin. ``make handoff`` reads the abstract back in the router as a
+placed block, and stops unless every pin is clear of the obstructions on its
+layer and every signal pin has an access point. In run rel11 all 55 pins
+were clear, and every signal pin had an access point.
+
 The manifest is checked in the package folder with the following command.
 
 .. code-block:: sh
@@ -753,11 +765,12 @@ The manifest is checked in the package folder with the following command.
    grep -v '^#' kerrville_xpt.manifest | sha256sum -c
 
 ``make handoff-verify`` compares the files that a sign-off run read with the
-manifest, so that the run is seen to judge the GDS, DEF and netlists that
-were handed over. In run rel the manifest holds 20 files from commit
-ebe8aa4, and the 11 package files that sign-off read match it. The text views
-(abstract, timing models, constraints and pinout) are also committed under
-``handoff/``, and sign-off holds them to what ``make handoff`` builds, so a
-later change that moves them shows in sign-off. In run rel all 8 committed
-views equal the ones built. The large files (GDS, DEF, netlists and
-parasitics) are not committed, and the manifest identifies them.
+manifest, so that the run is seen to judge the GDS, DEF and netlists that were
+handed over. In run rel11 the manifest holds 21 files from commit 6348204, and
+the 12 package files that sign-off read match it. The text views (abstract,
+timing models, constraints and pinout) are also committed under ``handoff/``,
+and sign-off holds them to what ``make handoff`` builds, so a later change
+that moves them shows in sign-off. In run rel11 all 9 committed views equal
+the ones built, the timing models entry by entry and the others byte for byte.
+The large files (GDS, DEF, netlists and parasitics) are not committed, and the
+manifest identifies them.
