@@ -17,25 +17,29 @@ built. The registers, the frame format and the outcome of every request are
 owned by the Kerrville-XPT Interface Specification, which these notes cite by
 section.
 
-Every figure names the run that made it. Run rel is the final layout, a clean
-clone of commit ebe8aa4 built and judged by ``make signoff``, which builds the
-layout and the hand-off package, runs the sign-off command on every check and
-then the project's own checks on the package's netlist and parasitics. Its
-layout is the one recorded as layout f6 in the record of the closure from
-layout f2 to f6, and the text views of its package match the committed ones
-byte for byte. The sign-off command signed the chip off (SIGNOFF PASS, 30
-groups passed, and the frozen, levels, faults and record groups had nothing
-to judge). Every project check passed, and the package files that sign-off
-read match the package's manifest.
+Every figure names the run that made it. Run rel11 is the final layout of
+release 1.1, a clean clone of commit 6348204 built and judged by ``make
+signoff``, which builds the layout and the hand-off package, runs the sign-off
+command on every check and then the project's own checks on the package's
+netlist and parasitics. Release 1.1 bonds the two analog pads beside the
+process monitor keep-out as ``pm_pad[0]`` and ``pm_pad[1]`` and times scan
+capture as a fourth mode. The sign-off command signed the chip off in run
+rel11 (SIGNOFF PASS, 30 groups passed, and the frozen, levels, faults and
+record groups had nothing to judge). Every project check passed, and the
+package files that sign-off read match the package's manifest. The few
+figures that come from the record of an earlier run name that run instead.
 
-Nothing failed in run rel, but some items remain open. ``make signoff`` does
-not apply the sign-off command's release bars. By the main testbench alone,
-which is what binds at a release, the mutation check catches 25 of 30
-mutants (83.3%, where 85% is needed). It passes at 26 of 30 (86.7%) only
-because the SRAM fault testbench of section 9 is counted as a second
-testbench. The kit's extra DRC rules were not run (section 3), scan capture
-is not timed (section 10), and sign-off runs the SRAM fault testbench on the
-RTL only (section 9), so its run on the final netlist was made by hand.
+Nothing failed in run rel11, but some items remain open. ``make signoff`` does
+not apply the sign-off command's release bars, and ``signoff run --release``
+is not expected to pass. By the main testbench alone, which is what binds at a
+release, the mutation check catches 25 of 30 mutants (83.3%, where 85% is
+needed). It passes at 26 of 30 (86.7%) only because the SRAM fault testbench
+of section 9 is counted as a second testbench. Run 14 gives the cause of each
+of the four mutants that neither testbench catches (3, 5, 16 and 26). Capture
+is timed, but no scan patterns have been made for the chip (section 10). The
+kit's extra DRC rules were not run (section 3). Sign-off runs the SRAM fault
+testbench on the RTL only, and a run by hand on a final netlist is recorded
+for release 1.0 alone (section 9).
 
 
 1 The chip in brief
@@ -56,10 +60,10 @@ Link clock             98.304 MHz (``link_in_clk``, forwarded as
 Host port              quad SPI slave, mode 0, up to 25 MHz
 Memories               11 single-port SRAMs (six 512x32, four 512x16, one
                        256x64)
-Pads                   88, 22 on each side: 49 signal, 10 core supply, 27 I/O
-                       supply and 2 reserved
-Die                    2,710 x 2,710 um with seal ring (rel)
-Scan                   16 chains of 873 or 874 flops (rel)
+Pads                   88, 22 on each side: 51 signal, 10 core supply and 27
+                       I/O supply
+Die                    2,710 x 2,710 um with seal ring (rel11)
+Scan                   16 chains of 873 or 874 flops (rel11)
 =====================  ==========================================================
 
 The chip is handed over as a package of files made from the final layout by
@@ -103,12 +107,11 @@ IOVSS     0 V      sg13g2_IOPadIOVss  13     ``pad_n_00``, ``pad_n_04``,
 
 Every supply pad has a bond pad, and the drop figures of section 2.3 count on
 all five core supply pads of each rail being bonded. The four supply nets run
-around the whole
-ring through the abutting pad cells, and the core supply pads feed a ring of
-TopMetal1 and TopMetal2 around the core, which feeds the core grid. The two
-reserved pads, ``pad_w_00`` and ``pad_s_00``, are analog pad cells beside the
-process monitor keep-out. In the final layout they have no bond pad and no
-connection to the core, so they cannot be bonded (section 3).
+around the whole ring through the abutting pad cells, and the core supply pads
+feed a ring of TopMetal1 and TopMetal2 around the core, which feeds the core
+grid. The two analog pads beside the process monitor keep-out, ``pad_w_00``
+and ``pad_s_00``, carry the analog pins ``pm_pad[0]`` and ``pm_pad[1]``,
+which are bonded but connect to nothing inside the chip (section 3).
 
 Timing was checked at the three corners of the following table, so the board
 must hold each supply within the range they span.
@@ -125,7 +128,7 @@ fast             1.32 V    3.6 V      -40 C
 ----------------------
 
 Power was measured by the project's power check on the final netlist, database
-and extracted parasitics of run rel, at the typical corner with propagated
+and extracted parasitics of run rel11, at the typical corner with propagated
 clocks, from the activity of the three testbench workloads of the
 Kerrville-XPT Specification, section 8. Full load has 16 links, 1,024 routes
 and a salvo in progress, quarter load has 4 input links and 256 routes, and
@@ -139,22 +142,22 @@ of section 5. Total is core plus pads.
 ============  =====  =====  =====  ======  ======  ======
 Workload      Cells  Clock  SRAMs  Core    Pads    Total
 ============  =====  =====  =====  ======  ======  ======
-full load     8.446  4.509  1.093  14.047  72.943  86.990
-quarter load  2.646  2.344  0.338  5.327   29.465  34.792
-idle          0.505  1.218  0.002  1.725   15.852  17.577
+full load     8.401  4.037  1.093  13.530  64.412  77.942
+quarter load  2.655  2.287  0.338  5.279   26.135  31.414
+idle          0.506  1.157  0.002  1.664   14.198  15.862
 ============  =====  =====  =====  ======  ======  ======
 
-Idle standard-cell power is 13.3% of the full-load figure (at most 15%), and
-quarter-load core power is 37.9% (at most 40%), so both power targets of the
-Kerrville-XPT Specification, section 8, are met in run rel. The pad figure
+Idle standard-cell power is 13.4% of the full-load figure (at most 15%), and
+quarter-load core power is 39.0% (at most 40%), so both power targets of the
+Kerrville-XPT Specification, section 8, are met in run rel11. The pad figure
 depends on the board loads and on the traffic, so a board with lighter loads
 draws less. In the idle run on the final netlist, the project's idle SRAM
 check found all 11 SRAMs disabled for the 9,460 core cycles after the
 clearing sweep, and its gating check finds 99.4% of the 13,973 flops behind
 one of the 276 clock gates.
 
-The sign-off command's own power check reads 95.89 mW for the full-load
-workload in run rel, 78.80 mW of it in the pads, at the same corner and over
+The sign-off command's own power check reads 95.22 mW for the full-load
+workload in run rel11, 78.66 mW of it in the pads, at the same corner and over
 the same window. Its activity comes from a run without cell delays, so glitch
 power is left out. The difference from the project's figure was not analysed,
 and the power targets are judged on the project's figures.
@@ -166,24 +169,24 @@ The static drop on the die must stay under 2% of each core rail at 1.25 times
 the full-load power, which is 1.6% at full-load power (Kerrville-XPT
 Specification, section 10.3). The package's drop report gives the worst drop
 of each core rail at the core power of each workload, fed at the five core
-supply pads of the rail, at the typical corner of run rel. It is given in the
+supply pads of the rail, at the typical corner of run rel11. It is given in the
 following table.
 
 ============  ====  =========  ==========  =========  =========
 Workload      Rail  Core (mW)  Worst (mV)  Worst (%)  Mean (mV)
 ============  ====  =========  ==========  =========  =========
-full load     VDD   14.047     2.424       0.202      0.510
-full load     VSS   14.047     2.082       0.174      0.316
-quarter load  VDD   5.327      1.963       0.164      0.190
-quarter load  VSS   5.327      1.845       0.154      0.119
-idle          VDD   1.725      1.793       0.149      0.065
-idle          VSS   1.725      1.769       0.147      0.041
+full load     VDD   13.530     2.141       0.178      0.494
+full load     VSS   13.530     3.036       0.253      0.310
+quarter load  VDD   5.279      1.810       0.151      0.191
+quarter load  VSS   5.279      2.309       0.192      0.121
+idle          VDD   1.664      1.668       0.139      0.064
+idle          VSS   1.664      2.215       0.185      0.041
 ============  ====  =========  ==========  =========  =========
 
-At 1.25 times full-load power the drop is 0.252% (3.03 mV) on VDD and 0.217%
-(2.60 mV) on VSS, well within the limit. The sign-off command's own drop check
-in run rel, at its full-load power of 95.89 mW, finds 0.120% (1.43 mV) on VDD
-and 0.071% (0.86 mV) on VSS. Both analyses leave out the pads' own current
+At 1.25 times full-load power the drop is 0.223% (2.68 mV) on VDD and 0.316%
+(3.80 mV) on VSS, well within the limit. The sign-off command's own drop check
+in run rel11, at its full-load power of 95.22 mW, finds 0.106% (1.27 mV) on
+VDD and 0.071% (0.85 mV) on VSS. Both analyses leave out the pads' own current
 and assume ideal supplies at the five core supply pads of each rail. IOVDD
 and IOVSS were not analysed, because they feed no core cell. The drop of the
 package and board adds to these figures and must be budgeted on top.
@@ -192,13 +195,13 @@ package and board adds to these figures and must be budgeted on top.
 3 Die and pad outline
 =====================
 
-The outline of run rel is given in the following table, read from the final
+The outline of run rel11 is given in the following table, read from the final
 layout's DEF and, for the seal ring, from its GDS. Coordinates are in um from
 the south-west corner of the die, and a distance "from the edge" holds for
 every side.
 
 =====================  ==========================================================
-Item                   As built (rel)
+Item                   As built (rel11)
 =====================  ==========================================================
 Die                    2,710 x 2,710 um, 7,344,100 um2
 Seal ring              the kit's seal ring in the outer 70 um, its metal stack
@@ -222,35 +225,36 @@ one. The first and last pad cells stand 18 and 19 um from the corner cells.
 
 The die size is set by the core and not by the pads. The floorplan sizes the
 core for 53% starting utilization of the synthesized netlist, with every flop
-counted as its scan twin, and in run rel that is a core of 1,983.8 um. With
+counted as its scan twin, and in run rel11 that is a core of 1,982.8 um. With
 360 um of seal ring, bond pads, pad cells and gap on each side, the die needs
-2,703.8 um, which is rounded up to 2,710 um. The pads alone would need 2,423 um, so
-the die is larger than the 2,430 um planned in the Kerrville-XPT
+2,702.8 um, which is rounded up to 2,710 um. The pads alone would need 2,423
+um, so the die is larger than the 2,430 um planned in the Kerrville-XPT
 Specification, section 9.1. The 2,070 um between the corner cells hold 22 pads
 of 80 um, and the spare 310 um are shared as 13 um gaps, which gives the 93 um
-pitch.
-The core rows snap to the 0.48 um site and the 3.78 um row, so the core is a
-little short of 1,990 um in each direction. The project's utilization check
-reads 52.8% on the starting floorplan of run rel, with the keep-out taken
-out of the core.
+pitch. The core rows snap to the 0.48 um site and the 3.78 um row, so the core
+is a little short of 1,990 um in each direction. The project's utilization
+check reads 52.8% on the starting floorplan of run rel11, with the keep-out
+taken out of the core.
 
 The keep-out is left for a process monitor. It has no cells, placement and
 Metal1 to Metal5 are blocked in it, and the Activ, GatPoly and Metal1 to Metal5
-fill is left out of it. The two reserved pads next
-to it are analog pad cells whose bond pads were taken out, because nothing in
-the design reaches them and the router counted the unconnected touch as a
-short. A monitor placed there later would need both bond pads put back.
+fill is left out of it. The two analog pads next to it, west 1 and south 1,
+have their bond pads and carry the ports ``pm_pad[0]`` and ``pm_pad[1]``.
+Each port reaches only its pad cell's pad pin and its bond pad, and nothing
+inside the chip joins it, so both pins are reserved for the monitor and have
+no function in this layout. They are analog ports and are left out of the
+timing (section 5.1).
 
-The sign-off DRC of run rel ran 591 rules of the kit's deck, density
-included, and finds no marker in the layout's own shapes. LVS passes, with 53
-ports, 69,943 nets and 239,574 instances compared. Both treat the SRAMs, the
-bond pads and every I/O, corner and filler cell of the pad ring as the kit's
-black boxes, and the DRC does not count 1,231 markers of the pad rules
-(Pad.fR on Metal2 to TopMetal2) where a bond pad meets its I/O cell. The
-kit's extra rules were not run, because the sign-off configuration leaves
-them out for a design of this size. The antenna check finds no net over its
-rule, but it could not judge the inputs of the bond pads and of the output
-and bidirectional pad cells, whose LEF gives no gate area.
+The sign-off DRC of run rel11 ran 591 rules of the kit's deck, density
+included, and finds no marker in the layout's own shapes. LVS passes, with 55
+ports (51 signal and 4 supply), 70,762 nets and 238,752 instances compared.
+Both treat the SRAMs, the bond pads and every I/O, corner and filler cell of
+the pad ring as the kit's black boxes, and the DRC does not count 1,263
+markers of the pad rules (Pad.fR on Metal2 to TopMetal2) where a bond pad
+meets its I/O cell. The kit's extra rules were not run, because the sign-off
+configuration leaves them out for a design of this size. The antenna check
+finds no net over its rule, but it could not judge the inputs of the bond pads
+and of the output and bidirectional pad cells, whose LEF gives no gate area.
 
 
 4 Pinout
@@ -261,13 +265,14 @@ end of the west side. Order is the position along a side, west and east from
 south to north and north and south from west to east, so instance
 ``pad_w_00`` is west 1 and ``pad_s_21`` is south 22. Domain names the supply
 of each pad, and the bond pad centres are in um from the south-west corner of
-the die. The two reserved pads have no bond pad (section 3). The pinout is
-given in the following table, which is the package's pinout file of run rel
-included as it stands.
+the die. The analog pins ``pm_pad[0]`` and ``pm_pad[1]`` (west 1 and south
+1) are reserved for the process monitor and have no connection inside the
+chip (section 3). The pinout is given in the following table, which is the
+package's pinout file of run rel11 included as it stands.
 
 .. csv-table::
    :file: ../handoff/kerrville_xpt.pinout.csv
-   :header-rows: 2
+   :header-rows: 3
 
 The pad cells of the signal pins and their functions are given in the
 Kerrville-XPT Interface Specification, section 1.1.
@@ -277,7 +282,7 @@ Kerrville-XPT Interface Specification, section 1.1.
 =============================
 
 The figures of this section are those of the package's standalone constraints
-for the three modes, which hold the project's mode constraints with every
+for the four modes, which hold the project's mode constraints with every
 variable resolved, and they are the same at the three corners.
 
 5.1 Board loads
@@ -302,7 +307,10 @@ drives one device on a short trace. These loads exceed the limits of 2.1 and
 2.2 pF that the kit's Liberty gives for the output and bidirectional pads, but
 they lie within the pads' delay tables, which reach 15 pF on the output pads
 and 10 pF on the bidirectional ones. Timing is therefore computed inside the
-tables at these loads, and a heavier load is outside what was checked.
+tables at these loads, and a heavier load is outside what was checked. The
+analog pins ``pm_pad[0]`` and ``pm_pad[1]`` carry no timed signal, so they
+have no load or budget in any mode, and the constraints cut the arc from the
+analog pad's pad pin to itself.
 
 5.2 Functional and BIST modes
 -----------------------------
@@ -330,13 +338,13 @@ Pins                                Reference edge                    Input dela
 ``link_out_clk`` leaves through the same branch of the link clock tree and the
 same pad type as the link outputs, so a receiver that samples with it sees the
 budget above. ``irq`` is timed from the mean arrival of ``core_clk`` at the
-chip's registers, which the package's constraints of run rel put 2.555 ns
-after the pin at the slow corner (1.576 ns typical, 1.008 ns fast). The
+chip's registers, which the package's constraints of run rel11 put 2.591 ns
+after the pin at the slow corner (1.618 ns typical, 1.052 ns fast). The
 controller that samples ``irq`` must therefore take its clock from the same
 board distribution as ``core_clk``. The package's constraints give this
 reference as the clock pin of the register nearest the mean at every corner.
-The sign-off command's clock check measures its own mean at 2.584 ns slow
-(1.613 ns typical, 1.049 ns fast). The difference of at most 41 ps was not
+The sign-off command's clock check measures its own mean at 2.572 ns slow
+(1.606 ns typical, 1.045 ns fast). The difference of at most 19 ps was not
 analysed.
 
 ``rst_n`` is asynchronous. Its release reaches every register that it resets
@@ -365,31 +373,63 @@ against it. ``rst_n`` reaches every flop directly, because test mode bypasses
 the reset synchronizers, and the tester must release it with ``scan_clk``
 stopped and hold it high while it shifts.
 
-5.4 Timing as built
+5.4 Capture mode
+----------------
+
+In the ``capture`` mode ``test_mode`` is held at 1 and ``scan_en`` at 0.
+Every domain runs on ``scan_clk`` at 25 MHz through its test clock mux, and
+every scan flop takes its functional input, so the paths between the
+functional domains are timed for setup and hold on one clock. The tester
+drives and strobes the pins with the budgets of shift mode, which are given
+in the following table.
+
+==========================================  ========================  ============  ============
+Pins                                        Reference edge            Input delay   Output delay
+==========================================  ========================  ============  ============
+``link_in_data``, ``link_in_fs``,           ``scan_clk`` rising, at   1.0 to 10 ns
+``field_marker``, ``spi_cs_n``, ``spi_io``  the pin
+``link_out_data``, ``link_out_fs``,         ``scan_clk`` rising, at                 0 to 10 ns
+``irq``, ``spi_io``                         the pin
+==========================================  ========================  ============  ============
+
+The outputs carry their functional values in this mode. ``link_out_clk``
+carries ``scan_clk`` as in shift, and ``rst_n`` is constrained as in shift,
+released with ``scan_clk`` stopped.
+
+5.5 Timing as built
 -------------------
 
-Sign-off timed run rel in every mode at the three corners with extracted
-parasitics, and all 60 items passed. The worst slack of each kind is given in
-the following table, in ns. Setup and hold count every path, and the output
-columns count the paths that end at an output pin. The ``bist`` mode gives
-the same figures as ``func``.
+Sign-off timed run rel11 in the four modes at the three corners with extracted
+parasitics, and all 78 items of its slack check passed. The worst slack of
+each kind is given in the following table, in ns. Setup and hold count the
+paths that end at a register or macro pin, and the output columns count the
+paths that end at an output pin. The ``bist`` mode gives the same figures as
+``func``.
 
-=====  =======  ======  =====  ============  ===========
-Mode   Corner   Setup   Hold   Output setup  Output hold
-=====  =======  ======  =====  ============  ===========
-func   slow     0.300   0.235  0.764         1.468
-func   typical  2.786   0.165  2.260         0.739
-func   fast     3.395   0.088  2.918         0.375
-shift  slow     15.517  0.235  16.999        5.763
-shift  typical  16.518  0.158  21.558        3.315
-shift  fast     17.132  0.063  23.933        2.137
-=====  =======  ======  =====  ============  ===========
+=======  =======  ======  =====  ============  ===========
+Mode     Corner   Setup   Hold   Output setup  Output hold
+=======  =======  ======  =====  ============  ===========
+func     slow     0.082   0.308  0.733         1.709
+func     typical  2.766   0.175  2.228         0.866
+func     fast     3.416   0.084  2.874         0.444
+shift    slow     16.107  0.201  16.340        5.902
+shift    typical  16.842  0.154  21.189        3.401
+shift    fast     17.276  0.084  23.711        2.211
+capture  slow     19.247  0.201  18.047        5.902
+capture  typical  19.353  0.154  22.143        3.401
+capture  fast     19.389  0.084  24.268        2.211
+=======  =======  ======  =====  ============  ===========
 
 The worst output setup slack of ``func`` is that of ``irq`` at every corner,
 and the worst output hold slack is that of a link output. At the typical and
-fast corners the worst setup path starts at a ``link_in_data`` pin. At the
-slow corner it runs from the read data of the mirror SRAM to the enable of a
-clock gate in the path engine.
+fast corners the worst setup path starts at the ``link_in_fs`` pin. At the
+slow corner it runs from a register of the path engine's frontier back to its
+own input. In ``capture`` the worst setup slack at the slow corner is that of
+a link output against the tester's strobe budget, and at the typical and fast
+corners that of a path engine register into the lockup latch of chain 15. The
+worst capture hold paths are those of ``shift`` at the slow and typical
+corners and that of ``func`` at the fast corner, which ends at the data input
+of a connection map.
 
 
 6 Clocks
@@ -412,8 +452,8 @@ Clock             Frequency     Period     Source                               
                                            to its own output pad
 ``spi_sclk``      up to 25 MHz  40 ns      pin ``spi_sclk``, running only while         func, bist
                                            ``spi_cs_n`` is low
-``scan_clk``      25 MHz        40 ns      pin ``scan_clk``, replacing every other      shift
-                                           clock while ``test_mode`` is 1
+``scan_clk``      25 MHz        40 ns      pin ``scan_clk``, replacing every other      shift,
+                                           clock while ``test_mode`` is 1               capture
 ================  ============  =========  ===========================================  =============
 
 ``core_clk`` and ``link_in_clk`` must both run whenever the links carry audio.
@@ -425,43 +465,51 @@ The slot schedule relies on 37.4 core cycles in each 32-bit slot, so
 ------------------------
 
 The insertion delay and skew of each clock tree were measured by the project's
-clock tree check on the final database and extracted parasitics of run rel, at
-every register and macro clock pin, without the on-chip variation derates.
-They are given in the following table. The targets are at most 3.5 ns of
-insertion and 0.7 ns of skew (Kerrville-XPT Specification, section 10.2), and
-every row meets them.
+clock tree check on the final database of run rel11, with the package's
+extracted parasitics of each corner, at every register and macro clock pin and
+without the on-chip variation derates. The check ran in all four modes at the
+slow and fast corners. The ``func`` and ``bist`` modes gave the same figures,
+as did ``shift`` and ``capture``, and they are given in the following table.
+The targets are at most 3.5 ns of insertion and 0.7 ns of skew (Kerrville-XPT
+Specification, section 10.2), and every row meets them.
 
-===============  ======  ======  =====  ==================  ==========
-Clock            Mode    Corner  Sinks  Insertion (ns)      Skew (ns)
-===============  ======  ======  =====  ==================  ==========
-``core_clk``     func    slow    12183  2.057 to 2.717      0.659
-``link_in_clk``  func    slow    1670   1.984 to 2.207      0.223
-``spi_sclk``     func    slow    133    1.221 to 1.295      0.074
-``scan_clk``     shift   slow    13986  2.264 to 2.923      0.659
-``core_clk``     func    fast    12183  0.888 to 1.156      0.268
-``link_in_clk``  func    fast    1670   0.838 to 0.968      0.130
-``spi_sclk``     func    fast    133    0.545 to 0.568      0.022
-``scan_clk``     shift   fast    13986  0.980 to 1.248      0.268
-===============  ======  ======  =====  ==================  ==========
+===============  ==============  ======  =====  ==================  ==========
+Clock            Modes           Corner  Sinks  Insertion (ns)      Skew (ns)
+===============  ==============  ======  =====  ==================  ==========
+``core_clk``     func, bist      slow    12183  2.157 to 2.769      0.612
+``link_in_clk``  func, bist      slow    1670   1.945 to 2.216      0.272
+``spi_sclk``     func, bist      slow    133    1.324 to 1.504      0.180
+``scan_clk``     shift, capture  slow    13986  2.459 to 3.108      0.649
+``core_clk``     func, bist      fast    12183  0.852 to 1.105      0.253
+``link_in_clk``  func, bist      fast    1670   0.818 to 0.937      0.119
+``spi_sclk``     func, bist      fast    133    0.535 to 0.621      0.086
+``scan_clk``     shift, capture  fast    13986  0.993 to 1.318      0.325
+===============  ==============  ======  =====  ==================  ==========
 
 ``link_out_clk`` has no register or macro sink, because it only drives its
-pad. The skew of ``core_clk`` and of ``scan_clk`` at the slow corner is
-0.659 ns, which keeps 41 ps of margin to the target. In both modes it is the
-core tree's spread from the ``irq`` register, which is clocked ahead of its
-leaf buffer for its port budget, to the read registers of sample bank 3. In
-shift mode the link and SPI trees' registers arrive inside that spread,
-because their test clock inputs are balanced to the core tree. The sign-off
-command reads its own skew figure of 1.39 ns in run rel, which it measures
-differently, and the project's check is the one that judges the target.
+pad. The largest skew is that of ``scan_clk`` at the slow corner, 0.649 ns,
+which keeps 51 ps of margin to the target. Its earliest sink is the clock pin
+of route table 0's SRAM, which the flow clocks ahead of the leaves, and its
+latest a register of link transmitter 13. In ``func`` and ``bist`` the core
+tree's own spread is 0.612 ns, from the same SRAM to a register of the path
+engine. The sign-off command reads its own skew figure of 1.44 ns in run
+rel11, which it measures differently, and the project's check is the one that
+judges the target.
 
-The sign-off command's clock check passed all 27 items in run rel. Its check
-of the registers on port paths finds ``core_clk`` within 0.40 ns and
-``link_in_clk`` within 0.10 ns of their mean arrival at the slow corner (at
+The sign-off command's clock check passed all 32 items in run rel11. Its check
+of the registers on port paths finds ``core_clk`` within 0.35 ns and
+``link_in_clk`` within 0.08 ns of their mean arrival at the slow corner (at
 most 0.5 ns). The ``core_clk`` figure is that of the ``irq`` register. The
-worst clock slew is 122.5 ps at the typical corner, against a limit of
-150 ps, and no clock pin is over it. The buffer that drives the clock pin of
-the ``irq`` register is sized up by the flow, so that pin no longer sees the
-166.6 ps that it saw on layout f2.
+worst clock slew is 128.7 ps at the typical corner, against a limit of 150 ps,
+and no clock pin is over it.
+
+The clock trees are built for a slew of 0.22 ns at the slow corner. After
+routing, the ECO stage sizes up by one step every clock driver whose register
+clock pins see more than 0.2 ns, or whose SRAM clock pins see more than 0.5
+ns, at the slow corner. It also puts a delay cell ahead of every pin whose
+hold slack in any mode and corner is under 0.03 ns. In run rel11 it sized six
+clock drivers up, the worst at 0.629 ns, and added no delay cell, because no
+pin was under the hold margin.
 
 
 7 Resets
@@ -483,7 +531,7 @@ The chip is brought up in the following steps:
 4. Start ``link_in_fs`` and the links. The chip locks to the first frame sync
    (Kerrville-XPT Interface Specification, section 2.3).
 
-The project's four-state reset check starts the final netlist of run rel from
+The project's four-state reset check starts the final netlist of run rel11 from
 unknown flops and memories. It found ``irq``, ``spi_io``, ``link_out_fs``,
 ``link_out_data`` and ``link_out_clk`` known from the end of the clearing
 sweep for the two frames that it watches.
@@ -557,7 +605,7 @@ mirror.
 =============
 
 Memory BIST runs March C- on all 11 macros at once at ``core_clk``. On the
-final netlist of run rel it was done within 5,786 core cycles (50.3 us) of
+final netlist of run rel11 it was done within 5,786 core cycles (50.3 us) of
 its start. That count runs to the end of the first BIST_STATUS read that saw
 done, so it includes the polling interval. BIST is started and read in the
 following steps:
@@ -578,17 +626,18 @@ Kerrville-XPT Interface Specification, sections 4.2 and 7.
 
 The result of each macro is given in the following table, where Bit is the
 macro's pass bit in BIST_STATUS. The final netlist column is the ``bist``
-test on the final netlist of run rel, which passed from three random starts
+test on the final netlist of run rel11, which passed from three random starts
 and from all ones. The test runs BIST twice, with 16 routes live and after a
 core reset inside a link reset, and every macro passed both times. The second
 run was done within 5,803 core cycles. The planted fault column is the SRAM
 fault testbench, which is the second testbench of the sign-off
 configuration. It forces one stuck-at cell into one macro of each kind while
 BIST owns that macro. Sign-off ran it on the RTL with the kit's SRAM models
-in run rel, and BIST reported exactly those three macros as failing
-(BIST_STATUS[12:2] = 0x37D, done within 5,785 core cycles). The same
-testbench was also run by hand in the simulator on the final netlist of run
-rel, with the same result for every macro.
+in run rel11, and BIST reported exactly those three macros as failing
+(BIST_STATUS[12:2] = 0x37D, done within 5,785 core cycles). Sign-off does not
+run it on a netlist. It was run by hand in the simulator on the final netlist
+of release 1.0, with the same result for every macro (run 13), and no such
+run is recorded for the final netlist of release 1.1.
 
 ===  ====================================================  ======  =============  ==========================
 Bit  Macro                                                 SRAM    Final netlist  Planted fault             
@@ -626,7 +675,7 @@ Pin                Use in test mode
 ``link_out_data``  scan out, chain i at ``link_out_data[i]``
 =================  ============================================================
 
-The chains of run rel are given in the following table, as the package's scan
+The chains of run rel11 are given in the following table, as the package's scan
 chain report gives them. The flow stitches them after global placement, and
 the package's scan chain order file lists every flop of each chain in shift
 order. The chains hold 13,973 flops, and two lockup latches
@@ -649,15 +698,16 @@ Chain  Flops     Latch  Chain  Flops     Latch
 =====  ========  =====  =====  ========  =====
 
 The project's scan flush check shifts 0011 and a marker from ``link_in_data``
-to ``link_out_data`` through all 16 chains of the final netlist. In run rel
+to ``link_out_data`` through all 16 chains of the final netlist. In run rel11
 every chain shifted them out intact, with lengths of 873 to 874 flops and
 13,973 in all, which is every flop of the netlist. The ``chains`` test of the
 testbench also passed on the final netlist, from three random starts and from
 all ones.
 
-Only the shift is timed (section 5.3). Capture with ``scan_en`` = 0 runs every
-domain on ``scan_clk`` but is not one of the timed modes, so capture at 25 MHz
-has not been checked. No capture patterns have been made for the chip.
+Shift and capture are both timed at 25 MHz (sections 5.3 to 5.5), and the
+flow repairs capture beside the functional and shift modes. No capture
+patterns have been made for the chip, so the fault coverage of the chains is
+not known.
 
 
 11 Hand-off package
@@ -665,7 +715,7 @@ has not been checked. No capture patterns have been made for the chip.
 
 ``make handoff`` builds the package into ``build/handoff/`` from the final
 database, netlists and parasitics of the layout as they stand, and rebuilds
-nothing of the layout. The files of the package made from run rel are listed
+nothing of the layout. The files of the package made from run rel11 are listed
 in the following table. Each is named ``kerrville_xpt`` with the suffix given.
 
 ===========================  ==================================================
@@ -673,21 +723,21 @@ File                         Content
 ===========================  ==================================================
 ``.gds``                     final layout with seal ring and metal fill
 ``.def``                     final placed and routed layout (section 3)
-``.v``                       final netlist, without bond pads, fillers and
-                             decaps
+``.v``                       final netlist, without bond pads and without the
+                             core's fillers and decaps
 ``.pg.v``                    final netlist with the supply ports VDD, VSS,
                              IOVDD and IOVSS connected
 ``.synth.v``                 netlist after synthesis
-``_<corner>.spef``           extracted parasitics at the slow, typical and fast
-                             corners, with the capacitance scaled by 1.12, 1.0
-                             and 0.88
+``_<corner>.spef``           parasitics at the slow, typical and fast corners
 ``.lef``                     abstract of the die, 2,710 um square, with each
                              signal pin on the TopMetal1 of its bond pad
-``_<corner>.lib``            timing model at each corner, with the arcs of the
-                             functional and the scan ports
+``_<corner>.lib``            timing model at each corner, with the functional
+                             arcs and the arcs of ``scan_clk`` in shift and
+                             capture
 ``.func.sdc``,               standalone constraints of each mode (section 5)
 ``.shift.sdc``,
-``.bist.sdc``
+``.bist.sdc``,
+``.capture.sdc``
 ``.pinout.csv``              pinout (section 4)
 ``.scan.rpt``,               scan chains and the order of their flops
 ``.scan.csv``                (section 10)
@@ -697,6 +747,17 @@ File                         Content
                              and the database that the package was made from
 ===========================  ==================================================
 
+The parasitics are extracted afresh from the final layout with the kit's
+extraction rules and the via resistance of the technology LEF, as sign-off
+extracts them, and the capacitance is scaled by 1.12 at the slow and 0.88 at
+the fast corner, as sign-off times those corners. Where the ``scan_clk`` arcs
+of shift and capture differ, each holds under a ``when`` condition of its own
+mode's case analysis. The abstract's obstructions are cut back from the shape
+of every pin. ``make handoff`` reads the abstract back in the router as a
+placed block, and stops unless every pin is clear of the obstructions on its
+layer and every signal pin has an access point. In run rel11 all 55 pins
+were clear, and every signal pin had an access point.
+
 The manifest is checked in the package folder with the following command.
 
 .. code-block:: sh
@@ -704,11 +765,12 @@ The manifest is checked in the package folder with the following command.
    grep -v '^#' kerrville_xpt.manifest | sha256sum -c
 
 ``make handoff-verify`` compares the files that a sign-off run read with the
-manifest, so that the run is seen to judge the GDS, DEF and netlists that
-were handed over. In run rel the manifest holds 20 files from commit
-ebe8aa4, and the 11 package files that sign-off read match it. The text views
-(abstract, timing models, constraints and pinout) are also committed under
-``handoff/``, and sign-off holds them to what ``make handoff`` builds, so a
-later change that moves them shows in sign-off. In run rel all 8 committed
-views equal the ones built. The large files (GDS, DEF, netlists and
-parasitics) are not committed, and the manifest identifies them.
+manifest, so that the run is seen to judge the GDS, DEF and netlists that were
+handed over. In run rel11 the manifest holds 21 files from commit 6348204, and
+the 12 package files that sign-off read match it. The text views (abstract,
+timing models, constraints and pinout) are also committed under ``handoff/``,
+and sign-off holds them to what ``make handoff`` builds, so a later change
+that moves them shows in sign-off. In run rel11 all 9 committed views equal
+the ones built, the timing models entry by entry and the others byte for byte.
+The large files (GDS, DEF, netlists and parasitics) are not committed, and the
+manifest identifies them.
