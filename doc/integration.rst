@@ -38,8 +38,8 @@ of section 9 is counted as a second testbench. Run 14 gives the cause of each
 of the four mutants that neither testbench catches (3, 5, 16 and 26). Capture
 is timed, but no scan patterns have been made for the chip (section 10). The
 kit's extra DRC rules were not run (section 3). Sign-off runs the SRAM fault
-testbench on the RTL only, and a run by hand on a final netlist is recorded
-for release 1.0 alone (section 9).
+testbench on the RTL only, so its run on the final netlist was made by hand
+(section 9).
 
 
 1 The chip in brief
@@ -636,8 +636,9 @@ BIST owns that macro. Sign-off ran it on the RTL with the kit's SRAM models
 in run rel11, and BIST reported exactly those three macros as failing
 (BIST_STATUS[12:2] = 0x37D, done within 5,785 core cycles). Sign-off does not
 run it on a netlist. It was run by hand in the simulator on the final netlist
-of release 1.0, with the same result for every macro (run 13), and no such
-run is recorded for the final netlist of release 1.1.
+of run rel11, built as sign-off builds its gate-level simulation with the
+testbench's second file added, and gave the same result for every macro
+(run 16).
 
 ===  ====================================================  ======  =============  ==========================
 Bit  Macro                                                 SRAM    Final netlist  Planted fault             
