@@ -42,6 +42,13 @@ f4     sign-off    +0.209          0           +0.065      842       0        2,
 f5     finish      +1.167          0           +0.310      --        0        --             12-closure
 f6     sign-off    +0.300          0           +0.063      836       0        2,162,121      12-closure
 rel    sign-off    +0.300          0           +0.063      836       0        2,162,121      13-release
+b0     sign-off    +0.300          0           +0.063      --        0        2,162,121      15-pads-capture
+t1     sign-off    +0.180          0           +0.084      --        0        2,166,581      15-pads-capture
+e1     sign-off    +0.333          0           +0.084      --        0        2,166,610      15-pads-capture
+e2     sign-off    --              --          --          --        0        --             15-pads-capture
+e3     sign-off    +0.082          0           +0.084      --        0        2,167,751      15-pads-capture
+rel11  sign-off    +0.082          0           +0.084      --        0        2,167,751      16-release
+rel11r sign-off    +0.082          0           +0.084      --        0        2,167,751      16-release
 mut    mutants     --              --          --          --        --       --             14-mutant-release
 =====  ==========  ==============  ==========  ==========  ========  =======  =============  ======================
 
@@ -63,6 +70,15 @@ layout exactly and is the release.
 Run f1 was the final layout before them: a clean clone of commit fd746d7 built from
 synthesis to GDS by ``make gds`` and judged by the sign-off command. Its
 hold figure is the worst of all modes and corners (shift, fast corner).
+
+Runs b0 to e3 and rel11 belong to release 1.1. Run b0 rebuilds release 1.0
+(commit 4e99da1) and judges it with the capture mode. Run t1 is the trial
+with the ``pm_pad`` ports and capture repair. Runs e1 to e3 take t1's
+placement through the new ECO stage, e2 and e3 with the clock trees aimed
+at 0.22 ns. Run rel11 is a clean clone built by ``make signoff`` and repeats
+e3's layout exactly, and rel11r applies the release bars to its build. The sign-off run of e2 was stopped after its electrical
+check failed on two SRAM clock pins. The hold figures of these runs are the
+worst of all four modes, and their overflow was not read.
 
 Run mut is no layout run. It judges the mutation check of the frozen RTL
 at the release bar, and is listed for its record.
