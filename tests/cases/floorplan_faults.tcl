@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# floorplan_faults.tcl    Placed chip with three faults for the floorplan check
+# floorplan_faults.tcl    Placed chip with four faults for the floorplan check
 # ------------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/config.tcl
@@ -32,6 +32,15 @@ foreach inst [$block getInsts] {
   set scan_in [$inst findITerm SCD]
   if {$scan_in ne "NULL" && [$scan_in getNet] ne "NULL"} {
     $scan_in disconnect
+    break
+  }
+}
+
+# A reserved pad without its bond pad
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "bondpad_70x70"
+      && [[[$inst findITerm pad] getNet] getName] eq "pm_pad\[1\]"} {
+    odb::dbInst_destroy $inst
     break
   }
 }
