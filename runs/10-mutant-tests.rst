@@ -69,9 +69,9 @@ not at a release. Its results are given in the following table.
 Simulation                                 Result       Note
 =========================================  ===========  ==============================================
 Verilator, RTL                             BENCH PASS   three FAIL lines, the other eight pass
-Poppy, RTL                                 BENCH PASS   the same
-Poppy, synthesized netlist                 BENCH PASS   the same
-Poppy, final netlist                       BENCH PASS   the same
+Simulator, RTL                             BENCH PASS   the same
+Simulator, synthesized netlist             BENCH PASS   the same
+Simulator, final netlist                   BENCH PASS   the same
 Verilator, mutated RTL with mutant 9       BENCH FAIL   map 3 passes: "BIST pass bits 3fd, expected 37d"
 =========================================  ===========  ==============================================
 
@@ -85,13 +85,13 @@ run now prints one line per macro, and on that final netlist all 11 passed:
    BIST u_core.u_link_datapath.gen_map[3].connection_map pass, done within 5786 core cycles
    BIST u_core.u_path_engine.u_mirror pass, done within 5786 core cycles
 
-The shift test also passed on both netlists in Poppy. It first ended the idle
+The shift test also passed on both netlists in the simulator. It first ended the idle
 run; on the final netlist of layout f4 the shift left the BIST collars'
 enables unknown, which the project's idle SRAM check counted as 10 enabled
 macro cycles in the idle workload, so the test was moved to the end of the
 two power-up runs (commit 262d273), and the idle workload again holds only
 clocked links and no routes. Every run of the bench
-passed in Poppy on the RTL.
+passed in the simulator on the RTL.
 
 Shorter runs
 ============
