@@ -30,12 +30,22 @@ $(BACKEND)/route.odb: $(BACKEND)/cts.odb flow/route.tcl $(BACKEND_FILES)
 	$(LAYOUT) flow/route.tcl > $(BACKEND)/route.log 2>&1 || { tail -30 $(BACKEND)/route.log; exit 1; }
 	@grep -E 'GRT-9011|violations are left|Number of violations' $(BACKEND)/route.log | tail -3
 
-# Hold misses that the routed repair leaves get delay cells at the capturing
-# pin, checked against the maximum-delay bounds; with none, the database
-# passes unchanged.
+# Sign-off extracts once with the kit's rules and the kit's via resistance,
+# and times the slow and fast corners with that capacitance scaled by 1.12
+# and 0.88; resistance stays nominal.
+SPEF_SCALE_slow_1p08V_125C := 1.12
+SPEF_SCALE_typ_1p20V_25C   := 1.0
+SPEF_SCALE_fast_1p32V_m40C := 0.88
+CORNER_RC_SCALES := slow $(SPEF_SCALE_slow_1p08V_125C) typ $(SPEF_SCALE_typ_1p20V_25C) \
+                    fast $(SPEF_SCALE_fast_1p32V_m40C)
+
+# On those parasitics, paths under the setup aim get larger cells, and hold
+# misses that the routed repair leaves get delay cells at the capturing pin,
+# checked against the maximum-delay bounds.
 eco: $(BACKEND)/eco.odb
-$(BACKEND)/eco.odb: $(BACKEND)/route.odb flow/eco.tcl $(BACKEND_FILES)
-	$(LAYOUT) flow/eco.tcl > $(BACKEND)/eco.log 2>&1 || { tail -30 $(BACKEND)/eco.log; exit 1; }
+$(BACKEND)/eco.odb: $(BACKEND)/route.odb flow/eco.tcl scripts/handoff_spef.py $(BACKEND_FILES)
+	CORNER_RC_SCALES="$(CORNER_RC_SCALES)" PYTHON=$(PYTHON) $(LAYOUT) flow/eco.tcl > $(BACKEND)/eco.log 2>&1 \
+	  || { tail -30 $(BACKEND)/eco.log; exit 1; }
 	@grep -E '^(worst|round|latest)' $(BACKEND)/reports/eco.rpt
 
 finish: $(FINAL).def

@@ -150,3 +150,30 @@ proc set_timing_setup {} {
   set_timing_derate -early [expr {1.0 - $::ocv_derate}]
   set_timing_derate -late  [expr {1.0 + $::ocv_derate}]
 }
+
+# The flow's wire estimates set each via layer's resistance in the database,
+# ten times below the kit's, and extraction would take those values. Every
+# cut layer gets the technology LEF's resistance back, as sign-off extracts.
+proc restore_via_resistance {} {
+  set tech [ord::get_db_tech]
+  set lef [open $::tech_lef]
+  set layer ""
+  set restored 0
+  foreach line [split [read $lef] \n] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer [$tech findLayer $name]
+    } elseif {[regexp {^\s*END\s} $line]} {
+      set layer ""
+    } elseif {$layer ne "" && $layer ne "NULL" && [$layer getType] eq "CUT"
+              && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      puts [format "%-8s via resistance %6.2f ohm (database %.2f)" \
+        [$layer getName] $ohms [$layer getResistance]]
+      $layer setResistance $ohms
+      incr restored
+    }
+  }
+  close $lef
+  if {$restored == 0} {
+    error "$::tech_lef gives no cut layer a resistance"
+  }
+}

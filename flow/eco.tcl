@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# eco.tcl    Hold and clock slew repair on the routed database
+# eco.tcl    Setup, hold and clock slew repair on the routed database
 # ------------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/config.tcl
@@ -17,12 +17,19 @@ read_modes
 set extraction_rules $platform_dir/rcx_patterns.rules
 set_extraction_rules_file $extraction_rules
 
+# The flow's own extraction read the worst setup path 0.27 ns early against
+# sign-off, which extracts with the kit's via resistance and scales the
+# capacitance by corner. This stage times on the same parasitics.
+restore_via_resistance
+set eco_work $backend_dir/eco_work
+file mkdir $eco_work
+
 # ------------------------------------------------------------------------------
 # Settings
 # ------------------------------------------------------------------------------
 
-# The routed repair leaves a hold margin of 0.1 ns on the flow's nominal
-# extraction; what sign-off's corner extraction takes back is kept here.
+# The routed repair aims 0.1 ns of hold slack on the flow's own extraction.
+# On sign-off's parasitics a delay cell goes only where under 0.03 ns is left.
 # ECO_HOLD_MARGIN raises it to exercise the stage on a clean database.
 set eco_hold_margin  0.03
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
@@ -33,13 +40,11 @@ set eco_short_delay  sg13g2_dlygate4sd1_1
 set eco_long_delay   sg13g2_dlygate4sd3_1
 set eco_long_miss    0.15
 # Sign-off holds register clock pins to 0.15 ns at the typical corner. This
-# session reads the worst slew over its corners, the slow one, where the
-# trial layout's pins ran 1.5 times their typical slew, and its extraction
-# reads about 10% under sign-off's.
+# stage reads the worst slew over its corners, the slow one, where the pins
+# run about 1.5 times their typical slew.
 set eco_clock_slew   0.2
 # The SRAMs' clock pins hang ahead of the leaves, on longer nets, and are held
-# to their Liberty limit of 0.595 ns at the slow corner, where sign-off read
-# 0.689 ns on a pin that this session read at 0.629.
+# under their Liberty limit of 0.595 ns at the slow corner.
 set eco_macro_slew   0.5
 
 # ------------------------------------------------------------------------------
@@ -54,6 +59,23 @@ proc all_scenes {} {
     }
   }
   return $scenes
+}
+
+# One extraction, scaled for each corner as sign-off scales it
+proc extract_corners {} {
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $::eco_work/nominal.spef
+  set scales $::env(CORNER_RC_SCALES)
+  foreach corner $::corner_names {
+    if {![dict exists $scales $corner]} {
+      error "eco: no capacitance scale for the $corner corner"
+    }
+    exec $::env(PYTHON) $::env(FLOW_DIR)/../scripts/handoff_spef.py $::eco_work/nominal.spef \
+      $::eco_work/$corner.spef --scale [dict get $scales $corner]
+    foreach mode $::mode_names {
+      read_spef -corner ${mode}_$corner $::eco_work/$corner.spef
+    }
+  }
 }
 
 # Worst hold slack below the margin at each register or macro pin, over every
@@ -122,17 +144,58 @@ proc route_changes {cells} {
   global_route -end_incremental
   detailed_route -droute_end_iter $::route_iterations -verbose 1 \
     -output_drc $::backend_dir/reports/eco_drc.rpt
-  extract_parasitics -for_timing -ext_model_file $::extraction_rules
+  extract_corners
+}
+
+# Instances that are new, or have another master or place than before
+proc changed_cells {before} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]
+        || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      lappend cells $name
+    }
+  }
+  return $cells
 }
 
 # ------------------------------------------------------------------------------
 # Rounds
 # ------------------------------------------------------------------------------
 
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+extract_corners
 set setup_before [worst_setup]
 set report [open $backend_dir/reports/eco.rpt w]
 puts $report "worst setup before the ECO [format %.3f $setup_before] ns, hold margin $eco_hold_margin ns"
+
+# ------------------------------------------------------------------------------
+# Setup
+# ------------------------------------------------------------------------------
+
+# Cells on paths under the aim are sized up in place, without new buffers,
+# so that only they and their nets change. Release 1.0 signed off with
+# 0.300 ns of setup slack, which is kept as the aim.
+set eco_setup_margin 0.3
+set before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal -skip_pin_swap -skip_last_gasp
+set sized [changed_cells $before]
+foreach name $sized {
+  set inst [[ord::get_db_block] findInst $name]
+  puts $report [format "  setup %-60s %s" $name [[$inst getMaster] getName]]
+}
+if {[llength $sized] > 0} {
+  route_changes $sized
+} else {
+  global_route -end_incremental
+}
+set setup_sized [worst_setup]
+puts $report "worst setup after sizing [format %.3f $setup_sized] ns, [llength $sized] cells changed, aim $eco_setup_margin ns"
 
 set inserted 0
 set eco_buffers {}
@@ -241,8 +304,8 @@ close $report
 puts [exec cat $backend_dir/reports/eco.rpt]
 
 if {$setup_after < 0 || ($through_worst ne "" && $through_worst < 0)
-    || ($inserted > 0 && $setup_after < $setup_before - 0.05)} {
-  error "eco: the delay cells took setup from [format %.3f $setup_before] to [format %.3f $setup_after] ns"
+    || ($inserted > 0 && $setup_after < $setup_sized - 0.05)} {
+  error "eco: the delay cells took setup from [format %.3f $setup_sized] to [format %.3f $setup_after] ns"
 }
 if {[dict size $drivers] > 0} {
   error "eco: [dict size $drivers] clock drivers still over the slew aim after $eco_rounds rounds"

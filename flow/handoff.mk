@@ -25,13 +25,6 @@ TEST_MODES      := shift capture
 MODEL_MODES     := func $(TEST_MODES)
 PAD_LIBERTY_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
 
-# Sign-off extracts once with the kit's rules and the kit's via resistance,
-# and times the slow and fast corners with that capacitance scaled by 1.12
-# and 0.88; resistance stays nominal.
-SPEF_SCALE_slow_1p08V_125C := 1.12
-SPEF_SCALE_typ_1p20V_25C   := 1.0
-SPEF_SCALE_fast_1p32V_m40C := 0.88
-
 PAD_LIBERTY_slow_1p08V_125C := $(PAD_LIBERTY_DIR)/sg13g2_io_slow_1p08V_3p0V_125C.lib
 PAD_LIBERTY_typ_1p20V_25C   := $(PAD_LIBERTY_DIR)/sg13g2_io_typ_1p2V_3p3V_25C.lib
 PAD_LIBERTY_fast_1p32V_m40C := $(PAD_LIBERTY_DIR)/sg13g2_io_fast_1p32V_3p6V_m40C.lib
@@ -106,7 +99,7 @@ $(HANDOFF_WORK)/nominal.spef: $(HANDOFF_FINISHED) flow/handoff_parasitics.tcl fl
 	@mkdir -p $(@D)
 	$(handoff_database) HANDOFF_OUTPUT=$(abspath $@) $(LAYOUT) flow/handoff_parasitics.tcl \
 	  > $(HANDOFF_WORK)/parasitics.log 2>&1 || { tail -20 $(HANDOFF_WORK)/parasitics.log; exit 1; }
-	@grep '^handoff:' $(HANDOFF_WORK)/parasitics.log
+	@grep 'via resistance' $(HANDOFF_WORK)/parasitics.log
 
 $(PACKAGE)_%.spef: $(HANDOFF_WORK)/nominal.spef scripts/handoff_spef.py
 	@mkdir -p $(@D)
