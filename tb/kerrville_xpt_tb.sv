@@ -462,7 +462,8 @@ module kerrville_xpt_tb;
     command = {read, address};
     status = '0;
     value = '0;
-    if ($realtime - chip_select_rise_ns < SPI_GAP_NS)
+    // Times are compared in ns as reals, so 1 ps is allowed for rounding
+    if ($realtime - chip_select_rise_ns < SPI_GAP_NS - 0.001)
       fail("the host selects the chip less than one spi_sclk period after deselecting it");
     spi_cs_n = 1'b0;
     for (int number = 1; number <= edges; number++) begin
