@@ -321,7 +321,7 @@ module kerrville_xpt_tb;
   // Output link monitors
   // ---------------------------------------------------------------------------
 
-  logic [3:0]  check_mode         = 4'b0000;     // [0] data, [1] data 0, [2] frame sync, [3] frame sync 0
+  logic [4:0]  check_mode         = 5'b00000;    // [0] data, [1] data 0, [2] frame sync, [3] frame sync 0, [4] stop
   longint      output_frame       = -1;
   longint      frame_sync_resume  = 0;
   longint      data_resume        = 0;
@@ -354,6 +354,8 @@ module kerrville_xpt_tb;
         if (check_mode[0] && !check_mode[1] && output_frame >= data_resume)
           check_slot(slot);
       end
+      if (check_mode[4])
+        check_stop(phase);
     end
   end
 
@@ -389,6 +391,47 @@ module kerrville_xpt_tb;
       match_swapped = 1'b1;
       match_unswapped = 1'b1;
     end
+  endtask
+
+  // Output stop at a BIST start
+  longint stop_write_edge = 0;
+  longint stop_edge       = -1;
+
+  // Every bit is the routed word's bit until the outputs stop. The first 1 of
+  // a routed word that reads 0 shows the stop, which cannot come before the
+  // write takes effect, and 3 link cycles after it every output must be 0
+  // (Kerrville-XPT Interface Specification, section 7).
+  task automatic check_stop(int phase);
+    logic [15:0] routed;
+    logic [31:0] word;
+    for (int link = 0; link < 16; link++) begin
+      word = entry_word(current_entry(link * 64 + phase / 32), output_frame);
+      routed[link] = word[31 - phase % 32];
+    end
+    if (stop_edge < 0 && (routed & ~link_out_data) != 0) begin
+      stop_edge = link_edge;
+      if (link_edge <= stop_write_edge)
+        fail($sformatf("link_out_data is %04h against the routed %04h at link edge %0d, before the BIST write",
+                       link_out_data, routed, link_edge));
+    end
+    if (stop_edge >= 0 && link_edge >= stop_edge + 3 && link_out_data !== 16'h0000)
+      fail($sformatf("link_out_data is %04h at link edge %0d, %0d link cycles after the outputs began to stop",
+                     link_out_data, link_edge, link_edge - stop_edge));
+    else if ((link_out_data & ~routed) != 0)
+      fail($sformatf("link_out_data is %04h against the routed %04h at output frame %0d bit %0d", link_out_data, routed,
+                     output_frame, phase));
+  endtask
+
+  task automatic stop_begin();
+    stop_write_edge = 64'h7FFF_FFFF_FFFF_FFFF;
+    stop_edge = -1;
+  endtask
+
+  task automatic stop_end();
+    if (stop_edge < 0)
+      fail("no routed 1 read 0 after the BIST write, so the stop was not seen");
+    else
+      $display("BIST stop: write after link edge %0d, first routed 1 cut at link edge %0d", stop_write_edge, stop_edge);
   endtask
 
   task automatic check_slot(int slot);
@@ -488,8 +531,10 @@ module kerrville_xpt_tb;
         take_edge_cycle = core_cycle;
         take_edge_link = link_edge;
       end
-      if (number == 10 && !read && address == BIST_CONTROL_ADDRESS)
+      if (number == 10 && !read && address == BIST_CONTROL_ADDRESS) begin
         bist_start_cycle = core_cycle;
+        stop_write_edge = link_edge;
+      end
       #(SPI_HALF_NS);
       spi_sclk = 1'b0;
     end
@@ -721,7 +766,7 @@ module kerrville_xpt_tb;
   task automatic test_clock(int cycles);
     int mismatches;
     mismatches = 0;
-    check_mode = 4'b0000;
+    check_mode = 5'b00000;
     @(negedge scan_clk);
     test_mode = 1'b1;
     repeat (2) @(negedge scan_clk);
@@ -925,7 +970,11 @@ module kerrville_xpt_tb;
         OP_CLEAR_EXPECT:
           clear_expect();
         OP_CHECK: begin
-          check_mode = d[3:0];
+          if (d[4] && !check_mode[4])
+            stop_begin();
+          if (!d[4] && check_mode[4])
+            stop_end();
+          check_mode = d[4:0];
           frame_sync_resume = output_frame + b[7:0];
           data_resume = output_frame + b[15:8];
         end
@@ -957,7 +1006,7 @@ module kerrville_xpt_tb;
           while (core_cycle < deadline) begin
             @(negedge core_clk);
             if (core_cycle > deadline - d + 8) begin
-              check_mode = 4'b1111;
+              check_mode = 5'b01111;
               frame_sync_resume = 0;
               data_resume = 0;
               if (irq !== 1'b0 && !reset_fault[0])
@@ -968,7 +1017,7 @@ module kerrville_xpt_tb;
             end
           end
           rst_n = 1'b1;
-          check_mode = 4'b0000;
+          check_mode = 5'b00000;
           if (a[0]) begin
             repeat (2) @(posedge link_in_clk);
             @(negedge link_in_clk);

@@ -64,12 +64,12 @@ BRANCH = 0x1A
 TEST_CLOCK = 0x1B
 BIST_WAIT = 0x1C
 
-# Checker modes: [0] data, [1] data must be 0, [2] frame sync, [3] frame sync must be 0
-CHECK_OFF = 0b0000
-CHECK_ALL_ZERO = 0b1111
-CHECK_ZERO_DATA = 0b0111
-CHECK_BIST = 0b0011
-CHECK_NORMAL = 0b0101
+# Checker modes: [0] data, [1] data must be 0, [2] frame sync, [3] frame sync must be 0, [4] output stop at BIST
+CHECK_OFF = 0b00000
+CHECK_ALL_ZERO = 0b01111
+CHECK_ZERO_DATA = 0b00111
+CHECK_NORMAL = 0b00101
+CHECK_STOP = 0b10100
 
 # Take classes for TAKE_CHECK and TAKE_MAXIMUM
 PLACE_CLASS = 0
@@ -547,16 +547,16 @@ def run_power_up():
     return case
 
 
-def bist(case, comment="memory BIST", expected=ALL_PASS):
-    case.check(CHECK_OFF)
+def bist(case, comment="memory BIST", expected=ALL_PASS, routed=False):
+    case.check(CHECK_STOP if routed else CHECK_OFF)
     case.write(BIST_CONTROL, 1, comment=comment)
     case.wait_link(64)
-    case.check(CHECK_BIST)
+    case.check(CHECK_ZERO_DATA)
     case.emit(BIST_WAIT, b=30000, d=expected, comment=f"BIST done, pass bits {expected:03x}")
     case.reset_model(keep_sequence=True)
     case.emit(CLEAR_EXPECT)
     case.wait_until_ready()
-    case.check(CHECK_NORMAL, 1, 1)
+    case.check(CHECK_NORMAL)
 
 
 def run_full_load():
@@ -967,14 +967,21 @@ def run_resets():
 # -----------------------------------------------------------------------------
 
 def run_bist():
-    case = Case("bist", "memory BIST, BIST refused while not ready, core reset during BIST", 800)
+    case = Case("bist", "memory BIST, BIST refused while not ready, core reset during BIST", 1500)
     common_start(case)
     live_routes(case, 16)
 
     # Edge 10 of the BIST write falls in output slot 0, while every link sends its routed word
     case.emit(ALIGN, a=0, d=(2048 - 12) * LINK_PS)
-    bist(case, "memory BIST with 16 routes live")
+    bist(case, "memory BIST with 16 routes live", routed=True)
     case.enable_irq()
+
+    # The outputs stop in the last bits of output slot 0, then just after slot 1 is loaded
+    for bit in (25, 27):
+        live_routes(case, 32)
+        case.emit(ALIGN, a=0, d=(2048 - bit) * LINK_PS)
+        bist(case, f"memory BIST written at output slot 0 bit {bit}, 32 routes live", routed=True)
+        case.enable_irq()
 
     # BIST started during a core reset is dropped
     case.note(1, "BIST while not ready")
