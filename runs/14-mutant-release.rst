@@ -250,3 +250,99 @@ as in Run 13 (release 1.0 sign-off).
 - The specification gives the take blackout only as the read of slots 60 to
   63. Edges given in link cycles from the output frame start would let a test
   catch mutant 5.
+
+
+7 Mutant 5 and the output stop at BIST
+======================================
+
+The Kerrville-XPT Interface Specification, section 7, has ``link_out_data``
+send 0 within 3 link cycles of a BIST start while ``link_out_fs`` goes on,
+and section 9 has the outputs send 0 from the start with every route deleted.
+With mutant 5 a BIST start cuts the slot period in progress at once, and
+after the sweep a period becomes active part of the way through, so a third
+test was written for the outputs around both.
+
+The bist run now writes BIST_CONTROL with routes live at three points, edge
+10 of the write falling at bits 12, 25 and 27 of output slot 0. In every
+link cycle each output bit must be the routed sample's bit or 0. The first
+routed 1 that reads 0 marks the stop, which must come after the link edge
+before edge 10, and from 3 link cycles after it every output must be 0.
+``link_out_fs`` is now checked through BIST, and the outputs are checked
+without a gap from the write until the routes are on air again. The check
+fails on ``tests/cases/stop_fault.sv``, which keeps output link 15 out of the
+stop:
+
+.. code-block:: text
+
+   ERROR at 106094.0 ns, command 113: link_out_data is 8000 at link edge 10429, 6 link cycles after the outputs began to stop
+
+The three stops are given in the following table in link edges, for the
+mutated design of the check with and without mutant 5.
+
+=============  ======  ==========  ==============  ==============
+Edge 10 at     Routes  Write       First cut,      First cut,
+bit                    after edge  RTL             mutant 5
+=============  ======  ==========  ==============  ==============
+12             16      10415       10423           10423
+25             32      26812       26818           26818
+27             32      43198       43205           43205
+=============  ======  ==========  ==============  ==============
+
+The test misses mutant 5. A scratch case wrote BIST at each of the 64 link
+cycles of output slots 0 and 1 with 128 routes live, then placed the routes
+again and put them on air. For every point ``link_out_data`` and
+``link_out_fs`` changed at the same times to the same values with and
+without the mutant, and both passed every report check. The stop reaches the
+transmitters through a register of ``bist_hold`` and a synchronizer in the
+link domain, which clears every shift register without passing the slot
+sequencer. The staging toggle that the mutant leaves out of a cut period
+only allows a transmit load, and the hold clears a load as well. The
+mutant's partial period after the sweep can stage words only from the sample
+banks, which March C- leaves at 0, so it sends 0 as the RTL does.
+
+Where a routed 1 was cut, the stop came 6 or 7 link cycles after the link
+edge before edge 10 (48 of the 64 points). Section 7 does not say from which
+port event its 3 link cycles count, and counted from edge 10 the RTL would
+fail, so the test counts from the first cut bit.
+
+The scratch runs found three more things:
+
+- A read of BIST_STATUS sent just after the BIST write (its edge 3 is 160 ns
+  after the write's edge 10) reads 0, or the earlier BIST's done bit and pass
+  bits (0x00001FFE), on the RTL for 12 of 20 write points, because BIST
+  starts only when the slot period in progress has ended. By section 4.1 the
+  read must see the write, and by section 7 BIST_STATUS[0] is then 1. Mutant 5
+  ends the period at once and reads 1 at every point, so the test would fail
+  on the RTL and pass on the mutant. It was not added.
+- ``grant`` in ``tests/gen_cases.py`` polls CORE_STATUS only after the last
+  row of a batch. A mirror write that met the start of the take blackout was
+  still pending when the next row's MIRROR_DATA_LO came 3 writes later, and
+  the chip dropped it as section 9 gives, so the adds toward that egress were
+  BLOCKED. In the scratch case, with 16 rows, this came after BIST writes at
+  bits 3 to 5 for mutant 5 and at bit 7 for the RTL, the known blackout shift
+  again. No committed run meets it, and a batch that polls after each row
+  would not.
+- The testbench took a read exactly 40 ns after ``spi_cs_n`` rose as too
+  early at some absolute times, on rounding. It now allows 1 ps.
+
+The figures of run so_mut (commit 3271dad, ``--only bench,coverage,mutants``
+at ``-j 4``) are given in the following table, beside those of run
+signoff_mut3.
+
+==================================  ===============  ===============
+Figure                              signoff_mut3     so_mut
+==================================  ===============  ===============
+Mutants caught, main bench          25 of 30         25 of 30
+Control logic, main bench           16 of 20         16 of 20
+Lines covered, main bench           98.6%            98.6%
+Branches covered, main bench        97.7%            97.7%
+Bist run, simulated time            323 us           656 us
+Bench runs, wall time               27.4 s           27.1 s
+==================================  ===============  ===============
+
+The survivors are still 3, 5, 16 and 26, and the release bar of 26 of 30 is
+still missed by one mutant. The bist run took 3.4 s of the 27.1 s, and its
+earlier simulated time was read from a run of the mutated design before the
+change. The BIST_STATUS read after a BIST write is a difference between the
+RTL and the specification that stays open, and neither it nor the blackout
+edges can catch mutant 5 with a test that the RTL passes.
