@@ -490,9 +490,13 @@ FIFO and all engine and page state. The host writes the mirror again after it.
 =============
 
 A write of BIST_CONTROL[0] = 1 starts memory BIST. It stops the engine, and
-``link_out_data`` sends 0 within 3 link cycles while ``link_out_fs`` goes on.
-BIST runs March C- on all 11 macros at once at ``core_clk``, which takes about
-5,200 core cycles (45 us), and BIST_STATUS[0] is 1 meanwhile. At its end
+``link_out_data`` sends 0 from at most 10 link cycles after edge 10 of the
+write, while ``link_out_fs`` goes on. BIST begins when the core's slot period
+in progress ends, up to one slot after the write, and runs March C- on all 11
+macros at once at ``core_clk``, which takes about 5,200 core cycles (45 us).
+BIST_STATUS[0] is 1 meanwhile. A BIST_STATUS read sent before BIST has begun
+returns the earlier status (0, or the done and pass bits of the last BIST), so
+a host waits 1 us after the write before it polls BIST_STATUS. At its end
 BIST_STATUS[1] and the pass bits are set and the clearing sweep follows. BIST
 therefore deletes every route, grant, queued take and unread report, and the
 core answers not ready during the sweep. A BIST start while the core is not

@@ -301,9 +301,17 @@ mutant's partial period after the sweep can stage words only from the sample
 banks, which March C- leaves at 0, so it sends 0 as the RTL does.
 
 Where a routed 1 was cut, the stop came 6 or 7 link cycles after the link
-edge before edge 10 (48 of the 64 points). Section 7 does not say from which
-port event its 3 link cycles count, and counted from edge 10 the RTL would
-fail, so the test counts from the first cut bit.
+edge before edge 10 (48 of the 64 points), and 6 to 8 at the three points of
+the bist run. Section 7 gave 3 link cycles without saying from which port
+event they count, and counted from edge 10 the RTL fails them. The section
+now gives 10 link cycles from edge 10 of the write, and the bist run checks
+that bound as well as 3 link cycles from the first cut bit. With
+``+stop_fault_all`` the planted fault keeps every link sending, and the run
+fails on the new bound:
+
+.. code-block:: text
+
+   ERROR at 106094.0 ns, command 113: link_out_data is e000 at link edge 10429, 14 link cycles after the BIST write
 
 The scratch runs found three more things:
 
@@ -313,7 +321,10 @@ The scratch runs found three more things:
   starts only when the slot period in progress has ended. By section 4.1 the
   read must see the write, and by section 7 BIST_STATUS[0] is then 1. Mutant 5
   ends the period at once and reads 1 at every point, so the test would fail
-  on the RTL and pass on the mutant. It was not added.
+  on the RTL and pass on the mutant. It was not added. The interface
+  specification, section 7, now says that BIST begins when the slot period in
+  progress ends and that a host waits 1 us before it polls BIST_STATUS; no
+  test bounds that delay.
 - ``grant`` in ``tests/gen_cases.py`` polls CORE_STATUS only after the last
   row of a batch. A mirror write that met the start of the take blackout was
   still pending when the next row's MIRROR_DATA_LO came 3 writes later, and

@@ -19,6 +19,7 @@ module kerrville_xpt_tb;
   localparam int  OUTPUT_OFFSET = 64;
   localparam int  PROGRAM_WORDS = 16384;
   localparam int  ERROR_LIMIT   = 20;
+  localparam int  STOP_EDGES    = 10;        // BIST write's edge 10 to zeros
 
   // Registers
   localparam logic [6:0] TAKE_ADDRESS        = 7'h12;
@@ -399,7 +400,8 @@ module kerrville_xpt_tb;
 
   // Every bit is the routed word's bit until the outputs stop. The first 1 of
   // a routed word that reads 0 shows the stop, which cannot come before the
-  // write takes effect, and 3 link cycles after it every output must be 0
+  // write takes effect. Every output is 0 from 3 link cycles after the first
+  // cut, and from STOP_EDGES link cycles after the write's edge 10
   // (Kerrville-XPT Interface Specification, section 7).
   task automatic check_stop(int phase);
     logic [15:0] routed;
@@ -417,6 +419,9 @@ module kerrville_xpt_tb;
     if (stop_edge >= 0 && link_edge >= stop_edge + 3 && link_out_data !== 16'h0000)
       fail($sformatf("link_out_data is %04h at link edge %0d, %0d link cycles after the outputs began to stop",
                      link_out_data, link_edge, link_edge - stop_edge));
+    else if (link_edge - stop_write_edge >= STOP_EDGES && link_out_data !== 16'h0000)
+      fail($sformatf("link_out_data is %04h at link edge %0d, %0d link cycles after the BIST write",
+                     link_out_data, link_edge, link_edge - stop_write_edge));
     else if ((link_out_data & ~routed) != 0)
       fail($sformatf("link_out_data is %04h against the routed %04h at output frame %0d bit %0d", link_out_data, routed,
                      output_frame, phase));

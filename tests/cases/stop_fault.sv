@@ -6,7 +6,8 @@
 
 // Bound into every transmitter of the RTL. With +stop_fault the hold of
 // output link 15 is forced low, so that link keeps sending its routed word
-// after the other 15 have stopped; the bist run must fail on it.
+// after the other 15 have stopped; with +stop_fault_all every link keeps
+// sending. The bist run must fail on both.
 module stop_fault;
 
   string path = $sformatf("%m");
@@ -19,7 +20,8 @@ module stop_fault;
   endfunction
 
   initial
-    if ($test$plusargs("stop_fault") && contains(path, "gen_transmit[15]")) begin
+    if ($test$plusargs("stop_fault_all")
+        || ($test$plusargs("stop_fault") && contains(path, "gen_transmit[15]"))) begin
       $display("STOP_FAULT %s: hold forced low", path);
       force link_tx.hold = 1'b0;
     end
