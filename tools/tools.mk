@@ -9,6 +9,9 @@ LAYOUT      := laypnr -threads $(THREADS) -no_splash -exit
 SIMULATOR   := poppy
 EQUIVALENCE := eqcheck --config
 
+# Lines of the routing log that give the overflow and the router's markers
+ROUTE_SUMMARY := GRT-9011|violations are left|Number of violations
+
 # The synthesis script may read the sign-off command's SDC procedures here.
 SDC_HELPERS := /opt/signoff
 
