@@ -28,7 +28,7 @@ $(BACKEND)/cts.odb: $(PLACE_DB) flow/cts.tcl $(BACKEND_FILES)
 route: $(BACKEND)/route.odb
 $(BACKEND)/route.odb: $(BACKEND)/cts.odb flow/route.tcl $(BACKEND_FILES)
 	$(LAYOUT) flow/route.tcl > $(BACKEND)/route.log 2>&1 || { tail -30 $(BACKEND)/route.log; exit 1; }
-	@grep -E 'GRT-9011|violations are left|Number of violations' $(BACKEND)/route.log | tail -3
+	@grep -E '$(ROUTE_SUMMARY)' $(BACKEND)/route.log | tail -3
 
 # Sign-off extracts once with the kit's rules and the kit's via resistance,
 # and times the slow and fast corners with that capacitance scaled by 1.12
