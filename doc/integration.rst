@@ -17,19 +17,19 @@ built. The registers, the frame format and the outcome of every request are
 owned by the Kerrville-XPT Interface Specification, which these notes cite by
 section.
 
-Every figure names the run that made it. Run rel11 is the final layout of
-release 1.1, a clean clone of commit 6348204 built and judged by ``make
+Every figure names the run that made it. Run rel11s is the final layout of
+release 1.1, a clean clone of commit 6756a4a built and judged by ``make
 signoff``, which builds the layout and the hand-off package, runs the sign-off
 command on every check and then the project's own checks on the package's
 netlist and parasitics. Release 1.1 bonds the two analog pads beside the
 process monitor keep-out as ``pm_pad[0]`` and ``pm_pad[1]`` and times scan
 capture as a fourth mode. The sign-off command signed the chip off in run
-rel11 (SIGNOFF PASS, 30 groups passed, and the frozen, levels, faults and
+rel11s (SIGNOFF PASS, 30 groups passed, and the frozen, levels, faults and
 record groups had nothing to judge). Every project check passed, and the
 package files that sign-off read match the package's manifest. The few
 figures that come from the record of an earlier run name that run instead.
 
-Nothing failed in run rel11, but some items remain open. ``make signoff`` does
+Nothing failed in run rel11s, but some items remain open. ``make signoff`` does
 not apply the sign-off command's release bars, and ``signoff run --release``
 is not expected to pass. By the main testbench alone, which is what binds at a
 release, the mutation check catches 25 of 30 mutants (83.3%, where 85% is
@@ -62,8 +62,8 @@ Memories               11 single-port SRAMs (six 512x32, four 512x16, one
                        256x64)
 Pads                   88, 22 on each side: 51 signal, 10 core supply and 27
                        I/O supply
-Die                    2,710 x 2,710 um with seal ring (rel11)
-Scan                   16 chains of 873 or 874 flops (rel11)
+Die                    2,710 x 2,710 um with seal ring (rel11s)
+Scan                   16 chains of 873 or 874 flops (rel11s)
 =====================  ==========================================================
 
 The chip is handed over as a package of files made from the final layout by
@@ -128,7 +128,7 @@ fast             1.32 V    3.6 V      -40 C
 ----------------------
 
 Power was measured by the project's power check on the final netlist, database
-and extracted parasitics of run rel11, at the typical corner with propagated
+and extracted parasitics of run rel11s, at the typical corner with propagated
 clocks, from the activity of the three testbench workloads of the
 Kerrville-XPT Specification, section 8. Full load has 16 links, 1,024 routes
 and a salvo in progress, quarter load has 4 input links and 256 routes, and
@@ -142,14 +142,14 @@ of section 5. Total is core plus pads.
 ============  =====  =====  =====  ======  ======  ======
 Workload      Cells  Clock  SRAMs  Core    Pads    Total
 ============  =====  =====  =====  ======  ======  ======
-full load     8.401  4.037  1.093  13.530  64.412  77.942
-quarter load  2.655  2.287  0.338  5.279   26.135  31.414
-idle          0.506  1.157  0.002  1.664   14.198  15.862
+full load     8.401  4.038  1.093  13.532  64.412  77.944
+quarter load  2.655  2.289  0.338  5.282   26.135  31.417
+idle          0.506  1.159  0.002  1.666   14.198  15.864
 ============  =====  =====  =====  ======  ======  ======
 
 Idle standard-cell power is 13.4% of the full-load figure (at most 15%), and
 quarter-load core power is 39.0% (at most 40%), so both power targets of the
-Kerrville-XPT Specification, section 8, are met in run rel11. The pad figure
+Kerrville-XPT Specification, section 8, are met in run rel11s. The pad figure
 depends on the board loads and on the traffic, so a board with lighter loads
 draws less. In the idle run on the final netlist, the project's idle SRAM
 check found all 11 SRAMs disabled for the 9,460 core cycles after the
@@ -157,7 +157,7 @@ clearing sweep, and its gating check finds 99.4% of the 13,973 flops behind
 one of the 276 clock gates.
 
 The sign-off command's own power check reads 95.22 mW for the full-load
-workload in run rel11, 78.66 mW of it in the pads, at the same corner and over
+workload in run rel11s, 78.66 mW of it in the pads, at the same corner and over
 the same window. Its activity comes from a run without cell delays, so glitch
 power is left out. The difference from the project's figure was not analysed,
 and the power targets are judged on the project's figures.
@@ -169,23 +169,23 @@ The static drop on the die must stay under 2% of each core rail at 1.25 times
 the full-load power, which is 1.6% at full-load power (Kerrville-XPT
 Specification, section 10.3). The package's drop report gives the worst drop
 of each core rail at the core power of each workload, fed at the five core
-supply pads of the rail, at the typical corner of run rel11. It is given in the
+supply pads of the rail, at the typical corner of run rel11s. It is given in the
 following table.
 
 ============  ====  =========  ==========  =========  =========
 Workload      Rail  Core (mW)  Worst (mV)  Worst (%)  Mean (mV)
 ============  ====  =========  ==========  =========  =========
-full load     VDD   13.530     2.141       0.178      0.494
-full load     VSS   13.530     3.036       0.253      0.310
-quarter load  VDD   5.279      1.810       0.151      0.191
-quarter load  VSS   5.279      2.309       0.192      0.121
-idle          VDD   1.664      1.668       0.139      0.064
-idle          VSS   1.664      2.215       0.185      0.041
+full load     VDD   13.532     2.141       0.178      0.494
+full load     VSS   13.532     3.036       0.253      0.310
+quarter load  VDD   5.282      1.810       0.151      0.191
+quarter load  VSS   5.282      2.309       0.192      0.121
+idle          VDD   1.666      1.668       0.139      0.064
+idle          VSS   1.666      2.215       0.185      0.041
 ============  ====  =========  ==========  =========  =========
 
 At 1.25 times full-load power the drop is 0.223% (2.68 mV) on VDD and 0.316%
 (3.80 mV) on VSS, well within the limit. The sign-off command's own drop check
-in run rel11, at its full-load power of 95.22 mW, finds 0.106% (1.27 mV) on
+in run rel11s, at its full-load power of 95.22 mW, finds 0.106% (1.27 mV) on
 VDD and 0.071% (0.85 mV) on VSS. Both analyses leave out the pads' own current
 and assume ideal supplies at the five core supply pads of each rail. IOVDD
 and IOVSS were not analysed, because they feed no core cell. The drop of the
@@ -195,13 +195,13 @@ package and board adds to these figures and must be budgeted on top.
 3 Die and pad outline
 =====================
 
-The outline of run rel11 is given in the following table, read from the final
+The outline of run rel11s is given in the following table, read from the final
 layout's DEF and, for the seal ring, from its GDS. Coordinates are in um from
 the south-west corner of the die, and a distance "from the edge" holds for
 every side.
 
 =====================  ==========================================================
-Item                   As built (rel11)
+Item                   As built (rel11s)
 =====================  ==========================================================
 Die                    2,710 x 2,710 um, 7,344,100 um2
 Seal ring              the kit's seal ring in the outer 70 um, its metal stack
@@ -225,7 +225,7 @@ one. The first and last pad cells stand 18 and 19 um from the corner cells.
 
 The die size is set by the core and not by the pads. The floorplan sizes the
 core for 53% starting utilization of the synthesized netlist, with every flop
-counted as its scan twin, and in run rel11 that is a core of 1,982.8 um. With
+counted as its scan twin, and in run rel11s that is a core of 1,982.8 um. With
 360 um of seal ring, bond pads, pad cells and gap on each side, the die needs
 2,702.8 um, which is rounded up to 2,710 um. The pads alone would need 2,423
 um, so the die is larger than the 2,430 um planned in the Kerrville-XPT
@@ -233,7 +233,7 @@ Specification, section 9.1. The 2,070 um between the corner cells hold 22 pads
 of 80 um, and the spare 310 um are shared as 13 um gaps, which gives the 93 um
 pitch. The core rows snap to the 0.48 um site and the 3.78 um row, so the core
 is a little short of 1,990 um in each direction. The project's utilization
-check reads 52.8% on the starting floorplan of run rel11, with the keep-out
+check reads 52.8% on the starting floorplan of run rel11s, with the keep-out
 taken out of the core.
 
 The keep-out is left for a process monitor. It has no cells, placement and
@@ -245,7 +245,7 @@ inside the chip joins it, so both pins are reserved for the monitor and have
 no function in this layout. They are analog ports and are left out of the
 timing (section 5.1).
 
-The sign-off DRC of run rel11 ran 591 rules of the kit's deck, density
+The sign-off DRC of run rel11s ran 591 rules of the kit's deck, density
 included, and finds no marker in the layout's own shapes. LVS passes, with 55
 ports (51 signal and 4 supply), 70,762 nets and 238,752 instances compared.
 Both treat the SRAMs, the bond pads and every I/O, corner and filler cell of
@@ -268,7 +268,7 @@ of each pad, and the bond pad centres are in um from the south-west corner of
 the die. The analog pins ``pm_pad[0]`` and ``pm_pad[1]`` (west 1 and south
 1) are reserved for the process monitor and have no connection inside the
 chip (section 3). The pinout is given in the following table, which is the
-package's pinout file of run rel11 included as it stands.
+package's pinout file of run rel11s included as it stands.
 
 .. csv-table::
    :file: ../handoff/kerrville_xpt.pinout.csv
@@ -338,7 +338,7 @@ Pins                                Reference edge                    Input dela
 ``link_out_clk`` leaves through the same branch of the link clock tree and the
 same pad type as the link outputs, so a receiver that samples with it sees the
 budget above. ``irq`` is timed from the mean arrival of ``core_clk`` at the
-chip's registers, which the package's constraints of run rel11 put 2.591 ns
+chip's registers, which the package's constraints of run rel11s put 2.591 ns
 after the pin at the slow corner (1.618 ns typical, 1.052 ns fast). The
 controller that samples ``irq`` must therefore take its clock from the same
 board distribution as ``core_clk``. The package's constraints give this
@@ -399,7 +399,7 @@ released with ``scan_clk`` stopped.
 5.5 Timing as built
 -------------------
 
-Sign-off timed run rel11 in the four modes at the three corners with extracted
+Sign-off timed run rel11s in the four modes at the three corners with extracted
 parasitics, and all 78 items of its slack check passed. The worst slack of
 each kind is given in the following table, in ns. Setup and hold count the
 paths that end at a register or macro pin, and the output columns count the
@@ -409,12 +409,12 @@ paths that end at an output pin. The ``bist`` mode gives the same figures as
 =======  =======  ======  =====  ============  ===========
 Mode     Corner   Setup   Hold   Output setup  Output hold
 =======  =======  ======  =====  ============  ===========
-func     slow     0.082   0.308  0.733         1.709
+func     slow     0.374   0.308  0.733         1.709
 func     typical  2.766   0.175  2.228         0.866
 func     fast     3.416   0.084  2.874         0.444
 shift    slow     16.107  0.201  16.340        5.902
 shift    typical  16.842  0.154  21.189        3.401
-shift    fast     17.276  0.084  23.711        2.211
+shift    fast     17.276  0.083  23.711        2.211
 capture  slow     19.247  0.201  18.047        5.902
 capture  typical  19.353  0.154  22.143        3.401
 capture  fast     19.389  0.084  24.268        2.211
@@ -465,7 +465,7 @@ The slot schedule relies on 37.4 core cycles in each 32-bit slot, so
 ------------------------
 
 The insertion delay and skew of each clock tree were measured by the project's
-clock tree check on the final database of run rel11, with the package's
+clock tree check on the final database of run rel11s, with the package's
 extracted parasitics of each corner, at every register and macro clock pin and
 without the on-chip variation derates. The check ran in all four modes at the
 slow and fast corners. The ``func`` and ``bist`` modes gave the same figures,
@@ -476,40 +476,43 @@ Specification, section 10.2), and every row meets them.
 ===============  ==============  ======  =====  ==================  ==========
 Clock            Modes           Corner  Sinks  Insertion (ns)      Skew (ns)
 ===============  ==============  ======  =====  ==================  ==========
-``core_clk``     func, bist      slow    12183  2.157 to 2.769      0.612
+``core_clk``     func, bist      slow    12183  2.158 to 2.770      0.611
 ``link_in_clk``  func, bist      slow    1670   1.945 to 2.216      0.272
 ``spi_sclk``     func, bist      slow    133    1.324 to 1.504      0.180
-``scan_clk``     shift, capture  slow    13986  2.459 to 3.108      0.649
-``core_clk``     func, bist      fast    12183  0.852 to 1.105      0.253
+``scan_clk``     shift, capture  slow    13986  2.460 to 3.108      0.648
+``core_clk``     func, bist      fast    12183  0.851 to 1.105      0.254
 ``link_in_clk``  func, bist      fast    1670   0.818 to 0.937      0.119
-``spi_sclk``     func, bist      fast    133    0.535 to 0.621      0.086
+``spi_sclk``     func, bist      fast    133    0.534 to 0.621      0.087
 ``scan_clk``     shift, capture  fast    13986  0.993 to 1.318      0.325
 ===============  ==============  ======  =====  ==================  ==========
 
 ``link_out_clk`` has no register or macro sink, because it only drives its
-pad. The largest skew is that of ``scan_clk`` at the slow corner, 0.649 ns,
-which keeps 51 ps of margin to the target. Its earliest sink is the clock pin
+pad. The largest skew is that of ``scan_clk`` at the slow corner, 0.648 ns,
+which keeps 52 ps of margin to the target. Its earliest sink is the clock pin
 of route table 0's SRAM, which the flow clocks ahead of the leaves, and its
 latest a register of link transmitter 13. In ``func`` and ``bist`` the core
-tree's own spread is 0.612 ns, from the same SRAM to a register of the path
+tree's own spread is 0.611 ns, from the same SRAM to a register of the path
 engine. The sign-off command reads its own skew figure of 1.44 ns in run
-rel11, which it measures differently, and the project's check is the one that
+rel11s, which it measures differently, and the project's check is the one that
 judges the target.
 
-The sign-off command's clock check passed all 32 items in run rel11. Its check
+The sign-off command's clock check passed all 32 items in run rel11s. Its check
 of the registers on port paths finds ``core_clk`` within 0.35 ns and
 ``link_in_clk`` within 0.08 ns of their mean arrival at the slow corner (at
 most 0.5 ns). The ``core_clk`` figure is that of the ``irq`` register. The
-worst clock slew is 128.7 ps at the typical corner, against a limit of 150 ps,
+worst clock slew is 128.4 ps at the typical corner, against a limit of 150 ps,
 and no clock pin is over it.
 
 The clock trees are built for a slew of 0.22 ns at the slow corner. After
-routing, the ECO stage sizes up by one step every clock driver whose register
+routing, the ECO stage times the chip on parasitics extracted and scaled by
+corner as sign-off extracts them. It sizes up cells on paths with under
+0.3 ns of setup slack, and by one step every clock driver whose register
 clock pins see more than 0.2 ns, or whose SRAM clock pins see more than 0.5
 ns, at the slow corner. It also puts a delay cell ahead of every pin whose
-hold slack in any mode and corner is under 0.03 ns. In run rel11 it sized six
-clock drivers up, the worst at 0.629 ns, and added no delay cell, because no
-pin was under the hold margin.
+hold slack in any mode and corner is under 0.03 ns. In run rel11s it sized
+six cells of the path engine's frontier and 15 clock drivers up, the worst
+clock pin at 0.693 ns on an SRAM, and added no delay cell, because no pin
+was under the hold margin.
 
 
 7 Resets
@@ -531,7 +534,7 @@ The chip is brought up in the following steps:
 4. Start ``link_in_fs`` and the links. The chip locks to the first frame sync
    (Kerrville-XPT Interface Specification, section 2.3).
 
-The project's four-state reset check starts the final netlist of run rel11 from
+The project's four-state reset check starts the final netlist of run rel11s from
 unknown flops and memories. It found ``irq``, ``spi_io``, ``link_out_fs``,
 ``link_out_data`` and ``link_out_clk`` known from the end of the clearing
 sweep for the two frames that it watches.
@@ -605,15 +608,18 @@ mirror.
 =============
 
 Memory BIST runs March C- on all 11 macros at once at ``core_clk``. On the
-final netlist of run rel11 it was done within 5,786 core cycles (50.3 us) of
+final netlist of run rel11s it was done within 5,786 core cycles (50.3 us) of
 its start. That count runs to the end of the first BIST_STATUS read that saw
 done, so it includes the polling interval. BIST is started and read in the
 following steps:
 
 1. Wait until SPI_STATUS[0] (core ready) is 1.
 2. Write BIST_CONTROL[0] = 1. The engine stops, and ``link_out_data`` sends 0
-   within 3 link cycles while ``link_out_fs`` goes on.
-3. Poll BIST_STATUS until bit 1 (done) is 1. Bit 0 is 1 while BIST runs.
+   from at most 10 link cycles after edge 10 of the write, while
+   ``link_out_fs`` goes on.
+3. Wait 1 us, then poll BIST_STATUS until bit 1 (done) is 1. Bit 0 is 1 while
+   BIST runs. BIST begins when the core's slot period in progress ends, and a
+   read before that returns the earlier status.
 4. Read the pass bits BIST_STATUS[12:2], one for each macro. With every macro
    passing, BIST_STATUS reads 0x00001FFE.
 5. Wait until SPI_STATUS[0] is 1 again, after the clearing sweep, and write
@@ -626,19 +632,19 @@ Kerrville-XPT Interface Specification, sections 4.2 and 7.
 
 The result of each macro is given in the following table, where Bit is the
 macro's pass bit in BIST_STATUS. The final netlist column is the ``bist``
-test on the final netlist of run rel11, which passed from three random starts
-and from all ones. The test runs BIST twice, with 16 routes live and after a
-core reset inside a link reset, and every macro passed both times. The second
-run was done within 5,803 core cycles. The planted fault column is the SRAM
-fault testbench, which is the second testbench of the sign-off
-configuration. It forces one stuck-at cell into one macro of each kind while
+test on the final netlist of run rel11s, which passed from three random starts
+and from all ones. The test runs BIST four times, three times with 16 or 32
+routes live and once after a core reset inside a link reset, and every macro
+passed each time. The last run was done within 5,803 core cycles. The planted
+fault column is the SRAM fault testbench, which is the second testbench of the
+sign-off configuration. It forces one stuck-at cell into one macro of each kind while
 BIST owns that macro. Sign-off ran it on the RTL with the kit's SRAM models
-in run rel11, and BIST reported exactly those three macros as failing
+in run rel11s, and BIST reported exactly those three macros as failing
 (BIST_STATUS[12:2] = 0x37D, done within 5,785 core cycles). Sign-off does not
 run it on a netlist. It was run by hand in the simulator on the final netlist
-of run rel11, built as sign-off builds its gate-level simulation with the
+of run rel11s, built as sign-off builds its gate-level simulation with the
 testbench's second file added, and gave the same result for every macro
-(run 16).
+(run 17).
 
 ===  ====================================================  ======  =============  ==========================
 Bit  Macro                                                 SRAM    Final netlist  Planted fault             
@@ -676,7 +682,7 @@ Pin                Use in test mode
 ``link_out_data``  scan out, chain i at ``link_out_data[i]``
 =================  ============================================================
 
-The chains of run rel11 are given in the following table, as the package's scan
+The chains of run rel11s are given in the following table, as the package's scan
 chain report gives them. The flow stitches them after global placement, and
 the package's scan chain order file lists every flop of each chain in shift
 order. The chains hold 13,973 flops, and two lockup latches
@@ -699,7 +705,7 @@ Chain  Flops     Latch  Chain  Flops     Latch
 =====  ========  =====  =====  ========  =====
 
 The project's scan flush check shifts 0011 and a marker from ``link_in_data``
-to ``link_out_data`` through all 16 chains of the final netlist. In run rel11
+to ``link_out_data`` through all 16 chains of the final netlist. In run rel11s
 every chain shifted them out intact, with lengths of 873 to 874 flops and
 13,973 in all, which is every flop of the netlist. The ``chains`` test of the
 testbench also passed on the final netlist, from three random starts and from
@@ -716,7 +722,7 @@ not known.
 
 ``make handoff`` builds the package into ``build/handoff/`` from the final
 database, netlists and parasitics of the layout as they stand, and rebuilds
-nothing of the layout. The files of the package made from run rel11 are listed
+nothing of the layout. The files of the package made from run rel11s are listed
 in the following table. Each is named ``kerrville_xpt`` with the suffix given.
 
 ===========================  ==================================================
@@ -756,7 +762,7 @@ of shift and capture differ, each holds under a ``when`` condition of its own
 mode's case analysis. The abstract's obstructions are cut back from the shape
 of every pin. ``make handoff`` reads the abstract back in the router as a
 placed block, and stops unless every pin is clear of the obstructions on its
-layer and every signal pin has an access point. In run rel11 all 55 pins
+layer and every signal pin has an access point. In run rel11s all 55 pins
 were clear, and every signal pin had an access point.
 
 The manifest is checked in the package folder with the following command.
@@ -767,11 +773,11 @@ The manifest is checked in the package folder with the following command.
 
 ``make handoff-verify`` compares the files that a sign-off run read with the
 manifest, so that the run is seen to judge the GDS, DEF and netlists that were
-handed over. In run rel11 the manifest holds 21 files from commit 6348204, and
+handed over. In run rel11s the manifest holds 21 files from commit 6756a4a, and
 the 12 package files that sign-off read match it. The text views (abstract,
 timing models, constraints and pinout) are also committed under ``handoff/``,
 and sign-off holds them to what ``make handoff`` builds, so a later change
-that moves them shows in sign-off. In run rel11 all 9 committed views equal
+that moves them shows in sign-off. In run rel11s all 9 committed views equal
 the ones built, the timing models entry by entry and the others byte for byte.
 The large files (GDS, DEF, netlists and parasitics) are not committed, and the
 manifest identifies them.

@@ -141,4 +141,6 @@ Hold, clock skew (51 ps left against 41) and core power in every workload
 are better than in release 1.0. Two margins are smaller. Setup keeps
 +0.082 ns where release 1.0 kept +0.300, on the frontier's ``pick_row[5]``,
 and the quarter-load ratio keeps 1.0 point where it kept 2.1. Run 15
-records their causes and what was tried.
+records their causes and what was tried. Run 17 takes setup back to
++0.374 ns with an ECO stage that times on sign-off's parasitics, and rebuilds
+the release as run rel11s.

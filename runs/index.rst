@@ -16,41 +16,44 @@ macro area without fillers.
 
 The runs are listed in the order they were made.
 
-======  ==========  ==============  ==========  ==========  ========  =======  =============  ======================
-Run     Stage       Setup WNS       Setup TNS   Hold        Overflow  Markers  Area (um2)     Record
-======  ==========  ==============  ==========  ==========  ========  =======  =============  ======================
-r1      cts         +1.279 (est.)   0           met         --        --       2,160,657      03-clock-tree-modes
-r3      cts         +1.395 (est.)   0           met         --        --       2,163,702      03-clock-tree-modes
-r4      route       +1.381 (est.)   0           +0.366      40        12       2,167,942      04-first-route
-r5      route       --              --          --          5         68       --             04-first-route
-r6      finish      -0.112          -0.248      +0.376      45        0        2,166,676      04-first-route
-r6      sign-off    -0.166          -0.312      +0.034      --        --       --             04-first-route
-r7      route       --              --          --          --        --       --             05-routed-repair
-r8      finish      -0.089          -0.089      +0.370      47        0        2,166,779      05-routed-repair
-r9      finish      +1.671          0           +0.379      52        0        2,166,748      05-routed-repair
-r9      sign-off    -0.069          -0.069      +0.064      --        --       --             05-routed-repair
-r10     sign-off    +0.243          0           +0.060      --        0        2,166,748      06-pins-antenna-signoff
-r11     finish      -0.030          -0.030      +0.382      47        0        2,180,445      06-pins-antenna-signoff
-r11     sign-off    +0.249          0           +0.077      --        0        2,180,445      06-pins-antenna-signoff
-r12     gds         -0.030          -0.030      +0.382      47        0        2,180,445      08-fill-density
-f1      sign-off    +0.091          0           +0.078      --        0        2,179,110      07-final-run
-rA      finish      +1.684          0           +0.425      358       0        2,179,824      09-clock-power
-rB      sign-off    +0.373          0           +0.088      255       0        2,150,380      09-clock-power
-f2      sign-off    +0.238          0           +0.081      898       0        2,157,306      12-closure
-f3      sign-off    +0.209          0           +0.065      --        0        --             12-closure
-f4      sign-off    +0.209          0           +0.065      842       0        2,161,479      12-closure
-f5      finish      +1.167          0           +0.310      --        0        --             12-closure
-f6      sign-off    +0.300          0           +0.063      836       0        2,162,121      12-closure
-rel     sign-off    +0.300          0           +0.063      836       0        2,162,121      13-release
-b0      sign-off    +0.300          0           +0.063      --        0        2,162,121      15-pads-capture
-t1      sign-off    +0.180          0           +0.084      --        0        2,166,581      15-pads-capture
-e1      sign-off    +0.333          0           +0.084      --        0        2,166,610      15-pads-capture
-e2      sign-off    --              --          --          --        0        --             15-pads-capture
-e3      sign-off    +0.082          0           +0.084      --        0        2,167,751      15-pads-capture
-rel11   sign-off    +0.082          0           +0.084      --        0        2,167,751      16-release
-rel11r  sign-off    +0.082          0           +0.084      --        0        2,167,751      16-release
-mut     mutants     --              --          --          --        --       --             14-mutant-release
-======  ==========  ==============  ==========  ==========  ========  =======  =============  ======================
+=======  ==========  ==============  ==========  ==========  ========  =======  =============  ======================
+Run      Stage       Setup WNS       Setup TNS   Hold        Overflow  Markers  Area (um2)     Record
+=======  ==========  ==============  ==========  ==========  ========  =======  =============  ======================
+r1       cts         +1.279 (est.)   0           met         --        --       2,160,657      03-clock-tree-modes
+r3       cts         +1.395 (est.)   0           met         --        --       2,163,702      03-clock-tree-modes
+r4       route       +1.381 (est.)   0           +0.366      40        12       2,167,942      04-first-route
+r5       route       --              --          --          5         68       --             04-first-route
+r6       finish      -0.112          -0.248      +0.376      45        0        2,166,676      04-first-route
+r6       sign-off    -0.166          -0.312      +0.034      --        --       --             04-first-route
+r7       route       --              --          --          --        --       --             05-routed-repair
+r8       finish      -0.089          -0.089      +0.370      47        0        2,166,779      05-routed-repair
+r9       finish      +1.671          0           +0.379      52        0        2,166,748      05-routed-repair
+r9       sign-off    -0.069          -0.069      +0.064      --        --       --             05-routed-repair
+r10      sign-off    +0.243          0           +0.060      --        0        2,166,748      06-pins-antenna-signoff
+r11      finish      -0.030          -0.030      +0.382      47        0        2,180,445      06-pins-antenna-signoff
+r11      sign-off    +0.249          0           +0.077      --        0        2,180,445      06-pins-antenna-signoff
+r12      gds         -0.030          -0.030      +0.382      47        0        2,180,445      08-fill-density
+f1       sign-off    +0.091          0           +0.078      --        0        2,179,110      07-final-run
+rA       finish      +1.684          0           +0.425      358       0        2,179,824      09-clock-power
+rB       sign-off    +0.373          0           +0.088      255       0        2,150,380      09-clock-power
+f2       sign-off    +0.238          0           +0.081      898       0        2,157,306      12-closure
+f3       sign-off    +0.209          0           +0.065      --        0        --             12-closure
+f4       sign-off    +0.209          0           +0.065      842       0        2,161,479      12-closure
+f5       finish      +1.167          0           +0.310      --        0        --             12-closure
+f6       sign-off    +0.300          0           +0.063      836       0        2,162,121      12-closure
+rel      sign-off    +0.300          0           +0.063      836       0        2,162,121      13-release
+b0       sign-off    +0.300          0           +0.063      --        0        2,162,121      15-pads-capture
+t1       sign-off    +0.180          0           +0.084      --        0        2,166,581      15-pads-capture
+e1       sign-off    +0.333          0           +0.084      --        0        2,166,610      15-pads-capture
+e2       sign-off    --              --          --          --        0        --             15-pads-capture
+e3       sign-off    +0.082          0           +0.084      --        0        2,167,751      15-pads-capture
+rel11    sign-off    +0.082          0           +0.084      --        0        2,167,751      16-release
+rel11r   sign-off    +0.082          0           +0.084      --        0        2,167,751      16-release
+s1       sign-off    +0.374          0           +0.083      --        0        2,167,784      17-setup-eco
+rel11s   sign-off    +0.374          0           +0.083      --        0        2,167,784      17-setup-eco
+rel11sr  sign-off    +0.374          0           +0.083      --        0        2,167,784      17-setup-eco
+mut      mutants     --              --          --          --        --       --             14-mutant-release
+=======  ==========  ==============  ==========  ==========  ========  =======  =============  ======================
 
 Run r10 is the first built with `make gds` from the placed chip, r11 adds the
 SRAM antenna diodes and the decap fillers. Runs r5 and r7 did not finish: r5 was stopped at 68 markers after six
@@ -79,6 +82,11 @@ at 0.22 ns. Run rel11 is a clean clone built by ``make signoff`` and repeats
 e3's layout exactly, and rel11r applies the release bars to its build. The sign-off run of e2 was stopped after its electrical
 check failed on two SRAM clock pins. The hold figures of these runs are the
 worst of all four modes, and their overflow was not read.
+
+Run s1 takes rel11's routed database through the ECO stage that times on
+sign-off's parasitics and sizes cells for setup. Run rel11s is a clean clone
+built by ``make signoff`` that repeats s1's layout, and rel11sr applies the
+release bars to its build.
 
 Run mut is no layout run. It judges the mutation check of the frozen RTL
 at the release bar, and is listed for its record.
