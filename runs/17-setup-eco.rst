@@ -93,9 +93,10 @@ Release 1.1 was built again and judged by ``make signoff`` from a clean clone
 of commit 6756a4a at 8 threads, with an empty home folder (run rel11s, 67
 minutes). Besides the new ECO stage and the package views that follow it,
 the commit holds the third test for mutant 5 and the bound on the output stop
-at a BIST start (Run 14, section 7). The flow repeated run s1's layout: the
-package's committed views, taken from s1, equal the rebuilt ones, and the ECO
-stage's report is the same line for line. The run ended as follows:
+at a BIST start (Run 14, section 7). The flow repeated run s1's layout: its
+final DEF equals s1's byte for byte, the package's committed views, taken
+from s1, equal the rebuilt ones, and the ECO stage's report is the same line
+for line. The run ended as follows:
 
 .. code-block:: text
 
