@@ -103,6 +103,12 @@ for line. The run ended as follows:
    SIGNOFF PASS kerrville_xpt: 30 passed; not applicable: frozen, levels, faults, record
    build/backend/signoff/report.json: the 12 package files that the run read match build/handoff/kerrville_xpt.manifest
 
+Two earlier starts of the same build, from commits 1671916 and 0a6d152, were
+stopped during the flow, before any check had run, so that the third mutant
+test and the bound on the output stop could go into the judged commit. The
+CI from a clean clone of 6756a4a with an empty home folder gave 16 passed
+and 0 failed in 11 minutes 20 seconds at 6 threads, beside rel11s.
+
 Every project check passed on the package, and each check's bad input
 failed it. The figures that changed against run rel11 are given in the
 following table. The others are those of Run 16.
