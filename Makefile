@@ -17,7 +17,7 @@ SDC_INPUTS := $(sort $(SDC_FILE) $(wildcard constraints/*.sdc))
 NETLIST    := $(BUILD)/$(TOP).synth.v
 PARAMETERS ?=
 
-FLOW_STAGE_FILES := flow/config.tcl flow/scan.tcl
+FLOW_STAGE_FILES := flow/config.tcl flow/scan.tcl $(LAYOUT_HOOKS)
 FLOORPLAN_FILES  := flow/floorplan.tcl flow/pad_ring.tcl flow/macros.tcl \
                     flow/keepout.tcl flow/pdn.tcl flow/pad_links.tcl $(FLOW_STAGE_FILES)
 PLACE_FILES      := flow/place.tcl $(FLOW_STAGE_FILES)

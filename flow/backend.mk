@@ -8,7 +8,7 @@ FINAL         := $(BACKEND)/$(TOP).final
 SIGNOFF_JOBS  ?= 8
 
 BACKEND_FILES := flow/config.tcl flow/backend.tcl constraints/func.sdc \
-                 constraints/shift.sdc constraints/capture.sdc constraints/board.sdc
+                 constraints/shift.sdc constraints/capture.sdc constraints/board.sdc $(LAYOUT_HOOKS)
 
 export BACKEND_DIR := $(CURDIR)/$(BACKEND)
 
@@ -18,15 +18,32 @@ export BACKEND_DIR := $(CURDIR)/$(BACKEND)
 # Clock tree, routing and final views
 # ------------------------------------------------------------------------------
 
+# As for synthesis, floorplan and placement, each stage reruns when the hash
+# of its inputs changes (write_stamp in the Makefile).
+$(BACKEND)/stamps/cts: $(PLACE_DB) flow/cts.tcl $(BACKEND_FILES) FORCE
+	$(call write_stamp,$(THREADS))
+
+$(BACKEND)/stamps/route: $(BACKEND)/cts.odb flow/route.tcl $(BACKEND_FILES) FORCE
+	$(call write_stamp,$(THREADS))
+
+$(BACKEND)/stamps/eco: $(BACKEND)/route.odb flow/eco.tcl scripts/handoff_spef.py $(BACKEND_FILES) FORCE
+	$(call write_stamp,$(THREADS) $(CORNER_RC_SCALES))
+
+$(BACKEND)/stamps/finish: $(BACKEND)/eco.odb flow/finish.tcl $(BACKEND_FILES) FORCE
+	$(call write_stamp,$(THREADS))
+
+$(BACKEND)/stamps/gds: $(FINAL).def flow/gds.py flow/fill.py FORCE
+	$(call write_stamp,)
+
 cts: $(BACKEND)/cts.odb
-$(BACKEND)/cts.odb: $(PLACE_DB) flow/cts.tcl $(BACKEND_FILES)
+$(BACKEND)/cts.odb: $(BACKEND)/stamps/cts
 	@mkdir -p $(BACKEND)
 	PLACE_DB=$(abspath $(PLACE_DB)) $(LAYOUT) flow/cts.tcl > $(BACKEND)/cts.log 2>&1 \
 	  || { tail -30 $(BACKEND)/cts.log; exit 1; }
 	@head -8 $(BACKEND)/reports/cts_summary.rpt
 
 route: $(BACKEND)/route.odb
-$(BACKEND)/route.odb: $(BACKEND)/cts.odb flow/route.tcl $(BACKEND_FILES)
+$(BACKEND)/route.odb: $(BACKEND)/stamps/route
 	$(LAYOUT) flow/route.tcl > $(BACKEND)/route.log 2>&1 || { tail -30 $(BACKEND)/route.log; exit 1; }
 	@grep -E '$(ROUTE_SUMMARY)' $(BACKEND)/route.log | tail -3
 
@@ -43,13 +60,13 @@ CORNER_RC_SCALES := slow $(SPEF_SCALE_slow_1p08V_125C) typ $(SPEF_SCALE_typ_1p20
 # misses that the routed repair leaves get delay cells at the capturing pin,
 # checked against the maximum-delay bounds.
 eco: $(BACKEND)/eco.odb
-$(BACKEND)/eco.odb: $(BACKEND)/route.odb flow/eco.tcl scripts/handoff_spef.py $(BACKEND_FILES)
+$(BACKEND)/eco.odb: $(BACKEND)/stamps/eco
 	CORNER_RC_SCALES="$(CORNER_RC_SCALES)" PYTHON=$(PYTHON) $(LAYOUT) flow/eco.tcl > $(BACKEND)/eco.log 2>&1 \
 	  || { tail -30 $(BACKEND)/eco.log; exit 1; }
 	@grep -E '^(worst|round|latest)' $(BACKEND)/reports/eco.rpt
 
 finish: $(FINAL).def
-$(FINAL).def: $(BACKEND)/eco.odb flow/finish.tcl $(BACKEND_FILES)
+$(FINAL).def: $(BACKEND)/stamps/finish
 	$(LAYOUT) flow/finish.tcl > $(BACKEND)/finish.log 2>&1 || { tail -30 $(BACKEND)/finish.log; exit 1; }
 	@head -8 $(BACKEND)/reports/final_summary.rpt
 
@@ -76,7 +93,7 @@ keepout  = $(shell awk '/^BLOCKAGES/ {found = 1; next} found && /RECT/ {gsub(/[(
 # fill left the centre's 800 um windows under 25% on Metal2 to Metal5. The
 # kit's fill serves TopMetal1 and TopMetal2.
 gds: $(FINAL).gds
-$(FINAL).gds: $(FINAL).def flow/gds.py flow/fill.py
+$(FINAL).gds: $(BACKEND)/stamps/gds
 	klayout -zz -r flow/gds.py -rd def_file=$(FINAL).def -rd output=$(BACKEND)/merged.gds \
 	  -rd tech=$(KIT)/sg13g2.lyt -rd layer_map=$(KIT)/sg13g2.map \
 	  -rd lefs=$(call join_paths,$(GDS_LEFS)) -rd cells=$(call join_paths,$(GDS_CELLS)) \

@@ -126,6 +126,51 @@ set route_adjustment  0.3
 set ocv_derate        0.05
 
 # ------------------------------------------------------------------------------
+# Steps that a layout tool may take over
+# ------------------------------------------------------------------------------
+
+# Each step below is written in OpenROAD's commands. A layout tool that has
+# better commands of its own for a step gives them in a hook file, named by
+# LAYOUT_HOOKS, whose procedures of the same names replace these; the tools'
+# make include names it. The layout of the release was made with that file,
+# and these defaults have not been run on it.
+
+# Tracks: make_tracks lays them on the cell grid's pitches; OpenROAD leaves
+# their offsets as they are.
+proc align_tracks_to_rows {} {
+}
+
+proc place_globally {args} {
+  global_placement {*}$args
+}
+
+# The skew bound and slew aim of backend.tcl need the tool's own options;
+# OpenROAD's tree builder takes neither.
+proc build_clock_tree {args} {
+  clock_tree_synthesis {*}$args
+}
+
+# The worst late path of each endpoint, for reading
+proc report_late_endpoints {file} {
+  report_checks -path_delay max -group_path_count 1000 -endpoint_path_count 1 -digits 3 > $file.rpt
+}
+
+# OpenROAD gives the extraction rules to each extraction.
+proc use_extraction_rules {rules} {
+}
+
+# OpenROAD has no repair of its own on extracted wires; without the tool's
+# hook the ECO stage (eco.tcl), which times on extracted parasitics, is the
+# only repair after detailed routing.
+proc repair_on_extracted_wires {rules setup_margin hold_margin route_iterations} {
+  puts "route: no repair on extracted wires; the ECO stage repairs on them"
+}
+
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
+
+# ------------------------------------------------------------------------------
 # Shared steps
 # ------------------------------------------------------------------------------
 

@@ -27,8 +27,7 @@ read_modes
 # the few leaves that pass the limit.
 set_mode shift
 set_cts_config -sink_clustering_size $cts_cluster_size -apply_ndr none
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
-  -max_slew $cts_max_slew -apply_ndr none
+build_clock_tree -sink_clustering_size $cts_cluster_size -apply_ndr none
 
 # ------------------------------------------------------------------------------
 # Early clocks for SRAMs and irq

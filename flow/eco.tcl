@@ -15,7 +15,7 @@ set ::clock_tree_built 1
 read_modes
 
 set extraction_rules $platform_dir/rcx_patterns.rules
-set_extraction_rules_file $extraction_rules
+use_extraction_rules $extraction_rules
 
 # The flow's own extraction read the worst setup path 0.27 ns early against
 # sign-off, which extracts with the kit's via resistance and scales the

@@ -68,7 +68,7 @@ puts [format "floorplan: die %.1f um, core %.2f x %.2f um, utilization %.1f%%" \
 foreach {layer pitches} $track_pitches {
   make_tracks $layer -x_pitch [lindex $pitches 0] -y_pitch [lindex $pitches 1]
 }
-align_tracks
+align_tracks_to_rows
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ------------------------------------------------------------------------------

@@ -18,10 +18,10 @@ set_timing_setup
 # timing; the second starts from it with the chains in place. Routability
 # inflation is left off; with global-route overflow near zero it changed
 # nothing here.
-global_placement -density $place_density -random_seed $place_seed
+place_globally -density $place_density
 stitch_scan_chains
 
-global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
+place_globally -incremental -timing_driven -density $place_density
 
 # ------------------------------------------------------------------------------
 # Repair
@@ -78,7 +78,7 @@ report_checks -path_delay max -group_path_count 20 -digits 3 > $reports/place_pa
 report_worst_slack -max -digits 3 > $reports/place_slack.rpt
 report_tns -digits 3 >> $reports/place_slack.rpt
 report_design_area > $reports/place_area.rpt
-report_failing_paths -format tsv -file $reports/place_failing.tsv
+report_late_endpoints $reports/place_failing
 
 # Congestion from a trial global route; the saved database holds no routes.
 set_global_routing_layer_adjustment Metal2-TopMetal1 $route_adjustment

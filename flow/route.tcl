@@ -132,10 +132,8 @@ detailed_route -droute_end_iter $route_iterations -verbose 1 \
 # limits were repaired on global routes; the router's own repair of them on
 # extracted wires stopped with an internal error.
 set extraction_rules $platform_dir/rcx_patterns.rules
-set_extraction_rules_file $extraction_rules
-repair_routed_timing -rounds 3 -skip_design -setup_margin $routed_setup_margin -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $extraction_rules] \
-  -route_args [list -droute_end_iter $route_iterations]
+use_extraction_rules $extraction_rules
+repair_on_extracted_wires $extraction_rules $routed_setup_margin $hold_margin $route_iterations
 
 # Sign-off's antenna check read 209 against the limit of 200 on a macro input
 # that the router's own check passed, so a margin is kept.
@@ -148,5 +146,7 @@ global_connect
 write_db  $backend_dir/route.odb
 write_def $backend_dir/route.def
 
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $backend_dir/route.spef
+read_spef $backend_dir/route.spef
 report_stage route
