@@ -5,7 +5,9 @@
 THREADS     ?= 8
 
 SYNTHESIS   := gatesyn tools/synth.tcl
-LAYOUT      := laypnr -threads $(THREADS) -no_splash -exit
+# The layout steps that use laypnr's own commands (flow/config.tcl sources them)
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+LAYOUT      := LAYOUT_HOOKS=$(CURDIR)/$(LAYOUT_HOOKS) laypnr -threads $(THREADS) -no_splash -exit
 SIMULATOR   := poppy
 EQUIVALENCE := eqcheck --config
 
