@@ -115,11 +115,9 @@ receive group gates lie along the four edges of the core, beside the SRAMs.
 The SRAMs' A_CLK and A_BIST_CLK pins (22) hang on the same ungated clock.
 
 The builder also balances through the gates, so that each first-level gate
-gets its clock early by the depth of the gated tree behind it:
-
-::
-
-    [WARNING CTS-0927] core_clk reaches a clock gate or divider 2259.0 ps before its last register.
+gets its clock early by the depth of the gated tree behind it. Its log on
+f2 gives core_clk at a clock gate 2,259 ps before the last register behind
+it (the line is in ``tools/log_excerpts.rst``, section 1).
 
 The SRAM pins, the ungated flops and the link_out_clk pad then need about
 2 ns more delay than the gates beside them, which the tree builds from
