@@ -117,7 +117,7 @@ The SRAMs' A_CLK and A_BIST_CLK pins (22) hang on the same ungated clock.
 The builder also balances through the gates, so that each first-level gate
 gets its clock early by the depth of the gated tree behind it. Its log on
 f2 gives core_clk at a clock gate 2,259 ps before the last register behind
-it (the line is in ``tools/log_excerpts.rst``, section 1).
+it (the line is in the tools' Log excerpts, section 1).
 
 The SRAM pins, the ungated flops and the link_out_clk pad then need about
 2 ns more delay than the gates beside them, which the tree builds from
