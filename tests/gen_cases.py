@@ -552,6 +552,10 @@ def bist(case, comment="memory BIST", expected=ALL_PASS, routed=False):
     case.write(BIST_CONTROL, 1, comment=comment)
     case.wait_link(64)
     case.check(CHECK_ZERO_DATA)
+    # A host polls BIST_STATUS 1 us after the write (interface specification,
+    # section 7), and BIST has begun by then: 99 link cycles are 1.007 us.
+    case.wait_link(35)
+    case.read(BIST_STATUS, 0b01, 0b11, comment="BIST begun 1 us after the write: running, not done")
     case.emit(BIST_WAIT, b=30000, d=expected, comment=f"BIST done, pass bits {expected:03x}")
     case.reset_model(keep_sequence=True)
     case.emit(CLEAR_EXPECT)
