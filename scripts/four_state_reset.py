@@ -3,7 +3,6 @@
 # four_state_reset.py    No unknown control output after reset
 # ------------------------------------------------------------------------------
 
-import argparse
 import os
 import re
 import sys
@@ -68,25 +67,10 @@ def evaluate(arguments):
     return 0
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    steps = parser.add_subparsers(dest="step", required=True)
-    step = steps.add_parser("prepare")
-    step.add_argument("--out", required=True)
+def prepare_options(step):
     step.add_argument("--netlist")
     step.add_argument("--extra", action="append", default=[])
-    step = steps.add_parser("evaluate")
-    step.add_argument("--log", required=True)
-    step.add_argument("--status", type=int, required=True)
-    arguments = parser.parse_args()
-    if arguments.step == "prepare":
-        try:
-            return prepare(arguments)
-        except (OSError, KeyError, ValueError) as error:
-            print(f"FAIL  four_state_reset: cannot prepare the simulation ({error})")
-            return 2
-    return evaluate(arguments)
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    sys.exit(sim.run_steps("four_state_reset", prepare, evaluate, prepare_options))

@@ -3,7 +3,6 @@
 # idle_srams.py    No SRAM enabled in the idle workload
 # ------------------------------------------------------------------------------
 
-import argparse
 import os
 import re
 import sys
@@ -80,25 +79,10 @@ def evaluate(arguments):
     return 0
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    steps = parser.add_subparsers(dest="step", required=True)
-    step = steps.add_parser("prepare")
-    step.add_argument("--out", required=True)
+def prepare_options(step):
     step.add_argument("--netlist")
     step.add_argument("--extra", action="append", default=[])
-    step = steps.add_parser("evaluate")
-    step.add_argument("--log", required=True)
-    step.add_argument("--status", type=int, required=True)
-    arguments = parser.parse_args()
-    if arguments.step == "prepare":
-        try:
-            return prepare(arguments)
-        except (OSError, KeyError, ValueError) as error:
-            print(f"FAIL  idle_srams: cannot prepare the simulation ({error})")
-            return 2
-    return evaluate(arguments)
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    sys.exit(sim.run_steps("idle_srams", prepare, evaluate, prepare_options))

@@ -3,7 +3,6 @@
 # scan_flush.py    Shift simulation through all 16 scan chains
 # ------------------------------------------------------------------------------
 
-import argparse
 import json
 import math
 import os
@@ -122,26 +121,11 @@ def evaluate(arguments):
     return 0
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    steps = parser.add_subparsers(dest="step", required=True)
-    step = steps.add_parser("prepare")
-    step.add_argument("--out", required=True)
+def prepare_options(step):
     step.add_argument("--netlist", required=True)
     step.add_argument("--liberty", action="append", default=[])
     step.add_argument("--flops", type=int)
-    step = steps.add_parser("evaluate")
-    step.add_argument("--log", required=True)
-    step.add_argument("--status", type=int, required=True)
-    arguments = parser.parse_args()
-    if arguments.step == "prepare":
-        try:
-            return prepare(arguments)
-        except (OSError, KeyError, ValueError) as error:
-            print(f"FAIL  scan_flush: cannot prepare the simulation ({error})")
-            return 2
-    return evaluate(arguments)
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    sys.exit(sim.run_steps("scan_flush", prepare, evaluate, prepare_options))

@@ -2,6 +2,7 @@
 # simulation_files.py    File lists for the checks' chip simulations
 # ------------------------------------------------------------------------------
 
+import argparse
 import glob
 import json
 import os
@@ -49,3 +50,24 @@ def write_file_list(path, files, defines=("FUNCTIONAL",)):
             handle.write(f"+define+{define}\n")
         for name in files:
             handle.write(os.path.abspath(name) + "\n")
+
+
+def run_steps(check, prepare, evaluate, prepare_options):
+    """A check's two steps: prepare writes the simulation's inputs, evaluate
+    reads its log and exit status. A missing input fails prepare."""
+    parser = argparse.ArgumentParser()
+    steps = parser.add_subparsers(dest="step", required=True)
+    step = steps.add_parser("prepare")
+    step.add_argument("--out", required=True)
+    prepare_options(step)
+    step = steps.add_parser("evaluate")
+    step.add_argument("--log", required=True)
+    step.add_argument("--status", type=int, required=True)
+    arguments = parser.parse_args()
+    if arguments.step == "prepare":
+        try:
+            return prepare(arguments)
+        except (OSError, KeyError, ValueError) as error:
+            print(f"FAIL  {check}: cannot prepare the simulation ({error})")
+            return 2
+    return evaluate(arguments)
