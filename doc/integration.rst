@@ -28,6 +28,10 @@ rel11s (SIGNOFF PASS, 30 groups passed, and the frozen, levels, faults and
 record groups had nothing to judge). Every project check passed, and the
 package files that sign-off read match the package's manifest. The few
 figures that come from the record of an earlier run name that run instead.
+Run rel11h, ``make signoff`` from a clean clone of the later commit e54ffc7,
+rebuilt the same layout and package byte for byte (the GDS differs only in
+the dates of its headers), passed in the same way with every figure the
+same, and is the latest sign-off of the release.
 
 Nothing failed in run rel11s, but some items remain open. ``make signoff`` does
 not apply the sign-off command's release bars, and ``signoff run --release``

@@ -53,6 +53,9 @@ s1       sign-off    +0.374          0           +0.083      --        0        
 rel11s   sign-off    +0.374          0           +0.083      --        0        2,167,784      17-setup-eco
 rel11sr  sign-off    +0.374          0           +0.083      --        0        2,167,784      17-setup-eco
 mut      mutants     --              --          --          --        --       --             14-mutant-release
+hk       finish      --              --          --          --        0        2,167,784      18-tool-hooks
+rel11h   sign-off    +0.374          0           +0.083      --        0        2,167,784      18-tool-hooks
+mut2     mutants     --              --          --          --        --       --             18-tool-hooks
 =======  ==========  ==============  ==========  ==========  ========  =======  =============  ======================
 
 Run r10 is the first built with `make gds` from the placed chip, r11 adds the
@@ -90,6 +93,13 @@ release bars to its build.
 
 Run mut is no layout run. It judges the mutation check of the frozen RTL
 at the release bar, and is listed for its record.
+
+Run hk is a clean clone built by ``make finish`` with the layout tool's own
+commands moved into hooks; every layout file equals rel11s's, and it was not
+judged by the sign-off command. Run rel11h is a clean clone built by ``make
+signoff`` that repeats rel11s's layout with the hooks and the bench's BIST
+start bound. Run mut2, like mut, is the mutation check alone, on rel11s's
+build.
 
 RTL freeze
 ==========
