@@ -143,3 +143,27 @@ planted stuck-at cell as failing, within 5,826 core cycles, and passed.
 
 The CI from a clean clone of e54ffc7 with an empty home folder gave 16
 passed and 0 failed in 10 minutes 46 seconds at 6 threads, beside rel11h.
+
+6 Other changes
+===============
+
+The four-state reset, idle-SRAM and scan flush checks repeated one argument
+parser of 20 lines each; it now stands once in
+``scripts/simulation_files.py``. In run hk's clone, ``make
+check-four-state-reset check-idle-srams check-scan-flush`` passed and each
+of the three failed on its bad input, as before. The CI of section 5 ran
+before this change; the CI of the last commit is in section 8.
+
+One run record quoted a warning of the layout tool's tree builder; the line
+now stands in the tools' Log excerpts, and the record gives its content.
+
+7 What was not checked
+======================
+
+The OpenROAD defaults of the six step procedures were not run. The package's
+rules still rebuild by date. The scan chain walk of the package script and of
+the floorplan check were left apart on purpose: the check should not share
+code with the flow that it checks. The corner library lists of the clock tree
+to final stages and of the package's timing script, and the two round loops
+of the ECO stage, were not merged, since either merge would rebuild the
+layout or the package of the release.
