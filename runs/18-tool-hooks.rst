@@ -144,6 +144,21 @@ planted stuck-at cell as failing, within 5,826 core cycles, and passed.
 The CI from a clean clone of e54ffc7 with an empty home folder gave 16
 passed and 0 failed in 10 minutes 46 seconds at 6 threads, beside rel11h.
 
+The release bars were applied to the same build with ``tb/pending`` empty
+(run rel11hr, ``signoff run --release``, 49 minutes). As in run rel11sr,
+every group passed but the mutation check, and the record check found all 22
+figures within 2%:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 2924 s
+         fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF FAIL kerrville_xpt (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults
+
+The survivors are mutants 3, 5, 9, 16 and 26, as before: the new read does
+not catch mutant 5, which makes BIST begin sooner, not later.
+
 6 Other changes
 ===============
 

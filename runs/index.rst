@@ -55,6 +55,7 @@ rel11sr  sign-off    +0.374          0           +0.083      --        0        
 mut      mutants     --              --          --          --        --       --             14-mutant-release
 hk       finish      --              --          --          --        0        2,167,784      18-tool-hooks
 rel11h   sign-off    +0.374          0           +0.083      --        0        2,167,784      18-tool-hooks
+rel11hr  sign-off    +0.374          0           +0.083      --        0        2,167,784      18-tool-hooks
 mut2     mutants     --              --          --          --        --       --             18-tool-hooks
 =======  ==========  ==============  ==========  ==========  ========  =======  =============  ======================
 
@@ -98,7 +99,7 @@ Run hk is a clean clone built by ``make finish`` with the layout tool's own
 commands moved into hooks; every layout file equals rel11s's, and it was not
 judged by the sign-off command. Run rel11h is a clean clone built by ``make
 signoff`` that repeats rel11s's layout with the hooks and the bench's BIST
-start bound. Run mut2, like mut, is the mutation check alone, on rel11s's
+start bound, and rel11hr applies the release bars to its build. Run mut2, like mut, is the mutation check alone, on rel11s's
 build.
 
 RTL freeze
