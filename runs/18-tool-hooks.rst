@@ -182,3 +182,22 @@ code with the flow that it checks. The corner library lists of the clock tree
 to final stages and of the package's timing script, and the two round loops
 of the ECO stage, were not merged, since either merge would rebuild the
 layout or the package of the release.
+
+8 CI and a stricter antenna deck
+================================
+
+The CI from a clean clone of commit b7b5891 (the records of this run, after
+the checks' shared parser) with an empty home folder gave 16 passed and 0
+failed in 9 minutes 52 seconds at 8 threads.
+
+The sign-off command's notes on closing warn that sign-off does not see
+antenna faults on nets into the SRAMs, whose abstracts have no antenna
+values, and that the kit's antenna deck passes most of them, since it counts
+a diode that only a higher metal joins. They give a stricter copy of that
+deck, made at run time by three substitutions, and allow a ratio up to 220
+against the limit of 200. That copy was run by hand on rel11h's final GDS
+with the kit's KLayout set-up (40 minutes on one core, 5 GB): every rule
+from Ant.a to Ant.i ran, on layers read with their polygons, and the report
+holds no marker in any of its 31 categories. The copy was not seen to fail
+on a bad input, so this is a reading of the release, not a check of the
+project, and it is not part of ``make signoff``.
