@@ -46,9 +46,24 @@ tool's versions, with the same arguments as before, stand in a hook file in
 ``flow/config.tcl`` sources. The defaults leave out what OpenROAD lacks: no
 track alignment, no seed, no skew bound or slew aim, a plain path report, and
 no repair after detailed routing, so that the ECO stage is then the only
-repair on extracted wires. The defaults have not been run: OpenROAD cannot
-read the layout tool's databases, so the flow would have to run on it from
-the start, and nothing here says how good its layout would be.
+repair on extracted wires. OpenROAD cannot read the layout tool's
+databases, so a trial on it has to run the flow from the start.
+
+Run or1 did that from a clean clone of commit e1bd2c3: ``make place`` and
+then ``make route`` with ``LAYOUT`` set to OpenROAD (``openroad -threads 8
+-no_splash -exit``) and ``LAYOUT_HOOKS`` empty, on the same synthesized
+netlist. The floorplan stage ran through (pad ring, SRAMs, keep-out, power
+grid, scan flops) with the same die, core and utilization (52.8%), and the
+placement stage ran through (scan chains of 873 and 874 flops, repair, the
+trial global route with no overflow), in 12 minutes. Its timing estimate
+after placement is far worse than the layout tool's: worst setup -1.279 ns
+and total -1,164.6 ns, where rel11h's placement read +0.325 ns and 0, and
+the design area is 2,065,416 um2 against 2,087,940. The clock tree stage
+built the trees and then stopped on a crash inside OpenROAD's timer (signal
+11 in its pin property lookup) where the stage reads the registers' clock
+arrivals to balance the test clock muxes; this was not pursued, and routing
+on OpenROAD was not reached. The defaults from the clock tree stage on have
+therefore not been run.
 
 The route stage's report now times on a SPEF that it writes and reads back,
 as the final stage does, in place of the extraction option. That runs after
@@ -175,7 +190,9 @@ now stands in the tools' Log excerpts, and the record gives its content.
 7 What was not checked
 ======================
 
-The OpenROAD defaults of the six step procedures were not run. The package's
+The OpenROAD defaults of the clock tree and routing steps were not run
+(run or1 stopped in the clock tree stage), and or1's crash was not reduced
+to a test case. The package's
 rules still rebuild by date. The scan chain walk of the package script and of
 the floorplan check were left apart on purpose: the check should not share
 code with the flow that it checks. The corner library lists of the clock tree

@@ -57,6 +57,7 @@ hk       finish      --              --          --          --        0        
 rel11h   sign-off    +0.374          0           +0.083      --        0        2,167,784      18-tool-hooks
 rel11hr  sign-off    +0.374          0           +0.083      --        0        2,167,784      18-tool-hooks
 mut2     mutants     --              --          --          --        --       --             18-tool-hooks
+or1      place       -1.279 (est.)   -1164.552   --          0         --       2,065,416      18-tool-hooks
 =======  ==========  ==============  ==========  ==========  ========  =======  =============  ======================
 
 Run r10 is the first built with `make gds` from the placed chip, r11 adds the
@@ -100,7 +101,9 @@ commands moved into hooks; every layout file equals rel11s's, and it was not
 judged by the sign-off command. Run rel11h is a clean clone built by ``make
 signoff`` that repeats rel11s's layout with the hooks and the bench's BIST
 start bound, and rel11hr applies the release bars to its build. Run mut2, like mut, is the mutation check alone, on rel11s's
-build.
+build. Run or1 is the flow on OpenROAD with the layout tool's hooks left
+out; it stopped in the clock tree stage, and its figures are those of the
+placement stage (design area with fillers aside, as OpenROAD reports it).
 
 RTL freeze
 ==========
