@@ -205,7 +205,8 @@ layout or the package of the release.
 
 The CI from a clean clone of commit b7b5891 (the records of this run, after
 the checks' shared parser) with an empty home folder gave 16 passed and 0
-failed in 9 minutes 52 seconds at 8 threads.
+failed in 9 minutes 52 seconds at 8 threads, and again from a clean clone of
+commit 72f0afb (after run or1's records) in 9 minutes 23 seconds.
 
 The sign-off command's notes on closing warn that sign-off does not see
 antenna faults on nets into the SRAMs, whose abstracts have no antenna
