@@ -32,6 +32,7 @@ METAL_TARGET = 0.5
 METALS = [(8, "Metal1"), (10, "Metal2"), (30, "Metal3"), (50, "Metal4"), (67, "Metal5")]
 METAL_CLEARANCE = 0.43
 METAL_WIDTH = 1.0
+FILL_SPACE = 0.42
 METAL_PIECE = 4.57
 METAL_PITCH = 5.0
 TRANS_CLEARANCE = 1.0
@@ -138,10 +139,70 @@ def cut(free, tile, piece):
     return fill.snapped(units(GRID), units(GRID))
 
 
+# Largest rectangle of at least the filler width inside a Manhattan polygon,
+# over the grid that its own vertices span.
+def largest_rectangle(polygon):
+    xs = sorted({point.x for point in polygon.each_point_hull()})
+    ys = sorted({point.y for point in polygon.each_point_hull()})
+    inside = [[polygon.inside(pya.Point((xs[i] + xs[i + 1]) // 2, (ys[j] + ys[j + 1]) // 2))
+               for i in range(len(xs) - 1)] for j in range(len(ys) - 1)]
+    least = units(METAL_WIDTH)
+    best, best_area = None, 0
+    for bottom in range(len(ys) - 1):
+        covered = [True] * (len(xs) - 1)
+        for top_row in range(bottom, len(ys) - 1):
+            covered = [a and b for a, b in zip(covered, inside[top_row])]
+            height = ys[top_row + 1] - ys[bottom]
+            if height < least:
+                continue
+            start = None
+            for i, full in enumerate(covered + [False]):
+                if full and start is None:
+                    start = i
+                elif not full and start is not None:
+                    width = xs[i] - xs[start]
+                    if width >= least and width * height > best_area:
+                        best = pya.Box(xs[start], ys[bottom], xs[i], ys[top_row + 1])
+                        best_area = width * height
+                    start = None
+    return best
+
+
+def rule_breakers(fill):
+    fill.min_coherence = True
+    markers = fill.width_check(units(METAL_WIDTH), False, pya.Region.Euclidian).edges()
+    markers += fill.space_check(units(FILL_SPACE), False, pya.Region.Euclidian).edges()
+    return fill.interacting(markers)
+
+
+# The opening can join two free parts of a piece where their corners overlap,
+# which leaves a neck under the filler width, or leave two parts closer than
+# the filler space at a corner. The kit's full deck checks both, so each such
+# polygon is cut back to its largest rectangle, and one that still breaks a
+# rule is dropped.
+def clean(fill, name):
+    bad = rule_breakers(fill)
+    if bad.is_empty():
+        return fill
+    rectangles = pya.Region()
+    for polygon in bad.each():
+        box = largest_rectangle(polygon)
+        if box is not None:
+            rectangles.insert(box)
+    fill = (fill - bad) + rectangles
+    still = rule_breakers(fill)
+    fill -= still
+    if not rule_breakers(fill).is_empty():
+        raise RuntimeError(f"fill: {name} still breaks the filler width or space")
+    print(f"fill: {name} {bad.count()} pieces cut back, {still.count()} dropped", flush=True)
+    return fill
+
+
 half_width = units(METAL_WIDTH / 2)
 for number, name in METALS:
     own = [layout.layer(number, datatype) for datatype in (0, 2, 23)]
     fill_layer = layout.layer(number, 22)
+    layer_fill = pya.Region()
     for tile in tiles():
         free = metal_area & pya.Region(tile)
         if free.is_empty():
@@ -158,7 +219,8 @@ for number, name in METALS:
         if fill.area() > max(room, 0):
             scale = max(room, 0) / fill.area()
             fill = cut(free, tile, max(METAL_WIDTH, METAL_PIECE * scale ** 0.5))
-        top.shapes(fill_layer).insert(fill)
+        layer_fill += fill
+    top.shapes(fill_layer).insert(clean(layer_fill, name))
     print(f"fill: {name} done", flush=True)
 
 layout.write(output)
