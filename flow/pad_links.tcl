@@ -177,3 +177,32 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name pad_links -existing
 add_pdn_connect -grid pad_links -layers {TopMetal1 TopMetal2}
 pdngen
+
+# That connection also puts a TopVia2 array into each core supply bond pad,
+# under its opening, where the kit recommends no TopVia2 (Pad.kR). The bond
+# pad's own cell joins its metals, so those arrays are removed.
+set bond_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "bondpad_70x70"} {
+    lappend bond_boxes [$inst getBBox]
+  }
+}
+set removed 0
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      foreach bond $bond_boxes {
+        if {[$box xMin] >= [$bond xMin] && [$box xMax] <= [$bond xMax] \
+            && [$box yMin] >= [$bond yMin] && [$box yMax] <= [$bond yMax]} {
+          odb::dbSBox_destroy $box
+          incr removed
+          break
+        }
+      }
+    }
+  }
+}
+puts "pad links: $removed via arrays removed from bond pads"
