@@ -58,6 +58,15 @@ rel11h   sign-off    +0.374          0           +0.083      --        0        
 rel11hr  sign-off    +0.374          0           +0.083      --        0        2,167,784      18-tool-hooks
 mut2     mutants     --              --          --          --        --       --             18-tool-hooks
 or1      place       -1.279 (est.)   -1164.552   --          0         --       2,065,416      18-tool-hooks
+mut3     mutants     --              --          --          --        --       --             19-tool-retry
+m3flush  scan flush  --              --          --          --        --       --             19-tool-retry
+xdrc     drc         --              --          --          --        --       --             19-tool-retry
+fillfix  gds         --              --          --          --        --       --             19-tool-retry
+viafix   place       --              --          --          --        --       --             19-tool-retry
+xdrc2    drc         --              --          --          --        --       --             19-tool-retry
+rel11v   sign-off    +0.374          0           +0.083      --        0        2,167,784      19-tool-retry
+rel11vr  sign-off    +0.374          0           +0.083      --        0        2,167,784      19-tool-retry
+xdrc3    drc         --              --          --          --        --       --             19-tool-retry
 =======  ==========  ==============  ==========  ==========  ========  =======  =============  ======================
 
 Run r10 is the first built with `make gds` from the placed chip, r11 adds the
@@ -104,6 +113,18 @@ start bound, and rel11hr applies the release bars to its build. Run mut2, like m
 build. Run or1 is the flow on OpenROAD with the layout tool's hooks left
 out; it stopped in the clock tree stage, and its figures are those of the
 placement stage (design area with fillers aside, as OpenROAD reports it).
+
+Runs mut3 to xdrc3 belong to the retry of the items that sign-off could not
+serve and to the kit's extra DRC rules. Run mut3 is the mutation check alone
+on rel11h's commit, and m3flush the scan flush check on rel11h's final
+netlist with mutant 3's fault planted; neither is a layout run. Runs xdrc,
+xdrc2 and xdrc3 are sign-off's DRC with the kit's extra rules turned on in a
+scratch clone: xdrc on rel11h's package, xdrc2 on rel11h's layout with the
+new fill (cut off before its verdict) and xdrc3 on rel11v's package. Run
+fillfix is the new fill on rel11h's sealed GDS, and viafix the floorplan and
+placement with the bond pads' via arrays removed. Run rel11v is a clean
+clone built by ``make signoff`` with both mends, and rel11vr applies the
+release bars to its build.
 
 RTL freeze
 ==========
