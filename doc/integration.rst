@@ -30,20 +30,26 @@ package files that sign-off read match the package's manifest. The few
 figures that come from the record of an earlier run name that run instead.
 Run rel11h, ``make signoff`` from a clean clone of the later commit e54ffc7,
 rebuilt the same layout and package byte for byte (the GDS differs only in
-the dates of its headers), passed in the same way with every figure the
-same, and is the latest sign-off of the release.
+the dates of its headers) and passed in the same way with every figure the
+same. Run rel11v, ``make signoff`` from a clean clone of commit 68d1f5b, is
+the latest sign-off of the release. It holds two mends found by the kit's
+extra DRC rules (section 3): the metal fill keeps the filler's own width and
+space, and no TopVia2 cut lies under the opening of a core supply bond pad.
+It passed in the same way, and every figure that sign-off records is the
+same as in rel11s. A figure below that rel11v measured otherwise names run
+rel11v.
 
-Nothing failed in run rel11s, but some items remain open. ``make signoff`` does
-not apply the sign-off command's release bars, and ``signoff run --release``
-is not expected to pass. By the main testbench alone, which is what binds at a
-release, the mutation check catches 25 of 30 mutants (83.3%, where 85% is
-needed). It passes at 26 of 30 (86.7%) only because the SRAM fault testbench
-of section 9 is counted as a second testbench. Run 14 gives the cause of each
-of the four mutants that neither testbench catches (3, 5, 16 and 26). Capture
-is timed, but no scan patterns have been made for the chip (section 10). The
-kit's extra DRC rules were not run (section 3). Sign-off runs the SRAM fault
-testbench on the RTL only, so its run on the final netlist was made by hand
-(section 9).
+Nothing failed in runs rel11s and rel11v, but some items remain open. ``make
+signoff`` does not apply the sign-off command's release bars, and ``signoff
+run --release`` is not expected to pass. By the main testbench alone, which
+is what binds at a release, the mutation check catches 25 of 30 mutants
+(83.3%, where 85% is needed). It passes at 26 of 30 (86.7%) only because the
+SRAM fault testbench of section 9 is counted as a second testbench. Run 14
+gives the cause of each of the four mutants that neither testbench catches
+(3, 5, 16 and 26). Capture is timed, but no scan patterns have been made for
+the chip (section 10). The kit's extra DRC rules are not part of sign-off
+and were run by hand (section 3). Sign-off runs the SRAM fault testbench on
+the RTL only, so its run on the final netlist was made by hand (section 9).
 
 
 1 The chip in brief
@@ -249,14 +255,18 @@ inside the chip joins it, so both pins are reserved for the monitor and have
 no function in this layout. They are analog ports and are left out of the
 timing (section 5.1).
 
-The sign-off DRC of run rel11s ran 591 rules of the kit's deck, density
+The sign-off DRC of run rel11v ran 591 rules of the kit's deck, density
 included, and finds no marker in the layout's own shapes. LVS passes, with 55
-ports (51 signal and 4 supply), 70,762 nets and 238,752 instances compared.
+ports (51 signal and 4 supply), 70,762 nets and 238,745 instances compared.
 Both treat the SRAMs, the bond pads and every I/O, corner and filler cell of
 the pad ring as the kit's black boxes, and the DRC does not count 1,263
 markers of the pad rules (Pad.fR on Metal2 to TopMetal2) where a bond pad
-meets its I/O cell. The kit's extra rules were not run, because the sign-off
-configuration leaves them out for a design of this size. The antenna check
+meets its I/O cell. The sign-off configuration leaves the kit's extra rules
+out for a design of this size. Run by hand on the package of run rel11v, with
+the same black boxes, the DRC ran 863 rules and found no marker (run xdrc3).
+The first such run, on rel11h's layout, found metal fill narrower than the
+filler width or closer than its space, and TopVia2 cuts under the openings
+of the ten core supply bond pads; rel11v mends both. The antenna check
 finds no net over its rule, but it could not judge the inputs of the bond pads
 and of the output and bidirectional pad cells, whose LEF gives no gate area.
 
@@ -612,7 +622,7 @@ mirror.
 =============
 
 Memory BIST runs March C- on all 11 macros at once at ``core_clk``. On the
-final netlist of run rel11s it was done within 5,786 core cycles (50.3 us) of
+final netlist of run rel11v it was done within 5,827 core cycles (50.7 us) of
 its start. That count runs to the end of the first BIST_STATUS read that saw
 done, so it includes the polling interval. BIST is started and read in the
 following steps:
