@@ -108,10 +108,27 @@ foreach pin [get_fanin -to [get_ports irq] -startpoints_only] {
 # before the core tree's on average, which took scan_clk's skew past 0.7 ns
 # once routed. Delay cells ahead of the link and SPI muxes' scan inputs bring
 # each tree's mean arrival up to the core tree's.
+proc has_liberty_cell {pin} {
+  if {[get_ports -quiet [get_full_name $pin]] ne ""} {
+    return 0
+  }
+  set cell [get_cells -quiet -of_objects $pin]
+  if {$cell eq "" || $cell eq "NULL"} {
+    return 0
+  }
+  set lib_cell [get_lib_cells -quiet -of_objects $cell]
+  return [expr {$lib_cell ne "" && $lib_cell ne "NULL"}]
+}
+
 proc mean_arrival {mux} {
   set total 0.0
   set count 0
   foreach pin [get_fanout -from [get_pins $mux/X] -endpoints_only] {
+    # A port or a bond pad's pin has no Liberty cell and is no register's
+    # clock pin; OpenROAD's timer crashes when asked if it is a clock.
+    if {![has_liberty_cell $pin]} {
+      continue
+    }
     set arrival [get_property $pin arrival_max_rise]
     if {[get_property $pin is_clock] && [string is double -strict $arrival]} {
       set total [expr {$total + $arrival}]
