@@ -14,7 +14,9 @@ holds the corrected notes against the flow. It also runs the kit's extra DRC
 rules on the release layout for the first time. They found the metal fill
 too narrow or too close at about 3,800 places and TopVia2 cuts under ten bond
 pad openings, both of which were mended, and release 1.1 was built and
-judged again as run rel11v.
+judged again as run rel11v. Last, it finds the cause of the crash that
+stopped the flow on OpenROAD in its clock tree stage, and takes the flow on
+OpenROAD further.
 
 
 1 Mutant 3 tried again
@@ -205,7 +207,48 @@ the sign-off configuration, whose DRC is what ``make signoff`` runs; they
 are no project check and were run by hand only in runs xdrc and xdrc3.
 
 
-7 The corrected notes on closing
+7 The clock tree stage on OpenROAD
+==================================
+
+Run or1 of Run 18 (the layout tool's own commands in hooks) ran the flow on
+OpenROAD and stopped in the clock tree stage on a crash in OpenROAD's timer.
+The crash was reduced here. OpenROAD read rel11v's placed DEF, and the
+clock tree stage ran on it with the hooks left out, first whole and then
+from a database saved after the trees were built, with a line printed
+before each property lookup. The test clock balance asks each endpoint
+behind a test clock mux whether it is a clock pin. Behind the link tree's
+mux the endpoints include the port ``link_out_clk`` and the pin of the bond
+pad behind its pad cell, and OpenROAD crashes when asked that of a pin whose
+cell has no Liberty view, and of a port. The balance now skips both before
+it asks (commit 797e076). The layout tool reports neither as a clock pin,
+so its mean arrivals do not change: in a copy of rel11v's build, ``make
+finish`` rebuilt the clock tree stage (run ctsfix), whose DEF equals
+rel11v's byte for byte, and no later stage ran again, since none of their
+inputs changed. On OpenROAD the rest of the stage after the trees then ran
+to its end.
+
+Run or2 took the flow on OpenROAD from the start again, from a clean clone
+of commit 797e076 at 4 threads (``make place`` and then ``make route`` with
+``LAYOUT`` set to OpenROAD and ``LAYOUT_HOOKS`` empty). Floorplan and
+placement gave or1's utilization (52.8%) and placement setup (-1.279 ns on
+``core_clk``). The clock tree stage built the trees and ran the test clock
+balance through:
+
+.. code-block:: text
+
+   cts: link tree mean 4.824 ns against the core tree's 4.879 after 7 delay cells
+   cts: spi tree mean 4.548 ns against the core tree's 4.879 after 12 delay cells
+
+The SPI tree stays 0.33 ns early with all 12 delay cells the stage allows,
+and the trees built without the skew bound are far from the layout tool's:
+the stage's report gives ``core_clk`` a skew of 3.36 ns at the slow corner
+in the func mode on its estimates, where the limit is 0.7 ns. The stage
+then began its setup repair at -2.746 ns over 3,387 endpoints and printed
+no iteration after its first in 31 minutes; the run was stopped there. Routing on OpenROAD was not reached, so
+the defaults of the routing, ECO and final stages have still not been run.
+
+
+8 The corrected notes on closing
 ================================
 
 The corrected notes were read before any change and held against the flow.
@@ -217,7 +260,7 @@ supply pads' rules at an abutment do not arise. No item of the notes asked
 for a change.
 
 
-8 What was not checked
+9 What was not checked
 ======================
 
 The check's proof of mutant 3 was not run with a longer limit outside the
@@ -228,5 +271,7 @@ rel11h's final netlist.
 Both runs of the extra rules treat the SRAMs, the bond pads and the I/O,
 corner and filler cells as the kit's black boxes, so no rule was applied
 inside them; the 144 TopVia2 cuts of the kit's own bond pad cell were not
-judged. Run xdrc2 gave no verdict. Whether the layout picture's change
+judged. Run xdrc2 gave no verdict. The fix to the test clock balance was
+seen to keep the layout tool's clock tree stage the same only on rel11v's
+placement, and to let OpenROAD's go on only on rel11v's and or2's. Whether the layout picture's change
 comes from the layout was not found (section 5).

@@ -67,6 +67,8 @@ xdrc2    drc         --              --          --          --        --       
 rel11v   sign-off    +0.374          0           +0.083      --        0        2,167,784      19-tool-retry
 rel11vr  sign-off    +0.374          0           +0.083      --        0        2,167,784      19-tool-retry
 xdrc3    drc         --              --          --          --        --       --             19-tool-retry
+ctsfix   cts         --              --          --          --        --       --             19-tool-retry
+or2      cts         --              --          --          --        --       --             19-tool-retry
 =======  ==========  ==============  ==========  ==========  ========  =======  =============  ======================
 
 Run r10 is the first built with `make gds` from the placed chip, r11 adds the
@@ -124,7 +126,10 @@ new fill (cut off before its verdict) and xdrc3 on rel11v's package. Run
 fillfix is the new fill on rel11h's sealed GDS, and viafix the floorplan and
 placement with the bond pads' via arrays removed. Run rel11v is a clean
 clone built by ``make signoff`` with both mends, and rel11vr applies the
-release bars to its build.
+release bars to its build. Run ctsfix rebuilt the clock tree stage alone in
+a copy of rel11v's build, after the fix to the test clock balance; its DEF
+equals rel11v's. Run or2 is the flow on OpenROAD again, stopped in the clock
+tree stage's setup repair.
 
 RTL freeze
 ==========
