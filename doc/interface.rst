@@ -512,6 +512,85 @@ With ``scan_en`` = 1 as well, the chip shifts 16 scan chains. Chain i enters at
 ``link_in_data[i]`` and leaves at ``link_out_data[i]``. In functional use
 ``test_mode`` and ``scan_en`` are held at 0 and ``scan_clk`` is held low.
 
+8.1 Pins in test mode
+---------------------
+
+Every pin has one use for the whole stuck-at test, given in the following
+table. The three functional clocks are held low, because every domain then runs
+on ``scan_clk`` through its test clock mux. The ``spi_io`` drivers are off
+while ``test_mode`` is 1, so the tester drives these pins.
+
+=======================  ================================  ===================================
+Pin                      Shift (``scan_en`` = 1)           Capture cycle (``scan_en`` = 0)
+=======================  ================================  ===================================
+``test_mode``            1                                 1
+``rst_n``                1                                 1
+``core_clk``             0                                 0
+``link_in_clk``          0                                 0
+``spi_sclk``             0                                 0
+``scan_clk``             pulsed every cycle                one capture pulse
+``link_in_data[i]``      scan in of chain i                input, driven by the tester
+``link_in_fs``           0                                 input, driven by the tester
+``field_marker``         0                                 input, driven by the tester
+``spi_cs_n``             0                                 input, driven by the tester
+``spi_io[3:0]``          0, driven by the tester           input, driven by the tester
+``link_out_data[i]``     scan out of chain i, strobed      output, strobed
+``link_out_fs``          not strobed                       output, strobed
+``irq``                  not strobed                       output, strobed
+``link_out_clk``         ``scan_clk``, not strobed         ``scan_clk``, not strobed
+``pm_pad[1:0]``          not connected by the tester       not connected by the tester
+=======================  ================================  ===================================
+
+8.2 Scan pattern sequence
+-------------------------
+
+The chains hold 873 or 874 flops, and every load and unload takes 874 shift
+cycles. A chain of 873 flops therefore takes one pad bit of 0 first, which
+leaves the chain at its end. The flop nearest the scan input is position 0, so
+the bit shifted in at shift cycle j (0 to 873) comes to rest at position
+873 - j. The bit strobed before shift cycle j of an unload is the captured value
+of position L - 1 - j of a chain of L flops, and the strobes after the chain's
+last flop are masked.
+
+A test is the following sequence.
+
+1. ``test_mode`` = 1, ``rst_n`` = 1 and the other holds of section 8.1 are
+   applied with ``scan_clk`` low.
+2. The chain test shifts 0011 repeated into every chain (bit j is 1 when j
+   mod 4 is 2 or 3) and shifts it out again during the first load, with no
+   capture cycle between.
+3. Each capture pattern is loaded in 874 shift cycles, while the previous
+   pattern is unloaded and compared.
+4. In the capture cycle ``scan_en`` goes to 0 and the capture inputs take the
+   pattern's values. The strobed outputs are compared, one ``scan_clk`` pulse
+   captures into every flop, and ``scan_en`` returns to 1.
+5. After the last pattern one more shift of 874 cycles with scan inputs at 0
+   unloads it.
+
+A test of N patterns, the chain test counted, takes (N + 1) x 874 + N cycles
+of 40 ns, of which N - 1 are capture cycles and one sets the holds.
+
+8.3 Test waveforms
+------------------
+
+Shift and capture cycles have the same waveform, given in the following table
+as times after the cycle's rising edge of ``scan_clk``. The input change and the
+strobe keep the 1.0 to 10 ns input and the 10 ns output budgets of section 1.3.
+
+=====================================  =================================================
+Signal                                 Event in a 40 ns cycle
+=====================================  =================================================
+``scan_clk``                           rises at 0 ns and falls at 20 ns when pulsed,
+                                       low otherwise
+``scan_en``, scan and capture inputs   change at 5 ns
+scan outputs and strobed outputs       strobed at 35 ns, before the next rising edge
+=====================================  =================================================
+
+An output strobed in a cycle was launched by the rising edge at the start of
+that cycle, and an input applied in a cycle is taken by the rising edge that
+starts the next one. The handoff package gives the patterns in STIL, with the
+chains, waveforms and holds above.
+
 
 9 Requests that meet
 ====================

@@ -639,3 +639,88 @@ take with up to four moves, from leaving the queue to the last write, and 32
 takes within one video field. The testbench prints them as ``place_cycles``,
 ``repack_cycles``, ``salvo_cycles`` and ``latency_frames``, and TAKE_CYCLES
 gives the cycles of each take.
+
+
+11 Production test
+==================
+
+11.1 Fault model
+----------------
+
+Production test applies stuck-at patterns through the 16 scan chains, with the
+protocol of the Kerrville-XPT Interface Specification, section 8. The fault
+model is a single stuck-at 0 or 1 on every pin of every standard-cell instance
+of the final netlist, tie cells included. Fill, tap, decap and antenna cells
+carry no faults. Pads and SRAM macros are black boxes with no faults of their
+own. An SRAM's outputs are unknown in the capture cycle and its inputs are not
+observed. Faults are counted uncollapsed and collapsed. A collapsed class
+joins the faults that no test can tell apart: the driver's and the single
+load's fault on a net with one load, the input and output faults of a buffer or
+inverter, and the controlling-value input faults of an AND, NAND, OR or NOR
+cell with the matching output fault.
+
+The test model has one capture cycle. The loaded flops and the capture inputs
+are its inputs, and the captured flops and the strobed outputs are the points
+where a fault is observed. The hazards of the design are handled as given in
+the following table.
+
+=================================  =====================================================================
+Element                            Model
+=================================  =====================================================================
+clock gate (``sg13g2_slgcp_1``)    The latch is transparent while ``scan_clk`` is low before the pulse,
+                                   so a flop behind it captures only if GATE or SCE is 1 in that
+                                   cycle and otherwise holds its loaded value.
+test clock mux                     Passes ``scan_clk`` while its select is 1. A flop whose clock path
+                                   the select would close holds its value. The functional clock input
+                                   is held low and is not tested.
+asynchronous clear and preset      Evaluated as logic in the capture cycle. The holds keep every one
+                                   inactive, through the reset synchronizers' bypass muxes.
+lockup latch                       Transparent while ``scan_clk`` is low, so it only passes its
+                                   chain's data and is tested by the chain test.
+tie cell                           A constant, with faults on its output pin.
+SRAM wrapper and BIST collar       The macro is a black box. The wrapper's ties, the collar's flops and
+                                   the logic around them are modelled as any other cells.
+pad                                Passes the pin value by its function. The ``spi_io`` pads' enable is
+                                   0 in test mode, so the tester drives these pins.
+=================================  =====================================================================
+
+11.2 Fault classes and coverage
+-------------------------------
+
+Every fault ends in one of the classes of the following table.
+
+=====  ==================================  ==================================================================
+Class  Name                                Meaning
+=====  ==================================  ==================================================================
+DS     detected by simulation              A capture pattern sets a known good value and the opposite known
+                                           faulty value at a strobed output or a captured flop.
+DI     detected by implication             On a scan path, found by simulating the chain test in the shift
+                                           cycle, or on the active ``scan_clk`` path, where a stuck pin stops
+                                           every flop behind it, so the chain test shifts a constant.
+UU     unused                              No path from the fault site to any observed or stored point.
+UT     tied                                The site is held by tie cells at the stuck value.
+UB     blocked                             Every path from the site is closed by tie-cell constants.
+UR     redundant                           A solver proves that no test exists with every pin and flop free.
+AU     ATPG-untestable                     A solver proves that no test exists under the test holds, for
+                                           example behind the SRAMs, but it is not redundant.
+AB     aborted                             The proof ended at its conflict or time limit.
+=====  ==================================  ==================================================================
+
+Fault coverage is the detected faults (DS and DI) over all faults. Test
+coverage is the detected faults over all faults less the UU, UT, UB and UR
+faults, so AU and AB faults count against it. The target is a stuck-at test
+coverage of at least 95% on the final netlist. The pattern count and the test
+time at 25 MHz are given with the coverage in the Kerrville-XPT Integration
+Notes.
+
+11.3 Pattern generation and checks
+----------------------------------
+
+Random patterns come first. Each fault that they leave is handed to a SAT
+solver on its cone, in the same three-valued logic as the fault simulator, and
+the test cubes are merged into patterns and compacted. A fixed seed and thread
+count give the same patterns on every run. The check ``check-patterns`` runs
+the patterns serially in the simulator on the final netlist with the kit's cell
+models, and ``check-planted-faults`` plants 20 detected faults and two
+redundant ones there and holds the failures to those that the fault simulator
+predicts.
