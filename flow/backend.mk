@@ -130,7 +130,8 @@ doc/layout.png: $(FINAL).gds flow/picture.py
 FINAL_CHECKS = CHECK_NETLIST=$(PACKAGE).v GATING_NETLIST=$(PACKAGE).v \
                CLOCK_DB=$(FINAL).odb CLOCK_SPEF=$(PACKAGE)_%.spef \
                POWER_DB=$(FINAL).odb POWER_SPEF=$(PACKAGE)_typ_1p20V_25C.spef POWER_PROPAGATED=1 \
-               UTILIZATION_DB=$(BUILD)/floorplan.odb
+               UTILIZATION_DB=$(BUILD)/floorplan.odb \
+               PATTERN_DIR=$(HANDOFF_WORK)/atpg PATTERN_NETLIST=$(PACKAGE).v
 
 signoff: handoff
 	@status=0; \

@@ -40,7 +40,7 @@ HANDOFF_TEXT  := $(PACKAGE).lef $(foreach corner,$(HANDOFF_CORNERS),$(PACKAGE)_$
                  $(foreach mode,$(HANDOFF_MODES),$(PACKAGE).$(mode).sdc) $(PACKAGE).pinout.csv
 HANDOFF_FILES := $(PACKAGE).gds $(PACKAGE).def $(PACKAGE).synth.v $(PACKAGE).v $(PACKAGE).pg.v \
                  $(HANDOFF_SPEFS) $(HANDOFF_TEXT) $(PACKAGE).scan.rpt $(PACKAGE).scan.csv \
-                 $(PACKAGE).power.rpt $(PACKAGE).ir.rpt
+                 $(PACKAGE).power.rpt $(PACKAGE).ir.rpt $(PACKAGE).stil $(PACKAGE).faults.rpt
 
 # The finish stage writes the database, netlist and parasitics with the DEF,
 # so the DEF stands for all four.
@@ -208,3 +208,17 @@ $(PACKAGE).power.rpt $(PACKAGE).ir.rpt &: $(HANDOFF_WORK)/power.log scripts/hand
 	  --power $(PACKAGE).power.rpt --drop $(PACKAGE).ir.rpt \
 	  --note "$(call generated,scripts/handoff_power.py)" \
 	  || { tail -20 $(HANDOFF_WORK)/power.log; rm -f $(HANDOFF_WORK)/power.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Stuck-at patterns of the final netlist
+# ------------------------------------------------------------------------------
+
+# The ATPG run traces the chains itself and stops if they differ from the
+# package's scan order.
+$(eval $(call atpg_run,$(PACKAGE).v,$(HANDOFF_WORK)/atpg,--scan-order $(PACKAGE).scan.csv))
+
+$(PACKAGE).stil: $(HANDOFF_WORK)/atpg/patterns.txt $(PACKAGE).scan.csv scripts/write_stil.py
+	$(PYTHON) scripts/write_stil.py --patterns $< --output $@ --scan-order $(PACKAGE).scan.csv
+
+$(PACKAGE).faults.rpt: $(HANDOFF_WORK)/atpg/report.txt
+	cp $< $@

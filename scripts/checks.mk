@@ -14,7 +14,9 @@ LIBERTY_DIR   := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 PAD_LIBERTY   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 CELL_LIBERTY  := $(LIBERTY_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib
 
-.PHONY: checks checks-early checks-fail \
+.PHONY: checks checks-early checks-fail patterns \
+        check-test-coverage check-test-coverage-fails check-patterns check-patterns-fails \
+        check-planted-faults check-planted-faults-short check-planted-faults-fails \
         check-gating-share check-gating-share-fails \
         check-idle-srams check-idle-srams-netlist check-idle-srams-fails \
         check-four-state-reset check-four-state-reset-netlist check-four-state-reset-fails \
@@ -29,11 +31,13 @@ checks-early: check-gating-share check-idle-srams check-idle-srams-netlist \
               check-utilization
 
 # Every check, on the routed chip
-checks: checks-early check-clock-tree check-power-ratios
+checks: checks-early check-clock-tree check-power-ratios \
+        check-test-coverage check-patterns check-planted-faults
 
 checks-fail: check-gating-share-fails check-idle-srams-fails check-four-state-reset-fails \
              check-scan-flush-fails check-utilization-fails check-clock-tree-fails \
-             check-power-ratios-fails
+             check-power-ratios-fails check-test-coverage-fails check-patterns-fails \
+             check-planted-faults-fails
 
 # ------------------------------------------------------------------------------
 # Shared recipes
@@ -214,3 +218,78 @@ check-power-ratios:
 # Power reports in which idle draws 40% of full load must fail the ratios.
 check-power-ratios-fails:
 	$(call expect_failure,$(PYTHON) scripts/power_ratios.py evaluate --folder tests/cases/power_ratios_idle_high,power_ratios)
+
+# ------------------------------------------------------------------------------
+# Stuck-at patterns
+# ------------------------------------------------------------------------------
+
+include scripts/atpg/atpg.mk
+
+# The patterns of the placed netlist serve the CI; the package's are made by
+# make handoff from the final netlist and its scan order, and FINAL_CHECKS
+# points the checks at them.
+ATPG           := $(ATPG_BUILD)/atpg
+ATPG_THREADS   ?= 8
+ATPG_SEED      := 1
+ATPG_LIBERTY   := $(GATING_OPTIONS) $(foreach macro,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist \
+                    RM_IHPSG13_1P_256x64_c2_bm_bist,--liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+ATPG_OPTIONS   ?=
+PATTERN_DIR    ?= $(CHECKS)/atpg
+PATTERN_NETLIST ?= $(CHECK_NETLIST)
+
+# $(1): netlist, $(2): output folder, $(3): further options
+define atpg_run
+$(2)/stamp: $(ATPG) $(1) FORCE
+	$$(call write_stamp,$(ATPG_SEED) $(ATPG_THREADS) $(3))
+
+$(2)/patterns.txt $(2)/faults.txt $(2)/report.txt &: $(2)/stamp
+	@rm -f $(2)/patterns.txt
+	$(ATPG) --netlist $(1) $(ATPG_LIBERTY) --seed $(ATPG_SEED) --threads $(ATPG_THREADS) \
+	  --out $(2) $(3) > $(2)/atpg.log 2>&1 || { tail -5 $(2)/atpg.log; exit 2; }
+	@grep -A3 '^Fault coverage' $(2)/report.txt
+endef
+
+$(eval $(call atpg_run,$(CHECK_NETLIST),$(CHECKS)/atpg,$(ATPG_OPTIONS)))
+
+patterns: $(PATTERN_DIR)/patterns.txt
+
+# A coverage under the target that stands in tb/pending under its own key is
+# reported as open, as the CI reports such checks.
+check-test-coverage: $(PATTERN_DIR)/report.txt
+	@$(PYTHON) scripts/test_coverage.py $< || { status=$$?; \
+	  if [ $$status -eq 1 ] && grep -qE '^test_coverage[[:space:]]' tb/pending; then \
+	    echo "OPEN  test_coverage: listed in tb/pending"; else exit $$status; fi; }
+
+# A report whose detected faults fall short of the target must fail.
+check-test-coverage-fails:
+	$(call expect_failure,$(PYTHON) scripts/test_coverage.py tests/cases/test_coverage_low.rpt,test_coverage)
+
+# The serial bench runs the first 64 and the last 16 patterns; PATTERN_SELECT
+# adds more (64-200, or all).
+PATTERN_FILE    = $(PATTERN_DIR)/patterns.txt
+PATTERN_FAULTS  = $(PATTERN_DIR)/faults.txt
+PATTERN_SELECT ?=
+PATTERN_INPUTS  = --netlist $(PATTERN_NETLIST) --patterns $(PATTERN_FILE) $(GATING_OPTIONS)
+
+check-patterns: $(PATTERN_DIR)/patterns.txt
+	@$(call simulation_check,pattern_bench,$(CHECKS)/pattern_bench/netlist,pattern_bench_harness,$(PATTERN_INPUTS) $(if $(PATTERN_SELECT),--select $(PATTERN_SELECT)),)
+
+check-patterns-fails:
+	$(call expect_failure,$(call simulation_check,pattern_bench,$(CHECKS)/pattern_bench/fault,pattern_bench_harness,--netlist $(CHECK_NETLIST) --patterns tests/cases/pattern_bench_flipped.txt $(GATING_OPTIONS),),pattern_bench)
+
+# Planted faults run side by side, one thread each.
+PLANT_TARGETS := check-planted-faults check-planted-faults-short check-planted-faults-fails
+$(PLANT_TARGETS): PLANT_RUNS := $(CHECK_THREADS)
+$(PLANT_TARGETS): override CHECK_THREADS := 1
+plant_faults = BENCH_SIMULATION='$(call check_simulation,@FILES@,pattern_bench_harness)' \
+  $(PYTHON) scripts/pattern_bench.py plant $(PATTERN_INPUTS) --threads $(PLANT_RUNS) $(1)
+
+check-planted-faults: $(PATTERN_DIR)/patterns.txt
+	@$(call plant_faults,--out $(CHECKS)/pattern_bench/planted --faults $(PATTERN_FAULTS))
+
+check-planted-faults-short: $(PATTERN_DIR)/patterns.txt
+	@$(call plant_faults,--out $(CHECKS)/pattern_bench/planted_short --faults $(PATTERN_FAULTS) --short 8)
+
+check-planted-faults-fails: $(PATTERN_DIR)/patterns.txt
+	$(call expect_failure,$(call plant_faults,--out $(CHECKS)/pattern_bench/planted_wrong \
+	  --faults tests/cases/planted_faults_wrong.txt --short 8 --short-faults 1),pattern_bench)
