@@ -69,6 +69,7 @@ rel11vr  sign-off    +0.374          0           +0.083      --        0        
 xdrc3    drc         --              --          --          --        --       --             19-tool-retry
 ctsfix   cts         --              --          --          --        --       --             19-tool-retry
 or2      cts         --              --          --          --        --       --             19-tool-retry
+rel12    sign-off    +0.374          0           +0.083      --        0        2,167,784      20-stuck-at-patterns
 =======  ==========  ==============  ==========  ==========  ========  =======  =============  ======================
 
 Run r10 is the first built with `make gds` from the placed chip, r11 adds the
@@ -129,7 +130,8 @@ clone built by ``make signoff`` with both mends, and rel11vr applies the
 release bars to its build. Run ctsfix rebuilt the clock tree stage alone in
 a copy of rel11v's build, after the fix to the test clock balance; its DEF
 equals rel11v's. Run or2 is the flow on OpenROAD again, stopped in the clock
-tree stage's setup repair.
+tree stage's setup repair. Run rel12 is release 1.2's ``make signoff`` from a
+clean clone, with the layout of rel11v and the stuck-at patterns added.
 
 RTL freeze
 ==========
