@@ -155,8 +155,9 @@ scan enables stuck at 0             about     counting the faults that every loa
                                     8,000     by simulating the shift of each pattern (no cells)
 SRAM inputs                         11,227    an observe point per macro input bus: an XOR tree
                                               of each macro's address, data and control pins into
-                                              one scan flop a macro, about 450 XOR2 cells and 11
-                                              flops
+                                              one scan flop a macro; the 11 macros have about
+                                              1,560 input pins besides their clocks, so about
+                                              1,550 XOR2 cells and 11 flops
 SRAM outputs and X                  3,359     a test-mode bypass that returns each macro's write
                                               data on its read data: 320 mux2 cells at the read
                                               data of the 11 macros
