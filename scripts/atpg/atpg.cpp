@@ -5,6 +5,7 @@
 #include "chaintest.hpp"
 #include "faults.hpp"
 #include "model.hpp"
+#include "resettest.hpp"
 #include "satgen.hpp"
 #include "simulate.hpp"
 
@@ -21,6 +22,10 @@ using namespace atpg;
 
 namespace {
 
+// Two chain tests open the file and one reset pattern closes it
+const int chain_tests = 2;
+const int fixed_patterns = chain_tests + 1;
+
 struct Options {
     std::string netlist;
     std::vector<std::string> liberty;
@@ -29,6 +34,7 @@ struct Options {
     uint64_t seed = 0;
     int threads = 0;
     int64_t conflict_limit = 1000;
+    int64_t retry_limit = 20000;
     int max_patterns = -1;
     int random_patterns = 16384;
     double time_limit = 0;
@@ -37,8 +43,8 @@ struct Options {
 
 [[noreturn]] void usage(const std::string &problem) {
     fail(problem + " (usage: atpg --netlist FILE.v --liberty LIB [--liberty LIB ...] --out DIR --seed N "
-                   "--threads N [--scan-order FILE.csv] [--conflict-limit N] [--max-patterns N] "
-                   "[--random-patterns N] [--time-limit S])");
+                   "--threads N [--scan-order FILE.csv] [--conflict-limit N] [--retry-limit N] "
+                   "[--max-patterns N] [--random-patterns N] [--time-limit S])");
 }
 
 Options parse_options(int argc, char **argv) {
@@ -64,6 +70,7 @@ Options parse_options(int argc, char **argv) {
             o.seed_given = true;
         } else if (a == "--threads") o.threads = (int)integer(number(i, "--threads"), "--threads");
         else if (a == "--conflict-limit") o.conflict_limit = integer(number(i, "--conflict-limit"), "--conflict-limit");
+        else if (a == "--retry-limit") o.retry_limit = integer(number(i, "--retry-limit"), "--retry-limit");
         else if (a == "--max-patterns") o.max_patterns = (int)integer(number(i, "--max-patterns"), "--max-patterns");
         else if (a == "--random-patterns") o.random_patterns = (int)integer(number(i, "--random-patterns"), "--random-patterns");
         else if (a == "--time-limit") o.time_limit = std::atof(number(i, "--time-limit").c_str());
@@ -72,7 +79,8 @@ Options parse_options(int argc, char **argv) {
     if (o.netlist.empty() || o.liberty.empty() || o.out.empty() || !o.seed_given || o.threads <= 0)
         usage("--netlist, --liberty, --out, --seed and --threads are required");
     if (o.threads > 64) usage("at most 64 threads");
-    if (o.max_patterns >= 0 && o.max_patterns < 1) usage("--max-patterns must leave the chain test");
+    if (o.max_patterns >= 0 && o.max_patterns <= fixed_patterns)
+        usage("--max-patterns must leave room beside the chain tests and the reset pattern");
     return o;
 }
 
@@ -115,6 +123,12 @@ class Engine {
     int sat_calls = 0, sat_patterns = 0, random_kept = 0, random_tried = 0;
     int patterns_before_compaction = 0;
     int shift_candidates = 0;
+    int64_t limit_ = 0;
+    int retried = 0, retry_settled = 0;
+    Pattern reset_pattern;
+    std::vector<Word> reset_state, reset_outputs;
+    int reset_cleared = 0, reset_preset = 0;
+    long reset_detected[2] = {0, 0};
     bool timed_out = false;
     std::vector<char> possible_before;  // DS faults with an X faulty strobe before their first detection
 
@@ -125,7 +139,7 @@ class Engine {
         std::fprintf(stderr, "atpg: %-28s %8.1f s\n", name.c_str(), phases.back().seconds);
     }
     bool over_time() const { return o.time_limit > 0 && clock.seconds() > o.time_limit; }
-    bool pattern_room() const { return o.max_patterns < 0 || (int)patterns.size() + 1 < o.max_patterns; }
+    bool pattern_room() const { return o.max_patterns < 0 || (int)patterns.size() + fixed_patterns < o.max_patterns; }
 
     Pattern random_pattern(uint64_t index) const {
         Pattern p = sim.empty_pattern();
@@ -146,6 +160,11 @@ class Engine {
     void random_phase();
     void chain_test_phase();
     void sat_phase();
+    void sat_round(const std::vector<int> &targets, const std::vector<Word> &capture_constants,
+                   std::vector<SatGenerator> &generators, std::vector<Simulator::Scratch> &scratch);
+    void reset_phase();
+    int reset_number() const;
+    long long strobe_key(int obs) const;
     void compaction();
     void final_pass();
     void write_patterns();
@@ -339,28 +358,27 @@ Reason Engine::au_cause(SatGenerator &gen, const FaultSpec &spec) {
     SatMode mode;
     mode.minimize = false;
     mode.macro_outputs_free = true;
-    if (gen.run(spec, mode, o.conflict_limit).status == 10) return Reason::SramOutput;
+    if (gen.run(spec, mode, limit_).status == 10) return Reason::SramOutput;
     mode = SatMode();
     mode.minimize = false;
     mode.observe_macro_inputs = true;
-    if (gen.run(spec, mode, o.conflict_limit).status == 10) return Reason::SramInput;
+    if (gen.run(spec, mode, limit_).status == 10) return Reason::SramInput;
     mode = SatMode();
     mode.minimize = false;
     mode.observe_pad_inputs = true;
-    if (gen.run(spec, mode, o.conflict_limit).status == 10) return Reason::UnstrobedOutput;
+    if (gen.run(spec, mode, limit_).status == 10) return Reason::UnstrobedOutput;
     mode = SatMode();
     mode.minimize = false;
     mode.scan_enable_free = true;
-    if (gen.run(spec, mode, o.conflict_limit).status == 10) return Reason::ScanEnable;
+    if (gen.run(spec, mode, limit_).status == 10) return Reason::ScanEnable;
     mode = SatMode();
     mode.minimize = false;
     mode.holds = false;
-    if (gen.run(spec, mode, o.conflict_limit).status == 10) return Reason::TestHold;
+    if (gen.run(spec, mode, limit_).status == 10) return Reason::TestHold;
     return Reason::Unknown;
 }
 
 void Engine::sat_phase() {
-    const int batch_size = 512;
     std::vector<SatGenerator> generators;
     for (int t = 0; t < o.threads; ++t) generators.emplace_back(model, sim);
     std::vector<Simulator::Scratch> scratch(o.threads);
@@ -400,6 +418,59 @@ void Engine::sat_phase() {
         Random shuffle(o.seed ^ 0x5bd1e995ull);
         for (size_t k = targets.size(); k > 1; --k) std::swap(targets[k - 1], targets[shuffle.next() % k]);
     }
+    limit_ = o.conflict_limit;
+    sat_round(targets, capture_constants, generators, scratch);
+
+    // Aborted proofs get one more round at a higher conflict limit
+    std::vector<int> retry;
+    if (!timed_out && o.retry_limit > o.conflict_limit)
+        for (int id : targets)
+            if (faults.faults[id].cls == Class::AB && faults.faults[id].reason == Reason::ConflictLimit) {
+                faults.faults[id].cls = Class::ND;
+                faults.faults[id].reason = Reason::None;
+                retry.push_back(id);
+            }
+    retried = (int)retry.size();
+
+    // Patterns made after a fault was given up on can detect it
+    for (size_t first = 0; first < patterns.size() && !retry.empty(); first += 64) {
+        auto block = block_of(first);
+        std::vector<Word> good;
+        sim.good(block, good);
+        uint64_t valid = block.size() >= 64 ? ~0ull : ((1ull << block.size()) - 1);
+        std::vector<uint64_t> masks(retry.size(), 0);
+        parallel_for(o.threads, (int64_t)retry.size(), [&](int64_t t, int thread) {
+            masks[t] = sim.detect(faults.spec(retry[t]), good, valid, scratch[thread]);
+        });
+        std::vector<int> remaining;
+        for (size_t t = 0; t < retry.size(); ++t) {
+            if (masks[t]) {
+                faults.faults[retry[t]].cls = Class::DS;
+                faults.faults[retry[t]].pattern = (int)first + __builtin_ctzll(masks[t]);
+                ++retry_settled;
+            } else {
+                remaining.push_back(retry[t]);
+            }
+        }
+        retry.swap(remaining);
+    }
+    if (!retry.empty()) {
+        limit_ = o.retry_limit;
+        sat_round(retry, capture_constants, generators, scratch);
+        for (int id : retry)
+            if (faults.faults[id].cls != Class::AB && faults.faults[id].cls != Class::ND) ++retry_settled;
+    }
+    if (timed_out)
+        for (int id : targets)
+            if (faults.faults[id].cls == Class::ND) {
+                faults.faults[id].cls = Class::AB;
+                faults.faults[id].reason = Reason::TimeLimit;
+            }
+}
+
+void Engine::sat_round(const std::vector<int> &targets, const std::vector<Word> &capture_constants,
+                       std::vector<SatGenerator> &generators, std::vector<Simulator::Scratch> &scratch) {
+    const int batch_size = 512;
     size_t next = 0;
     while (next < targets.size()) {
         if (over_time()) {
@@ -451,8 +522,8 @@ void Engine::sat_phase() {
                     for (int budget : {4, 64, 0}) {
                         SatMode near;
                         near.max_observations = budget;
-                        int64_t limit = budget == 4 ? std::min<int64_t>(o.conflict_limit, 300)
-                                      : budget == 64 ? std::min<int64_t>(o.conflict_limit, 1000) : o.conflict_limit;
+                        int64_t limit = budget == 4 ? std::min<int64_t>(limit_, 300)
+                                      : budget == 64 ? std::min<int64_t>(limit_, 1000) : limit_;
                         r = gen.run(spec, near, limit);
                         out.calls++;
                         if (r.status == 10) break;
@@ -470,7 +541,7 @@ void Engine::sat_phase() {
                     redundancy.holds = false;
                     redundancy.observe_all_pins = true;
                     redundancy.macro_outputs_free = true;
-                    SatResult u = gen.run(spec, redundancy, o.conflict_limit);
+                    SatResult u = gen.run(spec, redundancy, limit_);
                     out.calls++;
                     if (u.status == 20) {
                         out.cls = Class::UR;
@@ -500,7 +571,7 @@ void Engine::sat_phase() {
                         SatMode near;
                         near.max_observations = budget;
                         near.fixed = &fixed;
-                        extra = gen.run(other, near, std::min<int64_t>(o.conflict_limit, 200));
+                        extra = gen.run(other, near, std::min<int64_t>(limit_, 200));
                         outcomes[q].calls++;
                         if (extra.status == 10) break;
                     }
@@ -544,7 +615,7 @@ void Engine::sat_phase() {
                     if (ok) placed = (int)p;
                 }
                 if (placed < 0) {
-                    if (o.max_patterns >= 0 && (int)(first_new + care.size()) + 1 >= o.max_patterns) continue;
+                    if (o.max_patterns >= 0 && (int)(first_new + care.size()) + fixed_patterns >= o.max_patterns) continue;
                     placed = (int)care.size();
                     care.push_back(sim.empty_pattern());
                     value.push_back(sim.empty_pattern());
@@ -599,12 +670,6 @@ void Engine::sat_phase() {
                      " does not detect it in simulation");
         }
     }
-    if (timed_out)
-        for (int id : targets)
-            if (faults.faults[id].cls == Class::ND) {
-                faults.faults[id].cls = Class::AB;
-                faults.faults[id].reason = Reason::TimeLimit;
-            }
 }
 
 // ------------------------------------------------------------------------------
@@ -690,14 +755,7 @@ void Engine::final_pass() {
     }
 
     // Strobes in bench order: capture outputs, then unload bit j, then chain
-    int outputs = (int)model.strobed_outputs.size();
-    auto key = [&](int obs) -> long long {
-        if (obs < outputs) return obs;
-        const Flop &flop = model.flops[obs - outputs];
-        int length = (int)model.chains[flop.chain].flops.size();
-        int j = length - 1 - flop.position;
-        return 1000000LL + (long long)j * 64 + flop.chain;
-    };
+    auto key = [&](int obs) { return strobe_key(obs); };
     for (int id : targets) {
         Fault &f = faults.faults[id];
         const Fault &rep = faults.faults[f.rep];
@@ -707,7 +765,7 @@ void Engine::final_pass() {
                      model.nl.instances[model.pins[f.site].inst].name + " " + model.lib_pin(model.pins[f.site]).name);
             auto &list = observed[id];
             std::sort(list.begin(), list.end(), [&](const Observation &a, const Observation &b) { return key(a.obs) < key(b.obs); });
-            f.pattern = first[id] + 1;
+            f.pattern = first[id] + chain_tests;
             f.count = (int)list.size();
             f.obs_begin = (int)faults.obs_store.size();
             for (size_t k = 0; k < list.size() && k < 32; ++k) faults.obs_store.push_back(list[k].obs);
@@ -740,6 +798,79 @@ void Engine::final_pass() {
 }
 
 // ------------------------------------------------------------------------------
+// Reset pattern
+// ------------------------------------------------------------------------------
+
+int Engine::reset_number() const { return (int)patterns.size() + chain_tests; }
+
+long long Engine::strobe_key(int obs) const {
+    int outputs = (int)model.strobed_outputs.size();
+    if (obs < outputs) return obs;
+    const Flop &flop = model.flops[obs - outputs];
+    int length = (int)model.chains[flop.chain].flops.size();
+    int j = length - 1 - flop.position;
+    return 1000000LL + (long long)j * 64 + flop.chain;
+}
+
+void Engine::reset_phase() {
+    ResetTest test(model, sim);
+    reset_pattern = test.make_pattern(o.seed * 0x2545f4914f6cdd1dull + 77);
+    test.prepare(reset_pattern);
+    reset_cleared = test.cleared();
+    reset_preset = test.preset();
+    reset_state = test.state();
+    reset_outputs = test.outputs();
+
+    std::vector<int> candidates;
+    for (size_t id = 0; id < faults.faults.size(); ++id) {
+        const Fault &f = faults.faults[id];
+        if (f.domain != Domain::Frame) continue;
+        if (f.cls == Class::AU || f.cls == Class::AB || f.cls == Class::ND || f.cls == Class::UR)
+            candidates.push_back((int)id);
+    }
+    int groups = (int)((candidates.size() + 63) / 64);
+    std::vector<uint64_t> detected(groups, 0);
+    std::vector<std::vector<std::vector<int>>> observed(groups);
+    parallel_for(o.threads, groups, [&](int64_t g, int thread) {
+        std::vector<FaultSpec> group;
+        for (size_t k = g * 64; k < candidates.size() && group.size() < 64; ++k) group.push_back(faults.spec(candidates[k]));
+        detected[g] = test.run(group, observed[g]);
+    });
+
+    std::vector<char> hit(faults.faults.size(), 0);
+    for (int g = 0; g < groups; ++g)
+        for (int k = 0; k < 64 && g * 64 + k < (int)candidates.size(); ++k)
+            if ((detected[g] >> k) & 1) hit[candidates[g * 64 + k]] = 1;
+    for (int id : candidates) {
+        const Fault &f = faults.faults[id];
+        if (hit[id] != hit[f.rep])
+            fail("collapsed fault " + model.nl.instances[model.pins[f.site].inst].name + " " +
+                 model.lib_pin(model.pins[f.site]).name + " behaves unlike its representative in the reset pattern");
+        if (hit[id] && f.cls == Class::UR)
+            fail("the reset pattern detects a fault classed UR at " + model.nl.instances[model.pins[f.site].inst].name +
+                 " " + model.lib_pin(model.pins[f.site]).name);
+    }
+    int number = reset_number();
+    for (int g = 0; g < groups; ++g)
+        for (int k = 0; k < 64 && g * 64 + k < (int)candidates.size(); ++k) {
+            int id = candidates[g * 64 + k];
+            if (!hit[id]) continue;
+            Fault &f = faults.faults[id];
+            auto list = observed[g][k];
+            std::sort(list.begin(), list.end(), [&](int a, int b) { return strobe_key(a) < strobe_key(b); });
+            f.cls = Class::DS;
+            f.reason = Reason::ResetPattern;
+            f.pattern = number;
+            f.count = (int)list.size();
+            f.obs_begin = (int)faults.obs_store.size();
+            for (size_t q = 0; q < list.size() && q < 32; ++q) faults.obs_store.push_back(list[q]);
+            f.obs_count = (int)std::min<size_t>(list.size(), 32);
+            reset_detected[0]++;
+            if (faults.is_rep(id)) reset_detected[1]++;
+        }
+}
+
+// ------------------------------------------------------------------------------
 // Writers
 // ------------------------------------------------------------------------------
 
@@ -750,7 +881,7 @@ void Engine::write_patterns() {
     const int shift = ChainTest::shift_cycles;
     std::fprintf(out, "# generated by scripts/atpg from %s, seed %llu, threads %d, do not edit\n",
                  model.nl.path.c_str(), (unsigned long long)o.seed, o.threads);
-    std::fprintf(out, "format kerrville_xpt-patterns 1\n");
+    std::fprintf(out, "format kerrville_xpt-patterns 2\n");
     std::fprintf(out, "netlist %s\n", model.nl.path.c_str());
     std::fprintf(out, "shift_cycles %d\n", shift);
     std::fprintf(out, "chains %zu\n", model.chains.size());
@@ -763,38 +894,43 @@ void Engine::write_patterns() {
     for (int p : model.strobed_outputs) std::fprintf(out, " %s", model.nl.ports[p].name.c_str());
     std::fprintf(out, "\n");
     for (const auto &hold : model.holds) std::fprintf(out, "hold %s %d\n", model.nl.ports[hold.first].name.c_str(), hold.second);
-    std::fprintf(out, "patterns %zu\n", patterns.size() + 1);
+    std::fprintf(out, "patterns %zu\n", patterns.size() + fixed_patterns);
 
     std::string line(shift, '0');
-    std::fprintf(out, "pattern 0 chain_test\n");
-    for (int j = 0; j < shift; ++j) line[j] = ChainTest::load_bit(j) ? '1' : '0';
-    for (const auto &chain : model.chains) std::fprintf(out, "load %d %s\n", chain.index, line.c_str());
     ChainTest chain_test(model, sim);
-    for (const auto &chain : model.chains) {
-        for (int j = 0; j < shift; ++j) {
-            int e = chain_test.expected(chain.index, j);
-            line[j] = e < 0 ? 'X' : e ? '1' : '0';
+    for (int number = 0; number < chain_tests; ++number) {
+        std::fprintf(out, "pattern %d chain_test\n", number);
+        for (int j = 0; j < shift; ++j) line[j] = ChainTest::load_bit(j) ? '1' : '0';
+        for (const auto &chain : model.chains) std::fprintf(out, "load %d %s\n", chain.index, line.c_str());
+        for (const auto &chain : model.chains) {
+            for (int j = 0; j < shift; ++j) {
+                int e = chain_test.expected(chain.index, j);
+                line[j] = e < 0 ? 'X' : e ? '1' : '0';
+            }
+            std::fprintf(out, "unload %d %s\n", chain.index, line.c_str());
         }
-        std::fprintf(out, "unload %d %s\n", chain.index, line.c_str());
+        std::fprintf(out, "end\n");
     }
-    std::fprintf(out, "end\n");
 
     auto text = [](const Word &w, int bit) { return ((w.one >> bit) & 1) ? '1' : ((w.zero >> bit) & 1) ? '0' : 'X'; };
+    auto write_load = [&](const Pattern &p) {
+        for (const auto &chain : model.chains) {
+            int length = (int)chain.flops.size();
+            for (int j = 0; j < shift; ++j) {
+                int position = shift - 1 - j;
+                line[j] = position < length && p.get(chain.flops[position]) ? '1' : '0';
+            }
+            std::fprintf(out, "load %d %s\n", chain.index, line.c_str());
+        }
+    };
     for (size_t start = 0; start < patterns.size(); start += 64) {
         auto block = block_of(start);
         std::vector<Word> good;
         sim.good(block, good);
         for (size_t b = 0; b < block.size(); ++b) {
             const Pattern &p = *block[b];
-            std::fprintf(out, "pattern %zu capture\n", start + b + 1);
-            for (const auto &chain : model.chains) {
-                int length = (int)chain.flops.size();
-                for (int j = 0; j < shift; ++j) {
-                    int position = shift - 1 - j;
-                    line[j] = position < length && p.get(chain.flops[position]) ? '1' : '0';
-                }
-                std::fprintf(out, "load %d %s\n", chain.index, line.c_str());
-            }
+            std::fprintf(out, "pattern %zu capture\n", start + b + chain_tests);
+            write_load(p);
             std::string in(model.capture_inputs.size(), '0');
             for (size_t k = 0; k < model.capture_inputs.size(); ++k)
                 in[k] = p.get((int)(model.flops.size() + k)) ? '1' : '0';
@@ -812,6 +948,20 @@ void Engine::write_patterns() {
             std::fprintf(out, "end\n");
         }
     }
+
+    // The reset pattern's unload starts with a shift edge, so bit j shows position L - 2 - j
+    std::fprintf(out, "pattern %d reset\n", reset_number());
+    write_load(reset_pattern);
+    std::fprintf(out, "capture_in %s\n", std::string(model.capture_inputs.size(), '0').c_str());
+    std::string strobe(model.strobed_outputs.size(), 'X');
+    for (size_t k = 0; k < model.strobed_outputs.size(); ++k) strobe[k] = text(reset_outputs[k], 0);
+    std::fprintf(out, "capture_out %s\n", strobe.c_str());
+    for (const auto &chain : model.chains) {
+        int length = (int)chain.flops.size();
+        for (int j = 0; j < shift; ++j) line[j] = j + 1 < length ? text(reset_state[chain.flops[length - 2 - j]], 0) : 'X';
+        std::fprintf(out, "unload %d %s\n", chain.index, line.c_str());
+    }
+    std::fprintf(out, "end\n");
     if (std::fclose(out) != 0) fail("cannot write " + path);
 }
 
@@ -836,7 +986,8 @@ void Engine::write_faults() {
                 } else {
                     const Flop &flop = model.flops[o_ - outputs];
                     int length = (int)model.chains[flop.chain].flops.size();
-                    items.push_back(format("unload:%d:%d", flop.chain, length - 1 - flop.position));
+                    int shifted = f.pattern == reset_number() ? 1 : 0;
+                    items.push_back(format("unload:%d:%d", flop.chain, length - 1 - shifted - flop.position));
                 }
             }
             obs = join(items, ",");
@@ -890,6 +1041,9 @@ void Engine::write_report() {
     line(format("Seed             %llu", (unsigned long long)o.seed));
     line(format("Threads          %d", o.threads));
     line(format("Conflict limit   %lld per proof", (long long)o.conflict_limit));
+    if (o.retry_limit > o.conflict_limit)
+        line(format("Retry limit      %lld per proof, for %d aborted faults, %d of them settled", (long long)o.retry_limit,
+                    retried, retry_settled));
     if (o.max_patterns >= 0) line(format("Pattern cap      %d", o.max_patterns));
     if (o.time_limit > 0) line(format("Time limit       %.0f s%s", o.time_limit, timed_out ? " (reached)" : ""));
     line("");
@@ -911,7 +1065,7 @@ void Engine::write_report() {
     line("");
     line(format("%-6s %-58s %12s %12s", "Class", "Meaning", "Uncollapsed", "Collapsed"));
     const char *meaning[] = {
-        "detected by simulation of a capture pattern",
+        "detected by simulation of a capture or the reset pattern",
         "detected by implication (chain test), both groups",
         "unused: no path to an observed pin",
         "tied: a tie-cell constant equals the stuck value",
@@ -922,6 +1076,7 @@ void Engine::write_report() {
         "not detected and not proved"};
     for (size_t k = 0; k < sizeof classes / sizeof classes[0]; ++k)
         line(format("%-6s %-58s %12ld %12ld", class_name(classes[k]), meaning[k], full[classes[k]], collapsed[classes[k]]));
+    line(format("%-6s %-58s %12ld %12ld", "", "  DS by the reset pattern alone", reset_detected[0], reset_detected[1]));
     line(format("%-6s %-58s %12ld %12ld", "", "  DI (a) scan path, by chain test simulation", di_scan[0], di_scan[1]));
     line(format("%-6s %-58s %12ld %12ld", "", "  DI (b) test clock path, structural", di_clock[0], di_clock[1]));
     line(format("%-6s %-58s %12ld %12ld", "all", "", all_full, all_collapsed));
@@ -933,21 +1088,26 @@ void Engine::write_report() {
                 coverage(collapsed, all_collapsed, true)));
     line("");
 
-    long count = (long)patterns.size() + 1;
-    double cycles = (double)(count + 1) * ChainTest::shift_cycles + (count - 1);
+    long count = (long)patterns.size() + fixed_patterns;
+    double cycles = (double)(count + 1) * ChainTest::shift_cycles + (double)patterns.size() + 3;
     line("Patterns");
     line("--------");
-    line(format("%-40s %10ld", "Patterns, chain test included", count));
+    line(format("%-40s %10ld", "Patterns, chain tests and reset included", count));
+    line(format("%-40s %10d", "Chain tests", chain_tests));
+    line(format("%-40s %10zu", "Capture patterns", patterns.size()));
+    line(format("%-40s %10d", "Reset patterns", 1));
     line(format("%-40s %10d", "Random patterns simulated", random_tried));
     line(format("%-40s %10d", "Random patterns kept before compaction", random_kept));
     line(format("%-40s %10d", "SAT patterns before compaction", sat_patterns));
-    line(format("%-40s %10d", "Patterns before compaction", patterns_before_compaction + 1));
+    line(format("%-40s %10d", "Capture patterns before compaction", patterns_before_compaction));
     line(format("%-40s %10d", "Solver calls", sat_calls));
     line(format("%-40s %10.0f", "Tester cycles of 40 ns", cycles));
     line(format("%-40s %10.3f ms", "Test time at 25 MHz", cycles * 40e-9 * 1e3));
     line("");
-    line("The test time counts (patterns + 1) x 874 shift cycles and one capture cycle per");
-    line("capture pattern.");
+    line("The test time counts (patterns + 1) x 874 shift cycles, one capture cycle per capture");
+    line("pattern and the three cycles of the reset procedure.");
+    line(format("Reset pattern %d: the pulse clears %d flops loaded with 1 and presets %d loaded with 0.",
+                reset_number(), reset_cleared, reset_preset));
     long maybe_ds = 0, maybe_ds_capture = 0;
     for (size_t id = 0; id < faults.faults.size(); ++id)
         if (faults.faults[id].cls == Class::DS && id < possible_before.size() && possible_before[id]) {
@@ -1033,10 +1193,15 @@ void Engine::write_report() {
     line("Class arguments");
     line("---------------");
     line("DS: the fault simulator, in three values, finds a capture pattern with a known good value");
-    line("and the opposite known faulty value at a strobed output or a captured flop.");
-    line("DI (a): the chain test is simulated in the shift frame (scan_en = 1, holds applied, the");
-    line("other capture inputs 0) over its 874-cycle load and the overlapped unload, from an");
-    line("unknown state, with the next load's bits unknown. A fault counts when an unload strobe");
+    line("and the opposite known faulty value at a strobed output or a captured flop. For the reset");
+    line("pattern the faulty machine is evaluated with rst_n at 0 and scan_clk low until no flop");
+    line("changes, then in the shift frame for the strobe before the unload; a fault counts when a");
+    line("flop or that strobe shows a known value against the opposite expected one.");
+    line("DI (a): the two chain tests are simulated in the shift frame (scan_en = 1, holds applied,");
+    line("the other capture inputs 0) over both loads of the sequence and the unload that overlaps");
+    line("the next load, from an unknown state, with the next load's bits unknown. The second load");
+    line("gives every flop a known state, so a flop that captures its functional input in place of");
+    line("the scan data shows in the unload. A fault counts when an unload strobe");
     line("shows a known value against the opposite expected value, or when it holds a flop's");
     line("clock enable at 0 for the whole test, so that the chain shifts a constant.");
     line(format("%d collapsed faults with the shift flag were simulated this way.", shift_candidates));
@@ -1094,6 +1259,8 @@ void Engine::run() {
     phase("compaction");
     final_pass();
     phase("final simulation");
+    reset_phase();
+    phase("reset pattern");
     write_patterns();
     write_faults();
     phase("writing");

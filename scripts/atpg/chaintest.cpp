@@ -65,16 +65,16 @@ void ChainTest::check_shift(uint64_t seed) const {
 
 void ChainTest::prepare() {
     words_ = (m.nets.size() + 63) / 64;
-    good_one_.assign(words_ * 2 * shift_cycles, 0);
-    good_zero_.assign(words_ * 2 * shift_cycles, 0);
+    good_one_.assign(words_ * cycles, 0);
+    good_zero_.assign(words_ * cycles, 0);
     std::vector<Word> value(m.nets.size(), word_x()), state(m.flops.size(), word_x());
-    for (int cycle = 0; cycle < 2 * shift_cycles; ++cycle) {
-        bool unload = cycle >= shift_cycles;
-        int j = unload ? cycle - shift_cycles : cycle;
+    for (int cycle = 0; cycle < cycles; ++cycle) {
+        int window = cycle / shift_cycles, j = cycle % shift_cycles;
+        bool unload = window > 0;
         value = shift_ports;
         for (size_t f = 0; f < m.flops.size(); ++f) value[m.flops[f].state_net] = state[f];
         for (const auto &chain : m.chains)
-            value[m.nl.ports[chain.in_port].net] = unload ? word_x() : word_const(load_bit(j));
+            value[m.nl.ports[chain.in_port].net] = scan_in_of(window, j);
         sim.evaluate(value);
         for (size_t n = 0; n < m.nets.size(); ++n) {
             size_t index = (size_t)cycle * words_ + (n >> 6);
@@ -300,7 +300,7 @@ uint64_t ChainTest::run_once(const std::vector<FaultSpec> &group, Scratch &s, in
 
     // Event-driven difference against the stored good machine, within the relevant nodes
     uint64_t retired = 0;
-    for (int cycle = 0; cycle < 2 * shift_cycles && detected != all; ++cycle) {
+    for (int cycle = 0; cycle < cycles && detected != all; ++cycle) {
         uint32_t now = ++s.cycle_stamp;
 
         // A detected fault is taken out: its injection stops and its state returns to good
@@ -327,8 +327,8 @@ uint64_t ChainTest::run_once(const std::vector<FaultSpec> &group, Scratch &s, in
             }
         }
 
-        bool unload = cycle >= shift_cycles;
-        int j = unload ? cycle - shift_cycles : cycle;
+        int window = cycle / shift_cycles, j = cycle % shift_cycles;
+        bool unload = window > 0;
         int low = m.max_level + 1, high = -1;
         auto push = [&](int node) {
             if (s.node_mark[node] != stamp || s.queued[node] == now) return;
@@ -395,7 +395,7 @@ uint64_t ChainTest::run_once(const std::vector<FaultSpec> &group, Scratch &s, in
             if (flop_role[touched_flops[k]] == 2 && flop.enable_net >= 0) stopped[k] &= current(flop.enable_net).zero;
             else stopped[k] = 0;
         }
-        Word scan_in = unload ? word_x() : word_const(load_bit(j));
+        Word scan_in = scan_in_of(window, j);
         for (const auto &chain : m.chains) {
             int length = (int)chain.flops.size();
             offset[chain.index] = offset[chain.index] == 0 ? length - 1 : offset[chain.index] - 1;
@@ -407,7 +407,7 @@ uint64_t ChainTest::run_once(const std::vector<FaultSpec> &group, Scratch &s, in
             int index = index_of(f);
             int c = m.flops[f].chain;
             s.chain[c][index] = next[k];
-            s.chain_differs[c][index] = cycle + 1 < 2 * shift_cycles && !same(next[k], good(cycle + 1, m.flops[f].state_net));
+            s.chain_differs[c][index] = cycle + 1 < cycles && !same(next[k], good(cycle + 1, m.flops[f].state_net));
         }
     }
 

@@ -16,7 +16,13 @@ class ChainTest {
     ChainTest(const Model &model, const Simulator &sim);
 
     static const int shift_cycles = 874;
+    static const int windows = 3;    // two loads of the sequence, then the unload
+    static const int cycles = windows * shift_cycles;
     static int load_bit(int j) { return (j % 4) >= 2; }
+
+    // The sequence goes in twice; the last unload overlaps the first capture pattern's
+    // load, whose bits count as unknown here
+    static Word scan_in_of(int window, int j) { return window < windows - 1 ? word_const(load_bit(j)) : word_x(); }
     int expected(int chain, int j) const;  // unload bit of the chain test, -1 masked
 
     // Shift frame with random loads must move every bit one position on

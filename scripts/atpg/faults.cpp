@@ -42,6 +42,7 @@ const char *reason_name(Reason r) {
     case Reason::Structure: return "structure";
     case Reason::TimeLimit: return "time limit";
     case Reason::ConflictLimit: return "conflict limit";
+    case Reason::ResetPattern: return "reset pattern";
     }
     return "?";
 }

@@ -31,6 +31,7 @@ enum class Reason : uint8_t {
     Structure,        // proof by structure alone
     TimeLimit,        // AB
     ConflictLimit,
+    ResetPattern,     // DS: only the reset pattern detects it
 };
 
 const char *class_name(Class c);
