@@ -29,6 +29,10 @@ DRIVEN_PINS = [f"link_in_data[{bit}]" for bit in range(16)] + \
     ["link_in_fs", "field_marker", "spi_cs_n"] + [f"spi_io[{bit}]" for bit in range(4)]
 STROBED_PINS = [f"link_out_data[{bit}]" for bit in range(16)] + ["link_out_fs", "irq"]
 HOLDS = {"test_mode": "1", "rst_n": "1", "core_clk": "0", "link_in_clk": "0", "spi_sclk": "0"}
+FORMAT = ["format", "kerrville_xpt-patterns", "2"]
+
+# Pattern kinds in the order that the file keeps
+KINDS = ("chain_test", "capture", "reset")
 
 
 class PatternError(ValueError):
@@ -87,8 +91,9 @@ class PatternFile:
 
     def read_header(self):
         fields = self.next_line()
-        if fields != ["format", "kerrville_xpt-patterns", "1"]:
-            self.fail("not a kerrville_xpt-patterns 1 file")
+        if fields != FORMAT:
+            found = " ".join(fields)[:60] if fields else "nothing"
+            self.fail(f"the format line reads '{found}', where '{' '.join(FORMAT)}' is expected")
         while True:
             fields = self.next_line()
             if fields is None:
@@ -139,6 +144,7 @@ class PatternFile:
 
     def patterns(self):
         expected = 0
+        stage = 0
         while True:
             fields = self.next_line()
             if fields is None:
@@ -148,8 +154,14 @@ class PatternFile:
             number, kind = int(fields[1]), fields[2]
             if number != expected:
                 self.fail(f"pattern {number} follows pattern {expected - 1}")
-            if kind != ("chain_test" if number == 0 else "capture"):
-                self.fail(f"pattern {number} is a {kind} pattern")
+            if kind not in KINDS:
+                self.fail(f"pattern {number} is of unknown kind {kind}")
+            if number == 0 and kind != "chain_test":
+                self.fail(f"pattern 0 is a {kind} pattern, where the file must open with a chain test")
+            if KINDS.index(kind) < stage:
+                self.fail(f"pattern {number} is a {kind} pattern after the {KINDS[stage]} patterns;"
+                          f" chain tests, captures and resets must follow in that order")
+            stage = KINDS.index(kind)
             yield self.read_pattern(Pattern(number, kind))
             expected += 1
         if expected != self.count:
@@ -170,7 +182,7 @@ class PatternFile:
                 if not 0 <= chain < CHAINS or len(bits) != SHIFT_CYCLES or set(bits) - set(allowed):
                     self.fail(f"pattern {pattern.number}: bad {key} line for chain {fields[1]}")
                 getattr(pattern, key)[chain] = bits
-            elif key in ("capture_in", "capture_out") and len(fields) == 2 and pattern.kind == "capture":
+            elif key in ("capture_in", "capture_out") and len(fields) == 2 and pattern.kind != "chain_test":
                 bits = fields[1]
                 width = len(self.inputs) if key == "capture_in" else len(self.outputs)
                 allowed = "01" if key == "capture_in" else "01X"
@@ -182,12 +194,12 @@ class PatternFile:
 
         if None in pattern.load or None in pattern.unload:
             self.fail(f"pattern {pattern.number} lacks a load or unload line")
-        if pattern.kind == "capture" and (pattern.capture_in is None or pattern.capture_out is None):
+        if pattern.kind != "chain_test" and (pattern.capture_in is None or pattern.capture_out is None):
             self.fail(f"pattern {pattern.number} lacks its capture_in or capture_out line")
         if pattern.kind == "chain_test":
             flush = "".join("1" if bit % 4 >= 2 else "0" for bit in range(SHIFT_CYCLES))
             if any(bits != flush for bits in pattern.load):
-                self.fail("the chain test does not load 0011 repeated")
+                self.fail(f"chain test {pattern.number} does not load 0011 repeated")
         # Past a chain's last flop the unload shows the next load, which the
         # bench may not apply as the tester does, so those bits must be masked.
         for chain, bits in enumerate(pattern.unload):
@@ -240,6 +252,12 @@ def blocks_of(numbers):
 
 def describe_blocks(numbers):
     return ", ".join(f"{first}" if first == last else f"{first}-{last}" for first, last in blocks_of(numbers))
+
+
+def describe_kinds(kinds):
+    names = {"chain_test": "chain test", "capture": "capture", "reset": "reset"}
+    counts = [(kinds.count(kind), names[kind]) for kind in KINDS]
+    return ", ".join(f"{count} {name}{'' if count == 1 else 's'}" for count, name in counts)
 
 
 # ------------------------------------------------------------------------------
@@ -364,11 +382,13 @@ def write_bench(out, netlist, source, patterns, kept):
     patterns kept, in file order."""
     os.makedirs(out, exist_ok=True)
     names = {key: os.path.join(os.path.abspath(out), f"{key}.mem")
-             for key in ("load", "unload", "capture_in", "capture_out", "number", "chain_test")}
+             for key in ("load", "unload", "capture_in", "capture_out", "number", "chain_test", "reset")}
     handles = {key: open(path, "w") for key, path in names.items()}
     numbers = []
+    kinds = []
     for pattern in kept:
         numbers.append(pattern.number)
+        kinds.append(pattern.kind)
         # The harness's bit c is chain c, and $readmemb reads the last
         # character into bit 0.
         for bit in range(SHIFT_CYCLES):
@@ -381,6 +401,7 @@ def write_bench(out, netlist, source, patterns, kept):
         handles["capture_out"].write(capture_out[::-1].replace("X", "x") + "\n")
         handles["number"].write(f"{pattern.number:08x}\n")
         handles["chain_test"].write(("1" if pattern.kind == "chain_test" else "0") + "\n")
+        handles["reset"].write(("1" if pattern.kind == "reset" else "0") + "\n")
     for handle in handles.values():
         handle.close()
 
@@ -412,7 +433,7 @@ def write_bench(out, netlist, source, patterns, kept):
 
     with open(os.path.join(out, "settings.json"), "w") as handle:
         json.dump({"netlist": netlist, "patterns": source, "count": patterns.count,
-                   "selected": numbers, "engine_netlist": patterns.netlist}, handle)
+                   "selected": numbers, "kinds": kinds, "engine_netlist": patterns.netlist}, handle)
     files = sim.kit_models() + [netlist, settings, os.path.join(HERE, "pattern_bench.sv")]
     sim.write_file_list(os.path.join(out, "files.f"), files)
 
@@ -457,6 +478,7 @@ def evaluate(arguments):
 
     print(f"{'patterns':<12} {len(selected)} of {settings['count']} selected ({describe_blocks(selected)}),"
           f" {len(selected) - len(missing)} compared")
+    print(f"{'kinds':<12} {describe_kinds(settings['kinds'])}")
     print(f"{'netlist':<12} {settings['netlist']}")
     print(f"{'strobes':<12} {strobes} compared, {masked} masked")
     print(f"{'mismatches':<12} {mismatches} in {len(failing)} patterns")
@@ -502,7 +524,7 @@ def write_chain_test(arguments):
     flush = "".join("1" if bit % 4 >= 2 else "0" for bit in range(SHIFT_CYCLES))
     lines = [
         f"# Generated by scripts/pattern_bench.py chain-test from {arguments.netlist}",
-        "format kerrville_xpt-patterns 1",
+        " ".join(FORMAT),
         f"netlist {arguments.netlist}",
         f"shift_cycles {SHIFT_CYCLES}",
         f"chains {CHAINS}",
@@ -756,6 +778,16 @@ def judge(case, good):
     return "agrees", f"fails pattern {fault.pattern} at the {fault.count} named strobes"
 
 
+def reset_patterns(path):
+    """Numbers of the reset patterns, from the pattern lines alone."""
+    numbers = set()
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("pattern ") and line.rstrip("\n").endswith(" reset"):
+                numbers.add(int(line.split(" ")[1]))
+    return numbers
+
+
 def plant(arguments):
     command = os.environ.get("BENCH_SIMULATION", "")
     if "@FILES@" not in command:
@@ -801,6 +833,17 @@ def plant(arguments):
             return 2
         chosen = sorted(random_draw.sample(candidates, wanted), key=lambda fault: fault.id)
         chosen_redundant = sorted(random_draw.sample(redundant, wanted_redundant), key=lambda fault: fault.id)
+
+        # The reset pattern's faults sit in the fan-in of the clears, so they carry shift 1
+        # and need a draw of their own
+        if not arguments.short and arguments.reset_faults:
+            resets = reset_patterns(arguments.patterns)
+            pool = [fault for fault in detected if fault.pattern in resets]
+            print(f"reset faults   {len(pool)} DS faults named in the reset patterns {sorted(resets)}")
+            if len(pool) < arguments.reset_faults:
+                print(f"FAIL  {CHECK}: {len(pool)} faults named in a reset pattern, {arguments.reset_faults} wanted")
+                return 2
+            chosen = sorted(chosen + random_draw.sample(pool, arguments.reset_faults), key=lambda fault: fault.id)
 
     # Pattern ranges: from pattern 0 up to the named pattern, or a block
     # before it when that pattern lies beyond the reach
@@ -951,6 +994,7 @@ def main():
     step.add_argument("--seed", type=int, default=1)
     step.add_argument("--detected", type=int, default=20)
     step.add_argument("--redundant", type=int, default=2)
+    step.add_argument("--reset-faults", type=int, default=2, help="detected faults drawn from the reset patterns")
     step.add_argument("--reach", type=int, default=128, help="last pattern run from pattern 0")
     step.add_argument("--block", type=int, default=32, help="patterns run up to a named pattern past the reach")
     step.add_argument("--short", type=int, default=0, help="patterns of the short run, 0 for the full check")

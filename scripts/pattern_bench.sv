@@ -20,6 +20,7 @@ module pattern_bench_harness;
   // link_in_data[15:0], link_in_fs, field_marker, spi_cs_n, spi_io[3:0]
   logic                   scan_clk = 1'b0;
   logic                   scan_en  = 1'b1;
+  logic                   rst_n    = HOLD_RST_N;
   logic [DRIVEN_PINS-1:0] driven   = '0;
 
   // link_out_data[15:0], link_out_fs, irq
@@ -47,7 +48,7 @@ module pattern_bench_harness;
     .spi_io        (spi_io),
     .irq           (irq),
     .core_clk      (HOLD_CORE_CLK),
-    .rst_n         (HOLD_RST_N),
+    .rst_n         (rst_n),
     .test_mode     (HOLD_TEST_MODE),
     .scan_en       (scan_en),
     .scan_clk      (scan_clk),
@@ -64,12 +65,13 @@ module pattern_bench_harness;
   // Pattern memories
   // ---------------------------------------------------------------------------
 
-  logic [CHAINS-1:0]  load_bits   [PATTERNS * SHIFT_CYCLES];
-  logic [CHAINS-1:0]  unload_bits [PATTERNS * SHIFT_CYCLES];
-  logic [INPUTS-1:0]  capture_in  [PATTERNS];
-  logic [OUTPUTS-1:0] capture_out [PATTERNS];
-  logic [31:0]        number      [PATTERNS];
-  logic               chain_test  [PATTERNS];
+  logic [CHAINS-1:0]  load_bits     [PATTERNS * SHIFT_CYCLES];
+  logic [CHAINS-1:0]  unload_bits   [PATTERNS * SHIFT_CYCLES];
+  logic [INPUTS-1:0]  capture_in    [PATTERNS];
+  logic [OUTPUTS-1:0] capture_out   [PATTERNS];
+  logic [31:0]        number        [PATTERNS];
+  logic               chain_test    [PATTERNS];
+  logic               reset_pattern [PATTERNS];
 
   // ---------------------------------------------------------------------------
   // Comparison
@@ -170,6 +172,39 @@ module pattern_bench_harness;
     #5;
   endtask
 
+  // R1 opens with the last shift edge, as the capture cycle does, but keeps
+  // scan_en high. R2 and R3 hold scan_clk low while rst_n pulses, so no flop
+  // is clocked and the next load opens with an ordinary shift edge.
+  task automatic reset_pulse(int index);
+    logic expected;
+    logic seen;
+
+    // R1
+    scan_clk = 1'b1;
+    #5;
+    scan_en = 1'b1;
+    driven  = '0;
+    for (int input_index = 0; input_index < INPUTS; input_index++)
+      driven[INPUT_PIN[input_index]] = capture_in[index][input_index];
+    #15 scan_clk = 1'b0;
+    #20;
+
+    // R2
+    #5 rst_n = 1'b0;
+    #35;
+
+    // R3
+    #5 rst_n = HOLD_RST_N;
+    #30;
+    for (int output_index = 0; output_index < OUTPUTS; output_index++) begin
+      expected = capture_out[index][output_index];
+      seen     = strobed[OUTPUT_PIN[output_index]];
+      if (differs(expected, seen))
+        report(number[index], {"out:", strobe_name(OUTPUT_PIN[output_index])}, expected, seen);
+    end
+    #5;
+  endtask
+
   // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
@@ -181,6 +216,7 @@ module pattern_bench_harness;
     $readmemb(CAPTURE_OUT_FILE, capture_out);
     $readmemh(NUMBER_FILE, number);
     $readmemb(CHAIN_TEST_FILE, chain_test);
+    $readmemb(RESET_FILE, reset_pattern);
 
     // Setup cycle: holds and scan_en with scan_clk low
     #40;
@@ -191,8 +227,14 @@ module pattern_bench_harness;
         $display("PATTERN %0d strobes %0d masked %0d mismatches %0d", number[index - 1],
                  pattern_strobes, pattern_masked, pattern_mismatches);
       start_pattern();
-      if (index < PATTERNS && chain_test[index] !== 1'b1)
-        capture(index);
+
+      // A chain test has neither a capture cycle nor a reset
+      if (index < PATTERNS && chain_test[index] !== 1'b1) begin
+        if (reset_pattern[index] === 1'b1)
+          reset_pulse(index);
+        else
+          capture(index);
+      end
     end
 
     $display("DONE patterns %0d strobes %0d masked %0d mismatches %0d", PATTERNS, strobes, masked,

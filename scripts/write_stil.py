@@ -10,7 +10,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from pattern_bench import CHAINS, HOLDS, SHIFT_CYCLES, PatternFile
+from pattern_bench import CHAINS, HOLDS, SHIFT_CYCLES, PatternFile, describe_kinds
 
 WAVEFORM_TABLE = "scan_cycle"
 STROBE = str.maketrans("01X", "LHX")
@@ -123,9 +123,10 @@ def write(arguments):
     out.write("}\n\n")
 
     # Every cycle opens with the scan_clk edge that takes the inputs of the
-    # cycle before: the first pulse of a load_unload is the capture pulse (or
-    # the last shift edge after the chain test), and the pulse of the capture
-    # vector is the last shift edge of the load.
+    # cycle before. The pulse of the capture vector, and of the first reset
+    # vector, is the last shift edge of the load. The first pulse of a
+    # load_unload is the capture pulse after a capture, the last shift edge
+    # after a chain test, and an ordinary shift edge after a reset.
     out.write("Timing {\n")
     out.write(f'  WaveformTable "{WAVEFORM_TABLE}" {{\n')
     out.write("    Period '40ns';\n")
@@ -159,6 +160,13 @@ def write(arguments):
     out.write(f'    V {{ "scan_clk" = P; "scan_en" = 0; "capture_in" = {fill("capture_in", "#")};'
               f' "capture_out" = {fill("capture_out", "#")}; }}\n')
     out.write("  }\n")
+    out.write('  "reset" {\n')
+    out.write(f'    W "{WAVEFORM_TABLE}";\n')
+    out.write(f'    V {{ "scan_clk" = P; "scan_en" = 1; "rst_n" = 1; "capture_in" = {fill("capture_in", "#")};'
+              f' "capture_out" = {fill("capture_out", "X")}; }}\n')
+    out.write('    V { "scan_clk" = 0; "scan_en" = 1; "rst_n" = 0; }\n')
+    out.write(f'    V {{ "scan_clk" = 0; "scan_en" = 1; "rst_n" = 1; "capture_out" = {fill("capture_out", "#")}; }}\n')
+    out.write("  }\n")
     out.write("}\n\n")
 
     out.write("MacroDefs {\n")
@@ -184,30 +192,29 @@ def write(arguments):
         out.write("  }\n")
 
     previous = ["X" * SHIFT_CYCLES] * CHAINS
-    captures = 0
-    count = 0
+    kinds = []
     for pattern in patterns.patterns():
         load_unload(f"pattern_{pattern.number}", pattern.load, previous)
-        if pattern.kind == "capture":
-            out.write(f'  Call "capture" {{ "capture_in" = {pattern.capture_in};'
+        if pattern.kind != "chain_test":
+            out.write(f'  Call "{pattern.kind}" {{ "capture_in" = {pattern.capture_in};'
                       f' "capture_out" = {pattern.capture_out.translate(STROBE)}; }}\n')
-            captures += 1
+        kinds.append(pattern.kind)
         previous = pattern.unload
-        count += 1
     load_unload("final_unload", ["0" * SHIFT_CYCLES] * CHAINS, previous)
     out.write("}\n")
     out.close()
 
     if held != "".join(HOLDS[name] for name in groups["held"]):
         raise ValueError(f"holds {held} differ from the test protocol")
-    problems = self_check(arguments.output, width, lengths, scan_cells)
+    count = len(kinds)
+    cycles = 1 + (count + 1) * SHIFT_CYCLES + kinds.count("capture") + 3 * kinds.count("reset")
+    problems = self_check(arguments.output, width, lengths, scan_cells, cycles)
     if problems:
         for problem in problems[:20]:
             print(f"self-check: {problem}")
         print(f"FAIL  write_stil: {len(problems)} problems in {arguments.output}")
         return 1
-    cycles = 1 + (count + 1) * SHIFT_CYCLES + captures
-    print(f"write_stil: {count} patterns ({captures} captures) in {arguments.output},"
+    print(f"write_stil: {count} patterns ({describe_kinds(kinds)}) in {arguments.output},"
           f" {cycles} cycles of 40 ns, {cycles * 40e-6:.2f} ms")
     return 0
 
@@ -216,10 +223,37 @@ def write(arguments):
 # Self-check
 # ------------------------------------------------------------------------------
 
-def self_check(path, width, lengths, scan_cells):
+def tester_cycles(text, problems):
+    """Cycles of the Pattern block: each macro or procedure called counts its
+    vectors, and a Shift vector counts once per bit of the call's scan data."""
+    vectors = {}
+    for name, body in re.findall(r'^  "(\w+)" \{\n(.*?)^  \}$', text, re.M | re.S):
+        shift = re.search(r"Shift \{(.*?)\n    \}", body, re.S)
+        shifted = len(re.findall(r"\bV \{", shift.group(1))) if shift else 0
+        vectors[name] = (len(re.findall(r"\bV \{", body)) - shifted, shifted)
+
+    start = text.find('Pattern "kerrville_xpt_patterns" {')
+    if start < 0:
+        problems.append("no Pattern block")
+        return 0
+    pattern_text = text[start:]
+    cycles = len(re.findall(r"\bV \{", pattern_text))
+    for name, body in re.findall(r'\b(?:Macro|Call) "(\w+)"(?: \{([^}]*)\})?', pattern_text):
+        if name not in vectors:
+            problems.append(f"the patterns call {name}, which is not defined")
+            continue
+        fixed, shifted = vectors[name]
+        bits = 0
+        if shifted:
+            bits = max((len(value.strip()) for value in re.findall(r"= ([^;]+);", body)), default=0)
+        cycles += fixed + shifted * bits
+    return cycles
+
+
+def self_check(path, width, lengths, scan_cells, cycles):
     """Reads the written file back: each group value in a vector or call has
-    one character per signal, scan data one per shift, and each chain's
-    length agrees with its cells."""
+    one character per signal, scan data one per shift, each chain's length
+    agrees with its cells, and the calls add up to the test's cycles."""
     problems = []
     text = open(path).read()
     signal_names = re.findall(r'^  "([^"]+)" (?:In|Out|InOut);$', text, re.M)
@@ -249,6 +283,9 @@ def self_check(path, width, lengths, scan_cells):
             problems.append(f"chain {chain} lists a number of ScanCells other than {lengths[chain]}")
     if scan_cells and len(re.findall(r"ScanCells", text)) != CHAINS:
         problems.append("not every chain lists its ScanCells")
+    counted = tester_cycles(text, problems)
+    if counted != cycles:
+        problems.append(f"the patterns take {counted} cycles, where the pattern file needs {cycles}")
     return problems
 
 
