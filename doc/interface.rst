@@ -518,17 +518,20 @@ With ``scan_en`` = 1 as well, the chip shifts 16 scan chains. Chain i enters at
 Every pin has one use for the whole stuck-at test, given in the following
 table. The three functional clocks are held low, because every domain then runs
 on ``scan_clk`` through its test clock mux. The ``spi_io`` drivers are off
-while ``test_mode`` is 1, so the tester drives these pins.
+while ``test_mode`` is 1, so the tester drives these pins. The reset pattern
+of section 8.2 replaces the capture cycle by a reset procedure, in which
+``scan_en`` stays 1 and ``rst_n`` is pulsed low.
 
 =======================  ================================  ===================================
 Pin                      Shift (``scan_en`` = 1)           Capture cycle (``scan_en`` = 0)
 =======================  ================================  ===================================
 ``test_mode``            1                                 1
-``rst_n``                1                                 1
+``rst_n``                1                                 1, pulsed to 0 in the reset procedure
 ``core_clk``             0                                 0
 ``link_in_clk``          0                                 0
 ``spi_sclk``             0                                 0
-``scan_clk``             pulsed every cycle                one capture pulse
+``scan_clk``             pulsed every cycle                one capture pulse, none in the reset
+                                                           procedure
 ``link_in_data[i]``      scan in of chain i                input, driven by the tester
 ``link_in_fs``           0                                 input, driven by the tester
 ``field_marker``         0                                 input, driven by the tester
@@ -557,32 +560,47 @@ A test is the following sequence.
 1. ``test_mode`` = 1, ``rst_n`` = 1 and the other holds of section 8.1 are
    applied with ``scan_clk`` low.
 2. The chain test shifts 0011 repeated into every chain (bit j is 1 when j
-   mod 4 is 2 or 3) and shifts it out again during the first load, with no
-   capture cycle between.
+   mod 4 is 2 or 3). Patterns 0 and 1 are both chain tests, with no capture
+   cycle after either, so the sequence goes through every chain twice and
+   is compared while pattern 1 loads and while the first capture pattern
+   loads.
 3. Each capture pattern is loaded in 874 shift cycles, while the previous
    pattern is unloaded and compared.
 4. In the capture cycle ``scan_en`` goes to 0 and the capture inputs take the
    pattern's values. The strobed outputs are compared, one ``scan_clk`` pulse
    captures into every flop, and ``scan_en`` returns to 1.
-5. After the last pattern one more shift of 874 cycles with scan inputs at 0
+5. The last pattern is the reset pattern. Its load is followed by the reset
+   procedure of three cycles with ``scan_en`` at 1 and the capture inputs at
+   0. The first cycle's pulse is the load's last shift edge. In the second
+   cycle ``scan_clk`` stays low and ``rst_n`` goes to 0. In the third
+   ``rst_n`` returns to 1 with ``scan_clk`` still low, and the strobed outputs
+   are compared, each scan output then showing its chain's last flop. The
+   unload that follows starts with a shift edge, so its bit j is position
+   L - 2 - j, and its bits from L - 1 on are masked.
+6. After the last pattern one more shift of 874 cycles with scan inputs at 0
    unloads it.
 
-A test of N patterns, the chain test counted, takes (N + 1) x 874 + N cycles
-of 40 ns, of which N - 1 are capture cycles and one sets the holds.
+A test of N patterns, of which C are capture patterns, takes
+(N + 1) x 874 + C + 4 cycles of 40 ns: the shift cycles, the capture cycles,
+the three cycles of the reset procedure and one that sets the holds. The
+release of ``rst_n`` comes 35 ns before the next ``scan_clk`` edge, which
+leaves the reset distribution's delay a wide margin, but this recovery is not
+one of the sign-off checks, since the test modes hold ``rst_n`` at 1.
 
 8.3 Test waveforms
 ------------------
 
-Shift and capture cycles have the same waveform, given in the following table
-as times after the cycle's rising edge of ``scan_clk``. The input change and the
-strobe keep the 1.0 to 10 ns input and the 10 ns output budgets of section 1.3.
+Shift, capture and reset procedure cycles have the same waveform, given in
+the following table as times after the cycle's rising edge of ``scan_clk``.
+The input change and the strobe keep the 1.0 to 10 ns input and the 10 ns
+output budgets of section 1.3.
 
 =====================================  =================================================
 Signal                                 Event in a 40 ns cycle
 =====================================  =================================================
 ``scan_clk``                           rises at 0 ns and falls at 20 ns when pulsed,
                                        low otherwise
-``scan_en``, scan and capture inputs   change at 5 ns
+``scan_en``, ``rst_n`` and inputs      change at 5 ns
 scan outputs and strobed outputs       strobed at 35 ns, before the next rising edge
 =====================================  =================================================
 

@@ -661,8 +661,10 @@ cell with the matching output fault.
 
 The test model has one capture cycle. The loaded flops and the capture inputs
 are its inputs, and the captured flops and the strobed outputs are the points
-where a fault is observed. The hazards of the design are handled as given in
-the following table.
+where a fault is observed. The reset pattern has no capture cycle. It pulses
+``rst_n`` low while ``scan_clk`` is held low, and every flop then takes the
+value of its asserted clear or preset, or keeps its loaded value. The
+hazards of the design are handled as given in the following table.
 
 =================================  =====================================================================
 Element                            Model
@@ -674,7 +676,9 @@ test clock mux                     Passes ``scan_clk`` while its select is 1. A 
                                    the select would close holds its value. The functional clock input
                                    is held low and is not tested.
 asynchronous clear and preset      Evaluated as logic in the capture cycle. The holds keep every one
-                                   inactive, through the reset synchronizers' bypass muxes.
+                                   inactive, through the reset synchronizers' bypass muxes. In the
+                                   reset pattern they are evaluated with ``rst_n`` at 0 until no flop
+                                   changes, because a cleared flop could feed another clear.
 lockup latch                       Transparent while ``scan_clk`` is low, so it only passes its
                                    chain's data and is tested by the chain test.
 tie cell                           A constant, with faults on its output pin.
@@ -692,11 +696,11 @@ Every fault ends in one of the classes of the following table.
 =====  ==================================  ==================================================================
 Class  Name                                Meaning
 =====  ==================================  ==================================================================
-DS     detected by simulation              A capture pattern sets a known good value and the opposite known
-                                           faulty value at a strobed output or a captured flop.
-DI     detected by implication             On a scan path, found by simulating the chain test in the shift
-                                           cycle, or on the active ``scan_clk`` path, where a stuck pin stops
-                                           every flop behind it, so the chain test shifts a constant.
+DS     detected by simulation              A capture pattern or the reset pattern sets a known good value and
+                                           the opposite known faulty value at a strobed output or a flop.
+DI     detected by implication             On a scan path, found by simulating the two chain tests in the
+                                           shift cycle, or on the active ``scan_clk`` path, where a stuck pin
+                                           stops every flop behind it, so the chain test shifts a constant.
 UU     unused                              No path from the fault site to any observed or stored point.
 UT     tied                                The site is held by tie cells at the stuck value.
 UB     blocked                             Every path from the site is closed by tie-cell constants.
@@ -718,8 +722,23 @@ Notes.
 
 Random patterns come first. Each fault that they leave is handed to a SAT
 solver on its cone, in the same three-valued logic as the fault simulator, and
-the test cubes are merged into patterns and compacted. A fixed seed and thread
-count give the same patterns on every run. The check ``check-patterns`` runs
+the test cubes are merged into patterns and compacted. A proof is given up at
+1,000 conflicts at first. The faults given up on are simulated again on every
+pattern made after them, and those still open get a second proof with a limit
+of 20,000 conflicts. A fixed seed and thread count give the same patterns on
+every run.
+
+The chain test is applied twice with no capture cycle between. The first
+pass starts from an unknown state, and the second finds every flop in a known
+state, so a flop that takes its functional input in place of the scan data
+while it shifts (a scan enable pin stuck at 0, for example) changes the
+unloaded sequence. The simulation of both passes and of the unload that
+follows them, with the faults present, gives the DI faults of the scan path.
+
+The reset pattern comes last. Every flop that the pulse clears is loaded with
+1 and every one that it presets with 0, so a clear or preset pin stuck at its
+inactive value, or a stuck net of the reset distribution, leaves a flop at its
+loaded value. The check ``check-patterns`` runs
 the patterns serially in the simulator on the final netlist with the kit's cell
 models, and ``check-planted-faults`` plants 20 detected faults and two
 redundant ones there and holds the failures to those that the fault simulator
