@@ -26,7 +26,7 @@ def read_report(path):
     if not match:
         raise ValueError(f"no test coverage line in {path}")
     stated = (float(match.group(1)), float(match.group(2)))
-    match = re.search(r"^Patterns, chain test included\s+(\d+)\s*$", text, re.M)
+    match = re.search(r"^Patterns, chain tests and reset included\s+(\d+)\s*$", text, re.M)
     if not match:
         raise ValueError(f"no pattern count in {path}")
     return counts, stated, int(match.group(1))
