@@ -70,6 +70,9 @@ xdrc3    drc         --              --          --          --        --       
 ctsfix   cts         --              --          --          --        --       --             19-tool-retry
 or2      cts         --              --          --          --        --       --             19-tool-retry
 rel12    sign-off    +0.374          0           +0.083      --        0        2,167,784      20-stuck-at-patterns
+rel13    sign-off    +0.374          0           +0.083      --        0        2,167,784      21-stuck-at-coverage
+rel14    sign-off    +0.374          0           +0.083      --        0        2,167,784      21-stuck-at-coverage
+mut4     mutants     --              --          --          --        --       --             21-stuck-at-coverage
 =======  ==========  ==============  ==========  ==========  ========  =======  =============  ======================
 
 Run r10 is the first built with `make gds` from the placed chip, r11 adds the
@@ -131,7 +134,11 @@ release bars to its build. Run ctsfix rebuilt the clock tree stage alone in
 a copy of rel11v's build, after the fix to the test clock balance; its DEF
 equals rel11v's. Run or2 is the flow on OpenROAD again, stopped in the clock
 tree stage's setup repair. Run rel12 is release 1.2's ``make signoff`` from a
-clean clone, with the layout of rel11v and the stuck-at patterns added.
+clean clone, with the layout of rel11v and the stuck-at patterns added. Run
+rel13 is the same with the patterns of Run 21, whose coverage check could not
+read the generator's report, and rel14 the same again after that check's
+fix. Run mut4 is the mutation check alone on rel13's commit, for mutant 3,
+which the sign-off command could not decide before.
 
 RTL freeze
 ==========
