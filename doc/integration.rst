@@ -46,8 +46,7 @@ is what binds at a release, the mutation check catches 25 of 30 mutants
 (83.3%, where 85% is needed). It passes at 26 of 30 (86.7%) only because the
 SRAM fault testbench of section 9 is counted as a second testbench. Run 14
 gives the cause of each of the four mutants that neither testbench catches
-(3, 5, 16 and 26). The stuck-at patterns of run rel12 reach a test coverage
-of 91.43%, under the target of 95% (section 10.1). The kit's extra DRC rules are not part of sign-off
+(3, 5, 16 and 26). The kit's extra DRC rules are not part of sign-off
 and were run by hand (section 3). Sign-off runs the SRAM fault testbench on
 the RTL only, so its run on the final netlist was made by hand (section 9).
 
@@ -733,56 +732,60 @@ flow repairs capture beside the functional and shift modes.
 
 The production test applies stuck-at patterns through the 16 chains with the
 protocol of the Kerrville-XPT Interface Specification, section 8, which gives
-the pin holds, the pattern sequence and the waveforms. Every pattern holds
-``test_mode`` and ``rst_n`` at 1 and the three functional clocks at 0, loads
-the chains in 874 cycles of ``scan_clk`` at 25 MHz, drops ``scan_en`` for one
-capture cycle with the capture inputs applied and the outputs strobed, and
-unloads while the next pattern loads. The first pattern is the chain test,
-which shifts 0011 through every chain with no capture cycle. ``link_out_clk``
-carries ``scan_clk`` and is not strobed, and the ``spi_io`` pins are driven by
-the tester, since their drivers are off in test mode.
+the pin holds, the pattern sequence and the waveforms. Every capture pattern
+holds ``test_mode`` and ``rst_n`` at 1 and the three functional clocks at 0,
+loads the chains in 874 cycles of ``scan_clk`` at 25 MHz, drops ``scan_en``
+for one capture cycle with the capture inputs applied and the outputs
+strobed, and unloads while the next pattern loads. The first two patterns are
+the chain test, which shifts 0011 through every chain twice with no capture
+cycle. The last is the reset pattern, which pulses ``rst_n`` low with
+``scan_clk`` held low in place of a capture cycle. ``link_out_clk`` carries
+``scan_clk`` and is not strobed, and the ``spi_io`` pins are driven by the
+tester, since their drivers are off in test mode.
 
 ``make handoff`` makes the patterns from the final netlist and writes them in
 STIL (IEEE 1450) as ``kerrville_xpt.stil``, with the chains, the scan cells in
-shift order, the waveform table and the holds, and the fault report as
-``kerrville_xpt.faults.rpt``. The STIL file of run rel12 holds 5,762 patterns
-in 168 MB, so it is not committed. ``make handoff`` rebuilds it from the
-same final netlist, and the pattern generator, with its fixed seed and 8
-threads, made the same patterns in two runs. The fault report of that run is
-committed as ``handoff/kerrville_xpt.faults.rpt``.
+shift order, the waveform table, the holds and the reset procedure, and the
+fault report as ``kerrville_xpt.faults.rpt``. The STIL file of run rel14
+holds 6,169 patterns in 180 MB, so it is not committed. ``make handoff``
+rebuilds it from the same final netlist. The pattern generator, with its
+fixed seed, made the same patterns in four runs, three with 8 threads and
+one with 4. The fault
+report of that run is committed as ``handoff/kerrville_xpt.faults.rpt``.
 
 The fault model and the classes are those of the Kerrville-XPT
-Specification, section 11. The results of run rel12 on the final netlist are
+Specification, section 11. The results of run rel14 on the final netlist are
 given in the following table, in faults counted uncollapsed and collapsed.
 
 =====  ==================================================  ===========  =========
 Class  Name                                                Uncollapsed  Collapsed
 =====  ==================================================  ===========  =========
-DS     detected by simulation                              390,688      276,210
-DI     detected by implication                             80,599       70,377
+DS     detected by simulation                              408,230      291,270
+DI     detected by implication                             88,826       77,621
 UU     unused                                              1,330        1,330
 UT     tied                                                3,899        3,364
 UB     blocked                                             0            0
-UR     redundant                                           378          354
-AU     ATPG-untestable                                     41,681       30,099
-AB     aborted                                             2,497        1,381
+UR     redundant                                           612          539
+AU     ATPG-untestable                                     18,162       8,978
+AB     aborted                                             13           13
 all    every fault                                         521,072      383,115
 =====  ==================================================  ===========  =========
 
-The fault coverage is 90.45% (90.47% collapsed) and the test coverage 91.43%
-(91.67% collapsed), under the target of 95%. The test of 5,762 patterns takes
-5,042,623 cycles of 40 ns, which is 201.7 ms at 25 MHz. The untestable faults
-come mainly from four groups. The flops' clear pins cannot be tested stuck
-at their inactive value while ``rst_n`` is held high (11,822 faults), and the
-scan enable pin of a flop stuck at 0 shows only while it shifts, which the
-one-capture model does not count unless the chain test catches it. The logic
-that only drives the SRAMs' inputs is not observed, and the logic behind their
-outputs sees unknown values. The memories themselves are tested by the memory
-BIST of section 9, which runs beside the scan test in the ``bist`` mode.
+The fault coverage is 95.39% (96.29% collapsed) and the test coverage 96.47%
+(97.62% collapsed), above the target of 95%. The test of 6,169 patterns
+takes 5,398,749 cycles of 40 ns, which is 216.0 ms at 25 MHz. The reset
+pattern detects 16,448 faults, the clear pins and the reset distribution,
+that no capture pattern detects. Most of the untestable faults lie in the
+logic that only drives the SRAMs' inputs, which is not observed, and in the
+logic behind their outputs, which sees unknown values. The memories
+themselves are tested by the memory BIST of section 9, which runs beside the
+scan test in the ``bist`` mode.
 
 The scan test leaves out transition faults, the faults behind the SRAM
 outputs and in the logic that feeds only their inputs, the SRAM arrays (left
 to BIST), the pads, and the functional clock inputs of the test clock muxes.
+The release of ``rst_n`` in the reset procedure comes 35 ns before the next
+``scan_clk`` edge and is not timed by sign-off.
 
 
 11 Hand-off package
