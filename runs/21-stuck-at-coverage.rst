@@ -189,7 +189,10 @@ library and structure header records. The committed text views equal the
 built ones, and ``runs/signoff.csv`` did not change. A CI run from a clean
 clone of commit d843853 with an empty HOME and 6 threads, beside rel13,
 passed 18 steps with none failed in 12.5 minutes, of which pattern
-generation took 160 seconds and the short planted-fault check 11.
+generation took 160 seconds and the short planted-fault check 11. On commit
+3dd6cc4, after the fix and the records, the CI passed 18 steps with none
+failed in 10 minutes with 8 threads on an unloaded machine (pattern
+generation 104 seconds), near its 11 minutes before the patterns.
 
 
 8 Mutant 3 tried again
