@@ -163,6 +163,7 @@ class Engine {
     void sat_round(const std::vector<int> &targets, const std::vector<Word> &capture_constants,
                    std::vector<SatGenerator> &generators, std::vector<Simulator::Scratch> &scratch);
     void reset_phase();
+    int drop_detected(std::vector<int> &open, size_t first_pattern, std::vector<Simulator::Scratch> &scratch);
     int reset_number() const;
     long long strobe_key(int obs) const;
     void compaction();
@@ -433,27 +434,7 @@ void Engine::sat_phase() {
     retried = (int)retry.size();
 
     // Patterns made after a fault was given up on can detect it
-    for (size_t first = 0; first < patterns.size() && !retry.empty(); first += 64) {
-        auto block = block_of(first);
-        std::vector<Word> good;
-        sim.good(block, good);
-        uint64_t valid = block.size() >= 64 ? ~0ull : ((1ull << block.size()) - 1);
-        std::vector<uint64_t> masks(retry.size(), 0);
-        parallel_for(o.threads, (int64_t)retry.size(), [&](int64_t t, int thread) {
-            masks[t] = sim.detect(faults.spec(retry[t]), good, valid, scratch[thread]);
-        });
-        std::vector<int> remaining;
-        for (size_t t = 0; t < retry.size(); ++t) {
-            if (masks[t]) {
-                faults.faults[retry[t]].cls = Class::DS;
-                faults.faults[retry[t]].pattern = (int)first + __builtin_ctzll(masks[t]);
-                ++retry_settled;
-            } else {
-                remaining.push_back(retry[t]);
-            }
-        }
-        retry.swap(remaining);
-    }
+    retry_settled += drop_detected(retry, 0, scratch);
     if (!retry.empty()) {
         limit_ = o.retry_limit;
         sat_round(retry, capture_constants, generators, scratch);
@@ -641,26 +622,7 @@ void Engine::sat_round(const std::vector<int> &targets, const std::vector<Word> 
         for (size_t k = 0; k < batch.size(); ++k)
             if (faults.faults[batch[k]].cls == Class::ND) open.push_back(batch[k]);
         std::sort(open.begin(), open.end());
-        for (size_t first = first_new; first < patterns.size(); first += 64) {
-            auto block = block_of(first);
-            std::vector<Word> good;
-            sim.good(block, good);
-            uint64_t valid = block.size() >= 64 ? ~0ull : ((1ull << block.size()) - 1);
-            std::vector<uint64_t> masks(open.size(), 0);
-            parallel_for(o.threads, (int64_t)open.size(), [&](int64_t t, int thread) {
-                masks[t] = sim.detect(faults.spec(open[t]), good, valid, scratch[thread]);
-            });
-            std::vector<int> remaining;
-            for (size_t t = 0; t < open.size(); ++t) {
-                if (masks[t]) {
-                    faults.faults[open[t]].cls = Class::DS;
-                    faults.faults[open[t]].pattern = (int)first + __builtin_ctzll(masks[t]);
-                } else {
-                    remaining.push_back(open[t]);
-                }
-            }
-            open.swap(remaining);
-        }
+        drop_detected(open, first_new, scratch);
         for (size_t k = 0; k < batch.size(); ++k) {
             if (pattern_of[k] < 0) continue;
             const Fault &f = faults.faults[batch[k]];
@@ -670,6 +632,34 @@ void Engine::sat_round(const std::vector<int> &targets, const std::vector<Word> 
                      " does not detect it in simulation");
         }
     }
+}
+
+// Simulates the patterns from the first given one on, classes the faults that
+// they detect as DS at their first pattern and drops them from the list
+int Engine::drop_detected(std::vector<int> &open, size_t first_pattern, std::vector<Simulator::Scratch> &scratch) {
+    int dropped = 0;
+    for (size_t first = first_pattern; first < patterns.size() && !open.empty(); first += 64) {
+        auto block = block_of(first);
+        std::vector<Word> good;
+        sim.good(block, good);
+        uint64_t valid = block.size() >= 64 ? ~0ull : ((1ull << block.size()) - 1);
+        std::vector<uint64_t> masks(open.size(), 0);
+        parallel_for(o.threads, (int64_t)open.size(), [&](int64_t t, int thread) {
+            masks[t] = sim.detect(faults.spec(open[t]), good, valid, scratch[thread]);
+        });
+        std::vector<int> remaining;
+        for (size_t t = 0; t < open.size(); ++t) {
+            if (masks[t]) {
+                faults.faults[open[t]].cls = Class::DS;
+                faults.faults[open[t]].pattern = (int)first + __builtin_ctzll(masks[t]);
+                ++dropped;
+            } else {
+                remaining.push_back(open[t]);
+            }
+        }
+        open.swap(remaining);
+    }
+    return dropped;
 }
 
 // ------------------------------------------------------------------------------
