@@ -150,25 +150,35 @@ module pattern_bench_harness;
     end
   endtask
 
-  // The edge at the start of this cycle is the last shift edge; the edge
-  // that opens the next cycle is the capture pulse.
-  task automatic capture(int index);
-    logic expected;
-    logic seen;
+  // Opens a cycle with the last shift edge of the load and applies the
+  // pattern's inputs at 5 ns; returns at 20 ns, with scan_clk low.
+  task automatic apply_inputs(int index, logic enable);
     scan_clk = 1'b1;
     #5;
-    scan_en = 1'b0;
+    scan_en = enable;
     driven  = '0;
     for (int input_index = 0; input_index < INPUTS; input_index++)
       driven[INPUT_PIN[input_index]] = capture_in[index][input_index];
     #15 scan_clk = 1'b0;
-    #15;
+  endtask
+
+  task automatic strobe_outputs(int index);
+    logic expected;
+    logic seen;
     for (int output_index = 0; output_index < OUTPUTS; output_index++) begin
       expected = capture_out[index][output_index];
       seen     = strobed[OUTPUT_PIN[output_index]];
       if (differs(expected, seen))
         report(number[index], {"out:", strobe_name(OUTPUT_PIN[output_index])}, expected, seen);
     end
+  endtask
+
+  // The edge at the start of this cycle is the last shift edge; the edge
+  // that opens the next cycle is the capture pulse.
+  task automatic capture(int index);
+    apply_inputs(index, 1'b0);
+    #15;
+    strobe_outputs(index);
     #5;
   endtask
 
@@ -176,17 +186,7 @@ module pattern_bench_harness;
   // scan_en high. R2 and R3 hold scan_clk low while rst_n pulses, so no flop
   // is clocked and the next load opens with an ordinary shift edge.
   task automatic reset_pulse(int index);
-    logic expected;
-    logic seen;
-
-    // R1
-    scan_clk = 1'b1;
-    #5;
-    scan_en = 1'b1;
-    driven  = '0;
-    for (int input_index = 0; input_index < INPUTS; input_index++)
-      driven[INPUT_PIN[input_index]] = capture_in[index][input_index];
-    #15 scan_clk = 1'b0;
+    apply_inputs(index, 1'b1);
     #20;
 
     // R2
@@ -196,12 +196,7 @@ module pattern_bench_harness;
     // R3
     #5 rst_n = HOLD_RST_N;
     #30;
-    for (int output_index = 0; output_index < OUTPUTS; output_index++) begin
-      expected = capture_out[index][output_index];
-      seen     = strobed[OUTPUT_PIN[output_index]];
-      if (differs(expected, seen))
-        report(number[index], {"out:", strobe_name(OUTPUT_PIN[output_index])}, expected, seen);
-    end
+    strobe_outputs(index);
     #5;
   endtask
 
