@@ -194,6 +194,17 @@ generation took 160 seconds and the short planted-fault check 11. On commit
 failed in 10 minutes with 8 threads on an unloaded machine (pattern
 generation 104 seconds), near its 11 minutes before the patterns.
 
+Two later commits join code that was written twice, with no change of
+behaviour. Commit a585223 gives the generator one routine for dropping the
+faults that new patterns detect. Run atpg5, its generator on the final
+netlist with 8 threads in 599 seconds, made the same patterns, fault list
+and report classes as rel14. Commit 2a78f3a lets the bench's capture cycle
+and reset procedure share their input and strobe tasks. On rel14's patterns
+the bench again ran 80 patterns with no mismatch, 22 of 22 planted faults
+failed as named, both bad inputs failed, and the copy without the ``rst_n``
+pulse again showed 11,824 mismatches. The CI passed 18 steps with none
+failed on commit 2a78f3a, in 10.6 minutes with 8 threads.
+
 
 8 Mutant 3 tried again
 ======================
