@@ -746,15 +746,15 @@ tester, since their drivers are off in test mode.
 ``make handoff`` makes the patterns from the final netlist and writes them in
 STIL (IEEE 1450) as ``kerrville_xpt.stil``, with the chains, the scan cells in
 shift order, the waveform table, the holds and the reset procedure, and the
-fault report as ``kerrville_xpt.faults.rpt``. The STIL file of run rel14
+fault report as ``kerrville_xpt.faults.rpt``. The STIL file of run rel15
 holds 6,169 patterns in 180 MB, so it is not committed. ``make handoff``
 rebuilds it from the same final netlist. The pattern generator, with its
-fixed seed, made the same patterns in four runs, three with 8 threads and
+fixed seed, made the same patterns in six runs, five with 8 threads and
 one with 4. The fault
 report of that run is committed as ``handoff/kerrville_xpt.faults.rpt``.
 
 The fault model and the classes are those of the Kerrville-XPT
-Specification, section 11. The results of run rel14 on the final netlist are
+Specification, section 11. The results of run rel15 on the final netlist are
 given in the following table, in faults counted uncollapsed and collapsed.
 
 =====  ==================================================  ===========  =========

@@ -205,6 +205,15 @@ failed as named, both bad inputs failed, and the copy without the ``rst_n``
 pulse again showed 11,824 mismatches. The CI passed 18 steps with none
 failed on commit 2a78f3a, in 10.6 minutes with 8 threads.
 
+Run rel15 is ``make signoff`` from a clean clone of commit 523c586, which
+holds both, with an empty HOME and 8 threads, in 72 minutes. It gave the
+same verdicts as rel14: SIGNOFF PASS in 30 groups, every project check
+passed and failed on its bad input, the same patterns and fault list, and
+the same sign-off figures. Its final netlist and DEF again equal rel11v's,
+and its GDS differs from rel11v's only in header dates. The committed fault
+report is that of rel15, which differs from rel14's only in its run
+times.
+
 
 8 Mutant 3 tried again
 ======================

@@ -72,6 +72,7 @@ or2      cts         --              --          --          --        --       
 rel12    sign-off    +0.374          0           +0.083      --        0        2,167,784      20-stuck-at-patterns
 rel13    sign-off    +0.374          0           +0.083      --        0        2,167,784      21-stuck-at-coverage
 rel14    sign-off    +0.374          0           +0.083      --        0        2,167,784      21-stuck-at-coverage
+rel15    sign-off    +0.374          0           +0.083      --        0        2,167,784      21-stuck-at-coverage
 mut4     mutants     --              --          --          --        --       --             21-stuck-at-coverage
 =======  ==========  ==============  ==========  ==========  ========  =======  =============  ======================
 
@@ -137,7 +138,9 @@ tree stage's setup repair. Run rel12 is release 1.2's ``make signoff`` from a
 clean clone, with the layout of rel11v and the stuck-at patterns added. Run
 rel13 is the same with the patterns of Run 21, whose coverage check could not
 read the generator's report, and rel14 the same again after that check's
-fix. Run mut4 is the mutation check alone on rel13's commit, for mutant 3,
+fix. Run rel15 is the same build of the release's last code commit, after
+the generator's and the bench's repeated code was joined. Run mut4 is the
+mutation check alone on rel13's commit, for mutant 3,
 which the sign-off command could not decide before.
 
 RTL freeze
