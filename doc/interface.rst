@@ -225,7 +225,8 @@ take ends within 128 core cycles. An add for which no plan is found in that
 time is reported as BLOCKED and changes nothing. Input links 4g to 4g + 3 form
 group g. An add or replace whose source is in a group that was off waits at the
 head of the queue until the group has been on for 2,112 link cycles (about 21.5
-us). The chip does not check that a destination is used only once.
+us). The wait counts link cycles, so it does not end while the link clock is
+stopped, and the takes behind it wait. The chip does not check that a destination is used only once.
 
 3.4 Reports
 -----------
@@ -288,8 +289,10 @@ one. The swap is made at the start of the first output frame that begins after
 the marker event has reached the core, if the shadow page was written since the
 last swap. A marker event sampled during output slot 62 or 63 may take effect
 at that frame start or at the next one. A marker event with no write since the
-last swap is consumed without a swap. CORE_STATUS[17] is 1 while a marker event
-waits, and CORE_STATUS[22] gives the active page.
+last swap is consumed without a swap. A marker event that comes during the hold
+frames or the copy-forward waits until the first frame start after the
+copy-forward, and the engine stays stopped until then. CORE_STATUS[17] is 1
+while a marker event waits, and CORE_STATUS[22] gives the active page.
 
 The engine starts no take or mirror access while the core reads the words for
 output slots 60 to 63, in the slot and a half before each is sent (the take
@@ -324,7 +327,8 @@ is released.
 The engine starts again when the hold frames of the swap have ended and the
 shadow page has been refreshed from the active page (the copy-forward).
 CORE_STATUS[21] is 1 in that time, which ends at most about five frames after
-the swap.
+the swap. The hold frames count output frames, so they do not end while the
+link clock is stopped.
 
 3.6 Flow control
 ----------------
@@ -376,7 +380,8 @@ read sees every earlier write.
 ----------------
 
 The registers are listed in the following table. Addresses not listed read as 0
-and ignore writes, and write-only registers read as 0. The core registers
+and ignore writes, and write-only registers read as 0. Bits outside the listed
+fields read as 0, and writes to read-only registers are ignored. The core registers
 return to their reset values at ``rst_n`` and at a core reset.
 
 =======  ================  ======  ======  ==========  ================================================================
@@ -384,7 +389,8 @@ Address  Name              Domain  Access  Reset       Content
 =======  ================  ======  ======  ==========  ================================================================
 0x00     ID                SPI     R       0x4B585054  chip identifier
 0x01     RESET_CONTROL     SPI     RW      0           [0] core reset, [1] link reset
-0x02     SPI_STATUS        SPI     R       0           [0] core ready, [1] link ready, [2] write dropped (sticky)
+0x02     SPI_STATUS        SPI     R       0           [0] core ready, [1] link ready (link domain out of reset),
+                                                       [2] write dropped (sticky)
 0x03     SPI_STATUS_CLEAR  SPI     W                   writing [2] = 1 clears write dropped
 0x10     CORE_STATUS       core    R       0           status, see below
 0x11     CORE_CONTROL      core    RW      0           [0] irq enable, writing [18] = 1 clears take overflow
@@ -393,7 +399,8 @@ Address  Name              Domain  Access  Reset       Content
 0x13     TAKE_PLACEMENT    core    RW      0           [9:0] placement for the next TAKE write
 0x14     REPORT_HI         core    R       0           bits [63:32] of the head report
 0x15     REPORT_LO         core    R       0           bits [31:0] of the head report, the read removes it
-0x16     TAKE_CYCLES       core    R       0           [7:0] core cycles of the last take, [15:8] largest since reset
+0x16     TAKE_CYCLES       core    R       0           [7:0] core cycles of the last take, 0 after a clearing sweep,
+                                                       [15:8] largest since ``rst_n`` or a core reset
 0x18     MIRROR_ROW        core    RW      0           [7:0] row for the next mirror write or read-back, a write starts
                                                        a read-back
 0x19     MIRROR_DATA_HI    core    RW      0           write: bits [63:32] of the next mirror write, read: read-back
@@ -464,9 +471,10 @@ RESET_CONTROL[0]   core, while the bit is 1     The output slot in progress ends
                                                 ended. Every route, grant, take and report is deleted.
 RESET_CONTROL[1]   link, while the bit is 1     ``link_out_data`` and ``link_out_fs`` are 0, input words are
                                                 dropped, and no marker event is made. Routes, takes and reports
-                                                are kept. Releases are still served, and adds and replaces wait
-                                                for their group (section 3.3). After release the link locks to
-                                                ``link_in_fs`` again (section 2.3).
+                                                are kept. Releases are still served unless a marker event
+                                                waits, and adds and replaces wait for their group (section 3.3).
+                                                After release the link locks to ``link_in_fs`` again (section
+                                                2.3).
 ``spi_cs_n`` high  SPI command state            A transaction cut short ends, and a write cut short has no
                                                 effect.
 =================  ===========================  ===============================================================
@@ -477,13 +485,16 @@ own clock after the release, so both clocks must run. ``rst_n`` must be
 released while ``spi_cs_n`` is high. The bits of RESET_CONTROL are cleared only
 by ``rst_n``, and each soft reset is released through the same synchronizer.
 While the link is in reset no page swap is made, and a marker event pending in
-the core waits for the link. The group timers restart, so every add or replace
+the core waits for the link, and its swap comes at output frame 1 after the
+lock. The group timers restart, so every add or replace
 waits until its group has been on for 2,112 link cycles after the link reset
 ends.
 
 The clearing sweep writes 0 into both pages of every map, into the route table
 and into the mirror in 512 core cycles, and clears the take queue, the report
 FIFO and all engine and page state. The host writes the mirror again after it.
+A marker event that comes while the core is in reset or in its clearing sweep
+may be lost.
 
 
 7 Memory BIST

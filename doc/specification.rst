@@ -221,8 +221,8 @@ that it always finds a shortest chain, in the following order:
    moves at the lowest such slot of the row, and the reads in flight are
    dropped. When level 3 ends without a find, the take is BLOCKED.
 4. The chain is rebuilt backward, one level a step. For a need (g, x), the
-   rows {x, g'} toward the egress devices g' of the level below are read in
-   increasing g'. The first that holds a movable route on x with egress g gives
+   rows {x, g'} toward the egress devices g' that have a need at the level
+   below on a middle other than x are read in increasing g'. The first that holds a movable route on x with egress g gives
    the chain slot, the lowest such t. The parent middle is the lowest middle
    other than x with a need for g' at the level below.
 5. The free slot for the last route of the chain is searched as in section
@@ -312,7 +312,8 @@ d. every bank group used by the new active page has been on for at least 2,112
 Then the reader and the engine change page together, and the first output frame
 after the marker goes out on the new page. If (a) holds and (c) does not, the
 marker is consumed with no swap. If (b) or (d) fails, the swap is tried at the
-next read-ahead of slot 0.
+next read-ahead of slot 0. No decision is made during the hold frames and the
+copy-forward.
 
 4.2 Take blackout
 -----------------
@@ -321,7 +322,7 @@ The engine starts no take while the core period in progress is for output slot
 60, 61, 62 or 63. Four slots are 149.7 core cycles, more than the 128 cycles of
 the longest take, so (b) always holds at the read-ahead of slot 0. The blackout
 is dropped when no slot tick has come for 63 core cycles, so a stopped link
-does not hold the engine. An add waits at the head of the queue until its
+does not hold the engine in the blackout. An add waits at the head of the queue until its
 source group has been on for 2,112 link cycles, so (d) always holds as well.
 The swap therefore never slips a frame in normal operation, and the two checks
 remain as guards.
