@@ -82,8 +82,11 @@ A frame is 2,048 link cycles (20.83 us) of 64 slots, and a slot is 32 link
 cycles (325.5 ns) or 37.4 core cycles. Each ``link_rx`` completes the word of
 input slot s at the end of that slot and holds it for the next slot. Nine link
 cycles before each slot boundary, ``frame_timer`` flips a slot tick that
-carries the slot index, the frame parity and a first-frame flag into the core.
-The synchronized tick of input slot s starts one core period. The period
+carries the slot index, the frame parity and a first-frame flag into the core,
+and the received words are loaded eight link cycles after the tick. A tick that
+would come less than 32 link cycles after the last one, after a ``link_in_fs``
+at another position, is dropped with its load, so every core period runs to
+its end. The synchronized tick of input slot s starts one core period. The period
 captures the input words of slot s once they are complete, and reads the words
 for output slot s, which starts two slots after input slot s. Its schedule is
 given in the following table, in core cycles from its start.
@@ -289,7 +292,8 @@ report FIFO has room for one report, so no search sees two versions of a row. A
 bit that would be cleared is kept when (m, t) is used toward e or changed, and
 one REFUSED report is written if any bit was kept. The hint of the row is then
 set to (written row AND NOT used AND NOT changed) != 0. A read-back reads the
-row between requests into a holding register.
+row between requests into a holding register. It waits behind a mirror write
+that waits for report room, so that it sees that write.
 
 
 4 Page swap
@@ -335,6 +339,9 @@ j > f is read from the old page, which still holds its previous route. After as
 many frames as the largest hold count of the new page, the shadow page is made
 equal to the active page with every hold count 0. The copy-forward takes 256
 entries a map at 12 entries a slot, so 22 slots or about a third of a frame.
+It works in groups of three reads and three writes, and each group reads from
+the first entry not yet written, so a group that a period leaves unfinished is
+done again in full.
 Then every ``changed`` mark is cleared, the hints are refreshed (section 3.2)
 and the engine resumes.
 
@@ -391,7 +398,8 @@ core  SPI         acknowledge                       toggle through a synchronize
 core  SPI         core ready                        level through a synchronizer
 link  SPI         link ready                        level through a synchronizer
 SPI   core, link  core reset, link reset            into each domain's reset synchronizer
-pin   link        ``rst_n`` for the marker flops    a reset synchronizer of their own
+pin   link        ``rst_n`` for the marker, count,  a reset synchronizer of their own
+                  tick and word flops
 ====  ==========  ================================  ================================================================
 
 
@@ -408,7 +416,10 @@ in the SPI domain, so that they survive the resets they make. Each is ANDed
 with ``rst_n`` before its domain's synchronizer. The marker flops of
 ``frame_timer`` are reset by ``rst_n`` alone, through a synchronizer of their
 own, and a link reset only masks marker edges, so that a link reset makes no
-false marker event in the core. In test mode the synchronizers are bypassed.
+false marker event in the core. The same reset clears the frame counts, the
+slot tick registers and the received words. A link reset clears only the lock
+and the loads, so the counts stand still, no slot tick is made, and no word
+that the core may be capturing changes. In test mode the synchronizers are bypassed.
 
 After ``rst_n``, after a core reset and after BIST, ``core_sequencer`` runs the
 clearing sweep. It writes 0 into both pages of every map, the route table and

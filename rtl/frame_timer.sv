@@ -41,6 +41,8 @@ module frame_timer (
   logic        counter_clk;
   logic        tick_clk;
   logic        tick_bit;
+  logic [5:0]  since_tick;
+  logic        slot_load;
 
   // ---------------------------------------------------------------------------
   // Input port registers
@@ -75,22 +77,30 @@ module frame_timer (
 
   // position is the bit period of the input frame most recently sampled.
   // A sync pulse is seen one cycle after its bit, so it loads position 1.
+  // The link reset clears only the lock: the counts stand still in reset
+  // and are loaded again by the first sync pulse after it, so that the slot
+  // tick registers below never take a value that the reset is clearing.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      locked <= 1'b0;
+    else if (frame_sync_sample)
+      locked <= 1'b1;
+  end
+
   clock_gate counter_gate (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (marker_rst_n),
     .enable      (locked | frame_sync_sample),
     .test_enable (test_enable),
     .gated_clk   (counter_clk)
   );
 
-  always_ff @(posedge counter_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      locked      <= 1'b0;
+  always_ff @(posedge counter_clk or negedge marker_rst_n) begin
+    if (!marker_rst_n) begin
       position    <= '0;
       parity      <= 1'b0;
       first_frame <= 1'b0;
     end else if (frame_sync_sample) begin
-      locked   <= 1'b1;
       position <= 11'd1;
       if (!locked) begin
         parity      <= 1'b0;
@@ -112,18 +122,34 @@ module frame_timer (
   // Slot tick and the slot it describes
   // ---------------------------------------------------------------------------
 
-  assign tick_bit = locked && (position[4:0] == TickBit);
+  // A sync pulse at another position may bring the next tick early. Ticks
+  // come at least a slot apart, so that every core period runs to its end,
+  // and the tick registers are cleared by rst_n alone, so that a link reset
+  // flips no toggle. Their gate is held shut in a link reset by the lock.
+  localparam logic [5:0] SlotCycles = 6'd32;
+  localparam logic [5:0] LoadDelay  = LoadBit - TickBit;
+
+  assign tick_bit = locked && position[4:0] == TickBit && since_tick >= SlotCycles - 6'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      since_tick <= '1;
+    else if (tick_bit)
+      since_tick <= '0;
+    else if (since_tick != '1)
+      since_tick <= since_tick + 6'd1;
+  end
 
   clock_gate tick_gate (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (marker_rst_n),
     .enable      (tick_bit),
     .test_enable (test_enable),
     .gated_clk   (tick_clk)
   );
 
-  always_ff @(posedge tick_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge tick_clk or negedge marker_rst_n) begin
+    if (!marker_rst_n) begin
       slot_toggle      <= 1'b0;
       slot_index       <= '0;
       slot_parity      <= 1'b0;
@@ -147,10 +173,14 @@ module frame_timer (
     .q     (staging_synchronized)
   );
 
-  // A transmit load needs a fresh staging toggle, so a slot the core missed
-  // goes out as zeros instead of repeating stale words. The load before output
-  // frame 0 is skipped, because its toggle can only come from a period the
-  // core ran at a random phase while the link was in reset.
+  // Both loads follow a taken tick by the same eight link cycles, so the
+  // received words change only outside the core's capture cycles. A transmit
+  // load needs a fresh staging toggle, so a slot the core missed goes out as
+  // zeros instead of repeating stale words. The load before output frame 0 is
+  // skipped, because its toggle can only come from a period the core ran at a
+  // random phase while the link was in reset.
+  assign slot_load = since_tick == LoadDelay - 6'd1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       receive_load      <= 1'b0;
@@ -158,11 +188,10 @@ module frame_timer (
       staging_loaded    <= 1'b0;
       output_frame_sync <= 1'b0;
     end else begin
-      receive_load      <= locked && (position[4:0] == LoadBit);
-      transmit_load     <= locked && (position[4:0] == LoadBit)
-                           && !(first_frame && position[10:5] == '0)
+      receive_load      <= slot_load;
+      transmit_load     <= slot_load && !(first_frame && position[10:5] == '0)
                            && (staging_synchronized != staging_loaded);
-      if (!locked || position[4:0] == LoadBit)
+      if (!locked || slot_load)
         staging_loaded <= staging_synchronized;
       output_frame_sync <= locked && (position == OutputSyncPosition);
     end

@@ -138,6 +138,7 @@ module link_datapath (
     link_rx receiver (
       .clk          (receive_clk[link / 4]),
       .rst_n        (link_rst_n),
+      .word_rst_n   (marker_rst_n),
       .test_enable  (test_enable),
       .receive_load (receive_load),
       .serial_in    (link_in_data[link]),

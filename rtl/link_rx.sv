@@ -5,6 +5,7 @@
 module link_rx (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        word_rst_n,
   input  logic        test_enable,
   input  logic        receive_load,
   input  logic        serial_in,
@@ -22,17 +23,18 @@ module link_rx (
       shift <= {shift[30:0], serial_in};
   end
 
-  // Held word
+  // Held word, cleared by rst_n alone: a link reset must not change a word
+  // that the core may be capturing, and the gate stays shut through it
   clock_gate word_gate (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (word_rst_n),
     .enable      (receive_load),
     .test_enable (test_enable),
     .gated_clk   (word_clk)
   );
 
-  always_ff @(posedge word_clk or negedge rst_n) begin
-    if (!rst_n)
+  always_ff @(posedge word_clk or negedge word_rst_n) begin
+    if (!word_rst_n)
       word <= '0;
     else
       word <= shift;

@@ -182,6 +182,8 @@ module page_control (
   // Groups of three reads and three writes share the map port with nothing
   // else, because the engine is stopped and the reader is done by cycle 12.
   // A write takes the word its read left in the data register a cycle before.
+  // Each group reads from the write pointer on, so a group that a window
+  // leaves unfinished is read again in full by the next one.
   logic        copy_read_phase;
   logic        copy_write_phase;
   logic [8:0]  read_pointer;
@@ -198,6 +200,7 @@ module page_control (
   assign copy_window      = run && copy_active && cycle >= CopyFirstCycle && cycle <= CopyLastCycle;
   assign copy_read_phase  = copy_window && copy_phase < 3'd3;
   assign copy_write_phase = copy_window && copy_phase >= 3'd3;
+  assign read_pointer     = write_pointer + 9'(copy_phase[1:0]);
 
   for (genvar map = 0; map < 4; map++) begin : gen_copy_map
     logic [3:0] read_link;
@@ -243,16 +246,12 @@ module page_control (
 
   always_ff @(posedge pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_pointer  <= '0;
       write_pointer <= '0;
       copy_lane[0]  <= '0;
       copy_lane[1]  <= '0;
     end else if (copy_begin) begin
-      read_pointer  <= '0;
       write_pointer <= '0;
     end else begin
-      if (copy_read_phase)
-        read_pointer <= read_pointer + 9'd1;
       if (copy_write_phase)
         write_pointer <= write_pointer + 9'd1;
       copy_lane[0] <= read_pointer[7:6];

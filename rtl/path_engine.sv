@@ -766,7 +766,7 @@ module path_engine #(
 
     case (state_q)
 
-      // Start of a request
+      // Start of a request; a read-back waits behind a pending mirror write
       STATE_IDLE: begin
         if (sweep_pending_q) begin
           if (!engine_stop) begin
@@ -774,7 +774,7 @@ module path_engine #(
           end
         end else if (start_allowed && mirror_write_request && report_room_1) begin
           state_next = STATE_MIRROR_WRITE_READ;
-        end else if (start_allowed && mirror_read_request) begin
+        end else if (start_allowed && mirror_read_request && !mirror_write_request) begin
           state_next = STATE_MIRROR_READ_READ;
         end else if (start_allowed && take_valid && report_room_5 && head_ready) begin
           take_pop          = 1'b1;

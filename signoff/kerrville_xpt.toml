@@ -154,7 +154,7 @@ from   = ["u_core.u_link_datapath.timer.slot_index",
           "u_core.u_link_datapath.timer.slot_parity",
           "u_core.u_link_datapath.timer.slot_first_frame",
           "u_core.u_link_datapath.gen_receive[*].receiver.word"]
-reason = "slot number and received words held for a whole slot, and taken in the core period that the synchronized slot toggle starts"
+reason = "slot number and received words change only at a slot tick and eight link cycles after it, ticks come at least 32 link cycles apart and a link reset clears none of them, so each is held for a whole slot and taken in the core period that the synchronized slot toggle starts"
 
 [[crossing]]
 scheme = "qualified"
