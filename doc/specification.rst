@@ -82,14 +82,15 @@ A frame is 2,048 link cycles (20.83 us) of 64 slots, and a slot is 32 link
 cycles (325.5 ns) or 37.4 core cycles. Each ``link_rx`` completes the word of
 input slot s at the end of that slot and holds it for the next slot. Nine link
 cycles before each slot boundary, ``frame_timer`` flips a slot tick that
-carries the slot index, the frame parity and a first-frame flag into the core,
-and the received words are loaded eight link cycles after the tick. A tick that
-would come less than 32 link cycles after the last one, after a ``link_in_fs``
-at another position, is dropped with its load, so every core period runs to
-its end. The synchronized tick of input slot s starts one core period. The period
+carries the slot index, the frame parity and a first-frame flag into the core.
+The synchronized tick of input slot s starts one core period. The period
 captures the input words of slot s once they are complete, and reads the words
 for output slot s, which starts two slots after input slot s. Its schedule is
-given in the following table, in core cycles from its start.
+given in the following table, in core cycles from its start. A ``link_in_fs``
+at another position can bring the next tick as early as 22 link cycles after
+the last one, which cuts the period in progress short. That period belongs to
+the broken frame, and the copy-forward does again a group that the cut leaves
+unfinished (section 4.3).
 
 ============  ==============================================================
 Cycles        Action
@@ -340,8 +341,8 @@ many frames as the largest hold count of the new page, the shadow page is made
 equal to the active page with every hold count 0. The copy-forward takes 256
 entries a map at 12 entries a slot, so 22 slots or about a third of a frame.
 It works in groups of three reads and three writes, and each group reads from
-the first entry not yet written, so a group that a period leaves unfinished is
-done again in full.
+the first entry not yet written, so a group that a cut period leaves
+unfinished is done again in full.
 Then every ``changed`` mark is cleared, the hints are refreshed (section 3.2)
 and the engine resumes.
 

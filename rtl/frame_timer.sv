@@ -41,8 +41,6 @@ module frame_timer (
   logic        counter_clk;
   logic        tick_clk;
   logic        tick_bit;
-  logic [5:0]  since_tick;
-  logic        slot_load;
 
   // ---------------------------------------------------------------------------
   // Input port registers
@@ -122,23 +120,9 @@ module frame_timer (
   // Slot tick and the slot it describes
   // ---------------------------------------------------------------------------
 
-  // A sync pulse at another position may bring the next tick early. Ticks
-  // come at least a slot apart, so that every core period runs to its end,
-  // and the tick registers are cleared by rst_n alone, so that a link reset
-  // flips no toggle. Their gate is held shut in a link reset by the lock.
-  localparam logic [5:0] SlotCycles = 6'd32;
-  localparam logic [5:0] LoadDelay  = LoadBit - TickBit;
-
-  assign tick_bit = locked && position[4:0] == TickBit && since_tick >= SlotCycles - 6'd1;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      since_tick <= '1;
-    else if (tick_bit)
-      since_tick <= '0;
-    else if (since_tick != '1)
-      since_tick <= since_tick + 6'd1;
-  end
+  // The tick registers are cleared by rst_n alone, so that a link reset flips
+  // no toggle. Their gate is held shut in a link reset by the lock.
+  assign tick_bit = locked && (position[4:0] == TickBit);
 
   clock_gate tick_gate (
     .clk         (clk),
@@ -173,14 +157,10 @@ module frame_timer (
     .q     (staging_synchronized)
   );
 
-  // Both loads follow a taken tick by the same eight link cycles, so the
-  // received words change only outside the core's capture cycles. A transmit
-  // load needs a fresh staging toggle, so a slot the core missed goes out as
-  // zeros instead of repeating stale words. The load before output frame 0 is
-  // skipped, because its toggle can only come from a period the core ran at a
-  // random phase while the link was in reset.
-  assign slot_load = since_tick == LoadDelay - 6'd1;
-
+  // A transmit load needs a fresh staging toggle, so a slot the core missed
+  // goes out as zeros instead of repeating stale words. The load before output
+  // frame 0 is skipped, because its toggle can only come from a period the
+  // core ran at a random phase while the link was in reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       receive_load      <= 1'b0;
@@ -188,10 +168,11 @@ module frame_timer (
       staging_loaded    <= 1'b0;
       output_frame_sync <= 1'b0;
     end else begin
-      receive_load      <= slot_load;
-      transmit_load     <= slot_load && !(first_frame && position[10:5] == '0)
+      receive_load      <= locked && (position[4:0] == LoadBit);
+      transmit_load     <= locked && (position[4:0] == LoadBit)
+                           && !(first_frame && position[10:5] == '0)
                            && (staging_synchronized != staging_loaded);
-      if (!locked || slot_load)
+      if (!locked || position[4:0] == LoadBit)
         staging_loaded <= staging_synchronized;
       output_frame_sync <= locked && (position == OutputSyncPosition);
     end

@@ -154,7 +154,7 @@ from   = ["u_core.u_link_datapath.timer.slot_index",
           "u_core.u_link_datapath.timer.slot_parity",
           "u_core.u_link_datapath.timer.slot_first_frame",
           "u_core.u_link_datapath.gen_receive[*].receiver.word"]
-reason = "slot number and received words change only at a slot tick and eight link cycles after it, ticks come at least 32 link cycles apart and a link reset clears none of them, so each is held for a whole slot and taken in the core period that the synchronized slot toggle starts"
+reason = "slot number held from one slot tick to the next, at least 22 link cycles even after a link_in_fs at another position, and taken two core cycles after the synchronized toggle; received words loaded eight link cycles after a tick and captured in core cycles 26 to 29 of its period, before the next load; a link reset clears none of them"
 
 [[crossing]]
 scheme = "qualified"
