@@ -11,8 +11,9 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. Findings R1 to
 R12 come from the first review and R13 to R18 from a second reading of the
 corrected plan. R19 to R23 come from the review of release 1.1, which bonds
-the reserved pads and adds the capture mode. Each holds a failing case, and the specification carries its
-fix. The findings are listed in the following table with the test or run that
+the reserved pads and adds the capture mode, and R24 to R26 from a review of
+release 1.2 at the chip's ports against the interface specification. Each
+holds a failing case, and the specification carries its fix. The findings are listed in the following table with the test or run that
 covers each.
 
 ===  ========================================  ========  ====================================  ==============================
@@ -119,4 +120,16 @@ R23  The clock tree check reads the typical    medium    Read each corner's own 
      parasitics at the slow and fast corners,            measure, and shorten the spread at    and fast in every mode
      where a 6% later long branch uses up the            its cause if it misses.
      41 ps skew margin.
+R24  A link reset in a slot whose tick toggle  high      Clear the tick registers, frame       testbench run ``resets`` (8
+     is 1 flips it, and a ``link_in_fs`` at              counts and received words with        link resets in the
+     another position brings the next tick               ``rst_n`` alone. A copy-forward       copy-forward) and ``marker``
+     early. Either cuts a copy-forward group,            group reads from the write pointer,   (6 frame syncs moved), each
+     whose writes then take entries read one             so a cut group is done again.         followed by a swap
+     to three places on.
+R25  The false tick of R24 carries slot 0, so  high      As R24, a link reset makes no tick.   testbench run ``resets``
+     a swap is decided while the link is in                                                    (CORE_STATUS read in 3 link
+     reset.                                                                                    resets with a marker waiting)
+R26  A read-back overtakes a mirror write      medium    A read-back waits behind a pending    testbench run ``control``
+     that waits for report room, and shows               mirror write.
+     the row before it.
 ===  ========================================  ========  ====================================  ==============================

@@ -56,6 +56,9 @@ module kerrville_xpt_tb;
   localparam logic [7:0] OP_BRANCH       = 8'h1A;
   localparam logic [7:0] OP_TEST_CLOCK   = 8'h1B;
   localparam logic [7:0] OP_BIST_WAIT    = 8'h1C;
+  localparam logic [7:0] OP_FRAME_SYNC   = 8'h1D;
+  localparam logic [7:0] OP_SWAP         = 8'h1E;
+  localparam logic [7:0] OP_LOOP         = 8'h1F;
 
   // Swap expectation
   localparam int SWAP_NONE      = 0;
@@ -154,6 +157,29 @@ module kerrville_xpt_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Frame origin
+  // ---------------------------------------------------------------------------
+
+  // A frame sync moved to another position starts a new origin. Edges before
+  // it, shifted by the offset of the output frame, still count from the old one.
+  longint origin_edge      = FIRST_FS_EDGE;
+  longint origin_frame     = 0;
+  longint old_origin_edge  = FIRST_FS_EDGE;
+  longint old_origin_frame = 0;
+
+  function automatic longint frame_number(longint edge_number, longint offset);
+    if (edge_number >= origin_edge + offset)
+      return origin_frame + (edge_number - origin_edge - offset) / FRAME;
+    return old_origin_frame + (edge_number - old_origin_edge - offset) / FRAME;
+  endfunction
+
+  function automatic int frame_phase(longint edge_number, longint offset);
+    if (edge_number >= origin_edge + offset)
+      return int'((edge_number - origin_edge - offset) % FRAME);
+    return int'((edge_number - old_origin_edge - offset) % FRAME);
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Errors and figures
   // ---------------------------------------------------------------------------
 
@@ -233,14 +259,12 @@ module kerrville_xpt_tb;
 
   always @(negedge link_in_clk) begin
     longint edge_next;
-    longint position;
     int     phase;
     edge_next = link_edge + 1;
     if (edge_next >= FIRST_FS_EDGE) begin
-      position = edge_next - FIRST_FS_EDGE;
-      phase = int'(position % FRAME);
+      phase = frame_phase(edge_next, 0);
       if (phase == 0) begin
-        input_frame = position / FRAME;
+        input_frame = frame_number(edge_next, 0);
         frame_enable[input_frame & 3] = link_enable;
       end
       if (phase % 32 == 0)
@@ -326,17 +350,16 @@ module kerrville_xpt_tb;
   longint      output_frame       = -1;
   longint      frame_sync_resume  = 0;
   longint      data_resume        = 0;
+  longint      zero_frame         = -1;
   logic [31:0] shift_words [16];
 
   always @(negedge link_in_clk) begin
-    longint position;
     int     phase;
     int     slot;
     if (link_edge >= FIRST_FS_EDGE + OUTPUT_OFFSET) begin
-      position = link_edge - FIRST_FS_EDGE - OUTPUT_OFFSET;
-      phase = int'(position % FRAME);
+      phase = frame_phase(link_edge, OUTPUT_OFFSET);
       if (phase == 0)
-        output_frame_start(position / FRAME);
+        output_frame_start(frame_number(link_edge, OUTPUT_OFFSET));
 
       // Frame sync
       if (check_mode[2] && output_frame >= frame_sync_resume) begin
@@ -460,7 +483,9 @@ module kerrville_xpt_tb;
           fail($sformatf("output link %0d slot %0d frame %0d: expected %08h (swapped) or %08h (not yet), seen %08h",
                          link, slot, output_frame, expected, other, seen));
         expected = seen;
-      end else
+      end else if (output_frame == zero_frame)
+        expected = '0;
+      else
         expected = entry_word(current_entry(place), output_frame);
       if (seen != expected)
         fail($sformatf("output link %0d slot %0d frame %0d: expected %08h, seen %08h (%0d frames after the swap)",
@@ -615,7 +640,7 @@ module kerrville_xpt_tb;
   // A take written during output slots 58 to 63 may wait for the blackout to end at the next frame start
   function automatic longint blackout_allowance();
     longint phase;
-    phase = (take_edge_link - FIRST_FS_EDGE - OUTPUT_OFFSET) % FRAME;
+    phase = frame_phase(take_edge_link, OUTPUT_OFFSET);
     if (phase < 58 * 32)
       return 0;
     return longint'($ceil(real'(FRAME - phase) * LINK_NS / (core_high_ns + core_low_ns)));
@@ -694,10 +719,10 @@ module kerrville_xpt_tb;
 
   function automatic longint next_start(longint after, longint offset);
     longint position;
-    position = after - FIRST_FS_EDGE - offset;
+    position = after - origin_edge - offset;
     if (position < 0)
-      return FIRST_FS_EDGE + offset;
-    return FIRST_FS_EDGE + offset + (position / FRAME + 1) * FRAME;
+      return origin_edge + offset;
+    return origin_edge + offset + (position / FRAME + 1) * FRAME;
   endfunction
 
   task automatic align(logic [23:0] flags, longint lead_ps);
@@ -742,13 +767,17 @@ module kerrville_xpt_tb;
     if (sample <= link_edge + 2)
       fail("marker asked for a frame that has already begun");
     either = lead <= 64;
-    frame = (reference - FIRST_FS_EDGE - OUTPUT_OFFSET) / FRAME;
+    frame = frame_number(reference, OUTPUT_OFFSET);
     marker_edge = sample;
     outcome = "no swap";
     if (flags[0])
       outcome = either ? "swap there or one frame later" : "swap there";
+    if (flags[3])
+      outcome = "swap expected later";
     $display("marker: sampled at link edge %0d, %0d link cycles before output frame %0d, %s", sample, lead, frame,
              outcome);
+    if (flags[3])
+      return;
     if (flags[0]) begin
       swap_applied = 1'b0;
       swap_frame = frame;
@@ -761,6 +790,40 @@ module kerrville_xpt_tb;
       while (output_frame <= frame + 1)
         @(negedge link_in_clk);
     end
+  endtask
+
+  // Swap of a marker pulsed earlier, at the start of the output frame that many frames on
+  task automatic expect_swap(longint frames);
+    swap_applied = 1'b0;
+    swap_frame = output_frame + frames;
+    swap_state = SWAP_AT;
+    $display("marker: swap expected at output frame %0d", swap_frame);
+    while (!swap_applied && output_frame <= swap_frame)
+      @(negedge link_in_clk);
+    if (!swap_applied)
+      fail("the expected swap was not applied");
+  endtask
+
+  // A frame sync at another position starts the input frames there. The
+  // input frame that it cuts is broken, so the output frame in progress is not
+  // checked from the new sync on, nor the next one, which carries the broken
+  // input frame. Frame syncs are checked throughout.
+  task automatic move_frame_sync(longint lead);
+    longint sync_edge;
+    longint number;
+    sync_edge = next_start(link_edge, OUTPUT_OFFSET) - lead;
+    if (sync_edge <= link_edge + 1)
+      fail("frame sync asked for a position that has already passed");
+    $display("frame sync: moved to link edge %0d, bit %0d of output frame %0d", sync_edge,
+             frame_phase(sync_edge, OUTPUT_OFFSET), frame_number(sync_edge, OUTPUT_OFFSET));
+    number = frame_number(sync_edge, 0) + 1;
+    old_origin_edge = origin_edge;
+    old_origin_frame = origin_frame;
+    origin_edge = sync_edge;
+    origin_frame = number;
+    while (link_edge < sync_edge)
+      @(negedge link_in_clk);
+    data_resume = output_frame + 2;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -882,8 +945,10 @@ module kerrville_xpt_tb;
     longint       deadline;
     logic         matched;
     int           probe_level;
+    int           loop_passes;
     logic [1:0]   reset_fault;
 
+    loop_passes = 0;
     for (int index = 0; index < PROGRAM_WORDS; index++)
       program_words[index] = '0;
     for (int link = 0; link < 16; link++) begin
@@ -982,6 +1047,7 @@ module kerrville_xpt_tb;
           check_mode = d[4:0];
           frame_sync_resume = output_frame + b[7:0];
           data_resume = output_frame + b[15:8];
+          zero_frame = b[16] ? data_resume : -1;
         end
         OP_REPORT:
           read_report({c, d}, a[0], a[1]);
@@ -1051,6 +1117,21 @@ module kerrville_xpt_tb;
         end
         OP_BIST_WAIT:
           bist_wait(d[10:0], b);
+        OP_FRAME_SYNC:
+          move_frame_sync(d);
+        OP_SWAP:
+          expect_swap(d);
+        // Back b commands until the masked read matches
+        OP_LOOP: begin
+          spi_read(a[6:0], status, value);
+          loop_passes++;
+          if (status != 4'b0011 || (value & c) != (d & c))
+            command_index = command_index - int'(b) - 1;
+          else begin
+            $display("loop: %0d passes until %02h read %08h", loop_passes, a[6:0], value);
+            loop_passes = 0;
+          end
+        end
         default: begin
           fail($sformatf("unknown command %02h", code));
           finish_run();

@@ -10,7 +10,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
 
 from xpt_model import (ADD, BLOCKED, EGRESSES, MIDDLES, PLACEMENTS, QUEUE_DEPTH, RELEASE, REPLACE, REPORT_ROOM,
-                       RESERVED, Engine, describe, egress_of, middle_of, placement, row_of, slot_of)
+                       RESERVED, Engine, describe, egress_of, middle_of, placement, refused_word, row_of, slot_of)
 
 CASES = Path(__file__).resolve().parent / "cases"
 
@@ -63,6 +63,9 @@ PROBE = 0x19
 BRANCH = 0x1A
 TEST_CLOCK = 0x1B
 BIST_WAIT = 0x1C
+FRAME_SYNC = 0x1D
+SWAP = 0x1E
+LOOP = 0x1F
 
 # Checker modes: [0] data, [1] data must be 0, [2] frame sync, [3] frame sync must be 0, [4] output stop at BIST
 CHECK_OFF = 0b00000
@@ -101,6 +104,10 @@ ALL_PASS = 0x7FF
 
 # Marker placed in the middle of a frame, far from the ambiguous slots 62 and 63
 MARKER_MIDFRAME_PS = 1000 * LINK_PS
+# Marker 100 link cycles into an input frame, so that the swap comes at the next output frame
+MARKER_AFTER_FS_PS = (2048 - 36) * LINK_PS
+# Marker flag: the swap is awaited by a SWAP command
+MARKER_HELD = 1 << 3
 # Edge 10 of a TAKE write ahead of the output frame start, so that it leaves the queue before the blackout
 TAKE_LEAD_CORE = 217
 
@@ -169,8 +176,9 @@ class Case:
     def wait_frames(self, frames):
         self.emit(WAIT_FRAMES, d=frames)
 
-    def check(self, mode, frame_sync_skip=0, data_skip=0):
-        self.emit(CHECK, b=frame_sync_skip | data_skip << 8, d=mode)
+    def check(self, mode, frame_sync_skip=0, data_skip=0, zero_first=False):
+        """With `zero_first` the first output frame checked must be 0 in every slot, as frame 0 after a lock."""
+        self.emit(CHECK, b=frame_sync_skip | data_skip << 8 | int(zero_first) << 16, d=mode)
 
     def mark(self, number):
         self.emit(MARK, a=number)
@@ -333,7 +341,7 @@ class Case:
                       comment="batch placed")
             self.read_reports(low_only=True, present=True)
 
-    def marker(self, offset_ps=MARKER_MIDFRAME_PS, aligned=False, soonest=None, comment=None):
+    def marker(self, offset_ps=MARKER_MIDFRAME_PS, aligned=False, soonest=None, poll=True, comment=None):
         if soonest is None:
             soonest = not aligned
         ambiguous = offset_ps <= 64 * LINK_PS
@@ -343,9 +351,12 @@ class Case:
         self.emit(MARKER, a=int(swapped) | int(aligned) << 1 | int(soonest) << 2, d=offset_ps, comment=comment)
         if swapped:
             self.page ^= 1
-            self.poll(CORE_STATUS, self.page << 22, SWAP_PENDING | HOLD_BUSY | PAGE, timeout=400000,
-                      comment="hold frames and copy-forward done")
+            if poll:
+                self.swap_done()
         return swapped
+
+    def swap_done(self, comment="hold frames and copy-forward done"):
+        self.poll(CORE_STATUS, self.page << 22, SWAP_PENDING | HOLD_BUSY | PAGE, timeout=400000, comment=comment)
 
     def core_reset(self, first_access=None):
         self.check(CHECK_OFF)
@@ -746,7 +757,8 @@ def run_chains():
 # -----------------------------------------------------------------------------
 
 def run_marker():
-    case = Case("marker", "marker offsets during four-move repacks, idle groups before a marker", 1600)
+    case = Case("marker", "marker offsets during four-move repacks, idle groups before a marker, frame syncs moved "
+                "during the copy-forward", 4100)
     common_start(case)
     slots = HomeSlots()
     sources = Sources([0])
@@ -783,6 +795,9 @@ def run_marker():
     case.measured_take(ADD, 0, 0x3A1, 10 << 10 | 0x3A1, comment="group 3 is off")
     case.marker(comment="group 2 and 3 routes on air from their first frame")
     case.wait_frames(1)
+
+    # The frame sync moves for good, so this part comes last
+    copy_breaks(case, SYNC_BREAKS, frame_sync_break)
     case.finish()
     return case
 
@@ -889,7 +904,8 @@ def live_routes(case, count):
 
 
 def run_resets():
-    case = Case("resets", "each reset alone in mid-traffic, first access after each", 800)
+    case = Case("resets", "each reset alone in mid-traffic, first access after each, link resets around a swap",
+                4500)
     common_start(case)
     live_routes(case, 24)
 
@@ -962,8 +978,111 @@ def run_resets():
     case.read(CORE_CONTROL, 0)
     case.enable_irq()
     live_routes(case, 4)
+
+    # Link resets with a marker waiting, then inside the copy-forward
+    reset_swap(case)
+    copy_breaks(case, RESET_BREAKS, link_reset_break)
     case.finish()
     return case
+
+
+# -----------------------------------------------------------------------------
+# Link resets and frame syncs around a swap
+# -----------------------------------------------------------------------------
+
+# Edge 10 of a write to edge 10 of the next one
+WRITE_LINK = 44
+
+# Output slot, bit and link reset length in link cycles of each break of a copy-forward. Neighbouring slots are
+# paired, one even and one odd, and each moved frame sync falls late in its slot.
+RESET_BREAKS = [(2, 12, 60), (3, 6, 300), (4, 14, 400), (5, 8, 100), (8, 16, 140), (9, 2, 560), (12, 10, 45),
+                (13, 18, 220)]
+SYNC_BREAKS = [(2, 23), (3, 28), (6, 24), (7, 29), (10, 27), (11, 22)]
+
+
+def diagonal_routes(count, start=0):
+    """Routes toward egress m on middle m in slot order, with sources on input links 0 to 7."""
+    return [(placement(index % MIDDLES, index // MIDDLES), index * 37 % 512, (index % MIDDLES) << 10 | index)
+            for index in range(start, start + count)]
+
+
+def add_route(case, route):
+    where, source, dest = route
+    outcome = case.take(ADD, 0, source, dest, comment=f"to ({middle_of(where)},{slot_of(where)})")
+    assert outcome.writes[-1][0] == where, (case.name, where)
+    case.read_reports()
+
+
+def link_reset_break(case, slot, bit, hold):
+    """Link reset from output slot `slot` of the frame that has just swapped; the link locks at the next frame."""
+    case.emit(ALIGN, a=0, d=(2048 - 32 * slot - bit) * LINK_PS - LINK_PS // 2)
+    case.check(CHECK_OFF)
+    case.write(RESET_CONTROL, 2, comment=f"link reset at output slot {slot} bit {bit}, held {hold} link cycles")
+    case.wait_link(hold - WRITE_LINK)
+    case.write(RESET_CONTROL, 0)
+
+    # Only the output frame of the reset goes unchecked from the write on. The link locks at the next frame sync,
+    # and output frame 0 after it must be 0 in every slot.
+    case.check(CHECK_NORMAL, 1, 1, zero_first=True)
+
+
+def frame_sync_break(case, slot, bit):
+    case.emit(FRAME_SYNC, d=2048 - 32 * slot - bit, comment=f"link_in_fs moved to output slot {slot} bit {bit}")
+
+
+def copy_breaks(case, breaks, cut):
+    """Breaks the copy-forward after each swap; the next swap puts the shadow page that it left on air."""
+    common_start(case)
+    case.grant({row_of(middle, middle): (1 << 64) - 1 for middle in range(MIDDLES)})
+    case.bulk_adds(diagonal_routes(160))
+    case.marker(comment="160 routes on air")
+    extra = diagonal_routes(len(breaks) + 1, 160)
+    for number, position in enumerate(breaks):
+        case.note(number, f"copy-forward cut at output slot {position[0]} bit {position[1]}")
+        add_route(case, extra[number])
+        assert case.marker(MARKER_AFTER_FS_PS, soonest=False, poll=False, comment="swap at the next frame")
+        cut(case, *position)
+        case.swap_done("copy-forward done after the break")
+    case.note(len(breaks), "last copy-forward on air")
+    add_route(case, extra[-1])
+    case.marker(MARKER_AFTER_FS_PS, soonest=False)
+    case.wait_frames(1)
+
+
+# Edge 10 of each link reset in link cycles after the boundary of input slot 24, when the marker is already seen
+RESET_SWAP_POSITIONS = [25.25, 25.75, 26.25]
+
+
+def reset_swap(case):
+    common_start(case)
+    routes = diagonal_routes(16 + len(RESET_SWAP_POSITIONS))
+    case.grant(route_grants(routes))
+    case.bulk_adds(routes[:16])
+    case.marker(comment="16 routes on air")
+    for number, position in enumerate(RESET_SWAP_POSITIONS):
+        case.note(number, f"link reset {position} link cycles into an input slot")
+        add_route(case, routes[16 + number])
+        case.emit(MARKER, a=MARKER_HELD, d=MARKER_AFTER_FS_PS, comment="marker waits for the next frame")
+        waiting = SWAP_PENDING | case.page << 22
+        case.poll(CORE_STATUS, waiting, SWAP_PENDING | HOLD_BUSY | PAGE, comment="marker pending in the core")
+        case.emit(ALIGN, a=1, d=int((2048 - 32 * 24 - position) * LINK_PS))
+        case.check(CHECK_OFF)
+        case.write(RESET_CONTROL, 2, comment="link reset")
+        case.read(CORE_STATUS, waiting, SWAP_PENDING | HOLD_BUSY | PAGE, comment="no swap in the link reset")
+        case.wait_link(64)
+        case.check(CHECK_ALL_ZERO)
+        case.wait_link(2048)
+        case.read(CORE_STATUS, waiting, SWAP_PENDING | HOLD_BUSY | PAGE, comment="frame start passed in reset")
+
+        # Released well ahead of the frame sync, so that every group has been on for 2,112 link cycles at frame 1
+        case.emit(ALIGN, a=1, d=1000 * LINK_PS)
+        case.write(RESET_CONTROL, 0)
+        case.check(CHECK_NORMAL, 1, 1, zero_first=True)
+        assert case.engine.swap()
+        case.page ^= 1
+        case.emit(SWAP, d=2, comment="swap at output frame 1 after the lock")
+        case.swap_done()
+    case.wait_frames(1)
 
 
 # -----------------------------------------------------------------------------
@@ -1054,7 +1173,8 @@ def run_bist_fault():
 # -----------------------------------------------------------------------------
 
 def run_control(depth):
-    case = Case("control", "registers, queue overflow, take kinds, irq", 1500, depth)
+    case = Case("control", "registers, queue overflow, take kinds, irq, read-back behind a waiting mirror write",
+                2500, depth)
     common_start(case)
 
     case.note(1, "registers")
@@ -1172,8 +1292,62 @@ def run_control(depth):
         case.emit(ALIGN, a=0, d=lead * LINK_PS)
         case.measured_take(RESERVED, stale, 0, 0x3A0 + lead % 16, held=held,
                            comment=f"TAKE edge 10 at {lead} link cycles before the output frame")
+
+    read_back_waits(case)
     case.finish()
     return case
+
+
+def read_back_waits(case):
+    common_start(case)
+    row = row_of(5, 9)
+    every = (1 << 64) - 1
+    case.grant({row: every})
+    case.measured_take(ADD, 0, 0x0C5, 9 << 10 | 0x0C5, comment="placed at (5,0), written in this field")
+
+    # Refused clears of slot 0 until one waits for room, which fills the FIFO at any built depth. A clear also
+    # waits through the take blackout, so each is given time to pass it before the test.
+    cleared = every & ~1
+    refused = case.engine.mirror_write(row, cleared)
+    assert refused == [refused_word(row, 0)]
+
+    def refusal():
+        case.emit(REPORT, a=2, c=refused[0] >> 32, d=refused[0] & 0xFFFFFFFF, comment=describe(refused[0]))
+
+    start = len(case.lines)
+    case.write(MIRROR_ROW, row)
+    case.write(MIRROR_DATA_HI, cleared >> 32)
+    case.write(MIRROR_DATA_LO, cleared & 0xFFFFFFFF, comment="refused clear of slot 0")
+    case.wait_core(250)
+    case.emit(LOOP, a=CORE_STATUS, b=len(case.lines) - start, c=MIRROR_PENDING, d=MIRROR_PENDING, comment="until a clear waits")
+    refusal()
+    case.poll(CORE_STATUS, 0, MIRROR_PENDING, comment="the clear that waited takes the room, FIFO full")
+
+    # A new row waits for room, then a read-back of the row is asked for
+    value = 0xF0F0F0F0_3C3C3C3C
+    assert case.engine.mirror_write(row, value) == refused
+    case.write(MIRROR_ROW, row)
+    case.write(MIRROR_DATA_HI, value >> 32)
+    case.write(MIRROR_DATA_LO, value & 0xFFFFFFFF, comment="waits for room")
+    case.read(CORE_STATUS, MIRROR_PENDING, MIRROR_PENDING)
+    case.write(MIRROR_ROW, row, comment="read-back behind the waiting write")
+    for cycles in (300, 2000):
+        case.wait_core(cycles)
+        case.read(CORE_STATUS, MIRROR_PENDING, QUEUE_LEVEL | MIRROR_PENDING | READ_BACK_READY,
+                  comment="read-back waits")
+    refusal()
+    case.poll(CORE_STATUS, READ_BACK_READY, MIRROR_PENDING | READ_BACK_READY, comment="write applied, read-back done")
+    kept = case.engine.mirror[row]
+    assert kept == value | 1
+    case.read(MIRROR_DATA_HI, kept >> 32)
+    case.read(MIRROR_DATA_LO, kept & 0xFFFFFFFF, comment="slot 0 kept")
+
+    # Every report left is the same refusal
+    start = len(case.lines)
+    refusal()
+    case.emit(LOOP, a=CORE_STATUS, b=len(case.lines) - start, c=REPORT_LEVEL, d=0, comment="until the FIFO is empty")
+    case.status_check("queue and FIFO empty")
+    case.read_back(row, kept)
 
 
 RUNS = [run_full_load, run_quarter_load, run_idle, run_chains, run_marker, run_candidates, run_resets, run_bist,
