@@ -43,6 +43,10 @@ set eco_long_miss    0.15
 # stage reads the worst slew over its corners, the slow one, where the pins
 # run about 1.5 times their typical slew.
 set eco_clock_slew   0.2
+# A sized leaf loads the net ahead of it and slows its sibling leaves, so
+# the leaves of one gated branch can pass the aim one after another: in run
+# rel17 the four leaves of one branch took five rounds.
+set eco_slew_rounds  8
 # The SRAMs' clock pins hang ahead of the leaves, on longer nets, and are held
 # under their Liberty limit of 0.595 ns at the slow corner.
 set eco_macro_slew   0.5
@@ -255,7 +259,7 @@ proc slow_clock_drivers {} {
 
 set_mode func
 set resized {}
-for {set round 1} {$round <= $eco_rounds} {incr round} {
+for {set round 1} {$round <= $eco_slew_rounds} {incr round} {
   set drivers [slow_clock_drivers]
   puts $report "clock slew round $round: [dict size $drivers] clock drivers with a register pin over $eco_clock_slew ns or an SRAM pin over $eco_macro_slew ns"
   if {[dict size $drivers] == 0} {
@@ -308,7 +312,7 @@ if {$setup_after < 0 || ($through_worst ne "" && $through_worst < 0)
   error "eco: the delay cells took setup from [format %.3f $setup_sized] to [format %.3f $setup_after] ns"
 }
 if {[dict size $drivers] > 0} {
-  error "eco: [dict size $drivers] clock drivers still over the slew aim after $eco_rounds rounds"
+  error "eco: [dict size $drivers] clock drivers still over the slew aim after $eco_slew_rounds rounds"
 }
 if {[dict size $misses] > 0 || [llength $eco_port_misses] > 0} {
   error "eco: [dict size $misses] pins and [llength $eco_port_misses] ports under the hold margin after $eco_rounds rounds"
