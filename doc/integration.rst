@@ -17,38 +17,38 @@ built. The registers, the frame format and the outcome of every request are
 owned by the Kerrville-XPT Interface Specification, which these notes cite by
 section.
 
-Every figure names the run that made it. Run rel11s is the final layout of
-release 1.1, a clean clone of commit 6756a4a built and judged by ``make
-signoff``, which builds the layout and the hand-off package, runs the sign-off
-command on every check and then the project's own checks on the package's
-netlist and parasitics. Release 1.1 bonds the two analog pads beside the
-process monitor keep-out as ``pm_pad[0]`` and ``pm_pad[1]`` and times scan
-capture as a fourth mode. The sign-off command signed the chip off in run
-rel11s (SIGNOFF PASS, 30 groups passed, and the frozen, levels, faults and
-record groups had nothing to judge). Every project check passed, and the
-package files that sign-off read match the package's manifest. The few
-figures that come from the record of an earlier run name that run instead.
-Run rel11h, ``make signoff`` from a clean clone of the later commit e54ffc7,
-rebuilt the same layout and package byte for byte (the GDS differs only in
-the dates of its headers) and passed in the same way with every figure the
-same. Run rel11v, ``make signoff`` from a clean clone of commit 68d1f5b, is
-the latest sign-off of the release. It holds two mends found by the kit's
-extra DRC rules (section 3): the metal fill keeps the filler's own width and
-space, and no TopVia2 cut lies under the opening of a core supply bond pad.
-It passed in the same way, and every figure that sign-off records is the
-same as in rel11s. A figure below that rel11v measured otherwise names run
-rel11v.
+Every figure names the run that made it. Run rel18 is the layout of release
+1.3, a clean clone of commit 290596e built and judged by ``make signoff``,
+which builds the layout and the hand-off package, runs the sign-off command
+on every check and then the project's own checks on the package's netlist and
+parasitics. Release 1.3 mends the chip's behaviour in a link reset, after a
+``link_in_fs`` at another position and in a read-back behind a waiting mirror
+write, so that it is as the Kerrville-XPT Interface Specification states
+(sections 2.3, 3.5, 6 and 9). Run rel19, ``make signoff`` from a clean clone
+of the later commit cf809c3, rebuilt the same layout and package byte for
+byte, and every figure that sign-off records is the same. Figures of the
+layout of releases 1.1 and 1.2 (runs rel11s and rel11v) stand only where a
+sentence says so.
 
-Nothing failed in runs rel11s and rel11v, but some items remain open. ``make
-signoff`` does not apply the sign-off command's release bars, and ``signoff
-run --release`` is not expected to pass. By the main testbench alone, which
-is what binds at a release, the mutation check catches 25 of 30 mutants
-(83.3%, where 85% is needed). It passes at 26 of 30 (86.7%) only because the
-SRAM fault testbench of section 9 is counted as a second testbench. Run 14
-gives the cause of each of the four mutants that neither testbench catches
-(3, 5, 16 and 26). The kit's extra DRC rules are not part of sign-off
-and were run by hand (section 3). Sign-off runs the SRAM fault testbench on
-the RTL only, so its run on the final netlist was made by hand (section 9).
+Two items of the layout of run rel18 are open, so the chip is not signed
+off: run rel19 ended with SIGNOFF OPEN, every group passing but the mutation
+check, and every project check passing but the power ratios. The mutation check catches 25
+of 30 mutants (83.3%), where 85%, or 26 of 30, is needed. That count already
+includes the SRAM fault testbench of section 9 as a second testbench, which
+alone catches mutant 9, and by the main testbench alone, which is what binds
+at a release, the check catches 24 of 30 (80.0%). The five survivors are 2,
+4, 16, 25 and 27. The first four are the survivors of the earlier draw under
+new numbers, and Run 14 gives the cause of each. Mutant 27 leaves the
+received word of link 12 without a reset. It was not tried with a test, and
+the check's proof ends without a verdict. The power ratios miss both targets,
+with idle standard-cell power at 15.3% of full load where 15% is the most,
+and quarter-load core power at 40.5% where 40% is the most (section 2.2).
+``make signoff`` does not apply the sign-off command's release bars, and
+``signoff run --release`` is not expected to pass. The kit's extra DRC rules
+are not part of sign-off and were run by hand on the layout of run rel11v
+(section 3). Sign-off runs the SRAM fault testbench on the RTL only, so its
+run on the final netlist was made by hand on run rel11s (section 9). Neither
+by-hand run was repeated on the layout of run rel18.
 
 
 1 The chip in brief
@@ -71,8 +71,8 @@ Memories               11 single-port SRAMs (six 512x32, four 512x16, one
                        256x64)
 Pads                   88, 22 on each side: 51 signal, 10 core supply and 27
                        I/O supply
-Die                    2,710 x 2,710 um with seal ring (rel11s)
-Scan                   16 chains of 873 or 874 flops (rel11s)
+Die                    2,710 x 2,710 um with seal ring (rel18)
+Scan                   16 chains of 872 or 873 flops (rel18)
 =====================  ==========================================================
 
 The chip is handed over as a package of files made from the final layout by
@@ -137,7 +137,7 @@ fast             1.32 V    3.6 V      -40 C
 ----------------------
 
 Power was measured by the project's power check on the final netlist, database
-and extracted parasitics of run rel11s, at the typical corner with propagated
+and extracted parasitics of run rel18, at the typical corner with propagated
 clocks, from the activity of the three testbench workloads of the
 Kerrville-XPT Specification, section 8. Full load has 16 links, 1,024 routes
 and a salvo in progress, quarter load has 4 input links and 256 routes, and
@@ -151,22 +151,24 @@ of section 5. Total is core plus pads.
 ============  =====  =====  =====  ======  ======  ======
 Workload      Cells  Clock  SRAMs  Core    Pads    Total
 ============  =====  =====  =====  ======  ======  ======
-full load     8.401  4.038  1.093  13.532  64.412  77.944
-quarter load  2.655  2.289  0.338  5.282   26.135  31.417
-idle          0.506  1.159  0.002  1.666   14.198  15.864
+full load     8.418  4.395  1.094  13.907  64.391  78.298
+quarter load  2.642  2.657  0.338  5.638   26.126  31.764
+idle          0.490  1.472  0.002  1.964   14.179  16.143
 ============  =====  =====  =====  ======  ======  ======
 
-Idle standard-cell power is 13.4% of the full-load figure (at most 15%), and
-quarter-load core power is 39.0% (at most 40%), so both power targets of the
-Kerrville-XPT Specification, section 8, are met in run rel11s. The pad figure
-depends on the board loads and on the traffic, so a board with lighter loads
-draws less. In the idle run on the final netlist, the project's idle SRAM
-check found all 11 SRAMs disabled for the 9,460 core cycles after the
-clearing sweep, and its gating check finds 99.4% of the 13,973 flops behind
-one of the 276 clock gates.
+Idle standard-cell power, which counts the cells and the clock tree, is
+15.3% of the full-load figure (1.962 of 12.813 mW), where 15% is the most.
+Quarter-load core power is 40.5% of full load (5.638 of 13.907 mW), where 40%
+is the most. Neither power target of the Kerrville-XPT Specification, section
+8, is met in run rel18, and both remain open items. The pad figure depends
+on the board loads and on the traffic, so a board with lighter loads draws
+less. In the idle run on the final netlist, the project's idle SRAM check
+found all 11 SRAMs disabled for the 9,460 core cycles after the clearing
+sweep, and its gating check finds 99.4% of the 13,964 flops behind one of the
+276 clock gates.
 
-The sign-off command's own power check reads 95.22 mW for the full-load
-workload in run rel11s, 78.66 mW of it in the pads, at the same corner and over
+The sign-off command's own power check reads 95.58 mW for the full-load
+workload in run rel18, 78.64 mW of it in the pads, at the same corner and over
 the same window. Its activity comes from a run without cell delays, so glitch
 power is left out. The difference from the project's figure was not analysed,
 and the power targets are judged on the project's figures.
@@ -178,24 +180,24 @@ The static drop on the die must stay under 2% of each core rail at 1.25 times
 the full-load power, which is 1.6% at full-load power (Kerrville-XPT
 Specification, section 10.3). The package's drop report gives the worst drop
 of each core rail at the core power of each workload, fed at the five core
-supply pads of the rail, at the typical corner of run rel11s. It is given in the
+supply pads of the rail, at the typical corner of run rel18. It is given in the
 following table.
 
 ============  ====  =========  ==========  =========  =========
 Workload      Rail  Core (mW)  Worst (mV)  Worst (%)  Mean (mV)
 ============  ====  =========  ==========  =========  =========
-full load     VDD   13.532     2.141       0.178      0.494
-full load     VSS   13.532     3.036       0.253      0.310
-quarter load  VDD   5.282      1.810       0.151      0.191
-quarter load  VSS   5.282      2.309       0.192      0.121
-idle          VDD   1.666      1.668       0.139      0.064
-idle          VSS   1.666      2.215       0.185      0.041
+full load     VDD   13.907     3.638       0.303      0.508
+full load     VSS   13.907     2.537       0.211      0.316
+quarter load  VDD   5.638      3.203       0.267      0.204
+quarter load  VSS   5.638      2.287       0.191      0.127
+idle          VDD   1.964      3.073       0.256      0.075
+idle          VSS   1.964      2.207       0.184      0.048
 ============  ====  =========  ==========  =========  =========
 
-At 1.25 times full-load power the drop is 0.223% (2.68 mV) on VDD and 0.316%
-(3.80 mV) on VSS, well within the limit. The sign-off command's own drop check
-in run rel11s, at its full-load power of 95.22 mW, finds 0.106% (1.27 mV) on
-VDD and 0.071% (0.85 mV) on VSS. Both analyses leave out the pads' own current
+At 1.25 times full-load power the drop is 0.379% (4.55 mV) on VDD and 0.264%
+(3.17 mV) on VSS, well within the limit. The sign-off command's own drop check
+in run rel18, at its full-load power of 95.58 mW, finds 0.117% (1.40 mV) on
+VDD and 0.072% (0.87 mV) on VSS. Both analyses leave out the pads' own current
 and assume ideal supplies at the five core supply pads of each rail. IOVDD
 and IOVSS were not analysed, because they feed no core cell. The drop of the
 package and board adds to these figures and must be budgeted on top.
@@ -204,13 +206,13 @@ package and board adds to these figures and must be budgeted on top.
 3 Die and pad outline
 =====================
 
-The outline of run rel11s is given in the following table, read from the final
+The outline of run rel18 is given in the following table, read from the final
 layout's DEF and, for the seal ring, from its GDS. Coordinates are in um from
 the south-west corner of the die, and a distance "from the edge" holds for
 every side.
 
 =====================  ==========================================================
-Item                   As built (rel11s)
+Item                   As built (rel18)
 =====================  ==========================================================
 Die                    2,710 x 2,710 um, 7,344,100 um2
 Seal ring              the kit's seal ring in the outer 70 um, its metal stack
@@ -234,15 +236,15 @@ one. The first and last pad cells stand 18 and 19 um from the corner cells.
 
 The die size is set by the core and not by the pads. The floorplan sizes the
 core for 53% starting utilization of the synthesized netlist, with every flop
-counted as its scan twin, and in run rel11s that is a core of 1,982.8 um. With
+counted as its scan twin, and in run rel18 that is a core of 1,984.5 um. With
 360 um of seal ring, bond pads, pad cells and gap on each side, the die needs
-2,702.8 um, which is rounded up to 2,710 um. The pads alone would need 2,423
+2,704.5 um, which is rounded up to 2,710 um. The pads alone would need 2,423
 um, so the die is larger than the 2,430 um planned in the Kerrville-XPT
 Specification, section 9.1. The 2,070 um between the corner cells hold 22 pads
 of 80 um, and the spare 310 um are shared as 13 um gaps, which gives the 93 um
 pitch. The core rows snap to the 0.48 um site and the 3.78 um row, so the core
 is a little short of 1,990 um in each direction. The project's utilization
-check reads 52.8% on the starting floorplan of run rel11s, with the keep-out
+check reads 52.9% on the starting floorplan of run rel18, with the keep-out
 taken out of the core.
 
 The keep-out is left for a process monitor. It has no cells, placement and
@@ -254,20 +256,22 @@ inside the chip joins it, so both pins are reserved for the monitor and have
 no function in this layout. They are analog ports and are left out of the
 timing (section 5.1).
 
-The sign-off DRC of run rel11v ran 591 rules of the kit's deck, density
+The sign-off DRC of run rel18 ran 591 rules of the kit's deck, density
 included, and finds no marker in the layout's own shapes. LVS passes, with 55
-ports (51 signal and 4 supply), 70,762 nets and 238,745 instances compared.
+ports (51 signal and 4 supply), 70,648 nets and 237,518 instances compared.
 Both treat the SRAMs, the bond pads and every I/O, corner and filler cell of
 the pad ring as the kit's black boxes, and the DRC does not count 1,263
 markers of the pad rules (Pad.fR on Metal2 to TopMetal2) where a bond pad
 meets its I/O cell. The sign-off configuration leaves the kit's extra rules
 out for a design of this size. Run by hand on the package of run rel11v, with
 the same black boxes, the DRC ran 863 rules and found no marker (run xdrc3).
-The first such run, on rel11h's layout, found metal fill narrower than the
-filler width or closer than its space, and TopVia2 cuts under the openings
-of the ten core supply bond pads; rel11v mends both. The antenna check
-finds no net over its rule, but it could not judge the inputs of the bond pads
-and of the output and bidirectional pad cells, whose LEF gives no gate area.
+That run was made on the earlier layout of release 1.1 and was not repeated on
+the layout of run rel18. The first such run, on rel11h's layout, found metal
+fill narrower than the filler width or closer than its space, and TopVia2 cuts
+under the openings of the ten core supply bond pads. The flow has mended both
+since run rel11v. The antenna check of run rel18 finds no net over its rule,
+but it could not judge the inputs of the bond pads and of the output and
+bidirectional pad cells, whose LEF gives no gate area.
 
 
 4 Pinout
@@ -281,7 +285,7 @@ of each pad, and the bond pad centres are in um from the south-west corner of
 the die. The analog pins ``pm_pad[0]`` and ``pm_pad[1]`` (west 1 and south
 1) are reserved for the process monitor and have no connection inside the
 chip (section 3). The pinout is given in the following table, which is the
-package's pinout file of run rel11s included as it stands.
+package's pinout file of run rel18 included as it stands.
 
 .. csv-table::
    :file: ../handoff/kerrville_xpt.pinout.csv
@@ -351,13 +355,13 @@ Pins                                Reference edge                    Input dela
 ``link_out_clk`` leaves through the same branch of the link clock tree and the
 same pad type as the link outputs, so a receiver that samples with it sees the
 budget above. ``irq`` is timed from the mean arrival of ``core_clk`` at the
-chip's registers, which the package's constraints of run rel11s put 2.591 ns
-after the pin at the slow corner (1.618 ns typical, 1.052 ns fast). The
+chip's registers, which the package's constraints of run rel18 put 2.708 ns
+after the pin at the slow corner (1.698 ns typical, 1.116 ns fast). The
 controller that samples ``irq`` must therefore take its clock from the same
 board distribution as ``core_clk``. The package's constraints give this
 reference as the clock pin of the register nearest the mean at every corner.
-The sign-off command's clock check measures its own mean at 2.572 ns slow
-(1.606 ns typical, 1.045 ns fast). The difference of at most 19 ps was not
+The sign-off command's clock check measures its own mean at 2.695 ns slow
+(1.692 ns typical, 1.112 ns fast). The difference of at most 13 ps was not
 analysed.
 
 ``rst_n`` is asynchronous. Its release reaches every register that it resets
@@ -412,7 +416,7 @@ released with ``scan_clk`` stopped.
 5.5 Timing as built
 -------------------
 
-Sign-off timed run rel11s in the four modes at the three corners with extracted
+Sign-off timed run rel18 in the four modes at the three corners with extracted
 parasitics, and all 78 items of its slack check passed. The worst slack of
 each kind is given in the following table, in ns. Setup and hold count the
 paths that end at a register or macro pin, and the output columns count the
@@ -422,26 +426,27 @@ paths that end at an output pin. The ``bist`` mode gives the same figures as
 =======  =======  ======  =====  ============  ===========
 Mode     Corner   Setup   Hold   Output setup  Output hold
 =======  =======  ======  =====  ============  ===========
-func     slow     0.374   0.308  0.733         1.709
-func     typical  2.766   0.175  2.228         0.866
-func     fast     3.416   0.084  2.874         0.444
-shift    slow     16.107  0.201  16.340        5.902
-shift    typical  16.842  0.154  21.189        3.401
-shift    fast     17.276  0.083  23.711        2.211
-capture  slow     19.247  0.201  18.047        5.902
-capture  typical  19.353  0.154  22.143        3.401
-capture  fast     19.389  0.084  24.268        2.211
+func     slow     0.331   0.304  0.599         2.207
+func     typical  2.952   0.176  2.150         1.204
+func     fast     3.514   0.098  2.832         0.688
+shift    slow     16.170  0.147  15.566        5.788
+shift    typical  16.891  0.130  20.635        3.326
+shift    fast     17.323  0.069  23.285        2.154
+capture  slow     18.879  0.304  17.430        5.788
+capture  typical  19.128  0.176  21.700        3.326
+capture  fast     19.245  0.098  23.922        2.154
 =======  =======  ======  =====  ============  ===========
 
 The worst output setup slack of ``func`` is that of ``irq`` at every corner,
 and the worst output hold slack is that of a link output. At the typical and
-fast corners the worst setup path starts at the ``link_in_fs`` pin. At the
-slow corner it runs from a register of the path engine's frontier back to its
-own input. In ``capture`` the worst setup slack at the slow corner is that of
-a link output against the tester's strobe budget, and at the typical and fast
-corners that of a path engine register into the lockup latch of chain 15. The
-worst capture hold paths are those of ``shift`` at the slow and typical
-corners and that of ``func`` at the fast corner, which ends at the data input
+fast corners the worst setup path starts at a ``link_in_data`` pin. At the
+slow corner it runs between two registers of the path engine (``step_q`` to
+``todo_q``). In ``capture`` the worst setup path into a register is that of a
+path engine register into the lockup latch of chain 15 at every corner, and
+at the slow corner a link output has less slack still against the tester's
+strobe budget. The worst capture hold paths are those of ``func`` at every
+corner. At the slow corner that path lies between two registers of the core
+register block, and at the typical and fast corners it ends at the data input
 of a connection map.
 
 
@@ -478,7 +483,7 @@ The slot schedule relies on 37.4 core cycles in each 32-bit slot, so
 ------------------------
 
 The insertion delay and skew of each clock tree were measured by the project's
-clock tree check on the final database of run rel11s, with the package's
+clock tree check on the final database of run rel18, with the package's
 extracted parasitics of each corner, at every register and macro clock pin and
 without the on-chip variation derates. The check ran in all four modes at the
 slow and fast corners. The ``func`` and ``bist`` modes gave the same figures,
@@ -489,43 +494,44 @@ Specification, section 10.2), and every row meets them.
 ===============  ==============  ======  =====  ==================  ==========
 Clock            Modes           Corner  Sinks  Insertion (ns)      Skew (ns)
 ===============  ==============  ======  =====  ==================  ==========
-``core_clk``     func, bist      slow    12183  2.158 to 2.770      0.611
-``link_in_clk``  func, bist      slow    1670   1.945 to 2.216      0.272
-``spi_sclk``     func, bist      slow    133    1.324 to 1.504      0.180
-``scan_clk``     shift, capture  slow    13986  2.460 to 3.108      0.648
-``core_clk``     func, bist      fast    12183  0.851 to 1.105      0.254
-``link_in_clk``  func, bist      fast    1670   0.818 to 0.937      0.119
-``spi_sclk``     func, bist      fast    133    0.534 to 0.621      0.087
-``scan_clk``     shift, capture  fast    13986  0.993 to 1.318      0.325
+``core_clk``     func, bist      slow    12174  2.328 to 2.928      0.600
+``link_in_clk``  func, bist      slow    1670   1.813 to 2.051      0.238
+``spi_sclk``     func, bist      slow    133    1.348 to 1.490      0.141
+``scan_clk``     shift, capture  slow    13977  2.270 to 2.871      0.600
+``core_clk``     func, bist      fast    12174  0.955 to 1.180      0.225
+``link_in_clk``  func, bist      fast    1670   0.774 to 0.900      0.126
+``spi_sclk``     func, bist      fast    133    0.553 to 0.607      0.054
+``scan_clk``     shift, capture  fast    13977  0.937 to 1.213      0.276
 ===============  ==============  ======  =====  ==================  ==========
 
 ``link_out_clk`` has no register or macro sink, because it only drives its
-pad. The largest skew is that of ``scan_clk`` at the slow corner, 0.648 ns,
-which keeps 52 ps of margin to the target. Its earliest sink is the clock pin
-of route table 0's SRAM, which the flow clocks ahead of the leaves, and its
-latest a register of link transmitter 13. In ``func`` and ``bist`` the core
-tree's own spread is 0.611 ns, from the same SRAM to a register of the path
-engine. The sign-off command reads its own skew figure of 1.44 ns in run
-rel11s, which it measures differently, and the project's check is the one that
+pad. The largest skew is 0.600 ns at the slow corner, which keeps 100 ps of
+margin to the target. It is that of ``core_clk`` in ``func`` and ``bist`` and
+that of ``scan_clk`` in ``shift`` and ``capture``. In both the earliest sink
+is the clock pin of the mirror SRAM, which the flow clocks ahead of the leaves
+as it does every SRAM, and the latest a register of the BIST collar of sample
+bank 1. The sign-off command reads its own skew figure of 1.35 ns in run
+rel18, which it measures differently, and the project's check is the one that
 judges the target.
 
-The sign-off command's clock check passed all 32 items in run rel11s. Its check
-of the registers on port paths finds ``core_clk`` within 0.35 ns and
-``link_in_clk`` within 0.08 ns of their mean arrival at the slow corner (at
+The sign-off command's clock check passed all 32 items in run rel18. Its check
+of the registers on port paths finds ``core_clk`` within 0.24 ns and
+``link_in_clk`` within 0.12 ns of their mean arrival at the slow corner (at
 most 0.5 ns). The ``core_clk`` figure is that of the ``irq`` register. The
-worst clock slew is 128.4 ps at the typical corner, against a limit of 150 ps,
+worst clock slew is 128.6 ps at the typical corner, against a limit of 150 ps,
 and no clock pin is over it.
 
 The clock trees are built for a slew of 0.22 ns at the slow corner. After
 routing, the ECO stage times the chip on parasitics extracted and scaled by
 corner as sign-off extracts them. It sizes up cells on paths with under
-0.3 ns of setup slack, and by one step every clock driver whose register
-clock pins see more than 0.2 ns, or whose SRAM clock pins see more than 0.5
-ns, at the slow corner. It also puts a delay cell ahead of every pin whose
-hold slack in any mode and corner is under 0.03 ns. In run rel11s it sized
-six cells of the path engine's frontier and 15 clock drivers up, the worst
-clock pin at 0.693 ns on an SRAM, and added no delay cell, because no pin
-was under the hold margin.
+0.3 ns of setup slack. Every clock driver whose register clock pins see more
+than 0.2 ns of slew, or whose SRAM clock pins see more than 0.5 ns, at the
+slow corner is sized up by one step, in up to eight rounds until none is
+over. A delay cell is put ahead of every pin whose hold slack in any mode and
+corner is under 0.03 ns. In run rel18 the stage sized one cell up for setup
+and made 19 one-step sizings of 15 clock drivers in five rounds, the worst
+clock pin at 0.864 ns on an SRAM. It added no delay cell, because no pin was
+under the hold margin.
 
 
 7 Resets
@@ -547,7 +553,7 @@ The chip is brought up in the following steps:
 4. Start ``link_in_fs`` and the links. The chip locks to the first frame sync
    (Kerrville-XPT Interface Specification, section 2.3).
 
-The project's four-state reset check starts the final netlist of run rel11s from
+The project's four-state reset check starts the final netlist of run rel18 from
 unknown flops and memories. It found ``irq``, ``spi_io``, ``link_out_fs``,
 ``link_out_data`` and ``link_out_clk`` known from the end of the clearing
 sweep for the two frames that it watches.
@@ -621,7 +627,7 @@ mirror.
 =============
 
 Memory BIST runs March C- on all 11 macros at once at ``core_clk``. On the
-final netlist of run rel11v it was done within 5,827 core cycles (50.7 us) of
+final netlist of run rel18 it was done within 5,827 core cycles (50.7 us) of
 its start. That count runs to the end of the first BIST_STATUS read that saw
 done, so it includes the polling interval. BIST is started and read in the
 following steps:
@@ -645,19 +651,20 @@ Kerrville-XPT Interface Specification, sections 4.2 and 7.
 
 The result of each macro is given in the following table, where Bit is the
 macro's pass bit in BIST_STATUS. The final netlist column is the ``bist``
-test on the final netlist of run rel11s, which passed from three random starts
+test on the final netlist of run rel18, which passed from three random starts
 and from all ones. The test runs BIST four times, three times with 16 or 32
 routes live and once after a core reset inside a link reset, and every macro
 passed each time. The last run was done within 5,803 core cycles. The planted
-fault column is the SRAM fault testbench, which is the second testbench of the
-sign-off configuration. It forces one stuck-at cell into one macro of each kind while
-BIST owns that macro. Sign-off ran it on the RTL with the kit's SRAM models
-in run rel11s, and BIST reported exactly those three macros as failing
-(BIST_STATUS[12:2] = 0x37D, done within 5,785 core cycles). Sign-off does not
-run it on a netlist. It was run by hand in the simulator on the final netlist
-of run rel11s, built as sign-off builds its gate-level simulation with the
-testbench's second file added, and gave the same result for every macro
-(run 17).
+fault column is the SRAM fault testbench, which is the second testbench of
+the sign-off configuration. It forces one stuck-at cell into one macro of each
+kind while BIST owns that macro. Sign-off ran it on the RTL with the kit's
+SRAM models in run rel18, and BIST reported exactly those three macros as
+failing (BIST_STATUS[12:2] = 0x37D, done within 5,826 core cycles). Sign-off
+does not run it on a netlist. It was run by hand in the simulator on the final
+netlist of run rel11s, built as sign-off builds its gate-level simulation with
+the testbench's second file added, and gave the same result for every macro
+(run 17). That run was made on the earlier layout and was not repeated on the
+final netlist of run rel18.
 
 ===  ====================================================  ======  =============  ==========================
 Bit  Macro                                                 SRAM    Final netlist  Planted fault             
@@ -695,32 +702,32 @@ Pin                Use in test mode
 ``link_out_data``  scan out, chain i at ``link_out_data[i]``
 =================  ============================================================
 
-The chains of run rel11s are given in the following table, as the package's scan
-chain report gives them. The flow stitches them after global placement, and
-the package's scan chain order file lists every flop of each chain in shift
-order. The chains hold 13,973 flops, and two lockup latches
-(``scan_lockup_7_1`` and ``scan_lockup_15_1``, at positions 742 and 819 of
-their chains) sit where chains 7 and 15 pass from one clock domain to the
+The chains of run rel18 are given in the following table, as the package's
+scan chain report gives them. The flow stitches them after global placement,
+and the package's scan chain order file lists every flop of each chain in
+shift order. The chains hold 13,964 flops, and two lockup latches
+(``scan_lockup_8_1`` and ``scan_lockup_15_1``, at positions 741 and 818 of
+their chains) sit where chains 8 and 15 pass from one clock domain to the
 next. A lockup latch adds no shift cycle, so a chain of n flops shifts in n
 cycles.
 
 =====  ========  =====  =====  ========  =====
 Chain  Flops     Latch  Chain  Flops     Latch
 =====  ========  =====  =====  ========  =====
-0      873              8      874
+0      872              8      873       1
 1      873              9      873
-2      873              10     873
-3      873              11     874
-4      874              12     873
-5      873              13     873
-6      873              14     874
-7      874       1      15     873       1
+2      873              10     872
+3      873              11     873
+4      873              12     873
+5      872              13     873
+6      873              14     872
+7      873              15     873       1
 =====  ========  =====  =====  ========  =====
 
 The project's scan flush check shifts 0011 and a marker from ``link_in_data``
-to ``link_out_data`` through all 16 chains of the final netlist. In run rel11s
-every chain shifted them out intact, with lengths of 873 to 874 flops and
-13,973 in all, which is every flop of the netlist. The ``chains`` test of the
+to ``link_out_data`` through all 16 chains of the final netlist. In run rel18
+every chain shifted them out intact, with lengths of 872 to 873 flops and
+13,964 in all, which is every flop of the netlist. The ``chains`` test of the
 testbench also passed on the final netlist, from three random starts and from
 all ones.
 
@@ -734,9 +741,10 @@ The production test applies stuck-at patterns through the 16 chains with the
 protocol of the Kerrville-XPT Interface Specification, section 8, which gives
 the pin holds, the pattern sequence and the waveforms. Every capture pattern
 holds ``test_mode`` and ``rst_n`` at 1 and the three functional clocks at 0,
-loads the chains in 874 cycles of ``scan_clk`` at 25 MHz, drops ``scan_en``
-for one capture cycle with the capture inputs applied and the outputs
-strobed, and unloads while the next pattern loads. The first two patterns are
+loads the chains in 874 cycles of ``scan_clk`` at 25 MHz (one more than the
+longest chain of run rel18), drops ``scan_en`` for one capture cycle with the
+capture inputs applied and the outputs strobed, and unloads while the next
+pattern loads. The first two patterns are
 the chain test, which shifts 0011 through every chain twice with no capture
 cycle. The last is the reset pattern, which pulses ``rst_n`` low with
 ``scan_clk`` held low in place of a capture cycle. ``link_out_clk`` carries
@@ -746,35 +754,37 @@ tester, since their drivers are off in test mode.
 ``make handoff`` makes the patterns from the final netlist and writes them in
 STIL (IEEE 1450) as ``kerrville_xpt.stil``, with the chains, the scan cells in
 shift order, the waveform table, the holds and the reset procedure, and the
-fault report as ``kerrville_xpt.faults.rpt``. The STIL file of run rel15
-holds 6,169 patterns in 180 MB, so it is not committed. ``make handoff``
-rebuilds it from the same final netlist. The pattern generator, with its
-fixed seed, made the same patterns in six runs, five with 8 threads and
-one with 4. The fault
-report of that run is committed as ``handoff/kerrville_xpt.faults.rpt``.
+fault report as ``kerrville_xpt.faults.rpt``. The STIL file of run rel18
+holds 6,037 patterns in 176 MB, so it is not committed. ``make handoff``
+rebuilds it from the same final netlist. On the earlier layout of release
+1.2, the pattern generator, with its fixed seed, made the same patterns in six
+runs, five with 8 threads and one with 4 (Run 21). On the layout of release
+1.3, runs rel18 and rel19, both with 8 threads, made the same patterns byte
+for byte. The fault report committed as ``handoff/kerrville_xpt.faults.rpt``
+is that of run rel19, which differs from rel18's only in the run times.
 
 The fault model and the classes are those of the Kerrville-XPT
-Specification, section 11. The results of run rel15 on the final netlist are
+Specification, section 11. The results of run rel18 on the final netlist are
 given in the following table, in faults counted uncollapsed and collapsed.
 
 =====  ==================================================  ===========  =========
 Class  Name                                                Uncollapsed  Collapsed
 =====  ==================================================  ===========  =========
-DS     detected by simulation                              408,230      291,270
-DI     detected by implication                             88,826       77,621
+DS     detected by simulation                              407,696      290,467
+DI     detected by implication                             88,105       77,367
 UU     unused                                              1,330        1,330
-UT     tied                                                3,899        3,364
+UT     tied                                                3,901        3,363
 UB     blocked                                             0            0
-UR     redundant                                           612          539
-AU     ATPG-untestable                                     18,162       8,978
-AB     aborted                                             13           13
-all    every fault                                         521,072      383,115
+UR     redundant                                           784          701
+AU     ATPG-untestable                                     18,705       8,822
+AB     aborted                                             9            9
+all    every fault                                         520,530      382,059
 =====  ==================================================  ===========  =========
 
-The fault coverage is 95.39% (96.29% collapsed) and the test coverage 96.47%
-(97.62% collapsed), above the target of 95%. The test of 6,169 patterns
-takes 5,398,749 cycles of 40 ns, which is 216.0 ms at 25 MHz. The reset
-pattern detects 16,448 faults, the clear pins and the reset distribution,
+The fault coverage is 95.25% (96.28% collapsed) and the test coverage 96.36%
+(97.66% collapsed), above the target of 95%. The test of 6,037 patterns
+takes 5,283,249 cycles of 40 ns, which is 211.3 ms at 25 MHz. The reset
+pattern detects 16,643 faults, the clear pins and the reset distribution,
 that no capture pattern detects. Most of the untestable faults lie in the
 logic that only drives the SRAMs' inputs, which is not observed, and in the
 logic behind their outputs, which sees unknown values. The memories
@@ -793,7 +803,7 @@ The release of ``rst_n`` in the reset procedure comes 35 ns before the next
 
 ``make handoff`` builds the package into ``build/handoff/`` from the final
 database, netlists and parasitics of the layout as they stand, and rebuilds
-nothing of the layout. The files of the package made from run rel11s are listed
+nothing of the layout. The files of the package made from run rel18 are listed
 in the following table. Each is named ``kerrville_xpt`` with the suffix given.
 
 ===========================  ==================================================
@@ -836,7 +846,7 @@ of shift and capture differ, each holds under a ``when`` condition of its own
 mode's case analysis. The abstract's obstructions are cut back from the shape
 of every pin. ``make handoff`` reads the abstract back in the router as a
 placed block, and stops unless every pin is clear of the obstructions on its
-layer and every signal pin has an access point. In run rel11s all 55 pins
+layer and every signal pin has an access point. In run rel18 all 55 pins
 were clear, and every signal pin had an access point.
 
 The manifest is checked in the package folder with the following command.
@@ -847,11 +857,11 @@ The manifest is checked in the package folder with the following command.
 
 ``make handoff-verify`` compares the files that a sign-off run read with the
 manifest, so that the run is seen to judge the GDS, DEF and netlists that were
-handed over. In run rel11s the manifest holds 21 files from commit 6756a4a, and
+handed over. In run rel19 the manifest holds 23 files from commit cf809c3, and
 the 12 package files that sign-off read match it. The text views (abstract,
 timing models, constraints and pinout) are also committed under ``handoff/``,
-and sign-off holds them to what ``make handoff`` builds, so a later change
-that moves them shows in sign-off. In run rel11s all 9 committed views equal
-the ones built, the timing models entry by entry and the others byte for byte.
-The large files (GDS, DEF, netlists and parasitics) are not committed, and the
-manifest identifies them.
+and sign-off holds them to what ``make handoff`` builds, the timing models
+entry by entry and the others byte for byte, so a later change that moves
+them shows in sign-off. The committed views are those of run rel18, and in
+run rel19 all 9 equalled the ones built. The large files (GDS, DEF, netlists and
+parasitics) are not committed, and the manifest identifies them.

@@ -74,6 +74,11 @@ rel13    sign-off    +0.374          0           +0.083      --        0        
 rel14    sign-off    +0.374          0           +0.083      --        0        2,167,784      21-stuck-at-coverage
 rel15    sign-off    +0.374          0           +0.083      --        0        2,167,784      21-stuck-at-coverage
 mut4     mutants     --              --          --          --        --       --             21-stuck-at-coverage
+rel16    eco         -0.680 (s-o)    --          --          --        --       --             22-link-reset-mend
+rel17    eco         +0.114 (s-o)    --          --          --        --       --             22-link-reset-mend
+rel18    sign-off    +0.331          0           +0.069      --        0        2,168,782      22-link-reset-mend
+ndr      gds         +0.104 (s-o)    --          --          --        --       --             22-link-reset-mend
+rel19    sign-off    +0.331          0           +0.069      --        0        2,168,782      22-link-reset-mend
 =======  ==========  ==============  ==========  ==========  ========  =======  =============  ======================
 
 Run r10 is the first built with `make gds` from the placed chip, r11 adds the
@@ -143,6 +148,14 @@ the generator's and the bench's repeated code was joined. Run mut4 is the
 mutation check alone on rel13's commit, for mutant 3,
 which the sign-off command could not decide before.
 
+Runs rel16 to rel19 build the layout of release 1.3 from the mended RTL
+(Run 22). Runs rel16 and rel17 stopped in the ECO stage, whose worst setup on
+sign-off's parasitics is marked (s-o). Run rel18 is ``make signoff`` from a
+clean clone with the ECO stage's eight slew rounds, and rel19 the same from
+the later commit with the package views of rel18, which rebuilt rel18's
+layout byte for byte. Run ndr is rel18's placement with double spacing on
+half the clock tree's levels, taken to the power check.
+
 RTL freeze
 ==========
 
@@ -157,3 +170,9 @@ pads (commit 92aa4d9). Its reason is the review of release 1.1 in the
 Kerrville-XPT Design Review (findings R19 and R20): the process monitor in the
 keep-out needs both pads bonded, and a bond pad without a net counts as a
 short. Nothing inside the chip joins the ports, and no other RTL changed.
+
+Release 1.3 changes ``frame_timer``, ``link_rx``, ``link_datapath``,
+``page_control`` and ``path_engine`` (commits 238be43 and 9b06985). Its reason
+is three faults found at the chip's ports against the Kerrville-XPT Interface
+Specification, listed as findings R24 to R26 of the Kerrville-XPT Design
+Review, each with a bench run that failed on the frozen RTL (Run 22).
