@@ -54,6 +54,13 @@ define expect_failure
 	fi
 endef
 
+# $(1): command of a check, $(2): its key. A FAIL (status 1) of a check that
+# stands in tb/pending under its own key is reported as open, as the CI
+# reports such checks.
+open_if_pending = $(1) || { status=$$?; \
+  if [ $$status -eq 1 ] && grep -qE '^$(2)[[:space:]]' tb/pending; then \
+    echo "OPEN  $(2): listed in tb/pending"; else exit $$status; fi; }
+
 # $(1): script name, $(2): output folder, $(3): top module,
 # $(4): options of the prepare step, $(5): plusargs
 simulation_check = $(PYTHON) scripts/$(1).py prepare --out $(2) $(4) && \
@@ -190,8 +197,6 @@ POWER_LIBERTY    := $(foreach library,$(LIBERTY_DIR)/sg13g2_stdcell_typ_1p20V_25
                       $(foreach macro,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist \
                         RM_IHPSG13_1P_256x64_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib),--liberty $(library))
 
-# Ratios over the targets that stand in tb/pending under their own key are
-# reported as open, as the CI reports such checks.
 check-power-ratios:
 	@mkdir -p $(POWER_OUT)
 	@$(PYTHON) scripts/power_ratios.py prepare --out $(POWER_OUT) --netlist $(POWER_NETLIST)
@@ -215,9 +220,8 @@ check-power-ratios:
 	    $(check_layout) scripts/power_ratios.tcl > $(POWER_OUT)/$$workload.power.log 2>&1 \
 	    || { tail -3 $(POWER_OUT)/$$workload.power.log; exit 2; }; \
 	done
-	@$(PYTHON) scripts/power_ratios.py evaluate --folder $(POWER_OUT) $(if $(POWER_SPEF),,--estimate) || { status=$$?; \
-	  if [ $$status -eq 1 ] && grep -qE '^power_ratios[[:space:]]' tb/pending; then \
-	    echo "OPEN  power_ratios: listed in tb/pending"; else exit $$status; fi; }
+	@$(call open_if_pending,$(PYTHON) scripts/power_ratios.py evaluate --folder $(POWER_OUT) \
+	  $(if $(POWER_SPEF),,--estimate),power_ratios)
 
 # Power reports in which idle draws 40% of full load must fail the ratios.
 check-power-ratios-fails:
@@ -257,12 +261,8 @@ $(eval $(call atpg_run,$(CHECK_NETLIST),$(CHECKS)/atpg,$(ATPG_OPTIONS)))
 
 patterns: $(PATTERN_DIR)/patterns.txt
 
-# A coverage under the target that stands in tb/pending under its own key is
-# reported as open, as the CI reports such checks.
 check-test-coverage: $(PATTERN_DIR)/report.txt
-	@$(PYTHON) scripts/test_coverage.py $< || { status=$$?; \
-	  if [ $$status -eq 1 ] && grep -qE '^test_coverage[[:space:]]' tb/pending; then \
-	    echo "OPEN  test_coverage: listed in tb/pending"; else exit $$status; fi; }
+	@$(call open_if_pending,$(PYTHON) scripts/test_coverage.py $<,test_coverage)
 
 # A report whose detected faults fall short of the target must fail.
 check-test-coverage-fails:
