@@ -485,8 +485,9 @@ own clock after the release, so both clocks must run. ``rst_n`` must be
 released while ``spi_cs_n`` is high. The bits of RESET_CONTROL are cleared only
 by ``rst_n``, and each soft reset is released through the same synchronizer.
 While the link is in reset no page swap is made, and a marker event pending in
-the core waits for the link, and its swap comes at output frame 1 after the
-lock. The group timers restart, so every add or replace
+the core waits for the link. Its swap comes at output frame 1 after the lock,
+or at frame 1 or 2 if the lock comes within 64 link cycles of the end of the
+link reset. The group timers restart, so every add or replace
 waits until its group has been on for 2,112 link cycles after the link reset
 ends.
 
