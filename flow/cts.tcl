@@ -247,7 +247,7 @@ proc hang_clock {name pins source chain x y round} {
   set index 0
   foreach cell $chain {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] \
-      ${name}_clock_${round}_$index]
+      ${name}_clock_delay_${round}_$index]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net

@@ -140,10 +140,13 @@ def cut(free, tile, piece):
 
 
 # Largest rectangle of at least the filler width inside a Manhattan polygon,
-# over the grid that its own vertices span.
+# over the grid that its own vertices span, those of its holes included.
 def largest_rectangle(polygon):
-    xs = sorted({point.x for point in polygon.each_point_hull()})
-    ys = sorted({point.y for point in polygon.each_point_hull()})
+    points = list(polygon.each_point_hull())
+    for hole in range(polygon.holes()):
+        points += list(polygon.each_point_hole(hole))
+    xs = sorted({point.x for point in points})
+    ys = sorted({point.y for point in points})
     inside = [[polygon.inside(pya.Point((xs[i] + xs[i + 1]) // 2, (ys[j] + ys[j + 1]) // 2))
                for i in range(len(xs) - 1)] for j in range(len(ys) - 1)]
     least = units(METAL_WIDTH)
