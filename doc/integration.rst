@@ -17,38 +17,46 @@ built. The registers, the frame format and the outcome of every request are
 owned by the Kerrville-XPT Interface Specification, which these notes cite by
 section.
 
-Every figure names the run that made it. Run rel18 is the layout of release
-1.3, a clean clone of commit 290596e built and judged by ``make signoff``,
+Every figure names the run that made it. Run rel22 is the layout of release
+1.4, a clean clone of commit ac226c5 built and judged by ``make signoff``,
 which builds the layout and the hand-off package, runs the sign-off command
 on every check and then the project's own checks on the package's netlist and
-parasitics. Release 1.3 mends the chip's behaviour in a link reset, after a
+parasitics. Release 1.4 has the RTL, constraints, placement and pad ring of
+release 1.3, which mends the chip's behaviour in a link reset, after a
 ``link_in_fs`` at another position and in a read-back behind a waiting mirror
 write, so that it is as the Kerrville-XPT Interface Specification states
-(sections 2.3, 3.5, 6 and 9). Run rel19, ``make signoff`` from a clean clone
-of the later commit cf809c3, rebuilt the same layout and package byte for
-byte, and every figure that sign-off records is the same. Figures of the
-layout of releases 1.1 and 1.2 (runs rel11s and rel11v) stand only where a
-sentence says so.
+(sections 2.3, 3.5, 6 and 9). It differs from release 1.3 in the core clock
+tree, where every SRAM takes its clock off the balanced tree through a short
+chain of delay cells (section 6.2, Run 23). Run rel20, ``make signoff`` from
+a clean clone of the earlier commit 997b2c4, built the same placed and routed
+layout with other names for the cells of those chains. Figures of the layout
+of releases 1.1 and 1.2 (runs rel11s and rel11v) stand only where a sentence
+says so.
 
-Two items of the layout of run rel18 are open, so the chip is not signed
-off: run rel19 ended with SIGNOFF OPEN, every group passing but the mutation
-check, and every project check passing but the power ratios. The mutation check catches 25
-of 30 mutants (83.3%), where 85%, or 26 of 30, is needed. That count already
-includes the SRAM fault testbench of section 9 as a second testbench, which
-alone catches mutant 9, and by the main testbench alone, which is what binds
-at a release, the check catches 24 of 30 (80.0%). The five survivors are 2,
-4, 16, 25 and 27. The first four are the survivors of the earlier draw under
-new numbers, and Run 14 gives the cause of each. Mutant 27 leaves the
-received word of link 12 without a reset. It was not tried with a test, and
-the check's proof ends without a verdict. The power ratios miss both targets,
-with idle standard-cell power at 15.3% of full load where 15% is the most,
-and quarter-load core power at 40.5% where 40% is the most (section 2.2).
+The layout of run rel22 is not signed off, because the mutation check is open.
+Run rel22 ended with SIGNOFF OPEN, every group of sign-off passing but the
+mutation check, and every project check passed, the power ratios included
+(section 2.2). The mutation check catches 25 of 30 mutants (83.3%), where 85%,
+or 26 of 30, is needed. That count already includes the SRAM fault testbench
+of section 9 as a second testbench, which alone catches mutant 9, and by the
+main testbench alone, which is what binds at a release, the check catches 24
+of 30 (80.0%). The five survivors are 2, 4, 16, 25 and 27, and none of them
+changes a port within what the Kerrville-XPT Interface Specification fixes.
+The first four are the survivors of the earlier draw under new numbers, and
+Run 14 gives the cause of each. Mutant 2 holds the test enable of a clock gate
+of the egress reader at 0, which the check's own rule sets aside, but its
+analysis of the mutant ends on its time limit on this design. In the final
+netlist the same fault breaks a scan chain, and the project's scan flush check
+stands in for it. Mutant 27 leaves the received word of link 12 without a
+reset, and no route carries that word to a port before it is first loaded
+(Run 23). The check's proofs of mutants 16, 25 and 27 end on their limits.
+
 ``make signoff`` does not apply the sign-off command's release bars, and
 ``signoff run --release`` is not expected to pass. The kit's extra DRC rules
 are not part of sign-off and were run by hand on the layout of run rel11v
 (section 3). Sign-off runs the SRAM fault testbench on the RTL only, so its
 run on the final netlist was made by hand on run rel11s (section 9). Neither
-by-hand run was repeated on the layout of run rel18.
+by-hand run was repeated on the layout of run rel22.
 
 
 1 The chip in brief
@@ -71,8 +79,8 @@ Memories               11 single-port SRAMs (six 512x32, four 512x16, one
                        256x64)
 Pads                   88, 22 on each side: 51 signal, 10 core supply and 27
                        I/O supply
-Die                    2,710 x 2,710 um with seal ring (rel18)
-Scan                   16 chains of 872 or 873 flops (rel18)
+Die                    2,710 x 2,710 um with seal ring (rel22)
+Scan                   16 chains of 872 or 873 flops (rel22)
 =====================  ==========================================================
 
 The chip is handed over as a package of files made from the final layout by
@@ -137,7 +145,7 @@ fast             1.32 V    3.6 V      -40 C
 ----------------------
 
 Power was measured by the project's power check on the final netlist, database
-and extracted parasitics of run rel18, at the typical corner with propagated
+and extracted parasitics of run rel22, at the typical corner with propagated
 clocks, from the activity of the three testbench workloads of the
 Kerrville-XPT Specification, section 8. Full load has 16 links, 1,024 routes
 and a salvo in progress, quarter load has 4 input links and 256 routes, and
@@ -151,24 +159,23 @@ of section 5. Total is core plus pads.
 ============  =====  =====  =====  ======  ======  ======
 Workload      Cells  Clock  SRAMs  Core    Pads    Total
 ============  =====  =====  =====  ======  ======  ======
-full load     8.418  4.395  1.094  13.907  64.391  78.298
-quarter load  2.642  2.657  0.338  5.638   26.126  31.764
-idle          0.490  1.472  0.002  1.964   14.179  16.143
+full load     8.398  4.224  1.093  13.716  64.391  78.107
+quarter load  2.629  2.489  0.338  5.457   26.126  31.583
+idle          0.494  1.308  0.002  1.803   14.179  15.982
 ============  =====  =====  =====  ======  ======  ======
 
-Idle standard-cell power, which counts the cells and the clock tree, is
-15.3% of the full-load figure (1.962 of 12.813 mW), where 15% is the most.
-Quarter-load core power is 40.5% of full load (5.638 of 13.907 mW), where 40%
-is the most. Neither power target of the Kerrville-XPT Specification, section
-8, is met in run rel18, and both remain open items. The pad figure depends
-on the board loads and on the traffic, so a board with lighter loads draws
-less. In the idle run on the final netlist, the project's idle SRAM check
-found all 11 SRAMs disabled for the 9,460 core cycles after the clearing
-sweep, and its gating check finds 99.4% of the 13,964 flops behind one of the
-276 clock gates.
+Idle standard-cell power, which counts the cells and the clock tree, is 14.3%
+of the full-load figure (1.801 of 12.622 mW), where 15% is the most.
+Quarter-load core power is 39.8% of full load (5.457 of 13.716 mW), where 40%
+is the most. Both power targets of the Kerrville-XPT Specification, section 8,
+are met in run rel22. The pad figure depends on the board loads and on the
+traffic, so a board with lighter loads draws less. In the idle run on the
+final netlist, the project's idle SRAM check found all 11 SRAMs disabled for
+the 9,460 core cycles after the clearing sweep, and its gating check finds
+99.4% of the 13,964 flops behind one of the 276 clock gates.
 
-The sign-off command's own power check reads 95.58 mW for the full-load
-workload in run rel18, 78.64 mW of it in the pads, at the same corner and over
+The sign-off command's own power check reads 95.41 mW for the full-load
+workload in run rel22, 78.64 mW of it in the pads, at the same corner and over
 the same window. Its activity comes from a run without cell delays, so glitch
 power is left out. The difference from the project's figure was not analysed,
 and the power targets are judged on the project's figures.
@@ -180,39 +187,39 @@ The static drop on the die must stay under 2% of each core rail at 1.25 times
 the full-load power, which is 1.6% at full-load power (Kerrville-XPT
 Specification, section 10.3). The package's drop report gives the worst drop
 of each core rail at the core power of each workload, fed at the five core
-supply pads of the rail, at the typical corner of run rel18. It is given in the
+supply pads of the rail, at the typical corner of run rel22. It is given in the
 following table.
 
 ============  ====  =========  ==========  =========  =========
 Workload      Rail  Core (mW)  Worst (mV)  Worst (%)  Mean (mV)
 ============  ====  =========  ==========  =========  =========
-full load     VDD   13.907     3.638       0.303      0.508
-full load     VSS   13.907     2.537       0.211      0.316
-quarter load  VDD   5.638      3.203       0.267      0.204
-quarter load  VSS   5.638      2.287       0.191      0.127
-idle          VDD   1.964      3.073       0.256      0.075
-idle          VSS   1.964      2.207       0.184      0.048
+full load     VDD   13.716     3.268       0.272      0.502
+full load     VSS   13.716     2.271       0.189      0.312
+quarter load  VDD   5.457      2.832       0.236      0.197
+quarter load  VSS   5.457      2.021       0.168      0.123
+idle          VDD   1.803      2.703       0.225      0.070
+idle          VSS   1.803      1.941       0.162      0.044
 ============  ====  =========  ==========  =========  =========
 
-At 1.25 times full-load power the drop is 0.379% (4.55 mV) on VDD and 0.264%
-(3.17 mV) on VSS, well within the limit. The sign-off command's own drop check
-in run rel18, at its full-load power of 95.58 mW, finds 0.117% (1.40 mV) on
-VDD and 0.072% (0.87 mV) on VSS. Both analyses leave out the pads' own current
-and assume ideal supplies at the five core supply pads of each rail. IOVDD
-and IOVSS were not analysed, because they feed no core cell. The drop of the
-package and board adds to these figures and must be budgeted on top.
+At 1.25 times full-load power the drop is 0.340% (4.085 mV) on VDD and 0.237%
+(2.839 mV) on VSS, well within the limit. The sign-off command's own drop
+check in run rel22, at its full-load power of 95.41 mW, finds 0.116% (1.39 mV)
+on VDD and 0.072% (0.86 mV) on VSS. Both analyses leave out the pads' own
+current and assume ideal supplies at the five core supply pads of each rail.
+IOVDD and IOVSS were not analysed, because they feed no core cell. The drop of
+the package and board adds to these figures and must be budgeted on top.
 
 
 3 Die and pad outline
 =====================
 
-The outline of run rel18 is given in the following table, read from the final
+The outline of run rel22 is given in the following table, read from the final
 layout's DEF and, for the seal ring, from its GDS. Coordinates are in um from
 the south-west corner of the die, and a distance "from the edge" holds for
 every side.
 
 =====================  ==========================================================
-Item                   As built (rel18)
+Item                   As built (rel22)
 =====================  ==========================================================
 Die                    2,710 x 2,710 um, 7,344,100 um2
 Seal ring              the kit's seal ring in the outer 70 um, its metal stack
@@ -236,7 +243,7 @@ one. The first and last pad cells stand 18 and 19 um from the corner cells.
 
 The die size is set by the core and not by the pads. The floorplan sizes the
 core for 53% starting utilization of the synthesized netlist, with every flop
-counted as its scan twin, and in run rel18 that is a core of 1,984.5 um. With
+counted as its scan twin, and in run rel22 that is a core of 1,984.5 um. With
 360 um of seal ring, bond pads, pad cells and gap on each side, the die needs
 2,704.5 um, which is rounded up to 2,710 um. The pads alone would need 2,423
 um, so the die is larger than the 2,430 um planned in the Kerrville-XPT
@@ -244,7 +251,7 @@ Specification, section 9.1. The 2,070 um between the corner cells hold 22 pads
 of 80 um, and the spare 310 um are shared as 13 um gaps, which gives the 93 um
 pitch. The core rows snap to the 0.48 um site and the 3.78 um row, so the core
 is a little short of 1,990 um in each direction. The project's utilization
-check reads 52.9% on the starting floorplan of run rel18, with the keep-out
+check reads 52.9% on the starting floorplan of run rel22, with the keep-out
 taken out of the core.
 
 The keep-out is left for a process monitor. It has no cells, placement and
@@ -256,9 +263,9 @@ inside the chip joins it, so both pins are reserved for the monitor and have
 no function in this layout. They are analog ports and are left out of the
 timing (section 5.1).
 
-The sign-off DRC of run rel18 ran 591 rules of the kit's deck, density
+The sign-off DRC of run rel22 ran 591 rules of the kit's deck, density
 included, and finds no marker in the layout's own shapes. LVS passes, with 55
-ports (51 signal and 4 supply), 70,648 nets and 237,518 instances compared.
+ports (51 signal and 4 supply), 70,421 nets and 238,404 instances compared.
 Both treat the SRAMs, the bond pads and every I/O, corner and filler cell of
 the pad ring as the kit's black boxes, and the DRC does not count 1,263
 markers of the pad rules (Pad.fR on Metal2 to TopMetal2) where a bond pad
@@ -266,10 +273,10 @@ meets its I/O cell. The sign-off configuration leaves the kit's extra rules
 out for a design of this size. Run by hand on the package of run rel11v, with
 the same black boxes, the DRC ran 863 rules and found no marker (run xdrc3).
 That run was made on the earlier layout of release 1.1 and was not repeated on
-the layout of run rel18. The first such run, on rel11h's layout, found metal
+the layout of run rel22. The first such run, on rel11h's layout, found metal
 fill narrower than the filler width or closer than its space, and TopVia2 cuts
 under the openings of the ten core supply bond pads. The flow has mended both
-since run rel11v. The antenna check of run rel18 finds no net over its rule,
+since run rel11v. The antenna check of run rel22 finds no net over its rule,
 but it could not judge the inputs of the bond pads and of the output and
 bidirectional pad cells, whose LEF gives no gate area.
 
@@ -285,7 +292,7 @@ of each pad, and the bond pad centres are in um from the south-west corner of
 the die. The analog pins ``pm_pad[0]`` and ``pm_pad[1]`` (west 1 and south
 1) are reserved for the process monitor and have no connection inside the
 chip (section 3). The pinout is given in the following table, which is the
-package's pinout file of run rel18 included as it stands.
+package's pinout file of run rel22 included as it stands.
 
 .. csv-table::
    :file: ../handoff/kerrville_xpt.pinout.csv
@@ -355,13 +362,13 @@ Pins                                Reference edge                    Input dela
 ``link_out_clk`` leaves through the same branch of the link clock tree and the
 same pad type as the link outputs, so a receiver that samples with it sees the
 budget above. ``irq`` is timed from the mean arrival of ``core_clk`` at the
-chip's registers, which the package's constraints of run rel18 put 2.708 ns
-after the pin at the slow corner (1.698 ns typical, 1.116 ns fast). The
+chip's registers, which the package's constraints of run rel22 put 2.706 ns
+after the pin at the slow corner (1.697 ns typical, 1.114 ns fast). The
 controller that samples ``irq`` must therefore take its clock from the same
 board distribution as ``core_clk``. The package's constraints give this
 reference as the clock pin of the register nearest the mean at every corner.
-The sign-off command's clock check measures its own mean at 2.695 ns slow
-(1.692 ns typical, 1.112 ns fast). The difference of at most 13 ps was not
+The sign-off command's clock check measures its own mean at 2.693 ns slow
+(1.690 ns typical, 1.110 ns fast). The difference of at most 13 ps was not
 analysed.
 
 ``rst_n`` is asynchronous. Its release reaches every register that it resets
@@ -416,7 +423,7 @@ released with ``scan_clk`` stopped.
 5.5 Timing as built
 -------------------
 
-Sign-off timed run rel18 in the four modes at the three corners with extracted
+Sign-off timed run rel22 in the four modes at the three corners with extracted
 parasitics, and all 78 items of its slack check passed. The worst slack of
 each kind is given in the following table, in ns. Setup and hold count the
 paths that end at a register or macro pin, and the output columns count the
@@ -426,28 +433,29 @@ paths that end at an output pin. The ``bist`` mode gives the same figures as
 =======  =======  ======  =====  ============  ===========
 Mode     Corner   Setup   Hold   Output setup  Output hold
 =======  =======  ======  =====  ============  ===========
-func     slow     0.331   0.304  0.599         2.207
-func     typical  2.952   0.176  2.150         1.204
-func     fast     3.514   0.098  2.832         0.688
-shift    slow     16.170  0.147  15.566        5.788
-shift    typical  16.891  0.130  20.635        3.326
-shift    fast     17.323  0.069  23.285        2.154
-capture  slow     18.879  0.304  17.430        5.788
-capture  typical  19.128  0.176  21.700        3.326
-capture  fast     19.245  0.098  23.922        2.154
+func     slow     0.277   0.270  0.549         2.095
+func     typical  2.954   0.140  2.124         1.155
+func     fast     3.515   0.059  2.820         0.636
+shift    slow     16.088  0.240  16.336        5.846
+shift    typical  16.856  0.140  21.103        3.356
+shift    fast     17.310  0.059  23.594        2.169
+capture  slow     18.876  0.270  17.620        5.846
+capture  typical  19.124  0.140  21.841        3.357
+capture  fast     19.242  0.059  24.042        2.169
 =======  =======  ======  =====  ============  ===========
 
 The worst output setup slack of ``func`` is that of ``irq`` at every corner,
 and the worst output hold slack is that of a link output. At the typical and
 fast corners the worst setup path starts at a ``link_in_data`` pin. At the
-slow corner it runs between two registers of the path engine (``step_q`` to
-``todo_q``). In ``capture`` the worst setup path into a register is that of a
-path engine register into the lockup latch of chain 15 at every corner, and
-at the slow corner a link output has less slack still against the tester's
-strobe budget. The worst capture hold paths are those of ``func`` at every
-corner. At the slow corner that path lies between two registers of the core
-register block, and at the typical and fast corners it ends at the data input
-of a connection map.
+slow corner it runs between two registers of the path engine
+(``stage1_row_q`` to the frontier's ``pick_row``). In ``capture`` the worst
+setup path into a register is that of a path engine register into the lockup
+latch of chain 15 at every corner, and at the slow corner a link output has
+less slack still against the tester's strobe budget. The worst hold path of
+``func`` and ``capture`` at every corner, and of ``shift`` at the typical and
+fast corners, runs from a register of the BIST collar of connection map 3 into
+the BIST address input of that macro. At the slow corner the worst hold path
+of ``shift`` ends at a scan input of the BIST collar of sample bank 1.
 
 
 6 Clocks
@@ -483,7 +491,7 @@ The slot schedule relies on 37.4 core cycles in each 32-bit slot, so
 ------------------------
 
 The insertion delay and skew of each clock tree were measured by the project's
-clock tree check on the final database of run rel18, with the package's
+clock tree check on the final database of run rel22, with the package's
 extracted parasitics of each corner, at every register and macro clock pin and
 without the on-chip variation derates. The check ran in all four modes at the
 slow and fast corners. The ``func`` and ``bist`` modes gave the same figures,
@@ -494,31 +502,45 @@ Specification, section 10.2), and every row meets them.
 ===============  ==============  ======  =====  ==================  ==========
 Clock            Modes           Corner  Sinks  Insertion (ns)      Skew (ns)
 ===============  ==============  ======  =====  ==================  ==========
-``core_clk``     func, bist      slow    12174  2.328 to 2.928      0.600
-``link_in_clk``  func, bist      slow    1670   1.813 to 2.051      0.238
-``spi_sclk``     func, bist      slow    133    1.348 to 1.490      0.141
-``scan_clk``     shift, capture  slow    13977  2.270 to 2.871      0.600
-``core_clk``     func, bist      fast    12174  0.955 to 1.180      0.225
-``link_in_clk``  func, bist      fast    1670   0.774 to 0.900      0.126
-``spi_sclk``     func, bist      fast    133    0.553 to 0.607      0.054
-``scan_clk``     shift, capture  fast    13977  0.937 to 1.213      0.276
+``core_clk``     func, bist      slow    12174  2.388 to 2.928      0.540
+``link_in_clk``  func, bist      slow    1670   1.817 to 2.051      0.235
+``spi_sclk``     func, bist      slow    133    1.378 to 1.471      0.093
+``scan_clk``     shift, capture  slow    13977  2.342 to 2.882      0.540
+``core_clk``     func, bist      fast    12174  1.007 to 1.211      0.204
+``link_in_clk``  func, bist      fast    1670   0.772 to 0.901      0.129
+``spi_sclk``     func, bist      fast    133    0.565 to 0.600      0.035
+``scan_clk``     shift, capture  fast    13977  0.994 to 1.217      0.223
 ===============  ==============  ======  =====  ==================  ==========
 
 ``link_out_clk`` has no register or macro sink, because it only drives its
-pad. The largest skew is 0.600 ns at the slow corner, which keeps 100 ps of
+pad. The largest skew is 0.540 ns at the slow corner, which keeps 160 ps of
 margin to the target. It is that of ``core_clk`` in ``func`` and ``bist`` and
 that of ``scan_clk`` in ``shift`` and ``capture``. In both the earliest sink
-is the clock pin of the mirror SRAM, which the flow clocks ahead of the leaves
-as it does every SRAM, and the latest a register of the BIST collar of sample
-bank 1. The sign-off command reads its own skew figure of 1.35 ns in run
-rel18, which it measures differently, and the project's check is the one that
-judges the target.
+is the lockup latch of scan chain 15 (``scan_lockup_15_1``), and the latest a
+register of the BIST collar of sample bank 1. The sign-off command reads its
+own skew figure of 1.34 ns in run rel22, which it measures differently, and
+the project's check is the one that judges the target.
 
-The sign-off command's clock check passed all 32 items in run rel18. Its check
-of the registers on port paths finds ``core_clk`` within 0.24 ns and
+The tree builder balances both clock pins of every SRAM (``A_CLK`` and
+``A_BIST_CLK``) with the registers, and the flow then takes both pins off the
+tree and removes the buffers left without loads. Each SRAM then takes its
+clock from the nearest net of the core tree ahead of the clock gates that is
+early enough, through a chain of one or two delay cells or buffers
+(``*_macro_clock_delay_*``) placed beside its clock pins. The chain is aimed
+0.1 ns ahead of the SRAM's earliest read register at the placement estimate,
+because the read data leaves the macro late in the period, and it is measured
+and built again in up to four rounds. In run rel22 the 11 chains hold 20 cells
+and came within 0.05 ns of their aims in the third round. The flow's final
+report at the slow corner, with the derates, puts the clock of every SRAM
+0.083 to 0.245 ns ahead of its earliest read register. The ``irq`` register is
+clocked one level up its branch of the tree, ahead of the mean arrival that
+its output budget counts from (section 5.2).
+
+The sign-off command's clock check passed all 32 items in run rel22. Its check
+of the registers on port paths finds ``core_clk`` within 0.19 ns and
 ``link_in_clk`` within 0.12 ns of their mean arrival at the slow corner (at
 most 0.5 ns). The ``core_clk`` figure is that of the ``irq`` register. The
-worst clock slew is 128.6 ps at the typical corner, against a limit of 150 ps,
+worst clock slew is 126.0 ps at the typical corner, against a limit of 150 ps,
 and no clock pin is over it.
 
 The clock trees are built for a slew of 0.22 ns at the slow corner. After
@@ -528,10 +550,11 @@ corner as sign-off extracts them. It sizes up cells on paths with under
 than 0.2 ns of slew, or whose SRAM clock pins see more than 0.5 ns, at the
 slow corner is sized up by one step, in up to eight rounds until none is
 over. A delay cell is put ahead of every pin whose hold slack in any mode and
-corner is under 0.03 ns. In run rel18 the stage sized one cell up for setup
-and made 19 one-step sizings of 15 clock drivers in five rounds, the worst
-clock pin at 0.864 ns on an SRAM. It added no delay cell, because no pin was
-under the hold margin.
+corner is under 0.03 ns. In run rel22 the stage found a worst setup slack of
+-0.249 ns and sized 12 cells up, which raised it to 0.048 ns. It made 13
+one-step sizings of 13 clock drivers in three rounds, the worst clock pin at
+0.220 ns on a register, and no SRAM clock pin was over its aim. It added no
+delay cell, because no pin was under the hold margin.
 
 
 7 Resets
@@ -553,7 +576,7 @@ The chip is brought up in the following steps:
 4. Start ``link_in_fs`` and the links. The chip locks to the first frame sync
    (Kerrville-XPT Interface Specification, section 2.3).
 
-The project's four-state reset check starts the final netlist of run rel18 from
+The project's four-state reset check starts the final netlist of run rel22 from
 unknown flops and memories. It found ``irq``, ``spi_io``, ``link_out_fs``,
 ``link_out_data`` and ``link_out_clk`` known from the end of the clearing
 sweep for the two frames that it watches.
@@ -627,7 +650,7 @@ mirror.
 =============
 
 Memory BIST runs March C- on all 11 macros at once at ``core_clk``. On the
-final netlist of run rel18 it was done within 5,827 core cycles (50.7 us) of
+final netlist of run rel22 it was done within 5,827 core cycles (50.7 us) of
 its start. That count runs to the end of the first BIST_STATUS read that saw
 done, so it includes the polling interval. BIST is started and read in the
 following steps:
@@ -651,20 +674,20 @@ Kerrville-XPT Interface Specification, sections 4.2 and 7.
 
 The result of each macro is given in the following table, where Bit is the
 macro's pass bit in BIST_STATUS. The final netlist column is the ``bist``
-test on the final netlist of run rel18, which passed from three random starts
+test on the final netlist of run rel22, which passed from three random starts
 and from all ones. The test runs BIST four times, three times with 16 or 32
 routes live and once after a core reset inside a link reset, and every macro
 passed each time. The last run was done within 5,803 core cycles. The planted
 fault column is the SRAM fault testbench, which is the second testbench of
 the sign-off configuration. It forces one stuck-at cell into one macro of each
 kind while BIST owns that macro. Sign-off ran it on the RTL with the kit's
-SRAM models in run rel18, and BIST reported exactly those three macros as
+SRAM models in run rel22, and BIST reported exactly those three macros as
 failing (BIST_STATUS[12:2] = 0x37D, done within 5,826 core cycles). Sign-off
 does not run it on a netlist. It was run by hand in the simulator on the final
 netlist of run rel11s, built as sign-off builds its gate-level simulation with
 the testbench's second file added, and gave the same result for every macro
 (run 17). That run was made on the earlier layout and was not repeated on the
-final netlist of run rel18.
+final netlist of run rel22.
 
 ===  ====================================================  ======  =============  ==========================
 Bit  Macro                                                 SRAM    Final netlist  Planted fault             
@@ -702,7 +725,7 @@ Pin                Use in test mode
 ``link_out_data``  scan out, chain i at ``link_out_data[i]``
 =================  ============================================================
 
-The chains of run rel18 are given in the following table, as the package's
+The chains of run rel22 are given in the following table, as the package's
 scan chain report gives them. The flow stitches them after global placement,
 and the package's scan chain order file lists every flop of each chain in
 shift order. The chains hold 13,964 flops, and two lockup latches
@@ -725,7 +748,7 @@ Chain  Flops     Latch  Chain  Flops     Latch
 =====  ========  =====  =====  ========  =====
 
 The project's scan flush check shifts 0011 and a marker from ``link_in_data``
-to ``link_out_data`` through all 16 chains of the final netlist. In run rel18
+to ``link_out_data`` through all 16 chains of the final netlist. In run rel22
 every chain shifted them out intact, with lengths of 872 to 873 flops and
 13,964 in all, which is every flop of the netlist. The ``chains`` test of the
 testbench also passed on the final netlist, from three random starts and from
@@ -742,7 +765,7 @@ protocol of the Kerrville-XPT Interface Specification, section 8, which gives
 the pin holds, the pattern sequence and the waveforms. Every capture pattern
 holds ``test_mode`` and ``rst_n`` at 1 and the three functional clocks at 0,
 loads the chains in 874 cycles of ``scan_clk`` at 25 MHz (one more than the
-longest chain of run rel18), drops ``scan_en`` for one capture cycle with the
+longest chain of run rel22), drops ``scan_en`` for one capture cycle with the
 capture inputs applied and the outputs strobed, and unloads while the next
 pattern loads. The first two patterns are
 the chain test, which shifts 0011 through every chain twice with no capture
@@ -754,37 +777,37 @@ tester, since their drivers are off in test mode.
 ``make handoff`` makes the patterns from the final netlist and writes them in
 STIL (IEEE 1450) as ``kerrville_xpt.stil``, with the chains, the scan cells in
 shift order, the waveform table, the holds and the reset procedure, and the
-fault report as ``kerrville_xpt.faults.rpt``. The STIL file of run rel18
-holds 6,037 patterns in 176 MB, so it is not committed. ``make handoff``
-rebuilds it from the same final netlist. On the earlier layout of release
-1.2, the pattern generator, with its fixed seed, made the same patterns in six
-runs, five with 8 threads and one with 4 (Run 21). On the layout of release
-1.3, runs rel18 and rel19, both with 8 threads, made the same patterns byte
-for byte. The fault report committed as ``handoff/kerrville_xpt.faults.rpt``
-is that of run rel19, which differs from rel18's only in the run times.
+fault report as ``kerrville_xpt.faults.rpt``. The STIL file of run rel22
+holds 6,102 patterns in 178 MB, so it is not committed. ``make handoff``
+rebuilds it from the same final netlist. The pattern generator has a fixed
+seed and has made the same patterns in every repeated run, six runs with 8 or
+4 threads on the layout of release 1.2 (Run 21) and runs rel18 and rel19 on
+that of release 1.3. Runs rel20 and rel22, both with 8 threads, wrote the same
+STIL file byte for byte. The fault report committed as
+``handoff/kerrville_xpt.faults.rpt`` is that of run rel22.
 
 The fault model and the classes are those of the Kerrville-XPT
-Specification, section 11. The results of run rel18 on the final netlist are
+Specification, section 11. The results of run rel22 on the final netlist are
 given in the following table, in faults counted uncollapsed and collapsed.
 
 =====  ==================================================  ===========  =========
 Class  Name                                                Uncollapsed  Collapsed
 =====  ==================================================  ===========  =========
-DS     detected by simulation                              407,696      290,467
-DI     detected by implication                             88,105       77,367
+DS     detected by simulation                              407,690      290,405
+DI     detected by implication                             88,239       77,374
 UU     unused                                              1,330        1,330
 UT     tied                                                3,901        3,363
 UB     blocked                                             0            0
-UR     redundant                                           784          701
-AU     ATPG-untestable                                     18,705       8,822
-AB     aborted                                             9            9
-all    every fault                                         520,530      382,059
+UR     redundant                                           775          693
+AU     ATPG-untestable                                     17,680       8,832
+AB     aborted                                             11           11
+all    every fault                                         519,626      382,008
 =====  ==================================================  ===========  =========
 
-The fault coverage is 95.25% (96.28% collapsed) and the test coverage 96.36%
-(97.66% collapsed), above the target of 95%. The test of 6,037 patterns
-takes 5,283,249 cycles of 40 ns, which is 211.3 ms at 25 MHz. The reset
-pattern detects 16,643 faults, the clear pins and the reset distribution,
+The fault coverage is 95.44% (96.28% collapsed) and the test coverage 96.56%
+(97.65% collapsed), above the target of 95%. The test of 6,102 patterns
+takes 5,340,124 cycles of 40 ns, which is 213.6 ms at 25 MHz. The reset
+pattern detects 16,651 faults, the clear pins and the reset distribution,
 that no capture pattern detects. Most of the untestable faults lie in the
 logic that only drives the SRAMs' inputs, which is not observed, and in the
 logic behind their outputs, which sees unknown values. The memories
@@ -803,7 +826,7 @@ The release of ``rst_n`` in the reset procedure comes 35 ns before the next
 
 ``make handoff`` builds the package into ``build/handoff/`` from the final
 database, netlists and parasitics of the layout as they stand, and rebuilds
-nothing of the layout. The files of the package made from run rel18 are listed
+nothing of the layout. The files of the package made from run rel22 are listed
 in the following table. Each is named ``kerrville_xpt`` with the suffix given.
 
 ===========================  ==================================================
@@ -846,7 +869,7 @@ of shift and capture differ, each holds under a ``when`` condition of its own
 mode's case analysis. The abstract's obstructions are cut back from the shape
 of every pin. ``make handoff`` reads the abstract back in the router as a
 placed block, and stops unless every pin is clear of the obstructions on its
-layer and every signal pin has an access point. In run rel18 all 55 pins
+layer and every signal pin has an access point. In run rel22 all 55 pins
 were clear, and every signal pin had an access point.
 
 The manifest is checked in the package folder with the following command.
@@ -857,11 +880,11 @@ The manifest is checked in the package folder with the following command.
 
 ``make handoff-verify`` compares the files that a sign-off run read with the
 manifest, so that the run is seen to judge the GDS, DEF and netlists that were
-handed over. In run rel19 the manifest holds 23 files from commit cf809c3, and
+handed over. In run rel22 the manifest holds 23 files from commit ac226c5, and
 the 12 package files that sign-off read match it. The text views (abstract,
 timing models, constraints and pinout) are also committed under ``handoff/``,
 and sign-off holds them to what ``make handoff`` builds, the timing models
 entry by entry and the others byte for byte, so a later change that moves
-them shows in sign-off. The committed views are those of run rel18, and in
-run rel19 all 9 equalled the ones built. The large files (GDS, DEF, netlists and
+them shows in sign-off. The committed views are those of run rel20, and in
+run rel22 all 9 equalled the ones built. The large files (GDS, DEF, netlists and
 parasitics) are not committed, and the manifest identifies them.

@@ -79,6 +79,15 @@ rel17    eco         +0.114 (s-o)    --          --          --        --       
 rel18    sign-off    +0.331          0           +0.069      --        0        2,168,782      22-link-reset-mend
 ndr      gds         +0.104 (s-o)    --          --          --        --       --             22-link-reset-mend
 rel19    sign-off    +0.331          0           +0.069      --        0        2,168,782      22-link-reset-mend
+cp1      finish      +0.080 (s-o)    --          --          --        0        2,175,073      23-sram-clocks
+cp2      finish      +0.283 (s-o)    --          --          --        0        2,169,677      23-sram-clocks
+cp3      eco         -0.021 (s-o)    --          --          --        --       --             23-sram-clocks
+cp4      finish      +0.190 (s-o)    --          --          --        0        2,173,978      23-sram-clocks
+cp5      finish      +0.048 (s-o)    --          --          --        0        2,163,397      23-sram-clocks
+rel20    sign-off    +0.277          0           +0.070      --        0        2,163,397      23-sram-clocks
+rel21    sign-off    --              --          --          --        --       --             23-sram-clocks
+cp6      finish      +0.048 (s-o)    --          --          --        0        2,163,397      23-sram-clocks
+rel22    sign-off    +0.277          0           +0.059      --        0        2,163,397      23-sram-clocks
 =======  ==========  ==============  ==========  ==========  ========  =======  =============  ======================
 
 Run r10 is the first built with `make gds` from the placed chip, r11 adds the
@@ -155,6 +164,15 @@ clean clone with the ECO stage's eight slew rounds, and rel19 the same from
 the later commit with the package views of rel18, which rebuilt rel18's
 layout byte for byte. Run ndr is rel18's placement with double spacing on
 half the clock tree's levels, taken to the power check.
+
+Runs cp1 to cp5 rebuild the clock trees of rel19's placement with the SRAM
+clocks taken off the balanced tree in several ways (Run 23), each taken to
+the power and clock tree checks, and cp3 stopped in the ECO stage. Run rel20
+is ``make signoff`` from a clean clone with the flow of cp5, whose layout it
+rebuilt. It failed sign-off on a netlist name clash, two DRC markers of the
+metal fill and stale package views. Run rel21 was stopped in sign-off, and
+cp6 built the corrected layout and views. Run rel22 is ``make signoff`` from
+a clean clone of the corrected flow.
 
 RTL freeze
 ==========
