@@ -59,6 +59,7 @@ module kerrville_xpt_tb;
   localparam logic [7:0] OP_FRAME_SYNC   = 8'h1D;
   localparam logic [7:0] OP_SWAP         = 8'h1E;
   localparam logic [7:0] OP_LOOP         = 8'h1F;
+  localparam logic [7:0] OP_LINK_CLOCK   = 8'h20;
 
   // Swap expectation
   localparam int SWAP_NONE      = 0;
@@ -144,7 +145,19 @@ module kerrville_xpt_tb;
   // state there, as it does between transactions.
   initial #1.0 spi_cs_n = 1'b1;
 
-  initial forever #(LINK_NS / 2.0) link_in_clk = ~link_in_clk;
+  // The link clock may stop in its low phase (Interface Specification,
+  // section 3.5: the hold frames do not end while it is stopped). Edges after
+  // a stop come later by the time that it stood.
+  logic link_clock_stop = 1'b0;
+  real  link_stop_ns    = 0.0;
+
+  initial forever begin
+    #(LINK_NS / 2.0);
+    if (link_in_clk || !link_clock_stop)
+      link_in_clk = ~link_in_clk;
+    else
+      link_stop_ns += LINK_NS / 2.0;
+  end
 
   initial forever #20.0 scan_clk = ~scan_clk;
 
@@ -153,7 +166,7 @@ module kerrville_xpt_tb;
   always @(posedge link_in_clk) link_edge <= link_edge + 1;
 
   function automatic real edge_time(longint edge_number);
-    return LINK_NS / 2.0 + LINK_NS * real'(edge_number);
+    return LINK_NS / 2.0 + LINK_NS * real'(edge_number) + link_stop_ns;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -1093,6 +1106,10 @@ module kerrville_xpt_tb;
             repeat (2) @(posedge link_in_clk);
             @(negedge link_in_clk);
             field_marker = 1'b0;
+            // The link domain has left reset at its second edge (section 6);
+            // its clock may then stop, until a LINK_CLOCK command restarts it
+            if (a[1])
+              link_clock_stop = 1'b1;
           end
           #10.0;
         end
@@ -1130,6 +1147,22 @@ module kerrville_xpt_tb;
           else begin
             $display("loop: %0d passes until %02h read %08h", loop_passes, a[6:0], value);
             loop_passes = 0;
+          end
+        end
+        // d[0] = 1 restarts a stopped link clock and returns after c rising
+        // edges; it fails unless b edges or more come before the next frame
+        // sync. d[0] = 0 stops the clock after its next falling edge.
+        OP_LINK_CLOCK: begin
+          if (d[0]) begin
+            if (link_edge + 1 >= FIRST_FS_EDGE
+                && (FRAME - frame_phase(link_edge + 1, 0)) % FRAME < int'(b))
+              fail($sformatf("the link clock restarts %0d edges before a frame sync, %0d wanted",
+                             (FRAME - frame_phase(link_edge + 1, 0)) % FRAME, b));
+            link_clock_stop = 1'b0;
+            repeat (int'(c)) @(posedge link_in_clk);
+          end else begin
+            @(negedge link_in_clk);
+            link_clock_stop = 1'b1;
           end
         end
         default: begin

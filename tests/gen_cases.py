@@ -66,6 +66,7 @@ BIST_WAIT = 0x1C
 FRAME_SYNC = 0x1D
 SWAP = 0x1E
 LOOP = 0x1F
+LINK_CLOCK = 0x20
 
 # Checker modes: [0] data, [1] data must be 0, [2] frame sync, [3] frame sync must be 0, [4] output stop at BIST
 CHECK_OFF = 0b00000
@@ -96,6 +97,10 @@ MIRROR_PENDING = 1 << 19
 READ_BACK_READY = 1 << 20
 HOLD_BUSY = 1 << 21
 PAGE = 1 << 22
+
+# Link edges from a restart of the link clock to the next frame sync at the least: a marker event waits in
+# the core until the first frame after the lock, so CORE_STATUS read within them shows it
+LINK_RESTART_CLEAR = 400
 
 # Shift: zeros for longer than the longest chain of the final netlist (874 flops), then outputs checked
 SHIFT_FLUSH_CYCLES = 1024
@@ -965,14 +970,20 @@ def run_resets():
     case.note(4, "rst_n")
     case.write(TAKE, ADD << 24 | 0x013 << 14 | 0x0401)
     case.check(CHECK_OFF)
-    case.emit(RESET_PIN, a=1, d=200, comment="field_marker high from before the release to link edge 2 after it")
+    # The link domain leaves reset at its second edge, and its clock then
+    # stops until the core is ready, so that a marker event made from the
+    # samples around the release would reach the core after its sweep
+    case.emit(RESET_PIN, a=3, d=200,
+              comment="field_marker high from before the release to link edge 2 after it, link clock then stopped")
     case.reset_model()
     case.emit(CLEAR_EXPECT)
     case.read(ID, CHIP_ID, status=0b0001, status_mask=0b1101, comment="first command after rst_n")
     case.read(RESET_CONTROL, 0, status=0b0001, status_mask=0b1101)
     case.read(SPI_STATUS, 0, 0b100, status=0b0001, status_mask=0b1101)
     case.wait_until_ready()
-    case.read(CORE_STATUS, 0, SWAP_PENDING, comment="the marker held through the release made no event")
+    case.read(CORE_STATUS, 0, SWAP_PENDING, comment="no marker event with the link clock stopped")
+    case.emit(LINK_CLOCK, b=LINK_RESTART_CLEAR, c=16, d=1, comment="link clock restarted, 16 edges")
+    case.read(CORE_STATUS, 0, SWAP_PENDING, comment="the marker, low from link edge 3 on, made no event")
     case.check(CHECK_NORMAL, 2, 2)
     case.status_check("all cleared after rst_n")
     case.read(CORE_CONTROL, 0)
