@@ -88,6 +88,9 @@ rel20    sign-off    +0.277          0           +0.070      --        0        
 rel21    sign-off    --              --          --          --        --       --             23-sram-clocks
 cp6      finish      +0.048 (s-o)    --          --          --        0        2,163,397      23-sram-clocks
 rel22    sign-off    +0.277          0           +0.059      --        0        2,163,397      23-sram-clocks
+m24      mutants     --              --          --          --        --       --             24-marker-release-test
+m26      mutants     --              --          --          --        --       --             24-marker-release-test
+rel24    sign-off    +0.277          0           +0.059      --        0        2,163,397      24-marker-release-test
 =======  ==========  ==============  ==========  ==========  ========  =======  =============  ======================
 
 Run r10 is the first built with `make gds` from the placed chip, r11 adds the
@@ -173,6 +176,10 @@ rebuilt. It failed sign-off on a netlist name clash, two DRC markers of the
 metal fill and stale package views. Run rel21 was stopped in sign-off, and
 cp6 built the corrected layout and views. Run rel22 is ``make signoff`` from
 a clean clone of the corrected flow.
+
+Runs m24 and m26 are the mutation check alone, before and after the marker
+test of Run 24. Run rel24 is ``make signoff`` from a clean clone with that
+test, and it rebuilt rel22's layout.
 
 RTL freeze
 ==========
