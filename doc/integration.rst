@@ -51,10 +51,10 @@ flush check sees.
 
 ``make signoff`` does not apply the sign-off command's release bars, and
 ``signoff run --release`` is not expected to pass. The kit's extra DRC rules
-are not part of sign-off and were run by hand on the layout of run rel11v
+are not part of sign-off and were run by hand on the package of run rel24
 (section 3). Sign-off runs the SRAM fault testbench on the RTL only, so its
-run on the final netlist was made by hand on run rel11s (section 9). Neither
-by-hand run was repeated on the layouts of releases 1.3 and 1.4.
+run on the final netlist was made by hand on run rel11s (section 9), and was
+not repeated on the layouts of releases 1.3 and 1.4.
 
 
 1 The chip in brief
@@ -268,10 +268,9 @@ Both treat the SRAMs, the bond pads and every I/O, corner and filler cell of
 the pad ring as the kit's black boxes, and the DRC does not count 1,263
 markers of the pad rules (Pad.fR on Metal2 to TopMetal2) where a bond pad
 meets its I/O cell. The sign-off configuration leaves the kit's extra rules
-out for a design of this size. Run by hand on the package of run rel11v, with
-the same black boxes, the DRC ran 863 rules and found no marker (run xdrc3).
-That run was made on the earlier layout of release 1.1 and was not repeated on
-the layout of run rel24. The first such run, on rel11h's layout, found metal
+out for a design of this size. Run by hand on the package of run rel24, with
+the same black boxes, the DRC ran 863 rules and found no marker (run xdrc4,
+Run 24). The first such run, on rel11h's layout, found metal
 fill narrower than the filler width or closer than its space, and TopVia2 cuts
 under the openings of the ten core supply bond pads. The flow has mended both
 since run rel11v. The antenna check of run rel24 finds no net over its rule,

@@ -137,3 +137,19 @@ Package against the manifest            the 12 files that sign-off read match
 ======================================  ====================================================
 
 The figures of the README and the integration notes now name rel24.
+
+
+6 Checks by hand on rel24's package
+===================================
+
+Two checks that ``make signoff`` does not run were made by hand on the
+package of rel24, because the layout had changed since they were last made
+(release 1.1). Run xdrc4 is ``signoff run --only drc`` in the clean clone of
+rel24 with the kit's extra rules turned on in its configuration (not
+committed), 8 cores, 61 minutes: the DRC ran 863 KLayout rules and density,
+found no marker, and noted the 1,263 markers where a bond pad meets its I/O
+cell, which it does not count. Run ant4 is the stricter copy of the kit's
+antenna deck from the sign-off command's notes on closing, run with KLayout
+on rel24's sealed GDS (one core, 29 minutes): rules Ant.a to Ant.i ran, and
+the report holds no marker in any of its 31 categories. Neither is a project
+check; the SRAM fault bench on the final netlist was not repeated.

@@ -91,6 +91,8 @@ rel22    sign-off    +0.277          0           +0.059      --        0        
 m24      mutants     --              --          --          --        --       --             24-marker-release-test
 m26      mutants     --              --          --          --        --       --             24-marker-release-test
 rel24    sign-off    +0.277          0           +0.059      --        0        2,163,397      24-marker-release-test
+xdrc4    drc         --              --          --          --        0        --             24-marker-release-test
+ant4     antenna     --              --          --          --        0        --             24-marker-release-test
 =======  ==========  ==============  ==========  ==========  ========  =======  =============  ======================
 
 Run r10 is the first built with `make gds` from the placed chip, r11 adds the
@@ -179,7 +181,8 @@ a clean clone of the corrected flow.
 
 Runs m24 and m26 are the mutation check alone, before and after the marker
 test of Run 24. Run rel24 is ``make signoff`` from a clean clone with that
-test, and it rebuilt rel22's layout.
+test, and it rebuilt rel22's layout. Runs xdrc4 and ant4 are the kit's extra
+DRC rules and a stricter antenna deck, run by hand on rel24's package.
 
 RTL freeze
 ==========
