@@ -136,6 +136,14 @@ Project checks                          every one passed, with the same result l
 Package against the manifest            the 12 files that sign-off read match
 ======================================  ====================================================
 
+Excerpt of the sign-off log of rel24:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2359 s
+           note: all: 83.3% by the design's own bench alone, which is what binds at a release
+   SIGNOFF PASS kerrville_xpt: 30 passed; not applicable: frozen, levels, faults, record
+
 The figures of the README and the integration notes now name rel24.
 
 
