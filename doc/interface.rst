@@ -135,8 +135,9 @@ until output frame 0 starts, and output frame 0 carries 0 in every slot.
 ----------------
 
 A marker event is a rising edge of ``field_marker`` as sampled on
-``link_in_clk``, that is, a 0 in one sample and a 1 in the next. The pin must
-stay high, and low, for at least 4 link cycles. A marker event causes the next
+``link_in_clk``, that is, a 0 in one sample and a 1 in the next. After
+``rst_n`` the first sample counts as following a 0. The pin must stay high,
+and low, for at least 4 link cycles. A marker event causes the next
 page swap (section 3.5). A second marker event before the first has been
 consumed is merged with it.
 
