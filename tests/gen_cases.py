@@ -801,6 +801,19 @@ def run_marker():
     case.marker(comment="group 2 and 3 routes on air from their first frame")
     case.wait_frames(1)
 
+    # A route from group 1, which neither page uses, placed and released in one field: the shadow page
+    # keeps group 1 marked until the copy-forward, so the swap waits for it, and it must stay on until then
+    case.note(10, "route from an unused group placed and released before the marker")
+    assert not case.engine.group_on(1)
+    case.grant({row_of(4, 11): 1 << 50, row_of(4, 12): 1 << 51})
+    outcome = case.measured_take(ADD, 0, 0x1B4, 11 << 10 | 0x1B4, comment="group 1 is off")
+    assert outcome.group_wait and not outcome.repack
+    case.measured_take(RELEASE, outcome.writes[-1][0], 0, 11 << 10 | 0x1B4, comment="released in the same field")
+    outcome = case.measured_take(ADD, 0, 0x3D7, 12 << 10 | 0x3D7, comment="group 3 route, on air after the swap")
+    assert not outcome.group_wait and not outcome.repack
+    case.marker(comment="swap with group 1 marked in the shadow page alone")
+    case.wait_frames(1)
+
     # The frame sync moves for good, so this part comes last
     copy_breaks(case, SYNC_BREAKS, frame_sync_break)
     case.finish()
