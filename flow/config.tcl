@@ -87,9 +87,13 @@ set macro_halo        10
 # its width to vertical wires on Metal2 and Metal4; 6 um every 60 um kept
 # global-route overflow near zero and brought the estimated static drop to
 # 1.8% on VDD, against 5.7% with 2.2 um stripes every 180 um.
+# The two rings are 15 um wide and run the whole side, so the kit's
+# recommended TopMetal2 space beside a line over 5 um wide and a run over
+# 50 um, 5 um (TM2.bR), sets their spacing. The core offset of 1 um keeps
+# the outer ring where the pad links expect it.
 set ring_width          15
-set ring_spacing        3
-set ring_core_offset    3
+set ring_spacing        5
+set ring_core_offset    1
 set top1_strap_width    6
 set top1_strap_pitch    60
 set top2_strap_width    20

@@ -179,12 +179,17 @@ add_pdn_connect -grid pad_links -layers {TopMetal1 TopMetal2}
 pdngen
 
 # That connection also puts a TopVia2 array into each core supply bond pad,
-# under its opening, where the kit recommends no TopVia2 (Pad.kR). The bond
-# pad's own cell joins its metals, so those arrays are removed.
-set bond_boxes {}
+# under its opening, where the kit recommends no TopVia2 (Pad.kR), and one
+# into the VDD pad's own TopMetal1 and TopMetal2 buses, over the pad cell's
+# own TopVia2 at another pitch, where the two arrays break the TopVia2 width
+# and space (TV2.a, TV2.b). The bond pad's cell and the pad cell join their
+# metals themselves, and a link meets a pad bus on the bus's own layer, so
+# every via array inside a bond pad or a pad cell is removed.
+set pad_boxes {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "bondpad_70x70"} {
-    lappend bond_boxes [$inst getBBox]
+  set master [[$inst getMaster] getName]
+  if {$master eq "bondpad_70x70" || [string match sg13g2_IOPad* $master]} {
+    lappend pad_boxes [$inst getBBox]
   }
 }
 set removed 0
@@ -194,9 +199,9 @@ foreach name {VDD VSS} {
       if {![$box isVia]} {
         continue
       }
-      foreach bond $bond_boxes {
-        if {[$box xMin] >= [$bond xMin] && [$box xMax] <= [$bond xMax] \
-            && [$box yMin] >= [$bond yMin] && [$box yMax] <= [$bond yMax]} {
+      foreach pad $pad_boxes {
+        if {[$box xMin] >= [$pad xMin] && [$box xMax] <= [$pad xMax] \
+            && [$box yMin] >= [$pad yMin] && [$box yMax] <= [$pad yMax]} {
           odb::dbSBox_destroy $box
           incr removed
           break
@@ -205,4 +210,4 @@ foreach name {VDD VSS} {
     }
   }
 }
-puts "pad links: $removed via arrays removed from bond pads"
+puts "pad links: $removed via arrays removed from bond pads and pad cells"
