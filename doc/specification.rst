@@ -575,13 +575,18 @@ Layer                 Direction   Width    Pitch         Use
 ====================  ==========  =======  ============  =========================================================
 Metal1                horizontal  0.44 um  cell rows     rails along the standard cell rows
 Metal5                horizontal  2 um     20 um         straps over every macro, joined to its Metal4 supply pins
-TopMetal1             vertical    2.2 um   180 um        stripes, joined to the rails and to the macro straps
-TopMetal2             horizontal  10 um    90 um         stripes, power only
-TopMetal1, TopMetal2  ring        10 um    4 um spacing  core ring joined to every core supply pad
+TopMetal1             vertical    6 um     60 um         stripes, joined to the rails and to the macro straps
+TopMetal2             horizontal  20 um    60 um         stripes, power only
+TopMetal1, TopMetal2  ring        15 um    5 um spacing  core ring 1 um from the core, joined to every core supply pad
 ====================  ==========  =======  ============  =========================================================
 
-A VDD and a VSS stripe of 2.2 um in each 180 um leave about 97% of TopMetal1
-for signal tracks, which the routing of the crowded center needs. Signals route
+The pitch is that of each net, so a VDD and a VSS stripe of 6 um in each
+60 um leave about 80% of TopMetal1 for signal tracks; that grid kept the
+global route's overflow near zero in the crowded center. The two ring sides
+on TopMetal2 are 15 um wide and run the whole side, so they are kept 5 um
+apart, the kit's recommended space beside a line over 5 um wide over a run
+over 50 um. The pad cells and the bond pads join their own metals, so the
+grid puts no via inside them. Signals route
 on Metal1 to Metal5 and on TopMetal1, and clocks on Metal2 to Metal5. The GDS
 gets the kit's seal ring and fill.
 
