@@ -93,6 +93,9 @@ m26      mutants     --              --          --          --        --       
 rel24    sign-off    +0.277          0           +0.059      --        0        2,163,397      24-marker-release-test
 xdrc4    drc         --              --          --          --        0        --             24-marker-release-test
 ant4     antenna     --              --          --          --        0        --             24-marker-release-test
+o25      gds         --              --          --          --        --       --             25-pad-vias-ring-space
+rel25    sign-off    --              --          --          --        --       --             25-pad-vias-ring-space
+cut25    drc         --              --          --          --        --       --             25-pad-vias-ring-space
 =======  ==========  ==============  ==========  ==========  ========  =======  =============  ======================
 
 Run r10 is the first built with `make gds` from the placed chip, r11 adds the
@@ -183,6 +186,13 @@ Runs m24 and m26 are the mutation check alone, before and after the marker
 test of Run 24. Run rel24 is ``make signoff`` from a clean clone with that
 test, and it rebuilt rel22's layout. Runs xdrc4 and ant4 are the kit's extra
 DRC rules and a stricter antenna deck, run by hand on rel24's package.
+
+Run o25 is ``make gds`` of release 1.4's commit f656ec8 in a clean clone,
+4 threads, for the kit's decks on its pad ring. Run rel25 is ``make
+signoff`` from a clean clone of commit 3533a83, with the rings 5 um apart;
+it failed sign-off on one SRAM output's capacitance, and its timing figures
+were not read into this table. Run cut25 is the kit's decks on cuts of
+rel25's pad ring.
 
 RTL freeze
 ==========
