@@ -152,4 +152,25 @@ an antenna diode 90 um aside; no other SRAM output drives over 42 fF. Every
 project check passed and failed on its bad input. The ECO stage does not
 repair capacitance; a buffer beside such a driver, placed by the ECO stage,
 was being written when the session's time ran out, and is not in the
-flow. The miss is open.
+flow. The miss is open and stands in ``tb/pending``. The mutation check of
+rel25 caught 26 of 30 over all modules (86.7%) and 15 of 20 in control
+logic (75%), 25 of 30 by the main bench, with survivors 2, 4, 16 and 27 as
+before.
+
+Excerpt of rel25's sign-off report (report.json, by check, and the failing
+item):
+
+.. code-block:: text
+
+   mutants      pass   86.667 % (at least 85), 26 of 30 caught
+   drc          pass
+   lvs          pass
+   slack        pass
+   electrical   fail   capacitance/func/slow_1p08V_125C: 1 pins over; worst
+                       u_core.u_link_datapath.gen_map[2].connection_map.g_512x16.u_macro/A_DOUT[6]
+                       67.95 fF (at most 64)
+   SIGNOFF FAIL kerrville_xpt (not signed off): 29 passed; failed: electrical;
+                not applicable: frozen, levels, faults, record
+
+The layout picture in ``doc/`` is rel25's (``make layout-picture`` in its
+clone).
