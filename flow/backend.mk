@@ -63,7 +63,7 @@ eco: $(BACKEND)/eco.odb
 $(BACKEND)/eco.odb: $(BACKEND)/stamps/eco
 	CORNER_RC_SCALES="$(CORNER_RC_SCALES)" PYTHON=$(PYTHON) $(LAYOUT) flow/eco.tcl > $(BACKEND)/eco.log 2>&1 \
 	  || { tail -30 $(BACKEND)/eco.log; exit 1; }
-	@grep -E '^(worst|round|latest)' $(BACKEND)/reports/eco.rpt
+	@grep -E '^(limits|worst|round|latest)' $(BACKEND)/reports/eco.rpt
 
 finish: $(FINAL).def
 $(FINAL).def: $(BACKEND)/stamps/finish

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# eco.tcl    Setup, hold and clock slew repair on the routed database
+# eco.tcl    Limit, setup, hold and clock slew repair on the routed database
 # ------------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/config.tcl
@@ -174,6 +174,84 @@ set report [open $backend_dir/reports/eco.rpt w]
 puts $report "worst setup before the ECO [format %.3f $setup_before] ns, hold margin $eco_hold_margin ns"
 
 # ------------------------------------------------------------------------------
+# Slew and capacitance limits
+# ------------------------------------------------------------------------------
+
+# The limits were repaired on global routes. The detailed route can run
+# longer, the second antenna repair adds diodes and their wires, and the slow
+# corner reads 1.12 times the nominal capacitance, so a driver near its limit
+# there can pass the routed stages and break it at sign-off. On sign-off's
+# parasitics, every driver within this share of its slew or capacitance limit
+# is repaired here, ahead of setup and hold, which then see its new cells; the
+# share leaves room for the filler stage's routing after this one.
+set eco_limit_margin 10
+if {[info exists ::env(ECO_LIMIT_MARGIN)]} {
+  set eco_limit_margin $::env(ECO_LIMIT_MARGIN)
+}
+
+# Pins over their slew, capacitance or fanout limit in any mode and corner,
+# read from the timer's report; pad cell pins stand apart, since the board
+# loads them beyond their Liberty limits by design.
+proc limit_violators {} {
+  set file $::eco_work/limits.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 4 > $file
+  set pins {}
+  set pad_pins {}
+  set kind ""
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    set line [string trim $line]
+    if {$line eq "" || [regexp {^-+$} $line] || [regexp {^Pin\s+Limit\s} $line]} {
+      continue
+    }
+    if {$line in {"max slew" "max capacitance" "max fanout"}} {
+      set kind $line
+      continue
+    }
+    if {$kind ne "" && [regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+) \(VIOLATED\)$} $line -> pin limit value slack]} {
+      set inst [[ord::get_db_block] findInst [file dirname $pin]]
+      if {$inst ne "NULL" && [[$inst getMaster] isPad]} {
+        lappend pad_pins $pin
+      } else {
+        lappend pins [list $kind $pin $limit $value]
+      }
+      continue
+    }
+    close $channel
+    error "eco: line of the limit report not understood: $line"
+  }
+  close $channel
+  return [list $pins [llength [lsort -unique $pad_pins]]]
+}
+
+set before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+lassign [limit_violators] limit_pins limit_pads
+puts $report "limits before the ECO: [llength $limit_pins] pins over a limit, $limit_pads pad cell pins apart"
+foreach row $limit_pins {
+  puts $report [format "  %-16s %-70s %8s %8s" {*}$row]
+}
+global_route -start_incremental
+repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
+set limited [changed_cells $before]
+foreach name $limited {
+  set inst [[ord::get_db_block] findInst $name]
+  lassign [$inst getLocation] x y
+  puts $report [format "  limits %-59s %-20s at %.2f %.2f" $name [[$inst getMaster] getName] \
+    [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+if {[llength $limited] > 0} {
+  route_changes $limited
+} else {
+  global_route -end_incremental
+}
+lassign [limit_violators] limit_pins limit_pads
+puts $report "limits after repair: [llength $limited] cells new or changed for a margin of\
+ $eco_limit_margin %, [llength $limit_pins] pins over a limit"
+
+# ------------------------------------------------------------------------------
 # Setup
 # ------------------------------------------------------------------------------
 
@@ -304,8 +382,17 @@ set drivers [slow_clock_drivers]
 puts $report "worst setup after the ECO [format %.3f $setup_after] ns, $inserted delay cells,\
  [llength $resized] clock drivers sized up; [dict size $misses] pins and [llength $eco_port_misses] ports\
  under the hold margin, [dict size $drivers] clock drivers over the slew aim"
+lassign [limit_violators] limit_pins limit_pads
+puts $report "limits after the ECO: [llength $limit_pins] pins over a limit, $limit_pads pad cell pins apart"
+foreach row $limit_pins {
+  puts $report [format "  %-16s %-70s %8s %8s" {*}$row]
+}
 close $report
 puts [exec cat $backend_dir/reports/eco.rpt]
+
+if {[llength $limit_pins] > 0} {
+  error "eco: [llength $limit_pins] pins over their slew, capacitance or fanout limit after the ECO"
+}
 
 if {$setup_after < 0 || ($through_worst ne "" && $through_worst < 0)
     || ($inserted > 0 && $setup_after < $setup_sized - 0.05)} {
