@@ -8,8 +8,12 @@
 # boxes, so it does not see where the layout's shapes meet theirs. This cuts
 # the pad ring, the supply pads and the core ring out of the GDS, four strips
 # from the die edge to 60 um inside the core, and runs the kit's main deck
-# and its maximal deck on each. It is a tool for a run by hand, not one of
-# the project's checks: it prints what the decks found and decides nothing.
+# and its maximal deck on each. On the whole GDS, flat, it then checks the
+# kit's recommended TopMetal2 space beside a wide line (TM2.bR: 5.0 um beside
+# a line wider than 5.0 um, over a run of more than 50.0 um), which the main
+# deck's hierarchical run was not seen to report. It is a tool for a run by
+# hand, not one of the project's checks: it prints what the decks found and
+# decides nothing.
 #
 #   drc_cuts.py --gds F.gds --def F.def --out DIR --kit KLAYOUT_TECH
 #               [--threads N] [--margin UM] [--windows south,north,west,east]
@@ -97,6 +101,25 @@ options = pya.SaveLayoutOptions()
 options.select_cell(cut)
 layout.write(output, options)
 print(f"cut {name}: {x0} {y0} {x1} {y1}")
+"""
+
+
+# TopMetal2 is layer 134, datatype 0. A line wider than 5 um is what stays of
+# a shape after it is shrunk and grown again by 2.5 um; a space under 5 um
+# that runs over 50 um and touches such a line is a marker.
+TM2_SCRIPT = r"""
+source($input)
+flat
+threads($threads.to_i)
+tm2 = input(134, 0)
+wide = tm2.sized(-2.5.um).sized(2.5.um)
+found = tm2.space(5.0.um, projection, projection_limits(50.001.um, nil)).interacting(wide)
+File.open($output, "w") do |file|
+  found.each do |pair|
+    box = pair.bbox
+    file.puts("%.3f %.3f %.3f %.3f" % [box.left, box.bottom, box.right, box.top])
+  end
+end
 """
 
 
@@ -191,6 +214,21 @@ def main():
                     in_cells.setdefault((deck, category), {}).setdefault(cell.split("$")[0], 0)
                     in_cells[(deck, category)][cell.split("$")[0]] += 1
 
+    tm2_places = None
+    tm2_script = out / "tm2_space.drc"
+    tm2_script.write_text(TM2_SCRIPT)
+    tm2_found = out / "tm2_space.txt"
+    if run(["klayout", "-b", "-r", str(tm2_script), "-rd", f"input={arguments.gds}", "-rd", f"output={tm2_found}",
+            "-rd", f"threads={arguments.threads}"], out / "tm2_space.log"):
+        tm2_places = []
+        for line in tm2_found.read_text().splitlines():
+            numbers = [float(value) for value in line.split()]
+            if len(numbers) != 4:
+                sys.exit(f"drc_cuts: line of {tm2_found} not understood: {line}")
+            tm2_places.append(((numbers[0] + numbers[2]) / 2, (numbers[1] + numbers[3]) / 2))
+    else:
+        failed.append("flat TopMetal2 space check")
+
     for (deck, category), places in sorted(total.items()):
         where = "; ".join(f"{place} {name}" for name, place in places[:4])
         print(f"marker  {deck:8s} {category}: {len(places)} at {where}{' ...' if len(places) > 4 else ''}")
@@ -203,6 +241,10 @@ def main():
     print(f"drc_cuts: {count} markers of the layout's own shapes away from the cut edges in {len(chosen)} windows, "
           f"{sum(len(places) for places in near_edge.values())} at the cut edges, "
           f"{sum(sum(cells.values()) for cells in in_cells.values())} inside library cells")
+    if tm2_places is not None:
+        where = "; ".join(f"({x:.2f}, {y:.2f})" for x, y in tm2_places[:4])
+        print(f"flat    TM2.bR: {len(tm2_places)} places on the whole die{' at ' + where if tm2_places else ''}"
+              f"{' ...' if len(tm2_places) > 4 else ''}")
     if failed:
         print("drc_cuts: not run to the end: " + ", ".join(failed))
         sys.exit(1)
