@@ -72,8 +72,8 @@ set_input_delay 20.0000 -clock [get_clocks {spi_sclk}] -max -add_delay [get_port
 # The irq budget counts from the mean arrival of core_clk at the registers:
 # slow_1p08V_125C 2.605 ns, typ_1p20V_25C 1.635 ns, fast_1p32V_m40C 1.071 ns.
 # The reference pin is the register nearest that mean at every corner.
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_path_engine.u_frontier.g_need[9].need_bits[22]$_DFFE_PN0P_/CLK}] [get_ports {irq}]
-set_output_delay 4.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_path_engine.u_frontier.g_need[9].need_bits[22]$_DFFE_PN0P_/CLK}] [get_ports {irq}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {u_core.u_path_engine.u_frontier.g_need[9].need_bits[23]$_DFFE_PN0P_/CLK}] [get_ports {irq}]
+set_output_delay 4.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {u_core.u_path_engine.u_frontier.g_need[9].need_bits[23]$_DFFE_PN0P_/CLK}] [get_ports {irq}]
 set_output_delay 0.0000 -clock [get_clocks {link_out_clk}] -min -add_delay [get_ports {link_out_data[0]}]
 set_output_delay 4.1000 -clock [get_clocks {link_out_clk}] -max -add_delay [get_ports {link_out_data[0]}]
 set_output_delay 0.0000 -clock [get_clocks {link_out_clk}] -min -add_delay [get_ports {link_out_data[10]}]
