@@ -149,10 +149,9 @@ check failed on one pin, ``u_core.u_link_datapath.gen_map[2].connection_map.g_51
 which drives 67.95 fF against its limit of 64 fF at the slow corner in every
 mode. The new placement puts that pin's only buffer 204 um from it, with
 an antenna diode 90 um aside; no other SRAM output drives over 42 fF. Every
-project check passed and failed on its bad input. The ECO stage does not
-repair capacitance; a buffer beside such a driver, placed by the ECO stage,
-was being written when the session's time ran out, and is not in the
-flow. The miss is open and stands in ``tb/pending``. The mutation check of
+project check passed and failed on its bad input. The ECO stage of that
+commit repaired no capacitance; Run 26 gives the cause and the mend, and
+its release run. The mutation check of
 rel25 caught 26 of 30 over all modules (86.7%) and 15 of 20 in control
 logic (75%), 25 of 30 by the main bench, with survivors 2, 4, 16 and 27 as
 before.
@@ -172,5 +171,5 @@ item):
    SIGNOFF FAIL kerrville_xpt (not signed off): 29 passed; failed: electrical;
                 not applicable: frozen, levels, faults, record
 
-The layout picture in ``doc/`` is rel25's (``make layout-picture`` in its
-clone).
+The layout picture of rel25 was made with ``make layout-picture`` in its
+clone; the one in ``doc/`` is now rel26's (Run 26).

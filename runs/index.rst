@@ -96,6 +96,12 @@ ant4     antenna     --              --          --          --        0        
 o25      gds         --              --          --          --        --       --             25-pad-vias-ring-space
 rel25    sign-off    --              --          --          --        --       --             25-pad-vias-ring-space
 cut25    drc         --              --          --          --        --       --             25-pad-vias-ring-space
+rel26a   sign-off    +0.223          0           +0.069      --        0        2,169,074      26-eco-limits
+rel26    sign-off    +0.223          0           +0.069      --        0        2,169,074      26-eco-limits
+cut26    drc         --              --          --          --        --       --             26-eco-limits
+cut26e   drc         --              --          --          --        --       --             26-eco-limits
+ant26    antenna     --              --          --          --        0        --             26-eco-limits
+xdrc26   drc         --              --          --          --        --       --             26-eco-limits
 =======  ==========  ==============  ==========  ==========  ========  =======  =============  ======================
 
 Run r10 is the first built with `make gds` from the placed chip, r11 adds the
@@ -193,6 +199,14 @@ signoff`` from a clean clone of commit 3533a83, with the rings 5 um apart;
 it failed sign-off on one SRAM output's capacitance, and its timing figures
 were not read into this table. Run cut25 is the kit's decks on cuts of
 rel25's pad ring.
+
+Runs rel26a and rel26 are ``make signoff`` from clean clones of commit
+ddaf5eb, with the ECO stage's repair of slew and capacitance limits; they
+built the same layout, and rel26 is the release run of release 1.5 (rel26a
+could not compare the specification's lock). Runs cut26 and cut26e are the
+kit's decks on cuts of the pad ring and the flat TopMetal2 check, ant26 the
+stricter antenna deck, and xdrc26 the kit's extra DRC rules, all by hand on
+the same layout.
 
 RTL freeze
 ==========
