@@ -17,44 +17,38 @@ built. The registers, the frame format and the outcome of every request are
 owned by the Kerrville-XPT Interface Specification, which these notes cite by
 section.
 
-Every figure names the run that made it. Run rel24 is the layout of release
-1.4, a clean clone of commit 416dd37 built and judged by ``make signoff``,
-which builds the layout and the hand-off package, runs the sign-off command
-on every check and then the project's own checks on the package's netlist and
-parasitics. Release 1.4 has the RTL, constraints, placement and pad ring of
-release 1.3, which mends the chip's behaviour in a link reset, after a
-``link_in_fs`` at another position and in a read-back behind a waiting mirror
-write, so that it is as the Kerrville-XPT Interface Specification states
-(sections 2.3, 3.5, 6 and 9). It differs from release 1.3 in the core clock
-tree, where every SRAM takes its clock off the balanced tree through a short
-chain of delay cells (section 6.2, Run 23). Runs rel20 and rel22, ``make
-signoff`` from clean clones of the earlier commits 997b2c4 and ac226c5, built
-the same placed and routed layout, rel20 with other names for the cells of
-those chains; the GDS of rel24 equals rel22's in every record but its dates.
-Figures of the layout of releases 1.1 and 1.2 (runs rel11s and rel11v) stand
-only where a sentence says so.
+Every figure names the run that made it. Run rel26 is the layout of release
+1.5, a clean clone of commit ddaf5eb built and judged by ``make signoff`` with
+8 threads, which builds the layout and the hand-off package, runs the sign-off
+command on every check and then the project's own checks on the package's
+netlist and parasitics. Release 1.5 has the RTL and constraints of release
+1.4 and a new layout. The core supply rings are 5 um apart and 1 um from the
+core, and no via array of the power grid lies inside a pad cell or a bond pad
+(Run 25), so the chip is placed and routed afresh. After routing, the ECO
+stage first repairs every driver that comes within 10% of its slew or
+capacitance limit (section 6.2, Run 26). Figures of the layout of releases 1.1
+and 1.2 (runs rel11s and rel11v) stand only where a sentence says so.
 
-The layout of run rel24 is signed off. Run rel24 ended with SIGNOFF PASS, 30
+The layout of run rel26 is signed off. Run rel26 ended with SIGNOFF PASS, 30
 checks of sign-off passing at every mode and corner and 4 not applicable, and
 every project check passed, the power ratios included (section 2.2). The
 mutation check catches 26 of 30 mutants (86.7%), where 85%, or 26 of 30, is
 needed, and 15 of 20 in control logic (75%, 70% needed). That count includes
 the SRAM fault testbench of section 9 as a second testbench, which alone
-catches mutant 9; by the main testbench alone, which is what binds at a
-release, the check catches 25 of 30 (83.3%). The survivors are 2, 4, 16 and
-27, and none of them changes a port within what the Kerrville-XPT Interface
-Specification fixes (Runs 14 and 23). Mutant 2 holds the test enable of a
-clock gate of the egress reader at 0, which the check's own rule sets aside,
-but its analysis of the mutant ends on its time limit on this design. In the
-final netlist the same fault breaks a scan chain, which the project's scan
-flush check sees.
+catches mutant 9. The main testbench alone, which is what binds at a release,
+catches 25 of 30 (83.3%). The survivors are 2, 4, 16 and 27, and none of them
+changes a port within what the Kerrville-XPT Interface Specification fixes
+(Runs 14 and 23). Mutant 2 holds the test enable of a clock gate of the egress
+reader at 0, which the check's own rule sets aside, but its analysis of the
+mutant ends on its time limit on this design. In the final netlist the same
+fault breaks a scan chain, which the project's scan flush check sees.
 
 ``make signoff`` does not apply the sign-off command's release bars, and
 ``signoff run --release`` is not expected to pass. The kit's extra DRC rules
-are not part of sign-off and were run by hand on the package of run rel24
+are not part of sign-off and were run by hand on the package of run rel26
 (section 3). Sign-off runs the SRAM fault testbench on the RTL only, so its
 run on the final netlist was made by hand on run rel11s (section 9), and was
-not repeated on the layouts of releases 1.3 and 1.4.
+not repeated on the layouts of releases 1.3 to 1.5.
 
 
 1 The chip in brief
@@ -77,8 +71,8 @@ Memories               11 single-port SRAMs (six 512x32, four 512x16, one
                        256x64)
 Pads                   88, 22 on each side: 51 signal, 10 core supply and 27
                        I/O supply
-Die                    2,710 x 2,710 um with seal ring (rel24)
-Scan                   16 chains of 872 or 873 flops (rel24)
+Die                    2,710 x 2,710 um with seal ring (rel26)
+Scan                   16 chains of 872 or 873 flops (rel26)
 =====================  ==========================================================
 
 The chip is handed over as a package of files made from the final layout by
@@ -143,7 +137,7 @@ fast             1.32 V    3.6 V      -40 C
 ----------------------
 
 Power was measured by the project's power check on the final netlist, database
-and extracted parasitics of run rel24, at the typical corner with propagated
+and extracted parasitics of run rel26, at the typical corner with propagated
 clocks, from the activity of the three testbench workloads of the
 Kerrville-XPT Specification, section 8. Full load has 16 links, 1,024 routes
 and a salvo in progress, quarter load has 4 input links and 256 routes, and
@@ -157,23 +151,23 @@ of section 5. Total is core plus pads.
 ============  =====  =====  =====  ======  ======  ======
 Workload      Cells  Clock  SRAMs  Core    Pads    Total
 ============  =====  =====  =====  ======  ======  ======
-full load     8.398  4.224  1.093  13.716  64.391  78.107
-quarter load  2.629  2.489  0.338  5.457   26.126  31.583
-idle          0.494  1.308  0.002  1.803   14.179  15.982
+full load     8.352  4.419  1.093  13.865  64.391  78.256
+quarter load  2.623  2.463  0.338  5.424   26.127  31.551
+idle          0.496  1.279  0.002  1.778   14.179  15.957
 ============  =====  =====  =====  ======  ======  ======
 
-Idle standard-cell power, which counts the cells and the clock tree, is 14.3%
-of the full-load figure (1.801 of 12.622 mW), where 15% is the most.
-Quarter-load core power is 39.8% of full load (5.457 of 13.716 mW), where 40%
+Idle standard-cell power, which counts the cells and the clock tree, is 13.9%
+of the full-load figure (1.776 of 12.771 mW), where 15% is the most.
+Quarter-load core power is 39.1% of full load (5.424 of 13.865 mW), where 40%
 is the most. Both power targets of the Kerrville-XPT Specification, section 8,
-are met in run rel24. The pad figure depends on the board loads and on the
+are met in run rel26. The pad figure depends on the board loads and on the
 traffic, so a board with lighter loads draws less. In the idle run on the
 final netlist, the project's idle SRAM check found all 11 SRAMs disabled for
 the 9,460 core cycles after the clearing sweep, and its gating check finds
 99.4% of the 13,964 flops behind one of the 276 clock gates.
 
-The sign-off command's own power check reads 95.41 mW for the full-load
-workload in run rel24, 78.64 mW of it in the pads, at the same corner and over
+The sign-off command's own power check reads 95.55 mW for the full-load
+workload in run rel26, 78.64 mW of it in the pads, at the same corner and over
 the same window. Its activity comes from a run without cell delays, so glitch
 power is left out. The difference from the project's figure was not analysed,
 and the power targets are judged on the project's figures.
@@ -185,25 +179,26 @@ The static drop on the die must stay under 2% of each core rail at 1.25 times
 the full-load power, which is 1.6% at full-load power (Kerrville-XPT
 Specification, section 10.3). The package's drop report gives the worst drop
 of each core rail at the core power of each workload, fed at the five core
-supply pads of the rail, at the typical corner of run rel24. It is given in the
+supply pads of the rail, at the typical corner of run rel26. It is given in the
 following table.
 
 ============  ====  =========  ==========  =========  =========
 Workload      Rail  Core (mW)  Worst (mV)  Worst (%)  Mean (mV)
 ============  ====  =========  ==========  =========  =========
-full load     VDD   13.716     3.268       0.272      0.502
-full load     VSS   13.716     2.271       0.189      0.312
-quarter load  VDD   5.457      2.832       0.236      0.197
-quarter load  VSS   5.457      2.021       0.168      0.123
-idle          VDD   1.803      2.703       0.225      0.070
-idle          VSS   1.803      1.941       0.162      0.044
+full load     VDD   13.865     2.211       0.184      0.512
+full load     VSS   13.865     2.637       0.220      0.316
+quarter load  VDD   5.424      1.793       0.149      0.198
+quarter load  VSS   5.424      2.268       0.189      0.124
+idle          VDD   1.778      1.649       0.137      0.069
+idle          VSS   1.778      2.128       0.177      0.044
 ============  ====  =========  ==========  =========  =========
 
-At 1.25 times full-load power the drop is 0.340% (4.085 mV) on VDD and 0.237%
-(2.839 mV) on VSS, well within the limit. The sign-off command's own drop
-check in run rel24, at its full-load power of 95.41 mW, finds 0.116% (1.39 mV)
-on VDD and 0.072% (0.86 mV) on VSS. Both analyses leave out the pads' own
-current and assume ideal supplies at the five core supply pads of each rail.
+At 1.25 times full-load power the drop is 0.230% (2.764 mV) on VDD and 0.275%
+(3.296 mV) on VSS, well within the limit. The sign-off command's own drop
+check in run rel26, at the full-load core power of 16.8 mW that it computes,
+finds 0.109% (1.30 mV) on VDD and 0.080% (0.96 mV) on VSS. Both analyses
+leave out the pads' own current and assume ideal supplies at the five core
+supply pads of each rail.
 IOVDD and IOVSS were not analysed, because they feed no core cell. The drop of
 the package and board adds to these figures and must be budgeted on top.
 
@@ -211,13 +206,13 @@ the package and board adds to these figures and must be budgeted on top.
 3 Die and pad outline
 =====================
 
-The outline of run rel24 is given in the following table, read from the final
+The outline of run rel26 is given in the following table, read from the final
 layout's DEF and, for the seal ring, from its GDS. Coordinates are in um from
 the south-west corner of the die, and a distance "from the edge" holds for
 every side.
 
 =====================  ==========================================================
-Item                   As built (rel24)
+Item                   As built (rel26)
 =====================  ==========================================================
 Die                    2,710 x 2,710 um, 7,344,100 um2
 Seal ring              the kit's seal ring in the outer 70 um, its metal stack
@@ -241,7 +236,7 @@ one. The first and last pad cells stand 18 and 19 um from the corner cells.
 
 The die size is set by the core and not by the pads. The floorplan sizes the
 core for 53% starting utilization of the synthesized netlist, with every flop
-counted as its scan twin, and in run rel24 that is a core of 1,984.5 um. With
+counted as its scan twin, and in run rel26 that is a core of 1,984.5 um. With
 360 um of seal ring, bond pads, pad cells and gap on each side, the die needs
 2,704.5 um, which is rounded up to 2,710 um. The pads alone would need 2,423
 um, so the die is larger than the 2,430 um planned in the Kerrville-XPT
@@ -249,7 +244,7 @@ Specification, section 9.1. The 2,070 um between the corner cells hold 22 pads
 of 80 um, and the spare 310 um are shared as 13 um gaps, which gives the 93 um
 pitch. The core rows snap to the 0.48 um site and the 3.78 um row, so the core
 is a little short of 1,990 um in each direction. The project's utilization
-check reads 52.9% on the starting floorplan of run rel24, with the keep-out
+check reads 52.9% on the starting floorplan of run rel26, with the keep-out
 taken out of the core.
 
 The keep-out is left for a process monitor. It has no cells, placement and
@@ -261,21 +256,29 @@ inside the chip joins it, so both pins are reserved for the monitor and have
 no function in this layout. They are analog ports and are left out of the
 timing (section 5.1).
 
-The sign-off DRC of run rel24 ran 591 rules of the kit's deck, density
+The sign-off DRC of run rel26 ran 591 rules of the kit's deck, density
 included, and finds no marker in the layout's own shapes. LVS passes, with 55
-ports (51 signal and 4 supply), 70,421 nets and 238,404 instances compared.
+ports (51 signal and 4 supply), 71,002 nets and 238,871 instances compared.
 Both treat the SRAMs, the bond pads and every I/O, corner and filler cell of
 the pad ring as the kit's black boxes, and the DRC does not count 1,263
 markers of the pad rules (Pad.fR on Metal2 to TopMetal2) where a bond pad
 meets its I/O cell. The sign-off configuration leaves the kit's extra rules
-out for a design of this size. Run by hand on the package of run rel24, with
-the same black boxes, the DRC ran 863 rules and found no marker (run xdrc4,
-Run 24). The first such run, on rel11h's layout, found metal
+out for a design of this size. Run by hand on the package of run rel26, with
+the same black boxes, the DRC ran 863 rules and found no marker (run xdrc26,
+Run 26). The black boxes hide where the layout's shapes meet the pad cells and
+bond pads, so the kit's main and maximal decks were also run by hand on cuts
+of the pad ring and the core ring, with every cell read in full, and a flat
+TopMetal2 space check beside wide lines on the whole die. Apart from the
+Pad.fR markers where a bond pad meets its I/O cell, they found no marker in
+the layout's own shapes away from the cut edges (runs cut26 and cut26e, Run
+26). The first such run, on rel11h's layout, found metal
 fill narrower than the filler width or closer than its space, and TopVia2 cuts
 under the openings of the ten core supply bond pads. The flow has mended both
-since run rel11v. The antenna check of run rel24 finds no net over its rule,
+since run rel11v. The antenna check of run rel26 finds no net over its rule,
 but it could not judge the inputs of the bond pads and of the output and
-bidirectional pad cells, whose LEF gives no gate area.
+bidirectional pad cells, whose LEF gives no gate area. A stricter copy of
+the kit's antenna deck, which counts no diode that only a higher metal joins,
+found no marker on the GDS of run rel26 when run by hand (run ant26).
 
 
 4 Pinout
@@ -289,7 +292,7 @@ of each pad, and the bond pad centres are in um from the south-west corner of
 the die. The analog pins ``pm_pad[0]`` and ``pm_pad[1]`` (west 1 and south
 1) are reserved for the process monitor and have no connection inside the
 chip (section 3). The pinout is given in the following table, which is the
-package's pinout file of run rel24 included as it stands.
+package's pinout file of run rel26 included as it stands.
 
 .. csv-table::
    :file: ../handoff/kerrville_xpt.pinout.csv
@@ -359,13 +362,13 @@ Pins                                Reference edge                    Input dela
 ``link_out_clk`` leaves through the same branch of the link clock tree and the
 same pad type as the link outputs, so a receiver that samples with it sees the
 budget above. ``irq`` is timed from the mean arrival of ``core_clk`` at the
-chip's registers, which the package's constraints of run rel24 put 2.706 ns
-after the pin at the slow corner (1.697 ns typical, 1.114 ns fast). The
+chip's registers, which the package's constraints of run rel26 put 2.605 ns
+after the pin at the slow corner (1.635 ns typical, 1.071 ns fast). The
 controller that samples ``irq`` must therefore take its clock from the same
 board distribution as ``core_clk``. The package's constraints give this
 reference as the clock pin of the register nearest the mean at every corner.
-The sign-off command's clock check measures its own mean at 2.693 ns slow
-(1.690 ns typical, 1.110 ns fast). The difference of at most 13 ps was not
+The sign-off command's clock check measures its own mean at 2.591 ns slow
+(1.628 ns typical, 1.067 ns fast). The difference of at most 14 ps was not
 analysed.
 
 ``rst_n`` is asynchronous. Its release reaches every register that it resets
@@ -420,39 +423,39 @@ released with ``scan_clk`` stopped.
 5.5 Timing as built
 -------------------
 
-Sign-off timed run rel24 in the four modes at the three corners with extracted
+Sign-off timed run rel26 in the four modes at the three corners with extracted
 parasitics, and all 78 items of its slack check passed. The worst slack of
 each kind is given in the following table, in ns. Setup and hold count the
-paths that end at a register or macro pin, and the output columns count the
-paths that end at an output pin. The ``bist`` mode gives the same figures as
-``func``.
+paths that end at a register, latch, clock gate or macro pin, and the output
+columns count the paths that end at an output pin. The ``bist`` mode gives the
+same figures as ``func``.
 
 =======  =======  ======  =====  ============  ===========
 Mode     Corner   Setup   Hold   Output setup  Output hold
 =======  =======  ======  =====  ============  ===========
-func     slow     0.277   0.270  0.549         2.095
-func     typical  2.954   0.140  2.124         1.155
-func     fast     3.515   0.059  2.820         0.636
-shift    slow     16.088  0.240  16.336        5.846
-shift    typical  16.856  0.140  21.103        3.356
-shift    fast     17.310  0.059  23.594        2.169
-capture  slow     18.876  0.270  17.620        5.846
-capture  typical  19.124  0.140  21.841        3.357
-capture  fast     19.242  0.059  24.042        2.169
+func     slow     0.223   0.267  0.509         1.440
+func     typical  3.105   0.152  2.114         0.756
+func     fast     3.627   0.069  2.827         0.417
+shift    slow     16.168  0.267  16.216        5.778
+shift    typical  16.897  0.152  21.114        3.304
+shift    fast     17.341  0.069  23.683        2.124
+capture  slow     19.169  0.267  17.411        5.778
+capture  typical  19.297  0.152  21.810        3.304
+capture  fast     19.351  0.069  24.054        2.124
 =======  =======  ======  =====  ============  ===========
 
 The worst output setup slack of ``func`` is that of ``irq`` at every corner,
 and the worst output hold slack is that of a link output. At the typical and
 fast corners the worst setup path starts at a ``link_in_data`` pin. At the
-slow corner it runs between two registers of the path engine
-(``stage1_row_q`` to the frontier's ``pick_row``). In ``capture`` the worst
-setup path into a register is that of a path engine register into the lockup
-latch of chain 15 at every corner, and at the slow corner a link output has
-less slack still against the tester's strobe budget. The worst hold path of
-``func`` and ``capture`` at every corner, and of ``shift`` at the typical and
-fast corners, runs from a register of the BIST collar of connection map 3 into
-the BIST address input of that macro. At the slow corner the worst hold path
-of ``shift`` ends at a scan input of the BIST collar of sample bank 1.
+slow corner it runs inside the path engine, from a read data register of the
+mirror to the enable of a clock gate of the frontier (``u_mirror.read_data``
+to ``u_frontier.g_need[0].u_gate``). In ``capture`` the worst setup path
+into a register is that of a path engine register into the lockup latch of
+chain 15 at every corner, and at the slow corner a link output has less slack
+still against the tester's strobe budget. In every mode the worst hold path
+runs from a register of the ingress writer into a sample bank. At the slow and
+typical corners it ends at a data input of sample bank 0, and at the fast
+corner at an address input of sample bank 2.
 
 
 6 Clocks
@@ -488,7 +491,7 @@ The slot schedule relies on 37.4 core cycles in each 32-bit slot, so
 ------------------------
 
 The insertion delay and skew of each clock tree were measured by the project's
-clock tree check on the final database of run rel24, with the package's
+clock tree check on the final database of run rel26, with the package's
 extracted parasitics of each corner, at every register and macro clock pin and
 without the on-chip variation derates. The check ran in all four modes at the
 slow and fast corners. The ``func`` and ``bist`` modes gave the same figures,
@@ -499,24 +502,26 @@ Specification, section 10.2), and every row meets them.
 ===============  ==============  ======  =====  ==================  ==========
 Clock            Modes           Corner  Sinks  Insertion (ns)      Skew (ns)
 ===============  ==============  ======  =====  ==================  ==========
-``core_clk``     func, bist      slow    12174  2.388 to 2.928      0.540
-``link_in_clk``  func, bist      slow    1670   1.817 to 2.051      0.235
-``spi_sclk``     func, bist      slow    133    1.378 to 1.471      0.093
-``scan_clk``     shift, capture  slow    13977  2.342 to 2.882      0.540
-``core_clk``     func, bist      fast    12174  1.007 to 1.211      0.204
-``link_in_clk``  func, bist      fast    1670   0.772 to 0.901      0.129
-``spi_sclk``     func, bist      fast    133    0.565 to 0.600      0.035
-``scan_clk``     shift, capture  fast    13977  0.994 to 1.217      0.223
+``core_clk``     func, bist      slow    12174  2.341 to 2.904      0.564
+``link_in_clk``  func, bist      slow    1670   1.966 to 2.201      0.235
+``spi_sclk``     func, bist      slow    133    1.340 to 1.485      0.145
+``scan_clk``     shift, capture  slow    13977  2.285 to 2.866      0.581
+``core_clk``     func, bist      fast    12174  0.976 to 1.172      0.196
+``link_in_clk``  func, bist      fast    1670   0.836 to 0.913      0.077
+``spi_sclk``     func, bist      fast    133    0.550 to 0.618      0.068
+``scan_clk``     shift, capture  fast    13977  0.963 to 1.196      0.233
 ===============  ==============  ======  =====  ==================  ==========
 
 ``link_out_clk`` has no register or macro sink, because it only drives its
-pad. The largest skew is 0.540 ns at the slow corner, which keeps 160 ps of
-margin to the target. It is that of ``core_clk`` in ``func`` and ``bist`` and
-that of ``scan_clk`` in ``shift`` and ``capture``. In both the earliest sink
-is the lockup latch of scan chain 15 (``scan_lockup_15_1``), and the latest a
-register of the BIST collar of sample bank 1. The sign-off command reads its
-own skew figure of 1.34 ns in run rel24, which it measures differently, and
-the project's check is the one that judges the target.
+pad. The largest skew is 0.581 ns, that of ``scan_clk`` in ``shift`` and
+``capture`` at the slow corner, which keeps 119 ps of margin to the target.
+That of ``core_clk`` in ``func`` and ``bist`` is 0.564 ns at the same corner.
+In both the earliest sink is the lockup latch of scan chain 15
+(``scan_lockup_15_1``). The latest sink of ``scan_clk`` is a flop of the SPI
+slave's output shift register, and that of ``core_clk`` a register of the path
+engine that holds a mirror read value. The sign-off command reads its own
+skew figure of 1.25 ns in run rel26, which it measures differently, and the
+project's check is the one that judges the target.
 
 The tree builder balances both clock pins of every SRAM (``A_CLK`` and
 ``A_BIST_CLK``) with the registers, and the flow then takes both pins off the
@@ -526,31 +531,42 @@ early enough, through a chain of one or two delay cells or buffers
 (``*_macro_clock_delay_*``) placed beside its clock pins. The chain is aimed
 0.1 ns ahead of the SRAM's earliest read register at the placement estimate,
 because the read data leaves the macro late in the period, and it is measured
-and built again in up to four rounds. In run rel24 the 11 chains hold 20 cells
+and built again in up to four rounds. In run rel26 the 11 chains hold 20 cells
 and came within 0.05 ns of their aims in the third round. The flow's final
 report at the slow corner, with the derates, puts the clock of every SRAM
-0.083 to 0.245 ns ahead of its earliest read register. The ``irq`` register is
+0.029 to 0.279 ns ahead of its earliest read register. The ``irq`` register is
 clocked one level up its branch of the tree, ahead of the mean arrival that
 its output budget counts from (section 5.2).
 
-The sign-off command's clock check passed all 32 items in run rel24. Its check
-of the registers on port paths finds ``core_clk`` within 0.19 ns and
-``link_in_clk`` within 0.12 ns of their mean arrival at the slow corner (at
+The sign-off command's clock check passed all 32 items in run rel26. Its check
+of the registers on port paths finds ``core_clk`` within 0.15 ns and
+``link_in_clk`` within 0.09 ns of their mean arrival at the slow corner (at
 most 0.5 ns). The ``core_clk`` figure is that of the ``irq`` register. The
-worst clock slew is 126.0 ps at the typical corner, against a limit of 150 ps,
+worst clock slew is 127.8 ps at the typical corner, against a limit of 150 ps,
 and no clock pin is over it.
 
 The clock trees are built for a slew of 0.22 ns at the slow corner. After
 routing, the ECO stage times the chip on parasitics extracted and scaled by
-corner as sign-off extracts them. It sizes up cells on paths with under
-0.3 ns of setup slack. Every clock driver whose register clock pins see more
-than 0.2 ns of slew, or whose SRAM clock pins see more than 0.5 ns, at the
-slow corner is sized up by one step, in up to eight rounds until none is
-over. A delay cell is put ahead of every pin whose hold slack in any mode and
-corner is under 0.03 ns. In run rel24 the stage found a worst setup slack of
--0.249 ns and sized 12 cells up, which raised it to 0.048 ns. It made 13
-one-step sizings of 13 clock drivers in three rounds, the worst clock pin at
-0.220 ns on a register, and no SRAM clock pin was over its aim. It added no
+corner as sign-off extracts them. It first repairs every driver that comes
+within 10% of its slew or capacitance limit in any mode and corner. The pins
+of the pad cells are counted apart from the other pins over a limit, because
+the board loads them beyond their Liberty limits by design (section 5.1). It
+then sizes up cells on paths with under 0.3 ns of setup slack. Every clock
+driver whose register clock pins see more than 0.2 ns of slew, or whose SRAM
+clock pins see more than 0.5 ns, at the slow corner is sized up by one step,
+in up to eight rounds until none is over. A delay cell is put ahead of every
+pin whose hold slack in any mode and corner is under 0.03 ns. The stage stops
+with an error if any pin outside the pad cells is still over a limit at its
+end.
+
+In run rel26 one pin was over a limit before the repair, the output
+``A_DOUT[6]`` of the 512x16 SRAM of connection map 2, at 74.2 fF against its
+limit of 64 fF on the stage's parasitics. The repair added a buffer about
+40 um from that pin and left 17 cells new or changed in all, after which no
+pin outside the pad cells was over a limit. The worst setup slack was
+-0.200 ns before the stage and 0.026 ns after it sized 24 cells. It sized
+11 clock drivers up by one step in its first round, the worst clock pin at
+0.226 ns on a register, and no SRAM clock pin was over its aim. It added no
 delay cell, because no pin was under the hold margin.
 
 
@@ -573,7 +589,7 @@ The chip is brought up in the following steps:
 4. Start ``link_in_fs`` and the links. The chip locks to the first frame sync
    (Kerrville-XPT Interface Specification, section 2.3).
 
-The project's four-state reset check starts the final netlist of run rel24 from
+The project's four-state reset check starts the final netlist of run rel26 from
 unknown flops and memories. It found ``irq``, ``spi_io``, ``link_out_fs``,
 ``link_out_data`` and ``link_out_clk`` known from the end of the clearing
 sweep for the two frames that it watches.
@@ -647,7 +663,7 @@ mirror.
 =============
 
 Memory BIST runs March C- on all 11 macros at once at ``core_clk``. On the
-final netlist of run rel24 it was done within 5,827 core cycles (50.7 us) of
+final netlist of run rel26 it was done within 5,827 core cycles (50.7 us) of
 its start. That count runs to the end of the first BIST_STATUS read that saw
 done, so it includes the polling interval. BIST is started and read in the
 following steps:
@@ -671,20 +687,20 @@ Kerrville-XPT Interface Specification, sections 4.2 and 7.
 
 The result of each macro is given in the following table, where Bit is the
 macro's pass bit in BIST_STATUS. The final netlist column is the ``bist``
-test on the final netlist of run rel24, which passed from three random starts
+test on the final netlist of run rel26, which passed from three random starts
 and from all ones. The test runs BIST four times, three times with 16 or 32
 routes live and once after a core reset inside a link reset, and every macro
 passed each time. The last run was done within 5,803 core cycles. The planted
 fault column is the SRAM fault testbench, which is the second testbench of
 the sign-off configuration. It forces one stuck-at cell into one macro of each
 kind while BIST owns that macro. Sign-off ran it on the RTL with the kit's
-SRAM models in run rel24, and BIST reported exactly those three macros as
+SRAM models in run rel26, and BIST reported exactly those three macros as
 failing (BIST_STATUS[12:2] = 0x37D, done within 5,826 core cycles). Sign-off
 does not run it on a netlist. It was run by hand in the simulator on the final
 netlist of run rel11s, built as sign-off builds its gate-level simulation with
 the testbench's second file added, and gave the same result for every macro
 (run 17). That run was made on the earlier layout and was not repeated on the
-final netlist of run rel24.
+layouts of releases 1.3 to 1.5.
 
 ===  ====================================================  ======  =============  ==========================
 Bit  Macro                                                 SRAM    Final netlist  Planted fault             
@@ -722,7 +738,7 @@ Pin                Use in test mode
 ``link_out_data``  scan out, chain i at ``link_out_data[i]``
 =================  ============================================================
 
-The chains of run rel24 are given in the following table, as the package's
+The chains of run rel26 are given in the following table, as the package's
 scan chain report gives them. The flow stitches them after global placement,
 and the package's scan chain order file lists every flop of each chain in
 shift order. The chains hold 13,964 flops, and two lockup latches
@@ -745,7 +761,7 @@ Chain  Flops     Latch  Chain  Flops     Latch
 =====  ========  =====  =====  ========  =====
 
 The project's scan flush check shifts 0011 and a marker from ``link_in_data``
-to ``link_out_data`` through all 16 chains of the final netlist. In run rel24
+to ``link_out_data`` through all 16 chains of the final netlist. In run rel26
 every chain shifted them out intact, with lengths of 872 to 873 flops and
 13,964 in all, which is every flop of the netlist. The ``chains`` test of the
 testbench also passed on the final netlist, from three random starts and from
@@ -762,7 +778,7 @@ protocol of the Kerrville-XPT Interface Specification, section 8, which gives
 the pin holds, the pattern sequence and the waveforms. Every capture pattern
 holds ``test_mode`` and ``rst_n`` at 1 and the three functional clocks at 0,
 loads the chains in 874 cycles of ``scan_clk`` at 25 MHz (one more than the
-longest chain of run rel24), drops ``scan_en`` for one capture cycle with the
+longest chain of run rel26), drops ``scan_en`` for one capture cycle with the
 capture inputs applied and the outputs strobed, and unloads while the next
 pattern loads. The first two patterns are
 the chain test, which shifts 0011 through every chain twice with no capture
@@ -774,37 +790,35 @@ tester, since their drivers are off in test mode.
 ``make handoff`` makes the patterns from the final netlist and writes them in
 STIL (IEEE 1450) as ``kerrville_xpt.stil``, with the chains, the scan cells in
 shift order, the waveform table, the holds and the reset procedure, and the
-fault report as ``kerrville_xpt.faults.rpt``. The STIL file of run rel24
-holds 6,102 patterns in 178 MB, so it is not committed. ``make handoff``
+fault report as ``kerrville_xpt.faults.rpt``. The STIL file of run rel26
+holds 5,986 patterns in 174 MB, so it is not committed. ``make handoff``
 rebuilds it from the same final netlist. The pattern generator has a fixed
-seed and has made the same patterns in every repeated run, six runs with 8 or
-4 threads on the layout of release 1.2 (Run 21) and runs rel18 and rel19 on
-that of release 1.3. Runs rel20, rel22 and rel24, all with 8 threads, wrote the same
-STIL file byte for byte. The fault report committed as
-``handoff/kerrville_xpt.faults.rpt`` is that of run rel24.
+seed, and repeated runs on one netlist, with 8 or 4 threads, have made the
+same patterns (Run 21). The fault report committed as
+``handoff/kerrville_xpt.faults.rpt`` is that of run rel26.
 
 The fault model and the classes are those of the Kerrville-XPT
-Specification, section 11. The results of run rel24 on the final netlist are
+Specification, section 11. The results of run rel26 on the final netlist are
 given in the following table, in faults counted uncollapsed and collapsed.
 
 =====  ==================================================  ===========  =========
 Class  Name                                                Uncollapsed  Collapsed
 =====  ==================================================  ===========  =========
-DS     detected by simulation                              407,690      290,405
-DI     detected by implication                             88,239       77,374
+DS     detected by simulation                              409,241      291,340
+DI     detected by implication                             88,975       77,776
 UU     unused                                              1,330        1,330
 UT     tied                                                3,901        3,363
 UB     blocked                                             0            0
-UR     redundant                                           775          693
-AU     ATPG-untestable                                     17,680       8,832
+UR     redundant                                           800          707
+AU     ATPG-untestable                                     17,678       8,830
 AB     aborted                                             11           11
-all    every fault                                         519,626      382,008
+all    every fault                                         521,936      383,357
 =====  ==================================================  ===========  =========
 
-The fault coverage is 95.44% (96.28% collapsed) and the test coverage 96.56%
-(97.65% collapsed), above the target of 95%. The test of 6,102 patterns
-takes 5,340,124 cycles of 40 ns, which is 213.6 ms at 25 MHz. The reset
-pattern detects 16,651 faults, the clear pins and the reset distribution,
+The fault coverage is 95.46% (96.29% collapsed) and the test coverage 96.57%
+(97.66% collapsed), above the target of 95%. The test of 5,986 patterns
+takes 5,238,624 cycles of 40 ns, which is 209.5 ms at 25 MHz. The reset
+pattern detects 17,179 faults, the clear pins and the reset distribution,
 that no capture pattern detects. Most of the untestable faults lie in the
 logic that only drives the SRAMs' inputs, which is not observed, and in the
 logic behind their outputs, which sees unknown values. The memories
@@ -823,7 +837,7 @@ The release of ``rst_n`` in the reset procedure comes 35 ns before the next
 
 ``make handoff`` builds the package into ``build/handoff/`` from the final
 database, netlists and parasitics of the layout as they stand, and rebuilds
-nothing of the layout. The files of the package made from run rel24 are listed
+nothing of the layout. The files of the package made from run rel26 are listed
 in the following table. Each is named ``kerrville_xpt`` with the suffix given.
 
 ===========================  ==================================================
@@ -866,7 +880,7 @@ of shift and capture differ, each holds under a ``when`` condition of its own
 mode's case analysis. The abstract's obstructions are cut back from the shape
 of every pin. ``make handoff`` reads the abstract back in the router as a
 placed block, and stops unless every pin is clear of the obstructions on its
-layer and every signal pin has an access point. In run rel24 all 55 pins
+layer and every signal pin has an access point. In run rel26 all 55 pins
 were clear, and every signal pin had an access point.
 
 The manifest is checked in the package folder with the following command.
@@ -877,11 +891,11 @@ The manifest is checked in the package folder with the following command.
 
 ``make handoff-verify`` compares the files that a sign-off run read with the
 manifest, so that the run is seen to judge the GDS, DEF and netlists that were
-handed over. In run rel24 the manifest holds 23 files from commit 416dd37, and
+handed over. In run rel26 the manifest holds 23 files from commit ddaf5eb, and
 the 12 package files that sign-off read match it. The text views (abstract,
 timing models, constraints and pinout) are also committed under ``handoff/``,
 and sign-off holds them to what ``make handoff`` builds, the timing models
 entry by entry and the others byte for byte, so a later change that moves
-them shows in sign-off. The committed views are those of run rel20, and in
-run rel24 all 9 equalled the ones built. The large files (GDS, DEF, netlists and
-parasitics) are not committed, and the manifest identifies them.
+them shows in sign-off. In run rel26 all 9 committed views equalled the ones
+built. The large files (GDS, DEF, netlists and parasitics) are not committed,
+and the manifest identifies them.
