@@ -61,7 +61,7 @@ distant buffer, and resized or moved 15 more cells, 17 in all; after it no
 pin was over a limit. The stage's worst setup slack after sizing stayed at
 +0.026 ns, as before the mend. The check was seen to fail on a bad input:
 the same stage with the repair commented out, in a scratch copy of the flow
-on the same routed database, ended with
+on the same routed database (run ecof26), ended with
 
 .. code-block:: text
 
@@ -69,10 +69,10 @@ on the same routed database, ended with
      max capacitance  u_core.u_link_datapath.gen_map[2].connection_map.g_512x16.u_macro/A_DOUT[6]   0.0640   0.0742
    Error: eco.tcl, 395 eco: 1 pins over their slew, capacitance or fanout limit after the ECO
 
-Before the release run, ``signoff run --only slack,electrical`` on the
-package of the main build of commit c8dd1ac (8 threads) passed slack (78 of
-78 items) and all 37 electrical items; it failed only on the pending row,
-which had nothing under it, and the row was taken out.
+Before the release run, ``signoff run --only slack,electrical`` (run q26)
+on the package of the main build of commit c8dd1ac (8 threads) passed slack
+(78 of 78 items) and all 37 electrical items; it failed only on the pending
+row, which had nothing under it, and the row was taken out.
 
 No layout ECO or metal change outside the flow stands in the tree: the mend
 is a step of the ECO stage, which ``make gds`` runs.

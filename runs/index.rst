@@ -96,6 +96,8 @@ ant4     antenna     --              --          --          --        0        
 o25      gds         --              --          --          --        --       --             25-pad-vias-ring-space
 rel25    sign-off    --              --          --          --        --       --             25-pad-vias-ring-space
 cut25    drc         --              --          --          --        --       --             25-pad-vias-ring-space
+ecof26   eco         +0.026          --          --          --        --       --             26-eco-limits
+q26      sign-off    +0.223          0           +0.069      --        --       --             26-eco-limits
 rel26a   sign-off    +0.223          0           +0.069      --        0        2,169,074      26-eco-limits
 rel26    sign-off    +0.223          0           +0.069      --        0        2,169,074      26-eco-limits
 cut26    drc         --              --          --          --        --       --             26-eco-limits
@@ -200,6 +202,11 @@ it failed sign-off on one SRAM output's capacitance, and its timing figures
 were not read into this table. Run cut25 is the kit's decks on cuts of
 rel25's pad ring.
 
+Run ecof26 is the ECO stage with its limit repair commented out, in a
+scratch copy of the flow on the routed database of commit c8dd1ac; it stopped
+on the SRAM output over its limit, as the stage must. Run q26 is ``signoff
+run --only slack,electrical`` on the package of the main build of c8dd1ac,
+which showed the capacitance row of the pending list with nothing under it.
 Runs rel26a and rel26 are ``make signoff`` from clean clones of commit
 ddaf5eb, with the ECO stage's repair of slew and capacitance limits; they
 built the same layout, and rel26 is the release run of release 1.5 (rel26a
